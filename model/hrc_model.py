@@ -1,0 +1,634 @@
+#!/usr/bin/env python3
+# ============================================================================
+# hrc_model.py : bit-exact reference model of Ouse-HRC
+# ============================================================================
+
+import argparse
+import sys
+from dataclasses import dataclass, field, fields
+from typing import NamedTuple
+
+# ----------------------------------------------------------------------------
+# Geometry and formats
+# ----------------------------------------------------------------------------
+WIDTH          = 4096
+BEATS_PER_ROW  = 1024
+QUADS_PER_ROW  = 2048
+MIN_HEIGHT     = 4
+PAD_COLUMNS    = 6
+PAD_QUADS      = 3
+MAX_CONF       = 31
+TDATA_MASK     = (1 << 48) - 1
+
+RED            = 0
+GREEN          = 1
+BLUE           = 2
+BAYER          = (RED, GREEN, GREEN, BLUE)
+
+# Candidates (dy, dx) in quads, in search order
+DIRECTIONS = (
+    ((0, 1), (0, 2), (0, 3)),        # E
+    ((0, -1), (0, -2), (0, -3)),     # W
+    ((-1, 0), (-1, -1), (-1, 1)),    # N
+    ((1, 0), (1, 1), (1, -1)),       # S
+    ((-1, 1), (-1, 2), (-1, 3)),     # NE
+    ((1, -1), (1, -2), (1, -3)),     # SW
+    ((-1, -1), (-1, -2), (-1, -3)),  # NW
+    ((1, 1), (1, 2), (1, 3)),        # SE
+    ((0, 1), (-1, 2), (-1, 3)),      # ENE
+    ((0, -1), (1, -2), (1, -3)),     # WSW
+    ((0, -1), (-1, -2), (-1, -3)),   # WNW
+    ((0, 1), (1, 2), (1, 3)),        # ESE
+)
+MIN_DIRECTIONS = 4
+MAX_DIRECTIONS = len(DIRECTIONS)
+
+
+# ----------------------------------------------------------------------------
+# Beats and configuration
+# ----------------------------------------------------------------------------
+class Beat(NamedTuple):
+    tdata: int
+    tuser: int = 0
+    tlast: bool = False
+
+
+class OutBeat(NamedTuple):
+    tdata: int
+    tuser: int = 0
+    tlast: bool = False
+
+
+@dataclass(frozen=True)
+class Config:
+    thr_r:  int = 4095
+    thr_g:  int = 4095
+    thr_b:  int = 4095
+    height: int = 3072
+    decay:  int = 2
+    desat:  int = 16
+    phase:  int = 0
+
+    @property
+    def rows(self):
+        return max(MIN_HEIGHT, self.height)
+
+
+# Field layout as (beat, low bit, width)
+CONFIG_FIELDS = {
+    "thr_r":  (0, 0, 12),
+    "thr_g":  (0, 12, 12),
+    "thr_b":  (0, 24, 12),
+    "height": (0, 36, 12),
+    "decay":  (1, 0, 5),
+    "desat":  (1, 5, 5),
+    "phase":  (1, 10, 2),
+}
+
+
+def encode_config(cfg):
+    words = [0, 0]
+    for item in fields(cfg):
+        value = getattr(cfg, item.name)
+        beat, low, width = CONFIG_FIELDS[item.name]
+        if not 0 <= value < (1 << width):
+            raise ValueError(f"{item.name} = {value} does not fit in {width} bits")
+        words[beat] |= value << low
+    return [Beat(words[0], 0b10, False), Beat(words[1], 0b10, True)]
+
+
+def decode_config(word0, word1):
+    words = (word0, word1)
+    values = {}
+    for name, (beat, low, width) in CONFIG_FIELDS.items():
+        values[name] = (words[beat] >> low) & ((1 << width) - 1)
+    return Config(**values)
+
+
+def pack_pixels(pixels):
+    return pixels[0] | (pixels[1] << 12) | (pixels[2] << 24) | (pixels[3] << 36)
+
+
+def unpack_pixels(tdata):
+    return [(tdata >> (12 * k)) & 0xFFF for k in range(4)]
+
+
+def frame_beats(rows):
+    """Input beats of one frame, start of frame on its first beat."""
+    beats = []
+    for y, row in enumerate(rows):
+        for b in range(BEATS_PER_ROW):
+            sof = 1 if y == 0 and b == 0 else 0
+            beats.append(Beat(pack_pixels(row[4 * b:4 * b + 4]), sof,
+                              b == BEATS_PER_ROW - 1))
+    return beats
+
+
+# ----------------------------------------------------------------------------
+# Logarithm and ratio arithmetic
+# ----------------------------------------------------------------------------
+def log2q(v):
+    if v <= 0:
+        return 0
+    e = v.bit_length() - 1
+    return 16 * e + (((v << 4) >> e) & 15)
+
+
+def exp2q(level):
+    if level < 0:
+        return 1
+    if level >= 192:
+        return 4095
+    return ((16 + (level & 15)) << (level >> 4)) >> 4
+
+
+LOG = [log2q(v) for v in range(4096)]
+
+
+def sat8(v):
+    return -128 if v < -128 else 127 if v > 127 else v
+
+
+def rdiv(total, weight):
+    quotient = (abs(total) + (weight >> 1)) // weight
+    return -quotient if total < 0 else quotient
+
+
+def pack_state(rg, bg, conf):
+    return (rg & 0xFF) | ((bg & 0xFF) << 8) | ((conf & 0x1F) << 16)
+
+
+def unpack_state(word):
+    rg = word & 0xFF
+    bg = (word >> 8) & 0xFF
+    conf = (word >> 16) & 0x1F
+    return (rg - 256 if rg & 0x80 else rg,
+            bg - 256 if bg & 0x80 else bg,
+            conf)
+
+
+# ----------------------------------------------------------------------------
+# Line buffer contents
+# ----------------------------------------------------------------------------
+class Line(NamedTuple):
+    values: list
+    flags:  list
+
+
+def mirror_row(y, height):
+    if y < 0:
+        return -y
+    if y > height - 1:
+        return 2 * (height - 1) - y
+    return y
+
+
+def clip_line(values, y, cfg):
+    """Raw values and clip flags of row y, padded by mirroring at both ends."""
+    if len(values) != WIDTH:
+        raise ValueError(f"row {y} has {len(values)} pixels, not {WIDTH}")
+    thresholds = (cfg.thr_r, cfg.thr_g, cfg.thr_b)
+    even_threshold = thresholds[BAYER[(2 * (y & 1)) ^ cfg.phase]]
+    odd_threshold = thresholds[BAYER[(2 * (y & 1) + 1) ^ cfg.phase]]
+
+    flags = [0] * WIDTH
+    flags[0::2] = [int(v >= even_threshold) for v in values[0::2]]
+    flags[1::2] = [int(v >= odd_threshold) for v in values[1::2]]
+
+    # Columns -6..-1 read 6..1 and columns 4096..4101 read 4094..4089
+    values = list(values)
+    return Line(values[PAD_COLUMNS:0:-1] + values + values[WIDTH - 2:WIDTH - 8:-1],
+                flags[PAD_COLUMNS:0:-1] + flags + flags[WIDTH - 2:WIDTH - 8:-1])
+
+
+# ----------------------------------------------------------------------------
+# Quad records
+# ----------------------------------------------------------------------------
+class QuadRow(NamedTuple):
+    lr:       list
+    lg:       list
+    lb:       list
+    cr:       list
+    cg:       list
+    cb:       list
+    rg:       list
+    bg:       list
+    rg_known: list
+    bg_known: list
+    clean:    list
+    full:     list
+
+
+def quad_records(top, bottom, phase):
+    """Records of quad columns -3..2050 (list index = column + 3)."""
+    def position(p):
+        line = top if p < 2 else bottom
+        return line.values[p & 1::2], line.flags[p & 1::2]
+
+    red_values, cr = position(phase)
+    blue_values, cb = position(3 ^ phase)
+    green1_values, green1_flags = position(1 ^ phase)
+    green2_values, green2_flags = position(2 ^ phase)
+
+    lr = [LOG[v] for v in red_values]
+    lb = [LOG[v] for v in blue_values]
+    lg = [(LOG[a] + LOG[b]) >> 1 for a, b in zip(green1_values, green2_values)]
+    cg = [a | b for a, b in zip(green1_flags, green2_flags)]
+
+    rg = [sat8(r - g) for r, g in zip(lr, lg)]
+    bg = [sat8(b - g) for b, g in zip(lb, lg)]
+    rg_known = [not (r | g) for r, g in zip(cr, cg)]
+    bg_known = [not (b | g) for b, g in zip(cb, cg)]
+    clean = [not (r | g | b) for r, g, b in zip(cr, cg, cb)]
+    full = [bool(r & g & b) for r, g, b in zip(cr, cg, cb)]
+    return QuadRow(lr, lg, lb, cr, cg, cb, rg, bg, rg_known, bg_known, clean, full)
+
+
+# ----------------------------------------------------------------------------
+# Search and weighting
+# ----------------------------------------------------------------------------
+def local_estimates(above, middle, below, num_directions):
+    """Local (rg, bg, conf) of the 2048 quads of the middle quad row."""
+    quad_rows = (above, middle, below)
+    units = []
+    for candidates in DIRECTIONS[:num_directions]:
+        unit = []
+        for dy, dx in candidates:
+            row = quad_rows[dy + 1]
+            unit.append((row.clean, row.rg, row.bg, dx, 28 - 6 * max(abs(dy), abs(dx))))
+        units.append(tuple(unit))
+
+    clean = middle.clean
+    own_rg = middle.rg
+    own_bg = middle.bg
+    rg_known = middle.rg_known
+    bg_known = middle.bg_known
+
+    estimates = []
+    for i in range(PAD_QUADS, PAD_QUADS + QUADS_PER_ROW):
+        if clean[i]:
+            estimates.append((own_rg[i], own_bg[i], MAX_CONF))
+            continue
+
+        rg_i = own_rg[i]
+        bg_i = own_bg[i]
+        use_rg = rg_known[i]
+        use_bg = bg_known[i]
+        weight = 0
+        sum_rg = 0
+        sum_bg = 0
+        for unit in units:
+            for candidate_clean, candidate_rg, candidate_bg, dx, base in unit:
+                k = i + dx
+                if not candidate_clean[k]:
+                    continue
+                rg_d = candidate_rg[k]
+                bg_d = candidate_bg[k]
+                agree = 0
+                if use_rg:
+                    agree += abs(rg_d - rg_i)
+                if use_bg:
+                    agree += abs(bg_d - bg_i)
+                w = base - (agree >> 1)
+                if w > 0:
+                    weight += w
+                    sum_rg += w * rg_d
+                    sum_bg += w * bg_d
+                break
+
+        if weight == 0:
+            estimates.append((0, 0, 0))
+        else:
+            estimates.append((rdiv(sum_rg, weight), rdiv(sum_bg, weight),
+                              min(MAX_CONF, weight >> 3)))
+    return estimates
+
+
+# ----------------------------------------------------------------------------
+# Propagation
+# ----------------------------------------------------------------------------
+def propagate(estimates, ratio_row, top, decay):
+    """States of one quad row from its estimates and the ratio row above."""
+    states = []
+    left_rg = 0
+    left_bg = 0
+    left_conf = 0
+    for x, (local_rg, local_bg, local_conf) in enumerate(estimates):
+        above_rg, above_bg, above_conf = unpack_state(ratio_row[x])
+        if top:
+            above_conf = 0
+        above_conf = max(0, above_conf - decay)
+
+        if local_conf >= above_conf:
+            rg, bg, conf = local_rg, local_bg, local_conf
+        else:
+            rg, bg, conf = above_rg, above_bg, above_conf
+
+        left_conf = max(0, left_conf - decay)
+        if conf < left_conf:
+            rg, bg, conf = left_rg, left_bg, left_conf
+
+        states.append((rg, bg, conf))
+        left_rg, left_bg, left_conf = rg, bg, conf
+    return states
+
+
+# ----------------------------------------------------------------------------
+# Reconstruction
+# ----------------------------------------------------------------------------
+def reconstruct_row(line, parity, record, states, phase, desat):
+    """Output (value, flag) pairs of one row from its line and quad states."""
+    values = line.values[PAD_COLUMNS:PAD_COLUMNS + WIDTH]
+    flags = line.flags[PAD_COLUMNS:PAD_COLUMNS + WIDTH]
+    output = [(v, 0) for v in values]
+    channels = (BAYER[(2 * parity) ^ phase], BAYER[(2 * parity + 1) ^ phase])
+
+    for x in range(QUADS_PER_ROW):
+        column = 2 * x
+        if not (flags[column] or flags[column + 1]):
+            continue
+        i = x + PAD_QUADS
+        if record.full[i]:
+            continue
+
+        rg, bg, conf = states[x]
+        cr = record.cr[i]
+        cb = record.cb[i]
+        if not record.cg[i]:
+            reference = record.lg[i]
+        elif not cr and not cb:
+            reference = ((record.lr[i] - rg) + (record.lb[i] - bg)) >> 1
+        elif not cr:
+            reference = record.lr[i] - rg
+        else:
+            reference = record.lb[i] - bg
+        blend = ((MAX_CONF - conf) * desat) >> 5
+
+        for half in (0, 1):
+            if not flags[column + half]:
+                continue
+            v = values[column + half]
+            channel = channels[half]
+            if channel == RED:
+                estimate = reference + rg
+            elif channel == BLUE:
+                estimate = reference + bg
+            else:
+                estimate = reference
+            u = max(v, exp2q(estimate))
+            output[column + half] = (u - (((u - v) * blend) >> 5), 1)
+    return output
+
+
+# ----------------------------------------------------------------------------
+# Frame processing
+# ----------------------------------------------------------------------------
+def check_directions(num_directions):
+    if not MIN_DIRECTIONS <= num_directions <= MAX_DIRECTIONS:
+        raise ValueError(f"num_directions = {num_directions} is outside "
+                         f"{MIN_DIRECTIONS} to {MAX_DIRECTIONS}")
+
+
+def output_pass(window, r, ratio_row, cfg, num_directions):
+    """One pass over quad row r >> 1, from the seven rows r-3..r+3 alone."""
+    first = 0 if r & 1 else 1
+    above = quad_records(window[first], window[first + 1], cfg.phase)
+    middle = quad_records(window[first + 2], window[first + 3], cfg.phase)
+    below = quad_records(window[first + 4], window[first + 5], cfg.phase)
+
+    estimates = local_estimates(above, middle, below, num_directions)
+    states = propagate(estimates, ratio_row, r >> 1 == 0, cfg.decay)
+    pixels = reconstruct_row(window[3], r & 1, middle, states, cfg.phase, cfg.desat)
+    return pixels, states
+
+
+def frame_passes(rows, cfg, num_directions=8, ratio_row=None):
+    """Yield (pixels, states) for every output row of a frame, in order.
+
+    ratio_row holds the words left by an earlier frame, which quad row 0 ignores.
+    """
+    check_directions(num_directions)
+    height = len(rows)
+    if height < MIN_HEIGHT:
+        raise ValueError(f"a frame of {height} rows has no output")
+
+    lines = [clip_line(values, y, cfg) for y, values in enumerate(rows)]
+    ratio_row = list(ratio_row or [0] * QUADS_PER_ROW)
+
+    for r in range(height):
+        window = [lines[mirror_row(y, height)] for y in range(r - 3, r + 4)]
+        pixels, states = output_pass(window, r, ratio_row, cfg, num_directions)
+
+        # The odd pass writes the ratio row
+        if r & 1:
+            ratio_row = [pack_state(*state) for state in states]
+
+        yield pixels, states
+
+
+def process_frame(rows, cfg, num_directions=8):
+    return [pixels for pixels, _ in frame_passes(rows, cfg, num_directions)]
+
+
+def output_beats(pixel_rows, beat_count=None):
+    """Egress beats of processed rows, optionally cut after beat_count beats."""
+    beats = []
+    for r, pixels in enumerate(pixel_rows):
+        for b in range(BEATS_PER_ROW):
+            if beat_count is not None and len(beats) == beat_count:
+                return beats
+            group = pixels[4 * b:4 * b + 4]
+            tuser = 1 if r == 0 and b == 0 else 0
+            for k, (_, flag) in enumerate(group):
+                tuser |= flag << (k + 1)
+            beats.append(OutBeat(pack_pixels([value for value, _ in group]), tuser,
+                                 b == BEATS_PER_ROW - 1))
+    return beats
+
+
+# ----------------------------------------------------------------------------
+# Stream parsing
+# ----------------------------------------------------------------------------
+PACKET_IDLE  = 0
+PACKET_FIRST = 1
+PACKET_SKIP  = 2
+
+
+@dataclass
+class Frame:
+    config:        Config
+    rows:          list = field(default_factory=list)
+    closed:        bool = False
+    partial_beats: int = 0
+
+
+class StreamModel:
+    """Configuration and frame parsing of the input stream, without timing."""
+
+    def __init__(self):
+        self.shadow = Config()
+        self.frames = []
+        self.packet = PACKET_IDLE
+        self.first_word = 0
+        self.frame = None
+        self.row = []
+        self.long_tail = False
+
+    # Beats
+    def push(self, beat):
+        if beat.tuser & 2:
+            self._configuration_beat(beat)
+            return
+        if self.packet == PACKET_FIRST:
+            self.packet = PACKET_IDLE
+        self._pixel_beat(beat)
+
+    def _configuration_beat(self, beat):
+        if self.packet == PACKET_IDLE:
+            if not beat.tlast:
+                self.first_word = beat.tdata
+                self.packet = PACKET_FIRST
+        elif self.packet == PACKET_FIRST:
+            if beat.tlast:
+                self.shadow = decode_config(self.first_word, beat.tdata)
+                self.packet = PACKET_IDLE
+            else:
+                self.packet = PACKET_SKIP
+        elif beat.tlast:
+            self.packet = PACKET_IDLE
+
+    def _pixel_beat(self, beat):
+        if beat.tuser & 1:
+            self._end_frame()
+            self.frame = Frame(self.shadow)
+        elif self.frame is None:
+            return
+        elif self.long_tail:
+            if beat.tlast:
+                self.long_tail = False
+            return
+
+        self.row.extend(unpack_pixels(beat.tdata))
+        if beat.tlast and len(self.row) < WIDTH:
+            self.row = []
+            self._end_frame()
+        elif len(self.row) == WIDTH:
+            self._complete_row()
+            self.long_tail = not beat.tlast and self.frame is not None
+
+    def _complete_row(self):
+        self.frame.rows.append(self.row)
+        self.row = []
+        if len(self.frame.rows) == self.frame.config.rows:
+            self._end_frame()
+
+    def _end_frame(self):
+        if self.frame is not None:
+            self.frame.closed = True
+            self.frames.append(self.frame)
+        self.frame = None
+        self.row = []
+        self.long_tail = False
+
+    # Resets
+    def rx_reset(self):
+        self.packet = PACKET_IDLE
+        self._end_frame()
+
+    def pix_reset(self):
+        """Drop the open frame. Rows emitted before the reset depend on timing."""
+        self.shadow = Config()
+        self.packet = PACKET_IDLE
+        self.frame = None
+        self.row = []
+        self.long_tail = False
+
+    # Results
+    def all_frames(self):
+        """Ended frames, then the open one with partial_beats set."""
+        frames = list(self.frames)
+        if self.frame is not None:
+            self.frame.partial_beats = len(self.row) // 4
+            frames.append(self.frame)
+        return frames
+
+    def outputs(self, num_directions=8):
+        beats = []
+        for frame in self.all_frames():
+            beats.extend(frame_outputs(frame, num_directions))
+        return beats
+
+
+def frame_outputs(frame, num_directions=8):
+    """Egress beats of one frame. An open frame gives only what needs no more input."""
+    complete = len(frame.rows)
+    if complete < MIN_HEIGHT:
+        return []
+    pixel_rows = process_frame(frame.rows, frame.config, num_directions)
+    if frame.closed:
+        return output_beats(pixel_rows)
+
+    # Beat c of input row R forms output beat c-2 of row R-4
+    count = (complete - MIN_HEIGHT) * BEATS_PER_ROW + max(0, frame.partial_beats - 2)
+    return output_beats(pixel_rows, count)
+
+
+def split_frames(beats):
+    model = StreamModel()
+    for beat in beats:
+        model.push(beat)
+    return model.all_frames()
+
+
+def run_stream(beats, num_directions=8):
+    check_directions(num_directions)
+    model = StreamModel()
+    for beat in beats:
+        model.push(beat)
+    return model.outputs(num_directions)
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+def read_beats(path):
+    beats = []
+    with open(path, encoding="ascii") as source:
+        for number, text in enumerate(source, 1):
+            text = text.strip()
+            if not text or text.startswith(("#", "//")):
+                continue
+            word = int(text, 16)
+            if word >> 51:
+                raise ValueError(f"{path}:{number}: beat wider than 51 bits")
+            beats.append(Beat(word & TDATA_MASK, (word >> 48) & 3, bool(word >> 50)))
+    return beats
+
+
+def write_beats(path, beats):
+    with open(path, "w", encoding="ascii") as sink:
+        for beat in beats:
+            word = (int(beat.tlast) << 53) | (beat.tuser << 48) | beat.tdata
+            sink.write(f"{word:014x}\n")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Ouse-HRC reference model")
+    parser.add_argument("--in", dest="input", required=True,
+                        help="input beats, 13 hex digits a line")
+    parser.add_argument("--out", dest="output", required=True,
+                        help="output beats, 14 hex digits a line")
+    parser.add_argument("--directions", type=int, default=8,
+                        help="NUM_DIRECTIONS, 4 to 12")
+    arguments = parser.parse_args(argv)
+
+    try:
+        results = run_stream(read_beats(arguments.input), arguments.directions)
+    except ValueError as error:
+        parser.error(str(error))
+    write_beats(arguments.output, results)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
