@@ -3,9 +3,9 @@
    spec.rst : Ouse-HRC specification
    ============================================================================
 
-#############################################
+##############################################
 Ouse-HRC clipped-highlight color reconstructor
-#############################################
+##############################################
 
 1 Overview
 ==========
@@ -39,7 +39,9 @@ The processing chain is the following.
 
 The block accepts one beat in every ``pix_clk`` cycle at all times, with no
 ready signal, so a receiver that sends one beat per ``rx_clk`` cycle can never
-overrun it. Every output row has exactly 1,024 beats.
+overrun it. Every output row has exactly 1,024 beats, unless ``pix_rst_n`` cuts
+it. ``out_tuser[0]`` marks beat 0 of output row 0 of each frame, and
+``out_tlast`` marks beat 1,023 of every output row.
 
 The size parameter ``NUM_DIRECTIONS`` sets the number of search directions. It
 is 8 in the base revision and may be set from 4 to 12. Throughput does not
@@ -109,18 +111,18 @@ Configuration arrives in-band as a packet of exactly two beats with
 configuration beat, and a configuration beat is never a pixel beat. The second
 beat carries ``in_tlast``. The fields are listed below.
 
-====  ========  =====  ========================================  =======
-beat  bits      field  meaning                                   default
-====  ========  =====  ========================================  =======
-0     11:0      thr_r  clip threshold of the R channel            4095
-0     23:12     thr_g  clip threshold of both G channels          4095
-0     35:24     thr_b  clip threshold of the B channel            4095
-0     47:36     height rows per frame, values below 4 act as 4   3072
-1     4:0       decay  confidence lost per quad of propagation   2
-1     9:5       desat  desaturation strength                     16
-1     11:10     phase  Bayer phase (section 2.2)                 0
-1     47:12     --     reserved, ignored                         --
-====  ========  =====  ========================================  =======
+====  ========  ======  ========================================  =======
+beat  bits      field   meaning                                   default
+====  ========  ======  ========================================  =======
+0     11:0      thr_r   clip threshold of the R channel           4095
+0     23:12     thr_g   clip threshold of both G channels         4095
+0     35:24     thr_b   clip threshold of the B channel           4095
+0     47:36     height  rows per frame, values below 4 act as 4   3072
+1     4:0       decay   confidence lost per quad of propagation   2
+1     9:5       desat   desaturation strength                     16
+1     11:10     phase   Bayer phase (section 2.2)                 0
+1     47:12     --      reserved, ignored                         --
+====  ========  ======  ========================================  =======
 
 3.2 Acceptance
 --------------
@@ -184,10 +186,13 @@ two rows of the frame, saturated at 65,535. After ``pix_rst_n``, and until two
 rows of one frame have arrived, ``T`` is 1,024.
 
 The next frame may start at any time, with no blanking. Its row ``j`` is
-written into the line that emitted row ``H-4+j`` no longer needs. Whenever a
-beat of the new frame is written at a point that the emission has not yet
-passed (counting beats from the start of the emission and from the start of
-the new frame), the emission advances one extra column in that cycle. The
+written into the line that emitted row ``H-4+j`` no longer needs. Beats are
+counted from the start of the emission and from the start of the new frame
+(each new start of frame restarts its count). Whenever a beat of the new frame
+is written at a count that the emission has not yet passed, the emission reads
+that column in the same cycle. Both counts advance by at most one a cycle and
+start together, so this never needs more than the one column that the
+emission can read in a cycle. The
 emission is therefore complete before row 4 of the new frame arrives, and the
 new frame's first output row follows it as an ordinary next row.
 
@@ -248,7 +253,11 @@ reset          effect
                start of frame.
 =============  ===================================================================
 
-No beat is accepted at ``in_tvalid`` while either domain is in reset. The
+When both resets are asserted together, the result is that of ``pix_rst_n``
+alone. A beat still in the FIFO when a reset is asserted is lost, so a
+configuration packet that it belonged to is incomplete. No word written before
+a reset is read after that reset ends. No beat is accepted at ``in_tvalid``
+while either domain is in reset. The
 ingress takes beats only once both resets have been released and synchronized
 into ``rx_clk``: from the third rising edge of ``rx_clk`` after ``rx_rst_n``
 rises, and from the third rising edge of ``rx_clk`` after the ``pix_clk`` reset
@@ -440,7 +449,7 @@ for each of the two quads.
 
 Each egress pixel leaves at most four line intervals plus 32 ``pix_clk``
 cycles after its ingress beat, where the line interval ``T`` is the time
-between the first beats of consecutive input rows. In a frame that ends at its height or
+between the first beats of consecutive input rows, taken as constant within a frame. In a frame that ends at its height or
 at a start of frame, each egress pixel also leaves no earlier than
 ``4T - (T - 1024) - 32`` cycles after its ingress beat, so the emitted rows at
 the end of the frame keep the offset of all other rows within one line's
@@ -467,3 +476,670 @@ total, against 32                              26.9
 =============================================  ======
 
 The final revision may add at most five cycles to these stages.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+The block has two clocks, whose names in the constraints equal their ports.
+They are listed below.
+
++-------------+----------------------+------------------+----------------------------------------------+
+| clock       | func                 | shift            | clocks                                       |
++=============+======================+==================+==============================================+
+| ``pix_clk`` | 7.843 ns (127.5 MHz) | 40.0 ns (25 MHz) | every register outside the ``rx_clk``        |
+|             |                      |                  | domain, and the 18 SRAMs                     |
++-------------+----------------------+------------------+----------------------------------------------+
+| ``rx_clk``  | 10.0 ns (100 MHz)    | 40.0 ns (25 MHz) | the ingress capture registers, the FIFO      |
+|             |                      |                  | words and write pointer, and the             |
+|             |                      |                  | synchronizers of the read pointer            |
++-------------+----------------------+------------------+----------------------------------------------+
+
+The two clocks are asynchronous. Only the words of the crossing FIFO, its
+Gray pointers and the reset releases pass between them. The FIFO holds 16
+words of 51 bits (48 data, 2 ``in_tuser`` and 1 ``in_tlast``) in flip-flops,
+and each pointer passes a two-stage ``hrc_sync`` into the other domain.
+
+8.2 Modes
+---------
+
+The two modes and their case values are listed below. The case values are set
+as constants in the constraints of each mode.
+
+=========  ===========  =============  ====================  =====================================
+mode       ``scan_en``  ``test_mode``  clocks                use
+=========  ===========  =============  ====================  =====================================
+``func``   0            0              7.843 ns and 10.0 ns  operation
+``shift``  1            1              40 ns and 40 ns       loading and unloading the scan chains
+=========  ===========  =============  ====================  =====================================
+
+Capture cycles of a scan test run with ``scan_en`` low and ``test_mode`` high
+at the shift frequency. They need no mode of their own, because their data
+paths are those of ``func`` at about five times the period, and the paths
+that ``test_mode`` selects are timed in ``shift``.
+
+8.3 Clock gates
+---------------
+
+Every clock gate is an ``hrc_clock_gate`` wrapper on ``sg13g2_slgcp_1``. Its
+test enable is driven by ``scan_en``, so every gate passes the clock
+throughout shift.
+
+Each pipeline section after the crossing FIFO has one gate next to the root
+of its subtree, enabled by the valid of that section. Synthesis infers finer
+gates below it from register enables, on the same cell. The SRAM clock pins
+are on an ungated branch, which is timed to arrive early (section 11.4), and
+each macro is enabled on ``A_MEN`` only for its own accesses. With no valid
+beat in the pipeline, only the trunk, the read side of the FIFO and the
+control counters are clocked. On the ``rx_clk`` side the FIFO words are
+written only on valid beats.
+
+A root gate sees the clock about 2.0 ns before the registers that it feeds
+(planned, with the gate 1.0 ns from the root and the registers at 3.0 ns).
+The enable, launched by a register at 3.0 ns, therefore has 7.843 - 0.235 -
+2.0 - 0.40 - 0.26 = 4.9 ns for its logic, after 0.40 ns of clock to output
+and 0.26 ns of gate setup at the slow corner. The valids are registered, so
+this is ample.
+
+8.4 Resets and synchronizers
+----------------------------
+
+Each reset input is asserted asynchronously and released through a two-stage
+``hrc_reset_sync`` in its own domain. Its synchronized value also passes into
+the other domain, where it acts only as a synchronous clear. The path of each
+reset is listed below.
+
++---------------+-----------------+--------------------------------+--------------------------------------+
+| reset         | synchronized in | in its own domain              | in the other domain                  |
++===============+=================+================================+======================================+
+| ``pix_rst_n`` | ``pix_clk``     | resets every ``pix_clk``       | passes a two-stage ``hrc_sync`` into |
+|               |                 | register, released at the      | ``rx_clk``, where it stops the       |
+|               |                 | second rising edge of          | ingress and clears the FIFO write    |
+|               |                 | ``pix_clk``                    | side                                 |
++---------------+-----------------+--------------------------------+--------------------------------------+
+| ``rx_rst_n``  | ``rx_clk``      | resets every ``rx_clk``        | passes a two-stage ``hrc_sync`` into |
+|               |                 | register, released at the      | ``pix_clk``, where it clears the     |
+|               |                 | second rising edge of          | FIFO read side, discards a partial   |
+|               |                 | ``rx_clk``                     | packet and ends a frame in progress  |
++---------------+-----------------+--------------------------------+--------------------------------------+
+
+The ingress therefore takes beats from the third rising edge of ``rx_clk``
+after ``rx_rst_n`` rises and after the ``pix_clk`` synchronizer releases, as
+section 4.5 states. No reset acts asynchronously on running logic of the
+other domain.
+
+With ``test_mode`` high, each ``hrc_reset_sync`` passes its reset input
+straight through, so that the reset ports act directly on the registers in
+scan test.
+
+8.5 Scan chains
+---------------
+
+Every register is a scan register on one of 16 chains, which are listed
+below. The length of chain 0 is planned from the FIFO size.
+
+=======  ===========  ==============================  ==================================================
+chain    clock        ports                           registers
+=======  ===========  ==============================  ==================================================
+0        ``rx_clk``   ``scan_in[0]``,                 every ``rx_clk`` register, about 890: 816 bits of
+                      ``scan_out[0]``                 FIFO words, 52 capture bits, pointers and
+                                                      synchronizers
+1 to 15  ``pix_clk``  bits 1 to 15                    the ``pix_clk`` registers, in chains within two
+                                                      registers of each other's length
+=======  ===========  ==============================  ==================================================
+
+No chain mixes clocks. The first stage of every synchronizer is stitched
+directly before its second stage, so that no chain ends on it and no
+``scan_out`` is driven by a register that samples the other domain.
+The chains are stitched in placement order, and their lengths are fixed when
+they are stitched. The SRAMs are on no chain. Their BIST inputs are tied low
+and ``A_DLY`` high, and the capture registers at their outputs are scan
+registers. The chains shift at 25 MHz.
+
+9 Floorplan
+===========
+
+9.1 Outline and core
+--------------------
+
+The outline is a rectangle of 1.6 to 1, with the ingress on the west edge,
+the egress on the east edge, and clocks, resets and scan on the north edge.
+Its size follows from the macro stack and the utilization of section 9.6, and
+it is fixed from the routed base revision at RTL freeze. The planned core is
+derived below.
+
++----------------------------+------------------------+----------------------------------------------+
+| quantity                   | value                  | derivation                                   |
++============================+========================+==============================================+
+| macro                      | 0.1501 mm2             | 784.48 x 191.34 um, from the macro's         |
+|                            |                        | abstract                                     |
++----------------------------+------------------------+----------------------------------------------+
+| 18 macros                  | 2.702 mm2              | 18 x 0.1501                                  |
++----------------------------+------------------------+----------------------------------------------+
+| stack                      | 2,473.44 x 654.02 um   | 3 x 784.48 + 2 x 60 wide, 3 x 191.34 + 80    |
+|                            |                        | tall                                         |
++----------------------------+------------------------+----------------------------------------------+
+| two stacks, excluded       | 3.235 mm2              | macros 2.702, channels 2 x 80 x 2,473.44 um  |
+|                            |                        | = 0.396, gaps 6 x 2 x 60 x 191.34 um = 0.138 |
++----------------------------+------------------------+----------------------------------------------+
+| cells of the base, planned | 1.80 mm2               | estimate, with scan, tree and repair         |
++----------------------------+------------------------+----------------------------------------------+
+| core at 60%                | 6.235 mm2              | 1.80 / 0.60 + 3.235                          |
++----------------------------+------------------------+----------------------------------------------+
+| core at 1.6 to 1           | 3.159 x 1.974 mm       | width sqrt(1.6 x 6.235), leaving a band of   |
+|                            |                        | 1,974 - 2 x 654.02 = 666 um, which is set to |
+|                            |                        | 670 um                                       |
++----------------------------+------------------------+----------------------------------------------+
+| core height                | 1,976.94 um            | 2 x 654.02 + 670 = 1,978.04, rounded to 523  |
+|                            |                        | rows of 3.78 um                              |
++----------------------------+------------------------+----------------------------------------------+
+| die                        | 3,223.58 x 2,014.74 um | core height plus 2 x 18.90 um (5 rows),      |
+|                            |                        | width 1.6 times the height                   |
++----------------------------+------------------------+----------------------------------------------+
+| core width                 | 3,184.80 um            | die width less 2 x 19.20 um (40 sites), in   |
+|                            |                        | whole sites                                  |
++----------------------------+------------------------+----------------------------------------------+
+| band height                | 668.90 um              | 1,976.94 - 2 x 654.02                        |
++----------------------------+------------------------+----------------------------------------------+
+| east region width          | about 711 um           | 3,184.80 less the stack                      |
++----------------------------+------------------------+----------------------------------------------+
+| utilization at 1.80 mm2    | 58.8%                  | 1.80 / (3,184.80 x 1,976.94 um = 6.296 mm2,  |
+|                            |                        | less 3.235)                                  |
++----------------------------+------------------------+----------------------------------------------+
+
+The die of 6.495 mm2 is under the limit of 7 mm2. A die of 7 mm2 at 1.6 to 1
+with the same margins would hold a core of 6.79 mm2, so the base may reach
+0.60 x (6.79 - 3.24) = 2.14 mm2 of cells, 19% over the estimate, before the
+limit binds.
+
+9.2 Macro rows
+--------------
+
+The 18 macros stand in six rows of three. Each is 784.48 by 191.34 um with
+all its pins on one long edge, which is the south edge in orientation R0. A
+north stack and a south stack of three rows leave the band across the middle
+of the core. In each row the macros step 844.80 um from the west core edge
+(784.48 + 60 um, rounded up to whole sites), so the gaps are 60.32 um and the
+stack is flush with the west edge and 2,474.08 um wide. N1 lies on the north
+core edge and S1 on the south one, N2 stands back to back with N3, and S2
+with S3. The rows are listed below from north to south, with their lower
+edges above the south core edge.
+
++------+-------------+---------+----------------------+------------------------------------------+
+| row  | lower edge  | orient. | pins face            | contents, west to east                   |
++======+=============+=========+======================+==========================================+
+| N1   | 1,785.60 um | R0      | south, into CN       | even banks of lines 0, 1 and 2           |
++------+-------------+---------+----------------------+------------------------------------------+
+| N2   | 1,514.26 um | MX      | north, into CN       | odd banks of lines 0, 1 and 2            |
++------+-------------+---------+----------------------+------------------------------------------+
+| N3   | 1,322.92 um | R0      | south, into the band | line 3 even bank, line 3 odd bank, ratio |
+|      |             |         |                      | row even bank                            |
++------+-------------+---------+----------------------+------------------------------------------+
+| S3   | 462.68 um   | MX      | north, into the band | line 4 even bank, line 4 odd bank, ratio |
+|      |             |         |                      | row odd bank                             |
++------+-------------+---------+----------------------+------------------------------------------+
+| S2   | 271.34 um   | R0      | south, into CS       | odd banks of lines 5, 6 and 7            |
++------+-------------+---------+----------------------+------------------------------------------+
+| S1   | 0           | MX      | north, into CS       | even banks of lines 5, 6 and 7           |
++------+-------------+---------+----------------------+------------------------------------------+
+
+Each line of the outer rows has its even bank in N1 or S1 and its odd bank
+straight across the channel in N2 or S2, so the even and odd select of a line
+sits between its two macros.
+
+9.3 Channels, gaps and regions
+------------------------------
+
+The regions between and beside the macros are listed below.
+
++--------------+-------------------------+------------------------------------------------------+
+| region       | size                    | contents                                             |
++==============+=========================+======================================================+
+| channel CN   | 2,474 x 80 um           | capture registers and even and odd select of lines 0 |
+|              |                         | to 2                                                 |
++--------------+-------------------------+------------------------------------------------------+
+| channel CS   | 2,474 x 80 um           | capture registers and even and odd select of lines 5 |
+|              |                         | to 7                                                 |
++--------------+-------------------------+------------------------------------------------------+
+| gaps         | 60.32 um wide, 12 of    | the buses between the channels and the band, and the |
+|              | them                    | north pins' wires                                    |
++--------------+-------------------------+------------------------------------------------------+
+| band         | 2,474 x 669 um          | the units of the west and middle of the data flow    |
+|              |                         | (section 9.4)                                        |
++--------------+-------------------------+------------------------------------------------------+
+| east region  | 711 x 1,977 um          | weighting, reconstruction and egress                 |
++--------------+-------------------------+------------------------------------------------------+
+
+Each channel sends about 290 wires to the band through its two gaps (planned):
+three read buses of 64 bits, one write bus of 64 bits and about 30 address
+and enable lines. Two gaps of 60 um offer 2 x 2 x 125 = 500 vertical tracks
+on Metal2 and Metal4 at 0.48 um pitch, of which these take 58%. Along the
+channel, 80 um offer 2 x 190 horizontal tracks on Metal3 and Metal5 at 0.42
+um pitch against at most about 220 wires side by side. The channel and gap
+widths are set again from the congestion measured at the first placement.
+
+Standard cells keep 8 um from the pin edge of every macro, where hold
+buffers and the capture registers' wires need room to reach the pins, and 4
+um from its other edges. These keep-outs lie in the channels, the gaps, the
+band and the east region.
+
+9.4 Placement of the units
+--------------------------
+
+The pipeline runs west to east. The place of each unit is listed below.
+
++------------------------+------------------------+----------------------------------------------+
+| unit                   | module                 | place                                        |
++========================+========================+==============================================+
+| ingress                | ``hrc_ingress``        | band, west end, at the west pins             |
++------------------------+------------------------+----------------------------------------------+
+| crossing FIFO          | ``hrc_cdc_fifo``       | band, west end                               |
++------------------------+------------------------+----------------------------------------------+
+| configuration,         | ``hrc_config``,        | band, between the FIFO and the window        |
+| control, clip          | ``hrc_control``,       |                                              |
+| detection              | ``hrc_clip``           |                                              |
++------------------------+------------------------+----------------------------------------------+
+| line buffers           | ``hrc_linebuf``        | capture registers and selects in CN and CS,  |
+|                        |                        | those of lines 3 and 4 at the band's edges,  |
+|                        |                        | and the sequencing in the band               |
++------------------------+------------------------+----------------------------------------------+
+| window                 | ``hrc_window``         | band, about two thirds along, under the east |
+|                        |                        | gaps (x about 1,650 um)                      |
++------------------------+------------------------+----------------------------------------------+
+| directional search     | ``hrc_search``         | band, around the window and east of it       |
++------------------------+------------------------+----------------------------------------------+
+| propagation            | ``hrc_propagate``      | band, east end, between the two ratio-row    |
+|                        |                        | banks                                        |
++------------------------+------------------------+----------------------------------------------+
+| weighting              | ``hrc_weight``         | east region, west part                       |
++------------------------+------------------------+----------------------------------------------+
+| reconstruction         | ``hrc_reconstruct``    | east region                                  |
++------------------------+------------------------+----------------------------------------------+
+| egress                 | ``hrc_egress``         | east region, at the east edge                |
++------------------------+------------------------+----------------------------------------------+
+
+The window at two thirds of the band sits where the channel buses enter it
+through the east gaps. The rough density of each region at 8 directions is
+listed below. It spreads the planned instance counts at 15.9 um2 each (1.80
+mm2 over 113,000), with the tree and repair cells shared by area and 0.02 mm2
+of capture logic left in the channels.
+
+===========  =========  ==============  =======
+region       area       cells, planned  density
+===========  =========  ==============  =======
+band         1.654 mm2  1.23 mm2        75%
+east region  1.406 mm2  0.55 mm2        39%
+both         3.061 mm2  1.78 mm2        58%
+===========  =========  ==============  =======
+
+The band is the densest region on this estimate, and the east region has
+room. The two regions meet over the full height of the band, and the
+placement is not fenced by region, so the search units spread east of the
+window toward the weighting. The density of each region is measured at the
+first placement.
+
+9.5 Pins
+--------
+
+The pins are placed as listed below. A pin on the north edge can leave only
+over a gap or over the east region, because row N1 lies along that edge.
+``rx_clk`` and chain 0 serve the west end of the band, and ``pix_clk`` enters
+between the line buffers that it clocks.
+
++--------+--------------------------------------+---------+--------------------------------------+
+| side   | ports                                | layer   | place                                |
++========+======================================+=========+======================================+
+| west   | ``in_tdata``, ``in_tvalid``,         | Metal3  | centred on the band, 5.04 um apart   |
+|        | ``in_tuser``, ``in_tlast`` (52 pins) |         |                                      |
++--------+--------------------------------------+---------+--------------------------------------+
+| east   | ``out_tdata``, ``out_tvalid``,       | Metal3  | centred on the core, 5.04 um apart   |
+|        | ``out_tuser``, ``out_tlast`` (55     |         |                                      |
+|        | pins)                                |         |                                      |
++--------+--------------------------------------+---------+--------------------------------------+
+| north  | ``rx_clk``, ``rx_rst_n``,            | Metal4  | over the west gap of N1, 10 um apart |
+|        | ``scan_in[0]``, ``scan_out[0]``      |         |                                      |
++--------+--------------------------------------+---------+--------------------------------------+
+| north  | ``pix_clk``, ``pix_rst_n``           | Metal4  | over the east gap of N1, 10 um apart |
++--------+--------------------------------------+---------+--------------------------------------+
+| north  | ``scan_en``, ``test_mode``,          | Metal4  | over the east region from 40 um east |
+|        | ``scan_in[15:1]``,                   |         | of the stack, 15 um apart            |
+|        | ``scan_out[15:1]``                   |         |                                      |
++--------+--------------------------------------+---------+--------------------------------------+
+
+9.6 Utilization
+---------------
+
+Utilization is the whole standard-cell area of the routed design, fill and
+decap excluded, over the core area outside the macros, the gaps between them
+and their pin channels. Cells in the channels and gaps count in the area,
+while the channels and gaps do not count in the core, so the figure errs
+high. It is not the figure that placement tools print, which counts the
+macros over the whole core.
+
+Utilization is 60% on the routed base revision at RTL freeze, with scan, the
+clock tree and repair in, and the outline is fixed from it. It is at most 65%
+after the final revision, which may therefore grow the cell area by a
+factor of 65 / 60 = 1.083, that is by 8.3% or 0.15 mm2 at 1.80 mm2, repair
+included. The final revision's estimate of about 8% more logic would reach
+64.8% if it applied to the whole block, so a trial synthesis of the final
+revision is made before the outline is frozen.
+
+10 Power grid
+=============
+
+10.1 Structure
+--------------
+
+The grid is built on the layers listed below.
+
++-----------+-------------+---------+--------------------------+------------------------------------+
+| layer     | direction   | width   | pitch per net            | use                                |
++===========+=============+=========+==========================+====================================+
+| Metal1    | east-west   | 0.44 um | 7.56 um, one rail at     | cell rails, VDD and VSS            |
+|           |             |         | each row edge            | alternating                        |
++-----------+-------------+---------+--------------------------+------------------------------------+
+| Metal5    | east-west   | 3.0 um  | 20 um, VDD and VSS 10 um | over the SRAMs only, crossing      |
+|           |             |         | apart                    | their supply pins                  |
++-----------+-------------+---------+--------------------------+------------------------------------+
+| TopMetal1 | north-south | 2.0 um  | 50.4 um, VDD and VSS     | full core height, the block's      |
+|           |             |         | 25.2 um apart            | supply pins                        |
++-----------+-------------+---------+--------------------------+------------------------------------+
+| TopMetal2 |             |         |                          | none, left to the chip             |
++-----------+-------------+---------+--------------------------+------------------------------------+
+
+Every Metal1 rail is joined to each TopMetal1 strap of its net by a via
+stack where they cross. The TopMetal1 pitch places a strap of each net over
+every 60 um gap between macros, for the rails that run through it. Metal5
+carries no straps over the standard cells, because a strap there would cut
+the rails beneath it off from their via stacks.
+
+Each SRAM has its supplies on upright Metal4 pins. ``VDD!`` lies within 38.8
+um of the pin edge, ``VDDARRAY!`` beyond 45.5 um, and ``VSS!`` runs the full
+height. ``VDD!`` and ``VDDARRAY!`` are joined to VDD and ``VSS!`` to VSS. The
+Metal5 straps over the SRAMs cross all of these pins, two of each net within
+the ``VDD!`` strip in either orientation, and meet every TopMetal1 strap of
+their net. They are 3.0 um wide because a narrower strap takes no TopVia1
+under a 2.0 um TopMetal1 strap.
+
+10.2 Static drop
+----------------
+
+The static drop on each of VDD and VSS is at most 2.5% of the supply, which is
+30 mV at the typical 1.20 V. It is analysed at the power of the workload run,
+with each net fed at the points where the chip's TopMetal2 straps cross the
+block's TopMetal1 straps, at the pitch that the integration notes assume
+(section 6 of *Ouse-HRC integration notes*). The drop of the chip adds to
+that of the block.
+
+For 1 A spread evenly over the 6.296 mm2 core (1.59e-7 A/um2), the grid gives
+the drops listed below.
+
++----------------------+------------+------------------------------------------------------------+
+| part                 | drop per   | derivation                                                 |
+|                      | ampere     |                                                            |
++======================+============+============================================================+
+| Metal1 rail between  | 0.12 mV    | a strip 7.56 um wide feeds 1.20e-6 A/um into a rail of     |
+| straps               |            | 0.135 / 0.44 = 0.307 ohm/um, fed from both ends 50.4 um    |
+|                      |            | apart, i x r x L^2 / 8                                     |
++----------------------+------------+------------------------------------------------------------+
+| via stack, Metal1 to | 1.45 mV    | 6.05e-5 A per crossing (50.4 x 7.56 um) through about 24   |
+| TopMetal1            |            | ohm (four cuts of 20 ohm on each of four levels, one top   |
+|                      |            | cut of 4 ohm)                                              |
++----------------------+------------+------------------------------------------------------------+
+| TopMetal1 strap      | 0.42 mV    | 8.0e-6 A/um into 0.021 / 2.0 = 0.0105 ohm/um, fed at the   |
+| between feeds        |            | assumed pitch of 200 um                                    |
++----------------------+------------+------------------------------------------------------------+
+| total per rail       | 2.0 mV     |                                                            |
++----------------------+------------+------------------------------------------------------------+
+
+The 30 mV limit would be reached at about 15 A. The SRAMs take 7 x 68.9 +
+80.0 + 68.9 + 0.5 x 80.0 = 671 pJ per window event at the typical corner
+(seven line reads, one line write, one ratio-row read and half a ratio-row
+write), which is 86 mW or 71 mA at one event per ``pix_clk`` cycle. Even at 1
+A the estimate gives 2 mV. These are estimates, and the figure that counts is
+the analysed one.
+
+11 Timing budget
+================
+
+11.1 Clocks and margins
+-----------------------
+
+Setup is met at the slow corner (1.08 V, 125 C), and hold at the slow corner
+and at the fast corner (1.32 V, -40 C for the cells and -55 C for the SRAM
+model, which is the only fast SRAM model in the kit). The margins are listed
+below.
+
++------------------------------------+------------------------------------------+----------------------+
+| item                               | ``pix_clk``                              | ``rx_clk``           |
++====================================+==========================================+======================+
+| period in ``func``                 | 7.843 ns                                 | 10.0 ns              |
++------------------------------------+------------------------------------------+----------------------+
+| period in ``shift``                | 40.0 ns                                  | 40.0 ns              |
++------------------------------------+------------------------------------------+----------------------+
+| setup uncertainty                  | 0.235 ns                                 | 0.300 ns             |
++------------------------------------+------------------------------------------+----------------------+
+| hold uncertainty                   | 0.050 ns                                 | 0.050 ns             |
++------------------------------------+------------------------------------------+----------------------+
+| OCV on cells and nets              | 5%, derates 1.05 late and 0.95 early     | the same             |
++------------------------------------+------------------------------------------+----------------------+
+| insertion delay, slow corner       | at most 3.0 ns, SRAM clock pins included | not limited          |
++------------------------------------+------------------------------------------+----------------------+
+| placed slack before tree and       | -0.39 ns or better (5% of the period)    | -0.50 ns or better   |
+| repair                             |                                          |                      |
++------------------------------------+------------------------------------------+----------------------+
+
+Long paths are cut in the RTL until placed timing at the slow corner, with
+scan, clock gates, OCV and uncertainty in, is within 5% of the period.
+
+11.2 Ports
+----------
+
+The external delays of the ports count from the mean clock arrival at the
+block's registers of their clock. They are listed below.
+
++------------------------+-----------+------------------------------+------------------------------------------+
+| ports                  | mode      | external delay               | left inside the block                    |
++========================+===========+==============================+==========================================+
+| ``in_*``               | ``func``  | 4.0 ns max, 0.0 min, from    | 10.0 - 0.300 - 4.0 = 5.70 ns from the    |
+|                        |           | the mean ``rx_clk`` arrival  | pin to the capture register, its setup   |
+|                        |           |                              | included                                 |
++------------------------+-----------+------------------------------+------------------------------------------+
+| ``out_*``              | ``func``  | 3.9 ns max, 0.0 min, from    | 7.843 - 0.235 - 3.9 = 3.71 ns from the   |
+|                        |           | the mean ``pix_clk`` arrival | register's clock to the pin, so about    |
+|                        |           |                              | 3.3 ns after a derated clock to output   |
+|                        |           |                              | of 0.41 ns                               |
++------------------------+-----------+------------------------------+------------------------------------------+
+| ``scan_*``,            | ``func``  | 2.0 ns max, 0.0 min, from    | timed at the functional period, so that  |
+| ``test_mode``          |           | the mean arrival of the      | the chains and the ``scan_en`` tree are  |
+|                        |           | chain's clock                | repaired                                 |
++------------------------+-----------+------------------------------+------------------------------------------+
+| every port             | ``shift`` | 10.0 ns in and out           | 30 ns of the 40 ns period                |
++------------------------+-----------+------------------------------+------------------------------------------+
+
+A port register whose clock arrives after the mean loses the difference. The
+ingress capture registers therefore sit at the west edge and the egress
+registers at the east edge, close to their pins, and the skew of port
+registers is kept small.
+
+11.3 Exceptions
+---------------
+
+The timing exceptions are listed below, each with its reason. There are no
+others.
+
++------------------------+--------------------------+----------------------------------------------+
+| paths                  | constraint               | reason                                       |
++========================+==========================+==============================================+
+| between ``rx_clk`` and | maximum delay 7.843 ns   | only the FIFO words, its Gray pointers and   |
+| ``pix_clk``, both ways | without clock latency,   | the reset releases cross. The pointers pass  |
+|                        | no hold check            | two-stage synchronizers and a word is read   |
+|                        |                          | only after the pointer that covers it, so    |
+|                        |                          | each crossing needs a bound, not a clock     |
+|                        |                          | relation                                     |
++------------------------+--------------------------+----------------------------------------------+
+| from ``pix_rst_n`` and | maximum delay 7.843 ns   | assertion is asynchronous and release passes |
+| ``rx_rst_n``           | without clock latency,   | the reset synchronizers                      |
+|                        | no hold check            |                                              |
++------------------------+--------------------------+----------------------------------------------+
+
+11.4 SRAM read path
+-------------------
+
+The SRAM read is the binding path. The clock to output of the macro is 6.4
+to 6.7 ns at the slow corner, so its data is captured by a register at the
+macro in the next cycle, with no logic between. The budget is derived below,
+with the branches of the SRAMs and of the registers parting 1.0 ns from the
+root and reaching 2.0 and 3.0 ns (planned).
+
+==============================================================  ============
+item                                                            ns
+==============================================================  ============
+period                                                          7.843
+setup uncertainty                                               -0.235
+SRAM clock to ``A_DOUT``, slow corner, 6.70 x 1.05              -7.035
+setup of the capture register (``sg13g2_sdfrbp_1``)             -0.330
+margin with equal clock arrival                                 0.243
+SRAM clock ahead of the register mean                           +0.9 to +1.1
+OCV on the branches beyond their split, 0.05 x (1.0 + 2.0)      -0.150
+margin for the wire from ``A_DOUT`` to the capture register     0.99 to 1.19
+==============================================================  ============
+
+Without the early branch the margin would be 0.24 ns before OCV, and nothing
+after it. The SRAM clock pins are therefore on their own ungated branch,
+which arrives 0.9 to 1.1 ns ahead of the register mean at the slow corner.
+
+11.5 SRAM input hold
+--------------------
+
+The early branch costs hold at the SRAM inputs, which need about 1.0 ns at
+the slow corner. The case of ``A_DIN`` is derived below, for the same branch
+timing.
+
+==============================================================  ================
+item                                                            ns
+==============================================================  ================
+``A_DIN`` hold, slow corner, at the smallest slews              1.05
+hold uncertainty                                                +0.05
+required arrival after the SRAM clock                           1.10
+launching register's clock after the SRAM clock                 0.9 to 1.1
+clock to output of the launching register, 0.294 x 0.95         +0.28
+OCV on the branches beyond their split, 0.05 x (2.0 + 1.0)      -0.15
+slack before hold repair, without wire                          -0.07 to +0.13
+==============================================================  ================
+
+The early branch thus covers most of the hold, and delay cells cover the
+rest. At the fast corner ``A_DIN`` needs 0.41 ns, while the branch lead and
+the clock to output shrink to about 0.36 to 0.44 ns and 0.12 ns, so the slack
+there is near zero and is repaired the same way. Hold is repaired at both
+corners with the SRAM inputs included, and with 0.1 ns of margin on every
+path, which the SRAM inputs need.
+
+11.6 Clock tree
+---------------
+
+The insertion delay on ``pix_clk`` is at most 3.0 ns at the slow corner, the
+SRAM clock pins included. The SRAM branch arrives 0.9 to 1.1 ns ahead of the
+register mean. The root gates of section 8.3 sit about 1.0 ns from the root
+(planned). The tree of ``rx_clk`` serves only the west end of the band.
+
+12 Verification
+===============
+
+12.1 Runs
+---------
+
+A bit-exact reference model is written from the specification, and the
+self-checking testbench compares every egress beat with it. The runs of the
+testbench are listed below.
+
++----------------+------------------------------------------------------------------------------+
+| run            | purpose                                                                      |
++================+==============================================================================+
+| workload       | sustained frames with ``rx_clk`` at 100 MHz, giving the activity for power   |
++----------------+------------------------------------------------------------------------------+
+| throughput     | ``rx_clk`` at the ``pix_clk`` period, several frames with no blanking and no |
+|                | beat lost, printing ``FIGURE pixels_per_cycle``                              |
++----------------+------------------------------------------------------------------------------+
+| idle           | clocks running and no valid beats after traffic, giving the activity for the |
+|                | idle power                                                                   |
++----------------+------------------------------------------------------------------------------+
+| resets         | each domain's reset alone in mid-frame, during the emission and inside a     |
+|                | configuration packet, with a beat in the first cycle after each reset ends   |
++----------------+------------------------------------------------------------------------------+
+| configuration  | packets between frames and in mid-frame, cut short by an early ``in_tlast``, |
+|                | by a pixel beat and by a start of frame, too long, and the defaults after    |
+|                | ``pix_rst_n``                                                                |
++----------------+------------------------------------------------------------------------------+
+| edges          | first and last rows and columns, short and long rows, starts of frame at     |
+|                | beat 0 and in mid-row before the height, frames of four rows and fewer, zero |
+|                | vertical blanking, and line intervals that change within a frame             |
++----------------+------------------------------------------------------------------------------+
+| review         | directed cases of the design review, among them equal states for both rows   |
+|                | of each quad in the geometry of its finding R3                               |
++----------------+------------------------------------------------------------------------------+
+
+12.2 Checks on every run
+------------------------
+
+The latency bounds of section 7 are asserted on every egress pixel of every
+run, the lower one in frames that end at their height or at a start of frame.
+While ``out_tvalid`` is low, ``out_tdata``, ``out_tuser`` and ``out_tlast``
+are checked to be 0.
+
+12.3 Throughput figure
+----------------------
+
+The throughput run prints the line ``FIGURE pixels_per_cycle`` with its
+value. The value is the lowest, over the frames of the run, of the egress
+pixels of a frame divided by the ``pix_clk`` cycles from its first egress
+beat to its last, inclusive. A bubble at a row end or at the last rows of a
+frame therefore shows in it, and it must be 4.0.
+
+12.4 Own checks
+---------------
+
+The targets that sign-off does not measure are checked by the project's own
+scripts, which are listed below. The block is one flat level, so no timing
+across a hierarchy is needed.
+
++------------------+------------------------------------+--------------------------------------------+
+| script           | input                              | passes when                                |
++==================+====================================+============================================+
+| scan shift       | the netlist with stitched chains,  | a pattern shifted into each of the 16      |
+| simulation       | in ``shift`` with both clocks at   | chains leaves its ``scan_out`` after       |
+|                  | 40 ns                              | exactly the chain's length in cycles       |
++------------------+------------------------------------+--------------------------------------------+
+| four-state reset | the RTL and the final netlist in   | from the first ``pix_clk`` edge after the  |
+| check            | the simulator's four-state mode,   | release, no output, no SRAM enable, write  |
+|                  | every register starting unknown,   | or read input and no clock-gate enable is  |
+|                  | both resets asserted and released  | unknown                                    |
+|                  | with the clocks running            |                                            |
++------------------+------------------------------------+--------------------------------------------+
+| floorplan check  | the routed DEF and the flow's      | utilization (section 9.6) is at most 60%   |
+|                  | settings                           | on the base and 65% on the final revision, |
+|                  |                                    | the outline is 1.6 to 1 within 1% and      |
+|                  |                                    | under 7 mm2, every macro has its keep-out  |
+|                  |                                    | and no cell lies in one, pins are on their |
+|                  |                                    | sides (section 9.5), the macro rows and    |
+|                  |                                    | orientations are those of section 9.2, the |
+|                  |                                    | 16 chains keep to section 8.5, signal      |
+|                  |                                    | wires use Metal1 to Metal5 only, and       |
+|                  |                                    | nothing lies on TopMetal2                  |
++------------------+------------------------------------+--------------------------------------------+
+| clock insertion  | the routed design at the slow      | no ``pix_clk`` arrival at a register or    |
+| check            | corner with extracted parasitics   | SRAM clock pin exceeds 3.0 ns, and the     |
+|                  |                                    | SRAM clock pins lead the register mean by  |
+|                  |                                    | 0.9 to 1.1 ns                              |
++------------------+------------------------------------+--------------------------------------------+
+| idle power ratio | the final netlist with extracted   | the standard-cell power of the idle run,   |
+|                  | parasitics at the typical corner,  | macros excluded, is at most 15% of that of |
+|                  | with the activity of the idle run  | the workload run                           |
+|                  | and of the workload run            |                                            |
++------------------+------------------------------------+--------------------------------------------+
+
+A script that cannot run fails. Each script must be seen to fail on a bad
+input before it is relied on, such as a broken chain, a register without
+reset, a pin on the wrong side or an idle activity with every gate open.

@@ -1,0 +1,186 @@
+..
+   ============================================================================
+   design_review.rst : Ouse-HRC review findings and their fixes
+   ============================================================================
+
+######################
+Ouse-HRC design review
+######################
+
+1 Review
+========
+
+The plan of Ouse-HRC was reviewed before any design work, from the
+requirements and the plan alone. Each finding was shown with a concrete
+failing case and its figures, and the plan was then fixed. The specification
+carries every fix, and the numbers in parentheses are its sections.
+
+A finding is rated high where the block loses data or misses a target in
+normal operation, and medium where it fails in a particular case, in an error
+case or in the final revision. A run named in the last column is a run of the
+testbench, and a record is the run record of that flow step.
+
+2 Findings
+==========
+
+The nine findings of the review are listed below.
+
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| finding              | failing case                             | sev.   | fix in the specification               | covered by     |
++======================+==========================================+========+========================================+================+
+| R1 End-of-line flush | With ``rx_clk`` at the ``pix_clk``       | high   | The first two beats of the next row    | run:           |
+| costs two events a   | period and rows back to back, output     |        | act as the two look-ahead events, and  | throughput     |
+| row                  | beats 1,022 and 1,023 need two columns   |        | the missing columns are mirrored from  |                |
+|                      | past the row end. A window that flushes  |        | columns already held. The window       |                |
+|                      | on its own spends 1,026 events on 1,024  |        | advances alone only while the FIFO     |                |
+|                      | beats, the FIFO gains two words a row    |        | holds no beat (4.1).                   |                |
+|                      | and its 16 words, less about four in the |        |                                        |                |
+|                      | synchronizers, overflow after about six  |        |                                        |                |
+|                      | rows. Throughput falls to 4 x 1,024 /    |        |                                        |                |
+|                      | 1,026 = 3.99 pixels per cycle.           |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R2 End-of-frame      | Emitting the last four rows alone takes  | high   | The next frame may start at any time.  | run:           |
+| emission stalls the  | 4 x 1,026 = 4,104 cycles (32.2 us). A    |        | Its row ``j`` goes into the line that  | throughput,    |
+| input                | next frame that starts two line times    |        | emitted row ``H-4+j`` no longer needs, | run: edges     |
+|                      | (20.5 us at 100 MHz) after the last beat |        | and the emission is advanced whenever  |                |
+|                      | loses about 11.7 us of input, some 1,150 |        | the new frame catches up, so it ends   |                |
+|                      | beats beyond the 16 FIFO words. Avoiding |        | before row 4 of the new frame arrives  |                |
+|                      | it needs 32.2 / 10.24 = 3.1 lines of     |        | (4.2). No write waits (6.1).           |                |
+|                      | vertical blanking, which the             |        |                                        |                |
+|                      | requirements do not grant.               |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R3 The two passes    | G is clipped in quad rows ``q-1`` to     | medium | The search reads only quad rows        | run: review    |
+| over a quad see      | ``q+1``, with bluish quads at ``q-2``    |        | ``q-1`` to ``q+1``, which both passes  |                |
+| different rows       | and reddish ones at ``q+2``. In a        |        | hold, so both passes compute the same  |                |
+|                      | nine-row window the even pass holds      |        | state. The ratio row is read in both   |                |
+|                      | ``q-2`` whole and the odd pass ``q+2``,  |        | passes and written in the odd pass     |                |
+|                      | so the two G pixels of one quad are      |        | (2.3, 5.4, 5.6).                       |                |
+|                      | rebuilt from hues a factor of two apart, |        |                                        |                |
+|                      | a maze pattern after demosaicing.        |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R4 The band must     | Utilization over the core less the       | high   | Utilization is taken over the core     | placement      |
+| hold three quarters  | macros gives a 5.70 mm2 core (1.80 /     |        | outside the macros, their gaps and     | record         |
+| of the logic         | 0.60 + 2.70) of 3.02 by 1.89 mm and a    |        | their pin channels, with every cell    |                |
+|                      | band of 2,473 by 580 um (1.43 mm2). The  |        | counted. This gives a core of about    |                |
+|                      | units planned for it need 1.28 mm2 of    |        | 3.18 by 1.98 mm with a 669 um band and |                |
+|                      | cells, 89% of its area. Spread evenly    |        | a 711 um east region. The window sits  |                |
+|                      | over band and east region (2.47 mm2),    |        | at two thirds of the band and the      |                |
+|                      | the cells reach 69% at base and 75%      |        | weighting in the east region (9).      |                |
+|                      | after the final revision, while channels |        |                                        |                |
+|                      | and gaps (0.53 mm2) hold only capture    |        |                                        |                |
+|                      | logic.                                   |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R5 The final         | 8% more logic on a base at exactly 60%   | medium | The outline is fixed from the routed   | freeze record  |
+| revision fits the    | gives 64.8% against 65%. The plan        |        | base at freeze with scan, tree and     |                |
+| outline by 0.2       | allowed 7,000 cells (6.7%) for tree,     |        | repair in. The final revision may add  |                |
+| points               | scan and repair, and counted scan by     |        | 8.3% of cell area (65 / 60 = 1.083),   |                |
+|                      | cells although each scan register is     |        | repair included, and the cell plan     |                |
+|                      | 16.3 um2 larger (68.9 against 52.6 um2). |        | holds 15,000 instances for tree and    |                |
+|                      |                                          |        | repair (9). It may add five cycles of  |                |
+|                      |                                          |        | latency (7).                           |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R6 An SRAM branch    | ``A_DIN`` needs about 1.03 ns of hold at | medium | The SRAM branch arrives 0.9 to 1.1 ns  | clock tree     |
+| 0.6 ns early breaks  | the slow corner, 1.08 ns with the hold   |        | ahead of the register mean at the slow | record         |
+| SRAM input hold      | uncertainty. A launch 0.6 ns after the   |        | corner, and hold is repaired at both   |                |
+|                      | SRAM clock plus 0.38 ns of clock to      |        | corners with the SRAM inputs included  |                |
+|                      | output arrives at 0.98 ns, 0.10 ns short |        | (11).                                  |                |
+|                      | before OCV and about 0.2 ns after. The   |        |                                        |                |
+|                      | plan also took 0.15 ns for the setup of  |        |                                        |                |
+|                      | the capture register, which is 0.33 ns   |        |                                        |                |
+|                      | as a scan register.                      |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R7 A reset of one    | An ``rx_rst_n`` pulse during the         | medium | Each reset reaches the other domain    | run: resets    |
+| domain acts          | end-of-frame emission holds              |        | only through a synchronizer, as a      |                |
+| asynchronously on    | ``out_tvalid`` low through an            |        | synchronous clear. ``out_tvalid``      |                |
+| the other            | asynchronous clear of running            |        | follows ``pix_rst_n`` alone, an        |                |
+|                      | ``pix_clk`` logic, a reset-domain        |        | emission that has started completes, a |                |
+|                      | crossing that sign-off does not judge,   |        | frame cut by ``rx_rst_n`` ends on its  |                |
+|                      | and row ``H-2`` leaves short of its      |        | last complete row, and configuration   |                |
+|                      | 1,024 beats. A ``pix_rst_n`` pulse drops |        | beats are accepted while pixel beats   |                |
+|                      | the packet sent for the next frame,      |        | are dropped (4.5, 8.4).                |                |
+|                      | which then runs on the defaults.         |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R8 New configuration | A packet changes the Bayer phase, and    | medium | The input side loads the values at the | run:           |
+| reaches the old      | the next start of frame is read while    |        | start of frame and the output side at  | configuration  |
+| frame's tail         | the last beats of the old frame are      |        | output row 0 of that frame, so the     |                |
+|                      | still in the 17 cycles of later stages   |        | tail keeps its own. The shadow         |                |
+|                      | (search 4, weighting 6, propagation 2,   |        | registers load only from a complete    |                |
+|                      | reconstruction 4, egress 1), which then  |        | packet (3.2, 3.3).                     |                |
+|                      | use the new phase. A packet cut short is |        |                                        |                |
+|                      | half applied.                            |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R9 A row of the      | A row of 1,030 beats wraps its last six  | medium | The row length is fixed at 1,024       | run: edges     |
+| wrong length         | beats onto columns 0 to 5 of its own     |        | beats. A short row is discarded and    |                |
+| corrupts other rows  | line, which eight later output rows read |        | ends the frame, beats of a long row    |                |
+|                      | in a nine-row window. A row of 1,000     |        | past beat 1,023 are dropped, and every |                |
+|                      | beats gives a short output row and later |        | output row has exactly 1,024 beats (1, |                |
+|                      | marks the 24 stale beats of its line     |        | 4.3).                                  |                |
+|                      | valid.                                   |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+
+3 Further cases
+===============
+
+A second reading of the plan found six further cases. They are listed below,
+and each is fixed in the specification.
+
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| case                 | failing case                             | sev.   | outcome                                | covered by     |
++======================+==========================================+========+========================================+================+
+| F1 A ``pix_clk``     | A ``pix_rst_n`` pulse clears only the    | medium | Fixed. A reset of either domain clears | run: resets    |
+| reset alone replays  | read pointer. The write pointer keeps    |        | both pointers, and neither side uses   |                |
+| old FIFO words       | its place, so the read side takes up to  |        | the FIFO until both are out of reset,  |                |
+|                      | 16 words written before the reset as     |        | so no word written before a reset is   |                |
+|                      | new, and a start of frame among them     |        | read after it (4.5).                   |                |
+|                      | begins a frame of stale rows.            |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| F2 Padding a short   | Padding a row of ``n`` beats takes 1,024 | medium | Fixed. A short row is discarded, the   | run: edges     |
+| row overflows the    | minus ``n`` window events with no input  |        | frame ends on its last complete row,   |                |
+| FIFO                 | beat taken. With the next row following  |        | and pixel beats are dropped until the  |                |
+|                      | at once, the 16 words, less about four   |        | next start of frame. Nothing is padded |                |
+|                      | in the synchronizers, are gone once the  |        | (4.3).                                 |                |
+|                      | row is more than 12 beats short at one   |        |                                        |                |
+|                      | beat per ``pix_clk`` cycle, or 12 /      |        |                                        |                |
+|                      | 0.784 = 15 beats at 100 MHz. The lost    |        |                                        |                |
+|                      | beats corrupt the next row.              |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| F3 The ratio-row     | The quad word holds two 9-bit ratios, 6  | medium | Fixed. Ratios saturate at 8 bits and   | run: review    |
+| word has no room for | bits of confidence and an 8-bit          |        | confidence runs from 0 to 31, so the   |                |
+| the final revision   | gradient, 9 + 9 + 6 + 8 = 32 bits, and   |        | word holds 8 + 8 bits of ratios, 5 of  |                |
+|                      | leaves no field for the luminance gained |        | confidence, 5 of gradient and 6 of     |                |
+|                      | since the clip edge, which the final     |        | gain since the clip edge, the last two |                |
+|                      | revision extrapolates. The word cannot   |        | written as 0 in the base (6.2).        |                |
+|                      | grow, because two quads fill the 64-bit  |        |                                        |                |
+|                      | macro word and the macros are frozen.    |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| F4 An rx reset       | ``rx_rst_n`` does not reach the          | medium | Fixed. Either reset asserted before    | run: resets,   |
+| inside a packet      | configuration decoder, so a first beat   |        | the second beat discards the partial   | run:           |
+| spoils the next      | taken before the reset stays pending.    |        | packet (3.2).                          | configuration  |
+| packet               | The first beat of the next packet, which |        |                                        |                |
+|                      | lacks ``in_tlast``, then makes a         |        |                                        |                |
+|                      | too-long packet, the whole next packet   |        |                                        |                |
+|                      | is ignored up to its ``in_tlast``, and   |        |                                        |                |
+|                      | the next frame runs on old values.       |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| F5 The last four     | At 100 MHz a row takes ``T`` = 1,024 x   | high   | Fixed. The emission starts each row    | run: workload  |
+| rows leave early at  | 10.0 / 7.843 = 1,305.6 cycles, and the   |        | one measured line interval ``T`` after |                |
+| 100 MHz              | emission runs at one column per cycle as |        | the previous one (4.2), and a lower    |                |
+|                      | soon as the frame ends. Row ``H-4+k``    |        | bound of ``4T-(T-1024)-32`` cycles is  |                |
+|                      | starts ``k`` x 281.6 cycles early (``T`` |        | checked on every pixel (7).            |                |
+|                      | minus 1,024 each), and each column       |        |                                        |                |
+|                      | gained 0.275 cycles more, so the last    |        |                                        |                |
+|                      | pixel of row ``H-1`` leaves 3 x 281.6    |        |                                        |                |
+|                      | plus 1,023 x 0.275, or 1,126 cycles      |        |                                        |                |
+|                      | early, and breaks the receiver's         |        |                                        |                |
+|                      | fixed-offset line timing.                |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| F6 The latency       | The budget sums to 28 of 32 cycles       | medium | Fixed. The budget includes the ingress | run: workload, |
+| budget omits the     | without the ingress capture register,    |        | register and sums to 26.9 cycles,      | run:           |
+| ingress register     | one ``rx_clk`` period or 10.0 / 7.843 =  |        | which leaves 5.1, and the final        | throughput     |
+|                      | 1.3 cycles, and counts the two-beat      |        | revision may add at most five (7).     |                |
+|                      | look-ahead as 3 cycles where 2 x 1.275 = |        |                                        |                |
+|                      | 2.6. With the register the base stands   |        |                                        |                |
+|                      | at 29.3 cycles, and the four cycles      |        |                                        |                |
+|                      | offered to the final revision would      |        |                                        |                |
+|                      | reach 33.3.                              |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+

@@ -1,0 +1,352 @@
+..
+   ============================================================================
+   interface.rst : Ouse-HRC ports, streams and configuration
+   ============================================================================
+
+##################
+Ouse-HRC interface
+##################
+
+1 Ports
+=======
+
+Ouse-HRC takes a raw Bayer stream on an AXI4-Stream input clocked by
+``rx_clk`` and returns it, with clipped highlights rebuilt, on an AXI4-Stream
+output clocked by ``pix_clk``. Neither stream has a ready signal.
+Configuration arrives in-band on the input stream, and the block has no other
+register interface. Section numbers given as "spec." below are those of the
+specification, which sets every rule in this document.
+
+The ports are listed below. Every port is a scalar or a packed vector.
+
+===============  ===  =====  ============  =====  ====================================================
+port             dir  width  clock         side   description
+===============  ===  =====  ============  =====  ====================================================
+``in_tdata``     in   48     ``rx_clk``    west   four pixels of one row
+``in_tvalid``    in   1      ``rx_clk``    west   beat valid
+``in_tuser``     in   2      ``rx_clk``    west   bit 0 start of frame, bit 1 configuration beat
+``in_tlast``     in   1      ``rx_clk``    west   last beat of a row or of a configuration packet
+``out_tdata``    out  48     ``pix_clk``   east   four pixels of one row, in input order
+``out_tvalid``   out  1      ``pix_clk``   east   beat valid
+``out_tuser``    out  5      ``pix_clk``   east   bit 0 start of frame, bits 4:1 reconstructed flags
+``out_tlast``    out  1      ``pix_clk``   east   last beat of a row
+``pix_clk``      in   1                    north  core clock, 127.5 MHz
+``rx_clk``       in   1                    north  receiver clock, 100 MHz, asynchronous to ``pix_clk``
+``pix_rst_n``    in   1      asynchronous  north  reset of the ``pix_clk`` domain, active low
+``rx_rst_n``     in   1      asynchronous  north  reset of the ``rx_clk`` domain, active low
+``scan_en``      in   1      both          north  scan shift enable
+``test_mode``    in   1      static        north  test mode
+``scan_in``      in   16     both          north  scan chain inputs, bit 0 on ``rx_clk``, bits 15:1 on
+                                                  ``pix_clk``
+``scan_out``     out  16     both          north  scan chain outputs, bit 0 on ``rx_clk``, bits 15:1
+                                                  on ``pix_clk``
+===============  ===  =====  ============  =====  ====================================================
+
+``scan_en`` and ``test_mode`` are 0 in functional mode. Their use in test and
+the clocks of the scan chains are given in section 8 of the specification.
+Both resets are asserted asynchronously and released in their own domain
+(section 5).
+
+2 Beats and packets
+===================
+
+2.1 Pixel beats
+---------------
+
+A pixel beat carries four horizontally adjacent pixels of one row (see
+section 2.1 of the specification). A row has 1,024 beats, and beat ``b``
+holds columns ``4b`` to ``4b+3``. The pixels are placed in ``in_tdata`` as
+listed below.
+
+=====  ========================================
+bits   content
+=====  ========================================
+11:0   pixel 0, the leftmost, at column ``4b``
+23:12  pixel 1, at column ``4b+1``
+35:24  pixel 2, at column ``4b+2``
+47:36  pixel 3, at column ``4b+3``
+=====  ========================================
+
+The kind of each beat is given by ``in_tuser``, as listed below.
+
+============  ==================================
+``in_tuser``  beat
+============  ==================================
+00            pixel beat
+01            pixel beat that starts a frame
+10            configuration beat
+11            configuration beat, bit 0 ignored
+============  ==================================
+
+The first beat of a frame carries ``in_tuser[0]``, and the last beat of every
+row (beat 1,023) carries ``in_tlast``. The channel of each pixel follows from
+its row, its column and the configured Bayer phase (see section 2.2 of the
+specification).
+
+2.2 Configuration packets
+-------------------------
+
+A configuration packet is exactly two configuration beats, the second with
+``in_tlast`` (see section 3.1 of the specification). Packets may arrive
+between or within frames. The fields are listed below.
+
+====  =====  ==========  ===========================================  =======
+beat  bits   field       meaning                                      default
+====  =====  ==========  ===========================================  =======
+0     11:0   ``thr_r``   clip threshold of the R channel              4095
+0     23:12  ``thr_g``   clip threshold of both G channels            4095
+0     35:24  ``thr_b``   clip threshold of the B channel              4095
+0     47:36  ``height``  rows per frame, values below 4 act as 4      3072
+1     4:0    ``decay``   confidence lost per quad of propagation      2
+1     9:5    ``desat``   desaturation strength                        16
+1     11:10  ``phase``   Bayer phase, 0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR  0
+1     47:12              reserved, ignored
+====  =====  ==========  ===========================================  =======
+
+A packet is accepted only when it is complete, which is a first beat without
+``in_tlast`` followed directly, among the beats of the stream and whatever the
+gap in time, by a second beat with ``in_tlast``. An accepted packet is copied
+into the shadow registers. A packet is discarded, and the shadow registers
+keep their values, in each of these cases (see section 3.2 of the
+specification):
+
+* the first beat carries ``in_tlast`` (cut short),
+* a pixel beat arrives between the two beats,
+* the second beat lacks ``in_tlast`` (too long), and configuration beats are
+  then ignored up to and including the next one with ``in_tlast``,
+* ``rx_rst_n`` or ``pix_rst_n`` is asserted before the second beat.
+
+The input side loads thresholds, height and phase from the shadow registers
+at each start of frame. The output side loads decay, desaturation strength
+and phase when output row 0 of that frame starts. A packet that completes
+during a frame therefore applies to the next frame, and the tail of a frame
+keeps its own values (see section 3.3 of the specification). After
+``pix_rst_n`` every copy holds the defaults.
+
+2.3 Output beats
+----------------
+
+``out_tdata`` has the layout of ``in_tdata``, and output row ``r`` of a frame
+carries input row ``r`` in the same column order. A pixel that is not
+reconstructed leaves with its input value. The bits of ``out_tuser`` are
+listed below.
+
+===  ================================================
+bit  meaning
+===  ================================================
+0    start of frame, set on beat 0 of output row 0
+1    pixel 0 was reconstructed
+2    pixel 1 was reconstructed
+3    pixel 2 was reconstructed
+4    pixel 3 was reconstructed
+===  ================================================
+
+``out_tlast`` is set on beat 1,023 of every output row. Every output row has
+exactly 1,024 beats (see section 1 of the specification). A frame that ends
+with ``H`` complete rows, ``H`` at least 4, produces output rows 0 to ``H-1``,
+and a frame with fewer rows produces none (see section 4.4 of the
+specification). The reconstructed flag and the value of each pixel are
+defined in section 5.7 of the specification.
+
+3 Stream timing
+===============
+
+3.1 Ingress
+-----------
+
+A beat is taken at each rising edge of ``rx_clk`` at which ``in_tvalid`` is
+high. The other inputs are ignored while ``in_tvalid`` is low. The block
+accepts one beat in every ``pix_clk`` cycle at all times, so a sender at one
+beat per ``rx_clk`` cycle can never overrun it while ``rx_clk`` is no faster
+than ``pix_clk`` (see section 1 of the specification). Beats may be spaced
+freely, within a row, between rows, between the two beats of a packet and
+between frames. The next frame may start directly after the last row of a
+frame, with no blanking (see section 4.2 of the specification).
+
+3.2 Egress
+----------
+
+The output carries at most one beat in each ``pix_clk`` cycle, marked by
+``out_tvalid``. There is no ready signal, so the receiver must take every
+beat. While ``out_tvalid`` is low, ``out_tdata``, ``out_tuser`` and
+``out_tlast`` are 0 (see section 7 of the specification).
+
+An output row leaves while the input row four rows later arrives. When a
+frame ends, its last four output rows are emitted on their own. The emission
+reads one column per cycle, starts one line interval ``T`` after the first
+beat of the last row, and starts each further row ``T`` cycles after the
+previous one. ``T`` is the number of ``pix_clk`` cycles between the first
+beats of the last two rows of the frame, saturated at 65,535, and it is 1,024
+after ``pix_rst_n`` until two rows of one frame have arrived (see section 4.2
+of the specification).
+
+3.3 Rows, frames and errors
+---------------------------
+
+A frame has ``height`` rows. The events that end a frame and their outcomes
+are listed below. In the error cases ``H`` is the number of complete rows
+received, and the emission of the remaining output rows starts at once,
+continuing from the last column already output.
+
++--------------------------------+------------------------------------------------------+-------+
+| event                          | outcome                                              | spec. |
++================================+======================================================+=======+
+| last row (row ``height-1``)    | the frame ends and output rows ``H-4`` to ``H-1``    | 4.2   |
+| ends                           | are emitted, paced by ``T``                          |       |
++--------------------------------+------------------------------------------------------+-------+
+| start of frame at beat 0       | the frame ends after its complete rows, and the beat | 4.3   |
+| before row ``height-1`` has    | starts the new frame                                 |       |
+| ended                          |                                                      |       |
++--------------------------------+------------------------------------------------------+-------+
+| start of frame in the middle   | the partial row is discarded, the frame ends, and    | 4.3   |
+| of a row                       | the beat starts the new frame                        |       |
++--------------------------------+------------------------------------------------------+-------+
+| ``in_tlast`` before beat 1,023 | the row is discarded and the frame ends. Pixel beats | 4.3   |
+| (short row)                    | are dropped until the next start of frame            |       |
++--------------------------------+------------------------------------------------------+-------+
+| no ``in_tlast`` on beat 1,023  | the row is kept, and further beats are dropped up to | 4.3   |
+| (long row)                     | and including the one with ``in_tlast``              |       |
++--------------------------------+------------------------------------------------------+-------+
+| ``rx_rst_n`` asserted during a | the partial row is discarded and the frame ends on   | 4.3   |
+| frame                          | the last complete row                                |       |
++--------------------------------+------------------------------------------------------+-------+
+| pixel beat outside a frame     | dropped                                              | 4.3   |
++--------------------------------+------------------------------------------------------+-------+
+| frame ends with fewer than     | no output, and the next frame reuses the rows that   | 4.4   |
+| four complete rows             | it wrote                                             |       |
++--------------------------------+------------------------------------------------------+-------+
+
+4 Latency
+=========
+
+Each egress pixel leaves within the bounds listed below, counted from the
+ingress beat that carried it (see section 7 of the specification). The line
+interval ``T`` is the time between the first beats of consecutive input rows.
+
+=====  ==================================================================
+bound  cycles of ``pix_clk`` from the ingress beat to the egress pixel
+=====  ==================================================================
+upper  at most ``4T + 32``, for every egress pixel
+lower  at least ``4T - (T - 1024) - 32 = 3T + 992``, in a frame that ends
+       at its height or at a start of frame
+=====  ==================================================================
+
+The lower bound keeps the emitted rows at the end of a frame at the offset of
+all other rows, within one line's blanking. The error cases of section 3.3,
+other than an early start of frame, emit their remaining rows at once and are
+held to the upper bound only. The stages of the block take 26.9 cycles beyond
+the four-line offset, and the final revision may add at most five.
+
+5 Resets
+========
+
+Each reset input is asserted asynchronously and released synchronously in its
+own domain (see section 4.5 of the specification). The effect of each reset
+at the ports is listed below.
+
++---------------+------------------------------------------------------------------------------+
+| reset         | effect seen at the ports                                                     |
++===============+==============================================================================+
+| ``rx_rst_n``  | A partial configuration packet is discarded. A frame in progress ends on its |
+|               | last complete row and its remaining rows are emitted, so ``out_tvalid`` and  |
+|               | the output continue. Pixel beats are dropped until the next start of frame,  |
+|               | and configuration beats are accepted. The configuration values are kept.     |
++---------------+------------------------------------------------------------------------------+
+| ``pix_rst_n`` | ``out_tvalid`` falls at once and stays low, and the other outputs are 0. No  |
+|               | frame or emission remains, the configuration returns to its defaults and     |
+|               | ``T`` to 1,024. Pixel beats are dropped until the next start of frame.       |
++---------------+------------------------------------------------------------------------------+
+| either        | The crossing FIFO is emptied, so no beat written before the reset leaves the |
+|               | block after it. No beat is accepted while either domain is in reset.         |
++---------------+------------------------------------------------------------------------------+
+
+A beat is taken only once both resets have been released and synchronized
+into ``rx_clk``. The first edge at which a beat can be taken after each reset
+is listed below, and both conditions must hold.
+
++----------------------+-----------------------------------------------------------------------+
+| reset released       | first ``rx_clk`` edge at which a beat can be taken                    |
++======================+=======================================================================+
+| ``rx_rst_n`` rises   | the third rising edge of ``rx_clk`` after the rise                    |
++----------------------+-----------------------------------------------------------------------+
+| ``pix_rst_n`` rises  | the third rising edge of ``rx_clk`` after the ``pix_clk`` reset       |
+|                      | synchronizer releases, which is at the second rising edge of          |
+|                      | ``pix_clk`` after the rise                                            |
++----------------------+-----------------------------------------------------------------------+
+
+A beat sampled at the first or second rising edge of ``rx_clk`` after either
+reset ends is therefore dropped, and so is a configuration beat. A start of
+frame that is dropped leaves the pixel beats after it dropped too, until the
+next start of frame.
+
+6 Requests that meet
+====================
+
+The cases in which two requests meet on one resource or one field are listed
+below, with their outcome. The last column gives the section of the
+specification that sets it. Where the order of two events is free, the
+outcome says so.
+
++----------------------------+------------------------------------------------------------+----------+
+| requests that meet         | outcome                                                    | spec.    |
++============================+============================================================+==========+
+| a configuration packet     | The new values apply to that frame. The input side loads   | 3.3      |
+| completes, then a start of | thresholds, height and phase at its start of frame, and    |          |
+| frame follows              | the output side loads decay, desaturation strength and     |          |
+|                            | phase when its output row 0 starts.                        |          |
++----------------------------+------------------------------------------------------------+----------+
+| a configuration packet     | The values apply to the next frame. The frame in progress, | 3.3      |
+| completes during a frame   | including its emitted tail, keeps its own values.          |          |
++----------------------------+------------------------------------------------------------+----------+
+| a start of frame arrives   | The start of frame is a pixel beat, so the packet is       | 3.2      |
+| between the two beats of a | discarded and the shadow registers keep their values. The  |          |
+| packet                     | new frame starts with them.                                |          |
++----------------------------+------------------------------------------------------------+----------+
+| the emission of one frame  | The emission of rows ``H-4`` to ``H-1`` and the first four | 3.3, 4.2 |
+| and the input of the next  | rows of the next frame proceed together. The old tail      |          |
+|                            | keeps its own configuration.                               |          |
++----------------------------+------------------------------------------------------------+----------+
+| line buffers: the write of | The row is written to the line that held row ``R-8``,      | 4.1, 6.1 |
+| the incoming row and the   | which no read of that event needs. Every macro sees at     |          |
+| seven reads of an event    | most one access in a cycle and no write waits.             |          |
++----------------------------+------------------------------------------------------------+----------+
+| line buffers: the          | Row ``j`` of the new frame is written into the line that   | 4.2, 6.1 |
+| end-of-frame emission and  | emitted row ``H-4+j`` no longer needs. Whenever a beat of  |          |
+| the writes of the new      | the new frame is written at a point that the emission has  |          |
+| frame                      | not yet passed, the emission advances one extra column in  |          |
+|                            | that cycle, and it completes before row 4 of the new frame |          |
+|                            | arrives.                                                   |          |
++----------------------------+------------------------------------------------------------+----------+
+| ratio row: a queued state  | The read is made. The write waits, in a queue of at most   | 6.2      |
+| write and the read of an   | four words, for the first cycle in which its bank is not   |          |
+| event                      | being read. A column is written after the odd pass has     |          |
+|                            | read it and before the next quad row reads it.             |          |
++----------------------------+------------------------------------------------------------+----------+
+| ``rx_rst_n`` and           | Either reset may be asserted or released first. The FIFO   | 4.5      |
+| ``pix_rst_n`` asserted     | is emptied and stays idle until both sides are out of      |          |
+| together                   | reset, and the first beat is taken at the later of the two |          |
+|                            | points in section 5. The ``pix_clk`` side ends in its      |          |
+|                            | reset state, with no frame or emission and the             |          |
+|                            | configuration at its defaults.                             |          |
++----------------------------+------------------------------------------------------------+----------+
+| a reset and a              | A packet is discarded when ``rx_rst_n`` or ``pix_rst_n``   | 3.2,     |
+| configuration packet in    | is asserted before its second beat. Either reset empties   | 3.3, 4.5 |
+| progress                   | the crossing FIFO, so a beat still in it is lost and its   |          |
+|                            | packet is incomplete. After ``rx_rst_n`` the shadow        |          |
+|                            | registers keep their values, and after ``pix_rst_n`` they  |          |
+|                            | hold the defaults.                                         |          |
++----------------------------+------------------------------------------------------------+----------+
+| a reset and a frame in     | ``rx_rst_n`` ends the frame on its last complete row and   | 4.3, 4.5 |
+| progress                   | its remaining rows are emitted. ``pix_rst_n`` ends all     |          |
+|                            | output at once, so an output row in progress stops short   |          |
+|                            | of its 1,024 beats.                                        |          |
++----------------------------+------------------------------------------------------------+----------+
+| the end of a reset and a   | A beat in the first ``rx_clk`` cycle after either reset    | 4.5      |
+| beat                       | ends is dropped, a configuration beat too. A dropped start |          |
+|                            | of frame leaves the pixel beats after it dropped until the |          |
+|                            | next start of frame.                                       |          |
++----------------------------+------------------------------------------------------------+----------+
+| a configuration packet     | Configuration beats may arrive within a frame and are      | 3.1      |
+| inside a row               | never pixel beats, so they do not count among the 1,024    |          |
+|                            | beats of the row.                                          |          |
++----------------------------+------------------------------------------------------------+----------+
