@@ -53,14 +53,15 @@ package hrc_pkg;
   // ---------------------------------------------------------------------------
   // Pipeline depths in pix_clk cycles
   // ---------------------------------------------------------------------------
-  localparam int WINDOW_LATENCY      = 2;
-  localparam int SEARCH_LATENCY      = 2;
-  localparam int WEIGHT_LATENCY      = 6;
-  localparam int PROPAGATE_LATENCY   = 2;
-  localparam int RECONSTRUCT_LATENCY = 3;
-  localparam int EGRESS_LATENCY      = 1;
-  localparam int RATIO_READ_AHEAD    = 2;
-  localparam int MAX_DIRECTIONS      = 12;
+  localparam int SEARCH_LATENCY    = 2;
+  localparam int WEIGHT_LATENCY    = 6;
+  localparam int PROPAGATE_LATENCY = 2;
+  localparam int RATIO_READ_AHEAD  = 2;
+
+  // ---------------------------------------------------------------------------
+  // Search
+  // ---------------------------------------------------------------------------
+  localparam int MAX_DIRECTIONS = 12;
 
   // ---------------------------------------------------------------------------
   // Beat descriptors after the window
@@ -128,5 +129,14 @@ package hrc_pkg;
     logic [7:0] bg;
     logic [7:0] rg;
   } ratio_word_t;
+
+  // ---------------------------------------------------------------------------
+  // Ingress stream word
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic        last;
+    logic [1:0]  user;
+    logic [47:0] data;
+  } stream_t;
 
 endpackage

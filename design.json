@@ -1,0 +1,86 @@
+{
+  "top": "ouse_hrc",
+  "files": [
+    "rtl/hrc_pkg.sv",
+    "rtl/hrc_sync.sv",
+    "rtl/hrc_reset_sync.sv",
+    "rtl/hrc_clock_gate.sv",
+    "rtl/hrc_sram_512x64.sv",
+    "rtl/hrc_ingress.sv",
+    "rtl/hrc_cdc_fifo.sv",
+    "rtl/hrc_config.sv",
+    "rtl/hrc_control.sv",
+    "rtl/hrc_clip.sv",
+    "rtl/hrc_linebuf.sv",
+    "rtl/hrc_window.sv",
+    "rtl/hrc_search.sv",
+    "rtl/hrc_weight.sv",
+    "rtl/hrc_propagate.sv",
+    "rtl/hrc_reconstruct.sv",
+    "rtl/hrc_egress.sv",
+    "rtl/ouse_hrc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "pix_clk",
+      "period_ns": 7.843,
+      "target_ns": 7.843
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ouse_hrc_tb",
+    "files": [
+      "tb/hrc_tb_driver.sv",
+      "tb/hrc_tb_monitor.sv",
+      "tb/ouse_hrc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +rx_ns=10.0 +busy",
+      "+test=throughput +rx_at_pix +ppc"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/hrc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ouse_hrc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
