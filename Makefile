@@ -8,7 +8,7 @@ OUT         := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all cases model-test bench mutants coverage early eqcheck ci signoff views clean
+.PHONY: all cases cases-check model-test bench bench-ci mutants coverage early ci signoff clean
 
 all: place
 
@@ -19,6 +19,10 @@ all: place
 cases:
 	python3 tests/gen_cases.py
 
+# The committed cases must be what the generator writes now
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
 model-test:
 	python3 -m pytest -q model
 
@@ -28,6 +32,9 @@ model-test:
 
 bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(OUT)/bench
+
+bench-ci:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(OUT)/ci
 
 mutants:
 	signoff run $(SIGNOFF_CFG) --only mutants --out $(OUT)/mutants
@@ -41,6 +48,22 @@ coverage:
 
 early: $(FLOW_DIR)/ouse_hrc_placed.def
 	signoff run $(SIGNOFF_CFG) --early $< --out $(OUT)/early
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+CI_STEPS = model-test cases-check bench-ci place check-floorplan check-floorplan-bad early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Whole sign-off

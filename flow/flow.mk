@@ -1,0 +1,134 @@
+# ==============================================================================
+# flow.mk    Synthesis and layout of ouse_hrc, stage by stage
+# ==============================================================================
+
+PROJECT_DIR ?= $(CURDIR)
+include $(PROJECT_DIR)/tools/tools.mk
+
+# The including Makefile keeps its own default goal
+flow_default_goal := $(.DEFAULT_GOAL)
+
+export PROJECT_DIR
+export NUM_CORES = 8
+
+FLOW_DIR    = $(PROJECT_DIR)/build/flow
+RESULTS     = $(FLOW_DIR)/results/ihp-sg13g2/ouse_hrc/base
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+
+# RTL in the order that design.json lists it, with paths from its folder
+design_field = $(shell python3 -c 'import json, os, sys; root = os.path.dirname(os.path.abspath(sys.argv[1])); \
+    print(" ".join(os.path.join(root, f) for f in json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
+    $(DESIGN_JSON) $(1) 2>/dev/null)
+export RTL_FILES        := $(call design_field,files)
+export RTL_INCLUDE_DIRS := $(call design_field,inc)
+
+# The stock flow runs each stage unconditionally here, and this file decides
+# what is stale. Synthesis outputs are marked old, so that no stage of the
+# stock flow ever starts its own synthesis.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad
+
+synth:     $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place:     $(RESULTS)/3_place.odb $(FLOW_DIR)/ouse_hrc_placed.def
+cts:       $(RESULTS)/4_cts.odb
+route:     $(RESULTS)/5_route.odb
+final:     $(FLOW_DIR)/ouse_hrc_final.def $(FLOW_DIR)/ouse_hrc_final.gds
+
+# ------------------------------------------------------------------------------
+# SRAM views
+# ------------------------------------------------------------------------------
+
+# The kit's SRAM views give A_DOUT a capacitance limit of 6.4e-14 in a library
+# whose unit is the picofarad, which no net can meet. The flow reads copies
+# that hold the same 64 fF in picofarads, the end of the load tables.
+export SRAM_VIEWS = $(FLOW_DIR)/kit
+SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
+    $(SRAM_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
+
+$(SRAM_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.tmp
+	grep -q 'max_capacitance : 0.064' $@.tmp && mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_DIR         = $(FLOW_DIR)/synth
+export SYNTH_NETLIST     = $(SYNTH_DIR)/ouse_hrc.v
+export SYNTH_STAGES_DIR  = $(SYNTH_DIR)/stages
+export SYNTH_REPORTS_DIR = $(SYNTH_DIR)/reports
+
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(PROJECT_DIR)/constraints/ouse_hrc.sdc $(SRAM_LIBS)
+	@test -n "$(RTL_FILES)" || { echo "No RTL files in $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(SYNTH_STAGES_DIR) && mkdir -p $(SYNTH_STAGES_DIR) $(SYNTH_REPORTS_DIR)
+	$(ORFS) print-DESIGN_NAME print-SDC_FILE print-SLOW_LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	    | sed -n 's/^\([A-Z_]*\): \(.*\)/export \1="\2"/p' > $(SYNTH_DIR)/kit.sh
+	. $(SYNTH_DIR)/kit.sh && $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(PROJECT_DIR)/constraints/ouse_hrc.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# ------------------------------------------------------------------------------
+# Floorplan, macros, pins, scan swap and power grid
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/, \
+    config.mk floorplan.tcl scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl pdn.tcl)
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
+	$(ORFS) do-floorplan
+
+# ------------------------------------------------------------------------------
+# Placement and scan stitching
+# ------------------------------------------------------------------------------
+
+PLACE_HOOKS = $(PROJECT_DIR)/flow/scan_stitch.tcl $(POST_DETAIL_PLACE_TCL)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+	$(ORFS) do-place
+
+$(FLOW_DIR)/ouse_hrc_placed.def: $(RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl \
+	    > $(FLOW_DIR)/logs/write_placed_def.log 2>&1
+
+check-floorplan: $(FLOW_DIR)/ouse_hrc_placed.def
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $< --flow $(PROJECT_DIR)/flow
+
+# A placement that breaks the floorplan must be refused (exit status 1)
+check-floorplan-bad:
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(PROJECT_DIR)/tests/cases/floorplan_bad/placed.def \
+	    --flow $(PROJECT_DIR)/flow; test $$? -eq 1
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(PROJECT_DIR)/flow/cts.tcl
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Sign-off reads the final layout under these names
+$(FLOW_DIR)/ouse_hrc_final.def: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.def $@
+
+$(FLOW_DIR)/ouse_hrc_final.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+.DEFAULT_GOAL := $(flow_default_goal)

@@ -1,0 +1,68 @@
+# ==============================================================================
+# ouse_hrc.toml    Sign-off configuration of the Ouse-HRC block
+# ==============================================================================
+
+include = "signoff/ouse_hrc.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/ouse_hrc.v"
+def   = "build/flow/ouse_hrc_final.def"
+gds   = "build/flow/ouse_hrc_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_fifo.write_gray*"]
+reason = "Gray write pointer, into the read side through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_fifo.write_active*"]
+reason = "write side out of reset, into the read side, where it clears the read pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_fifo.words*"]
+reason = "FIFO words held in flip-flops, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pix_rst_n", "rx_rst_n"]
+modes  = ["func"]
+reason = "resets assert asynchronously and are released through hrc_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["pix_rst_n", "rx_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while the chains shift"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement, where the RTL ties scan_out low"
