@@ -59,8 +59,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +rx_ns=10.0 +busy",
-      "+test=throughput +rx_at_pix +ppc"
+      "+test=workload +rx_ns=10 +row_blank=32 +frame_blank=320 +busy",
+      "+test=throughput +rx_at_pix +row_blank=0 +frame_blank=0 +ppc",
+      "+test=idle +rx_ns=10 +row_blank=32 +frame_blank=320 +idle_ns=20000",
+      "+test=reset_rx +rx_ns=10 +row_blank=24 +frame_blank=200",
+      "+test=reset_pix +rx_ns=10 +row_blank=24 +frame_blank=200",
+      "+test=configuration +rx_ns=10 +row_blank=16 +frame_blank=100",
+      "+test=edges +rx_ns=10 +row_blank=8 +frame_blank=0",
+      "+test=review +rx_ns=10 +row_blank=16 +frame_blank=40"
     ]
   },
   "spec": "doc/spec.rst",
