@@ -5,7 +5,7 @@
 module ouse_hrc
   import hrc_pkg::*;
 #(
-  parameter int NUM_DIRECTIONS = 8
+  parameter int NUM_DIRECTIONS = 12
 )(
   // Ingress stream
   input  logic        rx_clk,

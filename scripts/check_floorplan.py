@@ -234,6 +234,52 @@ def check_utilization(design, sizes, macros, core, limit, report):
                 f"at most {limit:g}%", utilization <= limit)
 
 
+def report_regions(design, sizes, macros, core):
+    middle = (core[1] + core[3]) / 2
+    north = [b for b in macros.values() if (b[1] + b[3]) / 2 > middle]
+    south = [b for b in macros.values() if (b[1] + b[3]) / 2 <= middle]
+    if not north or not south:
+        raise Unreadable("the macros do not form two stacks")
+    stack_right = max(b[2] for b in macros.values())
+    north_rows = sorted({b[1] for b in north}, reverse=True)
+    south_rows = sorted({b[1] for b in south})
+    height = north[0][3] - north[0][1]
+
+    # Channels lie between the two outer rows of each stack
+    channel_north = (core[0], north_rows[1] + height, stack_right, north_rows[0])
+    channel_south = (core[0], south_rows[0] + height, stack_right, south_rows[1])
+    band = (core[0], max(south_rows) + height, stack_right, min(north_rows))
+    east = (stack_right, core[1], core[2], core[3])
+    regions = {"band": band, "east region": east, "channel CN": channel_north, "channel CS": channel_south}
+
+    def area_of(box):
+        return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+    free = {name: area_of(box) for name, box in regions.items()}
+    stacks = [(core[0], min(b[1] for b in boxes), stack_right, max(b[3] for b in boxes)) for boxes in (north, south)]
+    macro_area = sum(area_of(b) for b in macros.values())
+    free["gaps"] = sum(area_of(b) for b in stacks) - macro_area - free["channel CN"] - free["channel CS"]
+
+    used = defaultdict(float)
+    for master, location in design["components"].values():
+        if master == SRAM or master.startswith(NOT_COUNTED) or location is None:
+            continue
+        width, length = sizes[master]
+        x, y = location[0] + width / 2, location[1] + length / 2
+        place = "gaps"
+        for name, box in regions.items():
+            if box[0] <= x < box[2] and box[1] <= y < box[3]:
+                place = name
+                break
+        used[place] += width * length
+
+    print()
+    print(f"{'region':12} {'free mm2':>9} {'cells mm2':>10} {'density':>8}")
+    for name in ("band", "east region", "channel CN", "channel CS", "gaps"):
+        density = 100.0 * used[name] / free[name] if free[name] > 0 else 0.0
+        print(f"{name:12} {free[name] / 1e6:9.3f} {used[name] / 1e6:10.3f} {density:7.1f}%")
+
+
 def check_pins(design, macros, core, report):
     lx, ly, ux, uy = design["die"]
     middle = (core[1] + core[3]) / 2
@@ -401,6 +447,7 @@ def main():
         check_pins(design, macros, core, report)
         check_scan(design, report)
         check_layers(design, settings, report)
+        report_regions(design, sizes, macros, core)
     except (Unreadable, KeyError) as error:
         print(f"check_floorplan: cannot run: {error}")
         return 2
