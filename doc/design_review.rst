@@ -76,7 +76,7 @@ The nine findings of the review are listed below.
 | points               | scan and repair, and counted scan by     |        | 8.3% of cell area (65 / 60 = 1.083),   |                |
 |                      | cells although each scan register is     |        | repair included, and the cell plan     |                |
 |                      | 16.3 um2 larger (68.9 against 52.6 um2). |        | holds 15,000 instances for tree and    |                |
-|                      |                                          |        | repair (9). It may add five cycles of  |                |
+|                      |                                          |        | repair (9). It may add four cycles of  |                |
 |                      |                                          |        | latency (7).                           |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 | R6 An SRAM branch    | ``A_DIN`` needs about 1.03 ns of hold at | medium | The SRAM branch arrives 0.9 to 1.1 ns  | clock tree     |
@@ -175,9 +175,9 @@ and each is fixed in the specification.
 |                      | fixed-offset line timing.                |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 | F6 The latency       | The budget sums to 28 of 32 cycles       | medium | Fixed. The budget includes the ingress | run: workload, |
-| budget omits the     | without the ingress capture register,    |        | register and sums to 26.9 cycles,      | run:           |
-| ingress register     | one ``rx_clk`` period or 10.0 / 7.843 =  |        | which leaves 5.1, and the final        | throughput     |
-|                      | 1.3 cycles, and counts the two-beat      |        | revision may add at most five (7).     |                |
+| budget omits the     | without the ingress capture register,    |        | register and sums to 27.9 cycles,      | run:           |
+| ingress register     | one ``rx_clk`` period or 10.0 / 7.843 =  |        | which leaves 4.1, and the final        | throughput     |
+|                      | 1.3 cycles, and counts the two-beat      |        | revision may add at most four (7).     |                |
 |                      | look-ahead as 3 cycles where 2 x 1.275 = |        |                                        |                |
 |                      | 2.6. With the register the base stands   |        |                                        |                |
 |                      | at 29.3 cycles, and the four cycles      |        |                                        |                |

@@ -454,8 +454,8 @@ at a start of frame, each egress pixel also leaves no earlier than
 ``4T - (T - 1024) - 32`` cycles after its ingress beat, so the emitted rows at
 the end of the frame keep the offset of all other rows within one line's
 blanking. The error cases of section 4.3 other than an early start of frame
-emit their remaining rows at once. While
-``out_tvalid`` is low, ``out_tdata``, ``out_tuser`` and ``out_tlast`` are 0. The latency budget beyond the four-line
+emit their remaining rows at once. While ``out_tvalid`` is low, ``out_tdata``,
+``out_tuser`` and ``out_tlast`` are 0. The latency budget beyond the four-line
 offset is derived below, in ``pix_clk`` cycles.
 
 =============================================  ======
@@ -464,7 +464,7 @@ stage                                          cycles
 ingress capture register (one ``rx_clk``)      1.3
 crossing FIFO, write to read                   4
 FIFO output register and clip flag             1
-line-buffer read and capture                   2
+line-buffer read, capture and row select       3
 look-ahead of two beats at the receiver rate   2.6
 window entry and logarithm                     1
 quad records and directional search            3
@@ -472,10 +472,10 @@ weighting and normalization                    6
 propagation                                    2
 reconstruction and desaturation                3
 egress register                                1
-total, against 32                              26.9
+total, against 32                              27.9
 =============================================  ======
 
-The final revision may add at most five cycles to these stages.
+The final revision may add at most four cycles to these stages.
 
 8 Clocks, resets and modes
 ==========================

@@ -163,19 +163,42 @@ module hrc_linebuf
 
   // Mirrored rows. Bits 15:13 of each pixel are written as zero and are not
   // carried, which leaves their capture registers unloaded.
+  logic [6:0][63:0] selected_rows;
+
   always_comb begin
     for (int window_row = 0; window_row < WINDOW_ROWS; window_row++) begin
-      event_rows[window_row] = rotated[window_row] & PIXEL_BITS;
+      selected_rows[window_row] = rotated[window_row] & PIXEL_BITS;
       for (int source = 0; source < WINDOW_ROWS; source++) begin
         if (source_allowed(window_row, 3'(source)) && stage_source[1][window_row] == 3'(source))
-          event_rows[window_row] = rotated[source] & PIXEL_BITS;
+          selected_rows[window_row] = rotated[source] & PIXEL_BITS;
       end
     end
   end
 
-  assign event_valid = stage_valid[1];
-  assign event_read  = stage_read[1];
-  assign event_info  = stage_info[1];
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
+  // The selected rows are registered here, because the bank select, rotation
+  // and mirror copy together with the window's own entry logic missed the
+  // period by about 1 ns on the wires from the macro stacks to the band.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+      event_read  <= 1'b0;
+      event_info  <= '0;
+    end
+    else begin
+      event_valid <= stage_valid[1];
+      event_read  <= stage_read[1];
+      if (stage_valid[1])
+        event_info <= stage_info[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[1])
+      event_rows <= selected_rows;
+  end
 
   // ---------------------------------------------------------------------------
   // Checks
