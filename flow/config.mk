@@ -81,7 +81,8 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
 # setup and load cover what extraction adds to the flow's wire estimates.
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.1
-export CAP_MARGIN         = 20
+export CAP_MARGIN         = 30
+export SLEW_MARGIN        = 30
 
 # ------------------------------------------------------------------------------
 # Routing and finishing

@@ -17,8 +17,10 @@ set channel      80.0
 set stack_width  [expr {3 * $sram_width + 2 * $macro_gap}]
 set stack_height [expr {3 * $sram_height + $channel}]
 
-# The band between N3 and S3 holds ingress, FIFO, window and search
-set band 670.0
+# The band between N3 and S3 holds ingress, FIFO, window and search. Its
+# height sets the outline: 530 um gives about 2.2 mm2 outside the stacks,
+# which the routed cells fill to 60%.
+set band 530.0
 
 # ------------------------------------------------------------------------------
 # Core and die

@@ -112,3 +112,23 @@ dict for {key inst} $found {
         [expr {min([$box xMax] + $keepout_sides, [$core xMax])}] \
         [expr {min([$box yMax] + $north, [$core yMax])}]
 }
+
+# ------------------------------------------------------------------------------
+# Gaps between macro columns
+# ------------------------------------------------------------------------------
+
+# The capture registers' buses leave the channels through the gaps, and global
+# routing overflowed at the gap mouths once the placer filled them. A partial
+# blockage keeps the gaps at 30% so that their tracks stay for those buses.
+set stack_left  [$core xMin]
+foreach {stack_bottom stack_top} [list \
+        [dict get $bottom S1] [expr {[dict get $bottom S3] + $height}] \
+        [dict get $bottom N3] [expr {[dict get $bottom N1] + $height}]] {
+    foreach gap {1 2} {
+        set gap_left [expr {$stack_left + $gap * $column - ($column - $width)}]
+        set gap_right [expr {$stack_left + $gap * $column}]
+        set blockage [odb::dbBlockage_create $block $gap_left $stack_bottom $gap_right $stack_top]
+        $blockage setMaxDensity 30
+    }
+}
+
