@@ -29,14 +29,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route final eco check-floorplan check-floorplan-bad
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb $(FLOW_DIR)/ouse_hrc_placed.def
 cts:       $(RESULTS)/4_cts.odb
 route:     $(RESULTS)/5_route.odb
-final:     $(FLOW_DIR)/ouse_hrc_final.def $(FLOW_DIR)/ouse_hrc_final.gds
+final:     $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+eco:       $(FLOW_DIR)/ouse_hrc_final.def $(FLOW_DIR)/ouse_hrc_final.gds
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -124,11 +125,30 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# Sign-off reads the final layout under these names
-$(FLOW_DIR)/ouse_hrc_final.def: $(RESULTS)/6_final.odb
-	cp $(RESULTS)/6_final.def $@
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
 
-$(FLOW_DIR)/ouse_hrc_final.gds: $(RESULTS)/6_final.gds
+# The repair runs on a copy of the routed stage in its own variant, so that
+# the stages before it are never redone for it.
+ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/ouse_hrc/eco
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(PROJECT_DIR)/flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# Sign-off reads the final layout under these names
+$(FLOW_DIR)/ouse_hrc_final.def: $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(FLOW_DIR)/ouse_hrc_final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $< $@
 
 .DEFAULT_GOAL := $(flow_default_goal)

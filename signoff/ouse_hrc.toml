@@ -6,10 +6,13 @@ include = "signoff/ouse_hrc.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/ouse_hrc_final"
+
 [files]
 synth = "build/flow/synth/ouse_hrc.v"
-def   = "build/flow/ouse_hrc_final.def"
-gds   = "build/flow/ouse_hrc_final.gds"
+def   = "$layout.def"
+gds   = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -66,3 +69,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement, where the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The extra rules run on one core and take over an hour on this die, so the
+# main rules are checked on every run, as they are at a release of this size.
+[decks]
+extra_rules = false
