@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl    Electrical repair of the routed database
+# eco.tcl    Capacitance repair of the routed database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -7,67 +7,109 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
-# ------------------------------------------------------------------------------
-# Parasitics of the routed wires
-# ------------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $::env(REPORTS_DIR)/eco_before.rpt
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+
+# ------------------------------------------------------------------------------
+# Drivers over their load limit
+# ------------------------------------------------------------------------------
+
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance that
+# this extraction gives, so the check here reads the wires scaled alike.
+proc read_slow_wires {name} {
+    set spef $::env(RESULTS_DIR)/$name
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef.nominal
+    exec python3 $::env(PROJECT_DIR)/scripts/scale_spef.py $spef.nominal $spef --factor 1.12
+    read_spef $spef
 }
 
+read_slow_wires eco_before.spef
+
+with_output_to_variable report { report_check_types -max_capacitance -violators }
+set drivers {}
+foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        if {$pin ni $drivers} {
+            lappend drivers $pin
+        }
+    }
+}
+puts "ECO: [llength $drivers] drivers over their load limit"
+
+# ------------------------------------------------------------------------------
+# A strong buffer behind each weak driver
+# ------------------------------------------------------------------------------
+
+# The long nets cross the macro rows, where no cell can stand halfway, so a
+# buffer whose own limit is 2.4 pF is placed at the driver and takes its loads.
 remove_fillers
 global_route -start_incremental
 
-# The routed loads are known now, so a small margin is enough
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+set touched {}
+set count 0
+foreach driver $drivers {
+    set net [get_nets -of_objects [get_pins $driver]]
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_full_name $pin] ne $driver && [get_property $pin direction] eq "input"} {
+            lappend loads [get_full_name $pin]
+        }
+    }
+    if {![llength $loads]} {
+        continue
+    }
+
+    set box [[sta::sta_to_db_inst [[get_pins $driver] instance]] getBBox]
+    set x [ord::dbu_to_microns [$box xMax]]
+    set y [ord::dbu_to_microns [$box yMin]]
+
+    lappend touched [get_full_name $net]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
+        -location [list $x $y] -buffer_name eco_cap_$count -net_name eco_cap_net_$count
+    incr count
+}
+puts "ECO: $count buffers inserted"
+
 detailed_placement
 
-# Every net of a resized or new cell is routed again, because its pins moved
-set touched [dict create]
+# Every net of a new cell, and every net of a cell that the legalizer moved,
+# is routed again
+set nets [dict create]
+foreach name $touched {
+    dict set nets $name 1
+}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {![string match eco_cap_* [$inst getName]]} {
         continue
     }
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+            dict set nets [$net getName] 1
         }
     }
 }
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: [dict size $touched] nets to route again"
+puts "ECO: [dict size $nets] nets to route again"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # ------------------------------------------------------------------------------
-# Fill and supplies
+# Fill, supplies and the check after repair
 # ------------------------------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $::env(REPORTS_DIR)/eco_after.rpt
+read_slow_wires eco_after.spef
+with_output_to_variable report { report_check_types -max_capacitance -violators }
+puts "ECO: after repair\n$report"
 
 write_db $::env(RESULTS_DIR)/5_route.odb

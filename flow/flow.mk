@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final eco check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place placed-timing cts route final eco check-floorplan check-floorplan-bad
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -100,6 +100,13 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 $(FLOW_DIR)/ouse_hrc_placed.def: $(RESULTS)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl \
 	    > $(FLOW_DIR)/logs/write_placed_def.log 2>&1
+
+# Slack of the placed design under each mode's own constraints
+placed-timing: $(RESULTS)/3_place.odb
+	for mode in func shift; do \
+	    $(ORFS) TIMING_MODE=$$mode RUN_SCRIPT=$(PROJECT_DIR)/flow/placed_timing.tcl \
+	        RUN_LOG_NAME_STEM=3_6_placed_timing_$$mode run | grep '^placed ' || exit 1; \
+	done
 
 check-floorplan: $(FLOW_DIR)/ouse_hrc_placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $< --flow $(PROJECT_DIR)/flow

@@ -19,11 +19,15 @@ if layout.endswith(".def"):
     options.lefdef_config = lefdef
 
 view = pya.LayoutView()
+view.set_config("text-visible", "false")
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.load_layout(layout, options, True)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.max_hier()
 view.zoom_fit()
 
-box = view.box()
+box = view.active_cellview().cell.dbbox()
+view.zoom_box(box)
 height = max(1, int(width * box.height() / box.width()))
 view.save_image(png, width, height)
