@@ -8,7 +8,7 @@ OUT         := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all cases cases-check model-test bench bench-ci mutants coverage early ci signoff clean
+.PHONY: all cases cases-check model-test bench bench-ci mutants coverage early layout-check ci signoff clean
 
 all: place
 
@@ -50,10 +50,18 @@ early: $(FLOW_DIR)/ouse_hrc_placed.def
 	signoff run $(SIGNOFF_CFG) --early $< --out $(OUT)/early
 
 # ------------------------------------------------------------------------------
+# Routed layout
+# ------------------------------------------------------------------------------
+
+# Router violations, slack, loads, macros and supplies of the final layout
+layout-check: eco
+	signoff run $(SIGNOFF_CFG) --only placement,macros,grid,routing,antenna,slack,electrical --out $(OUT)/layout
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS = model-test cases-check bench-ci place check-floorplan check-floorplan-bad early
+CI_STEPS = model-test cases-check bench-ci place placed-timing check-floorplan check-floorplan-bad early layout-check
 
 ci:
 	@passed=0; failed=0; \
@@ -69,7 +77,7 @@ ci:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-signoff: final
+signoff: eco
 	signoff run $(SIGNOFF_CFG) --out $(OUT)/full
 
 clean:

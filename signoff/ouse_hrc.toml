@@ -55,10 +55,10 @@ modes  = ["func"]
 reason = "resets assert asynchronously and are released through hrc_reset_sync in their own domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["pix_rst_n", "rx_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while the chains shift"
+scheme = "reset"
+from   = ["u_pix_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "the synchronized pix reset also holds the rx side in reset, asserting its synchronizer at once and released through it in rx_clk"
 
 # ------------------------------------------------------------------------------
 # Scan
