@@ -168,14 +168,14 @@ module hrc_tb_driver (
     logic [1:0] reset_domain;
     logic [63:0] item;
 
+    init_done      = 1'b0;
+    done           = 1'b0;
     rx_rst_n       = 1'b0;
     pix_rst_n      = 1'b0;
     in_tdata       = '0;
     in_tvalid      = 1'b0;
     in_tuser       = '0;
     in_tlast       = 1'b0;
-    init_done      = 1'b0;
-    done           = 1'b0;
     planned_cycles = 0;
     beats_sent     = 0;
     errors         = 0;

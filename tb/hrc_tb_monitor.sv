@@ -49,9 +49,9 @@ module hrc_tb_monitor (
   localparam real UPPER_MARGIN = 32.0;
   localparam real LOWER_OFFSET = 1024.0 - 32.0;
 
-  // An error ends a frame at once: the pipeline budget plus four cycles, which cover
-  // the reset synchronizer and the rx_clk edge at which the ending beat is timed
-  localparam real AT_ONCE_CYCLES = 32.0 + 4.0;
+  // An error ends a frame at once, so its emission starts within the pipeline budget
+  // of the beat that ends it (for an rx reset, the first beat driven in reset)
+  localparam real AT_ONCE_CYCLES = 32.0;
 
   // Egress beats idle this long after the driver ends count as a stall
   localparam int STALL_CYCLES = 20000;

@@ -13,7 +13,7 @@ module ouse_hrc_tb;
   real    rx_period_ns;
   logic   pix_clk;
   logic   rx_clk;
-  logic   clocks_ready;
+  logic   clocks_ready = 1'b0;
 
   initial begin : settings
     pix_clk = 1'b0;
@@ -165,7 +165,10 @@ module ouse_hrc_tb;
   initial begin : run_control
     if (!$value$plusargs("idle_ns=%f", idle_ns)) idle_ns = 0.0;
     wait (clocks_ready);
-    wait (init_done === 1'b1);
+
+    // An edge, not a level, because a gate-level run may start with every
+    // variable of the bench at 1 before the driver clears it
+    @(posedge init_done);
 
     // Ends normally, on a stall, or by the watchdog below
     fork
@@ -189,7 +192,7 @@ module ouse_hrc_tb;
   end
 
   initial begin : watchdog
-    wait (init_done === 1'b1);
+    @(posedge init_done);
     limit_ns = 2.0 * real'(planned_cycles) * rx_period_ns + idle_ns + 300000.0;
     #(limit_ns);
     finish_run($sformatf("watchdog after %0.1f ns", limit_ns));

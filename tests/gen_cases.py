@@ -110,8 +110,8 @@ class Scene:
             cx = rnd.uniform(-8, WIDTH + 8)
             gain = rnd.uniform(1.5, 5.0)
             color = None
-            if rnd.random() < 0.3:
-                color = (rnd.uniform(0.5, 1.8), 1.0, rnd.uniform(0.5, 1.8))
+            if rnd.random() < 0.5:
+                color = (rnd.uniform(0.4, 2.5), 1.0, rnd.uniform(0.4, 2.5))
             texture = rnd.choice((0.0, 0.3, 0.5, 0.7))
             self.add_blob(cy, cx, ry + rnd.uniform(0, 1), rx + rnd.uniform(0, rx * 0.3),
                           gain, color, texture)
@@ -121,6 +121,18 @@ class Scene:
         for _ in range(count):
             quad = (rnd.randrange(0, (self.height + 1) // 2), rnd.randrange(0, WIDTH // 2))
             self.tints[quad] = (rnd.uniform(0.25, 3.0), 1.0, rnd.uniform(0.25, 3.0))
+
+    def add_tinted_highlight(self, rnd, gain, color):
+        """Colored highlight whose quads carry mild hue changes of their own."""
+        cy = rnd.uniform(0, self.height - 1)
+        cx = rnd.uniform(20, WIDTH - 20)
+        ry = rnd.uniform(1.5, 4.0)
+        rx = rnd.uniform(6, 40)
+        self.add_blob(cy, cx, ry, rx, gain, color, rnd.choice((0.0, 0.4)))
+        for qy in range(max(0, int(cy - ry) >> 1), min(self.height, int(cy + ry) + 2) // 2 + 1):
+            for qx in range(max(0, int(cx - rx - 8) >> 1), min(WIDTH, int(cx + rx + 8)) // 2):
+                if rnd.random() < 0.6:
+                    self.tints[(qy, qx)] = (rnd.uniform(0.7, 1.45), 1.0, rnd.uniform(0.7, 1.45))
 
     def patch(self, y0, y1, x0, x1, values):
         """Exact values by channel (R, G, B) over rows y0..y1-1 and columns x0..x1-1."""
@@ -163,7 +175,7 @@ def busy_scene(height, phase, seed, thresholds, blobs=40):
     """Scene with highlights of every size, edge blobs and threshold corners."""
     rnd = random.Random(seed)
     scene = Scene(height, phase, seed, level=rnd.randint(800, 1300))
-    scene.saturation = min(4095, max(thresholds) + rnd.randint(40, 400))
+    scene.saturation = min(4095, max(thresholds) + rnd.randint(20, 160))
 
     # Dark scenes put values below 64, where the logarithm is steep, next to highlights
     if seed % 3 == 1:
@@ -171,6 +183,15 @@ def busy_scene(height, phase, seed, thresholds, blobs=40):
         scene.blob_level = 1100
     scene.add_random_blobs(blobs, rnd)
     scene.add_tints(blobs * 12, rnd)
+
+    # Reddish and bluish highlights clip R or B while G stays below its threshold,
+    # so that the clipped quads know one of their own ratios
+    for _ in range(blobs // 2):
+        strong = rnd.uniform(2.4, 3.6)
+        color = rnd.choice(((strong, 1.0, 0.6), (0.6, 1.0, strong)))
+        green_peak = rnd.uniform(0.55, 0.8) * thresholds[1]
+        gain = max(0.2, (green_peak - scene.level) / scene.blob_level)
+        scene.add_tinted_highlight(rnd, gain, color)
 
     # Highlights on the first and last columns and rows
     scene.add_blob(rnd.uniform(0, height - 1), 1, 2.5, 9, 4.0)
@@ -757,14 +778,19 @@ def case_reset_rx():
     rows = busy_scene(6, 1, 402, (2900, 3500, 3000))
     case.frame(rows)
 
-    # Reset after the last beat of a packet, then a complete packet
+    # Reset after the last beat of a packet, then a packet whose first beat comes on
+    # edge 3. A beat taken on edge 2 makes the packet too long, and a dropped edge 3
+    # cuts it short. Either way the frame keeps the old values.
     case.gap(200)
     case.config(**dropped)
     case.gap(DRAIN_CYCLES)
     case.rx_reset(during=4)
-    case.pixel_beats(20, sof=True)
+    third_first, third_second = hrc.encode_config(hrc.Config(**third))
+    case.config_beat(drop_first.tdata, False)
+    case.config_beat(drop_first.tdata, False)
+    case.config_beat(third_first.tdata, False)
     case.gap(60)
-    case.config(**third)
+    case.config_beat(third_second.tdata, True)
     case.frame(busy_scene(4, 3, 403, (3500, 3300, 2700)))
     return case
 
