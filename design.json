@@ -66,7 +66,8 @@
       "+test=reset_pix +rx_ns=10 +row_blank=24 +frame_blank=200",
       "+test=configuration +rx_ns=10 +row_blank=16 +frame_blank=100",
       "+test=edges +rx_ns=10 +row_blank=8 +frame_blank=0",
-      "+test=review +rx_ns=10 +row_blank=16 +frame_blank=40"
+      "+test=review +rx_ns=10 +row_blank=16 +frame_blank=40",
+      "+test=idle +rx_ns=10 +row_blank=32 +frame_blank=320 +test_mode"
     ]
   },
   "spec": "doc/spec.rst",

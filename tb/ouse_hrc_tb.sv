@@ -74,8 +74,14 @@ module ouse_hrc_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // One run holds test_mode high, so that the reset synchronizers' bypass
+  // carries the resets; scan_en stays low, so the core works as usual.
+  logic test_mode_run = 1'b0;
+
+  initial test_mode_run = $test$plusargs("test_mode");
+
   assign scan_en   = 1'b0;
-  assign test_mode = 1'b0;
+  assign test_mode = test_mode_run;
   assign scan_in   = '0;
 
   ouse_hrc dut (
