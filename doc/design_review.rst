@@ -58,20 +58,20 @@ The nine findings of the review are listed below.
 |                      | rebuilt from hues a factor of two apart, |        |                                        |                |
 |                      | a maze pattern after demosaicing.        |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
-| R4 The band must     | Utilization over the core less the       | high   | Utilization is taken over the core     | placement      |
-| hold three quarters  | macros gives a 5.70 mm2 core (1.80 /     |        | outside the macros, their gaps and     | record         |
+| R4 The band must     | Utilization over the core less the       | high   | Utilization is taken over the core     | run records    |
+| hold three quarters  | macros gives a 5.70 mm2 core (1.80 /     |        | outside the macros, their gaps and     | R01 to R03     |
 | of the logic         | 0.60 + 2.70) of 3.02 by 1.89 mm and a    |        | their pin channels, with every cell    |                |
-|                      | band of 2,473 by 580 um (1.43 mm2). The  |        | counted. This gives a core of about    |                |
-|                      | units planned for it need 1.28 mm2 of    |        | 3.18 by 1.98 mm with a 669 um band and |                |
-|                      | cells, 89% of its area. Spread evenly    |        | a 711 um east region. The window sits  |                |
-|                      | over band and east region (2.47 mm2),    |        | at two thirds of the band and the      |                |
-|                      | the cells reach 69% at base and 75%      |        | weighting in the east region (9).      |                |
-|                      | after the final revision, while channels |        |                                        |                |
+|                      | band of 2,473 by 580 um (1.43 mm2). The  |        | counted. With the 1.30 mm2 of routed   |                |
+|                      | units planned for it need 1.28 mm2 of    |        | cells this gives a core of 2.96 by     |                |
+|                      | cells, 89% of its area. Spread evenly    |        | 1.84 mm with a 530 um band and a 488   |                |
+|                      | over band and east region (2.47 mm2),    |        | um east region (9). The window sits in |                |
+|                      | the cells reach 69% at base and 75%      |        | the band and the weighting mostly in   |                |
+|                      | after the final revision, while channels |        | the east region.                       |                |
 |                      | and gaps (0.53 mm2) hold only capture    |        |                                        |                |
 |                      | logic.                                   |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
-| R5 The final         | 8% more logic on a base at exactly 60%   | medium | The outline is fixed from the routed   | freeze record  |
-| revision fits the    | gives 64.8% against 65%. The plan        |        | base at freeze with scan, tree and     |                |
+| R5 The final         | 8% more logic on a base at exactly 60%   | medium | The outline is fixed from the routed   | not yet run    |
+| revision fits the    | gives 64.8% against 65%. The plan        |        | base at freeze with scan, tree and     | (freeze)       |
 | outline by 0.2       | allowed 7,000 cells (6.7%) for tree,     |        | repair in. The final revision may add  |                |
 | points               | scan and repair, and counted scan by     |        | 8.3% of cell area (65 / 60 = 1.083),   |                |
 |                      | cells although each scan register is     |        | repair included, and the cell plan     |                |
@@ -79,18 +79,18 @@ The nine findings of the review are listed below.
 |                      |                                          |        | repair (9). It may add four cycles of  |                |
 |                      |                                          |        | latency (7).                           |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
-| R6 An SRAM branch    | ``A_DIN`` needs about 1.03 ns of hold at | medium | The SRAM branch arrives 0.9 to 1.1 ns  | clock tree     |
-| 0.6 ns early breaks  | the slow corner, 1.08 ns with the hold   |        | ahead of the register mean at the slow | record         |
-| SRAM input hold      | uncertainty. A launch 0.6 ns after the   |        | corner, and hold is repaired at both   |                |
-|                      | SRAM clock plus 0.38 ns of clock to      |        | corners with the SRAM inputs included  |                |
+| R6 An SRAM branch    | ``A_DIN`` needs about 1.03 ns of hold at | medium | The SRAM branch arrives 0.9 to 1.1 ns  | open: early    |
+| 0.6 ns early breaks  | the slow corner, 1.08 ns with the hold   |        | ahead of the register mean at the slow | branch not     |
+| SRAM input hold      | uncertainty. A launch 0.6 ns after the   |        | corner, and hold is repaired at both   | built, hold    |
+|                      | SRAM clock plus 0.38 ns of clock to      |        | corners with the SRAM inputs included  | met, run R03   |
 |                      | output arrives at 0.98 ns, 0.10 ns short |        | (11).                                  |                |
 |                      | before OCV and about 0.2 ns after. The   |        |                                        |                |
 |                      | plan also took 0.15 ns for the setup of  |        |                                        |                |
 |                      | the capture register, which is 0.33 ns   |        |                                        |                |
 |                      | as a scan register.                      |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
-| R7 A reset of one    | An ``rx_rst_n`` pulse during the         | medium | Each reset reaches the other domain    | run: resets    |
-| domain acts          | end-of-frame emission holds              |        | only through a synchronizer, as a      |                |
+| R7 A reset of one    | An ``rx_rst_n`` pulse during the         | medium | Each reset reaches the other domain    | run: reset_rx, |
+| domain acts          | end-of-frame emission holds              |        | only through a synchronizer, as a      | run: reset_pix |
 | asynchronously on    | ``out_tvalid`` low through an            |        | synchronous clear. ``out_tvalid``      |                |
 | the other            | asynchronous clear of running            |        | follows ``pix_rst_n`` alone, an        |                |
 |                      | ``pix_clk`` logic, a reset-domain        |        | emission that has started completes, a |                |
@@ -127,7 +127,7 @@ and each is fixed in the specification.
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 | case                 | failing case                             | sev.   | outcome                                | covered by     |
 +======================+==========================================+========+========================================+================+
-| F1 A ``pix_clk``     | A ``pix_rst_n`` pulse clears only the    | medium | Fixed. A reset of either domain clears | run: resets    |
+| F1 A ``pix_clk``     | A ``pix_rst_n`` pulse clears only the    | medium | Fixed. A reset of either domain clears | run: reset_pix |
 | reset alone replays  | read pointer. The write pointer keeps    |        | both pointers, and neither side uses   |                |
 | old FIFO words       | its place, so the read side takes up to  |        | the FIFO until both are out of reset,  |                |
 |                      | 16 words written before the reset as     |        | so no word written before a reset is   |                |
@@ -153,7 +153,7 @@ and each is fixed in the specification.
 |                      | grow, because two quads fill the 64-bit  |        |                                        |                |
 |                      | macro word and the macros are frozen.    |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
-| F4 An rx reset       | ``rx_rst_n`` does not reach the          | medium | Fixed. Either reset asserted before    | run: resets,   |
+| F4 An rx reset       | ``rx_rst_n`` does not reach the          | medium | Fixed. Either reset asserted before    | run: reset_rx, |
 | inside a packet      | configuration decoder, so a first beat   |        | the second beat discards the partial   | run:           |
 | spoils the next      | taken before the reset stays pending.    |        | packet (3.2).                          | configuration  |
 | packet               | The first beat of the next packet, which |        |                                        |                |

@@ -3,9 +3,9 @@
    r01_first_placement.rst : first full-size run on the plan's outline
    ============================================================================
 
-###########################################
+#############################################
 R01 First full-size run on the plan's outline
-###########################################
+#############################################
 
 The first synthesis of the complete RTL fixed ``NUM_DIRECTIONS``, and the same
 netlist at 8 directions was taken through the flow on the plan's outline

@@ -3,9 +3,9 @@
    r02_outline_530.rst : 12 directions on the smaller outline
    ============================================================================
 
-##########################################
+############################################
 R02 Twelve directions on the smaller outline
-##########################################
+############################################
 
 The design at 12 directions was placed and routed on an outline with a band
 of 530 um: die 2999.8 x 1874.9 um (5.62 mm2), core 2961.1 x 1837.1 um, east

@@ -3,9 +3,9 @@
    r03_timing_and_eco.rst : registered row select and the capacitance ECO
    ============================================================================
 
-##############################################
+#############################################
 R03 Registered row select and capacitance ECO
-##############################################
+#############################################
 
 The RTL of this run registers the line buffer's selected rows (run R02), and
 the flow keeps the macro gaps at 30% density with slew and capacitance

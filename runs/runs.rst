@@ -1,0 +1,25 @@
+..
+   ============================================================================
+   runs.rst : table of the flow and sign-off runs
+   ============================================================================
+
+#########
+Run table
+#########
+
+Each run of the full-size design that decided something is listed below,
+with the stage that it reached and its figures. WNS and TNS are setup slack
+at the slow corner, hold is the worst hold slack over the corners, overflow
+is the global router's overflow on its first routes, and area is the routed
+standard-cell area. Placed figures use ideal clocks and estimated wires,
+routed figures come from the sign-off timing check with extracted wires. The
+record of each run gives the reports behind its figures.
+
+======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
+run     design                   stage reached   WNS (ns)    TNS (ns)   hold (ns)  overflow     DRC    area (mm2)  record
+======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
+R01     8 directions, band 670   GDS             +0.039      0          +0.039     not kept     0      1.14        r01_first_placement
+R02     12 directions, band 530  GDS             -1.062      -50.99     +0.015     14,759       0      1.28        r02_outline_530
+R03     row select registered    GDS             +0.299      0          +0.072     60,298       0      1.303       r03_timing_and_eco
+R03E    R03 with the ECO         GDS             +0.302      0          +0.072     --           0      1.304       r03_timing_and_eco
+======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
