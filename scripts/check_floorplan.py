@@ -238,8 +238,9 @@ def report_regions(design, sizes, macros, core):
     middle = (core[1] + core[3]) / 2
     north = [b for b in macros.values() if (b[1] + b[3]) / 2 > middle]
     south = [b for b in macros.values() if (b[1] + b[3]) / 2 <= middle]
-    if not north or not south:
-        raise Unreadable("the macros do not form two stacks")
+    if len({b[1] for b in north}) < 3 or len({b[1] for b in south}) < 3:
+        print("\nregion densities not reported: the macros do not form two stacks of three rows")
+        return
     stack_right = max(b[2] for b in macros.values())
     north_rows = sorted({b[1] for b in north}, reverse=True)
     south_rows = sorted({b[1] for b in south})
