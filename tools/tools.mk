@@ -26,3 +26,12 @@ export POST_DETAIL_PLACE_TCL := $(PROJECT_DIR)/tools/hooks/routability.tcl
 
 SIM_RUN   = poppy sim
 EQUIV_RUN = eqcheck --config
+
+# One testbench top in four states, with the SRAM views' functional model
+SIM_TOP = $(SIM_RUN) --top $(1) --timescale 1ns/1ps --threads 4 -DFUNCTIONAL
+
+# Reference of the RTL at word level, without the scan outputs that only the
+# layout drives: $(call EQUIV_REF,LIBERTY FILES,OUTPUT,RTL FILES)
+EQUIV_REF = $(SYNTH_TOOL) ref --top ouse_hrc --remove-port scan_out \
+            $(addprefix --lib ,$(1)) --findings $(2).findings -o $(2) $(3)
+EQUIV_JOB = $(PROJECT_DIR)/tools/eqcheck/job.yaml
