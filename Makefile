@@ -7,6 +7,7 @@ SIGNOFF_CFG := signoff/ouse_hrc.toml
 OUT         := build/signoff
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all cases cases-check model-test bench bench-ci mutants coverage early layout-check ci signoff clean
 
@@ -34,7 +35,7 @@ bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(OUT)/bench
 
 bench-ci:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(OUT)/ci
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(OUT)/ci
 
 mutants:
 	signoff run $(SIGNOFF_CFG) --only mutants --out $(OUT)/mutants
