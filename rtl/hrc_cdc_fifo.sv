@@ -5,6 +5,8 @@
 module hrc_cdc_fifo #(
   parameter int WIDTH = 51
 ) (
+  input  logic             test_enable,
+
   input  logic             write_clk,
   input  logic             write_rst_n,
   input  logic             write_valid,
@@ -61,9 +63,24 @@ module hrc_cdc_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_valid)
-      words[write_pointer[3:0]] <= write_data;
+  // Each word is clocked only when it is written, so that the storage stays
+  // still while no beat arrives
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    logic             word_clk;
+    logic [WIDTH-1:0] stored;
+
+    hrc_clock_gate u_word_gate (
+      .clk         (write_clk),
+      .enable      (write_valid && write_pointer[3:0] == 4'(word)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      stored <= write_data;
+    end
+
+    assign words[word] = stored;
   end
 
   // Overflow check. The synchronized read pointer lags, which can only make
@@ -144,9 +161,17 @@ module hrc_cdc_fifo #(
       read_valid <= pop;
   end
 
-  always_ff @(posedge read_clk) begin
-    if (pop)
-      read_data <= words[read_pointer[3:0]];
+  logic read_data_clk;
+
+  hrc_clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= words[read_pointer[3:0]];
   end
 
 endmodule

@@ -7,6 +7,7 @@ module hrc_linebuf
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             store_valid,
   input  logic [2:0]       store_line,
@@ -55,21 +56,23 @@ module hrc_linebuf
 
   for (genvar line = 0; line < LINES; line++) begin : g_line
     hrc_sram_512x64 u_bank_even (
-      .clk        (clk),
-      .enable     (write_even[line] | read_even[line]),
-      .write      (write_even[line]),
-      .address    (write_even[line] ? store_col[9:1] : request_col[9:1]),
-      .write_data (store_word),
-      .read_data  (even_data[line])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable      (write_even[line] | read_even[line]),
+      .write       (write_even[line]),
+      .address     (write_even[line] ? store_col[9:1] : request_col[9:1]),
+      .write_data  (store_word),
+      .read_data   (even_data[line])
     );
 
     hrc_sram_512x64 u_bank_odd (
-      .clk        (clk),
-      .enable     (write_odd[line] | read_odd[line]),
-      .write      (write_odd[line]),
-      .address    (write_odd[line] ? store_col[9:1] : request_col[9:1]),
-      .write_data (store_word),
-      .read_data  (odd_data[line])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable      (write_odd[line] | read_odd[line]),
+      .write       (write_odd[line]),
+      .address     (write_odd[line] ? store_col[9:1] : request_col[9:1]),
+      .write_data  (store_word),
+      .read_data   (odd_data[line])
     );
   end
 
@@ -195,9 +198,17 @@ module hrc_linebuf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[1])
-      event_rows <= selected_rows;
+  logic rows_clk;
+
+  hrc_clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (test_enable),
+    .gated_clk   (rows_clk)
+  );
+
+  always_ff @(posedge rows_clk) begin
+    event_rows <= selected_rows;
   end
 
   // ---------------------------------------------------------------------------

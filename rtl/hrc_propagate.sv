@@ -88,21 +88,23 @@ module hrc_propagate
 
   // The macros stay on the ungated clock
   hrc_sram_512x64 u_ratio_even (
-    .clk        (clk),
-    .enable     (bank_read[EVEN] | bank_write[EVEN]),
-    .write      (bank_write[EVEN]),
-    .address    (bank_address[EVEN]),
-    .write_data (bank_write_data[EVEN]),
-    .read_data  (bank_read_data[EVEN])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_read[EVEN] | bank_write[EVEN]),
+    .write       (bank_write[EVEN]),
+    .address     (bank_address[EVEN]),
+    .write_data  (bank_write_data[EVEN]),
+    .read_data   (bank_read_data[EVEN])
   );
 
   hrc_sram_512x64 u_ratio_odd (
-    .clk        (clk),
-    .enable     (bank_read[ODD] | bank_write[ODD]),
-    .write      (bank_write[ODD]),
-    .address    (bank_address[ODD]),
-    .write_data (bank_write_data[ODD]),
-    .read_data  (bank_read_data[ODD])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_read[ODD] | bank_write[ODD]),
+    .write       (bank_write[ODD]),
+    .address     (bank_address[ODD]),
+    .write_data  (bank_write_data[ODD]),
+    .read_data   (bank_read_data[ODD])
   );
 
   // ---------------------------------------------------------------------------

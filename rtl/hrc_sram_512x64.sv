@@ -4,6 +4,7 @@
 
 module hrc_sram_512x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -35,8 +36,23 @@ module hrc_sram_512x64 (
 
   // The macro output goes straight into its capture register, with no load
   // enable, because its clock-to-output leaves no time for a gate. The
-  // output holds between reads, so capturing on every edge is harmless.
+  // register is clocked only in the cycle after a read, so that it stays
+  // still while the stream is idle. The output holds between reads.
+  logic read_pending;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_pending <= enable & ~write;
+  end
+
+  hrc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_data;
   end
 

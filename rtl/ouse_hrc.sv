@@ -75,6 +75,7 @@ module ouse_hrc
   hrc_cdc_fifo #(
     .WIDTH ($bits(stream_t))
   ) u_cdc_fifo (
+    .test_enable       (scan_en),
     .write_clk         (rx_clk),
     .write_rst_n       (rx_reset_n),
     .write_valid       (fifo_write_valid),
@@ -184,6 +185,7 @@ module ouse_hrc
   hrc_linebuf u_linebuf (
     .clk           (pix_clk),
     .rst_n         (pix_reset_n),
+    .test_enable   (scan_en),
     .store_valid   (store_valid),
     .store_line    (store_line),
     .store_col     (store_col),
