@@ -16,6 +16,7 @@ BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 PLAIN_FLOP = re.compile(r"sg13g2_df\w+$")
+AND_GATE = re.compile(r"sg13g2_and2_\d+$")
 
 
 class Broken(Exception):
@@ -47,6 +48,16 @@ def trace(design, chain):
     seen = set()
     inverted = False
     net = f"scan_out[{chain}]"
+
+    # The output gate passes the chain while scan_en is high
+    driver = design.drivers.get(net)
+    if driver is not None and driver[0] != "port" and AND_GATE.match(driver[0].master):
+        gate = driver[0]
+        enables = [pin for pin in ("A", "B") if source(design, gate.pins[pin][0])[0] == "scan_en"]
+        if len(enables) != 1:
+            raise Broken(f"chain {chain} ends on {gate.name}, which scan_en does not gate")
+        net = gate.pins["B" if enables[0] == "A" else "A"][0]
+
     while True:
         net, cell, flip = source(design, net)
         inverted ^= flip

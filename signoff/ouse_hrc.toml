@@ -45,7 +45,7 @@ reason = "write side out of reset, into the read side, where it clears the read 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc_fifo.words*"]
+from   = ["u_cdc_fifo.g_word[*].stored"]
 reason = "FIFO words held in flip-flops, read only once the synchronized write pointer has passed them"
 
 [[crossing]]
