@@ -62,7 +62,7 @@ layout-check: eco
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS = model-test cases-check bench-ci place placed-timing check-floorplan check-floorplan-bad early layout-check
+CI_STEPS = model-test cases-check bench-ci place placed-timing check-floorplan check-floorplan-bad early layout-check equivalence equivalence-bad
 
 ci:
 	@passed=0; failed=0; \
