@@ -166,21 +166,6 @@ proc port_buffer {port name input output} {
     $buffer setPlacementStatus PLACED
 }
 
-# The chain's output passes only while scan_en is high, so that scan_out is
-# 0 in functional mode as the RTL has it, and never unknown after a reset
-# when the chain ends on a register without one
-proc scan_out_gate {port name input output} {
-    set block  [ord::get_db_block]
-    set gate   [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
-    [$gate findITerm A] connect $input
-    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
-    [$gate findITerm X] connect $output
-    set pin [$port getBBox]
-    set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    $gate setLocation $x [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu 10.0]}]
-    $gate setPlacementStatus PLACED
-}
-
 set chain 0
 foreach order $chains {
     set scan_in  [$block findBTerm "scan_in\[$chain\]"]
@@ -207,7 +192,7 @@ foreach order $chains {
         }
         odb::dbInst_destroy $tie
     }
-    scan_out_gate $scan_out scan_out_gate_$chain $previous $port_net
+    port_buffer $scan_out scan_out_buffer_$chain $previous $port_net
 
     puts [format "Scan chain %2d: %5d flip-flops on %s" $chain $length [expr {$chain ? "pix_clk" : "rx_clk"}]]
     incr chain

@@ -353,7 +353,7 @@ def check_scan(design, report):
             for inst, pin in loads.get(current, []):
                 if pin == "SCD":
                     found.append(inst)
-                elif pin == "A" and masters.get(inst, "").startswith("sg13g2_buf"):
+                elif pin == "A" and masters.get(inst, "").startswith(("sg13g2_buf", "sg13g2_and2")):
                     frontier.append(net_of.get((inst, "X")))
         return found, ends
 

@@ -49,10 +49,12 @@ def trace(design, chain):
     inverted = False
     net = f"scan_out[{chain}]"
 
-    # The output gate passes the chain while scan_en is high
-    driver = design.drivers.get(net)
-    if driver is not None and driver[0] != "port" and AND_GATE.match(driver[0].master):
-        gate = driver[0]
+    # The output gate, behind the port's buffer, passes the chain while
+    # scan_en is high
+    _, cell, flip = source(design, net)
+    if cell is not None and AND_GATE.match(cell[0].master):
+        gate = cell[0]
+        inverted ^= flip
         enables = [pin for pin in ("A", "B") if source(design, gate.pins[pin][0])[0] == "scan_en"]
         if len(enables) != 1:
             raise Broken(f"chain {chain} ends on {gate.name}, which scan_en does not gate")
