@@ -25,38 +25,31 @@ well. Both have the same outline, pins, macro placement and latency bound.
 2 Views
 =======
 
-The views of the base revision are built by ``make views`` into
-``build/views/``. They are listed below.
+The views of the base revision come from ``make eco``, and the sign-off
+configuration reads the same files. They are listed below.
 
-+------------------+--------------------------------------+------------------------------------------+
-| view             | file                                 | contents                                 |
-+==================+======================================+==========================================+
-| GDS              | ``build/views/ouse_hrc.gds``         | the routed block, macros merged          |
-+------------------+--------------------------------------+------------------------------------------+
-| LEF              | ``build/views/ouse_hrc.lef``         | outline, pins and obstructions           |
-+------------------+--------------------------------------+------------------------------------------+
-| Liberty, slow    | ``build/views/ouse_hrc_slow.lib``    | 1.08 V, 125 C                            |
-+------------------+--------------------------------------+------------------------------------------+
-| Liberty, typical | ``build/views/ouse_hrc_typ.lib``     | 1.20 V, 25 C                             |
-+------------------+--------------------------------------+------------------------------------------+
-| Liberty, fast    | ``build/views/ouse_hrc_fast.lib``    | 1.32 V, -40 C for the cells, -55 C for   |
-|                  |                                      | the SRAMs                                |
-+------------------+--------------------------------------+------------------------------------------+
-| netlist          | ``build/views/ouse_hrc.v``           | the routed netlist, scan stitched        |
-+------------------+--------------------------------------+------------------------------------------+
-| SPEF             | ``build/views/ouse_hrc.spef``        | parasitics extracted from the routed     |
-|                  |                                      | block                                    |
-+------------------+--------------------------------------+------------------------------------------+
-| SDC, functional  | ``build/views/ouse_hrc_func.sdc``    | mode ``func``                            |
-+------------------+--------------------------------------+------------------------------------------+
-| SDC, shift       | ``build/views/ouse_hrc_shift.sdc``   | mode ``shift``                           |
-+------------------+--------------------------------------+------------------------------------------+
++------------------+------------------------------------------------------------+------------------------------------+
+| view             | file                                                       | contents                           |
++==================+============================================================+====================================+
+| GDS              | ``build/flow/ouse_hrc_final.gds``                          | the routed block, macros merged    |
++------------------+------------------------------------------------------------+------------------------------------+
+| DEF              | ``build/flow/ouse_hrc_final.def``                          | the routed block                   |
++------------------+------------------------------------------------------------+------------------------------------+
+| netlist          | ``build/flow/results/ihp-sg13g2/ouse_hrc/eco/6_final.v``   | the routed netlist, scan stitched  |
++------------------+------------------------------------------------------------+------------------------------------+
+| SPEF             | ``build/flow/results/ihp-sg13g2/ouse_hrc/eco/6_final.spef``| parasitics of the routed block     |
++------------------+------------------------------------------------------------+------------------------------------+
+| SDC, functional  | ``constraints/func.sdc``                                   | mode ``func``                      |
++------------------+------------------------------------------------------------+------------------------------------+
+| SDC, shift       | ``constraints/shift.sdc``                                  | mode ``shift``                     |
++------------------+------------------------------------------------------------+------------------------------------+
 
-The final revision's views carry the same names in ``build/final/views/``.
-The Liberty views hold the block's timing from its ports, with the ``pix_clk``
-and ``rx_clk`` trees inside, and are made from the functional constraints.
-The kit has no SRAM model at -40 C, so the fast view combines the cells at
--40 C with the SRAMs at -55 C.
+A LEF abstract and Liberty views of the block at the slow, typical and fast
+corners have no make target yet. When they are made, each corner's view must
+be written in a session that holds only that corner, from the functional
+constraints without the driving cells of the slow library. The kit has no
+SRAM model at -40 C, so the fast view will combine the cells at -40 C with
+the SRAMs at -55 C.
 
 3 Clocks
 ========

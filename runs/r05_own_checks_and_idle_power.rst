@@ -72,7 +72,8 @@ before the scan output gates were tried (the same RTL):
      idle over workload, standard cells: 7.1% (limit 15%)
    PASS idle power
 
-The figure is an estimate: the activity comes from a zero-delay gate-level
+On the final layout the same check gave 6.396 mW idle against 89.525 mW of
+load, again 7.1%. The figure is an estimate: the activity comes from a zero-delay gate-level
 run, so glitches are left out, the extraction is nominal, and the SRAMs are
 counted apart by their typical view.
 

@@ -22,4 +22,7 @@ R01     8 directions, band 670   GDS             +0.039      0          +0.039  
 R02     12 directions, band 530  GDS             -1.062      -50.99     +0.015     14,759       0      1.28        r02_outline_530
 R03     row select registered    GDS             +0.299      0          +0.072     60,298       0      1.303       r03_timing_and_eco
 R03E    R03 with the ECO         GDS             +0.302      0          +0.072     --           0      1.304       r03_timing_and_eco
+R04     R03E, whole sign-off     SIGNOFF PASS    +0.302      0          +0.072     --           0      1.304       r04_first_signoff_pass
+R05     clock gates for idle     GDS             +0.036      0          +0.002     --           0      1.298       r05_own_checks_and_idle_power
+R05G    R05 with scan_out gates  GDS             -0.174      -7.98      --         --           0      --          r05_own_checks_and_idle_power
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
