@@ -25,4 +25,5 @@ R03E    R03 with the ECO         GDS             +0.302      0          +0.072  
 R04     R03E, whole sign-off     SIGNOFF PASS    +0.302      0          +0.072     --           0      1.304       r04_first_signoff_pass
 R05     clock gates for idle     GDS             +0.036      0          +0.002     --           0      1.298       r05_own_checks_and_idle_power
 R05G    R05 with scan_out gates  GDS             -0.174      -7.98      --         --           0      --          r05_own_checks_and_idle_power
+R06     clock-gated, final       SIGNOFF PASS    +0.352      0          +0.021     --           0      1.287       r06_final_signoff
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
