@@ -73,7 +73,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15
 
-# Repair waits for the port budgets, which follow the tree
+# The SRAM clock pins are taken off the register tree and get their own,
+# earlier branch after it. Repair waits for the port budgets, which follow
+# the tree.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
 

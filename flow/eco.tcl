@@ -70,6 +70,28 @@ foreach driver $drivers {
 }
 puts "ECO: $count buffers inserted"
 
+# ------------------------------------------------------------------------------
+# SRAM clock lead on the extracted wires
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/sram_clock.tcl
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+sram_lead_report routed
+balance_sram_clock 0
+sram_lead_report balanced
+
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added $inst
+    }
+}
+puts "ECO: [llength $added] cells added by the SRAM clock balance"
+
 detailed_placement
 
 # Every net of a new cell, and every net of a cell that the legalizer moved,
@@ -79,7 +101,7 @@ foreach name $touched {
     dict set nets $name 1
 }
 foreach inst [$block getInsts] {
-    if {![string match eco_cap_* [$inst getName]]} {
+    if {![string match eco_cap_* [$inst getName]] && $inst ni $added} {
         continue
     }
     foreach term [$inst getITerms] {

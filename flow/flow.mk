@@ -120,7 +120,9 @@ check-floorplan-bad:
 # Later stages
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(PROJECT_DIR)/flow/cts.tcl
+CTS_HOOKS = $(addprefix $(PROJECT_DIR)/flow/, pre_cts.tcl sram_clock.tcl cts.tcl)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS)
 	$(ORFS) do-cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
