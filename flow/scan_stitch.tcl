@@ -91,6 +91,15 @@ dict for {inst clock} $clock_of {
 # Chains
 # ------------------------------------------------------------------------------
 
+# A flip-flop without a reset has its RESET_B tied high
+proc has_reset {inst} {
+    lassign [source_of [[$inst findITerm RESET_B] getNet]] kind source
+    if {$kind eq "port"} {
+        return 1
+    }
+    return [expr {$kind eq "cell" && ![string match sg13g2_tie* [[$source getMaster] getName]]}]
+}
+
 # Orders units down the west half of their area and back up the east half,
 # in bands of 20 um that alternate direction, so a chain starts and ends near
 # the scan ports on the north edge.
@@ -112,10 +121,6 @@ proc snake {units first_stages} {
             lappend order {*}$row
             set east [expr {!$east}]
         }
-    }
-    # A lone first stage never ends a chain
-    if {[dict exists $first_stages [lindex $order end 2 end]]} {
-        set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
     }
     return $order
 }
@@ -140,6 +145,68 @@ foreach unit $pix {
     }
 }
 lappend chains [snake $strip $first_stages]
+
+# ------------------------------------------------------------------------------
+# Chain ends
+# ------------------------------------------------------------------------------
+
+# Every chain ends on a flip-flop with a reset and outside any synchronizer,
+# so that scan_out is known once the block is reset. The unit nearest to the end
+# of the snake is moved there. Most pipeline registers have no reset, so a
+# strip without one borrows the nearest from a chain of the same clock that
+# has two or more.
+proc tail_candidates {order first_stages} {
+    set found {}
+    set index 0
+    foreach unit $order {
+        set last [lindex $unit 2 end]
+        if {[llength [lindex $unit 2]] == 1 && [has_reset $last] && ![dict exists $first_stages $last]} {
+            lappend found $index
+        }
+        incr index
+    }
+    return $found
+}
+
+proc distance {unit other} {
+    return [expr {abs([lindex $unit 0] - [lindex $other 0]) + abs([lindex $unit 1] - [lindex $other 1])}]
+}
+
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set order [lindex $chains $chain]
+    set end   [lindex $order end]
+    set best  {}
+    set others {}
+    if {$chain != 0} {
+        for {set other 1} {$other < [llength $chains]} {incr other} {
+            if {$other != $chain} {
+                lappend others $other
+            }
+        }
+    }
+    foreach donor [concat [list $chain] $others] {
+        set candidates [tail_candidates [lindex $chains $donor] $first_stages]
+        if {$donor != $chain} {
+            # A donor keeps its own end
+            if {[llength $candidates] < 2} continue
+            set candidates [lsearch -all -inline -not $candidates [expr {[llength [lindex $chains $donor]] - 1}]]
+        }
+        foreach index $candidates {
+            set gap [distance [lindex $chains $donor $index] $end]
+            if {![llength $best] || $gap < [lindex $best 2]} {
+                set best [list $donor $index $gap]
+            }
+        }
+        if {$donor == $chain && [llength $best]} break
+    }
+    if {![llength $best]} {
+        utl::error FLW 133 "No flip-flop with a reset can end scan chain $chain"
+    }
+    lassign $best donor index
+    set unit [lindex $chains $donor $index]
+    lset chains $donor [lreplace [lindex $chains $donor] $index $index]
+    lset chains $chain [concat [lindex $chains $chain] [list $unit]]
+}
 
 # ------------------------------------------------------------------------------
 # Stitching
@@ -194,6 +261,7 @@ foreach order $chains {
     }
     port_buffer $scan_out scan_out_buffer_$chain $previous $port_net
 
-    puts [format "Scan chain %2d: %5d flip-flops on %s" $chain $length [expr {$chain ? "pix_clk" : "rx_clk"}]]
+    puts [format "Scan chain %2d: %5d flip-flops on %s, ending on %s" $chain $length \
+        [expr {$chain ? "pix_clk" : "rx_clk"}] [$inst getName]]
     incr chain
 }
