@@ -85,6 +85,8 @@ module hrc_control
   config_t        in_config;
   logic [15:0]    line_timer;
   logic [15:0]    line_interval;
+  logic [15:0]    line_interval_previous;
+  logic [15:0]    pace_interval;
 
   logic           emit_active;
   logic [1:0]     emit_index;
@@ -159,8 +161,13 @@ module hrc_control
 
   // Emitted rows are released one line interval apart, counted from the
   // first beat of the last row received, so they keep the offset of the
-  // rows before them.
-  assign interval_left = {1'b0, line_interval} - {1'b0, line_timer} - 17'd1;
+  // rows before them. With asynchronous clocks a measured interval is the
+  // line time rounded either way, and pacing four rows on one rounded up
+  // adds up to four cycles of latency. The shorter of the last two
+  // intervals is used, which is the line time rounded down unless the
+  // fraction is above one half.
+  assign pace_interval = (line_interval_previous < line_interval) ? line_interval_previous : line_interval;
+  assign interval_left = {1'b0, pace_interval} - {1'b0, line_timer} - 17'd1;
 
   // ---------------------------------------------------------------------------
   // Write request
@@ -309,15 +316,17 @@ module hrc_control
   // Line interval
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_timer    <= 16'd0;
-      line_interval <= RESET_INTERVAL;
+      line_timer             <= 16'd0;
+      line_interval          <= RESET_INTERVAL;
+      line_interval_previous <= RESET_INTERVAL;
     end
     else if (start_beat) begin
-      line_timer    <= 16'd1;
+      line_timer             <= 16'd1;
     end
     else if (row_beat && col == 10'd0) begin
-      line_timer    <= 16'd1;
-      line_interval <= line_timer;
+      line_timer             <= 16'd1;
+      line_interval          <= line_timer;
+      line_interval_previous <= line_interval;
     end
     else if (line_timer != TIMER_LIMIT) begin
       line_timer    <= line_timer + 16'd1;
@@ -369,7 +378,7 @@ module hrc_control
 
       if (release_now) begin
         emit_released <= emit_released + 3'd1;
-        emit_wait     <= line_interval - 16'd1;
+        emit_wait     <= pace_interval - 16'd1;
       end
       else if (emit_wait != 16'd0) begin
         emit_wait     <= emit_wait - 16'd1;
