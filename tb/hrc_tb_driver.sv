@@ -12,6 +12,8 @@ module hrc_tb_driver (
   output logic        in_tvalid,
   output logic [1:0]  in_tuser,
   output logic        in_tlast,
+  output logic        rx_align,
+  output int          rx_align_ps,
   output logic        init_done,
   output logic        done,
   output longint      planned_cycles,
@@ -37,6 +39,9 @@ module hrc_tb_driver (
   string       test_name;
   int          row_blank;
   int          frame_blank;
+  int          sweep_steps;
+  real         pix_period_ns;
+  int          frames_aligned;
   int          beat_count;
   int          entry_count;
   logic [31:0] sum;
@@ -68,6 +73,7 @@ module hrc_tb_driver (
                        input logic assert_rx, input logic assert_pix);
     @(posedge rx_clk);
     #(DRIVE_DELAY_NS);
+    rx_align = 1'b0;
     if (release_rx) rx_rst_n = 1'b1;
     if (release_pix) pix_rst_n = 1'b1;
     release_rx  = 1'b0;
@@ -97,6 +103,17 @@ module hrc_tb_driver (
     if (errors <= 10) $display("ERROR driver: %s", message);
   endtask
 
+  // The rx_clk edge before a start of frame is placed a set time after a pix_clk
+  // edge, stepping through one pix_clk period in sweep_steps frames. The offsets
+  // sit half a step clear of the pix_clk edge itself.
+  task automatic request_alignment();
+    int step;
+    step = frames_aligned % sweep_steps;
+    rx_align_ps = $rtoi(pix_period_ns * 1000.0 * real'(2 * step + 1) / real'(2 * sweep_steps) + 0.5);
+    rx_align = 1'b1;
+    frames_aligned++;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Loading
   // ---------------------------------------------------------------------------
@@ -114,6 +131,12 @@ module hrc_tb_driver (
     end
     if (!$value$plusargs("row_blank=%d", row_blank)) row_blank = 0;
     if (!$value$plusargs("frame_blank=%d", frame_blank)) frame_blank = 0;
+    if (!$value$plusargs("rx_sweep=%d", sweep_steps)) sweep_steps = 0;
+    if (!$value$plusargs("period_ns=%f", pix_period_ns)) pix_period_ns = 0.0;
+    if (sweep_steps < 0 || sweep_steps > 0 && pix_period_ns <= 0.0) begin
+      fail("+rx_sweep needs a positive step count and +period_ns");
+      return;
+    end
 
     folder = {"tests/cases/", test_name};
     $readmemh({folder, "/sched.hex"}, schedule);
@@ -170,6 +193,9 @@ module hrc_tb_driver (
 
     init_done      = 1'b0;
     done           = 1'b0;
+    rx_align       = 1'b0;
+    rx_align_ps    = 0;
+    frames_aligned = 0;
     rx_rst_n       = 1'b0;
     pix_rst_n      = 1'b0;
     in_tdata       = '0;
@@ -241,6 +267,7 @@ module hrc_tb_driver (
         continue;
       end
 
+      if (sweep_steps > 0 && is_start(beats[index])) request_alignment();
       cycle(1'b1, beats[index], 1'b0, 1'b0);
       pending_row_blank = is_row_end(beats[index]) ? row_blank : 0;
       immediate = 1'b0;

@@ -82,9 +82,12 @@ module hrc_tb_monitor (
   real    first_time[MAX_FRAMES];
   real    last_time [MAX_FRAMES];
   int     received  [MAX_FRAMES];
+  real    excess    [MAX_FRAMES];
 
   string  test_name;
   real    period_ns;
+  int     added_cycles;
+  logic   check_margin;
   logic   check_ppc;
   logic   print_busy;
   int     expected_count;
@@ -109,6 +112,14 @@ module hrc_tb_monitor (
   real    first_egress_ns;
   real    last_ingress_ns;
 
+  // Worst latency beyond four line intervals
+  int     timed_beats;
+  real    worst_excess;
+  int     worst_frame;
+  int     worst_row;
+  int     worst_column;
+  real    worst_interval;
+
   // Failure counts by kind
   int     bad_data;
   int     bad_idle;
@@ -116,6 +127,7 @@ module hrc_tb_monitor (
   int     unknown_valid;
   int     late;
   int     early;
+  int     no_margin;
   int     slow_end;
   int     unexpected;
   int     missing;
@@ -182,6 +194,7 @@ module hrc_tb_monitor (
       fail("no +period_ns given");
       return;
     end
+    check_margin = $value$plusargs("added_cycles=%d", added_cycles);
     check_ppc = $test$plusargs("ppc");
     print_busy = $test$plusargs("busy");
 
@@ -377,6 +390,18 @@ module hrc_tb_monitor (
                      frame, row, column, latency, t_max));
     end
 
+    // Worst excess over the same four intervals
+    if (received[frame] == 0 || latency - 4.0 * t_max > excess[frame])
+      excess[frame] = latency - 4.0 * t_max;
+    timed_beats++;
+    if (timed_beats == 1 || latency - 4.0 * t_max > worst_excess) begin
+      worst_excess   = latency - 4.0 * t_max;
+      worst_frame    = frame;
+      worst_row      = row;
+      worst_column   = column;
+      worst_interval = t_max;
+    end
+
     // Lower bound over the intervals that the latency spans
     lower = (frame_flags[frame] & FLAG_LOWER_BOUND) != 0;
     if (lower) begin
@@ -507,6 +532,7 @@ module hrc_tb_monitor (
   task automatic report();
     real lowest;
     real figure;
+    real margin;
     int cycles;
 
     if (!drained) begin
@@ -535,6 +561,28 @@ module hrc_tb_monitor (
       end
     end
 
+    // Worst latency, and the margin left once +added_cycles join the pipeline
+    if (timed_beats == 0) begin
+      no_margin++;
+      fail("no egress beat for the latency figure");
+    end else begin
+      $display("INFO worst latency %0.2f cycles beyond 4T at frame %0d row %0d beat %0d, T %0.2f, over %0d beats",
+               worst_excess, worst_frame, worst_row, worst_column, worst_interval, timed_beats);
+      $display("FIGURE latency_excess_cycles %0.2f", worst_excess);
+    end
+    if (check_margin && timed_beats > 0) begin
+      for (int f = 0; f < frame_count; f++) begin
+        if (received[f] > 0) $display("INFO frame %0d worst latency %0.2f cycles beyond 4T", f, excess[f]);
+      end
+      margin = UPPER_MARGIN - worst_excess - real'(added_cycles);
+      $display("FIGURE latency_margin_cycles %0.2f", margin);
+      if (margin < 0.0) begin
+        no_margin++;
+        fail($sformatf("latency %0.2f + %0d cycles exceeds 4T+32 by %0.2f cycles",
+                       worst_excess, added_cycles, -margin));
+      end
+    end
+
     if (print_busy) begin
       $display("FIGURE busy_start_ns %0.1f", first_egress_ns);
       $display("FIGURE busy_end_ns %0.1f", last_ingress_ns);
@@ -546,6 +594,7 @@ module hrc_tb_monitor (
     if (unknown_valid > 0)     $display("FAILED out_tvalid unknown: %0d cycles", unknown_valid);
     if (late > 0)              $display("FAILED latency above the bound: %0d beats", late);
     if (early > 0)             $display("FAILED latency below the bound: %0d beats", early);
+    if (no_margin > 0)         $display("FAILED latency margin for the final revision");
     if (slow_end > 0)          $display("FAILED emission after an error not at once: %0d frames", slow_end);
     if (ordering > 0)          $display("FAILED egress before ingress: %0d beats", ordering);
     if (unexpected > 0)        $display("FAILED unexpected egress beats: %0d", unexpected);
@@ -566,6 +615,15 @@ module hrc_tb_monitor (
     late              = 0;
     slow_end          = 0;
     early             = 0;
+    no_margin         = 0;
+    timed_beats       = 0;
+    worst_excess      = 0.0;
+    worst_frame       = 0;
+    worst_row         = 0;
+    worst_column      = 0;
+    worst_interval    = 0.0;
+    added_cycles      = 0;
+    check_margin      = 1'b0;
     unexpected        = 0;
     missing           = 0;
     window_misses     = 0;
@@ -585,6 +643,7 @@ module hrc_tb_monitor (
     segment_count     = 1;
     for (int f = 0; f < MAX_FRAMES; f++) begin
       received[f]   = 0;
+      excess[f]     = 0.0;
       first_time[f] = 0.0;
       last_time[f]  = 0.0;
       segment_first[f] = 0;

@@ -42,6 +42,9 @@ module ouse_hrc_tb;
     end
   end
 
+  logic rx_align;
+  int   rx_align_ps;
+
   // rx_clk starts 1.3 ns late so that its edges stay off the pix_clk edges at first
   initial begin : rx_clock
     real high;
@@ -51,7 +54,14 @@ module ouse_hrc_tb;
     low = rx_period_ns - high;
     #1.3;
     forever begin
-      #(low) rx_clk = 1'b1;
+      #(low);
+
+      // Stretched low phase that places the rising edge after a pix_clk edge
+      if (rx_align === 1'b1) begin
+        @(posedge pix_clk);
+        #(real'(rx_align_ps) / 1000.0);
+      end
+      rx_clk = 1'b1;
       #(high) rx_clk = 1'b0;
     end
   end
@@ -123,6 +133,8 @@ module ouse_hrc_tb;
     .in_tvalid      (in_tvalid),
     .in_tuser       (in_tuser),
     .in_tlast       (in_tlast),
+    .rx_align       (rx_align),
+    .rx_align_ps    (rx_align_ps),
     .init_done      (init_done),
     .done           (driver_done),
     .planned_cycles (planned_cycles),

@@ -212,6 +212,41 @@ def busy_scene(height, phase, seed, thresholds, blobs=40):
     return scene.rows()
 
 
+def limit_rows(height, phase, seed):
+    """Quads whose own ratios pass both ends of the 8-bit range, among clipped quads.
+
+    With all thresholds at 2000, a quad of R near 1999 and G below 4 has a log ratio
+    near +150, and the reverse near -170. Clipped quads with dark G then rebuild
+    their values from the saturated ratios of their neighbours, where 127 and -128
+    still fall inside the logarithm's range.
+    """
+    rnd = random.Random(seed)
+    kinds = (("high", 20), ("low", 20), ("mixed", 10), ("clipped_r", 15),
+             ("clipped_b", 15), ("clipped_g", 10), ("plain", 10))
+    names = [name for name, share in kinds for _ in range(share)]
+    quads = {}
+    for qy in range((height + 1) // 2):
+        for qx in range(WIDTH // 2):
+            kind = rnd.choice(names)
+            if kind == "high":
+                values = (rnd.randint(1900, 1999), rnd.randint(1, 3), rnd.randint(1800, 1999))
+            elif kind == "low":
+                values = (rnd.randint(1, 3), rnd.randint(1800, 1999), rnd.randint(1, 3))
+            elif kind == "mixed":
+                values = (rnd.randint(1900, 1999), rnd.randint(1, 3), rnd.randint(1, 3))
+            elif kind == "clipped_r":
+                values = (rnd.randint(2000, 2600), rnd.randint(8, 16), rnd.randint(8, 40))
+            elif kind == "clipped_b":
+                values = (rnd.randint(8, 40), rnd.randint(8, 16), rnd.randint(2000, 2600))
+            elif kind == "clipped_g":
+                values = (rnd.randint(2, 12), rnd.randint(2000, 2200), rnd.randint(2, 12))
+            else:
+                values = (rnd.randint(300, 1200), rnd.randint(300, 1200), rnd.randint(300, 1200))
+            quads[(qy, qx)] = values
+    return [[quads[(y >> 1, x >> 1)][channel_of(y, x, phase)] for x in range(WIDTH)]
+            for y in range(height)]
+
+
 def plain_rows(height, phase, values):
     """Rows of one color, values by channel (R, G, B)."""
     return [[values[channel_of(y, x, phase)] for x in range(WIDTH)] for y in range(height)]
@@ -946,6 +981,27 @@ def case_edges():
     rows = busy_scene(5, 2, 706, thresholds, blobs=25)
     case.frame(rows[:4])
     case.row(rows[4])
+
+    # Own ratios saturated at both ends of their range
+    case.config(thr_r=2000, thr_g=2000, thr_b=2000, height=6, decay=2, desat=8, phase=1)
+    case.frame(limit_rows(6, 1, 707))
+    return case
+
+
+def case_latency():
+    # The emission starts each row a whole number of cycles after the last. Paced
+    # on a line time rounded up, that ran up to a cycle long per row when T is
+    # just over a whole number and the first beats of the last two rows cross
+    # the FIFO at unlucky phases. Row
+    # blanking of 27 gives T = 1,340.05 cycles, and 24 phase steps of 0.33 ns fall
+    # within the 0.38 ns of phase where this happens. The frame blanking lets each
+    # emission run alone, with its last row started before the next frame.
+    case = Case("latency", row_blank=27, frame_blank=3300,
+                extra=["+rx_sweep=24", "+added_cycles=0"])
+    thresholds = (3200, 3000, 3300)
+    case.config(thr_r=3200, thr_g=3000, thr_b=3300, height=4, decay=3, desat=18, phase=0)
+    for number in range(24):
+        case.frame(busy_scene(4, 0, 800 + number, thresholds, blobs=12))
     return case
 
 
@@ -1013,6 +1069,7 @@ CASES = {
     "configuration": case_configuration,
     "edges": case_edges,
     "review": case_review,
+    "latency": case_latency,
 }
 
 CHECKS = {"review": check_r3}
