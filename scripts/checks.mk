@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: checks scan-sim scan-sim-bad reset-check reset-check-bad clock-check clock-check-bad \
-        idle-power idle-power-bad equivalence equivalence-bad
+        idle-power idle-power-bad equivalence equivalence-bad latency-margin
 
 CHECKS   = $(PROJECT_DIR)/build/checks
 SCRIPTS  = $(PROJECT_DIR)/scripts
@@ -250,7 +250,7 @@ equivalence-bad: $(SNAPSHOT)/6_final.v
 # ------------------------------------------------------------------------------
 
 CHECK_STEPS = scan-sim scan-sim-bad reset-check reset-check-bad clock-check clock-check-bad \
-              idle-power idle-power-bad equivalence equivalence-bad
+              idle-power idle-power-bad equivalence equivalence-bad latency-margin
 
 checks:
 	@passed=0; failed=0; \
@@ -261,3 +261,23 @@ checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Latency margin of the final revision
+# ------------------------------------------------------------------------------
+
+# The phase-swept latency run of the testbench, on the RTL, with the cycles
+# that the final revision may add. Four is the plan's allowance.
+FINAL_CYCLES ?= 4
+LATENCY      = $(CHECKS)/latency
+SRAM_MODELS  = $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+latency-margin:
+	mkdir -p $(LATENCY)
+	cd $(PROJECT_DIR) && $(call SIM_TOP,ouse_hrc_tb) $(SCRIPTS)/clock_gate_model.v $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    $(filter-out +added_cycles=%,$(call run_plusargs,latency)) +added_cycles=$(FINAL_CYCLES) +period_ns=$(PIX_PERIOD_NS) \
+	    > $(LATENCY)/run.log 2>&1; \
+	grep -E "^FIGURE latency|latency .* exceeds" $(LATENCY)/run.log; \
+	grep -q "^FIGURE latency_margin_cycles" $(LATENCY)/run.log || { tail -20 $(LATENCY)/run.log; echo "FAIL no latency margin figure"; exit 1; }; \
+	grep -q "^BENCH PASS" $(LATENCY)/run.log || { echo "FAIL latency margin with $(FINAL_CYCLES) added cycles"; exit 1; }
+	@echo "PASS latency margin with $(FINAL_CYCLES) added cycles"
