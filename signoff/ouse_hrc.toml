@@ -2,7 +2,7 @@
 # ouse_hrc.toml    Sign-off configuration of the Ouse-HRC block
 # ==============================================================================
 
-include = "signoff/ouse_hrc.limits.toml"
+include = ["signoff/ouse_hrc.limits.toml", "signoff/ouse_hrc.feeds.toml"]
 design  = "design.json"
 patience = 3
 
