@@ -8,8 +8,9 @@ OUT         := build/signoff
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
-.PHONY: all cases cases-check model-test bench bench-ci mutants coverage early layout-check ci signoff clean
+.PHONY: all cases cases-check model-test bench bench-ci mutants coverage early feeds feeds-check layout-check ci signoff clean
 
 all: place
 
@@ -54,6 +55,14 @@ early: $(FLOW_DIR)/ouse_hrc_placed.def
 # Routed layout
 # ------------------------------------------------------------------------------
 
+# Feed points of the IR-drop analysis at the assumed chip TopMetal2 straps.
+# The committed table must be what the final layout gives now.
+feeds: $(FLOW_DIR)/ouse_hrc_final.def
+	python3 scripts/feed_points.py $< signoff/ouse_hrc.feeds.toml
+
+feeds-check: feeds
+	git diff --exit-code --stat -- signoff/ouse_hrc.feeds.toml
+
 # Router violations, slack, loads, macros and supplies of the final layout
 layout-check: eco
 	signoff run $(SIGNOFF_CFG) --only placement,macros,grid,routing,antenna,slack,electrical --out $(OUT)/layout
@@ -62,7 +71,8 @@ layout-check: eco
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS = model-test cases-check bench-ci place placed-timing check-floorplan check-floorplan-bad early layout-check equivalence equivalence-bad
+CI_STEPS = model-test cases-check bench-ci place placed-timing check-floorplan check-floorplan-bad early layout-check feeds-check \
+           equivalence equivalence-bad
 
 ci:
 	@passed=0; failed=0; \
