@@ -35,3 +35,18 @@ SIM_TOP = $(SIM_RUN) --top $(1) --timescale 1ns/1ps --threads 4 -DFUNCTIONAL
 EQUIV_REF = $(SYNTH_TOOL) ref --top ouse_hrc --remove-port scan_out \
             $(addprefix --lib ,$(1)) --findings $(2).findings -o $(2) $(3)
 EQUIV_JOB = $(PROJECT_DIR)/tools/eqcheck/job.yaml
+
+# ------------------------------------------------------------------------------
+# Own checks on the routed layout
+# ------------------------------------------------------------------------------
+
+# Sessions of the layout tool for extraction, clock arrivals and power
+LAYOUT_RUN = $(OPENROAD_EXE) -threads 4 -exit -no_init
+
+# Cell models without delays from the Liberty functions, for netlist
+# simulation: $(call CELL_MODELS,LIBERTY FILE,OUTPUT)
+CELL_MODELS = $(SYNTH_TOOL) models --lib $(1) -o $(2)
+
+# Compiled two-state simulation with Verilator's options, for the activity
+# files of the idle power check
+VERILATE_RUN = poppy verilate
