@@ -12,10 +12,15 @@ PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM     = RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# Standard cells first, then the SRAM, at each corner
-SLOW_LIBS    = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-FAST_LIBS    = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
-TYPICAL_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+# Standard cells first, then the SRAM, at each corner. These are the
+# platform's views, which synthesis, layout and sign-off read. The kit's own
+# cell views are a later revision (0.1.4 against 0.1.3) whose input
+# capacitances are larger, and with them the clock arrivals come out about
+# 4% later.
+LIBS         = $(PLATFORM)/lib
+SLOW_LIBS    = $(LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(LIBS)/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS    = $(LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(LIBS)/$(SRAM)_fast_1p32V_m55C.lib
+TYPICAL_LIBS = $(LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(LIBS)/$(SRAM)_typ_1p20V_25C.lib
 
 # The specification's limits
 INSERTION_LIMIT_NS = 3.0
@@ -43,13 +48,13 @@ $(SNAPSHOT)/synth.v: $(SYNTH_NETLIST)
 	cp $< $@.tmp
 	mv $@.tmp $@
 
-# Yosys builds cell models from the Liberty functions. It leaves out the
-# clock gate, whose model is written by hand.
+# Synthesis writes cell models from the Liberty functions. It leaves out the
+# clock gates, whose model is written by hand.
 MODELS = $(CHECKS)/models/cells.v
 
 $(MODELS): $(word 1,$(TYPICAL_LIBS))
 	mkdir -p $(@D)
-	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+	$(call CELL_MODELS,$<,$@)
 
 SIM_MODELS = $(MODELS) $(SCRIPTS)/clock_gate_model.v \
              $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -60,7 +65,7 @@ SPEF = $(CHECKS)/layout/ouse_hrc.spef
 $(SPEF): $(SNAPSHOT)/6_final.v $(SCRIPTS)/extract.tcl
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(SNAPSHOT)/6_final.def SPEF_FILE=$@.tmp \
-	    openroad -threads 4 -exit -no_init $(SCRIPTS)/extract.tcl > $(@D)/extract.log 2>&1 \
+	    $(LAYOUT_RUN) $(SCRIPTS)/extract.tcl > $(@D)/extract.log 2>&1 \
 	    || { tail -20 $(@D)/extract.log; exit 1; }
 	mv $@.tmp $@
 
@@ -124,7 +129,7 @@ reset-check-bad: $(MODELS)
 clock_check = mkdir -p $(CHECKS)/clock && PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(SNAPSHOT)/6_final.def SPEF_FILE=$(SPEF) \
     SDC_FILE=$(PROJECT_DIR)/constraints/func.sdc CORNER=$(1) STDCELL_LIB=$(word 1,$(2)) SRAM_LIB=$(word 2,$(2)) \
     INSERTION_LIMIT_NS=$(3) SRAM_LEAD_MIN_NS=$(SRAM_LEAD_MIN_NS) SRAM_LEAD_MAX_NS=$(SRAM_LEAD_MAX_NS) \
-    openroad -threads 4 -exit -no_init $(SCRIPTS)/clock_check.tcl > $(CHECKS)/clock/$(1).log 2>&1; \
+    $(LAYOUT_RUN) $(SCRIPTS)/clock_check.tcl > $(CHECKS)/clock/$(1).log 2>&1; \
     result=$$?; \
     grep -q "^Clock arrivals" $(CHECKS)/clock/$(1).log || tail -20 $(CHECKS)/clock/$(1).log; \
     sed -n '/^Clock arrivals/,$$p' $(CHECKS)/clock/$(1).log; \
@@ -157,7 +162,7 @@ run_plusargs = $(shell python3 $(PROJECT_DIR)/tests/gen_cases.py --plusargs | gr
 # The bench drives the routed netlist, two-state and with no delays
 $(POWER_BENCH): $(SNAPSHOT)/6_final.v $(MODELS) $(SCRIPTS)/power_window.cpp $(BENCH_FILES)
 	mkdir -p $(POWER)
-	verilator --cc --exe --build -j 4 --timing --trace-saif --trace-underscore --prefix Vbench \
+	$(VERILATE_RUN) --cc --exe --build -j 4 --timing --trace-saif --trace-underscore --prefix Vbench \
 	    --top-module ouse_hrc_tb --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	    --x-assign unique --x-initial unique -Mdir $(POWER)/obj -o power_bench \
 	    $(SCRIPTS)/power_window.cpp $(SIM_MODELS) $(SNAPSHOT)/6_final.v $(BENCH_FILES) \
@@ -186,7 +191,7 @@ $(POWER)/idle.saif: $(POWER_BENCH)
 power_run = PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(SNAPSHOT)/6_final.def SPEF_FILE=$(SPEF) \
     SDC_FILE=$(PROJECT_DIR)/constraints/func.sdc STDCELL_LIB=$(word 1,$(TYPICAL_LIBS)) SRAM_LIB=$(word 2,$(TYPICAL_LIBS)) \
     SAIF_SCOPE=bench/ouse_hrc_tb/dut SAIF_FILE=$(2) WINDOW_NAME=$(1) $(3) \
-    openroad -threads 4 -exit -no_init $(SCRIPTS)/power.tcl > $@ 2>&1 || { tail -20 $@; mv $@ $@.failed; exit 1; }
+    $(LAYOUT_RUN) $(SCRIPTS)/power.tcl > $@ 2>&1 || { tail -20 $@; mv $@ $@.failed; exit 1; }
 
 $(POWER)/workload_power.log: $(POWER)/workload.saif $(SPEF) $(SCRIPTS)/power.tcl $(SCRIPTS)/read_parasitics.tcl
 	$(call power_run,workload,$<)

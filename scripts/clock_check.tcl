@@ -44,7 +44,13 @@ proc mean {values} {
 
 set sram_cells [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
 set sram_clocks [get_pins -of_objects $sram_cells -filter "name == A_CLK"]
-set pix_registers [all_registers -clock pix_clk -clock_pins]
+# The SRAMs are sequential cells too, and stay out of the register figures
+set pix_registers {}
+foreach pin [all_registers -clock pix_clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        lappend pix_registers $pin
+    }
+}
 set rx_registers [all_registers -clock rx_clk -clock_pins]
 
 if {[llength $sram_clocks] != 18} {

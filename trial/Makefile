@@ -57,7 +57,7 @@ $(BUILD)/%/hrc_final_trial.v: $(TRIAL_RTL) $(TRIAL_SDC) $(SYNTH_SCRIPT)
 # Static timing of the netlist with the slow Liberty, ideal clock and no wires
 $(BUILD)/%/timing.rpt: $(BUILD)/%/hrc_final_trial.v $(TRIAL_DIR)/timing.tcl $(TRIAL_SDC)
 	SLOW_LIB=$(SLOW_LIB) NETLIST=$< SDC_FILE=$(TRIAL_SDC) \
-	    sta -no_init -no_splash -exit $(TRIAL_DIR)/timing.tcl > $@.tmp 2>&1
+	    $(LAYOUT_RUN) $(TRIAL_DIR)/timing.tcl > $@.tmp 2>&1
 	grep -q '^worst slack max' $@.tmp && mv $@.tmp $@
 	grep '^stage\|^worst slack\|^tns' $@
 
