@@ -18,9 +18,10 @@ set stack_width  [expr {3 * $sram_width + 2 * $macro_gap}]
 set stack_height [expr {3 * $sram_height + $channel}]
 
 # The band between N3 and S3 holds ingress, FIFO, window and search. Its
-# height sets the outline: 530 um gives about 2.2 mm2 outside the stacks,
-# which the routed cells fill to 60%.
-set band 530.0
+# height sets the outline, one row at a time: 518 um gives 483 rows and
+# 2.137 mm2 outside the stacks, which the routed base fills to 60.1% (run
+# R08). One row more gave 59.5%, and the first outline of 530 um 58.6%.
+set band 518.0
 
 # ------------------------------------------------------------------------------
 # Core and die
