@@ -209,6 +209,73 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 
 # ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+# Pairs and borrowed ends leave the pix_clk chains a few flip-flops apart.
+# Single flip-flops then cross the boundaries between neighbouring strips,
+# west to east, until each chain holds its share and the fifteen lengths
+# differ by one at most. A crossing flip-flop is
+# the one nearest to the other strip, and it joins that chain beside the
+# unit nearest to it, never after the chain's end.
+proc chain_length {order} {
+    set count 0
+    foreach unit $order { incr count [llength [lindex $unit 2]] }
+    return $count
+}
+
+# The hook runs inside a procedure, so the chains are its caller's variable
+proc move_across {from to} {
+    upvar 1 chains chains
+    set source [lindex $chains $from]
+    set target [lindex $chains $to]
+    set best {}
+    for {set index 0} {$index < [llength $source] - 1} {incr index} {
+        set unit [lindex $source $index]
+        if {[llength [lindex $unit 2]] != 1} continue
+        set x [lindex $unit 0]
+        set key [expr {$to > $from ? -$x : $x}]
+        if {![llength $best] || $key < [lindex $best 1]} {
+            set best [list $index $key]
+        }
+    }
+    if {![llength $best]} {
+        utl::error FLW 134 "Scan chain $from has no single flip-flop to give to chain $to"
+    }
+    set index [lindex $best 0]
+    set unit  [lindex $source $index]
+    set near  0
+    set gap   {}
+    for {set place 0} {$place < [llength $target] - 1} {incr place} {
+        set distance [distance [lindex $target $place] $unit]
+        if {![llength $gap] || $distance < $gap} {
+            set gap $distance
+            set near $place
+        }
+    }
+    lset chains $from [lreplace $source $index $index]
+    lset chains $to [linsert $target [expr {$near + 1}] $unit]
+}
+
+set pix_total 0
+for {set chain 1} {$chain < 16} {incr chain} {
+    incr pix_total [chain_length [lindex $chains $chain]]
+}
+# The chains west of each boundary already hold their shares when it is
+# crossed, so the surplus of the chain beside it is what crosses.
+for {set chain 1} {$chain < 15} {incr chain} {
+    set share [expr {$pix_total / 15 + ($chain <= $pix_total % 15 ? 1 : 0)}]
+    set surplus [expr {[chain_length [lindex $chains $chain]] - $share}]
+    for {set moved 0} {$moved < abs($surplus)} {incr moved} {
+        if {$surplus > 0} {
+            move_across $chain [expr {$chain + 1}]
+        } else {
+            move_across [expr {$chain + 1}] $chain
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------
 
