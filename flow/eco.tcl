@@ -13,10 +13,42 @@ set block [ord::get_db_block]
 # Drivers over their load limit
 # ------------------------------------------------------------------------------
 
+# The platform's wire settings give each cut a tenth of the resistance that
+# the technology LEF states (2 against 20 ohms on Via1 to Via4), and the
+# extractor takes it from the database. The clock leads then read about
+# 0.07 ns apart from those of an extraction with the LEF's values, which is
+# how sign-off and the clock check extract, so the LEF's values are set back
+# before each extraction here.
+proc restore_cut_resistance {} {
+    set stream [open $::env(TECH_LEF)]
+    set layer ""
+    set cut 0
+    set restored {}
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^END\s} $line]} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            lappend restored $layer $ohms
+        }
+    }
+    close $stream
+    if {![llength $restored]} {
+        utl::error FLW 144 "No cut resistance found in $::env(TECH_LEF)"
+    }
+    return $restored
+}
+puts "ECO: cut resistances from the technology LEF: [restore_cut_resistance]"
+
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance that
 # this extraction gives, so the check here reads the wires scaled alike.
 proc read_slow_wires {name} {
     set spef $::env(RESULTS_DIR)/$name
+    restore_cut_resistance
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef.nominal
     exec python3 $::env(PROJECT_DIR)/scripts/scale_spef.py $spef.nominal $spef --factor 1.12
@@ -76,51 +108,89 @@ puts "ECO: $count buffers inserted"
 
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+# The new cells are legalized, and every net of a new cell, each net that a
+# removed pad rejoined and each net in extra loses its wires, which the
+# router then lays again. Cells that the legalizer moves are routed again by
+# the incremental global route.
+proc legalize_and_route {before extra} {
+    set block [ord::get_db_block]
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    puts "ECO: [llength $added] cells added by the SRAM clock balance"
+
+    detailed_placement
+
+    set nets [dict create]
+    foreach name [concat $extra $::sram_clock_rejoined] {
+        dict set nets $name 1
+    }
+    foreach inst $added {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: [dict size $nets] nets to route again"
+
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
+
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# First round, with the capacitance repair's buffers
+set before [instance_names]
+set ::sram_clock_rejoined {}
 sram_lead_report routed
 balance_sram_clock 0
 sram_lead_report balanced
-
-set added {}
+set extra $touched
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        lappend added $inst
-    }
-}
-puts "ECO: [llength $added] cells added by the SRAM clock balance"
-
-detailed_placement
-
-# Every net of a new cell, and every net of a cell that the legalizer moved,
-# is routed again
-set nets [dict create]
-foreach name $touched {
-    dict set nets $name 1
-}
-foreach inst [$block getInsts] {
-    if {![string match eco_cap_* [$inst getName]] && $inst ni $added} {
-        continue
-    }
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] 1
+    if {[string match eco_cap_* [$inst getName]]} {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend extra [$net getName]
+            }
         }
     }
 }
-foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO: [dict size $nets] nets to route again"
+legalize_and_route $before $extra
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# Later rounds on the routed layout, read again on its extracted wires
+for {set round 1} {1} {incr round} {
+    read_slow_wires eco_round_$round.spef
+    if {[sram_lead_report "routed, round $round" $::sram_lead_accept_low $::sram_lead_accept_high]} {
+        break
+    }
+    if {$round == 4} {
+        utl::warn FLW 143 "SRAM clock leads outside their bounds after four rounds"
+        break
+    }
+    global_route -start_incremental
+    set before [instance_names]
+    balance_sram_clock 0
+    sram_lead_report "balanced, round $round"
+    legalize_and_route $before {}
+}
 
 # ------------------------------------------------------------------------------
 # Fill, supplies and the check after repair
