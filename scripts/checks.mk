@@ -59,14 +59,24 @@ $(MODELS): $(word 1,$(TYPICAL_LIBS))
 SIM_MODELS = $(MODELS) $(SCRIPTS)/clock_gate_model.v \
              $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# Parasitics of the routed layout, one set for every corner
-SPEF = $(CHECKS)/layout/ouse_hrc.spef
+# Parasitics of the routed layout. The kit's extraction rules are nominal,
+# and sign-off takes the slow corner's wires at 1.12 times their capacitance
+# and the fast corner's at 0.88 times, so the clock check reads them alike.
+SPEF      = $(CHECKS)/layout/ouse_hrc.spef
+SPEF_slow = $(CHECKS)/layout/ouse_hrc_slow.spef
+SPEF_fast = $(CHECKS)/layout/ouse_hrc_fast.spef
+SPEF_SCALE_slow = 1.12
+SPEF_SCALE_fast = 0.88
 
 $(SPEF): $(SNAPSHOT)/6_final.v $(SCRIPTS)/extract.tcl
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(SNAPSHOT)/6_final.def SPEF_FILE=$@.tmp \
 	    $(LAYOUT_RUN) $(SCRIPTS)/extract.tcl > $(@D)/extract.log 2>&1 \
 	    || { tail -20 $(@D)/extract.log; exit 1; }
+	mv $@.tmp $@
+
+$(CHECKS)/layout/ouse_hrc_%.spef: $(SPEF) $(SCRIPTS)/scale_spef.py
+	python3 $(SCRIPTS)/scale_spef.py $< $@.tmp --factor $(SPEF_SCALE_$*)
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------
@@ -126,7 +136,7 @@ reset-check-bad: $(MODELS)
 # ------------------------------------------------------------------------------
 
 # Clock arrivals at corner $(1) with Liberty files $(2) and insertion limit $(3)
-clock_check = mkdir -p $(CHECKS)/clock && PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(SNAPSHOT)/6_final.def SPEF_FILE=$(SPEF) \
+clock_check = mkdir -p $(CHECKS)/clock && PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(SNAPSHOT)/6_final.def SPEF_FILE=$(SPEF_$(1)) \
     SDC_FILE=$(PROJECT_DIR)/constraints/func.sdc CORNER=$(1) STDCELL_LIB=$(word 1,$(2)) SRAM_LIB=$(word 2,$(2)) \
     INSERTION_LIMIT_NS=$(3) SRAM_LEAD_MIN_NS=$(SRAM_LEAD_MIN_NS) SRAM_LEAD_MAX_NS=$(SRAM_LEAD_MAX_NS) \
     $(LAYOUT_RUN) $(SCRIPTS)/clock_check.tcl > $(CHECKS)/clock/$(1).log 2>&1; \
@@ -135,14 +145,14 @@ clock_check = mkdir -p $(CHECKS)/clock && PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(SN
     sed -n '/^Clock arrivals/,$$p' $(CHECKS)/clock/$(1).log; \
     test $$result -eq 0
 
-clock-check: $(SPEF)
+clock-check: $(SPEF_slow) $(SPEF_fast)
 	status=0; \
 	$(call clock_check,slow,$(SLOW_LIBS),$(INSERTION_LIMIT_NS)) || status=1; \
 	$(call clock_check,fast,$(FAST_LIBS),$(INSERTION_LIMIT_NS)) || status=1; \
 	exit $$status
 
 # An insertion limit of 1 ns, which the tree cannot meet, must fail
-clock-check-bad: $(SPEF)
+clock-check-bad: $(SPEF_slow)
 	if $(call clock_check,slow,$(SLOW_LIBS),1.0); then echo "FAIL an insertion delay above 1 ns passed"; exit 1; fi
 	grep -q "^FAIL insertion delay" $(CHECKS)/clock/slow.log
 	@echo "PASS the lowered insertion limit was refused"
