@@ -80,15 +80,19 @@ $(VIEWS)/ouse_hrc_model.sdc: $(PROJECT_DIR)/constraints/func.sdc
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The final stage writes the SPEF beside the database
-$(VIEWS)/ouse_hrc_typ.spef: $(VIEWS_ODB)
-	mkdir -p $(@D)
-	cp $(VIEWS_LAYOUT)/6_final.spef $@.tmp
+# The final stage's own SPEF comes from the platform's wire settings, which
+# give each cut a tenth of the technology LEF's resistance. The typical view
+# is therefore extracted again from the final DEF with the LEF's values, as
+# sign-off extracts, and the other corners scale it.
+$(VIEWS)/ouse_hrc_typ.spef: $(VIEWS_ODB) $(PROJECT_DIR)/scripts/extract.tcl
+	mkdir -p $(@D)/logs
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DEF_FILE=$(VIEWS_LAYOUT)/6_final.def SPEF_FILE=$@.tmp \
+	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/extract.tcl > $(@D)/logs/extract.log 2>&1 \
+	    || { tail -20 $(@D)/logs/extract.log; exit 1; }
 	mv $@.tmp $@
 
-$(VIEWS)/ouse_hrc_slow.spef $(VIEWS)/ouse_hrc_fast.spef: $(VIEWS)/ouse_hrc_%.spef: $(VIEWS_ODB)
-	mkdir -p $(@D)
-	python3 $(PROJECT_DIR)/scripts/scale_spef.py $(VIEWS_LAYOUT)/6_final.spef $@.tmp --factor $(VIEWS_SPEF_FACTOR_$*)
+$(VIEWS)/ouse_hrc_slow.spef $(VIEWS)/ouse_hrc_fast.spef: $(VIEWS)/ouse_hrc_%.spef: $(VIEWS)/ouse_hrc_typ.spef
+	python3 $(PROJECT_DIR)/scripts/scale_spef.py $< $@.tmp --factor $(VIEWS_SPEF_FACTOR_$*)
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------
@@ -118,7 +122,7 @@ $(VIEWS)/ouse_hrc_%.lib: $(VIEWS_ODB) $(VIEWS)/ouse_hrc_%.spef $(VIEWS)/ouse_hrc
 
 views_source = $(patsubst $(PROJECT_DIR)/%,%,$(abspath $(1)))
 
-VIEWS_SOURCES = flow/views.mk flow/views.tcl constraints scripts/read_parasitics.tcl scripts/scale_spef.py
+VIEWS_SOURCES = flow/views.mk flow/views.tcl constraints scripts/read_parasitics.tcl scripts/scale_spef.py scripts/extract.tcl
 
 $(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	cd $(VIEWS) && { \
@@ -135,9 +139,9 @@ $(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	    entry ouse_hrc.power.v      "6_final.odb, supply pins, fill left out, func session at slow"; \
 	    entry ouse_hrc.gds          "copy of 6_final.gds"; \
 	    entry ouse_hrc.lef          "6_final.odb, abstract with occupied layers obstructed"; \
-	    entry ouse_hrc_slow.spef    "6_final.spef, capacitance times $(VIEWS_SPEF_FACTOR_slow)"; \
-	    entry ouse_hrc_typ.spef     "copy of 6_final.spef, nominal extraction"; \
-	    entry ouse_hrc_fast.spef    "6_final.spef, capacitance times $(VIEWS_SPEF_FACTOR_fast)"; \
+	    entry ouse_hrc_slow.spef    "ouse_hrc_typ.spef, capacitance times $(VIEWS_SPEF_FACTOR_slow)"; \
+	    entry ouse_hrc_typ.spef     "nominal extraction of 6_final.def with the LEF's cut resistances"; \
+	    entry ouse_hrc_fast.spef    "ouse_hrc_typ.spef, capacitance times $(VIEWS_SPEF_FACTOR_fast)"; \
 	    entry ouse_hrc_slow.lib     "model session at slow, ouse_hrc_model.sdc, ouse_hrc_slow.spef"; \
 	    entry ouse_hrc_typ.lib      "model session at typ, ouse_hrc_model.sdc, ouse_hrc_typ.spef"; \
 	    entry ouse_hrc_fast.lib     "model session at fast, ouse_hrc_model.sdc, ouse_hrc_fast.spef"; \
