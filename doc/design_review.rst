@@ -73,16 +73,22 @@ The nine findings of the review are listed below.
 | R5 The final         | 8% more logic on a base at exactly 60%   | medium | The outline is fixed from the routed   | not yet run    |
 | revision fits the    | gives 64.8% against 65%. The plan        |        | base at freeze with scan, tree and     | (freeze)       |
 | outline by 0.2       | allowed 7,000 cells (6.7%) for tree,     |        | repair in. The final revision may add  |                |
-| points               | scan and repair, and counted scan by     |        | 8.3% of cell area (65 / 60 = 1.083),   |                |
-|                      | cells although each scan register is     |        | repair included, and the cell plan     |                |
-|                      | 16.3 um2 larger (68.9 against 52.6 um2). |        | holds 15,000 instances for tree and    |                |
-|                      |                                          |        | repair (9). It may add four cycles of  |                |
-|                      |                                          |        | latency (7).                           |                |
+| points               | scan and repair, and counted scan by     |        | 8.3% of cell area (65 / 60 = 1.083),   | Run R07: the   |
+|                      | cells although each scan register is     |        | repair included, and the cell plan     | added logic    |
+|                      | 16.3 um2 larger (68.9 against 52.6 um2). |        | holds 15,000 instances for tree and    | synthesizes to |
+|                      |                                          |        | repair (9). It may add four cycles of  | 4.9% of the    |
+|                      |                                          |        | latency (7).                           | base's cell    |
+|                      |                                          |        |                                        | area, 0.063    |
+|                      |                                          |        |                                        | mm2 routed     |
+|                      |                                          |        |                                        | (estimate)     |
+|                      |                                          |        |                                        | against 0.106, |
+|                      |                                          |        |                                        | with no added  |
+|                      |                                          |        |                                        | cycle.         |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
-| R6 An SRAM branch    | ``A_DIN`` needs about 1.03 ns of hold at | medium | The SRAM branch arrives 0.9 to 1.1 ns  | open: early    |
-| 0.6 ns early breaks  | the slow corner, 1.08 ns with the hold   |        | ahead of the register mean at the slow | branch not     |
-| SRAM input hold      | uncertainty. A launch 0.6 ns after the   |        | corner, and hold is repaired at both   | built, hold    |
-|                      | SRAM clock plus 0.38 ns of clock to      |        | corners with the SRAM inputs included  | met, run R03   |
+| R6 An SRAM branch    | ``A_DIN`` needs about 1.03 ns of hold at | medium | The SRAM branch arrives 0.9 to 1.1 ns  | make           |
+| 0.6 ns early breaks  | the slow corner, 1.08 ns with the hold   |        | ahead of the register mean at the slow | clock-check,   |
+| SRAM input hold      | uncertainty. A launch 0.6 ns after the   |        | corner, and hold is repaired at both   | run R09        |
+|                      | SRAM clock plus 0.38 ns of clock to      |        | corners with the SRAM inputs included  |                |
 |                      | output arrives at 0.98 ns, 0.10 ns short |        | (11).                                  |                |
 |                      | before OCV and about 0.2 ns after. The   |        |                                        |                |
 |                      | plan also took 0.15 ns for the setup of  |        |                                        |                |
@@ -146,12 +152,15 @@ and each is fixed in the specification.
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 | F3 The ratio-row     | The quad word holds two 9-bit ratios, 6  | medium | Fixed. Ratios saturate at 8 bits and   | run: review    |
 | word has no room for | bits of confidence and an 8-bit          |        | confidence runs from 0 to 31, so the   |                |
-| the final revision   | gradient, 9 + 9 + 6 + 8 = 32 bits, and   |        | word holds 8 + 8 bits of ratios, 5 of  |                |
-|                      | leaves no field for the luminance gained |        | confidence, 5 of gradient and 6 of     |                |
-|                      | since the clip edge, which the final     |        | gain since the clip edge, the last two |                |
-|                      | revision extrapolates. The word cannot   |        | written as 0 in the base (6.2).        |                |
-|                      | grow, because two quads fill the 64-bit  |        |                                        |                |
-|                      | macro word and the macros are frozen.    |        |                                        |                |
+| the final revision   | gradient, 9 + 9 + 6 + 8 = 32 bits, and   |        | word holds 8 + 8 bits of ratios, 5 of  | Run R07: the   |
+|                      | leaves no field for the luminance gained |        | confidence, 5 of gradient and 6 of     | fields add at  |
+|                      | since the clip edge, which the final     |        | gain since the clip edge, the last two | most 0.75      |
+|                      | revision extrapolates. The word cannot   |        | written as 0 in the base (6.2).        | level (RMS     |
+|                      | grow, because two quads fill the 64-bit  |        |                                        | 0.25) to the   |
+|                      | macro word and the macros are frozen.    |        |                                        | extrapolated   |
+|                      |                                          |        |                                        | luminance,     |
+|                      |                                          |        |                                        | within the one |
+|                      |                                          |        |                                        | level allowed. |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 | F4 An rx reset       | ``rx_rst_n`` does not reach the          | medium | Fixed. Either reset asserted before    | run: reset_rx, |
 | inside a packet      | configuration decoder, so a first beat   |        | the second beat discards the partial   | run:           |
@@ -174,13 +183,13 @@ and each is fixed in the specification.
 |                      | early, and breaks the receiver's         |        |                                        |                |
 |                      | fixed-offset line timing.                |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
-| F6 The latency       | The budget sums to 28 of 32 cycles       | medium | Fixed. The budget includes the ingress | run: workload, |
-| budget omits the     | without the ingress capture register,    |        | register and sums to 27.9 cycles,      | run:           |
-| ingress register     | one ``rx_clk`` period or 10.0 / 7.843 =  |        | which leaves 4.1, and the final        | throughput     |
-|                      | 1.3 cycles, and counts the two-beat      |        | revision may add at most four (7).     |                |
-|                      | look-ahead as 3 cycles where 2 x 1.275 = |        |                                        |                |
-|                      | 2.6. With the register the base stands   |        |                                        |                |
-|                      | at 29.3 cycles, and the four cycles      |        |                                        |                |
+| F6 The latency       | The budget sums to 28 of 32 cycles       | medium | Open. The budget includes the ingress  | run: latency,  |
+| budget omits the     | without the ingress capture register,    |        | register and sums to 27.9 cycles (7).  | make           |
+| ingress register     | one ``rx_clk`` period or 10.0 / 7.843 =  |        | Measured at the worst phase the base   | latency-margin |
+|                      | 1.3 cycles, and counts the two-beat      |        | reaches 28.83 cycles, which leaves     |                |
+|                      | look-ahead as 3 cycles where 2 x 1.275 = |        | 3.17 to the final revision, not four.  |                |
+|                      | 2.6. With the register the base stands   |        | The trial of the final revision adds   |                |
+|                      | at 29.3 cycles, and the four cycles      |        | none (run R07).                        |                |
 |                      | offered to the final revision would      |        |                                        |                |
 |                      | reach 33.3.                              |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+

@@ -44,12 +44,8 @@ configuration reads the same files. They are listed below.
 | SDC, shift       | ``constraints/shift.sdc``                                  | mode ``shift``                     |
 +------------------+------------------------------------------------------------+------------------------------------+
 
-A LEF abstract and Liberty views of the block at the slow, typical and fast
-corners have no make target yet. When they are made, each corner's view must
-be written in a session that holds only that corner, from the functional
-constraints without the driving cells of the slow library. The kit has no
-SRAM model at -40 C, so the fast view will combine the cells at -40 C with
-the SRAMs at -55 C.
+The views that are handed to the chip, the LEF abstract and the timing
+models among them, are written by ``make views`` and described in section 10.
 
 3 Clocks
 ========
@@ -181,18 +177,19 @@ given in section 9.5 of the specification.
 | south  | none                                                                                 |
 +--------+--------------------------------------------------------------------------------------+
 
-The outline is fixed from the routed base revision at RTL freeze. Until then
-the planned figures listed below stand.
+The outline was fixed from the routed base revision at RTL freeze (run R08),
+and the final revision keeps it.
 
-===============  ==================================
+===============  ==========================================
 item             value
-===============  ==================================
-outline          to be fixed at RTL freeze
-planned core     3.185 by 1.977 mm (6.30 mm2)
-planned outline  3.224 by 2.015 mm (6.49 mm2)
+===============  ==========================================
+outline          2.98166 by 1.86354 mm (5.556 mm2)
+core             2.94288 by 1.82574 mm, 19.20 um in from the
+                 west and east edges, 18.90 um from the
+                 south and north edges
 aspect           1.6 to 1, wide
 limit            under 7 mm2
-===============  ==================================
+===============  ==========================================
 
 8 Keep-outs
 ===========
@@ -231,3 +228,92 @@ cycles of pipeline. A stream that stops within a row leaves the frame open,
 and the block idles after its pipeline drains and continues the frame when
 beats resume. The SRAMs are enabled only for their accesses. The measured
 ratio is given by the idle power check of section 12.4 of the specification.
+
+10 Hand-off views
+=================
+
+``make views`` writes the hand-off views of the routed and repaired layout
+(the ECO stage's ``6_final`` results) into ``build/views/``. The file
+``MANIFEST`` there lists each view with its size, checksum and source, and
+the commit of the checkout that wrote it. The views are listed below.
+
++---------------------------+--------------------------------------+----------------+-----------------------------------------+
+| file                      | content                              | corner or mode | how made                                |
++===========================+======================================+================+=========================================+
+| ``ouse_hrc.v``            | gate-level netlist, without fill and | all            | written from the layout                 |
+|                           | antenna diodes                       |                |                                         |
++---------------------------+--------------------------------------+----------------+-----------------------------------------+
+| ``ouse_hrc.power.v``      | gate-level netlist with VDD and VSS, | all            | written from the layout                 |
+|                           | without fill                         |                |                                         |
++---------------------------+--------------------------------------+----------------+-----------------------------------------+
+| ``ouse_hrc.gds``          | the routed block, macros merged      | all            | copy of the final GDS                   |
++---------------------------+--------------------------------------+----------------+-----------------------------------------+
+| ``ouse_hrc.lef``          | abstract with outline, pins and      | all            | written from the layout                 |
+|                           | obstructions                         |                |                                         |
++---------------------------+--------------------------------------+----------------+-----------------------------------------+
+| ``ouse_hrc_CORNER.spef``  | parasitics of the routed block       | slow, typ,     | nominal extraction of the final DEF,    |
+|                           |                                      | fast           | capacitance times 1.12, 1.0 and 0.88    |
++---------------------------+--------------------------------------+----------------+-----------------------------------------+
+| ``ouse_hrc_CORNER.lib``   | timing model, one cell ``ouse_hrc``  | slow, typ,     | one router session for each corner      |
+|                           |                                      | fast           |                                         |
++---------------------------+--------------------------------------+----------------+-----------------------------------------+
+| ``ouse_hrc_MODE.sdc``     | constraints as read on the layout,   | func, shift    | written from the loaded design at the   |
+|                           | port budgets resolved                |                | slow corner                             |
++---------------------------+--------------------------------------+----------------+-----------------------------------------+
+| ``constraints/MODE.sdc``  | the project's constraints            | func, shift    | copies of ``constraints/``              |
++---------------------------+--------------------------------------+----------------+-----------------------------------------+
+| ``ouse_hrc_model.sdc``    | functional constraints without       | func           | filtered from ``constraints/func.sdc``  |
+|                           | ``set_driving_cell``                 |                | at build time                           |
++---------------------------+--------------------------------------+----------------+-----------------------------------------+
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The kit has no SRAM view at -40 C, so the fast corner
+combines the cells at -40 C with the SRAMs at -55 C. The kit has one set of
+extraction rules, and the slow and fast parasitics scale only the
+capacitance of the nominal extraction, by the factors that sign-off states
+for its own slow and fast extractions. The nominal extraction reads the
+final DEF in a session of its own, with the cut resistances of the
+technology LEF (20 ohms on Via1 to Via4), as sign-off extracts. The flow's
+own final SPEF is not handed off, because the platform's wire settings give
+each cut a tenth of that resistance.
+
+Each timing model is written in a session that holds only its own corner's
+libraries and parasitics. A session with a second corner loaded can give the
+fast model the slow corner's figures, which hide hold misses at the chip. The
+models are written from ``ouse_hrc_model.sdc``, because a model writer can
+count the clock port's driving cell into every arc. Their arcs hold the
+block's own 5% derates, so a derate that the chip sets on every cell counts
+twice on them. The source constraints read the sign-off port-budget helper
+(``/opt/signoff/sdc.tcl``), whereas the written ones hold its result as a
+reference pin for each port delay.
+
+The abstract obstructs every layer from Metal1 to TopMetal1 over the whole
+outline (section 8). Its signal pins are the Metal3 and Metal4 shapes at the
+edges, each with the antenna areas of its net inside the block (gate area on
+inputs, diffusion area on outputs), and its supply pins are the TopMetal1
+straps of section 6. It holds no timing and no wiring inside the block.
+
+``make views`` fails when a view is missing or empty, when a netlist or the
+abstract is cut short, when a signal pin of the abstract lacks antenna areas
+or lies off the outline, or when a supply pin has a shape on any layer but
+TopMetal1. Each model is then read alone in a fresh session under a wrapper
+netlist, and every corner's clock-to-output (late and early, at seven outputs)
+and minimum period must lie below those of every slower corner.
+``make views-bad`` shows the check refusing a fast model that is cut short
+and one that carries the slow corner's figures.
+
+The figures below come from the models of the ``make views`` run at commit
+f895fb6 on the layout of run R09. They were read with propagated
+clocks, zero input slew and no load outside the block.
+
+=========================================  =========  =========  =========
+figure                                     slow       typical    fast
+=========================================  =========  =========  =========
+clock-to-output, ``out_tvalid``, late      2.756 ns   1.745 ns   1.158 ns
+clock-to-output, ``out_tdata[0]``, late    2.729 ns   1.730 ns   1.149 ns
+clock-to-output, ``scan_out[0]``, late     3.216 ns   1.964 ns   1.243 ns
+setup, ``in_tvalid`` to ``rx_clk``         -0.293 ns  -0.236 ns  -0.189 ns
+hold, ``in_tvalid`` to ``rx_clk``          0.782 ns   0.533 ns   0.383 ns
+minimum period, ``pix_clk``                7.676 ns   4.565 ns   2.866 ns
+minimum period, ``rx_clk``                 2.960 ns   1.910 ns   1.379 ns
+=========================================  =========  =========  =========

@@ -477,6 +477,20 @@ total, against 32                              27.9
 
 The final revision may add at most four cycles to these stages.
 
+The testbench records the worst latency beyond ``4T`` on every run. At 100 MHz
+the rows that leave while input arrives reach 28.83 cycles at the worst phase
+(run workload), 0.9 cycles over the budget. The emitted rows of section 4.2
+are paced on the shorter of the last two measured line intervals, which is
+``T`` rounded down unless its fraction is above one half. Paced on the last
+interval alone, a row could start almost one cycle late when ``T`` lies just
+above a whole number. The run latency steps the phase of ``rx_clk`` against
+``pix_clk`` through one period in 24 frames at ``T`` = 1,340.05 cycles, and
+its worst pixel leaves 28.22 cycles after ``4T`` (32.07 before the pacing was
+changed). Measured so, the base leaves 3.17 cycles to the final revision, not
+four (``make latency-margin``, which adds four and fails by 0.22 cycles on the
+latency run). The trial of the final revision's logic adds no cycle (run
+R07).
+
 8 Clocks, resets and modes
 ==========================
 
@@ -654,6 +668,30 @@ with the same margins would hold a core of 6.79 mm2, so the base may reach
 0.60 x (6.79 - 3.24) = 2.14 mm2 of cells, 19% over the estimate, before the
 limit binds.
 
+The routed base needs less cell area than the estimate, and the outline was
+fixed smaller at RTL freeze by the same derivation, with the band set in
+whole rows so that the routed base fills 60% (section 9.6). The frozen
+figures are listed below, from the layout of run R08.
+
++----------------------------+------------------------+----------------------------------------------+
+| quantity                   | frozen value           | derivation                                   |
++============================+========================+==============================================+
+| band height                | 517.70 um              | 1,825.74 - 2 x 654.02, for a band of 518 um  |
+|                            |                        | rounded to whole rows                        |
++----------------------------+------------------------+----------------------------------------------+
+| core height                | 1,825.74 um            | 483 rows of 3.78 um                          |
++----------------------------+------------------------+----------------------------------------------+
+| die                        | 2,981.66 x 1,863.54 um | core height plus 2 x 18.90 um, width 1.6     |
+|                            | (5.556 mm2)            | times the height                             |
++----------------------------+------------------------+----------------------------------------------+
+| core width                 | 2,942.88 um            | die width less 2 x 19.20 um, 6,131 sites     |
++----------------------------+------------------------+----------------------------------------------+
+| east region width          | 469.4 um               | 2,942.88 less the stack of 2,473.44          |
++----------------------------+------------------------+----------------------------------------------+
+| core outside the stacks    | 2.137 mm2              | 2,942.88 x 1,825.74 um = 5.373 mm2, less     |
+|                            |                        | 3.235                                        |
++----------------------------+------------------------+----------------------------------------------+
+
 9.2 Macro rows
 --------------
 
@@ -665,16 +703,16 @@ of the core. In each row the macros step 844.80 um from the west core edge
 stack is flush with the west edge and 2,474.08 um wide. N1 lies on the north
 core edge and S1 on the south one, N2 stands back to back with N3, and S2
 with S3. The rows are listed below from north to south, with their lower
-edges above the south core edge.
+edges above the south core edge in the frozen outline (section 9.1).
 
 +------+-------------+---------+----------------------+------------------------------------------+
 | row  | lower edge  | orient. | pins face            | contents, west to east                   |
 +======+=============+=========+======================+==========================================+
-| N1   | 1,785.60 um | R0      | south, into CN       | even banks of lines 0, 1 and 2           |
+| N1   | 1,634.40 um | R0      | south, into CN       | even banks of lines 0, 1 and 2           |
 +------+-------------+---------+----------------------+------------------------------------------+
-| N2   | 1,514.26 um | MX      | north, into CN       | odd banks of lines 0, 1 and 2            |
+| N2   | 1,363.06 um | MX      | north, into CN       | odd banks of lines 0, 1 and 2            |
 +------+-------------+---------+----------------------+------------------------------------------+
-| N3   | 1,322.92 um | R0      | south, into the band | line 3 even bank, line 3 odd bank, ratio |
+| N3   | 1,171.72 um | R0      | south, into the band | line 3 even bank, line 3 odd bank, ratio |
 |      |             |         |                      | row even bank                            |
 +------+-------------+---------+----------------------+------------------------------------------+
 | S3   | 462.68 um   | MX      | north, into the band | line 4 even bank, line 4 odd bank, ratio |
@@ -706,10 +744,10 @@ The regions between and beside the macros are listed below.
 | gaps         | 60.32 um wide, 12 of    | the buses between the channels and the band, and the |
 |              | them                    | north pins' wires                                    |
 +--------------+-------------------------+------------------------------------------------------+
-| band         | 2,474 x 669 um          | the units of the west and middle of the data flow    |
+| band         | 2,474 x 518 um          | the units of the west and middle of the data flow    |
 |              |                         | (section 9.4)                                        |
 +--------------+-------------------------+------------------------------------------------------+
-| east region  | 711 x 1,977 um          | weighting, reconstruction and egress                 |
+| east region  | 469 x 1,826 um          | weighting, reconstruction and egress                 |
 +--------------+-------------------------+------------------------------------------------------+
 
 Each channel sends about 290 wires to the band through its two gaps (planned):
@@ -825,6 +863,17 @@ factor of 65 / 60 = 1.083, that is by 8.3% or 0.15 mm2 at 1.80 mm2, repair
 included. The final revision's estimate of about 8% more logic would reach
 64.8% if it applied to the whole block, so a trial synthesis of the final
 revision is made before the outline is frozen.
+
+The outline frozen at RTL freeze is 2,981.66 by 1,863.54 um (5.556 mm2, 1.600
+to 1), with the pins and macro placement of sections 9.2 and 9.5 (run R08).
+The routed base filled it to 60.1% (1.283 of 2.137 mm2) in run R08, and to
+60.5% (1.292 mm2) in run R09, whose clock balance left 86 pads. The band is
+set in whole rows of 3.78 um: one row more gave 59.5%, and the band of 530
+um of the earlier runs gave 58.6%. The trial synthesis of the final
+revision's added logic (run R07) gives 49,911 um2 of cells, 4.9% of the
+base's synthesized area, and about 0.063 mm2 once routed (an estimate from
+the base's growth of 1.26 from synthesis to routing). The final revision then
+reaches about 63.4%, against the limit of 65%.
 
 10 Power grid
 =============
