@@ -26,4 +26,12 @@ R04     R03E, whole sign-off     SIGNOFF PASS    +0.302      0          +0.072  
 R05     clock gates for idle     GDS             +0.036      0          +0.002     --           0      1.298       r05_own_checks_and_idle_power
 R05G    R05 with scan_out gates  GDS             -0.174      -7.98      --         --           0      --          r05_own_checks_and_idle_power
 R06     clock-gated, final       SIGNOFF PASS    +0.352      0          +0.021     --           0      1.287       r06_final_signoff
+R07     final revision trial     synthesis       +1.224      0          +0.254     --           --     0.050 (1)   r07_final_trial
+R08     outline frozen, band     SIGNOFF PASS    +0.555      0          +0.071     60,520       0      1.283       r08_outline_freeze
+        518, early SRAM branch
+R09     chains balanced, SRAM    SIGNOFF PASS    +0.220      0          +0.073     59,417       0      1.292       r09_final_base
+        clock read as signed
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
+
+(1) Run R07 synthesized only the final revision's added logic, timed with
+ideal clocks and no wires; its area is the synthesized cell area.
