@@ -111,10 +111,15 @@ placed-timing: $(RESULTS)/3_place.odb
 check-floorplan: $(FLOW_DIR)/ouse_hrc_placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $< --flow $(PROJECT_DIR)/flow
 
-# A placement that breaks the floorplan must be refused (exit status 1)
-check-floorplan-bad:
+# A placement that breaks the floorplan must be refused (exit status 1). The
+# bad case holds too few cells to load its core, so the utilization item is
+# shown to fail on the real placement held to a limit of 50%.
+check-floorplan-bad: $(FLOW_DIR)/ouse_hrc_placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(PROJECT_DIR)/tests/cases/floorplan_bad/placed.def \
 	    --flow $(PROJECT_DIR)/flow; test $$? -eq 1
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $< --flow $(PROJECT_DIR)/flow --max-utilization 50 \
+	    > $(FLOW_DIR)/check_floorplan_bad.log; status=$$?; grep '^MISS' $(FLOW_DIR)/check_floorplan_bad.log; \
+	    test $$status -eq 1 && grep -q '^MISS  utilization' $(FLOW_DIR)/check_floorplan_bad.log
 
 # ------------------------------------------------------------------------------
 # Later stages
