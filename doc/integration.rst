@@ -303,7 +303,7 @@ and minimum period must lie below those of every slower corner.
 and one that carries the slow corner's figures.
 
 The figures below come from the models of the ``make views`` run at commit
-f895fb6 on the layout of run R09. They were read with propagated
+b8fa716 on the layout of run R09. They were read with propagated
 clocks, zero input slew and no load outside the block.
 
 =========================================  =========  =========  =========
