@@ -10,7 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
 
-.PHONY: all cases cases-check model-test bench bench-ci mutants coverage early feeds feeds-check layout-check ci signoff clean
+.PHONY: all cases cases-check model-test bench bench-ci mutants coverage early feeds feeds-check layout-check ci drc-extra signoff clean
 
 all: place
 
@@ -83,6 +83,22 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# The kit's extra DRC rules
+# ------------------------------------------------------------------------------
+
+# The whole sign-off leaves the kit's extra DRC rules out at this size, as a
+# release does. This runs the DRC check alone with them, from a copy of the
+# configuration that differs only in that setting.
+DRC_EXTRA_CFG = build/ouse_hrc_drc_extra.toml
+
+drc-extra: eco
+	mkdir -p build
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^include = /name = "ouse_hrc"\ninclude = /' \
+	    $(SIGNOFF_CFG) > $(DRC_EXTRA_CFG)
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CFG)
+	signoff run $(DRC_EXTRA_CFG) --only drc -j 4 --out $(OUT)/drc_extra
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
