@@ -85,8 +85,12 @@ router, DRC and LVS violations       0, 0 and 0
 
 The IR drop is fed at the 522 VDD and 531 VSS points where the assumed chip
 TopMetal2 straps cross the block's TopMetal1 straps
-(``signoff/ouse_hrc.feeds.toml``). The kit's extra DRC rules and its density
-rules were not run, and the SRAMs are black boxes in DRC and LVS. The
+(``signoff/ouse_hrc.feeds.toml``). The whole run leaves the kit's extra DRC
+rules out at this size, as a release does; ``make drc-extra`` ran the DRC
+check alone with them on the same GDS and passed 862 rules with no marker in
+40 minutes (``runs/excerpts/r09_drc_extra_rules.txt``). The density rules
+were not run, since the block carries no metal fill, and the SRAMs are black
+boxes in DRC and LVS. The
 equivalence of RTL and netlist rests for 81 of 34,954 compare points on
 20,000 random cycles, not on a proof.
 

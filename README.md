@@ -62,8 +62,10 @@ Open items, each with its figure in `signoff/pending` or in the run records:
 - `latency-margin`: the base leaves 3.17 cycles of the latency bound to the
   final revision, not four. Its trial synthesis adds none (run r07).
 - The final revision is not started.
-- The kit's extra DRC rules and its density rules were not run, and the
-  SRAMs are black boxes in DRC and LVS. The block has no metal fill.
+- The whole sign-off leaves the kit's extra DRC rules out at this size;
+  `make drc-extra` ran them alone on the run r09 GDS and passed 862 rules
+  with no marker. The density rules were not run, because the block has no
+  metal fill, and the SRAMs are black boxes in DRC and LVS.
 - The equivalence in sign-off rests for 81 of 34,954 compare points on
   random simulation; the own equivalence check proves the whole netlist.
 - Mutant 94 (`u_linebuf.line_read[7]` stuck at 1) survives every run; it was
@@ -95,6 +97,7 @@ disk. The test command is `make ci`.
 | `make feeds` | writes the IR-drop feed points of the final layout to `signoff/ouse_hrc.feeds.toml` |
 | `make views`, `make views-bad` | the hand-off views (netlists, GDS, LEF, Liberty and SPEF at three corners, SDC per mode) in `build/views`, and the check that refuses bad timing models |
 | `make -C trial` | the trial synthesis of the final revision's added logic and its checks |
+| `make drc-extra` | the DRC check alone with the kit's extra rules, which the whole run leaves out at this size |
 | `make signoff` | the whole sign-off run on the final layout |
 
 ## Layout of the repository
