@@ -68,10 +68,15 @@ Open items, each with its figure in `signoff/pending` or in the run records:
   metal fill, and the SRAMs are black boxes in DRC and LVS.
 - The equivalence in sign-off rests for 81 of 34,954 compare points on
   random simulation; the own equivalence check proves the whole netlist.
-- Mutant 94 (`u_linebuf.line_read[7]` stuck at 1) survives every run; it was
-  judged equivalent at the ports by reasoning, not by a proof. Mutant 18 was
-  proved equivalent in run r08 and survived in run r09, where the proof did
-  not end.
+- Mutant 94 (`u_linebuf.line_read[7]` stuck at 1) survives every run. It
+  reads line 7 in every window event, an eighth line-buffer read that
+  section 6.1 of the specification rules out, but the extra read data is
+  never selected, so the ports do not show it; this rests on reasoning, not
+  on a proof. A bench probe bound into the macros, which counted their reads
+  at each edge, was refused by sign-off's design check as a bench that
+  reaches inside the design, and was taken out. Mutant 18 was proved
+  equivalent in run r08 and survived in run r09, where the proof did not
+  end.
 - The IR-drop feed points assume the chip's TopMetal2 straps of section 6 of
   the integration notes.
 - Read with the kit's later cell views (revision 0.1.4), which synthesis,
