@@ -66,8 +66,10 @@ Open items, each with its figure in `signoff/pending` or in the run records:
   `make drc-extra` ran them alone on the run r09 GDS and passed 862 rules
   with no marker. The density rules were not run, because the block has no
   metal fill, and the SRAMs are black boxes in DRC and LVS.
-- The equivalence in sign-off rests for 81 of 34,954 compare points on
-  random simulation; the own equivalence check proves the whole netlist.
+- Sign-off's comparison of RTL and netlist rests for 81 of 34,954 compare
+  points on random simulation. The own equivalence check proves the routed
+  and synthesized netlists equal to the RTL in functional mode, with
+  `scan_en` held at 0 and the scan outputs left out.
 - Mutant 94 (`u_linebuf.line_read[7]` stuck at 1) survives every run. It
   reads line 7 in every window event, an eighth line-buffer read that
   section 6.1 of the specification rules out, but the extra read data is
