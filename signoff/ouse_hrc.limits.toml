@@ -67,3 +67,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min    = 4.0
+
+# outline under 7 mm2; the outline frozen at RTL freeze replaces this bound
+[[goal]]
+figure = "die_area_um2"
+max    = 7000000.0
