@@ -306,16 +306,30 @@ outcome says so.
 | and the input of the next  | rows of the next frame proceed together. The old tail      |          |
 |                            | keeps its own configuration.                               |          |
 +----------------------------+------------------------------------------------------------+----------+
-| line buffers: the write of | The row is written to the line that held row ``R-8``,      | 4.1, 6.1 |
-| the incoming row and the   | which no read of that event needs. Every macro sees at     |          |
-| seven reads of an event    | most one access in a cycle and no write waits.             |          |
+| line buffers: the write of | The event reads column ``c`` of all eight lines, that of   | 4.1, 6.1 |
+| the incoming row and the   | row ``R-8`` included. Beat ``c`` of row ``R`` is written   |          |
+| eight reads of an event    | into the line of row ``R-8`` one event later, in the bank  |          |
+|                            | that the next event does not read. Every macro sees at     |          |
+|                            | most one access in a cycle.                                |          |
 +----------------------------+------------------------------------------------------------+----------+
-| line buffers: the          | Row ``j`` of the new frame is written into the line that   | 4.2, 6.1 |
-| end-of-frame emission and  | emitted row ``H-4+j`` no longer needs. Whenever a beat of  |          |
-| the writes of the new      | the new frame is written at a point that the emission has  |          |
-| frame                      | not yet passed, the emission advances one extra column in  |          |
-|                            | that cycle, and it completes before row 4 of the new frame |          |
-|                            | arrives.                                                   |          |
+| line buffers: a pending    | The write is done in the first cycle in which its bank is  | 6.1      |
+| write and no further beat  | not read, whether or not a beat arrives. The last beat of  |          |
+|                            | a row and of a frame is therefore in its line before any   |          |
+|                            | later read of that column, the emission's included.        |          |
++----------------------------+------------------------------------------------------------+----------+
+| line buffers: the          | Row ``j`` of the new frame is written into the line of     | 4.2, 6.1 |
+| end-of-frame emission and  | row ``H-8+j``, which emitted row ``H-4+j`` reads for the   |          |
+| the writes of the new      | last time. Whenever a beat of the new frame arrives at a   |          |
+| frame                      | column that the emission has not yet passed, the emission  |          |
+|                            | reads that column in the same cycle, so every column is    |          |
+|                            | read before it is written. A write that meets a read of    |          |
+|                            | its bank waits, with at most two writes waiting. The       |          |
+|                            | emission completes before row 4 of the new frame arrives.  |          |
++----------------------------+------------------------------------------------------------+----------+
+| a row cut short and the    | Output beats of row ``R-4`` formed before the cut used the | 4.3      |
+| output row that uses it    | cut row ``R`` as their row ``r+4`` and stand. The later    |          |
+|                            | beats use the mirror of row ``R-1`` (row ``R-2``), and     |          |
+|                            | propagation goes on from the states already formed.        |          |
 +----------------------------+------------------------------------------------------------+----------+
 | ratio row: a queued state  | The read is made. The write waits, in a queue of at most   | 6.2      |
 | write and the read of an   | four words, for the first cycle in which its bank is not   |          |

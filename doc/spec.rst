@@ -24,11 +24,14 @@ The processing chain is the following.
 #. Clip detection flags each pixel whose raw value reaches its channel's
    threshold.
 #. Eight line buffers hold the raw values and flags of the last eight rows.
-#. The window holds seven rows by five beats, converted to base-2 logarithms.
+#. The window holds nine rows by five beats, converted to base-2 logarithms:
+   the eight rows of the line buffers and the input row itself.
 #. For each 2x2 quad of the output row, ``NUM_DIRECTIONS`` search units find the
-   nearest unclipped quad along their direction and weight its color ratios by
-   distance and agreement.
-#. The weighting stage forms one ratio estimate and one confidence per quad.
+   nearest unclipped whole or half quad along their direction, within two quad
+   rows up and down and three quads to either side, and weight its color
+   ratios by distance and agreement.
+#. The weighting stage keeps one weight sum for each of the two ratios and
+   forms one ratio estimate and one confidence per quad.
 #. Propagation carries ratios and confidence left to right along the quad row,
    and down from the quad row above through the ratio-row memory, decaying
    with distance.
@@ -84,11 +87,16 @@ phase  pattern  channel at p = 0, 1, 2, 3
 2.3 Output order and two passes
 -------------------------------
 
-Output row ``r`` is produced while input row ``r+4`` arrives, so every quad row
-is processed twice, once for each of its two rows (the even pass and the odd
-pass). Both passes compute the same estimate for a quad, because the search
-reads only the whole quad rows ``q-1``, ``q`` and ``q+1`` around quad row
-``q = r >> 1``, which both passes hold.
+Output row ``r`` is produced while input row ``r+4`` arrives, from the nine
+rows ``r-4`` to ``r+4``, so every quad row is processed twice, once for each of
+its two rows (the even pass and the odd pass). Both passes over quad row ``q``
+use only the rows that both of them hold, rows ``2q-3`` to ``2q+4``: the whole
+quads of quad rows ``q-1``, ``q`` and ``q+1``, the lower half (row ``2q-3``) of
+each quad of quad row ``q-2`` and the upper half (row ``2q+4``) of each quad of
+quad row ``q+2``. The even pass (``r = 2q``) takes them from window rows
+``r-3`` to ``r+4`` and the odd pass (``r = 2q+1``) from rows ``r-4`` to
+``r+3``, so the window is exactly nine rows, and both passes compute the same
+estimate for a quad. The exception is a row cut short, of section 4.3.
 
 2.4 Mirroring at the frame edges
 --------------------------------
@@ -156,12 +164,14 @@ the defaults.
 4.1 Normal operation
 --------------------
 
-The block counts input rows ``R`` and beats ``c`` of the current frame. Beat
-``c`` of row ``R`` is written to column ``c`` of the line buffer that held row
-``R-8``. From input row 4 on, the same beat event reads column ``c`` of the
-seven rows ``R-7`` to ``R-1`` (output row ``r = R-4`` needs rows ``r-3`` to
-``r+3``), and output beat ``c-2`` of row ``r`` is formed from the five window
-columns ``c-4`` to ``c``. A row ends with the beat that carries ``in_tlast``.
+The block counts input rows ``R`` and beats ``c`` of the current frame. Every
+beat is a window event at column ``c``, which reads column ``c`` of all eight
+line buffers, rows ``R-8`` to ``R-1``, and takes row ``R`` from the beat
+itself. From input row 4 on, output beat ``c-2`` of row ``r = R-4`` is formed
+from the nine rows ``r-4`` to ``r+4`` and the five window columns ``c-4`` to
+``c``. Beat ``c`` of row ``R`` is written to column ``c`` of the line buffer
+that held row ``R-8``, after this event has read that column for the last time
+(section 6.1). A row ends with the beat that carries ``in_tlast``.
 
 At the end of a row, output beats 1,022 and 1,023 need two columns to the
 right of the row. The first two beats of the next row act as these two events,
@@ -178,21 +188,31 @@ sent.
 
 A frame ends when its last row (row ``height-1``) ends. Output rows ``H-4`` to
 ``H-1`` then remain, and the block emits them on its own (the emission). The
-emission reads one column per cycle. It starts one line interval ``T`` after
-the first beat of the last row, and each further row starts ``T`` cycles after
-the previous one, so that these rows leave at the same offset as all others.
-``T`` is the number of ``pix_clk`` cycles between the first beats of the last
-two rows of the frame, saturated at 65,535. After ``pix_rst_n``, and until two
-rows of one frame have arrived, ``T`` is 1,024.
+emission reads one column per cycle. It starts one pacing interval ``T``
+after the first beat of the last row, and each further row starts ``T``
+cycles after the previous one, so that these rows leave at the same offset as
+all others. Each emitted row reads its nine rows from the eight line buffers,
+rows past ``H-1`` through the mirror of section 2.4. A measured line interval
+is the number of ``pix_clk`` cycles between the first beats of two
+consecutive rows, saturated at 65,535. Because the two clocks are
+asynchronous, a measured interval is the true line time rounded up or down,
+and pacing four rows on one rounded up would add up to four cycles. ``T`` is
+therefore the shorter of the last two measured intervals of the frame, which
+is the line time rounded down unless its fraction is above one half; the
+emission's pacing error, the time by which an emitted row leaves later than
+the true line time would place it, is then below one cycle in total and is
+part of the latency of section 7. After ``pix_rst_n``, and until two rows of
+one frame have arrived, ``T`` is 1,024.
 
 The next frame may start at any time, with no blanking. Its row ``j`` is
-written into the line that emitted row ``H-4+j`` no longer needs. Beats are
-counted from the start of the emission and from the start of the new frame
-(each new start of frame restarts its count). Whenever a beat of the new frame
-is written at a count that the emission has not yet passed, the emission reads
-that column in the same cycle. Both counts advance by at most one a cycle and
-start together, so this never needs more than the one column that the
-emission can read in a cycle. The
+written into the line that emitted row ``H-4+j`` reads for the last time: the
+line of row ``H-8+j``. Beats are counted from the start of the emission and
+from the start of the new frame (each new start of frame restarts its count).
+Whenever a beat of the new frame arrives at a count that the emission has not
+yet passed, the emission reads that column in the same cycle, so every column
+of a line is read before the new frame's beat is written there (section 6.1).
+Both counts advance by at most one a cycle and start together, so this never
+needs more than the one column that the emission can read in a cycle. The
 emission is therefore complete before row 4 of the new frame arrives, and the
 new frame's first output row follows it as an ordinary next row.
 
@@ -221,6 +241,21 @@ no ``in_tlast`` on beat 1,023 (long row)   the row is complete at beat 1,023, an
                                            the last complete row
 pixel beat outside a frame                 dropped
 =========================================  ====================================================
+
+A row cut short (by an early ``in_tlast``, by a start of frame in mid-row or
+by ``rx_rst_n``) has already served output row ``R-4``, where ``R`` is the
+cut row, because the input row is the window's newest row. Every beat of the
+cut row that was read from the crossing FIFO, the one carrying ``in_tlast``
+included, was a window event: beat ``c`` formed output beat ``c-2`` of row
+``R-4`` with row ``R`` as its row ``r+4``, and these output beats stand as
+formed. The frame then has ``H = R`` rows, and every later output beat, from
+the next beat of row ``R-4`` on, uses the mirror of section 2.4 for rows past
+``R-1``, so row ``R`` reads row ``R-2``. Propagation along row ``R-4`` goes on
+from the states already formed. Only the even pass uses row ``r+4``, so the
+cut changes nothing when ``R`` is odd. When ``R`` is even, the two rows of
+quad row ``(R-4)/2`` can differ, because the odd pass reads only the mirror.
+A beat that was still in the crossing FIFO when ``rx_rst_n`` was asserted
+never reached the window and served nothing.
 
 4.4 Short frames
 ----------------
@@ -300,13 +335,31 @@ unclipped when no flag is set, and fully clipped when all three are set. The
 own ratios of a quad are ``rg = sat8(lr - lg)``, known when ``cr`` and ``cg``
 are clear, and ``bg = sat8(lb - lg)``, known when ``cb`` and ``cg`` are clear.
 
+A half quad is one row of a quad: the lower row (positions 2 and 3) of a quad
+of quad row ``q-2`` and the upper row (positions 0 and 1) of a quad of quad
+row ``q+2``. Its two pixels are G and one of R and B, following the phase
+(table of section 2.2). For phase 0 the upper row holds R and G and the lower
+row G and B, for phase 1 G, R and B, G, for phase 2 G, B and R, G, and for
+phase 3 B, G and G, R. A half quad holding R and G gives the one ratio
+``rg = sat8(L_R - L_G)``, and one holding B and G gives ``bg = sat8(L_B -
+L_G)``, where ``L_G`` is the logarithm of its single G pixel. A half quad is
+unclipped when neither of its two pixels is clipped, and only then is its
+ratio known. It gives no ratio of the other kind.
+
 5.4 Directional search
 ----------------------
 
 Search unit ``d`` examines, for each of the two quads of the output beat, the
-three candidate quads of its direction in the order listed, at offsets
-``(dy, dx)`` in quads, and takes the first one that is unclipped. Units 0 to
-``NUM_DIRECTIONS-1`` are present.
+three candidates of its direction in the order listed, at offsets ``(dy, dx)``
+in quads, and takes the first one that is unclipped. A candidate at
+``|dy| <= 1`` is a whole quad, and one at ``dy = -2`` or ``dy = +2`` is the
+half quad of section 5.3. Units 0 to ``NUM_DIRECTIONS-1`` are present.
+
+Every direction with a vertical component reaches two quad rows up or down,
+and the directions together reach three quads to either side, so the search
+covers quad rows ``q-2`` to ``q+2`` and quads ``x-3`` to ``x+3``. The
+candidates are listed nearest first, and each direction has its point
+mirror among the twelve.
 
 The twelve directions are listed below.
 
@@ -315,42 +368,52 @@ d   name   candidates (dy, dx)
 ==  =====  ===========================
 0   E      (0,+1) (0,+2) (0,+3)
 1   W      (0,-1) (0,-2) (0,-3)
-2   N      (-1,0) (-1,-1) (-1,+1)
-3   S      (+1,0) (+1,+1) (+1,-1)
-4   NE     (-1,+1) (-1,+2) (-1,+3)
-5   SW     (+1,-1) (+1,-2) (+1,-3)
-6   NW     (-1,-1) (-1,-2) (-1,-3)
-7   SE     (+1,+1) (+1,+2) (+1,+3)
-8   ENE    (0,+1) (-1,+2) (-1,+3)
-9   WSW    (0,-1) (+1,-2) (+1,-3)
-10  WNW    (0,-1) (-1,-2) (-1,-3)
-11  ESE    (0,+1) (+1,+2) (+1,+3)
+2   N      (-1,0) (-1,-1) (-2,0)
+3   S      (+1,0) (+1,+1) (+2,0)
+4   NE     (-1,+1) (-2,+2) (-2,+1)
+5   SW     (+1,-1) (+2,-2) (+2,-1)
+6   NW     (-1,-1) (-2,-2) (-2,-1)
+7   SE     (+1,+1) (+2,+2) (+2,+1)
+8   ENE    (0,+1) (-1,+2) (-2,+3)
+9   WSW    (0,-1) (+1,-2) (+2,-3)
+10  WNW    (0,-1) (-1,-2) (-2,-3)
+11  ESE    (0,+1) (+1,+2) (+2,+3)
 ==  =====  ===========================
 
 For the chosen candidate at distance ``dist = max(|dy|, |dx|)`` the unit
-outputs the candidate's own ratios ``rg_d`` and ``bg_d`` and the weight
+forms
 
 ``w_d = max(0, 28 - 6*dist - (agree >> 1))``
 
-where ``agree`` is the sum of ``|rg_d - rg|`` when the current quad's ``rg`` is
-known and ``|bg_d - bg|`` when its ``bg`` is known (0 when neither is). When no
-candidate is unclipped, ``w_d = 0`` and both ratios are 0. The weight lies in
-0 to 22.
+where ``agree`` is the sum of ``|rg_d - rg|`` when the candidate gives ``rg``
+and the current quad's ``rg`` is known, and ``|bg_d - bg|`` when the candidate
+gives ``bg`` and the current quad's ``bg`` is known (0 when neither term
+applies). The unit outputs a vote of two ratios and two weights. A whole quad
+gives its ratios ``rg_d`` and ``bg_d`` with weights ``wr_d = wb_d = w_d``. A
+half quad gives its one ratio with weight ``w_d`` and the other ratio as 0
+with weight 0: ``wr_d = w_d, wb_d = 0`` for one that gives ``rg``, and ``wr_d
+= 0, wb_d = w_d`` for one that gives ``bg``. When no candidate is unclipped,
+both weights and both ratios are 0. Each weight lies in 0 to 22.
 
 5.5 Weighting
 -------------
 
-For each quad the weighting stage forms ``W = sum(w_d)``, ``Srg = sum(w_d *
-rg_d)`` and ``Sbg = sum(w_d * bg_d)`` over the present directions. The local
-estimate is:
+For each quad the weighting stage keeps one weight sum for each ratio over
+the present directions, ``Wr = sum(wr_d)`` and ``Wb = sum(wb_d)``, with
+``Srg = sum(wr_d * rg_d)`` and ``Sbg = sum(wb_d * bg_d)``, and normalizes each
+ratio by its own sum. The local estimate is:
 
 * for an unclipped quad, its own ratios with confidence 31,
-* otherwise, when ``W = 0``, ratios 0 with confidence 0,
-* otherwise ``rdiv(Srg, W)`` and ``rdiv(Sbg, W)`` with confidence
-  ``min(31, W >> 3)``,
+* otherwise the ratios ``rg = rdiv(Srg, Wr)``, or 0 when ``Wr = 0``, and
+  ``bg = rdiv(Sbg, Wb)``, or 0 when ``Wb = 0``, with confidence
+  ``min(31, min(Wr, Wb) >> 3)``,
 
 where ``rdiv(S, W)`` is ``(|S| + (W >> 1)) / W`` (integer division), negated
-when ``S < 0``.
+when ``S < 0``. The confidence follows the weaker of the two sums, so an
+estimate that lacks one ratio (one of its sums is 0) has confidence 0, and
+propagation (section 5.6) keeps any state that carries both ratios. When only
+whole quads vote, ``Wr = Wb`` and the rule is that of a single weight sum.
+The sums lie in 0 to 264 (nine bits) at 12 directions.
 
 5.6 Propagation
 ---------------
@@ -407,11 +470,19 @@ macros, the even beats in one and the odd beats in the other, at address
 Input row ``R`` of a frame goes to line ``(base + R) mod 8``, where ``base``
 advances by the height of each frame that produced output.
 
-At each window event the seven lines that the output row needs are read at the
-event's column, in the bank of that column's parity. The line being written is
-never read in the same event, because the row that it held is not needed by
-any later output row. Every macro therefore sees at most one access in a
-cycle, and no write has to wait.
+At each window event all eight lines are read at the event's column, in the
+bank of that column's parity, the line of the oldest row ``R-8`` included;
+the input row ``R`` is the window's ninth row and comes from the beat itself.
+Beat ``c`` of row ``R`` is written into the line of row ``R-8`` one event
+later, after this event has read that column for the last time, so the read
+of a column and the write of the same line always fall in different banks.
+A write waits for its bank to be free: a pending write is done in the first
+cycle in which its bank is not read, whether or not a beat arrives, so the
+last beat of a row, and of a frame, is in its line before any later read of
+that column. During the emission the window reads on its own advance while the
+new frame's rows are written on input beats, and a write that meets a read of
+its bank waits one cycle more; at most two writes wait at a time. Every macro
+sees at most one access in a cycle.
 
 6.2 Ratio row
 -------------
@@ -1126,8 +1197,15 @@ testbench are listed below.
 |                | beat 0 and in mid-row before the height, frames of four rows and fewer, zero |
 |                | vertical blanking, and line intervals that change within a frame             |
 +----------------+------------------------------------------------------------------------------+
-| review         | directed cases of the design review, among them equal states for both rows   |
-|                | of each quad in the geometry of its finding R3                               |
+| review         | directed cases of the design review: equal states for both rows of each quad |
+|                | with hue only in the half quads at distance 2, at the top and bottom frame   |
+|                | edges too (R3), idle after the last frame and long vertical blanking (R11),  |
+|                | short rows at even and odd row indices (R12) and a pix reset during the      |
+|                | emission (R13)                                                               |
++----------------+------------------------------------------------------------------------------+
+| latency        | the phase of ``rx_clk`` stepped against ``pix_clk`` through one period, with |
+|                | both latency bounds asserted on every pixel, emitted rows included, and the  |
+|                | margin left to the final revision printed                                    |
 +----------------+------------------------------------------------------------------------------+
 
 12.2 Checks on every run
