@@ -51,11 +51,11 @@ The nine findings of the review are listed below.
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 | R3 The two passes    | G is clipped in quad rows ``q-1`` to     | medium | The search reads only quad rows        | run: review    |
 | over a quad see      | ``q+1``, with bluish quads at ``q-2``    |        | ``q-1`` to ``q+1``, which both passes  |                |
-| different rows       | and reddish ones at ``q+2``. In a        |        | hold, so both passes compute the same  |                |
-|                      | nine-row window the even pass holds      |        | state. The ratio row is read in both   |                |
-|                      | ``q-2`` whole and the odd pass ``q+2``,  |        | passes and written in the odd pass     |                |
-|                      | so the two G pixels of one quad are      |        | (2.3, 5.4, 5.6).                       |                |
-|                      | rebuilt from hues a factor of two apart, |        |                                        |                |
+| different rows       | and reddish ones at ``q+2``. In a        |        | hold. The ratio row is read in both    |                |
+|                      | nine-row window the even pass holds      |        | passes and written in the odd pass.    |                |
+|                      | ``q-2`` whole and the odd pass ``q+2``,  |        | This fix is replaced by R3 (revised)   |                |
+|                      | so the two G pixels of one quad are      |        | of section 4, which keeps the nine-row |                |
+|                      | rebuilt from hues a factor of two apart, |        | window.                                |                |
 |                      | a maze pattern after demosaicing.        |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 | R4 The band must     | Utilization over the core less the       | high   | Utilization is taken over the core     | run records    |
@@ -192,4 +192,52 @@ and each is fixed in the specification.
 |                      | at 29.3 cycles, and the four cycles      |        | none (run R07).                        |                |
 |                      | offered to the final revision would      |        |                                        |                |
 |                      | reach 33.3.                              |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+
+4 Review of the nine-row window
+===============================
+
+The first base held a seven-row window and searched quad rows ``q-1`` to
+``q+1`` only, which followed from the fix of R3: once the search used only
+those rows, rows ``r-4`` and ``r+4`` served nothing, and the input row and the
+oldest line went unused. The requirements ask for eight line buffers that
+feed a nine-row window, so that fix eased a requirement and was replaced. The
+changed sections 2.3, 4.1 to 4.3, 5.3 to 5.5, 6.1 and 7 were reviewed in the
+same way as the plan, and the findings below were fixed in them. The last
+column names the run or check that covers each.
+
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| finding              | failing case                             | sev.   | fix in the specification               | covered by     |
++======================+==========================================+========+========================================+================+
+| R3 (revised) Both    | The seven-row build never reads rows     | high   | Both passes over quad row ``q`` use    | run: review,   |
+| passes see the same  | ``r-4`` and ``r+4`` nor the oldest line, |        | rows ``2q-3`` to ``2q+4``: whole quads | model tests    |
+| rows, with the       | and its search reaches one quad row,     |        | of ``q-1`` to ``q+1`` and half quads   |                |
+| nine-row window kept | against the nine-row window of the       |        | of ``q-2`` and ``q+2``, each giving    |                |
+|                      | requirements.                            |        | one ratio. One weight sum is kept per  |                |
+|                      |                                          |        | ratio (2.3, 5.3 to 5.5).               |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R10 Emitted rows can | At 100 MHz a line is 1,305.6 cycles and  | high   | Emitted rows are paced on the shorter  | run: latency,  |
+| leave after the      | a counted interval reads 1,306 or 1,307, |        | of the last two measured intervals,    | make           |
+| latency bound        | so emitted row ``H-4+j`` leaves up to    |        | and the pacing error is counted in the | latency-margin |
+|                      | ``(j+1) x 1.4`` cycles late. With the    |        | latency (4.2, 7).                      |                |
+|                      | worst regular row at 28.83 cycles, rows  |        |                                        |                |
+|                      | ``H-2`` and ``H-1`` reach 33.0 and 34.4. |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R11 The last beat of | The input row is written one beat after  | medium | A pending write is done in the first   | run: idle,     |
+| a frame is not       | its read. With writes only on input      |        | cycle in which its bank is not read,   | run: review    |
+| written before the   | beats, beat 1,023 of row ``H-1`` waits   |        | whether or not a beat arrives (6.1).   |                |
+| emission reads it    | for a beat that never comes, and the     |        |                                        |                |
+|                      | emission reads row ``H-9`` there.        |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R12 A cut row has    | Row 1000 ends on beat 511. Output row    | medium | The cut row serves the output beats    | run: review,   |
+| already been used    | 996 has formed beats 0 to 509 with row   |        | already formed, the mirror the rest,   | run: reset_rx  |
+|                      | 1000 as its row ``r+4``, so its output   |        | and the model follows it (4.3).        |                |
+|                      | matches neither a model that drops the   |        |                                        |                |
+|                      | row nor one that keeps it.               |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R13 A pix reset      | ``pix_rst_n`` during emission row        | medium | A pix reset abandons the frame and any | run: review,   |
+| cannot let an        | ``H-2`` clears the line rotation, the    |        | emission. Only an rx reset lets an     | run: reset_pix |
+| emission complete    | row counters and the measured interval,  |        | emission complete (4.5).               |                |
+|                      | so nothing records which lines hold the  |        |                                        |                |
+|                      | remaining rows.                          |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+

@@ -282,8 +282,9 @@ checks:
 # ------------------------------------------------------------------------------
 
 # The phase-swept latency run of the testbench, on the RTL, with the cycles
-# that the final revision may add. Four is the plan's allowance.
-FINAL_CYCLES ?= 4
+# that the final revision may add: three, the allowance of section 7 of the
+# specification.
+FINAL_CYCLES ?= 3
 LATENCY      = $(CHECKS)/latency
 SRAM_MODELS  = $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
