@@ -50,7 +50,12 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 set includes {}
 foreach folder $::env(RTL_INCLUDE_DIRS) { lappend includes -include $folder }
-read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$includes {*}$::env(RTL_FILES)
+# Size sweeps set the top's parameters, such as NUM_DIRECTIONS=4
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $setting }
+}
+read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$includes {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Wrapper clock gates stay, including any that the RTL leaves always enabled
