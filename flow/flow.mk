@@ -121,6 +121,20 @@ check-floorplan-bad: $(FLOW_DIR)/ouse_hrc_placed.def
 	    > $(FLOW_DIR)/check_floorplan_bad.log; status=$$?; grep '^MISS' $(FLOW_DIR)/check_floorplan_bad.log; \
 	    test $$status -eq 1 && grep -q '^MISS  utilization' $(FLOW_DIR)/check_floorplan_bad.log
 
+# Cell counts at the first synthesis and placement for several values of the
+# size parameter, each in a flow folder of its own
+DIRECTIONS_SWEEP = 4 8 12
+DIRECTIONS_DIR   = $(PROJECT_DIR)/build/directions
+
+.PHONY: directions
+directions:
+	mkdir -p $(DIRECTIONS_DIR)
+	for count in $(DIRECTIONS_SWEEP); do \
+	    $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile place FLOW_DIR=$(DIRECTIONS_DIR)/$$count \
+	        SYNTH_PARAMETERS=NUM_DIRECTIONS=$$count > $(DIRECTIONS_DIR)/$$count.log 2>&1 || { tail -20 $(DIRECTIONS_DIR)/$$count.log; exit 1; }; \
+	done
+	python3 $(PROJECT_DIR)/scripts/size_sweep.py $(addprefix $(DIRECTIONS_DIR)/,$(DIRECTIONS_SWEEP))
+
 # ------------------------------------------------------------------------------
 # Later stages
 # ------------------------------------------------------------------------------
