@@ -10,7 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
 
-.PHONY: all cases cases-check model-test bench bench-ci mutants coverage early feeds feeds-check layout-check ci drc-extra signoff clean
+.PHONY: all cases cases-check model-test bench bench-ci mutants coverage early feeds feeds-check layout-check picture ci drc-extra signoff clean
 
 all: place
 
@@ -66,6 +66,11 @@ feeds-check: feeds
 # Router violations, slack, loads, macros and supplies of the final layout
 layout-check: eco
 	signoff run $(SIGNOFF_CFG) --only placement,macros,grid,routing,antenna,slack,electrical --out $(OUT)/layout
+
+# Layout pictures with the cells colored by unit, for the README and runs/
+picture: $(FLOW_DIR)/ouse_hrc_final.def
+	klayout -zz -r scripts/unit_picture.py -rd layout=$< \
+	    -rd png=runs/layout_units.png -rd width=2400 -rd small=runs/layout.png -rd small_width=640
 
 # ------------------------------------------------------------------------------
 # Continuous integration
