@@ -25,20 +25,20 @@ GREEN          = 1
 BLUE           = 2
 BAYER          = (RED, GREEN, GREEN, BLUE)
 
-# Candidates (dy, dx) in quads, in search order
+# Candidates (dy, dx) in quads, in search order, half quads at |dy| = 2
 DIRECTIONS = (
     ((0, 1), (0, 2), (0, 3)),        # E
     ((0, -1), (0, -2), (0, -3)),     # W
-    ((-1, 0), (-1, -1), (-1, 1)),    # N
-    ((1, 0), (1, 1), (1, -1)),       # S
-    ((-1, 1), (-1, 2), (-1, 3)),     # NE
-    ((1, -1), (1, -2), (1, -3)),     # SW
-    ((-1, -1), (-1, -2), (-1, -3)),  # NW
-    ((1, 1), (1, 2), (1, 3)),        # SE
-    ((0, 1), (-1, 2), (-1, 3)),      # ENE
-    ((0, -1), (1, -2), (1, -3)),     # WSW
-    ((0, -1), (-1, -2), (-1, -3)),   # WNW
-    ((0, 1), (1, 2), (1, 3)),        # ESE
+    ((-1, 0), (-1, -1), (-2, 0)),    # N
+    ((1, 0), (1, 1), (2, 0)),        # S
+    ((-1, 1), (-2, 2), (-2, 1)),     # NE
+    ((1, -1), (2, -2), (2, -1)),     # SW
+    ((-1, -1), (-2, -2), (-2, -1)),  # NW
+    ((1, 1), (2, 2), (2, 1)),        # SE
+    ((0, 1), (-1, 2), (-2, 3)),      # ENE
+    ((0, -1), (1, -2), (2, -3)),     # WSW
+    ((0, -1), (-1, -2), (-2, -3)),   # WNW
+    ((0, 1), (1, 2), (2, 3)),        # ESE
 )
 MIN_DIRECTIONS = 4
 MAX_DIRECTIONS = len(DIRECTIONS)
@@ -219,6 +219,12 @@ class QuadRow(NamedTuple):
     full:     list
 
 
+class HalfRow(NamedTuple):
+    clean: list
+    rg:    object
+    bg:    object
+
+
 def quad_records(top, bottom, phase):
     """Records of quad columns -3..2050 (list index = column + 3)."""
     def position(p):
@@ -244,18 +250,36 @@ def quad_records(top, bottom, phase):
     return QuadRow(lr, lg, lb, cr, cg, cb, rg, bg, rg_known, bg_known, clean, full)
 
 
+def half_records(line, parity, phase):
+    """Half quads of one row, quad columns -3..2050. The ratio it lacks is None."""
+    channels = (BAYER[(2 * parity) ^ phase], BAYER[(2 * parity + 1) ^ phase])
+    color = 0 if channels[1] == GREEN else 1
+    color_values = line.values[color::2]
+    green_values = line.values[1 - color::2]
+
+    ratio = [sat8(LOG[c] - LOG[g]) for c, g in zip(color_values, green_values)]
+    clean = [not (a | b) for a, b in zip(line.flags[0::2], line.flags[1::2])]
+    if channels[color] == RED:
+        return HalfRow(clean, ratio, None)
+    return HalfRow(clean, None, ratio)
+
+
 # ----------------------------------------------------------------------------
 # Search and weighting
 # ----------------------------------------------------------------------------
-def local_estimates(above, middle, below, num_directions):
-    """Local (rg, bg, conf) of the 2048 quads of the middle quad row."""
-    quad_rows = (above, middle, below)
+def local_estimates(far_above, above, middle, below, far_below, num_directions):
+    """Local (rg, bg, conf) of the 2048 quads of the middle quad row.
+
+    far_above and far_below are the half rows of quad rows q-2 and q+2.
+    """
+    sources = {-2: far_above, -1: above, 0: middle, 1: below, 2: far_below}
     units = []
     for candidates in DIRECTIONS[:num_directions]:
         unit = []
         for dy, dx in candidates:
-            row = quad_rows[dy + 1]
-            unit.append((row.clean, row.rg, row.bg, dx, 28 - 6 * max(abs(dy), abs(dx))))
+            source = sources[dy]
+            unit.append((source.clean, source.rg, source.bg, dx,
+                         28 - 6 * max(abs(dy), abs(dx))))
         units.append(tuple(unit))
 
     clean = middle.clean
@@ -274,7 +298,8 @@ def local_estimates(above, middle, below, num_directions):
         bg_i = own_bg[i]
         use_rg = rg_known[i]
         use_bg = bg_known[i]
-        weight = 0
+        weight_rg = 0
+        weight_bg = 0
         sum_rg = 0
         sum_bg = 0
         for unit in units:
@@ -282,25 +307,31 @@ def local_estimates(above, middle, below, num_directions):
                 k = i + dx
                 if not candidate_clean[k]:
                     continue
-                rg_d = candidate_rg[k]
-                bg_d = candidate_bg[k]
+
+                # Agreement counts only the ratios that the candidate gives
                 agree = 0
-                if use_rg:
-                    agree += abs(rg_d - rg_i)
-                if use_bg:
-                    agree += abs(bg_d - bg_i)
+                if candidate_rg is not None:
+                    rg_d = candidate_rg[k]
+                    if use_rg:
+                        agree += abs(rg_d - rg_i)
+                if candidate_bg is not None:
+                    bg_d = candidate_bg[k]
+                    if use_bg:
+                        agree += abs(bg_d - bg_i)
+
                 w = base - (agree >> 1)
                 if w > 0:
-                    weight += w
-                    sum_rg += w * rg_d
-                    sum_bg += w * bg_d
+                    if candidate_rg is not None:
+                        weight_rg += w
+                        sum_rg += w * rg_d
+                    if candidate_bg is not None:
+                        weight_bg += w
+                        sum_bg += w * bg_d
                 break
 
-        if weight == 0:
-            estimates.append((0, 0, 0))
-        else:
-            estimates.append((rdiv(sum_rg, weight), rdiv(sum_bg, weight),
-                              min(MAX_CONF, weight >> 3)))
+        estimates.append((rdiv(sum_rg, weight_rg) if weight_rg else 0,
+                          rdiv(sum_bg, weight_bg) if weight_bg else 0,
+                          min(MAX_CONF, min(weight_rg, weight_bg) >> 3)))
     return estimates
 
 
@@ -389,23 +420,56 @@ def check_directions(num_directions):
                          f"{MIN_DIRECTIONS} to {MAX_DIRECTIONS}")
 
 
-def output_pass(window, r, ratio_row, cfg, num_directions):
-    """One pass over quad row r >> 1, from the seven rows r-3..r+3 alone."""
-    first = 0 if r & 1 else 1
-    above = quad_records(window[first], window[first + 1], cfg.phase)
-    middle = quad_records(window[first + 2], window[first + 3], cfg.phase)
-    below = quad_records(window[first + 4], window[first + 5], cfg.phase)
+def window_rows(r, height):
+    """Frame rows read as window rows r-4..r+4.
 
-    estimates = local_estimates(above, middle, below, num_directions)
+    In a frame of four rows, row r+4 of the odd pass over the last row has no
+    mirror inside the frame. The odd pass never reads that row, so it is None.
+    """
+    rows = [mirror_row(y, height) for y in range(r - 4, r + 5)]
+    return [y if 0 <= y < height else None for y in rows]
+
+
+def pass_estimates(window, r, phase, num_directions):
+    """Local estimates of quad row r >> 1 and its records.
+
+    Both passes search rows 2q-3..2q+4, which are window rows r-3..r+4 in
+    the even pass and r-4..r+3 in the odd pass.
+    """
+    first = 0 if r & 1 else 1
+    lines = window[first:first + 8]
+    middle = quad_records(lines[3], lines[4], phase)
+    estimates = local_estimates(half_records(lines[0], 1, phase),
+                                quad_records(lines[1], lines[2], phase),
+                                middle,
+                                quad_records(lines[5], lines[6], phase),
+                                half_records(lines[7], 0, phase),
+                                num_directions)
+    return estimates, middle
+
+
+def output_pass(window, r, ratio_row, cfg, num_directions, cut_window=None, formed_beats=0):
+    """One pass over quad row r >> 1 from the nine window rows r-4..r+4.
+
+    cut_window holds the cut row as row r+4, which served output beats
+    0..formed_beats-1 before the frame ended.
+    """
+    estimates, middle = pass_estimates(window, r, cfg.phase, num_directions)
+    if cut_window is not None and formed_beats > 0:
+        formed, _ = pass_estimates(cut_window, r, cfg.phase, num_directions)
+        estimates[:2 * formed_beats] = formed[:2 * formed_beats]
+
     states = propagate(estimates, ratio_row, r >> 1 == 0, cfg.decay)
-    pixels = reconstruct_row(window[3], r & 1, middle, states, cfg.phase, cfg.desat)
+    pixels = reconstruct_row(window[4], r & 1, middle, states, cfg.phase, cfg.desat)
     return pixels, states
 
 
-def frame_passes(rows, cfg, num_directions=8, ratio_row=None):
+def frame_passes(rows, cfg, num_directions=8, ratio_row=None, cut_row=None):
     """Yield (pixels, states) for every output row of a frame, in order.
 
-    ratio_row holds the words left by an earlier frame, which quad row 0 ignores.
+    ratio_row holds the words left by an earlier frame, which quad row 0
+    ignores. cut_row holds the pixels that arrived of a row cut short after
+    the complete rows.
     """
     check_directions(num_directions)
     height = len(rows)
@@ -415,9 +479,24 @@ def frame_passes(rows, cfg, num_directions=8, ratio_row=None):
     lines = [clip_line(values, y, cfg) for y, values in enumerate(rows)]
     ratio_row = list(ratio_row or [0] * QUADS_PER_ROW)
 
+    # Beat c of the cut row formed output beat c-2 of row height-4
+    cut_line = None
+    formed_beats = 0
+    if cut_row:
+        received = len(cut_row) // 4
+        if received > BEATS_PER_ROW - 1:
+            raise ValueError(f"a cut row of {received} beats is complete")
+        padded = list(cut_row[:4 * received]) + [0] * (WIDTH - 4 * received)
+        cut_line = clip_line(padded, height, cfg)
+        formed_beats = max(0, received - 2)
+
     for r in range(height):
-        window = [lines[mirror_row(y, height)] for y in range(r - 3, r + 4)]
-        pixels, states = output_pass(window, r, ratio_row, cfg, num_directions)
+        window = [None if y is None else lines[y] for y in window_rows(r, height)]
+        cut_window = None
+        if cut_line is not None and r + 4 == height:
+            cut_window = window[:8] + [cut_line]
+        pixels, states = output_pass(window, r, ratio_row, cfg, num_directions,
+                                     cut_window, formed_beats)
 
         # The odd pass writes the ratio row
         if r & 1:
@@ -426,8 +505,16 @@ def frame_passes(rows, cfg, num_directions=8, ratio_row=None):
         yield pixels, states
 
 
-def process_frame(rows, cfg, num_directions=8):
-    return [pixels for pixels, _ in frame_passes(rows, cfg, num_directions)]
+def process_frame(rows, cfg, num_directions=8, cut_row=None):
+    return [pixels for pixels, _ in frame_passes(rows, cfg, num_directions, cut_row=cut_row)]
+
+
+def quad_row_states(rows, cfg, num_directions=8, cut_row=None):
+    """(even, odd) pass states of every quad row, odd None past the last row."""
+    states = [states for _, states in frame_passes(rows, cfg, num_directions, cut_row=cut_row)]
+    if len(states) & 1:
+        states.append(None)
+    return list(zip(states[0::2], states[1::2]))
 
 
 def output_beats(pixel_rows, beat_count=None):
@@ -460,6 +547,7 @@ class Frame:
     rows:          list = field(default_factory=list)
     closed:        bool = False
     partial_beats: int = 0
+    partial_row:   list = field(default_factory=list)
 
 
 class StreamModel:
@@ -510,7 +598,6 @@ class StreamModel:
 
         self.row.extend(unpack_pixels(beat.tdata))
         if beat.tlast and len(self.row) < WIDTH:
-            self.row = []
             self._end_frame()
         elif len(self.row) == WIDTH:
             self._complete_row()
@@ -524,11 +611,17 @@ class StreamModel:
 
     def _end_frame(self):
         if self.frame is not None:
+            self._keep_partial_row()
             self.frame.closed = True
             self.frames.append(self.frame)
         self.frame = None
         self.row = []
         self.long_tail = False
+
+    # Partial rows
+    def _keep_partial_row(self):
+        self.frame.partial_row = list(self.row)
+        self.frame.partial_beats = len(self.row) // 4
 
     # Resets
     def rx_reset(self):
@@ -545,10 +638,10 @@ class StreamModel:
 
     # Results
     def all_frames(self):
-        """Ended frames, then the open one with partial_beats set."""
+        """Ended frames, then the open one with its partial row."""
         frames = list(self.frames)
         if self.frame is not None:
-            self.frame.partial_beats = len(self.row) // 4
+            self._keep_partial_row()
             frames.append(self.frame)
         return frames
 
@@ -564,7 +657,7 @@ def frame_outputs(frame, num_directions=8):
     complete = len(frame.rows)
     if complete < MIN_HEIGHT:
         return []
-    pixel_rows = process_frame(frame.rows, frame.config, num_directions)
+    pixel_rows = process_frame(frame.rows, frame.config, num_directions, frame.partial_row)
     if frame.closed:
         return output_beats(pixel_rows)
 

@@ -4,6 +4,7 @@
 
 import math
 import random
+from fractions import Fraction
 
 import pytest
 
@@ -52,6 +53,26 @@ def check_rows(beats):
     for n, beat in enumerate(beats):
         b = n % hrc.BEATS_PER_ROW
         assert beat.tlast == (b == hrc.BEATS_PER_ROW - 1)
+
+
+def search_records(rows, q, cfg):
+    """Records of rows 2q-3..2q+4, the rows that both passes over quad row q search."""
+    lines = []
+    for y in range(2 * q - 3, 2 * q + 5):
+        source = hrc.mirror_row(y, len(rows))
+        lines.append(hrc.clip_line(rows[source], source, cfg))
+    return (hrc.half_records(lines[0], 1, cfg.phase),
+            hrc.quad_records(lines[1], lines[2], cfg.phase),
+            hrc.quad_records(lines[3], lines[4], cfg.phase),
+            hrc.quad_records(lines[5], lines[6], cfg.phase),
+            hrc.half_records(lines[7], 0, cfg.phase))
+
+
+def set_quad_row(rows, y, x, r, g, b, phase=0):
+    """Pixels x and x+1 of row y, values by channel."""
+    by_channel = (r, g, b)
+    for column in (x, x + 1):
+        rows[y][column] = by_channel[hrc.BAYER[(2 * (y & 1) + (column & 1)) ^ phase]]
 
 
 # ----------------------------------------------------------------------------
@@ -341,56 +362,47 @@ def test_quad_record():
     assert (record.rg[i + 1], record.bg[i + 1]) == (-128, -128)
 
 
-def test_direction_count():
-    # Every quad has G clipped except a few clean ones
-    rows = field(6, 1000, 3000, 600)
-    for y, x, green in ((0, 25, 2000), (1, 24, 2000), (0, 59, 2000), (1, 58, 2000),
-                        (0, 63, 1500), (1, 62, 1500)):
-        rows[y][x] = green
-    cfg = Config(thr_g=2500)
-    lines = [hrc.clip_line(values, y, cfg) for y, values in enumerate(rows)]
-    records = [hrc.quad_records(lines[2 * q], lines[2 * q + 1], 0) for q in range(3)]
-    hue = (records[0].rg[12 + hrc.PAD_QUADS], records[0].bg[12 + hrc.PAD_QUADS])
-    other = (records[0].rg[31 + hrc.PAD_QUADS], records[0].bg[31 + hrc.PAD_QUADS])
-    assert hue != other
+def test_half_quad_records():
+    # Ratio and position of the R or B pixel in the upper and the lower row
+    halves = {0: (("rg", 0), ("bg", 1)),
+              1: (("rg", 1), ("bg", 0)),
+              2: (("bg", 1), ("rg", 0)),
+              3: (("bg", 0), ("rg", 1))}
+    i = hrc.PAD_QUADS
+    for phase in range(4):
+        for parity in (0, 1):
+            kind, color = halves[phase][parity]
+            green = 1 - color
+            cfg = Config(thr_r=3000, thr_g=3000, thr_b=3000, phase=phase)
 
-    # Quad (1, 10) sees (0, 12) only from NE and ENE, weight 28 - 12 = 16 each
-    found = [hrc.local_estimates(*records, n)[10] for n in (4, 5, 8, 9, 12)]
-    assert found == [(0, 0, 0), hue + (2,), hue + (2,), hue + (4,), hue + (4,)]
+            values = [0] * WIDTH
+            values[color] = 1000
+            values[green] = 2000
+            values[2 + color] = 2999
+            values[2 + green] = 1
+            values[4 + color] = 1
+            values[4 + green] = 2999
+            values[6 + color] = 3000
+            values[6 + green] = 2000
+            values[8 + color] = 2000
+            values[8 + green] = 3000
+            half = hrc.half_records(hrc.clip_line(values, parity, cfg), parity, phase)
 
-    # N takes (-1, -1) before (-1, +1) for quad (1, 30)
-    assert hrc.local_estimates(*records, 4)[30] == hue + (2,)
+            # 1000 against 2000 is 159 - 175, and 183 against 0 saturates
+            ratios = half.rg if kind == "rg" else half.bg
+            other = half.bg if kind == "rg" else half.rg
+            assert other is None
+            assert ratios[i:i + 3] == [-16, 127, -128]
+            assert half.clean[i:i + 5] == [True, True, True, False, False]
 
+
+def test_full_quad_passes():
     rows = field(4, 1000, 2000, 600)
     for y in (0, 1):
         rows[y][40:42] = [4095, 4095]
     output = hrc.process_frame(rows, Config(), 8)
     assert output[0][40:42] == [(4095, 0), (4095, 0)]
     assert output[1][40:42] == [(4095, 0), (4095, 0)]
-
-
-def test_both_passes_agree():
-    # G clipped in quad rows 2 to 4, bluish quad row 1 and reddish quad row 5
-    rows = field(12, 1000, 2000, 1000)
-    for y in (2, 3):
-        rows[y] = field(4, 500, 2000, 1800)[y]
-    for y in (10, 11):
-        rows[y] = field(12, 1800, 2000, 500)[y]
-    for y in range(4, 10):
-        rows[y][300:340] = field(12, 1000, 3000, 1000)[y][300:340]
-    cfg = Config(thr_g=2500)
-
-    passes = list(hrc.frame_passes(rows, cfg, 12))
-    for q in range(6):
-        assert passes[2 * q][1] == passes[2 * q + 1][1]
-
-    # Both greens of a quad get the same value
-    for q in range(2, 5):
-        even_row = passes[2 * q][0]
-        odd_row = passes[2 * q + 1][0]
-        for x in range(300, 340, 2):
-            assert even_row[x + 1][1] == 1
-            assert even_row[x + 1] == odd_row[x]
 
 
 def test_hand_computed_quad():
@@ -408,14 +420,12 @@ def test_hand_computed_quad():
     directions = 4
 
     # Quad row 2 mirrors rows 2 and 1, so S finds (2, 10) clipped and takes (2, 11)
-    lines = [hrc.clip_line(values, y, cfg) for y, values in enumerate(rows)]
-    records = [hrc.quad_records(lines[top], lines[bottom], 0)
-               for top, bottom in ((0, 1), (2, 3), (2, 1))]
+    records = search_records(rows, 1, cfg)
     target = 10 + hrc.PAD_QUADS
-    assert (records[1].cr[target], records[1].cg[target], records[1].cb[target]) == (1, 0, 0)
-    assert (records[1].lg[target], records[1].bg[target]) == (160, -16)
-    assert not records[2].clean[target]
-    assert records[2].clean[target + 1] and records[2].rg[target + 1] == 12
+    assert (records[2].cr[target], records[2].cg[target], records[2].cb[target]) == (1, 0, 0)
+    assert (records[2].lg[target], records[2].bg[target]) == (160, -16)
+    assert not records[3].clean[target]
+    assert records[3].clean[target + 1] and records[3].rg[target + 1] == 12
 
     # Weights E 22, W 28 - 6 - (7 >> 1) = 19, N 22, S 22
     weight = 22 + 19 + 22 + 22
@@ -455,10 +465,8 @@ def test_disagreeing_neighbour_gets_no_weight():
     rows = field(4, 800, 512, 256)
     rows[2][20] = 1000
     rows[3][23] = 3072
-    lines = [hrc.clip_line(values, y, Config(thr_r=1000)) for y, values in enumerate(rows)]
-    records = [hrc.quad_records(lines[top], lines[bottom], 0)
-               for top, bottom in ((0, 1), (2, 3), (2, 1))]
-    assert records[1].bg[11 + hrc.PAD_QUADS] == 40
+    records = search_records(rows, 1, Config(thr_r=1000))
+    assert records[2].bg[11 + hrc.PAD_QUADS] == 40
 
     # W, N and S give 22 each and E gives max(0, 22 - 28)
     assert hrc.local_estimates(*records, 4)[10] == (9, -16, 66 >> 3)
@@ -510,6 +518,443 @@ def test_ratio_row_word():
     assert hrc.pack_state(-128, 127, 31) == 0x1F7F80
     assert hrc.unpack_state(0x1F7F80) == (-128, 127, 31)
     assert hrc.unpack_state(hrc.pack_state(-1, -16, 0)) == (-1, -16, 0)
+
+
+# ----------------------------------------------------------------------------
+# Directional search
+# ----------------------------------------------------------------------------
+SPEC_DIRECTIONS = (
+    ("E",   ((0, 1), (0, 2), (0, 3))),
+    ("W",   ((0, -1), (0, -2), (0, -3))),
+    ("N",   ((-1, 0), (-1, -1), (-2, 0))),
+    ("S",   ((1, 0), (1, 1), (2, 0))),
+    ("NE",  ((-1, 1), (-2, 2), (-2, 1))),
+    ("SW",  ((1, -1), (2, -2), (2, -1))),
+    ("NW",  ((-1, -1), (-2, -2), (-2, -1))),
+    ("SE",  ((1, 1), (2, 2), (2, 1))),
+    ("ENE", ((0, 1), (-1, 2), (-2, 3))),
+    ("WSW", ((0, -1), (1, -2), (2, -3))),
+    ("WNW", ((0, -1), (-1, -2), (-2, -3))),
+    ("ESE", ((0, 1), (1, 2), (2, 3))),
+)
+
+
+def test_direction_table():
+    assert hrc.DIRECTIONS == tuple(candidates for _, candidates in SPEC_DIRECTIONS)
+    assert (hrc.MIN_DIRECTIONS, hrc.MAX_DIRECTIONS) == (4, 12)
+
+    reached = set()
+    for candidates in hrc.DIRECTIONS:
+        assert tuple((-dy, -dx) for dy, dx in candidates) in hrc.DIRECTIONS
+        distances = [max(abs(dy), abs(dx)) for dy, dx in candidates]
+        assert distances == sorted(distances)
+        assert len(set(candidates)) == 3
+        if any(dy for dy, _ in candidates):
+            assert max(abs(dy) for dy, _ in candidates) == 2
+        reached.update(candidates)
+
+    assert {dy for dy, _ in reached} == {-2, -1, 0, 1, 2}
+    assert {dx for _, dx in reached} == set(range(-3, 4))
+    assert max(abs(dx) for _, dx in reached) == hrc.PAD_QUADS
+
+
+def test_half_quads_only_at_two_rows():
+    # Every G is clipped but for the pixels set below, around quad (2, 40)
+    cfg = Config(thr_g=2500)
+    rows = field(12, 1000, 3000, 1000)
+
+    # Quad (3, 40) has a clean upper row, which S does not take
+    set_quad_row(rows, 6, 80, 1000, 2000, 1000)
+
+    # Upper row of quad (4, 40), R 500 and G 2000, gives rg 143 - 175 = -32
+    set_quad_row(rows, 8, 80, 500, 2000, 1000)
+
+    # Lower row of quad (0, 40), B 600 and G 2000, gives bg 146 - 175 = -29
+    set_quad_row(rows, 1, 80, 1000, 2000, 600)
+
+    # N and S each take a half quad at distance 2 with weight 16
+    assert hrc.local_estimates(*search_records(rows, 2, cfg), 4)[40] == (-32, -29, 2)
+
+    # The far rows of those quads serve nothing
+    rows = field(12, 1000, 3000, 1000)
+    set_quad_row(rows, 6, 80, 1000, 2000, 1000)
+    set_quad_row(rows, 9, 80, 1000, 2000, 600)
+    set_quad_row(rows, 0, 80, 500, 2000, 1000)
+    assert hrc.local_estimates(*search_records(rows, 2, cfg), 4)[40] == (0, 0, 0)
+
+
+def test_half_quad_vote_carries_one_weight():
+    # Only S finds a candidate, a half quad that gives rg alone
+    cfg = Config(thr_r=2500, thr_g=2500, thr_b=2500)
+    rows = field(12, 1000, 3000, 1000)
+    set_quad_row(rows, 8, 80, 500, 2000, 1000)
+    assert hrc.local_estimates(*search_records(rows, 2, cfg), 4)[40] == (-32, 0, 0)
+
+    # Clean E neighbour (2, 41) with rg = bg = 159 - 175 = -16
+    set_quad_row(rows, 4, 82, 1000, 2000, 1000)
+    set_quad_row(rows, 5, 82, 1000, 2000, 1000)
+
+    # With R clipped the quad knows bg = 146 - 175 = -29. E is 13 off and gets
+    # 22 - 6 = 16, and S keeps 16 because it gives no bg: rg = rdiv(-768, 32)
+    set_quad_row(rows, 4, 80, 3000, 2000, 1000)
+    set_quad_row(rows, 5, 80, 1000, 2000, 600)
+    assert hrc.local_estimates(*search_records(rows, 2, cfg), 4)[40] == (-24, -16, 2)
+
+    # With B clipped the quad knows rg = -16. E gets 22, and S is 16 off and
+    # gets 8, so rg = rdiv(-352 - 256, 30) = -20
+    set_quad_row(rows, 4, 80, 1000, 2000, 1000)
+    set_quad_row(rows, 5, 80, 1000, 2000, 3000)
+    assert hrc.local_estimates(*search_records(rows, 2, cfg), 4)[40] == (-20, -16, 2)
+
+
+def test_confidence_follows_weaker_sum():
+    cfg = Config(thr_g=2500)
+    rows = field(12, 1000, 3000, 1000)
+
+    # E neighbour (2, 41) is a clean whole quad, rg = bg = 159 - 175 = -16
+    set_quad_row(rows, 4, 82, 1000, 2000, 1000)
+    set_quad_row(rows, 5, 82, 1000, 2000, 1000)
+
+    # S, SW and SE take half quads at distance 2 that give rg -32
+    for x in (76, 80, 84):
+        set_quad_row(rows, 8, x, 500, 2000, 1000)
+
+    # Wr = 22 + 3 * 16 = 70 and Wb = 22, so rg = rdiv(-352 - 1536, 70) = -27
+    # and the confidence is 22 >> 3 = 2, where one sum of 70 would give 8
+    assert hrc.rdiv(-1888, 70) == -27
+    assert hrc.local_estimates(*search_records(rows, 2, cfg), 8)[40] == (-27, -16, 2)
+
+
+# ----------------------------------------------------------------------------
+# Search against a plain reading of its rules
+# ----------------------------------------------------------------------------
+def rounded(total, weight):
+    if weight == 0:
+        return 0
+    magnitude = math.floor(Fraction(abs(total), weight) + Fraction(1, 2))
+    return -magnitude if total < 0 else magnitude
+
+
+def reference_estimate(records, i, directions, single_sum=False):
+    by_dy = dict(zip((-2, -1, 0, 1, 2), records))
+    middle = by_dy[0]
+    if middle.clean[i]:
+        return middle.rg[i], middle.bg[i], 31
+    own = {"rg": (middle.rg[i], middle.rg_known[i]), "bg": (middle.bg[i], middle.bg_known[i])}
+
+    weights = {"rg": 0, "bg": 0}
+    sums = {"rg": 0, "bg": 0}
+    for _, candidates in SPEC_DIRECTIONS[:directions]:
+        for dy, dx in candidates:
+            source = by_dy[dy]
+            k = i + dx
+            if not source.clean[k]:
+                continue
+            given = {}
+            if source.rg is not None:
+                given["rg"] = source.rg[k]
+            if source.bg is not None:
+                given["bg"] = source.bg[k]
+            assert len(given) == (1 if abs(dy) == 2 else 2)
+            agree = sum(abs(value - own[name][0]) for name, value in given.items() if own[name][1])
+            w = max(0, 28 - 6 * max(abs(dy), abs(dx)) - (agree >> 1))
+            for name, value in given.items():
+                weights[name] += w
+                sums[name] += w * value
+            break
+
+    if single_sum:
+        assert weights["rg"] == weights["bg"]
+        weight = weights["rg"]
+        return rounded(sums["rg"], weight), rounded(sums["bg"], weight), min(31, weight >> 3)
+    return (rounded(sums["rg"], weights["rg"]), rounded(sums["bg"], weights["bg"]),
+            min(31, min(weights.values()) >> 3))
+
+
+def random_records(seed, phase):
+    """Search records of random rows, about one pixel in five clipped."""
+    generator = random.Random(seed)
+    cfg = Config(thr_r=2500, thr_g=2500, thr_b=2500, phase=phase)
+    rows = []
+    for _ in range(8):
+        row = []
+        for _ in range(WIDTH):
+            pick = generator.random()
+            if pick < 0.2:
+                row.append(generator.randrange(2500, 4096))
+            elif pick < 0.3:
+                row.append(generator.randrange(0, 2500))
+            else:
+                row.append(generator.randrange(700, 2000))
+        rows.append(row)
+    return search_records(rows + rows[:1], 2, cfg)
+
+
+SAMPLED_QUADS = list(range(8)) + list(range(2040, 2048))
+
+
+@pytest.mark.parametrize("phase", range(4))
+def test_search_matches_reference(phase):
+    records = random_records(11 + phase, phase)
+    quads = SAMPLED_QUADS + random.Random(phase).sample(range(8, 2040), 200)
+    for directions in (4, 8, 12):
+        estimates = hrc.local_estimates(*records, directions)
+        for x in quads:
+            assert estimates[x] == reference_estimate(records, x + hrc.PAD_QUADS, directions), \
+                (phase, directions, x)
+
+    # Some quads take both kinds of vote, and some confidences are not zero
+    assert len({estimate[2] for estimate in estimates}) > 5
+
+
+def test_whole_quads_alone_follow_single_sum():
+    records = list(random_records(5, 1))
+    for index in (0, 4):
+        records[index] = records[index]._replace(clean=[False] * len(records[index].clean))
+    quads = SAMPLED_QUADS + random.Random(9).sample(range(8, 2040), 300)
+    for directions in (4, 12):
+        estimates = hrc.local_estimates(*records, directions)
+        for x in quads:
+            expected = reference_estimate(records, x + hrc.PAD_QUADS, directions, single_sum=True)
+            assert estimates[x] == expected
+
+
+# ----------------------------------------------------------------------------
+# Nine-row window
+# ----------------------------------------------------------------------------
+def test_window_rows_mirror():
+    assert hrc.window_rows(0, 12) == [4, 3, 2, 1, 0, 1, 2, 3, 4]
+    assert hrc.window_rows(1, 12) == [3, 2, 1, 0, 1, 2, 3, 4, 5]
+    assert hrc.window_rows(10, 12) == [6, 7, 8, 9, 10, 11, 10, 9, 8]
+    assert hrc.window_rows(11, 12) == [7, 8, 9, 10, 11, 10, 9, 8, 7]
+    assert hrc.window_rows(3, 4) == [1, 0, 1, 2, 3, 2, 1, 0, None]
+
+    # Even pass rows r-3..r+4 and odd pass rows r-4..r+3 are the same rows
+    for height in (4, 5, 12, 13):
+        for q in range((height + 1) // 2):
+            even = hrc.window_rows(2 * q, height)[1:9]
+            if 2 * q + 1 < height:
+                assert hrc.window_rows(2 * q + 1, height)[0:8] == even
+            assert even == [hrc.mirror_row(y, height) for y in range(2 * q - 3, 2 * q + 5)]
+
+
+def test_half_rows_mirror_at_frame_edges():
+    # Every G is clipped but in row 3 (bluish lower halves) and row 8 (reddish upper halves)
+    rows = field(12, 1000, 3000, 1000)
+    rows[3] = field(4, 500, 1000, 2400)[3]
+    rows[8] = field(12, 3000, 1000, 500)[8]
+    states = hrc.quad_row_states(rows, Config(thr_g=2500), 8)
+
+    # Quad row 0 finds row 3 as the lower row of quad row -2, with bg 178 - 159 = 19
+    assert states[0] == ([(0, 19, 0)] * 2048, [(0, 19, 0)] * 2048)
+
+    # Quad row 5 finds row 8 as the upper row of quad row 7, with rg 183 - 159 = 24
+    assert states[5] == ([(24, 0, 0)] * 2048, [(24, 0, 0)] * 2048)
+
+
+def r3_frame():
+    """G clipped over quads 150..169 of quad rows 0-1, 4-6 and 8-9, around reddish
+    quad rows 2 and 7 and bluish quad row 3."""
+    reddish = field(20, 3000, 1000, 500)
+    bluish = field(20, 500, 1000, 2400)
+    hot = field(20, 1000, 3000, 1000)
+    rows = field(20, 1000, 2000, 1000)
+    for y in (4, 5, 14, 15):
+        rows[y] = reddish[y]
+    for y in (6, 7):
+        rows[y] = bluish[y]
+    for y in (0, 1, 2, 3, 8, 9, 10, 11, 12, 13, 16, 17, 18, 19):
+        rows[y][300:340] = hot[y][300:340]
+    return rows
+
+
+@pytest.mark.parametrize("decay", (2, 31))
+def test_both_rows_of_a_quad_agree_nine_rows(decay):
+    rows = r3_frame()
+    cfg = Config(thr_g=2500, decay=decay)
+    for directions in (8, 12):
+        passes = list(hrc.frame_passes(rows, cfg, directions))
+        for q in range(10):
+            assert passes[2 * q][1] == passes[2 * q + 1][1], (directions, q)
+
+        # Both greens of a clipped quad get the same value
+        for q in (0, 1, 4, 5, 6, 8, 9):
+            even_row = passes[2 * q][0]
+            odd_row = passes[2 * q + 1][0]
+            for x in range(300, 340, 2):
+                assert even_row[x + 1][1] == 1
+                assert even_row[x + 1] == odd_row[x]
+
+
+def test_nine_row_geometry_by_hand():
+    # With decay 31 every state is its local estimate
+    rows = r3_frame()
+    cfg = Config(thr_g=2500, decay=31)
+
+    # Quad (5, 160) takes rg 24 from the reddish upper halves of quad row 7 (S, SE,
+    # SW at 16, WSW, ESE at 10) and bg 19 from the bluish lower halves of quad
+    # row 3 (N, NE, NW, ENE, WNW), so Wr = Wb = 68 at 12 directions and 48 at 8
+    states = hrc.quad_row_states(rows, cfg, 12)
+    assert states[5][0][160] == states[5][1][160] == (24, 19, 8)
+    states = hrc.quad_row_states(rows, cfg, 8)
+    assert states[5][0][160] == states[5][1][160] == (24, 19, 6)
+
+    # At the top, quad row 0 reads its clipped row 3 as the lower halves of
+    # quad row -2 and takes rg 24 from the reddish upper halves of quad row 2
+    assert states[0][0][160] == states[0][1][160] == (24, 0, 0)
+
+    # At the bottom, quad row 9 reads its clipped row 16 as the upper halves of
+    # quad row 11 and takes bg 143 - 159 = -16 from the reddish lower halves of
+    # quad row 7
+    assert states[9][0][160] == states[9][1][160] == (0, -16, 0)
+
+
+def test_both_passes_agree():
+    # G clipped in quad rows 2 to 4, bluish quad row 1 and reddish quad row 5
+    rows = field(12, 1000, 2000, 1000)
+    for y in (2, 3):
+        rows[y] = field(4, 500, 2000, 1800)[y]
+    for y in (10, 11):
+        rows[y] = field(12, 1800, 2000, 500)[y]
+    for y in range(4, 10):
+        rows[y][300:340] = field(12, 1000, 3000, 1000)[y][300:340]
+    cfg = Config(thr_g=2500)
+
+    passes = list(hrc.frame_passes(rows, cfg, 12))
+    for q in range(6):
+        assert passes[2 * q][1] == passes[2 * q + 1][1]
+
+    # Both greens of a quad get the same value
+    for q in range(2, 5):
+        even_row = passes[2 * q][0]
+        odd_row = passes[2 * q + 1][0]
+        for x in range(300, 340, 2):
+            assert even_row[x + 1][1] == 1
+            assert even_row[x + 1] == odd_row[x]
+
+
+# ----------------------------------------------------------------------------
+# Rows cut short
+# ----------------------------------------------------------------------------
+CUT_CONFIG = Config(thr_g=2500, height=12, desat=0)
+
+
+def cut_frame(height=9):
+    """Every G clipped but in row 1 (bg 146 - 175 = -29) and row 8 (rg 143 - 175 = -32)."""
+    rows = field(height, 1000, 3000, 1000)
+    greenish = field(height, 500, 2000, 600)
+    rows[1] = greenish[1]
+    rows[8] = greenish[8]
+    return rows
+
+
+def test_cut_row_even():
+    # Row 8 is cut after 10 beats, so output beats 0..7 of row 4 used it as row r+4
+    rows = cut_frame()
+    states = hrc.quad_row_states(rows[:8], CUT_CONFIG, 8, cut_row=rows[8][:40])
+    even, odd = states[2]
+
+    # Formed quads take rg from S, SE and SW and bg from N, NE and NW, 48 each
+    formed = (-32, -29, 6)
+    assert even[:16] == [formed] * 16
+
+    # The mirror (row 6) gives no rg, and the formed state decays along the row
+    assert even[16:19] == [(-32, -29, 4), (-32, -29, 2), (0, -29, 0)]
+    assert even[19:] == [(0, -29, 0)] * (2048 - 19)
+    assert odd == [(0, -29, 0)] * 2048
+
+    # Other quad rows are those of the frame without the cut row
+    plain = hrc.quad_row_states(rows[:8], CUT_CONFIG, 8)
+    assert plain[2][0] == odd
+    assert [states[q] for q in (0, 1, 3)] == [plain[q] for q in (0, 1, 3)]
+
+    # G estimate ((159 + 32) + (159 + 29)) >> 1 = 189 gives 3712, against
+    # 173 (1856, below the clipped 3000) without rg
+    pixels = hrc.process_frame(rows[:8], CUT_CONFIG, 8, cut_row=rows[8][:40])
+    greens = [pixels[4][x] for x in range(1, WIDTH, 2)]
+    assert greens == [(3712, 1)] * 18 + [(3000, 1)] * (2048 - 18)
+    assert [pixels[5][x] for x in range(0, WIDTH, 2)] == [(3000, 1)] * 2048
+    assert [pixels[4][x] for x in range(0, WIDTH, 2)] == [(1000, 0)] * 2048
+    plain_pixels = hrc.process_frame(rows[:8], CUT_CONFIG, 8)
+    assert pixels[:4] + pixels[5:] == plain_pixels[:4] + plain_pixels[5:]
+
+
+def test_cut_row_odd():
+    # Row 9 is cut, and row 5 (odd pass) never reads row r+4
+    rows = cut_frame(10)
+    rows[9] = field(10, 500, 2000, 600)[9]
+    states = hrc.quad_row_states(rows[:9], CUT_CONFIG, 8, cut_row=rows[9][:40])
+    assert states[2] == ([(-32, -29, 6)] * 2048, [(-32, -29, 6)] * 2048)
+    assert states == hrc.quad_row_states(rows[:9], CUT_CONFIG, 8)
+    assert (hrc.process_frame(rows[:9], CUT_CONFIG, 8, cut_row=rows[9][:40])
+            == hrc.process_frame(rows[:9], CUT_CONFIG, 8))
+
+
+def test_cut_row_needs_three_beats():
+    rows = cut_frame()
+    plain = hrc.process_frame(rows[:8], CUT_CONFIG, 8)
+    assert hrc.process_frame(rows[:8], CUT_CONFIG, 8, cut_row=rows[8][:8]) == plain
+    states = hrc.quad_row_states(rows[:8], CUT_CONFIG, 8, cut_row=rows[8][:12])
+    assert states[2][0][:3] == [(-32, -29, 6), (-32, -29, 6), (-32, -29, 4)]
+
+    with pytest.raises(ValueError):
+        hrc.process_frame(rows[:8], CUT_CONFIG, 8, cut_row=rows[8])
+
+
+def test_cut_row_uses_received_columns_only():
+    # Formed quads 0..15 read columns up to 37 of the ten beats received
+    rows = cut_frame()
+    longer = rows[8][:40] + field(9, 1000, 3000, 1000)[8][40:WIDTH - 4]
+    short_states = hrc.quad_row_states(rows[:8], CUT_CONFIG, 8, cut_row=rows[8][:40])
+    long_states = hrc.quad_row_states(rows[:8], CUT_CONFIG, 8, cut_row=longer)
+    assert long_states[2][0][:16] == short_states[2][0][:16]
+
+    # Quad 16 was formed from the longer row, and from the mirror of the shorter one
+    assert long_states[2][0][16] == (-32, -29, 6)
+    assert short_states[2][0][16] == (-32, -29, 4)
+
+
+def test_cut_row_from_stream():
+    rows = cut_frame()
+    head = hrc.encode_config(CUT_CONFIG) + hrc.frame_beats(rows[:8])
+    expected = hrc.output_beats(hrc.process_frame(rows[:8], CUT_CONFIG, 8, cut_row=rows[8][:40]))
+    assert len(expected) == 8 * hrc.BEATS_PER_ROW
+    beat = 4 * hrc.BEATS_PER_ROW + 8
+    assert hrc.unpack_pixels(expected[beat].tdata) == [1000, 3712, 1000, 3712]
+    assert hrc.unpack_pixels(expected[beat + 1].tdata) == [1000, 3000, 1000, 3000]
+
+    # Early in_tlast: the beat with in_tlast is the tenth beat received
+    beats = head + row_beats(rows[8], count=10, last_at=9)
+    frames = hrc.split_frames(beats)
+    assert len(frames) == 1 and frames[0].closed
+    assert frames[0].partial_beats == 10 and frames[0].partial_row == rows[8][:40]
+    assert hrc.run_stream(beats, 8) == expected
+
+    # Start of frame after ten beats of the row, and five rows of an open frame
+    next_frame = hrc.frame_beats(numbered_rows(5, 40))
+    beats = head + row_beats(rows[8], count=10, last_at=-1) + next_frame
+    frames = hrc.split_frames(beats)
+    assert [frame.partial_beats for frame in frames] == [10, 0]
+    output = hrc.run_stream(beats, 8)
+    assert output[:len(expected)] == expected
+    assert len(output) == len(expected) + hrc.BEATS_PER_ROW
+
+    # rx reset after ten beats
+    model = feed(head + row_beats(rows[8], count=10, last_at=-1))
+    model.rx_reset()
+    assert model.all_frames()[0].partial_beats == 10
+    assert model.outputs(8) == expected
+
+    # An open frame has formed beats 0..7 of row 4 in the same way
+    model = feed(head + row_beats(rows[8], count=10, last_at=-1))
+    assert model.outputs(8) == expected[:beat]
+
+    # A frame of three complete rows has no output, cut row or not
+    beats = hrc.encode_config(CUT_CONFIG) + hrc.frame_beats(rows[:3])
+    beats += row_beats(rows[3], count=10, last_at=9)
+    frames = hrc.split_frames(beats)
+    assert len(frames[0].rows) == 3 and frames[0].partial_beats == 10
+    assert hrc.run_stream(beats, 8) == []
 
 
 # ----------------------------------------------------------------------------
