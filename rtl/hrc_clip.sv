@@ -6,6 +6,7 @@ module hrc_clip (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        write_valid,
+  input  logic        write_keep,
   input  logic [2:0]  write_line,
   input  logic [9:0]  write_col,
   input  logic [47:0] write_pixels,
@@ -15,6 +16,7 @@ module hrc_clip (
   input  logic [11:0] thr_b,
   input  logic [1:0]  phase,
   output logic        store_valid,
+  output logic        store_write,
   output logic [2:0]  store_line,
   output logic [9:0]  store_col,
   output logic [63:0] store_word
@@ -44,11 +46,13 @@ module hrc_clip (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_valid <= 1'b0;
+      store_write <= 1'b0;
       store_line  <= 3'd0;
       store_col   <= 10'd0;
     end
     else begin
       store_valid <= write_valid;
+      store_write <= write_valid & write_keep;
       if (write_valid) begin
         store_line <= write_line;
         store_col  <= write_col;

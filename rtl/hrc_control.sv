@@ -14,6 +14,7 @@ module hrc_control
   input  config_t         shadow,
 
   output logic            write_valid,
+  output logic            write_keep,
   output logic [2:0]      write_line,
   output logic [9:0]      write_col,
   output logic [47:0]     write_pixels,
@@ -22,11 +23,15 @@ module hrc_control
   output logic [11:0]     clip_thr_g,
   output logic [11:0]     clip_thr_b,
   output logic [1:0]      clip_phase,
+  output logic            discard_valid,
+  output logic [2:0]      discard_line,
 
   output logic            request_valid,
   output logic            request_read,
   output logic [9:0]      request_col,
-  output logic [6:0][2:0] request_lines,
+  output logic [8:0][2:0] request_lines,
+  output logic            request_newest,
+  output logic            request_mirror,
   output event_t          request_info,
 
   output logic            clip_clock_enable
@@ -43,28 +48,28 @@ module hrc_control
   } output_config_t;
 
   // Line of each window row, with rows outside the frame mirrored
-  function automatic logic [6:0][2:0] window_lines(
+  function automatic logic [8:0][2:0] window_lines(
     input logic [2:0] first_line,
     input logic [2:0] out_row,
     input logic       near_top,
-    input logic [1:0] rows_below
+    input logic [2:0] rows_below
   );
-    logic [6:0][2:0] lines;
+    logic [8:0][2:0] lines;
     logic [2:0]      distance;
     logic [2:0]      source;
 
     for (int window_row = 0; window_row < WINDOW_ROWS; window_row++) begin
-      if (window_row < 3) begin
-        distance = 3'(3 - window_row);
+      if (window_row < 4) begin
+        distance = 3'(4 - window_row);
         if (near_top && out_row < distance)
           source = distance - out_row;
         else
           source = out_row - distance;
       end
       else begin
-        distance = 3'(window_row - 3);
-        if (distance > {1'b0, rows_below})
-          source = out_row + {rows_below, 1'b0} - distance;
+        distance = 3'(window_row - 4);
+        if (distance > rows_below)
+          source = out_row + {rows_below[1:0], 1'b0} - distance;
         else
           source = out_row + distance;
       end
@@ -101,6 +106,10 @@ module hrc_control
   output_config_t out_config;
   event_t         history_newest;
   event_t         history_oldest;
+  logic           newest_from_frame;
+  logic           oldest_from_frame;
+  logic           newest_mirror;
+  logic           oldest_mirror;
   logic           write_valid_delayed;
 
   // ---------------------------------------------------------------------------
@@ -172,15 +181,18 @@ module hrc_control
   // ---------------------------------------------------------------------------
   // Write request
   // ---------------------------------------------------------------------------
-  assign write_valid  = start_beat | row_beat;
-  assign write_line   = start_beat ? next_base : row_line;
-  assign write_col    = start_beat ? 10'd0 : col;
-  assign write_pixels = beat.data;
-  assign write_odd    = ~start_beat & row[0];
-  assign clip_thr_r   = start_beat ? shadow.thr_r : in_config.thr_r;
-  assign clip_thr_g   = start_beat ? shadow.thr_g : in_config.thr_g;
-  assign clip_thr_b   = start_beat ? shadow.thr_b : in_config.thr_b;
-  assign clip_phase   = start_beat ? shadow.phase : in_config.phase;
+  // The last beat of a short row serves the window but is never read back,
+  // so it is not written.
+  assign write_valid   = start_beat | row_beat;
+  assign write_keep    = ~end_short;
+  assign write_line    = start_beat ? next_base : row_line;
+  assign write_col     = start_beat ? 10'd0 : col;
+  assign write_pixels  = beat.data;
+  assign write_odd     = ~start_beat & row[0];
+  assign clip_thr_r    = start_beat ? shadow.thr_r : in_config.thr_r;
+  assign clip_thr_g    = start_beat ? shadow.thr_g : in_config.thr_g;
+  assign clip_thr_b    = start_beat ? shadow.thr_b : in_config.thr_b;
+  assign clip_phase    = start_beat ? shadow.phase : in_config.phase;
 
   assign clip_clock_enable = write_valid | write_valid_delayed;
 
@@ -218,8 +230,12 @@ module hrc_control
   event_t          frame_record;
   event_t          emit_record;
   event_t          new_record;
-  logic [6:0][2:0] frame_lines;
-  logic [6:0][2:0] emit_lines;
+  logic            cut;
+  logic            newest_cut;
+  logic            oldest_cut;
+  logic            new_mirror;
+  logic [8:0][2:0] frame_lines;
+  logic [8:0][2:0] emit_lines;
 
   assign read         = frame_read | emit_read;
   assign flush        = (tail_count != 2'd0) & ~read;
@@ -268,8 +284,17 @@ module hrc_control
                      desat: out_config_next.desat};
   end
 
-  assign frame_lines = window_lines(base, row[2:0] + 3'd4, row < 12'd7, 2'd3);
-  assign emit_lines  = window_lines(emit_base, emit_row[2:0], emit_row < 12'd3, 2'd3 - emit_index);
+  // Row r+4 is the beat itself while its row arrives, and the mirror of row
+  // r+2 once the frame has ended. Output beats of row R-4 formed after row R
+  // was cut still hold row R in the older columns of the window, so they are
+  // marked, and the window takes its own row r+2 for them.
+  assign cut        = frame_end & ~end_height & row_has_output;
+  assign newest_cut = cut & newest_from_frame & history_newest.out_valid & (history_newest.out_odd == row[0]);
+  assign oldest_cut = cut & oldest_from_frame & history_oldest.out_valid & (history_oldest.out_odd == row[0]);
+  assign new_mirror = frame_read ? cut : (emit_read & (emit_index == 2'd0));
+
+  assign frame_lines = window_lines(base, row[2:0] + 3'd4, row < 12'd8, start_beat ? 3'd3 : 3'd4);
+  assign emit_lines  = window_lines(emit_base, emit_row[2:0], emit_row < 12'd4, 3'd3 - {1'b0, emit_index});
 
   // ---------------------------------------------------------------------------
   // Input frame registers
@@ -310,6 +335,20 @@ module hrc_control
     end
     else if (dropped_last) begin
       dropping  <= 1'b0;
+    end
+  end
+
+  // A row cut short is never read again, so its writes still queued are
+  // dropped. The queue then keeps alternating between the banks when a start
+  // of frame follows a row cut after an even number of beats.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_valid <= 1'b0;
+      discard_line  <= 3'd0;
+    end
+    else begin
+      discard_valid <= in_frame & (end_short | ((end_start | end_reset) & (col != 10'd0)));
+      discard_line  <= row_line;
     end
   end
 
@@ -395,6 +434,10 @@ module hrc_control
       out_config          <= '{phase: CONFIG_DEFAULT.phase, decay: CONFIG_DEFAULT.decay, desat: CONFIG_DEFAULT.desat};
       history_newest      <= '0;
       history_oldest      <= '0;
+      newest_from_frame   <= 1'b0;
+      oldest_from_frame   <= 1'b0;
+      newest_mirror       <= 1'b0;
+      oldest_mirror       <= 1'b0;
       write_valid_delayed <= 1'b0;
     end
     else begin
@@ -409,27 +452,39 @@ module hrc_control
         tail_count <= tail_count - 2'd1;
 
       if (window_event) begin
-        history_oldest <= history_newest;
-        history_newest <= new_record;
+        history_oldest    <= history_newest;
+        history_newest    <= new_record;
+        oldest_from_frame <= newest_from_frame;
+        newest_from_frame <= frame_read;
+        oldest_mirror     <= newest_mirror | newest_cut;
+        newest_mirror     <= new_mirror;
+      end
+      else begin
+        oldest_mirror     <= oldest_mirror | oldest_cut;
+        newest_mirror     <= newest_mirror | newest_cut;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid <= 1'b0;
-      request_read  <= 1'b0;
-      request_col   <= 10'd0;
-      request_lines <= '0;
-      request_info  <= '0;
+      request_valid  <= 1'b0;
+      request_read   <= 1'b0;
+      request_newest <= 1'b0;
+      request_mirror <= 1'b0;
+      request_col    <= 10'd0;
+      request_lines  <= '0;
+      request_info   <= '0;
     end
     else begin
-      request_valid <= window_event;
-      request_read  <= read;
+      request_valid  <= window_event;
+      request_read   <= read;
+      request_newest <= frame_read & row_beat;
       if (window_event) begin
-        request_col   <= frame_read ? col : emit_col;
-        request_lines <= frame_read ? frame_lines : emit_lines;
-        request_info  <= history_oldest;
+        request_col    <= frame_read ? col : emit_col;
+        request_lines  <= frame_read ? frame_lines : emit_lines;
+        request_info   <= history_oldest;
+        request_mirror <= oldest_mirror | (start_beat & oldest_cut);
       end
     end
   end

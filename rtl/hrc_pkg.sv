@@ -9,7 +9,7 @@ package hrc_pkg;
   // ---------------------------------------------------------------------------
   localparam int BEATS_PER_ROW = 1024;
   localparam int LINES         = 8;
-  localparam int WINDOW_ROWS   = 7;
+  localparam int WINDOW_ROWS   = 9;
   localparam int WINDOW_BEATS  = 5;
 
   // ---------------------------------------------------------------------------
@@ -93,8 +93,18 @@ package hrc_pkg;
     logic [11:0] value;
   } pixel_t;
 
+  // Search grid: quad rows q-2 to q+2 (half quads in the outer two) by
+  // quads x-3 to x+4 of quad 0 of the output beat. An unclipped whole quad
+  // gives both ratios, an unclipped half quad only its own, with the other
+  // field 0.
+  localparam int GRID_ROWS    = 5;
+  localparam int GRID_COLUMNS = 8;
+  localparam int GRID_CENTER_ROW = 2;
+  localparam int GRID_CENTER_QUAD = 3;
+
   typedef struct packed {
-    logic       unclipped;
+    logic       has_rg;
+    logic       has_bg;
     logic [7:0] rg;
     logic [7:0] bg;
   } candidate_t;
@@ -111,7 +121,8 @@ package hrc_pkg;
   } quad_t;
 
   typedef struct packed {
-    logic [4:0] weight;
+    logic [4:0] weight_rg;
+    logic [4:0] weight_bg;
     logic [7:0] rg;
     logic [7:0] bg;
   } vote_t;

@@ -7,45 +7,44 @@ module hrc_search
 #(
   parameter int DIRECTION = 0
 )(
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  in_valid,
-  input  candidate_t [2:0][7:0] in_grid,
-  input  quad_t      [1:0]      in_center,
-  output vote_t      [1:0]      out_vote
+  input  logic                                         clk,
+  input  logic                                         rst_n,
+  input  logic                                         in_valid,
+  input  candidate_t [GRID_ROWS-1:0][GRID_COLUMNS-1:0] in_grid,
+  input  quad_t      [1:0]                             in_center,
+  output vote_t      [1:0]                             out_vote
 );
 
   // ---------------------------------------------------------------------------
   // Candidate table
   // ---------------------------------------------------------------------------
-  localparam int CANDIDATES  = 3;
-  localparam int CENTER_QUAD = 3;
+  localparam int CANDIDATES = 3;
 
   // Offsets (dy, dx) in quads, in search order
   localparam int OFFSET_Y [MAX_DIRECTIONS][CANDIDATES] = '{
     '{ 0,  0,  0},    // E
     '{ 0,  0,  0},    // W
-    '{-1, -1, -1},    // N
-    '{ 1,  1,  1},    // S
-    '{-1, -1, -1},    // NE
-    '{ 1,  1,  1},    // SW
-    '{-1, -1, -1},    // NW
-    '{ 1,  1,  1},    // SE
-    '{ 0, -1, -1},    // ENE
-    '{ 0,  1,  1},    // WSW
-    '{ 0, -1, -1},    // WNW
-    '{ 0,  1,  1}     // ESE
+    '{-1, -1, -2},    // N
+    '{ 1,  1,  2},    // S
+    '{-1, -2, -2},    // NE
+    '{ 1,  2,  2},    // SW
+    '{-1, -2, -2},    // NW
+    '{ 1,  2,  2},    // SE
+    '{ 0, -1, -2},    // ENE
+    '{ 0,  1,  2},    // WSW
+    '{ 0, -1, -2},    // WNW
+    '{ 0,  1,  2}     // ESE
   };
 
   localparam int OFFSET_X [MAX_DIRECTIONS][CANDIDATES] = '{
     '{ 1,  2,  3},    // E
     '{-1, -2, -3},    // W
-    '{ 0, -1,  1},    // N
-    '{ 0,  1, -1},    // S
-    '{ 1,  2,  3},    // NE
-    '{-1, -2, -3},    // SW
-    '{-1, -2, -3},    // NW
-    '{ 1,  2,  3},    // SE
+    '{ 0, -1,  0},    // N
+    '{ 0,  1,  0},    // S
+    '{ 1,  2,  1},    // NE
+    '{-1, -2, -1},    // SW
+    '{-1, -2, -1},    // NW
+    '{ 1,  2,  1},    // SE
     '{ 1,  2,  3},    // ENE
     '{-1, -2, -3},    // WSW
     '{-1, -2, -3},    // WNW
@@ -72,36 +71,38 @@ module hrc_search
   // First unclipped candidate
   // ---------------------------------------------------------------------------
   // Base weights 28 - 6 * dist are even, so bit 0 is not stored
-  logic            valid_choice;
-  logic [1:0][4:0] base_next;
-  logic [1:0][7:0] rg_next;
-  logic [1:0][7:0] bg_next;
-  logic [1:0][7:0] rg_difference_next;
-  logic [1:0][7:0] bg_difference_next;
-  logic [1:0][4:1] base_choice;
-  logic [1:0][7:0] rg_choice;
-  logic [1:0][7:0] bg_choice;
-  logic [1:0][7:0] rg_difference;
-  logic [1:0][7:0] bg_difference;
+  logic                  valid_choice;
+  logic       [1:0][4:0] base_next;
+  candidate_t [1:0]      chosen_next;
+  logic       [1:0][7:0] rg_difference_next;
+  logic       [1:0][7:0] bg_difference_next;
+  logic       [1:0][4:1] base_choice;
+  candidate_t [1:0]      chosen;
+  logic       [1:0][7:0] rg_difference;
+  logic       [1:0][7:0] bg_difference;
 
   always_comb begin
-    candidate_t chosen;
+    candidate_t candidate;
+    logic       rg_known;
+    logic       bg_known;
     for (int quad = 0; quad < 2; quad++) begin
-      chosen          = '0;
-      base_next[quad] = 5'd0;
+      chosen_next[quad] = '0;
+      base_next[quad]   = 5'd0;
 
       // Scanned from the last, so the first unclipped candidate wins
       for (int index = CANDIDATES - 1; index >= 0; index--) begin
-        if (in_grid[1 + OFFSET_Y[DIRECTION][index]][CENTER_QUAD + quad + OFFSET_X[DIRECTION][index]].unclipped) begin
-          chosen          = in_grid[1 + OFFSET_Y[DIRECTION][index]][CENTER_QUAD + quad + OFFSET_X[DIRECTION][index]];
-          base_next[quad] = 5'(28 - 6 * distance(index));
+        candidate = in_grid[GRID_CENTER_ROW + OFFSET_Y[DIRECTION][index]][GRID_CENTER_QUAD + quad + OFFSET_X[DIRECTION][index]];
+        if (candidate.has_rg | candidate.has_bg) begin
+          chosen_next[quad] = candidate;
+          base_next[quad]   = 5'(28 - 6 * distance(index));
         end
       end
 
-      rg_next[quad]            = chosen.rg;
-      bg_next[quad]            = chosen.bg;
-      rg_difference_next[quad] = (in_center[quad].cr | in_center[quad].cg) ? 8'd0 : magnitude(chosen.rg, in_center[quad].rg);
-      bg_difference_next[quad] = (in_center[quad].cb | in_center[quad].cg) ? 8'd0 : magnitude(chosen.bg, in_center[quad].bg);
+      // Agreement terms only where both sides give the ratio
+      rg_known = ~(in_center[quad].cr | in_center[quad].cg);
+      bg_known = ~(in_center[quad].cb | in_center[quad].cg);
+      rg_difference_next[quad] = (chosen_next[quad].has_rg & rg_known) ? magnitude(chosen_next[quad].rg, in_center[quad].rg) : 8'd0;
+      bg_difference_next[quad] = (chosen_next[quad].has_bg & bg_known) ? magnitude(chosen_next[quad].bg, in_center[quad].bg) : 8'd0;
     end
   end
 
@@ -116,27 +117,30 @@ module hrc_search
     if (in_valid) begin
       for (int quad = 0; quad < 2; quad++)
         base_choice[quad] <= base_next[quad][4:1];
-      rg_choice     <= rg_next;
-      bg_choice     <= bg_next;
+      chosen        <= chosen_next;
       rg_difference <= rg_difference_next;
       bg_difference <= bg_difference_next;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Agreement and weight
+  // Agreement and weights
   // ---------------------------------------------------------------------------
   vote_t [1:0] vote_next;
 
   always_comb begin
     logic [8:0]        agree;
-    logic signed [9:0] weight;
+    logic signed [9:0] difference;
+    logic [4:0]        weight;
     for (int quad = 0; quad < 2; quad++) begin
-      agree                  = {1'b0, rg_difference[quad]} + {1'b0, bg_difference[quad]};
-      weight                 = $signed({5'b00000, base_choice[quad], 1'b0}) - $signed({2'b00, agree[8:1]});
-      vote_next[quad].weight = weight[9] ? 5'd0 : weight[4:0];
-      vote_next[quad].rg     = rg_choice[quad];
-      vote_next[quad].bg     = bg_choice[quad];
+      agree      = {1'b0, rg_difference[quad]} + {1'b0, bg_difference[quad]};
+      difference = $signed({5'b00000, base_choice[quad], 1'b0}) - $signed({2'b00, agree[8:1]});
+      weight     = difference[9] ? 5'd0 : difference[4:0];
+
+      vote_next[quad].weight_rg = chosen[quad].has_rg ? weight : 5'd0;
+      vote_next[quad].weight_bg = chosen[quad].has_bg ? weight : 5'd0;
+      vote_next[quad].rg        = chosen[quad].rg;
+      vote_next[quad].bg        = chosen[quad].bg;
     end
   end
 
@@ -144,5 +148,28 @@ module hrc_search
     if (valid_choice)
       out_vote <= vote_next;
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // The missing ratio of a half quad passes into the vote unmasked, so the
+  // window must give it as 0
+  logic half_quads_legal;
+
+  always_comb begin
+    candidate_t candidate;
+    half_quads_legal = 1'b1;
+    for (int row = 0; row < GRID_ROWS; row += GRID_ROWS - 1) begin
+      for (int column = 0; column < GRID_COLUMNS; column++) begin
+        candidate        = in_grid[row][column];
+        half_quads_legal = half_quads_legal & ~(candidate.has_rg & candidate.has_bg)
+                                            & ~(candidate.has_rg & (candidate.bg != 8'd0))
+                                            & ~(candidate.has_bg & (candidate.rg != 8'd0));
+      end
+    end
+  end
+
+  assert_half_quads: assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid |-> half_quads_legal);
 
 endmodule

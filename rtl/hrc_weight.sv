@@ -21,6 +21,12 @@ module hrc_weight
   output state_t [1:0]                    out_estimate
 );
 
+  typedef struct packed {
+    logic       unclipped;
+    logic [7:0] rg;
+    logic [7:0] bg;
+  } own_t;
+
   // ---------------------------------------------------------------------------
   // Division step
   // ---------------------------------------------------------------------------
@@ -65,8 +71,8 @@ module hrc_weight
 
   logic       [STAGES:1] valid_stage;
   beat_t                 info_stage [STAGES:1];
-  candidate_t [1:0]      own_stage  [STAGES-1:1];
-  candidate_t [1:0]      own_input;
+  own_t       [1:0]      own_stage  [STAGES-1:1];
+  own_t       [1:0]      own_input;
   logic                  section_busy;
   logic                  section_clk;
 
@@ -114,26 +120,30 @@ module hrc_weight
   assign lookahead_col   = info_stage[STAGES - RATIO_READ_AHEAD].col;
 
   // ---------------------------------------------------------------------------
-  // Stage 1: products and weight sum
+  // Stage 1: products and weight sums
   // ---------------------------------------------------------------------------
+  // Ratio 0 is rg and ratio 1 is bg, each with its own weight sum
   logic [1:0][1:0][NUM_DIRECTIONS-1:0][12:0] product_next;
   logic [1:0][1:0][NUM_DIRECTIONS-1:0][12:0] product;
-  logic [1:0][8:0]                           weight_next;
-  logic [1:0][8:0]                           weight_product;
+  logic [1:0][1:0][8:0]                      weight_next;
+  logic [1:0][1:0][8:0]                      weight_product;
 
   always_comb begin
-    logic [12:0] weight_wide;
+    logic [12:0] rg_weight;
+    logic [12:0] bg_weight;
     logic [12:0] rg_wide;
     logic [12:0] bg_wide;
     for (int quad = 0; quad < 2; quad++) begin
-      weight_next[quad] = 9'd0;
+      weight_next[quad] = '0;
       for (int direction = 0; direction < NUM_DIRECTIONS; direction++) begin
-        weight_wide = {8'd0, in_votes[direction][quad].weight};
-        rg_wide     = {{5{in_votes[direction][quad].rg[7]}}, in_votes[direction][quad].rg};
-        bg_wide     = {{5{in_votes[direction][quad].bg[7]}}, in_votes[direction][quad].bg};
-        product_next[quad][0][direction] = weight_wide * rg_wide;
-        product_next[quad][1][direction] = weight_wide * bg_wide;
-        weight_next[quad] = weight_next[quad] + {4'd0, in_votes[direction][quad].weight};
+        rg_weight = {8'd0, in_votes[direction][quad].weight_rg};
+        bg_weight = {8'd0, in_votes[direction][quad].weight_bg};
+        rg_wide   = {{5{in_votes[direction][quad].rg[7]}}, in_votes[direction][quad].rg};
+        bg_wide   = {{5{in_votes[direction][quad].bg[7]}}, in_votes[direction][quad].bg};
+        product_next[quad][0][direction] = rg_weight * rg_wide;
+        product_next[quad][1][direction] = bg_weight * bg_wide;
+        weight_next[quad][0] = weight_next[quad][0] + {4'd0, in_votes[direction][quad].weight_rg};
+        weight_next[quad][1] = weight_next[quad][1] + {4'd0, in_votes[direction][quad].weight_bg};
       end
     end
   end
@@ -150,8 +160,8 @@ module hrc_weight
   // ---------------------------------------------------------------------------
   logic [1:0][1:0][16:0] total_next;
   logic [1:0][1:0][16:0] total;
-  logic [1:0][8:0]       weight_total;
-  logic [1:0][9:0]       triple_total;
+  logic [1:0][1:0][8:0]  weight_total;
+  logic [1:0][1:0][9:0]  triple_total;
 
   always_comb begin
     for (int quad = 0; quad < 2; quad++) begin
@@ -167,8 +177,10 @@ module hrc_weight
     if (valid_stage[1]) begin
       total        <= total_next;
       weight_total <= weight_product;
-      for (int quad = 0; quad < 2; quad++)
-        triple_total[quad] <= {1'b0, weight_product[quad]} + {weight_product[quad], 1'b0};
+      for (int quad = 0; quad < 2; quad++) begin
+        for (int ratio = 0; ratio < 2; ratio++)
+          triple_total[quad][ratio] <= {1'b0, weight_product[quad][ratio]} + {weight_product[quad][ratio], 1'b0};
+      end
     end
   end
 
@@ -176,9 +188,9 @@ module hrc_weight
   // Stage 3: rounded magnitude and quotient bit 6
   // ---------------------------------------------------------------------------
   // n = |S| + (W >> 1) is formed beside n - 64W and n - 128W, so that bit 6
-  // needs no second carry chain. A quotient of 128 occurs only when every
-  // vote is -128. It is flagged apart, so that bit 6 and the three pairs of
-  // bits below it cover 0 to 127.
+  // needs no second carry chain. A quotient of 128 needs a mean of -127.5 or
+  // below, so only a negative sum reaches it. It is flagged apart, so that
+  // bit 6 and the three pairs of bits below it cover 0 to 127.
   logic [1:0][1:0]       negative_3_next;
   logic [1:0][1:0]       limit_3_next;
   logic [1:0][1:0]       quotient_3_next;
@@ -187,8 +199,8 @@ module hrc_weight
   logic [1:0][1:0]       limit_3;
   logic [1:0][1:0]       quotient_3;
   logic [1:0][1:0][14:0] remainder_3;
-  logic [1:0][8:0]       weight_3;
-  logic [1:0][9:0]       triple_3;
+  logic [1:0][1:0][8:0]  weight_3;
+  logic [1:0][1:0][9:0]  triple_3;
 
   always_comb begin
     logic [17:0] magnitude_base;
@@ -201,10 +213,10 @@ module hrc_weight
         negative_3_next[quad][ratio] = total[quad][ratio][16];
 
         magnitude_base = {2'b00, negative_3_next[quad][ratio] ? ~total[quad][ratio][15:0] : total[quad][ratio][15:0]};
-        half_weight    = {10'd0, weight_total[quad][8:1]};
+        half_weight    = {10'd0, weight_total[quad][ratio][8:1]};
         dividend       = magnitude_base + half_weight + {17'd0, negative_3_next[quad][ratio]};
-        minus_64       = magnitude_base + half_weight + {17'd0, negative_3_next[quad][ratio]} - {3'b000, weight_total[quad], 6'd0};
-        minus_128      = magnitude_base + half_weight + {17'd0, negative_3_next[quad][ratio]} - {2'b00, weight_total[quad], 7'd0};
+        minus_64       = magnitude_base + half_weight + {17'd0, negative_3_next[quad][ratio]} - {3'b000, weight_total[quad][ratio], 6'd0};
+        minus_128      = magnitude_base + half_weight + {17'd0, negative_3_next[quad][ratio]} - {2'b00, weight_total[quad][ratio], 7'd0};
 
         limit_3_next[quad][ratio]     = ~minus_128[17];
         quotient_3_next[quad][ratio]  = ~minus_64[17];
@@ -233,14 +245,14 @@ module hrc_weight
   logic [1:0][1:0]       limit_4;
   logic [1:0][1:0][2:0]  quotient_4;
   logic [1:0][1:0][12:0] remainder_4;
-  logic [1:0][8:0]       weight_4;
-  logic [1:0][9:0]       triple_4;
+  logic [1:0][1:0][8:0]  weight_4;
+  logic [1:0][1:0][9:0]  triple_4;
 
   always_comb begin
     logic [16:0] step;
     for (int quad = 0; quad < 2; quad++) begin
       for (int ratio = 0; ratio < 2; ratio++) begin
-        step = divide_pair(remainder_3[quad][ratio], weight_3[quad], triple_3[quad], 4);
+        step = divide_pair(remainder_3[quad][ratio], weight_3[quad][ratio], triple_3[quad][ratio], 4);
         quotient_4_next[quad][ratio]  = {quotient_3[quad][ratio], step[16:15]};
         remainder_4_next[quad][ratio] = step[12:0];
       end
@@ -264,14 +276,14 @@ module hrc_weight
   logic [1:0][1:0]       limit_5;
   logic [1:0][1:0][4:0]  quotient_5;
   logic [1:0][1:0][10:0] remainder_5;
-  logic [1:0][8:0]       weight_5;
-  logic [1:0][9:0]       triple_5;
+  logic [1:0][1:0][8:0]  weight_5;
+  logic [1:0][1:0][9:0]  triple_5;
 
   always_comb begin
     logic [16:0] step;
     for (int quad = 0; quad < 2; quad++) begin
       for (int ratio = 0; ratio < 2; ratio++) begin
-        step = divide_pair({2'b00, remainder_4[quad][ratio]}, weight_4[quad], triple_4[quad], 2);
+        step = divide_pair({2'b00, remainder_4[quad][ratio]}, weight_4[quad][ratio], triple_4[quad][ratio], 2);
         quotient_5_next[quad][ratio]  = {quotient_4[quad][ratio], step[16:15]};
         remainder_5_next[quad][ratio] = step[10:0];
       end
@@ -300,17 +312,19 @@ module hrc_weight
     logic [5:0]      negated_high;
     logic [5:0]      inverted_high;
     logic [1:0][7:0] ratio_value;
-    logic [4:0]      conf;
+    logic [8:0]      weaker;
     for (int quad = 0; quad < 2; quad++) begin
       for (int ratio = 0; ratio < 2; ratio++) begin
-        step = divide_pair({4'b0000, remainder_5[quad][ratio]}, weight_5[quad], triple_5[quad], 0);
+        step = divide_pair({4'b0000, remainder_5[quad][ratio]}, weight_5[quad][ratio], triple_5[quad][ratio], 0);
         low  = step[16:15];
 
         // -(4H + low) is built from -H and ~H, which do not wait for low
         negated_high  = 6'd0 - {1'b0, quotient_5[quad][ratio]};
         inverted_high = ~{1'b0, quotient_5[quad][ratio]};
 
-        if (limit_5[quad][ratio])
+        if (weight_5[quad][ratio] == 9'd0)
+          ratio_value[ratio] = 8'd0;
+        else if (limit_5[quad][ratio])
           ratio_value[ratio] = 8'h80;
         else if (!negative_5[quad][ratio])
           ratio_value[ratio] = {1'b0, quotient_5[quad][ratio], low};
@@ -320,20 +334,18 @@ module hrc_weight
           ratio_value[ratio] = {inverted_high, 2'd0 - low};
       end
 
-      conf = weight_5[quad][8] ? 5'd31 : weight_5[quad][7:3];
+      // Confidence from the weaker of the two sums
+      weaker = (weight_5[quad][0] < weight_5[quad][1]) ? weight_5[quad][0] : weight_5[quad][1];
 
       if (own_stage[STAGES-1][quad].unclipped) begin
         estimate_next[quad].rg   = own_stage[STAGES-1][quad].rg;
         estimate_next[quad].bg   = own_stage[STAGES-1][quad].bg;
         estimate_next[quad].conf = 5'd31;
       end
-      else if (weight_5[quad] == 9'd0) begin
-        estimate_next[quad] = '0;
-      end
       else begin
         estimate_next[quad].rg   = ratio_value[0];
         estimate_next[quad].bg   = ratio_value[1];
-        estimate_next[quad].conf = conf;
+        estimate_next[quad].conf = weaker[8] ? 5'd31 : weaker[7:3];
       end
     end
   end

@@ -5,21 +5,22 @@
 module hrc_window
   import hrc_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  test_enable,
-  input  logic                  event_valid,
-  input  logic                  event_read,
-  input  logic [6:0][63:0]      event_rows,
-  input  event_t                event_info,
-  output logic                  section_clk,
-  output logic                  quad_valid,
-  output candidate_t [2:0][7:0] quad_grid,
-  output quad_t      [1:0]      quad_center,
-  output logic                  center_valid,
-  output beat_t                 center_info,
-  output quad_t      [1:0]      center_quads,
-  output pixel_t     [3:0]      center_pixels
+  input  logic                                         clk,
+  input  logic                                         rst_n,
+  input  logic                                         test_enable,
+  input  logic                                         event_valid,
+  input  logic                                         event_read,
+  input  logic                                         event_mirror,
+  input  logic       [WINDOW_ROWS-1:0][63:0]           event_rows,
+  input  event_t                                       event_info,
+  output logic                                         section_clk,
+  output logic                                         quad_valid,
+  output candidate_t [GRID_ROWS-1:0][GRID_COLUMNS-1:0] quad_grid,
+  output quad_t      [1:0]                             quad_center,
+  output logic                                         center_valid,
+  output beat_t                                        center_info,
+  output quad_t      [1:0]                             center_quads,
+  output pixel_t     [3:0]                             center_pixels
 );
 
   // ---------------------------------------------------------------------------
@@ -41,6 +42,12 @@ module hrc_window
   } quad_pixels_t;
 
   typedef struct packed {
+    logic [7:0] color;
+    logic [7:0] green;
+    logic       clipped;
+  } half_pixels_t;
+
+  typedef struct packed {
     logic [7:0] lr;
     logic [7:0] lg;
     logic [7:0] lb;
@@ -54,9 +61,15 @@ module hrc_window
   localparam int FIRST_COLUMN = 2;
   localparam int TAP_COLUMNS  = 4 * WINDOW_BEATS - FIRST_COLUMN;
   localparam int VIEW_COLUMNS = 16;
-  localparam int QUAD_ROWS    = 3;
-  localparam int QUAD_COLUMNS = 8;
-  localparam int CENTER_QUAD  = 3;
+  localparam int PASS_ROWS    = WINDOW_ROWS - 1;
+  localparam int WHOLE_ROWS   = 3;
+  localparam int CENTER_ROW   = 4;
+  localparam int NEWEST_ROW   = WINDOW_ROWS - 1;
+  localparam int MIRROR_ROW   = WINDOW_ROWS - 3;
+
+  // Grid rows of the two half quads
+  localparam int LOWER_HALF = 0;
+  localparam int UPPER_HALF = GRID_ROWS - 1;
 
   localparam int EDGE_LEFT_0  = 0;
   localparam int EDGE_LEFT_1  = 1;
@@ -115,6 +128,19 @@ module hrc_window
     return quad;
   endfunction
 
+  // One row of a quad: the color pixel sits on the color diagonal
+  function automatic half_pixels_t half_channels(input log_pixel_t left, input log_pixel_t right,
+                                                 input logic lower, input logic [1:0] phase);
+    half_pixels_t half;
+    logic         color_right;
+
+    color_right  = phase[0] ^ phase[1] ^ lower;
+    half.color   = color_right ? right.level : left.level;
+    half.green   = color_right ? left.level : right.level;
+    half.clipped = left.flag | right.flag;
+    return half;
+  endfunction
+
   function automatic logic [7:0] sat8(input logic signed [9:0] value);
     if (value > 10'sd127)
       return 8'h7f;
@@ -169,7 +195,7 @@ module hrc_window
     center_raw_next[0] = center_raw[1];
     center_raw_next[1] = center_raw[2];
     for (int pixel = 0; pixel < 4; pixel++)
-      center_raw_next[2][pixel] = event_read ? event_rows[3][16 * pixel +: 12] : center_raw[2][pixel];
+      center_raw_next[2][pixel] = event_read ? event_rows[CENTER_ROW][16 * pixel +: 12] : center_raw[2][pixel];
   end
 
   always_ff @(posedge section_clk) begin
@@ -183,12 +209,15 @@ module hrc_window
   // Row selection, horizontal mirror and color order
   // ---------------------------------------------------------------------------
   // These act on the taps as they are after the event, so that the quad
-  // arithmetic has a cycle of its own.
-  logic       [3:0]                              edge_case;
-  log_pixel_t [5:0][TAP_COLUMNS-1:0]             pass_rows;
-  log_pixel_t [5:0][VIEW_COLUMNS-1:0]            view;
-  quad_pixels_t [QUAD_ROWS-1:0][QUAD_COLUMNS-1:0] quad_pixels_next;
-  pixel_t     [3:0]                              center_next;
+  // arithmetic has a cycle of its own. The even pass takes window rows 1 to
+  // 8 and the odd pass rows 0 to 7, which are the rows 2q-3 to 2q+4 of
+  // quad row q. A beat marked by event_mirror takes row r+2 for row r+4.
+  logic       [3:0]                               edge_case;
+  log_pixel_t [PASS_ROWS-1:0][TAP_COLUMNS-1:0]    pass_rows;
+  log_pixel_t [PASS_ROWS-1:0][VIEW_COLUMNS-1:0]   view;
+  quad_pixels_t [WHOLE_ROWS-1:0][GRID_COLUMNS-1:0] quad_pixels_next;
+  half_pixels_t [1:0][GRID_COLUMNS-1:0]            half_pixels_next;
+  pixel_t     [3:0]                               center_next;
 
   assign edge_case[EDGE_LEFT_0]  = (event_info.out_col == 10'd0);
   assign edge_case[EDGE_LEFT_1]  = (event_info.out_col == 10'd1);
@@ -196,12 +225,18 @@ module hrc_window
   assign edge_case[EDGE_RIGHT_1] = (event_info.out_col == 10'd1023);
 
   always_comb begin
-    for (int row = 0; row < 6; row++)
+    for (int row = 0; row < PASS_ROWS - 1; row++)
       pass_rows[row] = event_info.out_odd ? taps_next[row] : taps_next[row + 1];
+    if (event_info.out_odd)
+      pass_rows[PASS_ROWS - 1] = taps_next[PASS_ROWS - 1];
+    else if (event_mirror)
+      pass_rows[PASS_ROWS - 1] = taps_next[MIRROR_ROW];
+    else
+      pass_rows[PASS_ROWS - 1] = taps_next[NEWEST_ROW];
   end
 
   always_comb begin
-    for (int row = 0; row < 6; row++) begin
+    for (int row = 0; row < PASS_ROWS; row++) begin
       for (int column = FIRST_COLUMN; column < FIRST_COLUMN + VIEW_COLUMNS; column++) begin
         view[row][column - FIRST_COLUMN] = pass_rows[row][column - FIRST_COLUMN];
         if (edge_case[EDGE_LEFT_0])
@@ -218,24 +253,32 @@ module hrc_window
 
   always_comb begin
     log_pixel_t [3:0] position;
-    for (int quad_row = 0; quad_row < QUAD_ROWS; quad_row++) begin
-      for (int quad_column = 0; quad_column < QUAD_COLUMNS; quad_column++) begin
-        position[0] = view[2 * quad_row][2 * quad_column];
-        position[1] = view[2 * quad_row][2 * quad_column + 1];
-        position[2] = view[2 * quad_row + 1][2 * quad_column];
-        position[3] = view[2 * quad_row + 1][2 * quad_column + 1];
+    for (int quad_row = 0; quad_row < WHOLE_ROWS; quad_row++) begin
+      for (int quad_column = 0; quad_column < GRID_COLUMNS; quad_column++) begin
+        position[0] = view[2 * quad_row + 1][2 * quad_column];
+        position[1] = view[2 * quad_row + 1][2 * quad_column + 1];
+        position[2] = view[2 * quad_row + 2][2 * quad_column];
+        position[3] = view[2 * quad_row + 2][2 * quad_column + 1];
         quad_pixels_next[quad_row][quad_column] = channels(position, event_info.phase);
       end
     end
+    for (int quad_column = 0; quad_column < GRID_COLUMNS; quad_column++) begin
+      half_pixels_next[0][quad_column] = half_channels(view[0][2 * quad_column], view[0][2 * quad_column + 1],
+                                                       1'b1, event_info.phase);
+      half_pixels_next[1][quad_column] = half_channels(view[PASS_ROWS - 1][2 * quad_column],
+                                                       view[PASS_ROWS - 1][2 * quad_column + 1],
+                                                       1'b0, event_info.phase);
+    end
     for (int pixel = 0; pixel < 4; pixel++) begin
-      center_next[pixel].flag  = taps_next[3][8 + pixel - FIRST_COLUMN].flag;
+      center_next[pixel].flag  = taps_next[CENTER_ROW][8 + pixel - FIRST_COLUMN].flag;
       center_next[pixel].value = center_raw_next[0][pixel];
     end
   end
 
-  quad_pixels_t [QUAD_ROWS-1:0][QUAD_COLUMNS-1:0] quad_pixels;
-  pixel_t       [3:0]                             pixels_taps;
-  beat_t                                          info_taps;
+  quad_pixels_t [WHOLE_ROWS-1:0][GRID_COLUMNS-1:0] quad_pixels;
+  half_pixels_t [1:0][GRID_COLUMNS-1:0]            half_pixels;
+  pixel_t       [3:0]                              pixels_taps;
+  beat_t                                           info_taps;
 
   always_ff @(posedge section_clk or negedge rst_n) begin
     if (!rst_n)
@@ -247,6 +290,7 @@ module hrc_window
   always_ff @(posedge section_clk) begin
     if (event_valid && event_info.out_valid) begin
       quad_pixels     <= quad_pixels_next;
+      half_pixels     <= half_pixels_next;
       pixels_taps     <= center_next;
       info_taps.sof   <= event_info.out_sof;
       info_taps.last  <= event_info.out_last;
@@ -262,15 +306,20 @@ module hrc_window
   // ---------------------------------------------------------------------------
   // Quad records
   // ---------------------------------------------------------------------------
-  quad_t [QUAD_ROWS-1:0][QUAD_COLUMNS-1:0] records;
+  quad_t      [WHOLE_ROWS-1:0][GRID_COLUMNS-1:0] records;
+  candidate_t [GRID_ROWS-1:0][GRID_COLUMNS-1:0]  candidates;
 
   always_comb begin
     quad_pixels_t       quad;
+    half_pixels_t       half;
     logic [8:0]         green_sum;
     logic signed [10:0] red_twice;
     logic signed [10:0] blue_twice;
-    for (int quad_row = 0; quad_row < QUAD_ROWS; quad_row++) begin
-      for (int quad_column = 0; quad_column < QUAD_COLUMNS; quad_column++) begin
+    logic               red_half;
+    logic [7:0]         ratio;
+    int                 grid_row;
+    for (int quad_row = 0; quad_row < WHOLE_ROWS; quad_row++) begin
+      for (int quad_column = 0; quad_column < GRID_COLUMNS; quad_column++) begin
         quad      = quad_pixels[quad_row][quad_column];
         green_sum = {1'b0, quad.green_a} + {1'b0, quad.green_b};
 
@@ -287,6 +336,26 @@ module hrc_window
         records[quad_row][quad_column].cb = quad.cb;
         records[quad_row][quad_column].rg = sat8(red_twice[10:1]);
         records[quad_row][quad_column].bg = sat8(blue_twice[10:1]);
+
+        candidates[quad_row + 1][quad_column].has_rg = ~(quad.cr | quad.cg | quad.cb);
+        candidates[quad_row + 1][quad_column].has_bg = ~(quad.cr | quad.cg | quad.cb);
+        candidates[quad_row + 1][quad_column].rg     = records[quad_row][quad_column].rg;
+        candidates[quad_row + 1][quad_column].bg     = records[quad_row][quad_column].bg;
+      end
+    end
+
+    // A half quad gives rg when its color pixel is R, which is the upper row
+    // for phases 0 and 1 and the lower row for phases 2 and 3
+    for (int side = 0; side < 2; side++) begin
+      grid_row = (side == 0) ? LOWER_HALF : UPPER_HALF;
+      red_half = (side == 1) ^ info_taps.phase[1];
+      for (int quad_column = 0; quad_column < GRID_COLUMNS; quad_column++) begin
+        half  = half_pixels[side][quad_column];
+        ratio = sat8($signed({2'b00, half.color}) - $signed({2'b00, half.green}));
+        candidates[grid_row][quad_column].has_rg = ~half.clipped & red_half;
+        candidates[grid_row][quad_column].has_bg = ~half.clipped & ~red_half;
+        candidates[grid_row][quad_column].rg     = red_half ? ratio : 8'd0;
+        candidates[grid_row][quad_column].bg     = red_half ? 8'd0 : ratio;
       end
     end
   end
@@ -304,22 +373,14 @@ module hrc_window
 
   always_ff @(posedge section_clk) begin
     if (valid_taps) begin
-      for (int quad_row = 0; quad_row < QUAD_ROWS; quad_row++) begin
-        for (int quad_column = 0; quad_column < QUAD_COLUMNS; quad_column++) begin
-          quad_grid[quad_row][quad_column].unclipped <= ~(records[quad_row][quad_column].cr
-                                                        | records[quad_row][quad_column].cg
-                                                        | records[quad_row][quad_column].cb);
-          quad_grid[quad_row][quad_column].rg        <= records[quad_row][quad_column].rg;
-          quad_grid[quad_row][quad_column].bg        <= records[quad_row][quad_column].bg;
-        end
-      end
+      quad_grid <= candidates;
       for (int quad = 0; quad < 2; quad++) begin
-        center_log[quad].lr <= records[1][CENTER_QUAD + quad].lr;
-        center_log[quad].lg <= records[1][CENTER_QUAD + quad].lg;
-        center_log[quad].lb <= records[1][CENTER_QUAD + quad].lb;
-        center_log[quad].cr <= records[1][CENTER_QUAD + quad].cr;
-        center_log[quad].cg <= records[1][CENTER_QUAD + quad].cg;
-        center_log[quad].cb <= records[1][CENTER_QUAD + quad].cb;
+        center_log[quad].lr <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].lr;
+        center_log[quad].lg <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].lg;
+        center_log[quad].lb <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].lb;
+        center_log[quad].cr <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cr;
+        center_log[quad].cg <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cg;
+        center_log[quad].cb <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cb;
       end
       pixels_quads <= pixels_taps;
       info_quads   <= info_taps;
@@ -336,8 +397,8 @@ module hrc_window
       quad_center[quad].cr = center_log[quad].cr;
       quad_center[quad].cg = center_log[quad].cg;
       quad_center[quad].cb = center_log[quad].cb;
-      quad_center[quad].rg = quad_grid[1][CENTER_QUAD + quad].rg;
-      quad_center[quad].bg = quad_grid[1][CENTER_QUAD + quad].bg;
+      quad_center[quad].rg = quad_grid[GRID_CENTER_ROW][GRID_CENTER_QUAD + quad].rg;
+      quad_center[quad].bg = quad_grid[GRID_CENTER_ROW][GRID_CENTER_QUAD + quad].bg;
     end
   end
 

@@ -92,6 +92,7 @@ module ouse_hrc
   // --------------------------------------------------------------------------
   config_t          shadow;
   logic             write_valid;
+  logic             write_keep;
   logic [2:0]       write_line;
   logic [9:0]       write_col;
   logic [47:0]      write_pixels;
@@ -100,10 +101,14 @@ module ouse_hrc
   logic [11:0]      clip_thr_g;
   logic [11:0]      clip_thr_b;
   logic [1:0]       clip_phase;
+  logic             discard_valid;
+  logic [2:0]       discard_line;
   logic             request_valid;
   logic             request_read;
   logic [9:0]       request_col;
-  logic [6:0][2:0]  request_lines;
+  logic [8:0][2:0]  request_lines;
+  logic             request_newest;
+  logic             request_mirror;
   event_t           request_info;
   logic             clip_clock_enable;
 
@@ -124,6 +129,7 @@ module ouse_hrc
     .writer_ready      (writer_ready),
     .shadow            (shadow),
     .write_valid       (write_valid),
+    .write_keep        (write_keep),
     .write_line        (write_line),
     .write_col         (write_col),
     .write_pixels      (write_pixels),
@@ -132,10 +138,14 @@ module ouse_hrc
     .clip_thr_g        (clip_thr_g),
     .clip_thr_b        (clip_thr_b),
     .clip_phase        (clip_phase),
+    .discard_valid     (discard_valid),
+    .discard_line      (discard_line),
     .request_valid     (request_valid),
     .request_read      (request_read),
     .request_col       (request_col),
     .request_lines     (request_lines),
+    .request_newest    (request_newest),
+    .request_mirror    (request_mirror),
     .request_info      (request_info),
     .clip_clock_enable (clip_clock_enable)
   );
@@ -145,6 +155,7 @@ module ouse_hrc
   // --------------------------------------------------------------------------
   logic        clip_clk;
   logic        store_valid;
+  logic        store_write;
   logic [2:0]  store_line;
   logic [9:0]  store_col;
   logic [63:0] store_word;
@@ -157,21 +168,23 @@ module ouse_hrc
   );
 
   hrc_clip u_clip (
-    .clk          (clip_clk),
-    .rst_n        (pix_reset_n),
-    .write_valid  (write_valid),
-    .write_line   (write_line),
-    .write_col    (write_col),
-    .write_pixels (write_pixels),
-    .write_odd    (write_odd),
-    .thr_r        (clip_thr_r),
-    .thr_g        (clip_thr_g),
-    .thr_b        (clip_thr_b),
-    .phase        (clip_phase),
-    .store_valid  (store_valid),
-    .store_line   (store_line),
-    .store_col    (store_col),
-    .store_word   (store_word)
+    .clk           (clip_clk),
+    .rst_n         (pix_reset_n),
+    .write_valid   (write_valid),
+    .write_keep    (write_keep),
+    .write_line    (write_line),
+    .write_col     (write_col),
+    .write_pixels  (write_pixels),
+    .write_odd     (write_odd),
+    .thr_r         (clip_thr_r),
+    .thr_g         (clip_thr_g),
+    .thr_b         (clip_thr_b),
+    .phase         (clip_phase),
+    .store_valid   (store_valid),
+    .store_write   (store_write),
+    .store_line    (store_line),
+    .store_col     (store_col),
+    .store_word    (store_word)
   );
 
   // --------------------------------------------------------------------------
@@ -179,39 +192,46 @@ module ouse_hrc
   // --------------------------------------------------------------------------
   logic             event_valid;
   logic             event_read;
-  logic [6:0][63:0] event_rows;
+  logic             event_mirror;
+  logic [8:0][63:0] event_rows;
   event_t           event_info;
 
   hrc_linebuf u_linebuf (
-    .clk           (pix_clk),
-    .rst_n         (pix_reset_n),
-    .test_enable   (scan_en),
-    .store_valid   (store_valid),
-    .store_line    (store_line),
-    .store_col     (store_col),
-    .store_word    (store_word),
-    .request_valid (request_valid),
-    .request_read  (request_read),
-    .request_col   (request_col),
-    .request_lines (request_lines),
-    .request_info  (request_info),
-    .event_valid   (event_valid),
-    .event_read    (event_read),
-    .event_rows    (event_rows),
-    .event_info    (event_info)
+    .clk            (pix_clk),
+    .rst_n          (pix_reset_n),
+    .test_enable    (scan_en),
+    .store_valid    (store_valid),
+    .store_write    (store_write),
+    .store_line     (store_line),
+    .store_col      (store_col),
+    .store_word     (store_word),
+    .discard_valid  (discard_valid),
+    .discard_line   (discard_line),
+    .request_valid  (request_valid),
+    .request_read   (request_read),
+    .request_newest (request_newest),
+    .request_mirror (request_mirror),
+    .request_col    (request_col),
+    .request_lines  (request_lines),
+    .request_info   (request_info),
+    .event_valid    (event_valid),
+    .event_read     (event_read),
+    .event_mirror   (event_mirror),
+    .event_rows     (event_rows),
+    .event_info     (event_info)
   );
 
   // --------------------------------------------------------------------------
   // Window
   // --------------------------------------------------------------------------
-  logic                  window_clk;
-  logic                  quad_valid;
-  candidate_t [2:0][7:0] quad_grid;
-  quad_t      [1:0]      quad_center;
-  logic                  center_valid;
-  beat_t                 center_info;
-  quad_t      [1:0]      center_quads;
-  pixel_t     [3:0]      center_pixels;
+  logic                                         window_clk;
+  logic                                         quad_valid;
+  candidate_t [GRID_ROWS-1:0][GRID_COLUMNS-1:0] quad_grid;
+  quad_t      [1:0]                             quad_center;
+  logic                                         center_valid;
+  beat_t                                        center_info;
+  quad_t      [1:0]                             center_quads;
+  pixel_t     [3:0]                             center_pixels;
 
   hrc_window u_window (
     .clk           (pix_clk),
@@ -219,6 +239,7 @@ module ouse_hrc
     .test_enable   (scan_en),
     .event_valid   (event_valid),
     .event_read    (event_read),
+    .event_mirror  (event_mirror),
     .event_rows    (event_rows),
     .event_info    (event_info),
     .section_clk   (window_clk),

@@ -513,6 +513,9 @@ module hrc_tb_monitor (
         window_misses++;
         fail($sformatf("reset of %s after %0d expected beats, outside %0d..%0d", name, k,
                        window_low[window_next], window_high[window_next]));
+      end else begin
+        $display("INFO reset of %s after %0d expected beats, inside %0d..%0d", name, k,
+                 window_low[window_next], window_high[window_next]);
       end
       window_next++;
     end

@@ -265,6 +265,7 @@ class Case:
         self.rx_ns = rx_ns
         self.extra = list(extra)
         self.steps = []
+        self.checks = []
 
     def plusargs(self):
         words = [f"+test={self.name}"]
@@ -309,6 +310,15 @@ class Case:
     def pixel_beats(self, count, sof=False, value=0x5A5):
         for b in range(count):
             self.beat(value * 0x001001001001, int(sof and b == 0), False)
+
+    # Names and checks
+    def mark(self, name):
+        """Names the frame that the next beat starts."""
+        self.steps.append(("mark", name))
+
+    def check(self, function, **values):
+        """A check of the built case, called as function(build, **values)."""
+        self.checks.append((function, values))
 
     # Timing and resets
     def gap(self, cycles):
@@ -469,6 +479,7 @@ class Build:
         self.schedule = []
         self.segments = []
         self.windows = []
+        self.marks = {}
 
     def run(self):
         self.lay_out()
@@ -492,6 +503,9 @@ class Build:
         self.resets = []
 
         for step in case.steps:
+            if step[0] == "mark":
+                self.marks[step[1]] = len(self.beats)
+                continue
             if step[0] == "gap":
                 if reset_left or immediate:
                     raise CaseError("a gap inside a reset or right after it")
@@ -637,6 +651,18 @@ class Build:
     def expected(self):
         return [beat for _, outputs in self.segments for beat in outputs]
 
+    def frame_output(self, name):
+        """Tracked frame that a mark names, and its expected beats."""
+        first = self.marks.get(name)
+        for frames, outputs in self.segments:
+            position = 0
+            for frame in frames:
+                count = frame_beat_count(frame)
+                if frame.rows and frame.rows[0][0] == first:
+                    return frame, outputs[position:position + count]
+                position += count
+        raise CaseError(f"{self.case.name}: no frame starts at mark {name}")
+
     def frame_records(self):
         words = []
         start = 0
@@ -672,7 +698,10 @@ class Build:
         total = start
         for domain, window, segment, snap in self.window_requests:
             low, high = 0, total
-            if window == "emission":
+            emitted = None
+            if isinstance(window, tuple) and window[0] == "emission":
+                emitted = window[1]
+            if window == "emission" or emitted is not None:
                 frames, _ = self.segments[segment]
                 closed = snap[0]
                 if closed == 0:
@@ -684,6 +713,11 @@ class Build:
                 begin = frame_starts[segment][closed - 1]
                 low = begin + (rows - hrc.MIN_HEIGHT) * BEATS + 1
                 high = begin + rows * BEATS - 1
+
+                # Inside emitted row H-4+j alone
+                if emitted is not None:
+                    low += emitted * BEATS
+                    high = low + BEATS - 2
             elif window != "any":
                 raise CaseError(f"unknown window {window}")
             kind = 0 if domain == RESET_RX else 1
@@ -1007,14 +1041,91 @@ def case_latency():
 
 def case_review():
     case = Case("review", row_blank=16, frame_blank=40)
+    limits = dict(thr_r=3000, thr_g=3000, thr_b=3000)
 
-    # G clipped over quad rows 1 to 3, bluish quad row 0 and reddish quad row 4
-    case.config(thr_r=3000, thr_g=3000, thr_b=3000, height=10, decay=2, desat=16, phase=0)
-    rows = r3_rows()
+    # R3: G clipped over quad rows 1 to 3, so that quad row 2 takes its hue only from
+    # the lower halves of quad row 0 and the upper halves of quad row 4, while the
+    # other halves carry another hue. The decay is raised to 16 and more so that the
+    # state from the quad row above cannot hide the search.
+    for phase, decay, desat in ((0, 16, 16), (3, 20, 28)):
+        settings = dict(limits, height=10, decay=decay, desat=desat, phase=phase)
+        rows = r3_rows(phase)
+        case.config(**settings)
+        case.mark(f"r3 phase {phase}")
+        case.frame(rows)
+        case.check(check_half_quads, name=f"r3 phase {phase}", rows=rows, settings=settings,
+                   targets={2: ((1, 8), (0, 9))})
+        case.check(check_green_pairs, name=f"r3 phase {phase}", phase=phase, quad_rows=(1, 2, 3))
+
+    # R3 at the frame edges: quad rows 0 and 3 reach rows 3 and 4 through the mirror
+    settings = dict(limits, height=8, decay=16, desat=16, phase=1)
+    rows = r3_edge_rows(1)
+    case.config(**settings)
+    case.mark("r3 edges")
     case.frame(rows)
-    case.config(thr_r=3000, thr_g=3000, thr_b=3000, height=10, decay=1, desat=28, phase=3)
-    case.frame(r3_rows(phase=3))
+    case.check(check_half_quads, name="r3 edges", rows=rows, settings=settings,
+               targets={0: ((3, 4), (5,)), 3: ((3, 4), (2,))})
+
+    # R12: short rows 6 and 5 after a bluish quad row 0 and a clipped band. Only the
+    # even row 6 serves output row 2, from its reddish upper halves. A decay of 31
+    # leaves every state local, so that the cut row shows at four directions too.
+    settings = dict(limits, height=12, decay=31, desat=16, phase=0)
+    rows = r3_rows(0)
+    rows = rows[:6] + [rows[8]]
+    case.config(**settings)
+    for cut_row, cut_at in ((6, 512), (5, 700)):
+        name = f"r12 short row {cut_row}"
+        case.mark(name)
+        for y in range(cut_row):
+            case.row(rows[y], sof=(y == 0))
+        case.row(rows[cut_row], count=cut_at)
+        case.check(check_cut_row, name=name, rows=rows[:cut_row], settings=settings, cut_at=cut_at)
+
+    # Dropped, with no start of frame after the short row
+    case.row(rows[0])
+
+    # R12: an rx reset in row 6 after the FIFO has drained
+    name = "r12 rx reset in row 6"
+    case.mark(name)
+    for y in range(6):
+        case.row(rows[y], sof=(y == 0))
+    case.row(rows[6], count=400, last_at=BEATS)
+    case.check(check_cut_row, name=name, rows=rows[:6], settings=settings, cut_at=400)
+    case.gap(DRAIN_CYCLES)
+    case.rx_reset(during=4)
+    case.pixel_beats(40, sof=True)
+    case.gap(60)
+
+    # R13: a pix reset half way through emitted row H-2
+    case.config(**dict(limits, height=4, decay=3, desat=20, phase=2))
+    case.frame(busy_scene(4, 2, 910, (3000, 3000, 3000), blobs=20))
+    case.gap(2460)
+    case.pix_reset(during=6, window=("emission", 2))
+    case.pixel_beats(30)
+    case.gap(40)
+
+    # R11: the last beat of a frame before long blanking, and of the run's last frame
+    case.config(**dict(limits, height=4, decay=2, desat=16, phase=0))
+    for number in range(2):
+        name = f"r11 frame {number}"
+        case.mark(name)
+        case.frame(last_beat_rows(4, 911 + number))
+        case.check(check_last_beat, name=name)
+        if number == 0:
+            case.gap(4500)
     return case
+
+
+# Hues of the half rows, by channel (R, G, B). G leads both, so that a clipped G
+# is rebuilt above its threshold and the ratios show in the output.
+BLUISH  = (400, 1000, 700)
+REDDISH = (700, 1000, 400)
+NEUTRAL = (1000, 1000, 1000)
+
+
+def band_value(channel, qx):
+    """G at 3000 or a little above and R and B below it, varying along the row."""
+    return (2300 + (qx % 40) * 10, 3050 + (qx % 13) * 15, 2250 + (qx % 29) * 12)[channel]
 
 
 def r3_rows(phase=0):
@@ -1028,11 +1139,11 @@ def r3_rows(phase=0):
             qx = x >> 1
             band = 1 <= quad_row <= 3 and not (1200 <= qx < 1210 and quad_row == 2)
             if quad_row == 0:
-                value = (600, 1000, 1900)[channel]
+                value = BLUISH[channel]
             elif quad_row == 4:
-                value = (1900, 1000, 600)[channel]
+                value = REDDISH[channel]
             elif band:
-                value = (1300 + (qx % 40) * 5, 3300 + (qx % 13) * 20, 1250 + (qx % 29) * 7)[channel]
+                value = band_value(channel, qx)
             else:
                 value = (1100, 1500, 1200)[channel]
             if channel != 1:
@@ -1042,22 +1153,128 @@ def r3_rows(phase=0):
     return rows
 
 
-def check_r3(build):
+def r3_edge_rows(phase, height=8):
+    """G clipped in every row but a bluish row 3 and a reddish row 4."""
+    rows = []
+    for y in range(height):
+        row = [0] * WIDTH
+        for x in range(WIDTH):
+            channel = channel_of(y, x, phase)
+            if y == 3:
+                value = BLUISH[channel]
+            elif y == 4:
+                value = REDDISH[channel]
+            else:
+                value = band_value(channel, x >> 1)
+            if channel != 1:
+                value += noise(901, y, x)
+            row[x] = value
+        rows.append(row)
+    return rows
+
+
+def last_beat_rows(height, seed):
+    """A frame whose last beat holds values that no other row has at that column."""
+    scene = Scene(height, 0, seed, level=900)
+    scene.add_blob(height / 2, 3000, 2, 30, 4.0)
+    scene.patch(height - 1, height, WIDTH - 4, WIDTH, (1234 + seed, 1456 + seed, 1678 + seed))
+    return scene.rows()
+
+
+# -----------------------------------------------------------------------------
+# Checks of the review cases on the model
+# -----------------------------------------------------------------------------
+def model_frame(build, name, rows, settings):
+    """States of every pass, after the case's expected beats are matched to the frame."""
+    cfg = hrc.Config(**settings)
+    frame, expected = build.frame_output(name)
+    passes = list(hrc.frame_passes(rows, cfg, build.directions))
+    if hrc.output_beats([pixels for pixels, _ in passes]) != expected:
+        raise CaseError(f"{name}: the expected beats are not those of the frame's rows")
+    return [pass_states for _, pass_states in passes]
+
+
+def check_half_quads(build, name, rows, settings, targets):
+    """Both passes agree, and each target quad row follows its carrier rows alone.
+
+    targets maps a quad row to its carrier rows and to other rows. A carrier row
+    made neutral must change the states of the quad row, and another row made
+    neutral must leave them as they are.
+    """
+    states = model_frame(build, name, rows, settings)
+    for q in range(len(rows) // 2):
+        if states[2 * q] != states[2 * q + 1]:
+            column = next(x for x, (a, b) in enumerate(zip(states[2 * q], states[2 * q + 1]))
+                          if a != b)
+            raise CaseError(f"{name}: the passes over quad row {q} differ at quad {column}")
+
+    cfg = hrc.Config(**settings)
+    changed_rows = sorted({y for carriers, others in targets.values() for y in carriers + others})
+    for y in changed_rows:
+        changed = [list(row) for row in rows]
+        changed[y] = [NEUTRAL[channel_of(y, x, cfg.phase)] for x in range(WIDTH)]
+        passes = hrc.frame_passes(changed, cfg, build.directions)
+        result = [pass_states for _, pass_states in passes]
+        for quad_row, (carriers, others) in targets.items():
+            same = result[2 * quad_row] == states[2 * quad_row]
+            if y in carriers and same:
+                raise CaseError(f"{name}: quad row {quad_row} takes no hue from row {y}")
+            if y in others and not same:
+                raise CaseError(f"{name}: quad row {quad_row} depends on row {y}")
+
+
+def check_green_pairs(build, name, phase, quad_rows):
     """Both G pixels of every quad in the band come out equal."""
-    expected = build.expected()
-    for number, phase in enumerate((0, 3)):
-        base = number * 10 * BEATS
-        for quad_row in (1, 2, 3):
-            top = expected[base + 2 * quad_row * BEATS:]
-            bottom = expected[base + (2 * quad_row + 1) * BEATS:]
-            for x in range(0, WIDTH, 2):
-                top_column = x + (1 if channel_of(0, x + 1, phase) == 1 else 0)
-                bottom_column = x + (1 if channel_of(1, x + 1, phase) == 1 else 0)
-                top_value = hrc.unpack_pixels(top[top_column // 4].tdata)[top_column % 4]
-                bottom_value = hrc.unpack_pixels(bottom[bottom_column // 4].tdata)[bottom_column % 4]
-                if top_value != bottom_value:
-                    raise CaseError(f"review: quad row {quad_row} column {x}: "
-                                    f"G {top_value} and {bottom_value}")
+    _, expected = build.frame_output(name)
+    for quad_row in quad_rows:
+        top = expected[2 * quad_row * BEATS:]
+        bottom = expected[(2 * quad_row + 1) * BEATS:]
+        for x in range(0, WIDTH, 2):
+            top_column = x + (1 if channel_of(0, x + 1, phase) == 1 else 0)
+            bottom_column = x + (1 if channel_of(1, x + 1, phase) == 1 else 0)
+            top_value = hrc.unpack_pixels(top[top_column // 4].tdata)[top_column % 4]
+            bottom_value = hrc.unpack_pixels(bottom[bottom_column // 4].tdata)[bottom_column % 4]
+            if top_value != bottom_value:
+                raise CaseError(f"{name}: quad row {quad_row} column {x}: "
+                                f"G {top_value} and {bottom_value}")
+
+
+def check_cut_row(build, name, rows, settings, cut_at):
+    """Only output row R-4 of an even cut row R differs from a frame of R rows.
+
+    Its beats before beat cut_at-2 were formed with the cut row, so some of them
+    must differ, and the rest may differ only through propagation.
+    """
+    cut_row = len(rows)
+    frame, expected = build.frame_output(name)
+    if len(frame.rows) != cut_row or frame.partial != cut_at:
+        raise CaseError(f"{name}: the frame ends after {len(frame.rows)} rows and "
+                        f"{frame.partial} beats")
+    cfg = hrc.Config(**settings)
+    mirrored = hrc.output_beats(hrc.process_frame(rows, cfg, build.directions))
+    served = cut_row - hrc.MIN_HEIGHT
+    for r in range(cut_row):
+        same = expected[r * BEATS:(r + 1) * BEATS] == mirrored[r * BEATS:(r + 1) * BEATS]
+        if r != served or cut_row & 1:
+            if not same:
+                raise CaseError(f"{name}: output row {r} differs from a frame of {cut_row} rows")
+            continue
+        formed = slice(r * BEATS, r * BEATS + max(0, cut_at - 2))
+        if expected[formed] == mirrored[formed]:
+            raise CaseError(f"{name}: the cut row serves none of output row {r}")
+
+
+def check_last_beat(build, name):
+    """The frame's last beat leaves unchanged and differs from every other row's."""
+    frame, expected = build.frame_output(name)
+    last = build.beats[frame.rows[-1][-1]].tdata
+    for frames, _ in build.segments:
+        for other in frames:
+            for row in other.rows:
+                if row is not frame.rows[-1] and build.beats[row[-1]].tdata == last:
+                    raise CaseError(f"{name}: beat {row[-1]} equals the last beat")
+    if last == 0 or expected[-1].tdata != last or expected[-1].tuser >> 1:
+        raise CaseError(f"{name}: the last beat is zero or reconstructed")
 
 
 CASES = {
@@ -1071,8 +1288,6 @@ CASES = {
     "review": case_review,
     "latency": case_latency,
 }
-
-CHECKS = {"review": check_r3}
 
 
 # -----------------------------------------------------------------------------
@@ -1113,8 +1328,8 @@ def main(argv=None):
         for name in names:
             case = CASES[name]()
             build = Build(case, directions).run()
-            if name in CHECKS:
-                CHECKS[name](build)
+            for function, values in case.checks:
+                function(build, **values)
             count_in, count_out = write_case(build, Path(arguments.out) / name)
             print(f"{name:14s} {count_in:7d} beats in {count_out:7d} beats out   "
                   f"{case.plusargs()}")
