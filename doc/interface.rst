@@ -175,8 +175,10 @@ An output row leaves while the input row four rows later arrives. When a
 frame ends, its last four output rows are emitted on their own. The emission
 reads one column per cycle, starts one line interval ``T`` after the first
 beat of the last row, and starts each further row ``T`` cycles after the
-previous one. ``T`` is the number of ``pix_clk`` cycles between the first
-beats of the last two rows of the frame, saturated at 65,535, and it is 1,024
+previous one. A measured line interval is the number of ``pix_clk`` cycles
+between the first beats of two consecutive rows, saturated at 65,535. ``T`` is
+the shorter of the last two measured intervals of the frame when they differ,
+and one less than them when they are equal. Both measured intervals are 1,024
 after ``pix_rst_n`` until two rows of one frame have arrived (see section 4.2
 of the specification).
 
@@ -235,7 +237,7 @@ The lower bound keeps the emitted rows at the end of a frame at the offset of
 all other rows, within one line's blanking. The error cases of section 3.3,
 other than an early start of frame, emit their remaining rows at once and are
 held to the upper bound only. The stages of the block take 27.9 cycles beyond
-the four-line offset, and the final revision may add at most four.
+the four-line offset, and the final revision may add at most three.
 
 5 Resets
 ========

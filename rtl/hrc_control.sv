@@ -171,11 +171,13 @@ module hrc_control
   // Emitted rows are released one line interval apart, counted from the
   // first beat of the last row received, so they keep the offset of the
   // rows before them. With asynchronous clocks a measured interval is the
-  // line time rounded either way, and pacing four rows on one rounded up
-  // adds up to four cycles of latency. The shorter of the last two
-  // intervals is used, which is the line time rounded down unless the
-  // fraction is above one half.
-  assign pace_interval = (line_interval_previous < line_interval) ? line_interval_previous : line_interval;
+  // line time rounded either way. Two unequal intervals straddle it, so the
+  // shorter is never late; two equal ones may both be rounded up, and one
+  // cycle less is then taken, so that no emitted row leaves later than the
+  // line time places it.
+  assign pace_interval = (line_interval_previous < line_interval) ? line_interval_previous :
+                         (line_interval < line_interval_previous) ? line_interval :
+                         line_interval - 16'd1;
   assign interval_left = {1'b0, pace_interval} - {1'b0, line_timer} - 17'd1;
 
   // ---------------------------------------------------------------------------
