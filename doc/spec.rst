@@ -196,13 +196,14 @@ rows past ``H-1`` through the mirror of section 2.4. A measured line interval
 is the number of ``pix_clk`` cycles between the first beats of two
 consecutive rows, saturated at 65,535. Because the two clocks are
 asynchronous, a measured interval is the true line time rounded up or down,
-and pacing four rows on one rounded up would add up to four cycles. ``T`` is
-therefore the shorter of the last two measured intervals of the frame, which
-is the line time rounded down unless its fraction is above one half; the
-emission's pacing error, the time by which an emitted row leaves later than
-the true line time would place it, is then below one cycle in total and is
-part of the latency of section 7. After ``pix_rst_n``, and until two rows of
-one frame have arrived, ``T`` is 1,024.
+and pacing four rows on one rounded up would add up to four cycles. The pace
+``T`` is therefore the shorter of the last two measured intervals of the
+frame when they differ, and one cycle less than them when they are equal,
+since two equal intervals may both be rounded up. The pace never exceeds the
+line time, so no emitted row leaves later than the rows before it would place
+it, and none leaves more than 8 cycles earlier (section 7). After
+``pix_rst_n``, and until two rows of one frame have arrived, both measured
+intervals are 1,024.
 
 The next frame may start at any time, with no blanking. Its row ``j`` is
 written into the line that emitted row ``H-4+j`` reads for the last time: the
@@ -526,41 +527,98 @@ at a start of frame, each egress pixel also leaves no earlier than
 the end of the frame keep the offset of all other rows within one line's
 blanking. The error cases of section 4.3 other than an early start of frame
 emit their remaining rows at once. While ``out_tvalid`` is low, ``out_tdata``,
-``out_tuser`` and ``out_tlast`` are 0. The latency budget beyond the four-line
-offset is derived below, in ``pix_clk`` cycles.
+``out_tuser`` and ``out_tlast`` are 0.
 
-=============================================  ======
-stage                                          cycles
-=============================================  ======
-ingress capture register (one ``rx_clk``)      1.3
-crossing FIFO, write to read                   4
-FIFO output register and clip flag             1
-line-buffer read, capture and row select       3
-look-ahead of two beats at the receiver rate   2.6
-window entry and logarithm                     1
-quad records and directional search            3
-weighting and normalization                    6
-propagation                                    2
-reconstruction and desaturation                3
-egress register                                1
-total, against 32                              27.9
-=============================================  ======
+The latency beyond the four-line offset is derived below, in ``pix_clk``
+cycles. A pixel's latency runs from the ``rx_clk`` edge that takes its ingress
+beat to the ``pix_clk`` edge at which the receiver takes its egress beat, so
+every register on the path counts one period of its own clock. Output beat
+``c-2`` of row ``r`` is formed by the window event of input beat ``c`` of row
+``r+4``, which arrives four line intervals and two beats after the pixel. An
+emitted row of section 4.2 has no input row. Its release takes the place of
+that row's arrival, and it then reads one column per cycle.
 
-The final revision may add at most four cycles to these stages.
+The table lists the stages from ``in_tvalid`` to ``out_tvalid`` with
+``rx_clk`` at 100 MHz (10.0 / 7.843 = 1.275 cycles), with the crossing phase
+and the pacing error at their worst. Received rows are the output rows whose
+row ``r+4`` arrives as input. For the emitted rows ``H-4`` to ``H-1`` the
+capture and crossing terms belong to the first beat of row ``H-1``, from which
+the emission is paced.
 
-The testbench records the worst latency beyond ``4T`` on every run. At 100 MHz
-the rows that leave while input arrives reach 28.83 cycles at the worst phase
-(run workload), 0.9 cycles over the budget. The emitted rows of section 4.2
-are paced on the shorter of the last two measured line intervals, which is
-``T`` rounded down unless its fraction is above one half. Paced on the last
-interval alone, a row could start almost one cycle late when ``T`` lies just
-above a whole number. The run latency steps the phase of ``rx_clk`` against
-``pix_clk`` through one period in 24 frames at ``T`` = 1,340.05 cycles, and
-its worst pixel leaves 28.22 cycles after ``4T`` (32.07 before the pacing was
-changed). Measured so, the base leaves 3.17 cycles to the final revision, not
-four (``make latency-margin``, which adds four and fails by 0.22 cycles on the
-latency run). The trial of the final revision's logic adds no cycle (run
-R07).
+================================================  ===================================  ========  =======
+stage                                             registers                            received  emitted
+================================================  ===================================  ========  =======
+ingress capture, one ``rx_clk`` period            ``capture_valid``, ``capture_data``   1.275     1.275
+FIFO write and crossing phase                     FIFO word, ``write_gray``             1.000     1.000
+Gray pointer synchronizer                         ``first_stage``, ``second_stage``     2         2
+pointer compare                                   ``write_gray_at_read``                1         1
+FIFO output register                              ``read_valid``, ``read_data``         1         1
+window request and clip store                     ``request_valid``, ``store_word``     1         1
+SRAM read                                         macro address and enable              1         1
+SRAM capture                                      ``read_data`` at the macro            1         1
+row select                                        ``event_rows``                        1         1
+window entry and logarithm                        ``taps``, ``quad_pixels``             1         1
+quad records                                      ``quad_grid``                         1         1
+directional search (``SEARCH_LATENCY``)           ``valid_choice``, ``out_vote``        2         2
+weighting and normalization (``WEIGHT_LATENCY``)  ``valid_stage[1]`` to ``[6]``         6         6
+propagation (``PROPAGATE_LATENCY``)               ``valid_candidate``, ``valid_loop``   2         2
+reconstruction and desaturation                   ``valid_stage[1]`` to ``[3]``         3         3
+egress register                                   ``out_tvalid``, ``out_tdata``         1         1
+look-ahead of two beats                                                                 2.550     2.000
+emission pacing error, at most                                                          0         0
+total, against 32                                                                      28.825    28.275
+================================================  ===================================  ========  =======
+
+The fixed stages sum to 24 cycles, and three kinds of term vary. The crossing
+phase is the time from the change of ``write_gray`` to the first ``pix_clk``
+edge that samples it, more than 0 and at most 1 cycle, since a change that
+meets an edge is taken one period later. The capture register and the
+look-ahead of received rows scale with the ``rx_clk`` period: 1.275 and 2.550
+cycles at 100 MHz, 1 and 2 cycles with ``rx_clk`` at the ``pix_clk`` period.
+The look-ahead of an emitted row is two columns at one per cycle, whatever the
+receiver rate. The pacing error of emitted row ``H-4+j`` is ``(j+1)(P - T)``
+for the pace ``P`` of section 4.2. Two unequal measured intervals are the line
+time rounded down and up, and the shorter is taken. Two equal ones may both be
+rounded up, and one less is taken. ``P`` therefore never exceeds ``T``, and
+the error is at most 0 and above ``-4(1 + f)``, where ``f`` is the fraction of
+``T``, so no emitted row leaves more than 8 cycles early. The later beats of an
+emitted row leave 0.275 cycle earlier per beat than its first, because the
+emission reads faster than the receiver sends.
+
+The worst case is therefore 28.825 cycles, on received rows, and the final
+revision may add at most three, which leaves 0.175 cycle. The testbench takes
+``T`` for a pixel of row ``r`` as the longest interval between the first
+beats of rows ``r`` to ``r+4`` and of the last rows of the frame, and prints
+the largest excess of latency over ``4T`` on every run. The figures below
+come from the RTL of the nine-row window.
+
+==========  ====================  ========  ========================  ======
+run         ``rx_clk``            ``T``     worst pixel               excess
+==========  ====================  ========  ========================  ======
+workload    100 MHz               1,346.42  frame 0, row 0, beat 879  28.83
+latency     100 MHz, 24 phases    1,340.05  frame 7, row 0, beat 0    28.22
+throughput  ``pix_clk`` period    1,024.00  every beat                27.83
+==========  ====================  ========  ========================  ======
+
+In the workload every row has 1,024 beats back to back, so row ``r+4``
+arrives exactly ``4T`` after row ``r``. At the worst pixel the write of the
+look-ahead beat falls on a ``pix_clk`` edge, a crossing phase of 1, and the
+excess is 1.275 + 1 + 24 + 2.550 = 28.825. In the throughput run ``rx_clk``
+starts 1.3 ns after ``pix_clk`` with the same period, every write is sampled
+6.543 ns later (a phase of 0.834), and every beat reaches 1 + 0.834 + 24 + 2 =
+27.834. The latency run has frames of four rows, so every output row is
+emitted, and the phase of ``rx_clk`` is stepped by 1/24 of a period from one
+frame to the next. Its worst pixel, the first beat of the first emitted row of
+frame 7, has a crossing phase of 0.992 and a pacing error of -0.048:
+1.275 + 0.992 + 24 + 2 - 0.048 = 28.219.
+
+Before the pace took one cycle less from two equal intervals, a fraction of
+``T`` just above one half let both intervals read rounded up, and emitted rows
+left up to 2 cycles late: 30.16 cycles with 36 ``rx_clk`` cycles of row
+blanking (``T`` = 1,351.52), where the same run now gives 27.73.
+``make latency-margin`` runs the phase-swept latency runs at both fractions
+of ``T`` and the workload on the RTL, with three cycles added to every
+pixel, and fails if any pixel then misses the bound.
 
 8 Clocks, resets and modes
 ==========================
@@ -1014,10 +1072,10 @@ the drops listed below.
 | total per rail       | 2.0 mV     |                                                            |
 +----------------------+------------+------------------------------------------------------------+
 
-The 30 mV limit would be reached at about 15 A. The SRAMs take 7 x 68.9 +
-80.0 + 68.9 + 0.5 x 80.0 = 671 pJ per window event at the typical corner
-(seven line reads, one line write, one ratio-row read and half a ratio-row
-write), which is 86 mW or 71 mA at one event per ``pix_clk`` cycle. Even at 1
+The 30 mV limit would be reached at about 15 A. The SRAMs take 8 x 68.9 +
+80.0 + 68.9 + 0.5 x 80.0 = 740 pJ per window event at the typical corner
+(eight line reads, one line write, one ratio-row read and half a ratio-row
+write), which is 94 mW or 79 mA at one event per ``pix_clk`` cycle. Even at 1
 A the estimate gives 2 mV. These are estimates, and the figure that counts is
 the analysed one.
 
