@@ -9,6 +9,7 @@ OUT         := build/signoff
 include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
+include eco/final.mk
 
 .PHONY: all cases cases-check model-test bench bench-ci mutants coverage early feeds feeds-check layout-check picture ci drc-extra signoff clean
 

@@ -1328,3 +1328,241 @@ across a hierarchy is needed.
 A script that cannot run fails. Each script must be seen to fail on a bad
 input before it is relied on, such as a broken chain, a register without
 reset, a pin on the wrong side or an idle activity with every gate open.
+
+13 Final revision
+=================
+
+The final revision rebuilds the fully clipped quads, which the base revision
+passes unchanged. Their luminance is extrapolated from the luminance gradient
+that the ratio row carries, their hue comes from the propagated ratios, and
+the hue is drawn toward neutral as the confidence falls. Every other pixel
+leaves exactly as in the base revision. The base revision is signed off first
+and kept as the fallback, and the final revision keeps its outline, pins,
+macro placement and latency bound. In this section a level is one step of
+the logarithm of section 5.2 (1/16 stop), and ``L(t)`` is that logarithm of
+a value ``t``.
+
+13.1 Ratio-row fields
+---------------------
+
+The final revision fills the two fields of the ratio-row word that the base
+revision writes as 0 (section 6.2). They are listed below.
+
+=====  ========  =====  ===============================================  =======
+bits   field     width  content                                          range
+=====  ========  =====  ===============================================  =======
+25:21  gradient  5      luminance gradient, in quarter levels per quad    0 to 31
+31:26  gain      6      luminance above the G clip level, in levels       0 to 63
+=====  ========  =====  ===============================================  =======
+
+The odd pass writes both fields with the state of each quad, and both passes
+read them for the quad row above. Quad row 0 takes both as 0.
+
+13.2 Clip level and neutral ratios
+----------------------------------
+
+Each frame has a clip level ``c = L(thr_g)`` and the neutral ratios ``nr =
+L(thr_r) - c`` and ``nb = L(thr_b) - c``, from its own thresholds. The
+output side switches to them at output row 0 of the frame, as it does for
+``decay`` and ``desat`` (section 3.3), so the tail of the previous frame keeps
+its own. A quad at all three thresholds has the ratios ``nr`` and ``nb``,
+which white balance turns into white.
+
+13.3 Luminance, gradient and gain of a quad
+-------------------------------------------
+
+Every quad that is not fully clipped has a luminance ``l``, taken from its
+record (section 5.3) and its local estimate ``rg`` and ``bg`` (section 5.5)
+as follows:
+
+* ``lg`` when ``cg`` is clear,
+* ``((lr - rg) + (lb - bg)) >> 1`` when ``cg`` is set and ``cr`` and ``cb``
+  are clear,
+* ``lr - rg`` when ``cg`` and ``cb`` are set and ``cr`` is clear,
+* ``lb - bg`` when ``cg`` and ``cr`` are set and ``cb`` is clear.
+
+Such a quad takes its own gradient and gain, from two rises:
+
+* along the row, ``a = min(31, max(0, l(x) - l(x-4)))``, which is in quarter
+  levels per quad because it spans four quads. It is 0 for ``x < 4`` and
+  when quad ``x-4`` of the same quad row is fully clipped.
+* down the image, ``d = min(31, max(0, 4 * (lg - lg_up)))``, where ``lg_up``
+  belongs to quad ``x`` of quad row ``q-1``. It is 0 in quad row 0 and when
+  ``cg`` is set in either of the two quads.
+
+The gradient is ``max(a, d)`` and the gain is ``min(63, max(0, l - c))``.
+Quad row ``q-1`` lies among the rows that both passes hold (section 2.3), so
+both passes find the same rises. The quad above is one quad away, so ``d``
+moves in whole levels and reaches its limit at a rise of 8 levels.
+
+13.4 Propagation
+----------------
+
+A fully clipped quad ``x`` of quad row ``q`` extends its neighbours by one
+quad. Its phase ``p`` is ``(x + q) mod 4`` with the two bits swapped, which
+gives 0, 2, 1 and 3 for 0, 1, 2 and 3. One quad of extension turns a
+gradient ``g`` and a gain ``n`` into
+
+``g' = max(0, g - 4 * decay)`` and ``n' = min(63, n + ((g + p) >> 2))``.
+
+The quad extends the fields of quad ``x`` in the quad row above (0 in quad
+row 0) and the state of quad ``x-1`` (0 at ``x = 0``), and keeps the one with
+the larger gain, the one from above when the two gains are equal. Every
+other quad keeps the gradient and gain of section 13.3.
+
+The gain grows by a quarter of the gradient a quad, and the gradient falls
+by whole levels, so its quarters stay the same along a path and any four
+steps add the gradient exactly. Every step right or down adds one to ``x +
+q``, so the phase steps once a quad on every path, and the swapped bits make
+the rounding errors of a path alternate in sign.
+
+The extension runs only rightward and downward, as the ratios do. The far
+side of a blown highlight therefore keeps the gain gathered on its near
+side, and a quad diagonal to the clip edge can gain more than one straight
+from it. The image-quality approval of the final revision judges this.
+
+13.5 Reconstruction of a fully clipped quad
+-------------------------------------------
+
+Each clipped pixel of a fully clipped quad, with raw value ``v``, is rebuilt
+from its quad's state (``rg``, ``bg``, ``conf``) of section 5.6 and gain
+``n`` of section 13.4 in three steps.
+
+#. The hue kept is ``k = 32 - (((31 - conf) * desat) >> 5)``, from 2 to 32.
+#. The log estimate is ``c + n`` for G, ``c + n + nr + (((rg - nr) * k) >> 5)``
+   for R and ``c + n + nb + (((bg - nb) * k) >> 5)`` for B.
+#. The output is ``max(v, exp2(estimate))``, and the reconstructed flag is
+   set.
+
+The luminance is kept at every confidence, and only the hue is drawn toward
+neutral, so a quad deep inside a blown region, where the confidence has run
+out, turns toward white at its extrapolated level. A quad with nothing to
+extend has a gain of 0. Its G estimate ``c`` then never exceeds a clipped G
+value, so its G pixels leave as the base revision passes them, and its R and
+B pixels rise only where the propagated hue lies above the neutral one. A
+pixel of a fully clipped quad that is not clipped itself (one G pixel of the
+two) leaves unchanged with its flag clear.
+
+13.6 Precision of the fields
+----------------------------
+
+The error that the 5-bit gradient and the 6-bit gain add to the extrapolated
+level was measured with the model's extension rule, on 7,200 highlight
+profiles along the row and down the image: linear ramps into the clip level
+of 0.25 to 12 levels per quad, parabolic highlights 4 to 64 quads wide, G
+thresholds of 1,024 to 3,800, decays of 1, 2 and 4 and six fractional
+positions of the clip edge. The field error compares the fields' integers with
+exact arithmetic on the same window levels. The results are listed below.
+
+================================  ==========================================
+figure                            value
+================================  ==========================================
+fully clipped quads               539,280
+field error, worst                0.750 level (129.5 codes at 4,052)
+field error, RMS                  0.249 level (28.5 codes)
+input error, worst and RMS        10.99 and 1.36 levels
+3-bit gradient, worst             29.99 levels
+================================  ==========================================
+
+The fields must add at most one level in every quad and half a level RMS,
+which the 5-bit gradient and 6-bit gain meet with a quarter level to spare
+and a 3-bit gradient misses. The input error is the 1/16-stop resolution of
+the window's logarithm in the measured rises, which wider fields would not
+reduce. The gain saturates at 63 levels, almost four stops above the G clip
+level, and the gradient at 7.75 levels per quad.
+
+13.7 Pipeline and latency
+-------------------------
+
+The final revision adds no cycle to the stages of section 7. The rise from
+above is formed from the window's records and travels beside search and
+weighting, the luminance, the rise along the row and the candidate are formed
+in the candidate stage of propagation, and the gradient and gain loop runs
+beside the ratio loop, two quads a cycle. The loop only compares gains and
+selects, because every extension is formed beside it. Stages 1 and 2 of the
+extrapolation run beside those of the base's reconstruction, whose stage 3
+selects the extrapolated value for a fully clipped pixel. The latency run
+measures 28.22 cycles beyond ``4T`` for the final revision as for the base,
+3.78 cycles inside the bound.
+
+The changes by unit are listed below, with the registers that each adds in
+the synthesized netlist.
+
++-----------------+--------------------------+-------------------------------------------+-----------+
+| unit            | module                   | change                                    | registers |
++=================+==========================+===========================================+===========+
+| control         | ``hrc_control``          | thresholds in the output-side copy of the | 72        |
+|                 |                          | configuration                             |           |
++-----------------+--------------------------+-------------------------------------------+-----------+
+| window          | ``hrc_window``           | ``lg`` and ``cg`` of the quad above       | 18        |
++-----------------+--------------------------+-------------------------------------------+-----------+
+| rise from above | ``hrc_luma_slope``, new  | rise ``d``, delayed beside search and     | 88        |
+|                 |                          | weighting                                 |           |
++-----------------+--------------------------+-------------------------------------------+-----------+
+| propagation     | ``hrc_propagate``,       | luminance, gradient and gain beside the   | 208       |
+|                 | ``hrc_luma_propagate``,  | ratio loop, fields read from and written  |           |
+|                 | new                      | to the ratio row                          |           |
++-----------------+--------------------------+-------------------------------------------+-----------+
+| reconstruction  | ``hrc_reconstruct``,     | fully clipped pixels rebuilt beside the   | 150       |
+|                 | ``hrc_extrapolate``, new | base's stages and selected in stage 3     |           |
++-----------------+--------------------------+-------------------------------------------+-----------+
+| total           |                          |                                           | 536       |
++-----------------+--------------------------+-------------------------------------------+-----------+
+
+13.8 Size and timing
+--------------------
+
+Both revisions were synthesized with the block's synthesis settings at 12
+directions. The figures are estimates before layout, and the cell area
+leaves out the 18 macros (2,701,843 um2). They are listed below.
+
+==========================  ==============  ==============  ================
+figure                      base            final           change
+==========================  ==============  ==============  ================
+cells                       70,606          74,652          +4,046 (+5.7%)
+registers                   11,303          11,839          +536
+cell area                   1,138,550 um2   1,201,636 um2   +63,086 um2 (+5.5%)
+==========================  ==============  ==============  ================
+
+The added area is 5.5% of the base's, within the 8.3% of section 9.6, and
+about 0.080 mm2 once routed at the base's growth of 1.26 from synthesis to
+routing (section 9.6). Synthesis trades spare time for area, so both
+netlists meet 7.843 ns by only 0.02 and 0.03 ns in its layout estimate. The worst path of the final
+revision runs from the weighting's estimate into the candidate stage of the
+gradient and gain. Built at 6.274 ns, 80% of the period, with the SRAM
+capture left out because it needs the early clock branch of the layout, the
+final revision meets by 0.16 ns and the base by 0.04 ns. The worst setup
+slack of each changed stage in the 7.843 ns netlist, at the slow corner with
+an ideal clock and no wires, is listed below.
+
+=========================================  =========  =========
+stage                                      base       final
+=========================================  =========  =========
+rise from above, delay                                +4.645 ns
+gradient and gain, candidate stage                    +2.158 ns
+gradient and gain, loop                               +2.083 ns
+ratio candidate stage                      +3.758 ns  +3.157 ns
+ratio loop                                 +2.557 ns  +2.700 ns
+extrapolation, stage 1                                +2.488 ns
+extrapolation, stage 2                                +3.043 ns
+reconstruction, stage 3 and select         +3.086 ns  +2.617 ns
+=========================================  =========  =========
+
+13.9 Building and checking
+--------------------------
+
+The base's RTL, testbench and scripts stay as they are, so that the base
+still builds. The final revision is a patch of the base RTL and its file
+list with three new modules, all in ``eco/``. ``make final-rtl`` copies the
+RTL and the file list to ``build/final``, adds the new modules and applies
+the patch, which must apply with no fuzz and no rejected hunk. It then
+writes ``build/final/design.json``, the base's description with the patched
+file list named from the project's root, because sign-off reads file names
+from there. ``make final-synth`` synthesizes that RTL in ``build/final/flow``.
+
+The reference model computes either revision (``--revision final``). The
+final revision's testbench expectations come from it, and besides the runs
+of section 12.1 they need directed cases of gradients up to the field
+limits, fully clipped quads at every frame edge and corner, blown regions
+wider than the search, and thresholds that change between frames with no
+blanking.

@@ -26,12 +26,9 @@ WORST_LIMIT     = 1.0
 RMS_LIMIT       = 0.5
 
 
-class Luma(NamedTuple):
-    gradient: float
-    gain:     float
-
-
-ZERO = Luma(0, 0)
+# The fields' state is the model's own, so that the study measures its rules
+Luma = hrc.Luma
+ZERO = hrc.NO_LUMA
 
 
 # ----------------------------------------------------------------------------
@@ -44,10 +41,8 @@ def clamp(value, low, high):
 # The gradient falls by whole levels, so its quarters stay the same along a
 # path and the phase, which steps once a quad, rounds four steps exactly.
 def extend_fields(luma, phase, decay, gain_bits=GAIN_BITS):
-    """One quad of extrapolation in the fields' integers, as the RTL does it."""
-    step = (luma.gradient + phase) >> 2
-    return Luma(max(0, luma.gradient - QUARTERS * decay),
-                min((1 << gain_bits) - 1, luma.gain + step))
+    """One quad of extrapolation in the fields' integers, as the model and RTL do it."""
+    return hrc.extend_luma(luma, phase, decay, (1 << gain_bits) - 1)
 
 
 def extend_exact(luma, phase, decay, gain_bits=None):
@@ -113,8 +108,7 @@ def propagate(levels, clip_level, decay, form):
             # Every step right or down adds one to x + q, so the phase steps
             # once a quad along any path of the propagation. Its two bits are
             # swapped, so that the rounding errors of a path alternate in sign.
-            position = (x + q) & 3
-            phase = ((position & 1) << 1) | (position >> 1)
+            phase = hrc.step_phase(x, q)
             above = above_states[x] if above_states is not None else ZERO
             candidate = form.extend(above, phase, decay, form.gain_bits)
             left = row_states[x - 1] if x > 0 else ZERO

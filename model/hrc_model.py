@@ -20,6 +20,16 @@ PAD_QUADS      = 3
 MAX_CONF       = 31
 TDATA_MASK     = (1 << 48) - 1
 
+# Revisions of the algorithm, the base one first
+REVISIONS      = ("base", "final")
+
+# Gradient and gain fields of the ratio-row word, final revision
+GRADIENT_MAX   = 31
+GAIN_MAX       = 63
+SLOPE_QUADS    = 4
+GRADIENT_SHIFT = 21
+GAIN_SHIFT     = 26
+
 RED            = 0
 GREEN          = 1
 BLUE           = 2
@@ -165,6 +175,15 @@ def unpack_state(word):
     return (rg - 256 if rg & 0x80 else rg,
             bg - 256 if bg & 0x80 else bg,
             conf)
+
+
+def pack_word(state, luma):
+    return (pack_state(*state) | (luma.gradient << GRADIENT_SHIFT)
+            | (luma.gain << GAIN_SHIFT))
+
+
+def unpack_luma(word):
+    return Luma((word >> GRADIENT_SHIFT) & GRADIENT_MAX, (word >> GAIN_SHIFT) & GAIN_MAX)
 
 
 # ----------------------------------------------------------------------------
@@ -365,10 +384,124 @@ def propagate(estimates, ratio_row, top, decay):
 
 
 # ----------------------------------------------------------------------------
+# Gradient and gain, final revision
+# ----------------------------------------------------------------------------
+class Luma(NamedTuple):
+    gradient: int
+    gain:     int
+
+
+NO_LUMA = Luma(0, 0)
+
+
+def clamp(value, low, high):
+    return low if value < low else high if value > high else value
+
+
+def frame_levels(cfg):
+    """Clip level of G and the neutral ratios, from the frame's thresholds."""
+    clip = LOG[cfg.thr_g]
+    return clip, LOG[cfg.thr_r] - clip, LOG[cfg.thr_b] - clip
+
+
+def step_phase(x, q):
+    """Rounding phase of quad x of quad row q, (x + q) mod 4 with its bits swapped."""
+    position = (x + q) & 3
+    return ((position & 1) << 1) | (position >> 1)
+
+
+def extend_luma(luma, phase, decay, gain_max=GAIN_MAX):
+    """One quad of extrapolation: the gain grows by a quarter of the gradient,
+    and the gradient falls by decay whole levels."""
+    return Luma(max(0, luma.gradient - 4 * decay),
+                min(gain_max, luma.gain + ((luma.gradient + phase) >> 2)))
+
+
+def quad_levels(record, estimates):
+    """Luminance of each quad of a quad row, None where it is fully clipped.
+
+    A quad with G clipped takes its G estimate from its local ratios.
+    """
+    levels = []
+    for x, (rg, bg, _) in enumerate(estimates):
+        i = x + PAD_QUADS
+        if record.full[i]:
+            levels.append(None)
+        elif not record.cg[i]:
+            levels.append(record.lg[i])
+        elif not record.cr[i] and not record.cb[i]:
+            levels.append(((record.lr[i] - rg) + (record.lb[i] - bg)) >> 1)
+        elif not record.cr[i]:
+            levels.append(record.lr[i] - rg)
+        else:
+            levels.append(record.lb[i] - bg)
+    return levels
+
+
+def down_slopes(middle, above, top):
+    """Rise of G from the quad above, in quarter levels per quad."""
+    if top:
+        return [0] * QUADS_PER_ROW
+    slopes = []
+    for i in range(PAD_QUADS, PAD_QUADS + QUADS_PER_ROW):
+        if middle.cg[i] or above.cg[i]:
+            slopes.append(0)
+        else:
+            slopes.append(clamp(4 * (middle.lg[i] - above.lg[i]), 0, GRADIENT_MAX))
+    return slopes
+
+
+def propagate_luma(levels, slopes, luma_row, q, top, clip, decay):
+    """Gradient and gain of one quad row.
+
+    A quad with a luminance takes its own gradient and gain. A fully clipped
+    quad extends the quad above and the left neighbour by one quad each and
+    keeps the one with the larger gain, the one from above on a tie.
+    """
+    states = []
+    for x, level in enumerate(levels):
+        if level is not None:
+            along = 0
+            left_level = levels[x - SLOPE_QUADS] if x >= SLOPE_QUADS else None
+            if left_level is not None:
+                along = clamp(level - left_level, 0, GRADIENT_MAX)
+            states.append(Luma(max(along, slopes[x]), clamp(level - clip, 0, GAIN_MAX)))
+            continue
+
+        phase = step_phase(x, q)
+        above = NO_LUMA if top else luma_row[x]
+        candidate = extend_luma(above, phase, decay)
+        left = extend_luma(states[x - 1], phase, decay) if x else NO_LUMA
+        states.append(candidate if candidate.gain >= left.gain else left)
+    return states
+
+
+# ----------------------------------------------------------------------------
 # Reconstruction
 # ----------------------------------------------------------------------------
-def reconstruct_row(line, parity, record, states, phase, desat):
-    """Output (value, flag) pairs of one row from its line and quad states."""
+def extrapolate_pixel(v, channel, state, gain, levels, desat):
+    """Output of a clipped pixel of a fully clipped quad, final revision.
+
+    The luminance is the G clip level plus the gain, and the hue is drawn
+    from the state's ratio toward the neutral ratio as the confidence falls.
+    """
+    rg, bg, conf = state
+    clip, neutral_rg, neutral_bg = levels
+    keep = 32 - (((MAX_CONF - conf) * desat) >> 5)
+    estimate = clip + gain
+    if channel == RED:
+        estimate += neutral_rg + (((rg - neutral_rg) * keep) >> 5)
+    elif channel == BLUE:
+        estimate += neutral_bg + (((bg - neutral_bg) * keep) >> 5)
+    return max(v, exp2q(estimate))
+
+
+def reconstruct_row(line, parity, record, states, phase, desat, lumas=None, levels=None):
+    """Output (value, flag) pairs of one row from its line and quad states.
+
+    lumas and levels are given in the final revision, which rebuilds fully
+    clipped quads too.
+    """
     values = line.values[PAD_COLUMNS:PAD_COLUMNS + WIDTH]
     flags = line.flags[PAD_COLUMNS:PAD_COLUMNS + WIDTH]
     output = [(v, 0) for v in values]
@@ -380,6 +513,13 @@ def reconstruct_row(line, parity, record, states, phase, desat):
             continue
         i = x + PAD_QUADS
         if record.full[i]:
+            if lumas is None:
+                continue
+            for half in (0, 1):
+                if flags[column + half]:
+                    value = extrapolate_pixel(values[column + half], channels[half], states[x],
+                                              lumas[x].gain, levels, desat)
+                    output[column + half] = (value, 1)
             continue
 
         rg, bg, conf = states[x]
@@ -430,48 +570,68 @@ def window_rows(r, height):
     return [y if 0 <= y < height else None for y in rows]
 
 
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
+
+
 def pass_estimates(window, r, phase, num_directions):
-    """Local estimates of quad row r >> 1 and its records.
+    """Local estimates of quad row r >> 1, its records and those of the row above.
 
     Both passes search rows 2q-3..2q+4, which are window rows r-3..r+4 in
     the even pass and r-4..r+3 in the odd pass.
     """
     first = 0 if r & 1 else 1
     lines = window[first:first + 8]
+    above = quad_records(lines[1], lines[2], phase)
     middle = quad_records(lines[3], lines[4], phase)
     estimates = local_estimates(half_records(lines[0], 1, phase),
-                                quad_records(lines[1], lines[2], phase),
+                                above,
                                 middle,
                                 quad_records(lines[5], lines[6], phase),
                                 half_records(lines[7], 0, phase),
                                 num_directions)
-    return estimates, middle
+    return estimates, middle, above
 
 
-def output_pass(window, r, ratio_row, cfg, num_directions, cut_window=None, formed_beats=0):
+def output_pass(window, r, ratio_row, cfg, num_directions, cut_window=None, formed_beats=0,
+                revision="base"):
     """One pass over quad row r >> 1 from the nine window rows r-4..r+4.
 
     cut_window holds the cut row as row r+4, which served output beats
-    0..formed_beats-1 before the frame ended.
+    0..formed_beats-1 before the frame ended. Returns the pixels, the states
+    and the ratio-row words that the pass leaves.
     """
-    estimates, middle = pass_estimates(window, r, cfg.phase, num_directions)
+    q = r >> 1
+    top = q == 0
+    estimates, middle, above = pass_estimates(window, r, cfg.phase, num_directions)
     if cut_window is not None and formed_beats > 0:
-        formed, _ = pass_estimates(cut_window, r, cfg.phase, num_directions)
+        formed, _, _ = pass_estimates(cut_window, r, cfg.phase, num_directions)
         estimates[:2 * formed_beats] = formed[:2 * formed_beats]
 
-    states = propagate(estimates, ratio_row, r >> 1 == 0, cfg.decay)
-    pixels = reconstruct_row(window[4], r & 1, middle, states, cfg.phase, cfg.desat)
-    return pixels, states
+    states = propagate(estimates, ratio_row, top, cfg.decay)
+    if revision == "base":
+        pixels = reconstruct_row(window[4], r & 1, middle, states, cfg.phase, cfg.desat)
+        return pixels, states, [pack_state(*state) for state in states]
+
+    levels = frame_levels(cfg)
+    lumas = propagate_luma(quad_levels(middle, estimates), down_slopes(middle, above, top),
+                           [unpack_luma(word) for word in ratio_row], q, top, levels[0], cfg.decay)
+    pixels = reconstruct_row(window[4], r & 1, middle, states, cfg.phase, cfg.desat, lumas, levels)
+    return (pixels, [state + luma for state, luma in zip(states, lumas)],
+            [pack_word(state, luma) for state, luma in zip(states, lumas)])
 
 
-def frame_passes(rows, cfg, num_directions=8, ratio_row=None, cut_row=None):
+def frame_passes(rows, cfg, num_directions=8, ratio_row=None, cut_row=None, revision="base"):
     """Yield (pixels, states) for every output row of a frame, in order.
 
     ratio_row holds the words left by an earlier frame, which quad row 0
     ignores. cut_row holds the pixels that arrived of a row cut short after
-    the complete rows.
+    the complete rows. A state is (rg, bg, conf), and in the final revision
+    (rg, bg, conf, gradient, gain).
     """
     check_directions(num_directions)
+    check_revision(revision)
     height = len(rows)
     if height < MIN_HEIGHT:
         raise ValueError(f"a frame of {height} rows has no output")
@@ -495,23 +655,25 @@ def frame_passes(rows, cfg, num_directions=8, ratio_row=None, cut_row=None):
         cut_window = None
         if cut_line is not None and r + 4 == height:
             cut_window = window[:8] + [cut_line]
-        pixels, states = output_pass(window, r, ratio_row, cfg, num_directions,
-                                     cut_window, formed_beats)
+        pixels, states, words = output_pass(window, r, ratio_row, cfg, num_directions,
+                                            cut_window, formed_beats, revision)
 
         # The odd pass writes the ratio row
         if r & 1:
-            ratio_row = [pack_state(*state) for state in states]
+            ratio_row = words
 
         yield pixels, states
 
 
-def process_frame(rows, cfg, num_directions=8, cut_row=None):
-    return [pixels for pixels, _ in frame_passes(rows, cfg, num_directions, cut_row=cut_row)]
+def process_frame(rows, cfg, num_directions=8, cut_row=None, revision="base"):
+    return [pixels for pixels, _ in frame_passes(rows, cfg, num_directions, cut_row=cut_row,
+                                                 revision=revision)]
 
 
-def quad_row_states(rows, cfg, num_directions=8, cut_row=None):
+def quad_row_states(rows, cfg, num_directions=8, cut_row=None, revision="base"):
     """(even, odd) pass states of every quad row, odd None past the last row."""
-    states = [states for _, states in frame_passes(rows, cfg, num_directions, cut_row=cut_row)]
+    states = [states for _, states in frame_passes(rows, cfg, num_directions, cut_row=cut_row,
+                                                   revision=revision)]
     if len(states) & 1:
         states.append(None)
     return list(zip(states[0::2], states[1::2]))
@@ -645,19 +807,20 @@ class StreamModel:
             frames.append(self.frame)
         return frames
 
-    def outputs(self, num_directions=8):
+    def outputs(self, num_directions=8, revision="base"):
         beats = []
         for frame in self.all_frames():
-            beats.extend(frame_outputs(frame, num_directions))
+            beats.extend(frame_outputs(frame, num_directions, revision))
         return beats
 
 
-def frame_outputs(frame, num_directions=8):
+def frame_outputs(frame, num_directions=8, revision="base"):
     """Egress beats of one frame. An open frame gives only what needs no more input."""
     complete = len(frame.rows)
     if complete < MIN_HEIGHT:
         return []
-    pixel_rows = process_frame(frame.rows, frame.config, num_directions, frame.partial_row)
+    pixel_rows = process_frame(frame.rows, frame.config, num_directions, frame.partial_row,
+                               revision)
     if frame.closed:
         return output_beats(pixel_rows)
 
@@ -673,12 +836,13 @@ def split_frames(beats):
     return model.all_frames()
 
 
-def run_stream(beats, num_directions=8):
+def run_stream(beats, num_directions=8, revision="base"):
     check_directions(num_directions)
+    check_revision(revision)
     model = StreamModel()
     for beat in beats:
         model.push(beat)
-    return model.outputs(num_directions)
+    return model.outputs(num_directions, revision)
 
 
 # ----------------------------------------------------------------------------
@@ -713,10 +877,13 @@ def main(argv=None):
                         help="output beats, 14 hex digits a line")
     parser.add_argument("--directions", type=int, default=8,
                         help="NUM_DIRECTIONS, 4 to 12")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="base, or final with fully clipped quads rebuilt")
     arguments = parser.parse_args(argv)
 
     try:
-        results = run_stream(read_beats(arguments.input), arguments.directions)
+        results = run_stream(read_beats(arguments.input), arguments.directions,
+                             arguments.revision)
     except ValueError as error:
         parser.error(str(error))
     write_beats(arguments.output, results)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import math
+import random
 
 import pytest
 
@@ -120,3 +121,34 @@ def test_a_study_without_samples_fails():
     assert result.samples == 0
     assert math.isnan(result.rms_levels)
     assert not ft.fields_suffice(result)
+
+
+# ----------------------------------------------------------------------------
+# The study against the frame model
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("decay", (0, 1, 3))
+def test_study_follows_the_frame_model(decay):
+    # Gray highlights clip all three channels at once, so that every quad is
+    # either fully clipped or has its G, as the study's grids assume
+    rng = random.Random(decay)
+    threshold = 2048
+    quad_rows = 6
+    centers = [(rng.uniform(0, quad_rows), rng.uniform(20, 2028), rng.uniform(2, 9),
+                rng.choice((1, 3, 6, 10))) for _ in range(40)]
+
+    def level(q, x):
+        rise = max(slope * (radius - math.hypot((x - cx) / 2, q - cy)) for cy, cx, radius, slope in centers)
+        return 16 * math.log2(threshold) - 20 + max(0, rise)
+
+    values = [[ft.raw_value(level(q, x)) for x in range(hrc.QUADS_PER_ROW)] for q in range(quad_rows)]
+    rows = [[values[y >> 1][x >> 1] for x in range(hrc.WIDTH)] for y in range(2 * quad_rows)]
+    cfg = hrc.Config(thr_r=threshold, thr_g=threshold, thr_b=threshold, height=2 * quad_rows, decay=decay)
+    states = hrc.quad_row_states(rows, cfg, 8, revision="final")
+
+    grid = [[None if v >= threshold else hrc.log2q(v) for v in row] for row in values]
+    expected = ft.propagate(grid, hrc.log2q(threshold), decay, ft.fields_form())
+    clipped = sum(level is None for row in grid for level in row)
+    assert clipped > 500
+    assert sum(luma.gain > 0 for row in expected for luma in row) > 100
+    for q in range(quad_rows):
+        assert [tuple(state[3:]) for state in states[q][0]] == [tuple(luma) for luma in expected[q]]

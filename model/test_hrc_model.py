@@ -4,7 +4,10 @@
 
 import math
 import random
+import sys
 from fractions import Fraction
+from pathlib import Path
+from types import SimpleNamespace
 
 import pytest
 
@@ -15,6 +18,7 @@ from hrc_model import Beat, Config
 # Frame builders
 # ----------------------------------------------------------------------------
 WIDTH = hrc.WIDTH
+ROOT = Path(__file__).resolve().parent.parent
 
 
 def field(height, r, g, b, phase=0):
@@ -997,3 +1001,363 @@ def test_command_line(tmp_path):
     assert int(lines[0], 16) >> 48 == 1
     assert int(lines[2], 16) >> 49 == 0
     assert int(lines[1026], 16) >> 48 == 0b10
+
+
+# ----------------------------------------------------------------------------
+# Revision switch
+# ----------------------------------------------------------------------------
+def case_words(path):
+    return [int(line, 16) for line in path.read_text(encoding="ascii").splitlines()
+            if line.strip() and not line.startswith("//")]
+
+
+def test_base_outputs_unchanged_on_cases():
+    # The base revision gives every committed case exactly its expected beats
+    sys.path.insert(0, str(ROOT / "tests"))
+    import gen_cases
+
+    directions = gen_cases.rtl_directions()
+    for name, make in gen_cases.CASES.items():
+        folder = ROOT / "tests" / "cases" / name
+        build = gen_cases.Build(make(), directions).run()
+        beats = [(int(b.tlast) << 50) | (b.tuser << 48) | b.tdata for b in build.beats]
+        assert beats == case_words(folder / "in.hex"), f"{name}: not the generator's case"
+        words = [(int(b.tlast) << 53) | (b.tuser << 48) | b.tdata for b in build.expected()]
+        assert words == case_words(folder / "out.hex"), name
+
+
+def blown_field(height=8):
+    """Field R 1000, G 2000, B 600 with a fully clipped block of 40 quads."""
+    rows = field(height, 1000, 2000, 600)
+    hot = field(height, 3000, 3000, 3000)
+    for y in range(1, height - 1):
+        rows[y][400:480] = hot[y][400:480]
+    return rows
+
+
+def test_revision_switch():
+    rows = blown_field()
+    cfg = Config(thr_r=2500, thr_g=2500, thr_b=2500, height=8)
+    beats = hrc.encode_config(cfg) + hrc.frame_beats(rows)
+    base = hrc.run_stream(beats, 8)
+    assert hrc.run_stream(beats, 8, "base") == base
+    assert hrc.process_frame(rows, cfg, 8, revision="base") == hrc.process_frame(rows, cfg, 8)
+
+    # The final revision changes only the clipped pixels of fully clipped quads
+    final = hrc.run_stream(beats, 8, "final")
+    assert final != base
+    for old, new in zip(base, final):
+        for k in range(4):
+            if (old.tuser >> (k + 1)) & 1 or (new.tuser >> (k + 1)) & 1 == 0:
+                assert (old.tdata >> (12 * k)) & 0xFFF == (new.tdata >> (12 * k)) & 0xFFF
+
+    with pytest.raises(ValueError):
+        hrc.run_stream(beats, 8, "next")
+    with pytest.raises(ValueError):
+        hrc.process_frame(rows, cfg, 8, revision="")
+
+
+def test_command_line_revision(tmp_path):
+    rows = blown_field()
+    beats = hrc.encode_config(Config(thr_r=2500, thr_g=2500, thr_b=2500, height=8)) + hrc.frame_beats(rows)
+    source = tmp_path / "in.hex"
+    source.write_text("".join(
+        f"{(int(beat.tlast) << 50) | (beat.tuser << 48) | beat.tdata:013x}\n" for beat in beats))
+    for revision in hrc.REVISIONS:
+        result = tmp_path / f"{revision}.hex"
+        assert hrc.main(["--in", str(source), "--out", str(result), "--directions", "4",
+                         "--revision", revision]) == 0
+        expected = hrc.run_stream(beats, 4, revision)
+        assert [int(line, 16) for line in result.read_text().split()] == \
+               [(int(b.tlast) << 53) | (b.tuser << 48) | b.tdata for b in expected]
+    assert (tmp_path / "base.hex").read_text() != (tmp_path / "final.hex").read_text()
+
+
+# ----------------------------------------------------------------------------
+# Final revision: fields and rules
+# ----------------------------------------------------------------------------
+def test_ratio_row_word_fields():
+    word = hrc.pack_word((-128, 127, 31), hrc.Luma(31, 63))
+    assert word == 0x1F7F80 | (31 << 21) | (63 << 26)
+    assert hrc.unpack_state(word) == (-128, 127, 31)
+    assert hrc.unpack_luma(word) == hrc.Luma(31, 63)
+    assert hrc.unpack_luma(hrc.pack_word((0, 0, 0), hrc.Luma(5, 17))) == hrc.Luma(5, 17)
+    assert hrc.pack_word((1, -1, 3), hrc.NO_LUMA) == hrc.pack_state(1, -1, 3)
+
+
+def test_step_phase_and_extension():
+    assert [hrc.step_phase(x, 0) for x in range(4)] == [0, 2, 1, 3]
+    assert all(hrc.step_phase(x, q) == hrc.step_phase(x + q, 0) for x in range(8) for q in range(8))
+
+    # Four steps along any path add the gradient exactly while it does not decay
+    for gradient in range(32):
+        for start in range(4):
+            luma = hrc.Luma(gradient, 0)
+            for step in range(4):
+                luma = hrc.extend_luma(luma, hrc.step_phase(start + step, 0), 0)
+            assert luma == hrc.Luma(gradient, gradient)
+
+    # Decay takes whole levels off the gradient, and the gain saturates
+    assert hrc.extend_luma(hrc.Luma(31, 60), 3, 2) == hrc.Luma(23, 63)
+    assert hrc.extend_luma(hrc.Luma(7, 0), 0, 2) == hrc.Luma(0, 1)
+    assert hrc.extend_luma(hrc.Luma(31, 0), 3, 31) == hrc.Luma(0, 8)
+    assert hrc.extend_luma(hrc.NO_LUMA, 3, 0) == hrc.NO_LUMA
+
+
+def test_quad_luminance():
+    # Quads 0 to 5: unclipped, G clipped, G and B, G and R, all three, R alone
+    cfg = Config(thr_r=2500, thr_g=2500, thr_b=2500)
+    quads = ((1000, 2000, 2000, 1000), (1000, 3000, 2000, 1000), (1000, 3000, 2000, 3000),
+             (3000, 3000, 2000, 1000), (3000, 3000, 3000, 3000), (3000, 2000, 2000, 1000))
+    top = [1000] * WIDTH
+    bottom = [1000] * WIDTH
+    for x, (r, g1, g2, b) in enumerate(quads):
+        top[2 * x:2 * x + 2] = [r, g1]
+        bottom[2 * x:2 * x + 2] = [g2, b]
+    record = hrc.quad_records(hrc.clip_line(top, 0, cfg), hrc.clip_line(bottom, 1, cfg), 0)
+    estimates = [(-16, -20, 0)] * hrc.QUADS_PER_ROW
+
+    # 1000 is level 159 and the mean of G 3000 and 2000 is (183 + 175) >> 1 = 179
+    levels = hrc.quad_levels(record, estimates)
+    assert levels[:6] == [175, ((159 + 16) + (159 + 20)) >> 1, 159 + 16, 159 + 20, None, 175]
+
+
+def test_down_slope_limits():
+    pad = [False] * hrc.PAD_QUADS
+    rises = [1, 7, 8, -3, 5, 5, 0]
+    above = SimpleNamespace(lg=[0] * 3 + [100] * 7 + [0] * (hrc.QUADS_PER_ROW - 4),
+                            cg=pad + [False] * 5 + [True] + [False] * (hrc.QUADS_PER_ROW - 3))
+    middle = SimpleNamespace(lg=[0] * 3 + [100 + rise for rise in rises] + [0] * (hrc.QUADS_PER_ROW - 4),
+                             cg=pad + [False] * 4 + [True] + [False] * (hrc.QUADS_PER_ROW - 2))
+    assert hrc.down_slopes(middle, above, False)[:7] == [4, 28, 31, 0, 0, 0, 0]
+    assert hrc.down_slopes(middle, above, True) == [0] * hrc.QUADS_PER_ROW
+
+
+def test_gradient_and_gain_by_hand():
+    levels = [100, 104, 108, 112, 116, 120, None, None, None, None, 130]
+    slopes = [0] * len(levels)
+    nothing = [hrc.NO_LUMA] * len(levels)
+
+    # Quad 4 rises 16 over four quads and quad 5 is 2 over the clip level. The
+    # clipped run extends quad 5: phases 3, 0, 2, 1 in quad row 1 and decay 1
+    # give (12, 2 + 19 >> 2), (8, 6 + 12 >> 2), (4, 9 + 10 >> 2), (0, 11 + 5 >> 2)
+    states = hrc.propagate_luma(levels, slopes, nothing, 1, False, 118, 1)
+    assert states[:6] == [(0, 0)] * 4 + [(16, 0), (16, 2)]
+    assert states[6:10] == [(12, 6), (8, 9), (4, 11), (0, 12)]
+    assert states[10] == (0, 12)
+
+    # Extended from above the gain ties 6 and is taken, so the gradient is lost
+    above = list(nothing)
+    above[6] = hrc.Luma(0, 6)
+    states = hrc.propagate_luma(levels, slopes, above, 1, False, 118, 1)
+    assert states[6:10] == [(0, 6)] * 4
+
+    # Quad row 0 reads nothing from above
+    states = hrc.propagate_luma(levels, slopes, above, 0, True, 118, 1)
+    assert [state.gain for state in states[6:10]] == [6, 9, 11, 12]
+
+    # The rise from above counts when it is the larger
+    slopes[5] = 24
+    assert hrc.propagate_luma(levels, slopes, nothing, 1, False, 118, 1)[5] == (24, 2)
+
+
+def test_fully_clipped_pixel():
+    # Thresholds 2000, 2500 and 3000 give levels 175, 179 and 183
+    levels = hrc.frame_levels(Config(thr_r=2000, thr_g=2500, thr_b=3000))
+    assert levels == (179, 175 - 179, 183 - 179)
+
+    # Full confidence keeps the hue, rg 12 and bg -8 on level 179 + 6
+    state = (12, -8, 31)
+    assert hrc.extrapolate_pixel(2500, hrc.GREEN, state, 6, levels, 31) == hrc.exp2q(185)
+    assert hrc.extrapolate_pixel(2000, hrc.RED, state, 6, levels, 31) == hrc.exp2q(197)
+
+    # B at 177 (2176) stays below its clipped value
+    assert hrc.extrapolate_pixel(3000, hrc.BLUE, state, 6, levels, 31) == 3000
+    assert hrc.extrapolate_pixel(3000, hrc.BLUE, state, 20, levels, 31) == hrc.exp2q(191)
+
+    # No confidence and desat 31 keep 2/32 of the offset from neutral
+    state = (12, -8, 0)
+    assert hrc.extrapolate_pixel(2000, hrc.RED, state, 6, levels, 31) == \
+           max(2000, hrc.exp2q(185 - 4 + ((16 * 2) >> 5)))
+    assert hrc.extrapolate_pixel(3000, hrc.BLUE, state, 6, levels, 31) == \
+           max(3000, hrc.exp2q(185 + 4 + ((-12 * 2) >> 5)))
+
+    # Never below the clipped value
+    assert hrc.extrapolate_pixel(4000, hrc.GREEN, state, 0, levels, 16) == 4000
+
+
+# ----------------------------------------------------------------------------
+# Final revision: frames
+# ----------------------------------------------------------------------------
+def quad_frame(height, level_of, color=(1.0, 1.0, 1.0), phase=0):
+    """Rows from a luminance in levels by quad (qy, qx) and a color by channel."""
+    rows = []
+    for y in range(height):
+        row = []
+        for x in range(WIDTH):
+            channel = hrc.BAYER[(2 * (y & 1) + (x & 1)) ^ phase]
+            value = 2 ** (level_of(y >> 1, x >> 1) / 16) * color[channel]
+            row.append(min(4095, max(0, int(value))))
+        rows.append(row)
+    return rows
+
+
+def check_final_frame(rows, cfg, directions=8):
+    """Properties of the final revision on a frame, which is returned with its
+    pixels, states and the number of clipped pixels of fully clipped quads.
+
+    Every clipped pixel of a fully clipped quad is flagged and never falls
+    below its input, every other pixel is that of the base revision, and both
+    passes over a quad row agree.
+    """
+    height = len(rows)
+    final = hrc.process_frame(rows, cfg, directions, revision="final")
+    base = hrc.process_frame(rows, cfg, directions)
+    lines = [hrc.clip_line(values, y, cfg) for y, values in enumerate(rows)]
+    full_pixels = 0
+    for y in range(height):
+        q = y >> 1
+        record = hrc.quad_records(lines[2 * q], lines[hrc.mirror_row(2 * q + 1, height)], cfg.phase)
+        for x in range(WIDTH):
+            if record.full[(x >> 1) + hrc.PAD_QUADS] and lines[y].flags[x + hrc.PAD_COLUMNS]:
+                assert final[y][x][1] == 1 and final[y][x][0] >= rows[y][x]
+                assert base[y][x] == (rows[y][x], 0)
+                full_pixels += 1
+            else:
+                assert final[y][x] == base[y][x]
+
+    states = hrc.quad_row_states(rows, cfg, directions, revision="final")
+    for even, odd in states:
+        if odd is not None:
+            assert even == odd
+        assert all(0 <= state[3] <= 31 and 0 <= state[4] <= 63 for state in even)
+    return final, states, full_pixels
+
+
+CLIP_2000 = 16 * math.log2(2000)
+
+
+@pytest.mark.parametrize("height", (9, 8))
+def test_fully_clipped_quads_at_frame_edges(height):
+    # Clipped quads along all four edges, darker toward the middle, so that a
+    # ramp from inside leads into each edge
+    last = (height - 1) >> 1
+
+    def level_of(q, x):
+        return CLIP_2000 + 10 - 5 * min(x, 2047 - x, 3 * q, 3 * (last - q))
+
+    rows = quad_frame(height, level_of, (1.2, 1.0, 0.9))
+    cfg = Config(thr_r=2000, thr_g=2000, thr_b=2000, height=height, decay=1, desat=8)
+    final, states, full_pixels = check_final_frame(rows, cfg)
+    assert full_pixels > WIDTH
+
+    # Quad row 0 is clipped throughout and has nothing to extend, so it stays as it came
+    assert [state[3:] for state in states[0][0]] == [(0, 0)] * hrc.QUADS_PER_ROW
+    assert [value for value, _ in final[0]] == rows[0]
+
+    # So does the left edge, and the right edge gains from the ramp toward it
+    for q in range(1, last + 1):
+        assert states[q][0][0][3:] == (0, 0)
+        assert states[q][0][-1][4] > 0
+    assert any(final[y][x][0] > rows[y][x] for y in range(2, height) for x in range(WIDTH - 8, WIDTH))
+
+    # The last quad row of an odd height has one row, which the even pass serves
+    assert (states[last][1] is None) == (height & 1 == 1)
+
+
+def large_region_rows(height=12):
+    """A field of R/G 0.8 and B/G 1.25 rising 3 levels a quad toward quad 600,
+    where a block of 400 quads starts with every pixel at 2010, just clipped."""
+    def level_of(q, x):
+        return CLIP_2000 - 30 + 3 * min(9, max(0, x - 590))
+    rows = quad_frame(height, level_of, (0.8, 1.0, 1.25))
+    for y in range(1, height - 1):
+        rows[y][1200:2000] = [2010] * 800
+    return rows
+
+
+def test_large_blown_region_without_decay():
+    cfg = Config(thr_r=2000, thr_g=2000, thr_b=2000, height=12, decay=0, desat=16)
+    rows = large_region_rows()
+    final, states, full_pixels = check_final_frame(rows, cfg)
+    assert full_pixels >= 8 * 800
+
+    # The gradient holds, and the gain grows a quarter of it a quad up to the limit
+    row = states[3][0]
+    assert row[599][3] == 11
+    assert all(state[3] == 11 for state in row[600:1000])
+    gains = [state[4] for state in row[600:1000]]
+    assert gains == sorted(gains) and gains[0] > 0
+    assert gains.index(63) <= 4 * 63 // 11 + 1
+    assert [value for value, _ in final[6][1200:1202]] == [2432, 3072]
+    assert all(value == 4095 for value, _ in final[6][1260:2000] + final[7][1260:2000])
+
+
+def test_large_blown_region_fades_to_neutral():
+    cfg = Config(thr_r=2000, thr_g=2000, thr_b=2000, height=12, decay=2, desat=31)
+    rows = large_region_rows()
+    final, states, _ = check_final_frame(rows, cfg)
+    row = states[3][0]
+
+    # The gradient is gone and the gain stays, while the confidence of the
+    # hue runs out within 16 quads
+    assert all(state[3] == 0 for state in row[600:1000])
+    assert {state[4] for state in row[600:1000]} == {4}
+    assert row[600][2] == 27 and row[616][2] == 0
+
+    # R (row 6) and B (row 7) follow the state's hue at full confidence and
+    # turn to the level of G, 175 + 4, as it falls. The thresholds are equal,
+    # so the neutral ratios are 0.
+    green = hrc.exp2q(179)
+    for x in range(600, 700):
+        rg, bg, conf, _, gain = row[x]
+        keep = 32 - (((31 - conf) * 31) >> 5)
+        assert final[6][2 * x] == (max(2010, hrc.exp2q(175 + gain + ((rg * keep) >> 5))), 1)
+        assert final[7][2 * x + 1] == (max(2010, hrc.exp2q(175 + gain + ((bg * keep) >> 5))), 1)
+        assert final[6][2 * x + 1] == (green, 1)
+    reds = [final[6][2 * x][0] for x in range(600, 620)]
+    blues = [final[7][2 * x + 1][0] for x in range(600, 620)]
+    assert reds == sorted(reds) and reds[0] < green == reds[-1]
+    assert blues == sorted(blues, reverse=True) and blues[0] > green == blues[-1]
+
+
+def test_gradient_and_gain_reach_their_limits():
+    # Dark greenish quads (R 12, G 190, B 12) give rg and bg of -63. Quads 100
+    # to 103 have G clipped at 200, R and B known at 2000 (175). The first
+    # three find the dark quads and reach a luminance of 175 + 63 = 238, 117
+    # over the clip level of 121 and 119 over the quads four to the left.
+    # Quad 103 finds no ratio and stays at 175. Fully clipped quads follow.
+    cfg = Config(thr_r=3000, thr_g=200, thr_b=3000, height=6, decay=1, desat=16)
+    quads = [(12, 190, 12)] * 100 + [(2000, 4000, 2000)] * 4 + [(3500, 4095, 3500)] * 20
+    quads += [(12, 190, 12)] * (hrc.QUADS_PER_ROW - len(quads))
+    rows = [[quads[x >> 1][hrc.BAYER[(2 * (y & 1) + (x & 1))]] for x in range(WIDTH)]
+            for y in range(6)]
+    _, states, _ = check_final_frame(rows, cfg)
+    assert states[0][0][99][:2] == (-63, -63)
+    for q in range(3):
+        row = states[q][0]
+        assert [state[3:] for state in row[100:104]] == [(31, 63)] * 3 + [(31, 54)]
+
+    # Quad row 0 extends 54 to the limit in two quads, the rows below take
+    # it from above at once, and the gradient falls by four quarters a quad
+    assert [state[4] for state in states[0][0][104:108]] == [61, 63, 63, 63]
+    for q in (1, 2):
+        row = states[q][0]
+        assert all(state[4] == 63 for state in row[104:124])
+        assert [state[3] for state in row[104:112 - q]] == list(range(27 - 4 * q, 0, -4)) + [0]
+
+    # A rise of eight levels or more from the quad above is the gradient's limit
+    def level_of(q, x):
+        return 100 + 9 * q
+    rows = quad_frame(8, level_of)
+    _, states, _ = check_final_frame(rows, Config(height=8))
+    assert [state[3] for state in states[1][0][:8]] == [31] * 8
+    assert [state[3] for state in states[0][0][:8]] == [0] * 8
+
+
+def test_final_revision_at_four_directions_and_phases():
+    rows = blown_field(10)
+    for phase in range(4):
+        cfg = Config(thr_r=2500, thr_g=2500, thr_b=2500, height=10, decay=3, desat=20, phase=phase)
+        _, _, full_pixels = check_final_frame(rows, cfg, 4)
+        assert full_pixels > 0

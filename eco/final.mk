@@ -1,0 +1,51 @@
+# ==============================================================================
+# final.mk    RTL of the final revision, patched onto a copy of the base
+# ==============================================================================
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# The copy lies inside the project, because sign-off reads the file list of
+# a design description from the project's root
+FINAL_DIR     ?= $(PROJECT_DIR)/build/final
+FINAL_PREFIX   = $(patsubst $(PROJECT_DIR)/%,%,$(FINAL_DIR))
+FINAL_PATCH    = $(PROJECT_DIR)/eco/final.patch
+FINAL_MODULES  = $(wildcard $(PROJECT_DIR)/eco/*.sv)
+
+.PHONY: final-rtl final-synth
+
+# ------------------------------------------------------------------------------
+# Patched RTL and design description
+# ------------------------------------------------------------------------------
+
+# The patch must apply with no fuzz and no rejected hunk, so that a change of
+# the base at a patched line stops here rather than build something else.
+final-rtl:
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)
+	cp -r $(PROJECT_DIR)/rtl $(FINAL_DIR)/rtl
+	cp $(PROJECT_DIR)/design.json $(FINAL_DIR)/design.json
+	cp $(FINAL_MODULES) $(FINAL_DIR)/rtl/
+	cd $(FINAL_DIR) && patch -p1 -F0 --no-backup-if-mismatch --reject-file=- < $(FINAL_PATCH) \
+	    || { rm -rf $(FINAL_DIR); echo "eco/final.patch does not apply to the base"; exit 1; }
+	python3 -c 'import json, os, sys; \
+	    path, root, prefix = sys.argv[1:]; \
+	    design = json.load(open(path)); \
+	    design["files"] = [os.path.join(prefix, name) for name in design["files"]]; \
+	    missing = [name for name in design["files"] if not os.path.isfile(os.path.join(root, name))]; \
+	    json.dump(design, open(path, "w"), indent=2); \
+	    sys.exit("missing: " + " ".join(missing) if missing else 0)' \
+	    $(FINAL_DIR)/design.json $(PROJECT_DIR) $(FINAL_PREFIX)
+
+# ------------------------------------------------------------------------------
+# Synthesis of the final revision in its own flow folder
+# ------------------------------------------------------------------------------
+
+# The flow reads file names relative to the description's folder, so the
+# file list is handed to it whole.
+final-synth: final-rtl
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile \
+	    FLOW_DIR=$(FINAL_DIR)/flow DESIGN_JSON=$(FINAL_DIR)/design.json \
+	    RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
+	        $(FINAL_DIR)/design.json $(PROJECT_DIR))" \
+	    $(FINAL_DIR)/flow/synth/ouse_hrc.v
+	cat $(FINAL_DIR)/flow/synth/reports/synth_results.txt
