@@ -12,16 +12,25 @@ set sram_height [ord::dbu_to_microns [$sram getHeight]]
 
 # Three macros a row, flush with the west core edge, and three rows in each
 # stack. The channels lie between the pin edges of N1 and N2, and of S2 and S1.
-set macro_gap    60.0
+# The western gap carries most of the line-buffer taps to the window, so it is
+# the wider one. At 60 um each, global routing overflowed by 10,500 tracks,
+# most of it in the western gaps (run R10).
+set macro_gaps   {170.0 80.0}
+if {[info exists ::env(MACRO_GAPS_UM)]} {
+    set macro_gaps $::env(MACRO_GAPS_UM)
+}
 set channel      80.0
-set stack_width  [expr {3 * $sram_width + 2 * $macro_gap}]
+set stack_width  [expr {3 * $sram_width + [tcl::mathop::+ {*}$macro_gaps]}]
 set stack_height [expr {3 * $sram_height + $channel}]
 
 # The band between N3 and S3 holds ingress, FIFO, window and search. Its
-# height sets the outline, one row at a time: 518 um gives 483 rows and
-# 2.137 mm2 outside the stacks, which the routed base fills to 60.1% (run
-# R08). One row more gave 59.5%, and the first outline of 530 um 58.6%.
-set band 518.0
+# height sets the outline, one row at a time: 590 um gives 2.397 mm2 outside
+# the stacks, which the routed base of the nine-row window fills to 59.9%
+# (run R10).
+set band 590.0
+if {[info exists ::env(BAND_UM)]} {
+    set band $::env(BAND_UM)
+}
 
 # ------------------------------------------------------------------------------
 # Core and die

@@ -57,10 +57,17 @@ set master [[ord::get_db] findMaster $sram]
 set width  [$master getWidth]
 set height [$master getHeight]
 
-# Columns step by a whole number of sites
-set macro_gap [ord::microns_to_dbu 60.0]
-set site      [ord::microns_to_dbu 0.48]
-set column    [expr {(($width + $macro_gap + $site - 1) / $site) * $site}]
+# Columns start on whole sites, with the western gap the wider one
+set site [ord::microns_to_dbu 0.48]
+set macro_gaps {170.0 80.0}
+if {[info exists ::env(MACRO_GAPS_UM)]} {
+    set macro_gaps $::env(MACRO_GAPS_UM)
+}
+set column_left [list [$core xMin]]
+foreach gap_microns $macro_gaps {
+    set step [expr {(($width + [ord::microns_to_dbu $gap_microns] + $site - 1) / $site) * $site}]
+    lappend column_left [expr {[lindex $column_left end] + $step}]
+}
 
 # In each stack the outer row sits on the core edge, a channel separates it
 # from the middle row, and the inner row stands back to back with the middle.
@@ -77,14 +84,12 @@ set bottom  [dict create \
 
 foreach {row orient places} $rows {
     set y [dict get $bottom $row]
-    set x [$core xMin]
-    foreach key $places {
+    foreach key $places x $column_left {
         set inst [dict get $found $key]
         place_macro -macro_name [$inst getName] -orientation $orient -exact \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         $inst setPlacementStatus LOCKED
         puts [format "Macro %-3s %-2s %-12s %s" $row $orient $key [$inst getName]]
-        incr x $column
     }
 }
 
@@ -120,13 +125,12 @@ dict for {key inst} $found {
 # The capture registers' buses leave the channels through the gaps, and global
 # routing overflowed at the gap mouths once the placer filled them. A partial
 # blockage keeps the gaps at 30% so that their tracks stay for those buses.
-set stack_left  [$core xMin]
 foreach {stack_bottom stack_top} [list \
         [dict get $bottom S1] [expr {[dict get $bottom S3] + $height}] \
         [dict get $bottom N3] [expr {[dict get $bottom N1] + $height}]] {
     foreach gap {1 2} {
-        set gap_left [expr {$stack_left + $gap * $column - ($column - $width)}]
-        set gap_right [expr {$stack_left + $gap * $column}]
+        set gap_left [expr {[lindex $column_left [expr {$gap - 1}]] + $width}]
+        set gap_right [lindex $column_left $gap]
         set blockage [odb::dbBlockage_create $block $gap_left $stack_bottom $gap_right $stack_top]
         $blockage setMaxDensity 30
     }

@@ -24,8 +24,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 # Rails reach TopMetal1 through via stacks. Metal5 straps over the rows would
 # cut the rails near them off from these stacks, so Metal5 carries supply only
-# over the SRAMs. TopMetal1 steps 50.4 um, so that each 60 um gap between
-# macros holds a strap of each net for the rails that run through it.
+# over the SRAMs. TopMetal1 steps 50.4 um, so that each gap between macros,
+# 80 um or wider, holds a strap of each net for the rails that run through it.
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.00 -pitch 50.40 -offset 12.60
 
