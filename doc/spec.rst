@@ -46,9 +46,14 @@ overrun it. Every output row has exactly 1,024 beats, unless ``pix_rst_n`` cuts
 it. ``out_tuser[0]`` marks beat 0 of output row 0 of each frame, and
 ``out_tlast`` marks beat 1,023 of every output row.
 
-The size parameter ``NUM_DIRECTIONS`` sets the number of search directions. It
-is 8 in the base revision and may be set from 4 to 12. Throughput does not
-depend on it.
+The size parameter ``NUM_DIRECTIONS`` sets the number of search directions
+and may be set from 4 to 12. Of the values 4, 8 and 12, 12 comes nearest the
+100,000 instances as placed that were planned, and the design uses it. At 12
+the design is smaller than planned: 70,588 synthesized cells and 82,504
+instances at placement, against 47,976 and 57,659 at 4 and 58,900 and
+69,776 at 8 (``make directions``, run R10). Its corrected size is therefore
+about 85,000 instances as placed, with the clock tree and repair. Throughput
+does not depend on the parameter.
 
 2 Data format and geometry
 ==========================
@@ -797,29 +802,35 @@ with the same margins would hold a core of 6.79 mm2, so the base may reach
 0.60 x (6.79 - 3.24) = 2.14 mm2 of cells, 19% over the estimate, before the
 limit binds.
 
-The routed base needs less cell area than the estimate, and the outline was
-fixed smaller at RTL freeze by the same derivation, with the band set in
-whole rows so that the routed base fills 60% (section 9.6). The frozen
-figures are listed below, from the layout of run R08.
+The outline was fixed again for the nine-row window at RTL freeze, by the
+same derivation, with the band set in whole rows so that the routed base
+fills 60% (section 9.6), and with the western gap widened to 170 um and the
+eastern to 80 um for the line-buffer taps (section 9.3). The frozen figures
+are listed below, from the layout of run R10.
 
 +----------------------------+------------------------+----------------------------------------------+
 | quantity                   | frozen value           | derivation                                   |
 +============================+========================+==============================================+
-| band height                | 517.70 um              | 1,825.74 - 2 x 654.02, for a band of 518 um  |
+| stack                      | 2,603.68 x 654.02 um   | 3 x 784.48 + 170.24 + 80.00 wide             |
++----------------------------+------------------------+----------------------------------------------+
+| band height                | 589.52 um              | 1,897.56 - 2 x 654.02, for a band of 590 um  |
 |                            |                        | rounded to whole rows                        |
 +----------------------------+------------------------+----------------------------------------------+
-| core height                | 1,825.74 um            | 483 rows of 3.78 um                          |
+| core height                | 1,897.56 um            | 502 rows of 3.78 um                          |
 +----------------------------+------------------------+----------------------------------------------+
-| die                        | 2,981.66 x 1,863.54 um | core height plus 2 x 18.90 um, width 1.6     |
-|                            | (5.556 mm2)            | times the height                             |
+| die                        | 3,096.58 x 1,935.36 um | core height plus 2 x 18.90 um, width 1.6     |
+|                            | (5.993 mm2)            | times the height                             |
 +----------------------------+------------------------+----------------------------------------------+
-| core width                 | 2,942.88 um            | die width less 2 x 19.20 um, 6,131 sites     |
+| core width                 | 3,058.08 um            | die width less 2 x 19.20 um, 6,371 sites     |
 +----------------------------+------------------------+----------------------------------------------+
-| east region width          | 469.4 um               | 2,942.88 less the stack of 2,473.44          |
+| east region width          | 454.40 um              | 3,058.08 less the stack of 2,603.68          |
 +----------------------------+------------------------+----------------------------------------------+
-| core outside the stacks    | 2.137 mm2              | 2,942.88 x 1,825.74 um = 5.373 mm2, less     |
-|                            |                        | 3.235                                        |
+| core outside the stacks    | 2.397 mm2              | 3,058.08 x 1,897.56 um = 5.803 mm2, less     |
+|                            |                        | 2 x 2,603.68 x 654.02 um = 3.406 mm2         |
 +----------------------------+------------------------+----------------------------------------------+
+
+The outline of the seven-row base, frozen earlier at 2,981.66 x 1,863.54 um
+(run R08), is replaced by this one.
 
 9.2 Macro rows
 --------------
@@ -827,9 +838,10 @@ figures are listed below, from the layout of run R08.
 The 18 macros stand in six rows of three. Each is 784.48 by 191.34 um with
 all its pins on one long edge, which is the south edge in orientation R0. A
 north stack and a south stack of three rows leave the band across the middle
-of the core. In each row the macros step 844.80 um from the west core edge
-(784.48 + 60 um, rounded up to whole sites), so the gaps are 60.32 um and the
-stack is flush with the west edge and 2,474.08 um wide. N1 lies on the north
+of the core. In each row the macros start at 0, 954.72 and 1,819.20 um from
+the west core edge (784.48 um plus each gap, rounded up to whole sites), so
+the western gaps are 170.24 um and the eastern ones 80.00 um, and the stack is
+flush with the west edge and 2,603.68 um wide. N1 lies on the north
 core edge and S1 on the south one, N2 stands back to back with N3, and S2
 with S3. The rows are listed below from north to south, with their lower
 edges above the south core edge in the frozen outline (section 9.1).
@@ -837,11 +849,11 @@ edges above the south core edge in the frozen outline (section 9.1).
 +------+-------------+---------+----------------------+------------------------------------------+
 | row  | lower edge  | orient. | pins face            | contents, west to east                   |
 +======+=============+=========+======================+==========================================+
-| N1   | 1,634.40 um | R0      | south, into CN       | even banks of lines 0, 1 and 2           |
+| N1   | 1,706.22 um | R0      | south, into CN       | even banks of lines 0, 1 and 2           |
 +------+-------------+---------+----------------------+------------------------------------------+
-| N2   | 1,363.06 um | MX      | north, into CN       | odd banks of lines 0, 1 and 2            |
+| N2   | 1,434.88 um | MX      | north, into CN       | odd banks of lines 0, 1 and 2            |
 +------+-------------+---------+----------------------+------------------------------------------+
-| N3   | 1,171.72 um | R0      | south, into the band | line 3 even bank, line 3 odd bank, ratio |
+| N3   | 1,243.54 um | R0      | south, into the band | line 3 even bank, line 3 odd bank, ratio |
 |      |             |         |                      | row even bank                            |
 +------+-------------+---------+----------------------+------------------------------------------+
 | S3   | 462.68 um   | MX      | north, into the band | line 4 even bank, line 4 odd bank, ratio |
@@ -864,28 +876,31 @@ The regions between and beside the macros are listed below.
 +--------------+-------------------------+------------------------------------------------------+
 | region       | size                    | contents                                             |
 +==============+=========================+======================================================+
-| channel CN   | 2,474 x 80 um           | capture registers and even and odd select of lines 0 |
+| channel CN   | 2,604 x 80 um           | capture registers and even and odd select of lines 0 |
 |              |                         | to 2                                                 |
 +--------------+-------------------------+------------------------------------------------------+
-| channel CS   | 2,474 x 80 um           | capture registers and even and odd select of lines 5 |
+| channel CS   | 2,604 x 80 um           | capture registers and even and odd select of lines 5 |
 |              |                         | to 7                                                 |
 +--------------+-------------------------+------------------------------------------------------+
-| gaps         | 60.32 um wide, 12 of    | the buses between the channels and the band, and the |
-|              | them                    | north pins' wires                                    |
+| gaps         | 170.24 um (west) and    | the buses between the channels and the band, and the |
+|              | 80.00 um (east), 12     | north pins' wires                                    |
 +--------------+-------------------------+------------------------------------------------------+
-| band         | 2,474 x 518 um          | the units of the west and middle of the data flow    |
+| band         | 2,604 x 590 um          | the units of the west and middle of the data flow    |
 |              |                         | (section 9.4)                                        |
 +--------------+-------------------------+------------------------------------------------------+
-| east region  | 469 x 1,826 um          | weighting, reconstruction and egress                 |
+| east region  | 454 x 1,898 um          | weighting, reconstruction and egress                 |
 +--------------+-------------------------+------------------------------------------------------+
 
 Each channel sends about 290 wires to the band through its two gaps (planned):
 three read buses of 64 bits, one write bus of 64 bits and about 30 address
-and enable lines. Two gaps of 60 um offer 2 x 2 x 125 = 500 vertical tracks
-on Metal2 and Metal4 at 0.48 um pitch, of which these take 58%. Along the
-channel, 80 um offer 2 x 190 horizontal tracks on Metal3 and Metal5 at 0.42
-um pitch against at most about 220 wires side by side. The channel and gap
-widths are set again from the congestion measured at the first placement.
+and enable lines. Along the channel, 80 um offer 2 x 190 horizontal tracks
+on Metal3 and Metal5 at 0.42 um pitch against at most about 220 wires side
+by side. With eight lines read at every event, the placer puts the row
+select next to the western gaps, and with gaps of 60 um global routing
+overflowed by 10,500 tracks, two thirds of it in the western gaps and along
+the band's edges (run R10). The western gaps were widened to 170 um, which
+offers 2 x 355 vertical tracks on Metal2 and Metal4, and the eastern ones to
+80 um.
 
 Standard cells keep 8 um from the pin edge of every macro, where hold
 buffers and the capture registers' wires need room to reach the pins, and 4

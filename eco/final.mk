@@ -49,3 +49,20 @@ final-synth: final-rtl
 	        $(FINAL_DIR)/design.json $(PROJECT_DIR))" \
 	    $(FINAL_DIR)/flow/synth/ouse_hrc.v
 	cat $(FINAL_DIR)/flow/synth/reports/synth_results.txt
+
+# ------------------------------------------------------------------------------
+# Layout of the final revision on the base's frozen floorplan
+# ------------------------------------------------------------------------------
+
+# The same floorplan scripts build the same outline, pins, macro placement
+# and grid from the final revision's netlist.
+FINAL_FLOW_ARGS = FLOW_DIR=$(FINAL_DIR)/flow DESIGN_JSON=$(FINAL_DIR)/design.json \
+    RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
+        $(FINAL_DIR)/design.json $(PROJECT_DIR))"
+
+.PHONY: final-layout
+# The base's setup margin of 0.1 ns left one row-select path 0.022 ns short
+# at sign-off in the final revision's first layout, so its repair keeps 0.2.
+final-layout: final-rtl $(FLOW_DIR)/ouse_hrc_floorplan.def
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_FLOW_ARGS) \
+	    SETUP_SLACK_MARGIN=0.2 eco

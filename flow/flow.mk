@@ -101,6 +101,11 @@ $(FLOW_DIR)/ouse_hrc_placed.def: $(RESULTS)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl \
 	    > $(FLOW_DIR)/logs/write_placed_def.log 2>&1
 
+# The floorplan as the final revision's layout starts from it
+$(FLOW_DIR)/ouse_hrc_floorplan.def: $(RESULTS)/2_floorplan.odb $(PROJECT_DIR)/flow/floorplan_def.tcl
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit $(PROJECT_DIR)/flow/floorplan_def.tcl \
+	    > $(FLOW_DIR)/logs/write_floorplan_def.log 2>&1
+
 # Slack of the placed design under each mode's own constraints
 placed-timing: $(RESULTS)/3_place.odb
 	for mode in func shift; do \

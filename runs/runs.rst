@@ -10,7 +10,9 @@ Run table
 Each run of the full-size design that decided something is listed below,
 with the stage that it reached and its figures. WNS and TNS are setup slack
 at the slow corner, hold is the worst hold slack over the corners, overflow
-is the global router's overflow on its first routes, and area is the routed
+is the global router's overflow against its adjusted capacity when it ends
+(the line GRT-9010 of the global routing log, in tracks), and area is the
+routed
 standard-cell area. Placed figures use ideal clocks and estimated wires,
 routed figures come from the sign-off timing check with extracted wires. The
 record of each run gives the reports behind its figures.
@@ -19,19 +21,23 @@ record of each run gives the reports behind its figures.
 run     design                   stage reached   WNS (ns)    TNS (ns)   hold (ns)  overflow     DRC    area (mm2)  record
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
 R01     8 directions, band 670   GDS             +0.039      0          +0.039     not kept     0      1.14        r01_first_placement
-R02     12 directions, band 530  GDS             -1.062      -50.99     +0.015     14,759       0      1.28        r02_outline_530
-R03     row select registered    GDS             +0.299      0          +0.072     60,298       0      1.303       r03_timing_and_eco
+R02     12 directions, band 530  GDS             -1.062      -50.99     +0.015     not kept     0      1.28        r02_outline_530
+R03     row select registered    GDS             +0.299      0          +0.072     13,826       0      1.303       r03_timing_and_eco
 R03E    R03 with the ECO         GDS             +0.302      0          +0.072     --           0      1.304       r03_timing_and_eco
 R04     R03E, whole sign-off     SIGNOFF PASS    +0.302      0          +0.072     --           0      1.304       r04_first_signoff_pass
 R05     clock gates for idle     GDS             +0.036      0          +0.002     --           0      1.298       r05_own_checks_and_idle_power
 R05G    R05 with scan_out gates  GDS             -0.174      -7.98      --         --           0      --          r05_own_checks_and_idle_power
 R06     clock-gated, final       SIGNOFF PASS    +0.352      0          +0.021     --           0      1.287       r06_final_signoff
 R07     final revision trial     synthesis       +1.224      0          +0.254     --           --     0.050 (1)   r07_final_trial
-R08     outline frozen, band     SIGNOFF PASS    +0.555      0          +0.071     60,520       0      1.283       r08_outline_freeze
+R08     outline frozen, band     SIGNOFF PASS    +0.555      0          +0.071     not kept     0      1.283       r08_outline_freeze
         518, early SRAM branch
-R09     chains balanced, SRAM    SIGNOFF PASS    +0.220      0          +0.073     59,417       0      1.292       r09_final_base
+R09     chains balanced, SRAM    SIGNOFF PASS    +0.220      0          +0.073     not kept     0      1.292       r09_final_base
         clock read as signed
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
+
+Runs R02, R08 and R09 kept only the overflow of the first routes (14,759,
+60,520 and 59,417 tracks), not the figure at the end, and their logs were
+not kept; run R03's end figure is in its record.
 
 (1) Run R07 synthesized only the final revision's added logic, timed with
 ideal clocks and no wires; its area is the synthesized cell area.
