@@ -288,12 +288,30 @@ FINAL_CYCLES ?= 3
 LATENCY      = $(CHECKS)/latency
 SRAM_MODELS  = $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# The latency run as the bench has it (a fraction of 0.05 in T), the same
+# with 36 cycles of row blanking (a fraction of 0.52, where both intervals
+# can be measured rounded up) and the workload, whose received rows are the
+# worst case of section 7.
+LATENCY_HALF = $(subst +row_blank=27,+row_blank=36,$(call run_plusargs,latency))
+
 latency-margin:
 	mkdir -p $(LATENCY)
-	cd $(PROJECT_DIR) && $(call SIM_TOP,ouse_hrc_tb) $(SCRIPTS)/clock_gate_model.v $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-	    $(filter-out +added_cycles=%,$(call run_plusargs,latency)) +added_cycles=$(FINAL_CYCLES) +period_ns=$(PIX_PERIOD_NS) \
-	    > $(LATENCY)/run.log 2>&1; \
-	grep -E "^FIGURE latency|latency .* exceeds" $(LATENCY)/run.log; \
-	grep -q "^FIGURE latency_margin_cycles" $(LATENCY)/run.log || { tail -20 $(LATENCY)/run.log; echo "FAIL no latency margin figure"; exit 1; }; \
-	grep -q "^BENCH PASS" $(LATENCY)/run.log || { echo "FAIL latency margin with $(FINAL_CYCLES) added cycles"; exit 1; }
-	@echo "PASS latency margin with $(FINAL_CYCLES) added cycles"
+	@status=0; \
+	for name in latency latency_half workload; do \
+	    case $$name in \
+	        latency)      args="$(call run_plusargs,latency)" ;; \
+	        latency_half) args="$(LATENCY_HALF)"; case "$$args" in *+row_blank=36*) ;; *) args= ;; esac ;; \
+	        workload)     args="$(call run_plusargs,workload)" ;; \
+	    esac; \
+	    test -n "$$args" || { echo "FAIL no plusargs for $$name"; exit 1; }; \
+	    cd $(PROJECT_DIR) && $(call SIM_TOP,ouse_hrc_tb) $(SCRIPTS)/clock_gate_model.v $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	        $$(echo $$args | sed 's/+added_cycles=[0-9]*//') +added_cycles=$(FINAL_CYCLES) +period_ns=$(PIX_PERIOD_NS) \
+	        > $(LATENCY)/$$name.log 2>&1; \
+	    grep -E "^FIGURE latency|latency .* exceeds" $(LATENCY)/$$name.log; \
+	    if ! grep -q "^FIGURE latency_margin_cycles" $(LATENCY)/$$name.log; then \
+	        tail -20 $(LATENCY)/$$name.log; echo "FAIL $$name: no latency margin figure"; status=1; \
+	    elif ! grep -q "^BENCH PASS" $(LATENCY)/$$name.log; then \
+	        echo "FAIL $$name: latency margin with $(FINAL_CYCLES) added cycles"; status=1; \
+	    else echo "PASS $$name: latency margin with $(FINAL_CYCLES) added cycles"; fi; \
+	done; \
+	test $$status -eq 0

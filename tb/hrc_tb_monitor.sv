@@ -56,6 +56,11 @@ module hrc_tb_monitor (
   // Egress beats idle this long after the driver ends count as a stall
   localparam int STALL_CYCLES = 20000;
 
+  // Emitted rows are read at one column a cycle, so a pace below a row and
+  // its two tail events does not show in their spacing
+  localparam int PACE_CHECKED = 1026;
+  localparam int LAST_COLUMN  = 1023;
+
   logic [55:0] expected [MAX_BEATS];
   logic [63:0] records  [MAX_RECORDS];
   real         beat_time[MAX_BEATS];
@@ -69,6 +74,7 @@ module hrc_tb_monitor (
   int frame_first_k  [MAX_FRAMES];
   int frame_remaining[MAX_FRAMES];
   int row_start      [MAX_ROWS];
+  real row_egress    [MAX_ROWS];
   int fix_column     [MAX_ROWS][MAX_FIXES];
   int fix_shift      [MAX_ROWS][MAX_FIXES];
   int fix_count      [MAX_ROWS];
@@ -89,6 +95,7 @@ module hrc_tb_monitor (
   int     added_cycles;
   logic   check_margin;
   logic   check_ppc;
+  logic   check_pace;
   logic   print_busy;
   int     expected_count;
   int     frame_count;
@@ -129,6 +136,7 @@ module hrc_tb_monitor (
   int     early;
   int     no_margin;
   int     slow_end;
+  int     off_pace;
   int     unexpected;
   int     missing;
   int     window_misses;
@@ -196,6 +204,7 @@ module hrc_tb_monitor (
     end
     check_margin = $value$plusargs("added_cycles=%d", added_cycles);
     check_ppc = $test$plusargs("ppc");
+    check_pace = $test$plusargs("rx_at_pix");
     print_busy = $test$plusargs("busy");
 
     folder = {"tests/cases/", test_name};
@@ -473,6 +482,7 @@ module hrc_tb_monitor (
         end
         check_latency();
         if (received[frame] == 0) first_time[frame] = $realtime;
+        if (column == 0) row_egress[frame_first_row[frame] + row] = $realtime;
         last_time[frame] = $realtime;
         received[frame]++;
         advance();
@@ -531,6 +541,54 @@ module hrc_tb_monitor (
   assign drained = loaded && segment == segment_count - 1 && k == expected_count;
   assign stalled = driver_done === 1'b1 && !drained && quiet_cycles > STALL_CYCLES;
 
+  // ---------------------------------------------------------------------------
+  // Pace of the emitted rows
+  // ---------------------------------------------------------------------------
+  // With rx_clk at the pix_clk period a measured line interval is exact, so
+  // the first beats of the rows emitted at the end of a frame must leave
+  // exactly the pace apart: the shorter of the last two intervals, or one
+  // cycle less than both when they are equal. A frame followed by any beat
+  // during its emission is left out, because a next frame's writes can move
+  // the emission ahead.
+  function automatic real cycles_between(input int first_index, input int next_index);
+    return real'($rtoi((beat_time[next_index] - beat_time[first_index]) / period_ns + 0.5));
+  endfunction
+
+  task automatic check_pace_of(input int f);
+    int   rows;
+    int   first_row;
+    int   last_start;
+    int   next_index;
+    real  previous;
+    real  last;
+    real  pace;
+    real  spacing;
+
+    rows = frame_rows[f];
+    first_row = frame_first_row[f];
+    if (frame_end[f] != NONE || rows < 5 || received[f] != frame_beats[f]) return;
+    last_start = row_start[first_row + rows - 1];
+    if (last_start >= in_count) return;
+    previous = cycles_between(row_start[first_row + rows - 3], row_start[first_row + rows - 2]);
+    last     = cycles_between(row_start[first_row + rows - 2], last_start);
+    if (previous == last) pace = last - 1.0;
+    else pace = (previous < last) ? previous : last;
+    if (pace < real'(PACE_CHECKED)) return;
+
+    next_index = beat_index(f, rows - 1, LAST_COLUMN) + 1;
+    if (next_index < in_count && cycles_between(last_start, next_index) < 5.0 * pace) return;
+
+    for (int r = rows - 4; r < rows; r++) begin
+      spacing = real'($rtoi((row_egress[first_row + r] - row_egress[first_row + r - 1]) / period_ns + 0.5));
+      if (spacing != pace) begin
+        off_pace++;
+        fail($sformatf("frame %0d: emitted row %0d starts %0.0f cycles after row %0d, not the pace of %0.0f",
+                       f, r, spacing, r - 1, pace));
+      end
+    end
+    $display("INFO frame %0d: emitted rows checked at a pace of %0.0f cycles", f, pace);
+  endtask
+
   // Called by the top once the run is over
   task automatic report();
     real lowest;
@@ -586,6 +644,10 @@ module hrc_tb_monitor (
       end
     end
 
+    if (check_pace) begin
+      for (int f = 0; f < frame_count; f++) check_pace_of(f);
+    end
+
     if (print_busy) begin
       $display("FIGURE busy_start_ns %0.1f", first_egress_ns);
       $display("FIGURE busy_end_ns %0.1f", last_ingress_ns);
@@ -599,6 +661,7 @@ module hrc_tb_monitor (
     if (early > 0)             $display("FAILED latency below the bound: %0d beats", early);
     if (no_margin > 0)         $display("FAILED latency margin for the final revision");
     if (slow_end > 0)          $display("FAILED emission after an error not at once: %0d frames", slow_end);
+    if (off_pace > 0)          $display("FAILED emitted rows off their pace: %0d rows", off_pace);
     if (ordering > 0)          $display("FAILED egress before ingress: %0d beats", ordering);
     if (unexpected > 0)        $display("FAILED unexpected egress beats: %0d", unexpected);
     if (missing > 0)           $display("FAILED expected beats missing");
@@ -617,6 +680,7 @@ module hrc_tb_monitor (
     unknown_valid     = 0;
     late              = 0;
     slow_end          = 0;
+    off_pace          = 0;
     early             = 0;
     no_margin         = 0;
     timed_beats       = 0;

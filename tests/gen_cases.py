@@ -247,6 +247,27 @@ def limit_rows(height, phase, seed):
             for y in range(height)]
 
 
+def dark_half_rows(phase):
+    """Six rows of bright G over R and B near 0, with R or B clipped at 8.
+
+    Rows 1 and 4 stay below the threshold, so that quad rows 0 to 2 are
+    clipped and the half quads of rows 1 and 4 give ratios far below -128.
+    """
+    rows = []
+    for y in range(6):
+        row = [0] * WIDTH
+        for x in range(WIDTH):
+            qx = x >> 1
+            if channel_of(y, x, phase) == 1:
+                row[x] = 3900 + (qx % 7) * 20
+            elif y in (1, 4):
+                row[x] = 1 + qx % 3
+            else:
+                row[x] = 9 + qx % 4
+        rows.append(row)
+    return rows
+
+
 def plain_rows(height, phase, values):
     """Rows of one color, values by channel (R, G, B)."""
     return [[values[channel_of(y, x, phase)] for x in range(WIDTH)] for y in range(height)]
@@ -796,8 +817,65 @@ def case_workload():
 def case_throughput():
     case = Case("throughput", row_blank=0, frame_blank=0, rx_ns=None, extra=["+ppc"])
     case.config(thr_r=3200, thr_g=3100, thr_b=3300, height=6, decay=3, desat=20, phase=1)
-    for number in range(4):
-        case.frame(busy_scene(6, 1, 200 + number, (3200, 3100, 3300), blobs=30))
+
+    # A gap of three cycles in row 0 of the second frame leaves the emission of
+    # the first three columns ahead of the writes, so each write waits a cycle
+    # for its bank and, at one beat a cycle, two stay queued. Once the second
+    # frame reads its own rows, the older of the two meets the read of its
+    # bank and the newer, at an odd column, is written first. The gap comes
+    # before the frame's output starts, so the figure is not affected.
+    for number in range(3):
+        inserts = {0: {300: [("gap", 3)]}} if number == 1 else None
+        case.frame(busy_scene(6, 1, 200 + number, (3200, 3100, 3300), blobs=30), inserts)
+
+    # A short row of one beat while two writes are queued, and a start of
+    # frame at once. The short row's beat is not written. If it were, it and
+    # the start of frame's write would wait for the same bank, and the next
+    # write would find the queue full.
+    rows = busy_scene(5, 1, 203, (3200, 3100, 3300), blobs=30)
+    case.frame(rows[:4])
+    case.row(rows[4], count=1)
+
+    # A start of frame in row 5 after 501 beats while two writes are queued.
+    # The queued writes of the cut row are dropped. Kept, the last of them, at
+    # an even column, would wait with the start of frame's write for the same
+    # bank, and the next write would find the queue full.
+    rows = busy_scene(6, 1, 204, (3200, 3100, 3300), blobs=30)
+    for y in range(5):
+        case.row(rows[y], sof=(y == 0))
+    case.row(rows[5], count=501, last_at=BEATS)
+    case.frame(busy_scene(6, 1, 205, (3200, 3100, 3300), blobs=30))
+
+    # A frame of five rows whose emission ends as the next frame's row 3 does,
+    # and a start of frame in place of that frame's row 4. The start of frame
+    # and the event after it form the last two beats of the five-row frame.
+    # These keep row 0 as their row r+4, although the start of frame ends the
+    # next frame early.
+    settings = dict(thr_r=2000, thr_g=4000, thr_b=2000, height=5, decay=4, desat=8, phase=0)
+    rows = two_hue_rows(5, 0, 206, 0, 2)
+    case.config(**settings)
+    case.mark("last beats before a start of frame")
+    case.frame(rows)
+    case.check(check_last_row_mirror, name="last beats before a start of frame", rows=rows,
+               settings=settings)
+    case.frame(busy_scene(4, 0, 207, (2000, 4000, 2000), blobs=20))
+    case.row(rows[0], sof=True, count=1)
+    return case
+
+
+def case_pace():
+    # Last intervals shorter than, longer than and equal to the one before,
+    # from gaps before rows 3 and 4. With rx_clk at the pix_clk period the
+    # intervals are exact, and each frame emits alone, so that its emitted
+    # rows show the pace exactly. The rows then leave more than a row apart,
+    # which keeps these frames out of the throughput run.
+    case = Case("pace", row_blank=0, frame_blank=0, rx_ns=None)
+    case.config(thr_r=3200, thr_g=3100, thr_b=3300, height=5, decay=3, desat=20, phase=2)
+    for number, (third_gap, last_gap) in enumerate(((8, 4), (4, 8), (6, 6))):
+        rows = busy_scene(5, 2, 208 + number, (3200, 3100, 3300), blobs=20)
+        if number:
+            case.gap(4400)
+        case.frame(rows, {3: {0: [("gap", third_gap)]}, 4: {0: [("gap", last_gap)]}})
     return case
 
 
@@ -1019,6 +1097,17 @@ def case_edges():
     # Own ratios saturated at both ends of their range
     case.config(thr_r=2000, thr_g=2000, thr_b=2000, height=6, decay=2, desat=8, phase=1)
     case.frame(limit_rows(6, 1, 707))
+
+    # Half quads whose ratios saturate at -128, reached through the mirror at
+    # the top and at the bottom. A decay of 31 keeps quad row 1 on its own
+    # search, whose only unclipped candidates they are.
+    settings = dict(thr_r=8, thr_g=4095, thr_b=8, height=6, decay=31, desat=8, phase=3)
+    rows = dark_half_rows(3)
+    case.config(**settings)
+    case.mark("saturated half quads")
+    case.frame(rows)
+    case.check(check_half_quads, name="saturated half quads", rows=rows, settings=settings,
+               targets={1: ((1, 4), ())})
     return case
 
 
@@ -1096,6 +1185,45 @@ def case_review():
     case.pixel_beats(40, sof=True)
     case.gap(60)
 
+    # R12 after the cut. Only the cut row and its mirror hold unclipped half
+    # quads, with different hues, so that every output beat of row R-4 shows
+    # which of the two it used.
+    mirror_limits = dict(thr_r=2000, thr_g=4000, thr_b=2000, height=10, decay=4, desat=8)
+
+    # Short row 6 with an odd number of beats
+    settings = dict(mirror_limits, phase=2)
+    rows = cut_mirror_rows(6, 2, 920)
+    name = "r12 mirror short row 6"
+    case.config(**settings)
+    case.mark(name)
+    for y in range(6):
+        case.row(rows[y], sof=(y == 0))
+    case.row(rows[6], count=601)
+    cut_checks(case, name, rows, settings, 601)
+
+    # Start of frame in row 4, and an rx reset in row 8 of the frame it starts
+    settings = dict(mirror_limits, phase=1)
+    rows = cut_mirror_rows(4, 1, 921)
+    name = "r12 mirror start in row 4"
+    case.config(**settings)
+    case.mark(name)
+    for y in range(4):
+        case.row(rows[y], sof=(y == 0))
+    case.row(rows[4], count=300, last_at=BEATS)
+    cut_checks(case, name, rows, settings, 300)
+
+    rows = cut_mirror_rows(8, 1, 922)
+    name = "r12 mirror rx reset in row 8"
+    case.mark(name)
+    for y in range(8):
+        case.row(rows[y], sof=(y == 0))
+    case.row(rows[8], count=777, last_at=BEATS)
+    cut_checks(case, name, rows, settings, 777)
+    case.gap(DRAIN_CYCLES)
+    case.rx_reset(during=4)
+    case.pixel_beats(40, sof=True)
+    case.gap(60)
+
     # R13: a pix reset half way through emitted row H-2
     case.config(**dict(limits, height=4, decay=3, desat=20, phase=2))
     case.frame(busy_scene(4, 2, 910, (3000, 3000, 3000), blobs=20))
@@ -1168,6 +1296,43 @@ def r3_edge_rows(phase, height=8):
                 value = band_value(channel, x >> 1)
             if channel != 1:
                 value += noise(901, y, x)
+            row[x] = value
+        rows.append(row)
+    return rows
+
+
+def cut_mirror_rows(cut_row, phase, seed):
+    """Rows 0 to cut_row, with hue only in the upper rows cut_row and cut_row-2.
+
+    All other rows clip their R or B pixels, so that every quad up to quad
+    row cut_row/2 - 1 is clipped, and a quad of output row cut_row-4 finds no
+    unclipped candidate but the upper half quads of quad row cut_row/2. These
+    are the cut row itself or its mirror, row cut_row-2.
+    """
+    return two_hue_rows(cut_row + 1, phase, seed, cut_row, cut_row - 2)
+
+
+def two_hue_rows(height, phase, seed, first, second):
+    """Clipped R or B in every row but the even rows first and second.
+
+    Those two hold unclipped R or B and G at ratios of 1.6 to 1.95 and of
+    1.05 to 1.35. The G of the clipped rows is high enough for either ratio
+    to lift the clipped pixels above their threshold of 2000.
+    """
+    rows = []
+    for y in range(height):
+        row = [0] * WIDTH
+        for x in range(WIDTH):
+            channel = channel_of(y, x, phase)
+            qx = x >> 1
+            if channel == 1:
+                value = (1000 if y in (first, second) else 2000) + noise(seed, y, x)
+            elif y == first:
+                value = int((1000 + noise(seed, y, x ^ 1)) * (1.6 + 0.35 * (qx % 23) / 22))
+            elif y == second:
+                value = int((1000 + noise(seed, y, x ^ 1)) * (1.05 + 0.3 * (qx % 17) / 16))
+            else:
+                value = 2050 + (qx % 11) * 5
             row[x] = value
         rows.append(row)
     return rows
@@ -1264,6 +1429,56 @@ def check_cut_row(build, name, rows, settings, cut_at):
             raise CaseError(f"{name}: the cut row serves none of output row {r}")
 
 
+def cut_checks(case, name, rows, settings, cut_at):
+    cut_row = len(rows) - 1
+    case.check(check_cut_row, name=name, rows=rows[:cut_row], settings=settings, cut_at=cut_at)
+    case.check(check_cut_mirror, name=name, rows=rows, settings=settings, cut_at=cut_at)
+
+
+def check_cut_mirror(build, name, rows, settings, cut_at):
+    """The output beats of row R-4 formed after the cut would change with the cut row.
+
+    After a cut the window still holds the last columns of the cut row R. A
+    frame whose row R is the cut row up to the cut and its mirror beyond gives
+    the output that those columns would leave, and some of the four output
+    beats after the cut must then differ from the expected ones.
+    """
+    cut_row = len(rows) - 1
+    served = cut_row - hrc.MIN_HEIGHT
+    _, expected = build.frame_output(name)
+    cfg = hrc.Config(**settings)
+    spliced = rows[cut_row][:4 * cut_at] + rows[cut_row - 2][4 * cut_at:]
+    pixels = hrc.process_frame(rows[:cut_row] + [spliced], cfg, build.directions)
+    unmirrored = hrc.output_beats(pixels)[served * BEATS:(served + 1) * BEATS]
+    row = expected[served * BEATS:(served + 1) * BEATS]
+
+    formed = cut_at - 2
+    if unmirrored[:formed] != row[:formed]:
+        raise CaseError(f"{name}: the beats formed before the cut differ")
+    after = [b for b in range(formed, formed + 4) if unmirrored[b] != row[b]]
+    if not after:
+        raise CaseError(f"{name}: no output beat after the cut shows the cut row")
+
+
+def check_last_row_mirror(build, name, rows, settings):
+    """Beat 1022 of the last output row depends on the row mirrored as its row r+4.
+
+    In a frame of odd height the last output row is an even pass, whose row
+    r+4 is row H-5 through the mirror and whose row r+2 is row H-3.
+    """
+    height = len(rows)
+    if not height & 1:
+        raise CaseError(f"{name}: the last output row of {height} rows is an odd pass")
+    _, expected = build.frame_output(name)
+    cfg = hrc.Config(**settings)
+    swapped = list(rows)
+    swapped[height - 5] = rows[height - 3]
+    beat = (height - 1) * BEATS + BEATS - 2
+    if hrc.output_beats(hrc.process_frame(swapped, cfg, build.directions))[beat] == expected[beat]:
+        raise CaseError(f"{name}: beat {BEATS - 2} of the last row does not depend on row "
+                        f"{height - 5}")
+
+
 def check_last_beat(build, name):
     """The frame's last beat leaves unchanged and differs from every other row's."""
     frame, expected = build.frame_output(name)
@@ -1287,6 +1502,7 @@ CASES = {
     "edges": case_edges,
     "review": case_review,
     "latency": case_latency,
+    "pace": case_pace,
 }
 
 
