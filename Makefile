@@ -21,10 +21,12 @@ all: place
 
 cases:
 	python3 tests/gen_cases.py
+	python3 tests/gen_cases.py --revision final --out tests/cases_final
 
 # The committed cases must be what the generator writes now
 cases-check: cases
-	git diff --exit-code --stat -- tests/cases
+	git diff --exit-code --stat -- tests/cases tests/cases_final
+	test -z "$$(git status --porcelain -- tests/cases tests/cases_final)"
 
 model-test:
 	python3 -m pytest -q model

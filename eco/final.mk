@@ -20,17 +20,21 @@ FINAL_MODULES  = $(wildcard $(PROJECT_DIR)/eco/*.sv)
 # The patch must apply with no fuzz and no rejected hunk, so that a change of
 # the base at a patched line stops here rather than build something else.
 final-rtl:
-	rm -rf $(FINAL_DIR)
+	rm -rf $(FINAL_DIR)/rtl $(FINAL_DIR)/design.json
 	mkdir -p $(FINAL_DIR)
 	cp -r $(PROJECT_DIR)/rtl $(FINAL_DIR)/rtl
 	cp $(PROJECT_DIR)/design.json $(FINAL_DIR)/design.json
 	cp $(FINAL_MODULES) $(FINAL_DIR)/rtl/
 	cd $(FINAL_DIR) && patch -p1 -F0 --no-backup-if-mismatch --reject-file=- < $(FINAL_PATCH) \
-	    || { rm -rf $(FINAL_DIR); echo "eco/final.patch does not apply to the base"; exit 1; }
+	    || { rm -rf $(FINAL_DIR)/rtl; echo "eco/final.patch does not apply to the base"; exit 1; }
 	python3 -c 'import json, os, sys; \
 	    path, root, prefix = sys.argv[1:]; \
 	    design = json.load(open(path)); \
 	    design["files"] = [os.path.join(prefix, name) for name in design["files"]]; \
+	    design["bench"]["data"] = ["tests/cases_final"]; \
+	    runs = [run + " +cases=tests/cases_final/" for run in design["bench"]["plusargs"]]; \
+	    finals = [line.strip() for line in open(os.path.join(root, "tests/cases_final/runs.txt"))]; \
+	    design["bench"]["plusargs"] = runs + [run + " +cases=tests/cases_final/" for run in finals]; \
 	    missing = [name for name in design["files"] if not os.path.isfile(os.path.join(root, name))]; \
 	    json.dump(design, open(path, "w"), indent=2); \
 	    sys.exit("missing: " + " ".join(missing) if missing else 0)' \

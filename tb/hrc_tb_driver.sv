@@ -138,7 +138,9 @@ module hrc_tb_driver (
       return;
     end
 
-    folder = {"tests/cases/", test_name};
+    // The final revision's expectations lie in a folder of their own
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/";
+    folder = {folder, test_name};
     $readmemh({folder, "/sched.hex"}, schedule);
     header = schedule[0];
     if (header[63:60] !== OP_HEADER) begin

@@ -207,7 +207,9 @@ module hrc_tb_monitor (
     check_pace = $test$plusargs("rx_at_pix");
     print_busy = $test$plusargs("busy");
 
-    folder = {"tests/cases/", test_name};
+    // The final revision's expectations lie in a folder of their own
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/";
+    folder = {folder, test_name};
     $readmemh({folder, "/frames.hex"}, records);
     word = records[0];
     if (word[63:60] !== OP_HEADER) begin

@@ -493,9 +493,10 @@ def frame_beat_count(frame):
 # Playback: driver timing, acceptance, model and records
 # -----------------------------------------------------------------------------
 class Build:
-    def __init__(self, case, directions):
+    def __init__(self, case, directions, revision="base"):
         self.case = case
         self.directions = directions
+        self.revision = revision
         self.beats = []
         self.schedule = []
         self.segments = []
@@ -639,7 +640,7 @@ class Build:
                 len(frame.rows) if frame else 0, len(tracker.row))
 
     def close_segment(self, stream, tracker):
-        outputs = stream.outputs(self.directions)
+        outputs = stream.outputs(self.directions, self.revision)
         frames = tracker.cut()
         count = sum(frame_beat_count(f) for f in frames)
         if count != len(outputs):
@@ -1525,30 +1526,45 @@ def main(argv=None):
     parser.add_argument("--directions", type=int,
                         help="NUM_DIRECTIONS, by default the top's own")
     parser.add_argument("--only", nargs="*", help="names of the cases to build")
+    parser.add_argument("--revision", choices=("base", "final"), default="base",
+                        help="model revision of the expected outputs")
     parser.add_argument("--plusargs", action="store_true",
                         help="print the runs' plusargs and build nothing")
     arguments = parser.parse_args(argv)
 
-    names = arguments.only or list(CASES)
-    unknown = [n for n in names if n not in CASES]
+    cases = dict(CASES)
+    if arguments.revision == "final":
+        import final_cases
+        cases.update(final_cases.FINAL_CASES)
+    names = arguments.only or list(cases)
+    unknown = [n for n in names if n not in cases]
     if unknown:
         parser.error(f"unknown cases: {' '.join(unknown)}")
 
     if arguments.plusargs:
         for name in names:
-            print(CASES[name]().plusargs())
+            print(cases[name]().plusargs())
         return 0
 
     try:
         directions = arguments.directions or rtl_directions()
         for name in names:
-            case = CASES[name]()
-            build = Build(case, directions).run()
-            for function, values in case.checks:
-                function(build, **values)
+            case = cases[name]()
+            build = Build(case, directions, arguments.revision).run()
+
+            # The directed checks show that a case reaches what it aims at in
+            # the base model, and the final revision runs the same stimulus
+            if arguments.revision == "base":
+                for function, values in case.checks:
+                    function(build, **values)
             count_in, count_out = write_case(build, Path(arguments.out) / name)
             print(f"{name:14s} {count_in:7d} beats in {count_out:7d} beats out   "
                   f"{case.plusargs()}")
+        # The final revision's own runs, which its design description adds
+        # to the base's
+        if arguments.revision == "final" and not arguments.only:
+            runs = [cases[name]().plusargs() for name in final_cases.FINAL_CASES]
+            (Path(arguments.out) / "runs.txt").write_text("\n".join(runs) + "\n")
     except (CaseError, OSError) as error:
         print(f"gen_cases: {error}", file=sys.stderr)
         return 1
