@@ -80,7 +80,7 @@ picture: $(FLOW_DIR)/ouse_hrc_final.def
 # ------------------------------------------------------------------------------
 
 CI_STEPS = model-test cases-check bench-ci place placed-timing check-floorplan check-floorplan-bad early layout-check feeds-check \
-           equivalence equivalence-bad
+           equivalence equivalence-bad final-bench final-check-floorplan final-equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -112,8 +112,15 @@ drc-extra: eco
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
+# Both revisions from the same checkout: the base with the project's own
+# checks, then the final revision on the base's frozen floorplan
+FINAL_SIGNOFF_CFG := signoff/ouse_hrc_final.toml
+
 signoff: eco
 	signoff run $(SIGNOFF_CFG) --out $(OUT)/full
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory final-check-floorplan
+	signoff run $(FINAL_SIGNOFF_CFG) --out $(OUT)/final
 
 clean:
 	rm -rf build/flow build/signoff

@@ -183,15 +183,15 @@ and each is fixed in the specification.
 |                      | early, and breaks the receiver's         |        |                                        |                |
 |                      | fixed-offset line timing.                |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
-| F6 The latency       | The budget sums to 28 of 32 cycles       | medium | Open. The budget includes the ingress  | run: latency,  |
-| budget omits the     | without the ingress capture register,    |        | register and sums to 27.9 cycles (7).  | make           |
-| ingress register     | one ``rx_clk`` period or 10.0 / 7.843 =  |        | Measured at the worst phase the base   | latency-margin |
-|                      | 1.3 cycles, and counts the two-beat      |        | reaches 28.83 cycles, which leaves     |                |
-|                      | look-ahead as 3 cycles where 2 x 1.275 = |        | 3.17 to the final revision, not four.  |                |
-|                      | 2.6. With the register the base stands   |        | The trial of the final revision adds   |                |
-|                      | at 29.3 cycles, and the four cycles      |        | none (run R07).                        |                |
-|                      | offered to the final revision would      |        |                                        |                |
-|                      | reach 33.3.                              |        |                                        |                |
+| F6 The latency       | The budget sums to 28 of 32 cycles       | medium | Fixed. The latency table of section 7  | run: latency,  |
+| budget omits the     | without the ingress capture register,    |        | traces every register and sums to      | make           |
+| ingress register     | one ``rx_clk`` period or 10.0 / 7.843 =  |        | 28.825 cycles at 100 MHz, received     | latency-margin |
+|                      | 1.3 cycles, and counts the two-beat      |        | rows at the worst crossing phase;      |                |
+|                      | look-ahead as 3 cycles where 2 x 1.275 = |        | emitted rows are paced never late      |                |
+|                      | 2.6. With the register the base stands   |        | (4.2). The final revision gets three   |                |
+|                      | at 29.3 cycles, and the four cycles      |        | cycles, and make latency-margin adds   |                |
+|                      | offered to the final revision would      |        | them to the latency run at two         |                |
+|                      | reach 33.3.                              |        | fractions of T and to the workload.    |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 
 4 Review of the nine-row window

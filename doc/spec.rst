@@ -1280,6 +1280,14 @@ testbench are listed below.
 |                | both latency bounds asserted on every pixel, emitted rows included, and the  |
 |                | margin left to the final revision printed                                    |
 +----------------+------------------------------------------------------------------------------+
+| pace           | ``rx_clk`` at the ``pix_clk`` period, so that line intervals are measured    |
+|                | exactly, and emitted rows checked to leave exactly the pace of section 4.2   |
+|                | apart, on each of its three cases                                            |
++----------------+------------------------------------------------------------------------------+
+| final          | the final revision only: ramps up to the field limits, fully clipped quads   |
+|                | at every frame edge and large blown regions (section 13); the final revision |
+|                | also runs every base run against its own expected outputs                    |
++----------------+------------------------------------------------------------------------------+
 
 12.2 Checks on every run
 ------------------------

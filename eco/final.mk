@@ -69,4 +69,25 @@ FINAL_FLOW_ARGS = FLOW_DIR=$(FINAL_DIR)/flow DESIGN_JSON=$(FINAL_DIR)/design.jso
 # at sign-off in the final revision's first layout, so its repair keeps 0.2.
 final-layout: final-rtl $(FLOW_DIR)/ouse_hrc_floorplan.def
 	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_FLOW_ARGS) \
-	    SETUP_SLACK_MARGIN=0.2 eco
+	    SETUP_SLACK_MARGIN=0.2 place eco
+
+# Floorplan, scan and utilization of the final revision, against its limit
+# of 65%
+.PHONY: final-check-floorplan
+final-check-floorplan: final-layout
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(FINAL_DIR)/flow/ouse_hrc_placed.def --flow $(PROJECT_DIR)/flow
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(FINAL_DIR)/flow/ouse_hrc_final.def --flow $(PROJECT_DIR)/flow \
+	    | grep -E '^(pass|MISS)  utilization' | tee $(FINAL_DIR)/utilization.txt
+	grep -q '^pass  utilization' $(FINAL_DIR)/utilization.txt
+
+# The final revision's routed and synthesized netlists proved equal to the
+# patched RTL, by the base's own equivalence check in a folder of its own
+.PHONY: final-equivalence
+final-equivalence: final-layout
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_FLOW_ARGS) \
+	    CHECKS=$(FINAL_DIR)/checks equivalence
+
+# The final revision's testbench, against its own expectations
+.PHONY: final-bench
+final-bench: final-rtl
+	cd $(PROJECT_DIR) && signoff run signoff/ouse_hrc_final.toml --only lock,design,bench --out $(PROJECT_DIR)/build/signoff/final_bench
