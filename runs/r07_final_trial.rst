@@ -8,7 +8,9 @@ R07 Trial synthesis and field precision of the final revision
 #############################################################
 
 The final revision rebuilds fully clipped quads, which the base passes
-unchanged. Its added logic was written as a trial in ``trial/``, apart from
+unchanged. Its added logic was written as a trial in ``trial/`` (removed at
+commit 053b038, once the final revision's patch in ``eco/`` took
+its place), apart from
 the base RTL, at full width (two quads and four pixels a cycle), and
 synthesized with the block's synthesis script, cell library and settings.
 The base was synthesized the same way for the area ratio. The extrapolation
