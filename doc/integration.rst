@@ -107,10 +107,10 @@ chains 1 to 15 the ``pix_clk`` registers, so no chain mixes clocks. The
 chains are listed below.
 
 =======  ===========  ======================================  ============================================
-chain    clock        ports                                   length
+chain    clock        ports                                   length, base (final revision)
 =======  ===========  ======================================  ============================================
-0        ``rx_clk``   ``scan_in[0]``, ``scan_out[0]``         to be fixed at RTL freeze, about 890 planned
-1 to 15  ``pix_clk``  ``scan_in[15:1]``, ``scan_out[15:1]``   to be fixed at RTL freeze
+0        ``rx_clk``   ``scan_in[0]``, ``scan_out[0]``         881 flip-flops (881)
+1 to 15  ``pix_clk``  ``scan_in[15:1]``, ``scan_out[15:1]``   694 to 695 flip-flops (730 to 731)
 =======  ===========  ======================================  ============================================
 
 The settings of the test inputs are listed below.
@@ -177,14 +177,15 @@ given in section 9.5 of the specification.
 | south  | none                                                                                 |
 +--------+--------------------------------------------------------------------------------------+
 
-The outline was fixed from the routed base revision at RTL freeze (run R08),
-and the final revision keeps it.
+The outline was fixed from the routed base revision of the nine-row window
+at RTL freeze (run R10), and the final revision keeps it, with the same pins
+and macro placement (run R10F).
 
 ===============  ==========================================
 item             value
 ===============  ==========================================
-outline          2.98166 by 1.86354 mm (5.556 mm2)
-core             2.94288 by 1.82574 mm, 19.20 um in from the
+outline          3.09658 by 1.93536 mm (5.993 mm2)
+core             3.05808 by 1.89756 mm, 19.20 um in from the
                  west and east edges, 18.90 um from the
                  south and north edges
 aspect           1.6 to 1, wide
@@ -303,17 +304,18 @@ and minimum period must lie below those of every slower corner.
 and one that carries the slow corner's figures.
 
 The figures below come from the models of the ``make views`` run at commit
-b8fa716 on the layout of run R09. They were read with propagated
-clocks, zero input slew and no load outside the block.
+4cfd4a2 on the base layout of run R10. They were read with propagated
+clocks, zero input slew and no load outside the block. The final revision's
+views were not yet written.
 
 =========================================  =========  =========  =========
 figure                                     slow       typical    fast
 =========================================  =========  =========  =========
-clock-to-output, ``out_tvalid``, late      2.756 ns   1.745 ns   1.158 ns
-clock-to-output, ``out_tdata[0]``, late    2.729 ns   1.730 ns   1.149 ns
-clock-to-output, ``scan_out[0]``, late     3.216 ns   1.964 ns   1.243 ns
-setup, ``in_tvalid`` to ``rx_clk``         -0.293 ns  -0.236 ns  -0.189 ns
-hold, ``in_tvalid`` to ``rx_clk``          0.782 ns   0.533 ns   0.383 ns
-minimum period, ``pix_clk``                7.676 ns   4.565 ns   2.866 ns
-minimum period, ``rx_clk``                 2.960 ns   1.910 ns   1.379 ns
+clock-to-output, ``out_tvalid``, late      2.734 ns   1.737 ns   1.166 ns
+clock-to-output, ``out_tdata[0]``, late    2.545 ns   1.633 ns   1.107 ns
+clock-to-output, ``scan_out[0]``, late     3.300 ns   1.995 ns   1.251 ns
+setup, ``in_tvalid`` to ``rx_clk``         -0.092 ns  -0.103 ns  -0.106 ns
+hold, ``in_tvalid`` to ``rx_clk``          0.634 ns   0.427 ns   0.314 ns
+minimum period, ``pix_clk``                7.205 ns   4.333 ns   2.850 ns
+minimum period, ``rx_clk``                 2.892 ns   1.862 ns   1.315 ns
 =========================================  =========  =========  =========

@@ -1008,16 +1008,13 @@ included. The final revision's estimate of about 8% more logic would reach
 64.8% if it applied to the whole block, so a trial synthesis of the final
 revision is made before the outline is frozen.
 
-The outline frozen at RTL freeze is 2,981.66 by 1,863.54 um (5.556 mm2, 1.600
-to 1), with the pins and macro placement of sections 9.2 and 9.5 (run R08).
-The routed base filled it to 60.1% (1.283 of 2.137 mm2) in run R08, and to
-60.5% (1.292 mm2) in run R09, whose clock balance left 86 pads. The band is
-set in whole rows of 3.78 um: one row more gave 59.5%, and the band of 530
-um of the earlier runs gave 58.6%. The trial synthesis of the final
-revision's added logic (run R07) gives 49,911 um2 of cells, 4.9% of the
-base's synthesized area, and about 0.063 mm2 once routed (an estimate from
-the base's growth of 1.26 from synthesis to routing). The final revision then
-reaches about 63.4%, against the limit of 65%.
+The outline frozen at RTL freeze of the nine-row window is 3,096.58 by
+1,935.36 um (5.993 mm2, 1.600 to 1), with the pins and macro placement of
+sections 9.2 and 9.5 (run R10). The routed base fills it to 59.9% (1.436 of
+2.397 mm2). The band is set in whole rows of 3.78 um: bands of 566 and 576 um
+with narrower gaps gave 61.3% and 60.1% with far more routing overflow
+(section 9.3). The final revision, laid out on the same floorplan, fills it
+to 63.7% (1.528 mm2, run R10F), against the limit of 65%.
 
 10 Power grid
 =============

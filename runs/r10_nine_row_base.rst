@@ -106,8 +106,9 @@ Other figures: 70,389 synthesized cells, 1.436 mm2 of cells, port skew
 0.064 ns (``pix_clk``) and 0.033 ns (``rx_clk``), clock slew at most 57 ps,
 lines 99.8% and branches 99.5% covered, mutants 93.3% caught over all
 modules and 90% over the control. The whole run read the feed points of the
-earlier outline; ``signoff run --only ir`` with the feed points of this
-outline (600 on VDD, 549 on VSS) gave the IR drop of section 5. The kit's
+earlier outline (0.087% on VDD). ``signoff run --only ir`` with the feed
+points of this outline (600 on VDD, 549 on VSS, commit 9c2c635) gave 0.081%
+(0.97 mV) on VDD and 0.077% (0.93 mV) on VSS. The kit's
 extra DRC rules and its density rules were not run, and the SRAMs are black
 boxes in DRC and LVS.
 

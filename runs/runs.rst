@@ -33,6 +33,10 @@ R08     outline frozen, band     SIGNOFF PASS    +0.555      0          +0.071  
         518, early SRAM branch
 R09     chains balanced, SRAM    SIGNOFF PASS    +0.220      0          +0.073     not kept     0      1.292       r09_final_base
         clock read as signed
+R10     nine-row window, band    SIGNOFF PASS    +0.650      0          +0.085     61           0      1.436       r10_nine_row_base
+        590, gaps 170 and 80
+R10F    final revision on the    SIGNOFF PASS    +0.171      0          +0.065     1,861        0      1.528       r10f_final_revision
+        R10 floorplan
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
 
 Runs R02, R08 and R09 kept only the overflow of the first routes (14,759,
