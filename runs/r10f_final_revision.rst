@@ -75,6 +75,8 @@ better test. The kit's extra DRC rules and its density rules were not run.
 
 ``make final-check-floorplan`` passed on the placed and routed layouts:
 61.6% placed and 63.7% routed against 65%, 16 chains of 881 and 730 to 731
-flip-flops, pins on their sides. The final revision's equivalence proof is
-given in the README with its result. Scan shift, the clock check and idle
-power were not run on the final revision.
+flip-flops, pins on their sides. ``make final-equivalence`` proved the
+routed and the synthesized netlists equal to the patched RTL in functional
+mode (scan_en held at 0). Scan shift, the four-state reset check on the
+netlists, the clock check and idle power were not run on the final
+revision.

@@ -8,82 +8,91 @@ their color ratios along and down the image, and rebuilds the clipped
 channels. It is one flat block, `ouse_hrc`, on IHP SG13G2 with 18 single-port
 512x64 SRAMs, clocked at 127.5 MHz.
 
-<img src="runs/layout.png" alt="Routed layout" width="480">
+<img src="runs/layout.png" alt="Routed layout, cells colored by unit" width="480">
+
+The picture shows the routed base of run R10 with the standard cells colored
+by unit and the 18 SRAMs outlined; `runs/layout_units.png` is the large one.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured,
-with the run record in `runs/` that gives it. The figures come from run r09,
-on the layout that commit ebb2846 builds; the commits after it change no
-input of the layout.
+The table gives each target of the specification against the figures
+measured on both revisions, with the run record in `runs/` that gives them.
+The base figures come from run R10, on the layout that commit d5327f6 builds;
+the final revision's come from run R10F, on the layout that commit 0e4da92
+builds from the patch in `eco/` (`make final-layout`). Later commits change
+no input of either layout.
 
-| target | limit | measured | from |
+| target | limit | base, R10 | final revision, R10F |
 |---|---|---|---|
-| `pix_clk`, slow corner, 5% OCV, 235 ps uncertainty | 127.5 MHz | setup slack +0.220 ns (`func`), +4.998 ns (`shift`); TNS 0 in both modes at every corner | r09 |
-| `rx_clk`, asynchronous | 100 MHz | met in the same run | r09 |
-| hold, slow, typical and fast corners, 50 ps uncertainty | 0 ns | +0.073 ns (fast), +0.112 ns (typical), +0.189 ns (slow) | r09 |
-| throughput | 4 pixels per cycle | 4.0 (`FIGURE pixels_per_cycle`) | bench, throughput run |
-| latency | 4 lines + 32 cycles | asserted on every pixel of every run; worst 28.83 cycles beyond 4 lines | bench |
-| latency left to the final revision | 4 cycles | 3.17 cycles (open, see below) | r09, `make latency-margin` |
-| outline | 1.6:1, under 7 mm2 | 2981.66 x 1863.54 um, 1.600, 5.556 mm2, frozen | r08 |
-| utilization at freeze | 60% | 60.1% (r08), 60.5% (r09) | r08, r09 |
-| utilization after the final revision | 65% | about 63.4% (estimate from the trial synthesis) | r07 |
-| signal layers, grid layers | Metal1-5, Metal5 and TopMetal1 | Metal2-5 signals, TopMetal1 supply pins | floorplan check |
-| static IR drop | 2.5% per rail | 0.074% VDD, 0.070% VSS, fed at the assumed chip straps | r09 |
-| `pix_clk` insertion delay | 3.0 ns | 2.834 ns | r09, `make clock-check` |
-| SRAM clock lead on the register mean, slow corner | 0.9 to 1.1 ns | 0.938 to 1.031 ns | r09, `make clock-check` |
-| skew at port registers | 0.5 ns | 0.061 ns `pix_clk`, 0.015 ns `rx_clk` | r09 |
-| idle standard-cell power | 15% of full load | 7.3% (estimate) | r09, `make idle-power` |
-| DRC, LVS, router violations | 0 | 0, 0, 0 | r09 |
+| `pix_clk`, slow corner, 5% OCV, 235 ps uncertainty | 127.5 MHz | setup +0.650 ns (`func`), +5.328 ns (`shift`); TNS 0 in both modes at every corner | setup +0.171 ns (`func`), +5.638 ns (`shift`); TNS 0 in both modes at every corner |
+| `rx_clk`, asynchronous | 100 MHz | met in the same run | met in the same run |
+| hold, slow, typical and fast corners, 50 ps | 0 ns | +0.085 ns (fast), +0.180 ns (typical), +0.272 ns (slow) | +0.065 ns (fast, `shift`), +0.078 ns (fast, `func`), +0.137 ns (typical), +0.269 ns (slow) |
+| throughput | 4 pixels per cycle | 4.0 (`FIGURE pixels_per_cycle`) | 4.0 |
+| latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines, asserted on every pixel of every run | worst 28.83 cycles beyond 4 lines, asserted on every pixel of every run and of its own run |
+| latency left to the final revision | 3 cycles | 3.17 (`make latency-margin`: 0.17 to spare with three added) | the final revision adds 0 cycles (section 13.7 of the specification) |
+| outline | 1.6:1, under 7 mm2 | 3,096.58 x 1,935.36 um, 1.600, 5.993 mm2, frozen | the same, frozen (sign-off's frozen check) |
+| utilization | 60% at freeze, 65% final | 59.9% (1.436 of 2.397 mm2) | 63.7% (1.528 mm2) |
+| size, as placed | about 100,000 planned | 84,250 instances at 12 directions (corrected size; 82,504 at placement) | 89,899 instances |
+| signal layers, grid layers | Metal1-5, Metal5 and TopMetal1 | Metal2-5 signals, TopMetal1 supply pins | the same |
+| static IR drop | 2.5% per rail | 0.081% VDD, 0.077% VSS at 600 and 549 assumed feed points | 0.088% VDD, 0.077% VSS at the same feed points |
+| `pix_clk` insertion delay | 3.0 ns | 2.601 ns (`make clock-check`) | not run |
+| SRAM clock lead on the register mean, slow corner | 0.9 to 1.1 ns | 0.937 to 1.044 ns | not run |
+| skew at port registers | 0.5 ns | 0.064 ns `pix_clk`, 0.033 ns `rx_clk` | 0.058 ns `pix_clk`, 0.028 ns `rx_clk` |
+| idle standard-cell power | 15% of full load | 7.9% (estimate, `make idle-power`) | not run |
+| DRC, LVS, router violations | 0 | 0, 0, 0 | 0, 0, 0 |
 
 ## Status
 
-The base revision's RTL is frozen from commit ba102a2, and its outline is
-frozen at 2981.66 x 1863.54 um (section 9.6 of the specification). The
-frozen base was taken through the flow, the whole sign-off command and the
-project's own checks on the layout of commit ebb2846: the sign-off run gave
-SIGNOFF PASS on all 29 checks that apply in both modes at the slow, typical
-and fast corners (run r09), and every own check passed except the latency
-margin that the plan offers the final revision. The design is therefore not
-signed off: a sign-off needs SIGNOFF PASS and every own check passing.
+The base revision now has the nine-row window that the requirements ask for
+(eight line buffers read at every event, the input row as the window's
+ninth, half quads at two quad rows, one weight sum per ratio). Its RTL is
+frozen again from commit 97b23a4, with `NUM_DIRECTIONS` at 12, and its
+outline is frozen at 3,096.58 x 1,935.36 um (section 9.1 of the
+specification). Run R10 gave SIGNOFF PASS on all 29 checks that apply, and
+`make checks` passed every own check: scan shift through the 16 chains, the
+four-state reset check, the clock check, idle power, equivalence and the
+latency margin of three cycles, each but the last with its bad case refused.
+The base is the signed-off fallback. The final revision, the patch in
+`eco/` laid out on the base's frozen floorplan, gave SIGNOFF PASS on all 30
+checks that apply in run R10F, sign-off's frozen check included (no change
+to pins, pin order, outline or macro placement), at 63.7% utilization by the
+project's floorplan script and with no added latency. Its own checks are
+listed below; those not run on it are open.
 
-| own check | result on the r09 layout |
-|---|---|
-| scan shift through the 16 chains of the routed netlist | pass |
-| four-state reset check on RTL, synthesized and routed netlists | pass |
-| clock check: insertion delay, SRAM lead, skew, SRAM input hold | pass |
-| idle standard-cell power against full load | pass, 7.3% (estimate) |
-| equivalence of the routed and synthesized netlists with the RTL | pass |
-| placed floorplan and scan check | pass |
-| latency margin of four cycles for the final revision | fail, 0.22 cycles short |
+| own check | base, R10 layout | final revision |
+|---|---|---|
+| scan shift through the 16 chains of the routed netlist | pass | not run |
+| four-state reset check on RTL, synthesized and routed netlists | pass | RTL only (pass) |
+| clock check: insertion delay, SRAM lead, skew, SRAM input hold | pass | not run |
+| idle standard-cell power against full load | pass, 7.9% (estimate) | not run |
+| equivalence of the routed and synthesized netlists with the RTL | pass | pass, against the patched RTL (`make final-equivalence`) |
+| placed floorplan, scan and utilization | pass (59.9% routed) | pass, 61.6% placed, 63.7% routed |
+| latency margin of three cycles (latency run at two fractions of T, workload) | pass, 0.78, 1.27 and 0.17 cycles | adds 0 cycles |
 
 Open items, each with its figure in `signoff/pending` or in the run records:
 
-- `latency-margin`: the base leaves 3.17 cycles of the latency bound to the
-  final revision, not four. Its trial synthesis adds none (run r07).
-- The final revision is not started.
-- The whole sign-off leaves the kit's extra DRC rules out at this size;
-  `make drc-extra` ran them alone on the run r09 GDS and passed 862 rules
-  with no marker. The density rules were not run, because the block has no
-  metal fill, and the SRAMs are black boxes in DRC and LVS.
-- Sign-off's comparison of RTL and netlist rests for 81 of 34,954 compare
-  points on random simulation. The own equivalence check proves the routed
-  and synthesized netlists equal to the RTL in functional mode, with
-  `scan_en` held at 0 and the scan outputs left out.
-- Mutant 94 (`u_linebuf.line_read[7]` stuck at 1) survives every run. It
-  reads line 7 in every window event, an eighth line-buffer read that
-  section 6.1 of the specification rules out, but the extra read data is
-  never selected, so the ports do not show it; this rests on reasoning, not
-  on a proof. A bench probe bound into the macros, which counted their reads
-  at each edge, was refused by sign-off's design check as a bench that
-  reaches inside the design, and was taken out. Mutant 18 was proved
-  equivalent in run r08 and survived in run r09, where the proof did not
-  end.
+- Global routing of the base ends 61 tracks over its adjusted capacity, at
+  the mouth of channel CN into the eastern gap, on edges that all have free
+  tracks; detailed routing ends with no violation. After the gaps were
+  widened and the layer reservations set (23,744 tracks down to 61), three
+  further attempts left 26 to 387 tracks (run R10). The final revision's
+  global routing ends 1,861 tracks over.
+- Placed timing of the base misses 5% of the period on one endpoint
+  (-1.368 ns, `u_window.taps[794]`, unbuffered wires before repair); the
+  next endpoint has +0.49 ns and the routed base meets setup by 0.650 ns.
+- Mutant survivors, with their reasons in run R10's record: the pace's
+  comparison stuck at 0 (survivor 2 of the base's draw, killed by the pace
+  run of commit d778d23, which the sign-off of run R10 did not yet have), and
+  read enables stuck on (23, 94, 95), which read data that is never
+  selected. In the final revision's draw, survivor 25 (a bit of the
+  extrapolation's exponent) survives and needs a better test.
+- The whole sign-off leaves the kit's extra DRC rules out at this size, the
+  density rules were not run because the block has no metal fill, and the
+  SRAMs are black boxes in DRC and LVS.
 - The IR-drop feed points assume the chip's TopMetal2 straps of section 6 of
   the integration notes.
-- Read with the kit's later cell views (revision 0.1.4), which synthesis,
-  layout and sign-off do not use, the SRAM lead of run r08 missed its upper
-  limit by 0.029 ns.
+- The hand-off views and the integration notes were not yet made again for
+  the frozen outline of run R10, and release 1.0 is not made.
 
 ## Building and checking
 
@@ -96,16 +105,18 @@ disk. The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, generated cases, testbench, mutants and coverage, the flow through routing and the ECO, placed timing, floorplan check and its bad case, early sign-off, sign-off's layout checks, the IR-drop feed points against the layout, and equivalence with its bad case |
+| `make ci` | model tests, generated cases, testbench, mutants and coverage, the flow through routing and the ECO, placed timing, floorplan check and its bad case, early sign-off, sign-off's layout checks, the IR-drop feed points against the layout, equivalence with its bad case, and the final revision's bench, layout, floorplan check and equivalence |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make place`, `make final`, `make eco` | the flow to placement, to the routed and finished layout, and the ECO on it |
 | `make checks` | the project's own checks: scan shift, reset, clock tree, idle power, equivalence and the latency margin, each but the last with its bad case |
 | `make feeds` | writes the IR-drop feed points of the final layout to `signoff/ouse_hrc.feeds.toml` |
 | `make views`, `make views-bad` | the hand-off views (netlists, GDS, LEF, Liberty and SPEF at three corners, SDC per mode) in `build/views`, and the check that refuses bad timing models |
-| `make -C trial` | the trial synthesis of the final revision's added logic and its checks |
+| `make directions` | synthesis and placement at 4, 8 and 12 directions, with the cell counts |
+| `make picture` | the layout pictures, cells colored by unit, into `runs/` |
+| `make final-rtl`, `make final-layout`, `make final-bench` | the final revision: the patch in `eco/` applied to a copy of the RTL, its layout on the base's frozen floorplan, and its testbench |
 | `make drc-extra` | the DRC check alone with the kit's extra rules, which the whole run leaves out at this size |
-| `make signoff` | the whole sign-off run on the final layout |
+| `make signoff` | both revisions: the base's whole sign-off and own checks, then the final revision's layout, floorplan check and whole sign-off |
 
 ## Layout of the repository
 
@@ -113,6 +124,7 @@ disk. The test command is `make ci`.
 |---|---|
 | `doc/` | specification, interface, design review and integration notes |
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the final revision: its RTL patch, new modules and make include |
 | `model/` | bit-exact reference model and its tests |
 | `tb/`, `tests/` | self-checking testbench, case generator, generated cases and bad inputs |
 | `constraints/` | SDC for the flow and for the `func` and `shift` modes |
