@@ -69,6 +69,12 @@ listed below; those not run on it are open.
 | placed floorplan, scan and utilization | pass (59.9% routed) | pass, 61.6% placed, 63.7% routed |
 | latency margin of three cycles (latency run at two fractions of T, workload) | pass, 0.78, 1.27 and 0.17 cycles | adds 0 cycles |
 
+A fresh clone of commit 0cdcb32 ran `.ci/run` with an empty HOME: 15 steps
+passed, 0 failed, in 19 minutes, with mutants 96.7% caught over all modules
+(29 of 30) and 90% over the control, and lines 99.8% and branches 99.5%
+covered. A whole `make signoff` from a clean checkout has not been run; runs
+R10 and R10F ran from the working tree at the commits named above.
+
 Open items, each with its figure in `signoff/pending` or in the run records:
 
 - Global routing of the base ends 61 tracks over its adjusted capacity, at
