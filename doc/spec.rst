@@ -882,8 +882,9 @@ The regions between and beside the macros are listed below.
 | channel CS   | 2,604 x 80 um           | capture registers and even and odd select of lines 5 |
 |              |                         | to 7                                                 |
 +--------------+-------------------------+------------------------------------------------------+
-| gaps         | 170.24 um (west) and    | the buses between the channels and the band, and the |
-|              | 80.00 um (east), 12     | north pins' wires                                    |
+| gaps         | 170.24 um (west) and    | the buses between the channels and the band, the     |
+|              | 80.00 um (east), 12     | north pins' wires, and cells in two rows of every    |
+|              |                         | ten                                                  |
 +--------------+-------------------------+------------------------------------------------------+
 | band         | 2,604 x 590 um          | the units of the west and middle of the data flow    |
 |              |                         | (section 9.4)                                        |
@@ -901,6 +902,14 @@ overflowed by 10,500 tracks, two thirds of it in the western gaps and along
 the band's edges (run R10). The western gaps were widened to 170 um, which
 offers 2 x 355 vertical tracks on Metal2 and Metal4, and the eastern ones to
 80 um.
+
+Two rows of every ten in a gap are open to cells. The buses turn at both
+ends of a gap, so the last 30 um before the band, and the channel's crossing
+with 20 um of the channel on either side, hold no cells. A partial blockage
+of 30% had given the global placer a share of the gaps, but legalization
+treated it as a full one and moved the 1,300 cells that the placer had put
+there up to 300 um, to the gap mouths. Their long wires missed placed timing
+by 1.4 ns, and the mouths overflowed in global routing (run R11).
 
 Standard cells keep 8 um from the pin edge of every macro, where hold
 buffers and the capture registers' wires need room to reach the pins, and 4

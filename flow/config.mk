@@ -62,6 +62,9 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY         = 0.66
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
+# Setup is repaired at placement, on the placement's wire estimates
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/place_repair.tcl
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -92,7 +92,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
 # Placement and scan stitching
 # ------------------------------------------------------------------------------
 
-PLACE_HOOKS = $(PROJECT_DIR)/flow/scan_stitch.tcl $(POST_DETAIL_PLACE_TCL)
+PLACE_HOOKS = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/place_repair.tcl $(POST_DETAIL_PLACE_TCL)
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(ORFS) do-place

@@ -123,16 +123,43 @@ dict for {key inst} $found {
 # ------------------------------------------------------------------------------
 
 # The capture registers' buses leave the channels through the gaps, and global
-# routing overflowed at the gap mouths once the placer filled them. A partial
-# blockage keeps the gaps at 30% so that their tracks stay for those buses.
+# routing overflowed at the gap mouths once the placer filled them. Two rows
+# of every ten in a gap are open to cells. A partial blockage of 30% had given
+# the global placer a share, but legalization took it as a full blockage and
+# moved 1,300 cells up to 300 um to the gap mouths, with long wires and
+# routing overflow there. The buses turn at both ends of each gap, so the last
+# 30 um before the band and the channel's crossing, 20 um into the channel on
+# either side, hold no cells.
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+set open_rows     2
+set period        [expr {10 * $row_height}]
+set mouth         [ord::microns_to_dbu 30.0]
+set channel_mouth [ord::microns_to_dbu 20.0]
+
 foreach {stack_bottom stack_top} [list \
         [dict get $bottom S1] [expr {[dict get $bottom S3] + $height}] \
         [dict get $bottom N3] [expr {[dict get $bottom N1] + $height}]] {
     foreach gap {1 2} {
         set gap_left [expr {[lindex $column_left [expr {$gap - 1}]] + $width}]
         set gap_right [lindex $column_left $gap]
-        set blockage [odb::dbBlockage_create $block $gap_left $stack_bottom $gap_right $stack_top]
-        $blockage setMaxDensity 30
+        set first_row [expr {[$core yMin] + (($stack_bottom - [$core yMin]) / $row_height) * $row_height}]
+        for {set y $first_row} {$y < $stack_top} {incr y $period} {
+            set blocked_bottom [expr {max($y + $open_rows * $row_height, $stack_bottom)}]
+            set blocked_top    [expr {min($y + $period, $stack_top)}]
+            if {$blocked_top > $blocked_bottom} {
+                odb::dbBlockage_create $block $gap_left $blocked_bottom $gap_right $blocked_top
+            }
+        }
+        if {$stack_top < [dict get $bottom N3]} {
+            odb::dbBlockage_create $block $gap_left [expr {$stack_top - $mouth}] $gap_right $stack_top
+            set channel_bottom [expr {[dict get $bottom S1] + $height}]
+            set channel_top    [dict get $bottom S2]
+        } else {
+            odb::dbBlockage_create $block $gap_left $stack_bottom $gap_right [expr {$stack_bottom + $mouth}]
+            set channel_bottom [expr {[dict get $bottom N2] + $height}]
+            set channel_top    [dict get $bottom N1]
+        }
+        odb::dbBlockage_create $block [expr {$gap_left - $channel_mouth}] $channel_bottom \
+            [expr {$gap_right + $channel_mouth}] $channel_top
     }
 }
-
