@@ -994,10 +994,15 @@ between the line buffers that it clocks.
 +--------+--------------------------------------+---------+--------------------------------------+
 | north  | ``pix_clk``, ``pix_rst_n``           | Metal4  | over the east gap of N1, 10 um apart |
 +--------+--------------------------------------+---------+--------------------------------------+
-| north  | ``scan_en``, ``test_mode``,          | Metal4  | over the east region from 40 um east |
-|        | ``scan_in[15:1]``,                   |         | of the stack, 15 um apart            |
+| north  | ``scan_en``, ``test_mode``,          | Metal4  | centred over the east region, 12 um  |
+|        | ``scan_in[15:1]``,                   |         | apart                                |
 |        | ``scan_out[15:1]``                   |         |                                      |
 +--------+--------------------------------------+---------+--------------------------------------+
+
+Pins of one edge are at least 5 um apart and at least 5 um from the die's
+corners. The outline of run R10 left no room east of the stack for the 32
+north pins at 15 um, which put three of them in the north-east corner,
+0.48 um apart. The floorplan check now measures the spacing.
 
 9.6 Utilization
 ---------------

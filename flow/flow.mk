@@ -118,13 +118,19 @@ check-floorplan: $(FLOW_DIR)/ouse_hrc_placed.def
 
 # A placement that breaks the floorplan must be refused (exit status 1). The
 # bad case holds too few cells to load its core, so the utilization item is
-# shown to fail on the real placement held to a limit of 50%.
+# shown to fail on the real placement held to a limit of 50%, and the pin
+# spacing on the real placement with one scan pin moved into the north-east
+# corner of the die.
 check-floorplan-bad: $(FLOW_DIR)/ouse_hrc_placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(PROJECT_DIR)/tests/cases/floorplan_bad/placed.def \
 	    --flow $(PROJECT_DIR)/flow; test $$? -eq 1
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $< --flow $(PROJECT_DIR)/flow --max-utilization 50 \
 	    > $(FLOW_DIR)/check_floorplan_bad.log; status=$$?; grep '^MISS' $(FLOW_DIR)/check_floorplan_bad.log; \
 	    test $$status -eq 1 && grep -q '^MISS  utilization' $(FLOW_DIR)/check_floorplan_bad.log
+	sed '/^    - scan_in\[1\] + NET/,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 3096400 /' $< > $(FLOW_DIR)/pin_in_corner.def
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOW_DIR)/pin_in_corner.def --flow $(PROJECT_DIR)/flow \
+	    > $(FLOW_DIR)/check_floorplan_pins.log; status=$$?; grep '^MISS' $(FLOW_DIR)/check_floorplan_pins.log; \
+	    test $$status -eq 1 && grep -q '^MISS  pin spacing' $(FLOW_DIR)/check_floorplan_pins.log
 
 # Cell counts at the first synthesis and placement for several values of the
 # size parameter, each in a flow folder of its own

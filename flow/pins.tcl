@@ -92,11 +92,12 @@ place_row {rx_clk rx_rst_n scan_in[0] scan_out[0]} Metal4 $start $die_north $ste
 set start [expr {[lindex $gaps 1] - 0.5 * $step}]
 place_row {pix_clk pix_rst_n} Metal4 $start $die_north $step 0
 
-# Scan enable, test mode and chains 1 to 15, west to east over the east region
+# Scan enable, test mode and chains 1 to 15, west to east, centred over the
+# east region
 set north {scan_en test_mode}
 for {set chain 1} {$chain < 16} {incr chain} {
     lappend north "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set step  15.0
-set start [expr {[ord::dbu_to_microns $stack_east] + 40.0}]
+set step  12.0
+set start [expr {([ord::dbu_to_microns $stack_east] + $die_east - ([llength $north] - 1) * $step) / 2}]
 place_row $north Metal4 $start $die_north $step 0

@@ -19,6 +19,7 @@ ROW_ORIENTATIONS = ["N", "FS", "N", "FS", "N", "FS"]
 ROW_NAMES = ["N1", "N2", "N3", "S3", "S2", "S1"]
 
 NORTH_PORTS = ("pix_clk", "rx_clk", "pix_rst_n", "rx_rst_n", "scan_en", "test_mode", "scan_in", "scan_out")
+PIN_STEP_MIN = 5.0
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 
 
@@ -314,6 +315,30 @@ def check_pins(design, macros, core, report):
     report.item("pin sides", f"{len(design['pins']) - len(wrong)} of {len(design['pins'])} right",
                 "plan's sides", not wrong)
     for line in wrong[:5]:
+        print(f"      {line}")
+
+    # Pins of one edge keep the smallest step of the plan between them and
+    # from the die's corners
+    edges = {"west": [], "east": [], "north": [], "south": []}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["at"]:
+            continue
+        x, y = pin["at"]
+        side = min((abs(x - lx), "west"), (abs(x - ux), "east"), (abs(y - uy), "north"), (abs(y - ly), "south"))[1]
+        along, low, high = (y, ly, uy) if side in ("west", "east") else (x, lx, ux)
+        edges[side].append((along, name, low, high))
+    crowded = []
+    for side, pins in edges.items():
+        pins.sort()
+        for along, name, low, high in pins:
+            if min(along - low, high - along) < PIN_STEP_MIN:
+                crowded.append(f"{name} {min(along - low, high - along):.2f} um from a corner")
+        for (first, first_name, _, _), (second, second_name, _, _) in zip(pins, pins[1:]):
+            if second - first < PIN_STEP_MIN:
+                crowded.append(f"{first_name} and {second_name} {second - first:.2f} um apart")
+    report.item("pin spacing", f"{len(crowded)} closer than {PIN_STEP_MIN} um", f"at least {PIN_STEP_MIN} um",
+                not crowded)
+    for line in crowded[:5]:
         print(f"      {line}")
 
 
