@@ -4,7 +4,6 @@
 # ==============================================================================
 
 import math
-import random
 
 import hrc_model as hrc
 import gen_cases as gc
@@ -104,9 +103,11 @@ def add_ramps(case):
 def add_edges(case):
 
     # Fully clipped quads on every edge and corner, with ramps leading into them
-    # from inside the frame, at odd and even heights
-    for height, phase, decay in ((9, 0, 1), (8, 1, 2), (7, 2, 0), (4, 3, 3)):
-        clip = 16 * math.log2(2000)
+    # from inside the frame, at odd and even heights. The lower thresholds put
+    # their leading ones at bits 7, 6 and 5, which no other frame uses.
+    for height, phase, decay, threshold in ((9, 0, 1, 250), (8, 1, 2, 125), (7, 2, 0, 62),
+                                            (4, 3, 3, 2000)):
+        clip = 16 * math.log2(threshold)
 
         def level_of(y, x, height=height):
             quad_y, quad_x = y >> 1, x >> 1
@@ -117,8 +118,8 @@ def add_edges(case):
             return inside + (wave if edge > 4 else 0)
 
         color = lambda y, x: (1.2 + 0.3 * math.sin(x / 50), 1.0, 0.9 + 0.3 * math.cos(x / 64))
-        settings = dict(thr_r=2000, thr_g=2000, thr_b=2000, height=height, decay=decay,
-                        desat=12, phase=phase)
+        settings = dict(thr_r=threshold, thr_g=threshold, thr_b=threshold, height=height,
+                        decay=decay, desat=12, phase=phase)
         case.config(**settings)
         case.frame(scene(height, phase, level_of, color, 11 + height))
 
@@ -141,41 +142,91 @@ def add_large(case):
 
     # A blown region wider than the search reach, in a field of slowly changing
     # hue, so that the hue inside comes only from propagation and fades with the
-    # confidence, and the gain grows until it saturates
-    def level_of(y, x):
-        quad = x >> 1
-        clip = 16 * math.log2(2500)
-        if 300 <= quad < 900 and 1 <= y:
-            return clip + 30
-        if 1200 <= quad < 1230:
-            return clip + 20
-        return clip - 30 + 0.12 * (quad % 300) + 3 * (y >> 1)
+    # confidence, and the gain grows until it saturates. The thresholds of 625
+    # and 312 put their leading ones at bits 9 and 8.
+    for decay, desat, phase, threshold in ((1, 31, 0, 625), (0, 16, 1, 2500), (3, 24, 2, 312)):
+        def level_of(y, x, clip=16 * math.log2(threshold)):
+            quad = x >> 1
+            if 300 <= quad < 900 and 1 <= y:
+                return clip + 30
+            if 1200 <= quad < 1230:
+                return clip + 20
+            return clip - 30 + 0.12 * (quad % 300) + 3 * (y >> 1)
 
-    color = lambda y, x: (1.0 + 0.5 * math.sin(x / 400), 1.0, 1.0 + 0.5 * math.cos(x / 300))
-    for decay, desat, phase in ((1, 31, 0), (0, 16, 1), (3, 24, 2)):
-        settings = dict(thr_r=2500, thr_g=2500, thr_b=2500, height=9, decay=decay, desat=desat,
-                        phase=phase)
+        color = lambda y, x: (1.0 + 0.5 * math.sin(x / 400), 1.0, 1.0 + 0.5 * math.cos(x / 300))
+        settings = dict(thr_r=threshold, thr_g=threshold, thr_b=threshold, height=9, decay=decay,
+                        desat=desat, phase=phase)
         case.config(**settings)
         case.frame(scene(9, phase, level_of, color, 20 + decay))
 
-    # Thresholds change between frames with no blanking, so that the tail of one
-    # frame leaves while the next arrives
-    for number, (thr_r, thr_g, thr_b) in enumerate(((2500, 2000, 2800), (1500, 3000, 1800),
-                                                    (3500, 1200, 3900))):
-        settings = dict(thr_r=thr_r, thr_g=thr_g, thr_b=thr_b, height=6, decay=1, desat=20,
-                        phase=number)
-        case.config(**settings)
+
+def threshold_scene(height, phase, thresholds, variant):
+    """Ramps into fully clipped runs, in segments of 64 quads that vary the
+    slope, the run length, the tint and which channels clip first. The runs hold
+    raw values at the thresholds, so that the extrapolated values leave."""
+
+    # Tints in levels. The last leaves R and B so dark before G clips that the
+    # luminance of the G-clipped quads passes the clip level.
+    tints = ((0, 0, 0), (12, 0, -8), (-10, 0, 10), (-48, 0, -48))
+
+    def below(threshold, level):
+        return max(0, min(threshold - 1, int(2 ** ((hrc.LOG[threshold] + level) / 16))))
+
+    def quad(qy, qx):
+        segment = qx // 64 + 5 * qy + variant
+        x = qx % 64 - 8
+        slope = (2, 3, 5, 8)[segment % 4]
+        length = (12, 20, 28, 40)[segment // 4 % 4]
+        tint = tints[segment % len(tints)]
+        first = ((), (1,), (0, 2))[segment // 16 % 3]
+        offset = segment // 2 % 3
+        values = []
+        for channel, threshold in enumerate(thresholds):
+            if x < 0:
+                value = below(threshold, -10 * slope + tint[channel])
+            elif 5 <= x < 10 and first:
+                value = threshold if channel in first else threshold - 1
+            elif x < 10:
+                value = below(threshold, slope * (x - 10) + tint[channel])
+            elif x < 10 + length:
+                value = min(4095, threshold + offset * channel)
+            else:
+                value = below(threshold, -40 + tint[channel])
+            values.append(value)
+        return values
+
+    quads = [[quad(qy, qx) for qx in range(WIDTH // 2)] for qy in range((height + 1) // 2)]
+    return [[quads[y >> 1][x >> 1][gc.channel_of(y, x, phase)] for x in range(WIDTH)]
+            for y in range(height)]
+
+
+def add_thresholds(case):
+
+    # Leading ones of the thresholds at bits 1 to 4, each channel at each bit
+    # once, where a scene scaled down from the others would keep too few levels.
+    # The frames follow each other with no blanking, so that the tail of one
+    # frame leaves under its own thresholds while the next arrives.
+    frames = (((12,  2,  7), 1, 31),
+              (( 3, 20, 14), 2, 24),
+              ((25,  5,  3), 1, 16),
+              (( 6, 10, 29), 3, 31))
+    for number, (thresholds, decay, desat) in enumerate(frames):
+        thr_r, thr_g, thr_b = thresholds
+        case.config(thr_r=thr_r, thr_g=thr_g, thr_b=thr_b, height=4, decay=decay, desat=desat,
+                    phase=number)
         case.no_blank()
-        rnd = random.Random(number)
-        case.frame(gc.busy_scene(6, number, 300 + number, (thr_r, thr_g, thr_b), blobs=30))
+        case.frame(threshold_scene(4, number, thresholds, number))
 
 
-# One run, since the bench allows twelve and the base has eleven
+# One run, since the bench allows twelve and the base has eleven. It holds
+# 128,034 of the 131,072 beats that the bench reads, so a new frame must
+# take the place of another.
 def case_final():
     case = gc.Case("final", row_blank=12, frame_blank=60)
     add_ramps(case)
     add_edges(case)
     add_large(case)
+    add_thresholds(case)
     return case
 
 
