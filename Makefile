@@ -113,14 +113,30 @@ drc-extra: eco
 # ------------------------------------------------------------------------------
 
 # Both revisions from the same checkout: the base with the project's own
-# checks, then the final revision on the base's frozen floorplan
+# checks, then the final revision on the base's frozen floorplan with its
+# own. Every step runs, and the target fails if any step failed.
+# SIGNOFF_ARGS goes to both sign-off runs, for example "--release --record".
 FINAL_SIGNOFF_CFG := signoff/ouse_hrc_final.toml
+SIGNOFF_ARGS      ?=
+SIGNOFF_STEPS      = signoff-base checks final-check-floorplan signoff-final final-checks
 
-signoff: eco
-	signoff run $(SIGNOFF_CFG) --out $(OUT)/full
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory final-check-floorplan
-	signoff run $(FINAL_SIGNOFF_CFG) --out $(OUT)/final
+.PHONY: signoff-base signoff-final
+
+signoff-base: eco
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(OUT)/full
+
+signoff-final: final-layout
+	signoff run $(FINAL_SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(OUT)/final
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,5 +1,5 @@
 # ==============================================================================
-# final.mk    RTL of the final revision, patched onto a copy of the base
+# final.mk    Final revision's RTL, layout, own checks and views
 # ==============================================================================
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -19,14 +19,21 @@ FINAL_MODULES  = $(wildcard $(PROJECT_DIR)/eco/*.sv)
 
 # The patch must apply with no fuzz and no rejected hunk, so that a change of
 # the base at a patched line stops here rather than build something else.
+# The copy is made in a staging folder and only files whose content changed
+# replace the old ones, so that the layout and its checks are not redone for
+# an unchanged revision.
+FINAL_STAGING = $(FINAL_DIR)/staging
+
 final-rtl:
-	rm -rf $(FINAL_DIR)/rtl $(FINAL_DIR)/design.json
-	mkdir -p $(FINAL_DIR)
-	cp -r $(PROJECT_DIR)/rtl $(FINAL_DIR)/rtl
-	cp $(PROJECT_DIR)/design.json $(FINAL_DIR)/design.json
-	cp $(FINAL_MODULES) $(FINAL_DIR)/rtl/
-	cd $(FINAL_DIR) && patch -p1 -F0 --no-backup-if-mismatch --reject-file=- < $(FINAL_PATCH) \
-	    || { rm -rf $(FINAL_DIR)/rtl; echo "eco/final.patch does not apply to the base"; exit 1; }
+	rm -rf $(FINAL_STAGING)
+	mkdir -p $(FINAL_STAGING)
+	cp -r $(PROJECT_DIR)/rtl $(FINAL_STAGING)/rtl
+	cp $(PROJECT_DIR)/design.json $(FINAL_STAGING)/design.json
+	cp $(FINAL_MODULES) $(FINAL_STAGING)/rtl/
+	cd $(FINAL_STAGING) && patch -p1 -F0 --no-backup-if-mismatch --reject-file=- < $(FINAL_PATCH) \
+	    || { rm -rf $(FINAL_STAGING); echo "eco/final.patch does not apply to the base"; exit 1; }
+	mkdir -p $(FINAL_DIR)/rtl
+	rsync -r --checksum --delete $(FINAL_STAGING)/rtl/ $(FINAL_DIR)/rtl/
 	python3 -c 'import json, os, sys; \
 	    path, root, prefix = sys.argv[1:]; \
 	    design = json.load(open(path)); \
@@ -38,7 +45,9 @@ final-rtl:
 	    missing = [name for name in design["files"] if not os.path.isfile(os.path.join(root, name))]; \
 	    json.dump(design, open(path, "w"), indent=2); \
 	    sys.exit("missing: " + " ".join(missing) if missing else 0)' \
-	    $(FINAL_DIR)/design.json $(PROJECT_DIR) $(FINAL_PREFIX)
+	    $(FINAL_STAGING)/design.json $(PROJECT_DIR) $(FINAL_PREFIX)
+	cmp -s $(FINAL_STAGING)/design.json $(FINAL_DIR)/design.json || cp $(FINAL_STAGING)/design.json $(FINAL_DIR)/design.json
+	rm -rf $(FINAL_STAGING)
 
 # ------------------------------------------------------------------------------
 # Synthesis of the final revision in its own flow folder
@@ -80,14 +89,49 @@ final-check-floorplan: final-layout
 	    | grep -E '^(pass|MISS)  utilization' | tee $(FINAL_DIR)/utilization.txt
 	grep -q '^pass  utilization' $(FINAL_DIR)/utilization.txt
 
-# The final revision's routed and synthesized netlists proved equal to the
-# patched RTL, by the base's own equivalence check in a folder of its own
-.PHONY: final-equivalence
-final-equivalence: final-layout
-	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_FLOW_ARGS) \
-	    CHECKS=$(FINAL_DIR)/checks equivalence
-
 # The final revision's testbench, against its own expectations
 .PHONY: final-bench
 final-bench: final-rtl
 	cd $(PROJECT_DIR) && signoff run signoff/ouse_hrc_final.toml --only lock,design,bench --out $(PROJECT_DIR)/build/signoff/final_bench
+
+# ------------------------------------------------------------------------------
+# Own checks of the final revision
+# ------------------------------------------------------------------------------
+
+# The base's own checks run on the final revision's layout in a folder of
+# their own. The bench runs of the idle power check read the final
+# revision's expectations, or its rebuilt quads fail against the base's, and
+# the bench files are named from the project's root, as sign-off reads them.
+FINAL_CHECK_ARGS = $(FINAL_FLOW_ARGS) CHECKS=$(FINAL_DIR)/checks BENCH_CASES=tests/cases_final/ \
+    BENCH_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["bench"]["files"]))' \
+        $(FINAL_DIR)/design.json $(PROJECT_DIR))"
+
+# The final revision's routed and synthesized netlists proved equal to the
+# patched RTL
+.PHONY: final-equivalence
+final-equivalence: final-layout
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_CHECK_ARGS) equivalence
+
+# The reset check's bad case patches the base RTL, and the final revision
+# adds no latency, so neither runs here. The other bad cases change the
+# final revision's own netlist, layout or activity.
+FINAL_CHECK_STEPS = scan-sim scan-sim-bad reset-check clock-check clock-check-bad \
+                    idle-power idle-power-bad equivalence equivalence-bad
+
+.PHONY: final-checks
+final-checks: final-layout
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_CHECK_ARGS) \
+	    CHECK_STEPS="$(FINAL_CHECK_STEPS)" checks
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the final revision
+# ------------------------------------------------------------------------------
+
+# The base's view rules and checks, on the final revision's routed layout
+FINAL_ECO_RESULTS = $(FINAL_DIR)/flow/results/ihp-sg13g2/ouse_hrc/eco
+
+.PHONY: final-views
+final-views: final-layout
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_FLOW_ARGS) \
+	    VIEWS=$(FINAL_DIR)/views VIEWS_LAYOUT=$(FINAL_ECO_RESULTS) VIEWS_REVISION=final \
+	    VIEWS_SOURCES="$(VIEWS_SOURCES) eco" base-views

@@ -2,10 +2,11 @@
 # views.mk    Hand-off views of the routed block
 # ==============================================================================
 
-.PHONY: views views-bad
+.PHONY: views base-views views-bad
 
-VIEWS        = $(PROJECT_DIR)/build/views
-VIEWS_SCRIPT = $(PROJECT_DIR)/flow/views.tcl
+VIEWS          = $(PROJECT_DIR)/build/views
+VIEWS_SCRIPT   = $(PROJECT_DIR)/flow/views.tcl
+VIEWS_REVISION = base
 
 # The routed and repaired layout. A copy of its results can be named instead
 # (VIEWS_LAYOUT=folder), which leaves the flow alone while it runs again.
@@ -126,7 +127,7 @@ VIEWS_SOURCES = flow/views.mk flow/views.tcl constraints scripts/read_parasitics
 
 $(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	cd $(VIEWS) && { \
-	    echo "Hand-off views of ouse_hrc, written by make views"; \
+	    echo "Hand-off views of ouse_hrc, $(VIEWS_REVISION) revision, written by make $(VIEWS_REVISION)-views"; \
 	    echo "commit  $$(git -C $(PROJECT_DIR) rev-parse HEAD)"; \
 	    git -C $(PROJECT_DIR) diff --quiet HEAD -- $(VIEWS_SOURCES) \
 	        && test -z "$$(git -C $(PROJECT_DIR) ls-files --others -- $(VIEWS_SOURCES))" \
@@ -195,13 +196,16 @@ views_check = status=0; mkdir -p $(1)/check; \
     $(foreach corner,$(VIEWS_CORNERS),$(call model_check,$(1),$(corner))) \
     test $$status -eq 0
 
-views: $(addprefix $(VIEWS)/,$(VIEW_FILES) check/ouse_hrc_model_top.v MANIFEST)
+# Both revisions, the final one from eco/final.mk
+views: base-views final-views
+
+base-views: $(addprefix $(VIEWS)/,$(VIEW_FILES) check/ouse_hrc_model_top.v MANIFEST)
 	@$(call views_check,$(VIEWS))
 	@echo "PASS $(words $(VIEW_FILES)) views in $(call views_source,$(VIEWS))"
 
 # Two bad sets must be refused: one with the fast model cut short, and one
 # whose fast model carries the slow corner's figures
-views-bad: views
+views-bad: base-views
 	rm -rf $(VIEWS)/check/bad && mkdir -p $(VIEWS)/check/bad
 	for case in cut slow_as_fast; do \
 	    mkdir -p $(VIEWS)/check/bad/$$case/constraints; \

@@ -135,14 +135,15 @@ reset-check-bad: $(MODELS)
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Clock arrivals at corner $(1) with Liberty files $(2) and insertion limit $(3)
+# Clock arrivals at corner $(1) with Liberty files $(2) and insertion limit $(3),
+# logged as $(4) if given
 clock_check = mkdir -p $(CHECKS)/clock && PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(SNAPSHOT)/6_final.def SPEF_FILE=$(SPEF_$(1)) \
     SDC_FILE=$(PROJECT_DIR)/constraints/func.sdc CORNER=$(1) STDCELL_LIB=$(word 1,$(2)) SRAM_LIB=$(word 2,$(2)) \
     INSERTION_LIMIT_NS=$(3) SRAM_LEAD_MIN_NS=$(SRAM_LEAD_MIN_NS) SRAM_LEAD_MAX_NS=$(SRAM_LEAD_MAX_NS) \
-    $(LAYOUT_RUN) $(SCRIPTS)/clock_check.tcl > $(CHECKS)/clock/$(1).log 2>&1; \
+    $(LAYOUT_RUN) $(SCRIPTS)/clock_check.tcl > $(CHECKS)/clock/$(or $(4),$(1)).log 2>&1; \
     result=$$?; \
-    grep -q "^Clock arrivals" $(CHECKS)/clock/$(1).log || tail -20 $(CHECKS)/clock/$(1).log; \
-    sed -n '/^Clock arrivals/,$$p' $(CHECKS)/clock/$(1).log; \
+    grep -q "^Clock arrivals" $(CHECKS)/clock/$(or $(4),$(1)).log || tail -20 $(CHECKS)/clock/$(or $(4),$(1)).log; \
+    sed -n '/^Clock arrivals/,$$p' $(CHECKS)/clock/$(or $(4),$(1)).log; \
     test $$result -eq 0
 
 clock-check: $(SPEF_slow) $(SPEF_fast)
@@ -153,8 +154,8 @@ clock-check: $(SPEF_slow) $(SPEF_fast)
 
 # An insertion limit of 1 ns, which the tree cannot meet, must fail
 clock-check-bad: $(SPEF_slow)
-	if $(call clock_check,slow,$(SLOW_LIBS),1.0); then echo "FAIL an insertion delay above 1 ns passed"; exit 1; fi
-	grep -q "^FAIL insertion delay" $(CHECKS)/clock/slow.log
+	if $(call clock_check,slow,$(SLOW_LIBS),1.0,slow_bad); then echo "FAIL an insertion delay above 1 ns passed"; exit 1; fi
+	grep -q "^FAIL insertion delay" $(CHECKS)/clock/slow_bad.log
 	@echo "PASS the lowered insertion limit was refused"
 
 # ------------------------------------------------------------------------------
@@ -166,8 +167,12 @@ POWER_BENCH = $(POWER)/obj/power_bench
 BENCH_FILES = $(shell python3 -c 'import json, os, sys; root = os.path.dirname(os.path.abspath(sys.argv[1])); \
     print(" ".join(os.path.join(root, f) for f in json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
-# Plusargs of one bench run, as the case generator gives them
-run_plusargs = $(shell python3 $(PROJECT_DIR)/tests/gen_cases.py --plusargs | grep -- '^+test=$(1) ')
+# Plusargs of one bench run, as the case generator gives them, with the
+# folder of its cases. The final revision's expectations lie in a folder of
+# their own.
+BENCH_CASES  = tests/cases/
+run_plusargs = $(shell python3 $(PROJECT_DIR)/tests/gen_cases.py --plusargs | grep -- '^+test=$(1) ' \
+    | sed 's|$$| +cases=$(BENCH_CASES)|')
 
 # The bench drives the routed netlist, two-state and with no delays
 $(POWER_BENCH): $(SNAPSHOT)/6_final.v $(MODELS) $(SCRIPTS)/power_window.cpp $(BENCH_FILES)
@@ -255,7 +260,10 @@ equivalence-bad: $(SNAPSHOT)/6_final.v
 	mkdir -p $(CHECKS)/equivalence
 	if ( $(call equivalence_proof,$<,$(CHECKS)/equivalence/bad,$(CASES)/equivalence_bad/invert_valid.sed) ) \
 	        > $(CHECKS)/equivalence/bad.log 2>&1; then \
-	    cat $(CHECKS)/equivalence/bad.log; echo "FAIL a changed netlist was proved equal"; exit 1; fi
+	    cat $(CHECKS)/equivalence/bad.log; \
+	    if cmp -s $(CHECKS)/equivalence/bad/in/full.v $(CHECKS)/equivalence/bad/in/net.v; then \
+	        echo "FAIL the bad case left the netlist unchanged"; else echo "FAIL a changed netlist was proved equal"; fi; \
+	    exit 1; fi
 	cat $(CHECKS)/equivalence/bad.log
 	grep -q "^proof of 6_final.v ended with status 1 " $(CHECKS)/equivalence/bad.log
 	@echo "PASS the changed netlist was refused"
