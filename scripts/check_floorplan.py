@@ -368,18 +368,23 @@ def check_scan(design, report):
         source = "CLK" if master.startswith("sg13g2_slgcp") else "A"
         return clock_port(net_of.get((inst, source)), depth + 1)
 
+    # Repair may buffer a link with a pair of inverters, so inverters are
+    # followed too, and a link through an odd number of them is a break.
     def next_in_chain(net):
         """The scan input that a net reaches through buffers, or the port net it ends on."""
-        frontier, found, ends = [net], [], []
+        frontier, found, ends = [(net, 0)], [], []
         while frontier:
-            current = frontier.pop()
-            if current in ports.values():
+            current, inverted = frontier.pop()
+            if current in ports.values() and not inverted:
                 ends.append(current)
             for inst, pin in loads.get(current, []):
-                if pin == "SCD":
+                master = masters.get(inst, "")
+                if pin == "SCD" and not inverted:
                     found.append(inst)
-                elif pin == "A" and masters.get(inst, "").startswith(("sg13g2_buf", "sg13g2_and2")):
-                    frontier.append(net_of.get((inst, "X")))
+                elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_and2")):
+                    frontier.append((net_of.get((inst, "X")), inverted))
+                elif pin == "A" and master.startswith("sg13g2_inv"):
+                    frontier.append((net_of.get((inst, "Y")), 1 - inverted))
         return found, ends
 
     chains, lengths, wrong_clock = 0, {}, 0
