@@ -13,309 +13,466 @@ Ouse-HRC integration notes
 Ouse-HRC rebuilds the color of clipped highlights in the raw Bayer stream,
 between the defect-correction stage and white balance, with one instance per
 chip. It is one flat hard block on IHP SG13G2 that contains 18 single-port
-SRAM macros. Its ingress is on the west edge, its egress on the east edge,
-and its clocks, resets and scan on the north edge. The ports and the streams
-are specified in *Ouse-HRC interface*, and the block's clocking, floorplan and
-budgets in sections 8 to 11 of the specification.
+SRAM macros. The ports and streams are specified in *Ouse-HRC interface*,
+and the clocking, floorplan and timing budget in sections 8 to 11 of the
+specification.
 
-Two revisions are delivered. The base revision is signed off first and kept
-as the fallback, and the final revision reconstructs fully clipped quads as
-well. Both have the same outline, pins, macro placement and latency bound.
+Two revisions are delivered, with the same outline, pins, macro placement
+and power grid. The base revision is signed off and kept as the fallback.
+The final revision also reconstructs fully clipped quads (section 13 of the
+specification) and is laid out on the base's frozen floorplan. Each figure
+in these notes names the sign-off run of its revision, as listed below.
 
-2 Views
-=======
+========  ===================================  ====================  ======  ============
+revision  RTL                                  layout                run     verdict
+========  ===================================  ====================  ======  ============
+base      ``rtl/``                             ``build/flow``        R10     SIGNOFF PASS
+final     ``rtl/`` with the patch in ``eco/``  ``build/final/flow``  R10F    SIGNOFF PASS
+========  ===================================  ====================  ======  ============
 
-The views of the base revision come from ``make eco``, and the sign-off
-configuration reads the same files. They are listed below.
+2 Outline, pins and layers
+==========================
 
-+------------------+------------------------------------------------------------+------------------------------------+
-| view             | file                                                       | contents                           |
-+==================+============================================================+====================================+
-| GDS              | ``build/flow/ouse_hrc_final.gds``                          | the routed block, macros merged    |
-+------------------+------------------------------------------------------------+------------------------------------+
-| DEF              | ``build/flow/ouse_hrc_final.def``                          | the routed block                   |
-+------------------+------------------------------------------------------------+------------------------------------+
-| netlist          | ``build/flow/results/ihp-sg13g2/ouse_hrc/eco/6_final.v``   | the routed netlist, scan stitched  |
-+------------------+------------------------------------------------------------+------------------------------------+
-| SPEF             | ``build/flow/results/ihp-sg13g2/ouse_hrc/eco/6_final.spef``| parasitics of the routed block     |
-+------------------+------------------------------------------------------------+------------------------------------+
-| SDC, functional  | ``constraints/func.sdc``                                   | mode ``func``                      |
-+------------------+------------------------------------------------------------+------------------------------------+
-| SDC, shift       | ``constraints/shift.sdc``                                  | mode ``shift``                     |
-+------------------+------------------------------------------------------------+------------------------------------+
+The outline was frozen from the routed base of run R10, and the frozen check
+of run R10F found no change to the outline, the pins, their order or the
+macro placement. Coordinates in these notes are in um from the lower-left
+corner of the outline. The outline is listed below.
 
-The views that are handed to the chip, the LEF abstract and the timing
-models among them, are written by ``make views`` and described in section 10.
+===============================  ======================
+item                             value
+===============================  ======================
+outline                          3,096.58 by 1,935.36 um
+area                             5.993 mm2
+core                             3,058.08 by 1,897.56 um
+core inset, west and east edges  19.20 um
+core inset, south and north      18.90 um
+===============================  ======================
 
-3 Clocks
-========
+The pin script places the pins as listed below, in the order given, and both
+revisions have the same pins. Positions are pin centres. Each pin is 0.20 um
+wide and reaches 0.72 um in from its edge. The script steps the pins by
+5.04, 10 and 12 um, and the north pins are moved to the nearest Metal4
+track, which turns the step of 10 um into 10.08 um. Pins of one edge are at
+least 5 um apart and at least 5 um from the die's corners, which the
+floorplan check verifies.
 
-The two clocks are listed below. They are asynchronous to each other, and no
-phase relation between them is needed.
++-------+--------+--------------------------------------------------+----------------------------------+
+| side  | layer  | pins, in order                                   | position                         |
++=======+========+==================================================+==================================+
+| west  | Metal3 | ``in_tdata[0]`` to ``in_tdata[47]``,             | y = 839.16 to 1,096.20, 5.04     |
+|       |        | ``in_tlast``, ``in_tuser[0]``, ``in_tuser[1]``,  | apart, centred on the band       |
+|       |        | ``in_tvalid`` (52 pins), south to north          |                                  |
++-------+--------+--------------------------------------------------+----------------------------------+
+| east  | Metal3 | ``out_tdata[0]`` to ``out_tdata[47]``,           | y = 831.60 to 1,103.76, 5.04     |
+|       |        | ``out_tlast``, ``out_tuser[0]`` to               | apart, centred on the core       |
+|       |        | ``out_tuser[4]``, ``out_tvalid`` (55 pins),      |                                  |
+|       |        | south to north                                   |                                  |
++-------+--------+--------------------------------------------------+----------------------------------+
+| north | Metal4 | ``rx_clk``, ``rx_rst_n``, ``scan_in[0]``,        | x = 873.60 to 903.84, 10.08      |
+|       |        | ``scan_out[0]``, west to east                    | apart, over the western gap of   |
+|       |        |                                                  | row N1                           |
++-------+--------+--------------------------------------------------+----------------------------------+
+| north | Metal4 | ``pix_clk``, ``pix_rst_n``                       | x = 1,793.28 and 1,803.36, over  |
+|       |        |                                                  | the eastern gap of row N1        |
++-------+--------+--------------------------------------------------+----------------------------------+
+| north | Metal4 | ``scan_en``, ``test_mode``, then ``scan_in[k]``  | x = 2,673.60 to 3,045.60, 12.00  |
+|       |        | and ``scan_out[k]`` for k = 1 to 15 (32 pins),   | apart, centred over the east     |
+|       |        | west to east                                     | region                           |
++-------+--------+--------------------------------------------------+----------------------------------+
+| south | none   |                                                  |                                  |
++-------+--------+--------------------------------------------------+----------------------------------+
 
-+-------------+------------------------+----------------------+----------------------------------------+
-| clock       | frequency              | source               | inside the block                       |
-+=============+========================+======================+========================================+
-| ``pix_clk`` | 127.5 MHz (7.843 ns),  | the chip's pixel     | insertion delay at most 3.0 ns at the  |
-|             | 25 MHz in shift        | clock                | slow corner, SRAM clock pins included  |
-+-------------+------------------------+----------------------+----------------------------------------+
-| ``rx_clk``  | 100 MHz (10.0 ns), 25  | the sensor receiver  | ingress and FIFO write side only       |
-|             | MHz in shift           |                      |                                        |
-+-------------+------------------------+----------------------+----------------------------------------+
+The block's signals are routed on Metal2 to Metal5, and its grid uses
+Metal1, Metal5 and TopMetal1. The abstract obstructs all layers from Metal1
+to TopMetal1 over the whole outline, so the chip places no cells inside the
+block and routes over it on TopMetal2 only.
 
-Each clock must reach its port as the clock that the block is timed for. If
-the chip makes ``pix_clk`` by dividing a faster clock, the divided clock
-itself, or one phase of it, is brought to the port, and the chip's
-constraints define it there. ``rx_clk`` may run at any frequency up to that of
-``pix_clk``.
+3 Clocks and port timing
+========================
 
-The block's port budgets leave the chip 4.0 ns of the ``rx_clk`` period
-before the ingress pins and 3.9 ns of the ``pix_clk`` period after the egress
-pins, each counted from the mean arrival of the clock at the block's own
-registers (section 11.2 of the specification). White balance sits across the
-die, so the chip's egress route must fit in its 3.9 ns.
+The clocks, their periods in each mode and the block's margins are given in
+sections 8.1 and 11.1 of the specification. The two clocks are asynchronous,
+and the chip needs no phase relation between them. Each clock must reach its
+pin as the clock that the block is timed for, so a divided clock, or one
+phase of it, is brought to the pin and defined there in the chip's
+constraints. The stream keeps up with a receiver at any ``rx_clk`` rate up
+to that of ``pix_clk``, but ``rx_clk`` was timed at 100 MHz only.
+
+Each port budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. The chip meets the budgets when its
+registers that exchange data with the block see the clock at that mean
+arrival. The clock figures of both revisions are listed below. The mean
+arrivals and the port register skew come from sign-off's clock check, and
+the insertion delay and the SRAM clock lead from the project's clock check
+(``make clock-check``, late arrivals with the 5% derate), which was not run
+on the final revision.
+
+==================================================  =======  ===========  =============
+figure                                              corner   base, R10    final, R10F
+==================================================  =======  ===========  =============
+``pix_clk`` mean arrival at the registers           slow     2.301 ns     2.368 ns
+``pix_clk`` mean arrival at the registers           typical  1.477 ns     1.493 ns
+``pix_clk`` mean arrival at the registers           fast     1.002 ns     0.987 ns
+``rx_clk`` mean arrival at the registers            slow     1.367 ns     1.460 ns
+``rx_clk`` mean arrival at the registers            typical  0.871 ns     0.937 ns
+``rx_clk`` mean arrival at the registers            fast     0.586 ns     0.633 ns
+``pix_clk`` insertion delay (limit 3.0 ns)          slow     2.601 ns     not measured
+``pix_clk`` insertion delay                         fast     1.143 ns     not measured
+SRAM clock lead on the register mean, least         slow     0.937 ns     not measured
+SRAM clock lead on the register mean, most          slow     1.044 ns     not measured
+port register skew, ``pix_clk`` (limit 0.5 ns)      slow     0.064 ns     0.058 ns
+port register skew, ``rx_clk`` (limit 0.5 ns)       slow     0.033 ns     0.028 ns
+==================================================  =======  ===========  =============
+
+The insertion delay is the latest arrival at a register or SRAM clock pin.
+
+The port delays that the sign-off constraints (``constraints/func.sdc`` and
+``constraints/shift.sdc``) assume are listed below by mode and clock. In
+both modes each input is driven by ``sg13g2_buf_2`` and each output is
+loaded with 15 fF.
+
++-------+-------------+--------------------------------------------+-----------+-----------+-----------+
+| mode  | clock       | ports                                      | direction | max       | min       |
++=======+=============+============================================+===========+===========+===========+
+| func  | ``rx_clk``  | ``in_tdata``, ``in_tvalid``, ``in_tuser``, | input     | 4.0 ns    | 0.0 ns    |
+|       |             | ``in_tlast``                               |           |           |           |
++-------+-------------+--------------------------------------------+-----------+-----------+-----------+
+| func  | ``pix_clk`` | ``out_tdata``, ``out_tvalid``,             | output    | 3.9 ns    | 0.0 ns    |
+|       |             | ``out_tuser``, ``out_tlast``               |           |           |           |
++-------+-------------+--------------------------------------------+-----------+-----------+-----------+
+| func  | none        | ``pix_rst_n``, ``rx_rst_n``, to their      | input     | 7.843 ns  | no hold   |
+|       |             | synchronizers inside the block             |           |           | check     |
++-------+-------------+--------------------------------------------+-----------+-----------+-----------+
+| func  | none        | ``scan_out``, which nothing reads in       | output    | 7.843 ns  | no hold   |
+|       |             | this mode                                  |           |           | check     |
++-------+-------------+--------------------------------------------+-----------+-----------+-----------+
+| func  | none        | ``scan_en``, ``test_mode``,                | input     | held at 0 | held at 0 |
+|       |             | ``scan_in``                                |           |           |           |
++-------+-------------+--------------------------------------------+-----------+-----------+-----------+
+| shift | ``rx_clk``  | ``in_*``, ``rx_rst_n``, ``scan_in[0]``,    | input     | 10.0 ns   | 0.0 ns    |
+|       |             | ``scan_en``, ``test_mode``                 |           |           |           |
++-------+-------------+--------------------------------------------+-----------+-----------+-----------+
+| shift | ``rx_clk``  | ``scan_out[0]``                            | output    | 10.0 ns   | 0.0 ns    |
++-------+-------------+--------------------------------------------+-----------+-----------+-----------+
+| shift | ``pix_clk`` | ``pix_rst_n``, ``scan_in[15:1]``,          | input     | 10.0 ns   | 0.0 ns    |
+|       |             | ``scan_en``, ``test_mode``                 |           |           |           |
++-------+-------------+--------------------------------------------+-----------+-----------+-----------+
+| shift | ``pix_clk`` | ``out_*``, ``scan_out[15:1]``              | output    | 10.0 ns   | 0.0 ns    |
++-------+-------------+--------------------------------------------+-----------+-----------+-----------+
+
+In ``func`` the chip must therefore deliver each ingress beat within 4.0 ns
+of the block's mean ``rx_clk`` arrival, the chip's clock to output and wire
+included, and hold it until that arrival. At the egress the chip has 3.9 ns
+from the block's mean ``pix_clk`` arrival for its wire to white balance and
+the setup of its capture register, which must need no hold time beyond that
+arrival. The block's clock uncertainty and OCV are taken inside the block,
+so the chip's skew against the mean arrival and its uncertainty must fit
+in the 4.0 and 3.9 ns. The resets need no timing relation to either clock.
+The 2.0 ns budget of the scan ports in section 11.2 of the specification
+serves only the repair of the chains in layout, and the chip need not meet
+it.
 
 4 Resets
 ========
 
 ``pix_rst_n`` and ``rx_rst_n`` are active low. Each is asserted
-asynchronously and synchronized inside the block, so the chip needs no
-synchronizer of its own. Both clocks must run for a reset to be released,
-because the ingress waits for both releases (section 4.5 of the
-specification). The reset sequence at power-up is as follows.
+asynchronously and released through a two-stage synchronizer in its
+domain, so the chip needs no reset synchronizer for the block. The behaviour at the
+boundary is listed below and given in full in section 5 of
+*Ouse-HRC interface*.
+
++---------------+------------------------------+------------------------------+-----------------------------+
+| reset         | synchronization              | outputs while asserted       | after the release           |
++===============+==============================+==============================+=============================+
+| ``pix_rst_n`` | Assertion needs no clock and | ``out_tvalid`` falls at once | ``out_tvalid`` stays low    |
+|               | also holds the ``rx_clk``    | and ``out_tdata``,           | until output row 0 of the   |
+|               | side in reset. The           | ``out_tuser`` and            | next frame, which leaves    |
+|               | ``pix_clk`` logic is         | ``out_tlast`` are 0. A frame | while that frame's row 4    |
+|               | released at the second       | or emission in progress is   | arrives. The configuration  |
+|               | rising ``pix_clk`` edge, and | abandoned.                   | holds its defaults.         |
+|               | the ingress takes beats from |                              |                             |
+|               | the third rising ``rx_clk``  |                              |                             |
+|               | edge after that.             |                              |                             |
++---------------+------------------------------+------------------------------+-----------------------------+
+| ``rx_rst_n``  | Assertion needs no clock and | The output continues. A      | Pixel beats are dropped     |
+|               | acts on the ``rx_clk`` side  | frame in progress ends on    | until the next start of     |
+|               | only. The ``pix_clk`` side   | its last complete row, and   | frame. The configuration is |
+|               | sees it through a            | its remaining rows are       | kept.                       |
+|               | synchronizer. The ingress    | emitted.                     |                             |
+|               | takes beats from the third   |                              |                             |
+|               | rising ``rx_clk`` edge after |                              |                             |
+|               | the release.                 |                              |                             |
++---------------+------------------------------+------------------------------+-----------------------------+
+| both          | as ``pix_rst_n`` alone       | as ``pix_rst_n`` alone       | as ``pix_rst_n`` alone      |
++---------------+------------------------------+------------------------------+-----------------------------+
+
+Either reset empties the crossing FIFO, and no beat is accepted while
+either domain is in reset. From the first ``pix_clk`` edge after the
+release no output is unknown. The four-state reset check showed this on the
+RTL and on the synthesized and routed netlists of run R10, and on the RTL
+only of the final revision. Each ``scan_out`` follows the last flip-flop of
+its chain, which has a reset.
+
+The reset sequence at power-up is as follows.
 
 #. Assert both resets, in either order. No clock is needed for this.
 #. Start ``pix_clk`` and ``rx_clk``.
 #. Release both resets, in either order.
-#. Send no beat until the ingress takes them. It does so from the later of
-   two edges: the third rising edge of ``rx_clk`` after ``rx_rst_n`` rises,
-   and the third rising edge of ``rx_clk`` after the second rising edge of
-   ``pix_clk`` after ``pix_rst_n`` rises.
+#. Send no beat until the ingress takes them, from the later of the two
+   edges in the table above.
 #. Send a configuration packet if the defaults do not fit, then the first
-   frame. ``pix_rst_n`` returns the configuration to its defaults.
+   frame.
 
-Either reset may also be asserted alone while the other domain runs. Its
-effect at the ports is given in section 5 of *Ouse-HRC interface*. With
-``test_mode`` high the synchronizers are bypassed, and the reset ports act
-directly on the registers.
+5 Test modes and scan
+=====================
 
-5 Scan
-======
+The modes and the settings of the test inputs are listed below. Capture
+cycles need no separate sign-off mode (section 8.2 of the
+specification).
 
-The block has 16 scan chains. Chain 0 holds every ``rx_clk`` register and
-chains 1 to 15 the ``pix_clk`` registers, so no chain mixes clocks. The
-chains are listed below.
+=========  ===========  =============  ===========  ==========  ==========================
+mode       ``scan_en``  ``test_mode``  ``pix_clk``  ``rx_clk``  resets
+=========  ===========  =============  ===========  ==========  ==========================
+``func``   0            0              7.843 ns     10.0 ns     through the synchronizers
+``shift``  1            1              40 ns        40 ns       held high
+capture    0            1              40 ns        40 ns       straight to the registers
+=========  ===========  =============  ===========  ==========  ==========================
 
-=======  ===========  ======================================  ============================================
-chain    clock        ports                                   length, base (final revision)
-=======  ===========  ======================================  ============================================
-0        ``rx_clk``   ``scan_in[0]``, ``scan_out[0]``         881 flip-flops (881)
-1 to 15  ``pix_clk``  ``scan_in[15:1]``, ``scan_out[15:1]``   694 to 695 flip-flops (730 to 731)
-=======  ===========  ======================================  ============================================
+With ``test_mode`` high each reset synchronizer passes its reset pin
+straight through, so both resets must be held high during shift, or the
+chains would be cleared. Every clock gate passes the clock while
+``scan_en`` is high. The SRAMs are on no chain and their BIST inputs are tied
+inside the block, so the chip gets no test access to the memories.
 
-The settings of the test inputs are listed below.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain
+inverts or mixes clocks. The chain lengths in flip-flops are listed below.
+The base's lengths are those of the scan shift simulation on the routed
+netlist of run R10, which passed. The final revision's are traced from the
+routed netlist of run R10F, on which no shift simulation was run.
 
-============  ===========  =============  ======================
-mode          ``scan_en``  ``test_mode``  clocks
-============  ===========  =============  ======================
-functional    0            0              127.5 MHz and 100 MHz
-scan shift    1            1              25 MHz at most, both
-scan capture  0            1              25 MHz at most, both
-============  ===========  =============  ======================
-
-In shift the tester's input and output delays are 10 ns at both clocks.
-Every clock gate passes the clock while ``scan_en`` is high. The SRAMs are on
-no chain, and their BIST inputs are tied inside the block, so the block
-gives the chip no test access to the memories.
+=========  ===========  ==========  ===========
+chains     clock        base, R10   final, R10F
+=========  ===========  ==========  ===========
+0          ``rx_clk``   881         881
+1 to 8     ``pix_clk``  695         731
+9 to 12    ``pix_clk``  695         730
+13 to 15   ``pix_clk``  694         730
+all 16     both         11,303      11,839
+=========  ===========  ==========  ===========
 
 6 Power and IR drop
 ===================
 
 The block's supply pins are its TopMetal1 straps, which are listed below.
-TopMetal2 is left to the chip.
+They run north to south over the core height (y = 18.68 to 1,916.68 um on
+VDD, 18.27 to 1,917.09 um on VSS), and TopMetal2 is left to the chip.
 
-+-------+------------------------------------+---------+----------------------------------------+
-| net   | pins                               | width   | pitch                                  |
-+=======+====================================+=========+========================================+
-| VDD   | TopMetal1 straps, north to south   | 2.0 um  | 50.4 um, 25.2 um from the VSS straps   |
-|       | over the full height               |         |                                        |
-+-------+------------------------------------+---------+----------------------------------------+
-| VSS   | TopMetal1 straps, north to south   | 2.0 um  | 50.4 um, 25.2 um from the VDD straps   |
-|       | over the full height               |         |                                        |
-+-------+------------------------------------+---------+----------------------------------------+
+=====  =========  ======  ======  ===============  ==============  =======
+net    layer      straps  width   first strap, x   last strap, x   pitch
+=====  =========  ======  ======  ===============  ==============  =======
+VDD    TopMetal1  60      2.0 um  57.00 um         3,030.60 um     50.4 um
+VSS    TopMetal1  61      2.0 um  31.80 um         3,055.80 um     50.4 um
+=====  =========  ======  ======  ===============  ==============  =======
 
-The chip connects its TopMetal2 straps, which run east to west over the
-block, to the straps of the same net wherever they cross. The block's IR-drop
-analysis assumes chip TopMetal2 straps of each net every 200 um, with VDD
-and VSS alternating every 100 um, and feeds each net at those crossings. A
-chip grid that is finer meets the assumption, and a coarser one must be
-analysed again.
+The block's IR-drop analysis assumes that the chip's TopMetal2 straps run
+east to west over the block, one of each net every 200 um, with VDD at
+y = 50, 250 and so on to 1,850 um and VSS at y = 150, 350 and so on to
+1,750 um. Each is joined to every TopMetal1 strap of its net where they
+cross, and each crossing is an ideal supply in the analysis. A chip grid of
+200 um or finer per net meets this assumption. A coarser one must be
+analysed again with new feed points, whose pitch is set in
+``scripts/feed_points.py``.
 
-The specification limits the static drop within the block to 2.5% on each
-of VDD and VSS, measured from those crossings. The chip's own drop, from its
-supply to the crossings, adds to that of the block, so the chip must budget
-its share on top of the block's 2.5%.
+The drops of the chip and the block add, so the static limit of 2.5% per
+rail (section 10.2 of the specification) is shared between them. The block
+takes 0.1% of the supply per rail (1.2 mV at the typical 1.20 V), which
+covers the drops measured below, and leaves 2.4% to the chip's grid from its
+supply to the crossings. Note that the block's sign-off checks its drop
+against the whole 2.5%, so a later run must be compared with the 0.1% here.
+The figures of both revisions are listed below.
 
-7 Pins and outline
-==================
+=====================================  ==========  ===========
+figure                                 base, R10   final, R10F
+=====================================  ==========  ===========
+feed points on VDD                     600         600
+feed points on VSS                     549         549
+static drop on VDD                     0.081%      0.088%
+static drop on VDD, voltage            0.973 mV    1.06 mV
+static drop on VSS                     0.077%      0.077%
+static drop on VSS, voltage            0.929 mV    0.924 mV
+power of the workload run, typical     116.6 mW    124.3 mW
+=====================================  ==========  ===========
 
-The pin sides are listed below. The places of the pins within each side are
-given in section 9.5 of the specification.
+The whole sign-off of run R10 read the feed points of the earlier outline
+(0.087% on VDD). The base's drops above come from the IR-drop check run
+alone on the same layout with the feed points of the frozen outline. The
+power includes the SRAMs.
 
-+--------+--------------------------------------------------------------------------------------+
-| side   | ports                                                                                |
-+========+======================================================================================+
-| west   | ``in_tdata``, ``in_tvalid``, ``in_tuser``, ``in_tlast``, on Metal3 at the middle of  |
-|        | the edge                                                                             |
-+--------+--------------------------------------------------------------------------------------+
-| east   | ``out_tdata``, ``out_tvalid``, ``out_tuser``, ``out_tlast``, on Metal3 at the middle |
-|        | of the edge                                                                          |
-+--------+--------------------------------------------------------------------------------------+
-| north  | ``pix_clk``, ``rx_clk``, ``pix_rst_n``, ``rx_rst_n``, ``scan_en``, ``test_mode``,    |
-|        | ``scan_in``, ``scan_out``, on Metal4                                                 |
-+--------+--------------------------------------------------------------------------------------+
-| south  | none                                                                                 |
-+--------+--------------------------------------------------------------------------------------+
-
-The outline was fixed from the routed base revision of the nine-row window
-at RTL freeze (run R10), and the final revision keeps it, with the same pins
-and macro placement (run R10F).
-
-===============  ==========================================
-item             value
-===============  ==========================================
-outline          3.09658 by 1.93536 mm (5.993 mm2)
-core             3.05808 by 1.89756 mm, 19.20 um in from the
-                 west and east edges, 18.90 um from the
-                 south and north edges
-aspect           1.6 to 1, wide
-limit            under 7 mm2
-===============  ==========================================
-
-8 Keep-outs
-===========
-
-The block uses every layer up to TopMetal1 inside its outline, and its LEF
-obstructs them. The chip may route over the block on TopMetal2 only, and
-places no cells inside it. The block's signals use Metal1 to Metal5, and its
-grid uses Metal1, Metal5 and TopMetal1.
-
-9 Idle power
+7 Idle power
 ============
 
-The specification limits the standard-cell power of the block, with the
-clocks running and no valid pixels (as in blanking or when the stream stops),
-to 15% of its power at full load with the receiver at 100 MHz. The block
-needs no clock stop or power-down input for this, because its clock gates
-follow the valid beats. What is clocked in each state is listed below.
+The block needs no clock-stop or power-down input, because its clock gates
+follow the valid beats (section 8.3 of the specification). With the clocks
+running and no valid pixels its standard-cell power must stay at or below
+15% of that at full load. The figures are listed below, and they are
+estimates (section 9).
 
-+-----------------------------------+-----------------------------------------------------------+
-| state                             | what is clocked                                           |
-+===================================+===========================================================+
-| frames arriving                   | every pipeline section, the line buffers and the ratio    |
-|                                   | row                                                       |
-+-----------------------------------+-----------------------------------------------------------+
-| end-of-frame emission             | the same, until the last four rows have left, which is    |
-|                                   | four line intervals plus 1,024 cycles after the first     |
-|                                   | beat of the frame's last row                              |
-+-----------------------------------+-----------------------------------------------------------+
-| no valid beats, pipeline drained  | the clock trunk, the FIFO read side and the control       |
-|                                   | counters                                                  |
-+-----------------------------------+-----------------------------------------------------------+
+==============================================  ==========  =============
+figure                                          base, R10   final, R10F
+==============================================  ==========  =============
+standard-cell power, idle run                   7.46 mW     not measured
+standard-cell power, workload run               94.46 mW    not measured
+idle over workload                              7.9%        not measured
+==============================================  ==========  =============
 
-The block reaches the idle state once its last output has left. After the
-end of a frame that takes the emission of the last four rows and at most 32
-cycles of pipeline. A stream that stops within a row leaves the frame open,
-and the block idles after its pipeline drains and continues the frame when
-beats resume. The SRAMs are enabled only for their accesses. The measured
-ratio is given by the idle power check of section 12.4 of the specification.
+8 Views
+=======
 
-10 Hand-off views
-=================
+Each revision has a set of views, written from its routed layout into a
+separate folder, as listed below. The file ``MANIFEST`` in each folder
+lists each view with its size, checksum and source, and the commit that
+wrote it. The base's views were written by ``make views`` at commit 4cfd4a2
+from the layout of run R10. The final revision's views were not yet written.
 
-``make views`` writes the hand-off views of the routed and repaired layout
-(the ECO stage's ``6_final`` results) into ``build/views/``. The file
-``MANIFEST`` there lists each view with its size, checksum and source, and
-the commit of the checkout that wrote it. The views are listed below.
+========  =======================  ======================  ====================================================  ======
+revision  views                    target                  layout                                                run
+========  =======================  ======================  ====================================================  ======
+base      ``build/views``          ``make views``          ``build/flow/results/ihp-sg13g2/ouse_hrc/eco``        R10
+final     ``build/final/views``    ``make final-views``    ``build/final/flow/results/ihp-sg13g2/ouse_hrc/eco``  R10F
+========  =======================  ======================  ====================================================  ======
 
-+---------------------------+--------------------------------------+----------------+-----------------------------------------+
-| file                      | content                              | corner or mode | how made                                |
-+===========================+======================================+================+=========================================+
-| ``ouse_hrc.v``            | gate-level netlist, without fill and | all            | written from the layout                 |
-|                           | antenna diodes                       |                |                                         |
-+---------------------------+--------------------------------------+----------------+-----------------------------------------+
-| ``ouse_hrc.power.v``      | gate-level netlist with VDD and VSS, | all            | written from the layout                 |
-|                           | without fill                         |                |                                         |
-+---------------------------+--------------------------------------+----------------+-----------------------------------------+
-| ``ouse_hrc.gds``          | the routed block, macros merged      | all            | copy of the final GDS                   |
-+---------------------------+--------------------------------------+----------------+-----------------------------------------+
-| ``ouse_hrc.lef``          | abstract with outline, pins and      | all            | written from the layout                 |
-|                           | obstructions                         |                |                                         |
-+---------------------------+--------------------------------------+----------------+-----------------------------------------+
-| ``ouse_hrc_CORNER.spef``  | parasitics of the routed block       | slow, typ,     | nominal extraction of the final DEF,    |
-|                           |                                      | fast           | capacitance times 1.12, 1.0 and 0.88    |
-+---------------------------+--------------------------------------+----------------+-----------------------------------------+
-| ``ouse_hrc_CORNER.lib``   | timing model, one cell ``ouse_hrc``  | slow, typ,     | one router session for each corner      |
-|                           |                                      | fast           |                                         |
-+---------------------------+--------------------------------------+----------------+-----------------------------------------+
-| ``ouse_hrc_MODE.sdc``     | constraints as read on the layout,   | func, shift    | written from the loaded design at the   |
-|                           | port budgets resolved                |                | slow corner                             |
-+---------------------------+--------------------------------------+----------------+-----------------------------------------+
-| ``constraints/MODE.sdc``  | the project's constraints            | func, shift    | copies of ``constraints/``              |
-+---------------------------+--------------------------------------+----------------+-----------------------------------------+
-| ``ouse_hrc_model.sdc``    | functional constraints without       | func           | filtered from ``constraints/func.sdc``  |
-|                           | ``set_driving_cell``                 |                | at build time                           |
-+---------------------------+--------------------------------------+----------------+-----------------------------------------+
+The files of each revision are listed below.
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The kit has no SRAM view at -40 C, so the fast corner
-combines the cells at -40 C with the SRAMs at -55 C. The kit has one set of
-extraction rules, and the slow and fast parasitics scale only the
-capacitance of the nominal extraction, by the factors that sign-off states
-for its own slow and fast extractions. The nominal extraction reads the
-final DEF in a session of its own, with the cut resistances of the
-technology LEF (20 ohms on Via1 to Via4), as sign-off extracts. The flow's
-own final SPEF is not handed off, because the platform's wire settings give
-each cut a tenth of that resistance.
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| view                              | corner   | base revision                         | final revision                              |
+|                                   | or mode  |                                       |                                             |
++===================================+==========+=======================================+=============================================+
+| netlist, without fill and antenna | all      | ``build/views/ouse_hrc.v``            | ``build/final/views/ouse_hrc.v``            |
+| diodes                            |          |                                       |                                             |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| netlist with VDD and VSS, without | all      | ``build/views/ouse_hrc.power.v``      | ``build/final/views/ouse_hrc.power.v``      |
+| fill                              |          |                                       |                                             |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| GDS, macros merged                | all      | ``build/views/ouse_hrc.gds``          | ``build/final/views/ouse_hrc.gds``          |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| LEF abstract                      | all      | ``build/views/ouse_hrc.lef``          | ``build/final/views/ouse_hrc.lef``          |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| parasitics                        | slow     | ``build/views/ouse_hrc_slow.spef``    | ``build/final/views/ouse_hrc_slow.spef``    |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| parasitics                        | typical  | ``build/views/ouse_hrc_typ.spef``     | ``build/final/views/ouse_hrc_typ.spef``     |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| parasitics                        | fast     | ``build/views/ouse_hrc_fast.spef``    | ``build/final/views/ouse_hrc_fast.spef``    |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| timing model                      | slow     | ``build/views/ouse_hrc_slow.lib``     | ``build/final/views/ouse_hrc_slow.lib``     |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| timing model                      | typical  | ``build/views/ouse_hrc_typ.lib``      | ``build/final/views/ouse_hrc_typ.lib``      |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| timing model                      | fast     | ``build/views/ouse_hrc_fast.lib``     | ``build/final/views/ouse_hrc_fast.lib``     |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| constraints as read on the        | func     | ``build/views/ouse_hrc_func.sdc``     | ``build/final/views/ouse_hrc_func.sdc``     |
+| layout, port budgets resolved     |          |                                       |                                             |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| constraints as read on the        | shift    | ``build/views/ouse_hrc_shift.sdc``    | ``build/final/views/ouse_hrc_shift.sdc``    |
+| layout, port budgets resolved     |          |                                       |                                             |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| the project's constraints         | func     | ``build/views/constraints/func.sdc``  | ``build/final/views/constraints/func.sdc``  |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| the project's constraints         | shift    | ``build/views/constraints/shift.sdc`` | ``build/final/views/constraints/shift.sdc`` |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| constraints of the timing models, | func     | ``build/views/ouse_hrc_model.sdc``    | ``build/final/views/ouse_hrc_model.sdc``    |
+| without ``set_driving_cell``      |          |                                       |                                             |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
+| list of the views                 | all      | ``build/views/MANIFEST``              | ``build/final/views/MANIFEST``              |
++-----------------------------------+----------+---------------------------------------+---------------------------------------------+
 
-Each timing model is written in a session that holds only its own corner's
-libraries and parasitics. A session with a second corner loaded can give the
-fast model the slow corner's figures, which hide hold misses at the chip. The
-models are written from ``ouse_hrc_model.sdc``, because a model writer can
-count the clock port's driving cell into every arc. Their arcs hold the
-block's own 5% derates, so a derate that the chip sets on every cell counts
-twice on them. The source constraints read the sign-off port-budget helper
-(``/opt/signoff/sdc.tcl``), whereas the written ones hold its result as a
-reference pin for each port delay.
+The sign-off runs read the same layouts as ``ouse_hrc_final.def`` and
+``ouse_hrc_final.gds`` in ``build/flow`` (R10) and ``build/final/flow``
+(R10F). The typical parasitics are a nominal extraction of the final DEF
+with the cut resistances of the technology LEF, as sign-off extracts. The
+flow's final SPEF is not handed off, because the platform's wire
+settings give each cut a tenth of that resistance.
 
-The abstract obstructs every layer from Metal1 to TopMetal1 over the whole
-outline (section 8). Its signal pins are the Metal3 and Metal4 shapes at the
-edges, each with the antenna areas of its net inside the block (gate area on
-inputs, diffusion area on outputs), and its supply pins are the TopMetal1
-straps of section 6. It holds no timing and no wiring inside the block.
+Each timing model holds one cell, ``ouse_hrc``, and is written in a session
+that holds only that corner's libraries and parasitics, because a session
+with a second corner loaded can give the fast model the slow corner's
+figures and hide hold misses at the chip. The models are written from
+``ouse_hrc_model.sdc``, because a model writer can count the clock pin's
+driving cell into every arc. Their arcs hold the block's 5% derates, so
+a derate that the chip sets on all cells counts twice on them. The abstract
+carries the antenna areas of each signal pin's net inside the block (gate
+area on inputs, diffusion area on outputs) and no timing.
 
-``make views`` fails when a view is missing or empty, when a netlist or the
-abstract is cut short, when a signal pin of the abstract lacks antenna areas
-or lies off the outline, or when a supply pin has a shape on any layer but
-TopMetal1. Each model is then read alone in a fresh session under a wrapper
-netlist, and every corner's clock-to-output (late and early, at seven outputs)
-and minimum period must lie below those of every slower corner.
-``make views-bad`` shows the check refusing a fast model that is cut short
-and one that carries the slow corner's figures.
+The views target fails when a view is missing or empty, when a netlist or
+the abstract is cut short, when a signal pin lacks antenna areas or lies off
+the outline, or when a supply pin has a shape on any layer but TopMetal1.
+Each model is then read alone under a wrapper netlist, and its
+clock-to-output and minimum period must lie below those of every slower
+corner. ``make views-bad`` shows the check refusing a fast model that is
+cut short and one that carries the slow corner's figures.
 
-The figures below come from the models of the ``make views`` run at commit
-4cfd4a2 on the base layout of run R10. They were read with propagated
-clocks, zero input slew and no load outside the block. The final revision's
-views were not yet written.
+The figures of the timing models are listed below. They were read with
+propagated clocks, zero input slew and no load outside the block.
 
-=========================================  =========  =========  =========
-figure                                     slow       typical    fast
-=========================================  =========  =========  =========
-clock-to-output, ``out_tvalid``, late      2.734 ns   1.737 ns   1.166 ns
-clock-to-output, ``out_tdata[0]``, late    2.545 ns   1.633 ns   1.107 ns
-clock-to-output, ``scan_out[0]``, late     3.300 ns   1.995 ns   1.251 ns
-setup, ``in_tvalid`` to ``rx_clk``         -0.092 ns  -0.103 ns  -0.106 ns
-hold, ``in_tvalid`` to ``rx_clk``          0.634 ns   0.427 ns   0.314 ns
-minimum period, ``pix_clk``                7.205 ns   4.333 ns   2.850 ns
-minimum period, ``rx_clk``                 2.892 ns   1.862 ns   1.315 ns
-=========================================  =========  =========  =========
+==========================================  ==========  ==========  ==========  ============  ============  ============
+figure                                      R10 slow    R10 typ.    R10 fast    R10F slow     R10F typ.     R10F fast
+==========================================  ==========  ==========  ==========  ============  ============  ============
+clock-to-output, ``out_tvalid``, late       2.734 ns    1.737 ns    1.166 ns    not run       not run       not run
+clock-to-output, ``out_tdata[0]``, late     2.545 ns    1.633 ns    1.107 ns    not run       not run       not run
+clock-to-output, ``scan_out[0]``, late      3.300 ns    1.995 ns    1.251 ns    not run       not run       not run
+setup, ``in_tvalid`` to ``rx_clk``          -0.092 ns   -0.103 ns   -0.106 ns   not run       not run       not run
+hold, ``in_tvalid`` to ``rx_clk``           0.634 ns    0.427 ns    0.314 ns    not run       not run       not run
+minimum period, ``pix_clk``                 7.205 ns    4.333 ns    2.850 ns    not run       not run       not run
+minimum period, ``rx_clk``                  2.892 ns    1.862 ns    1.315 ns    not run       not run       not run
+==========================================  ==========  ==========  ==========  ============  ============  ============
+
+9 Estimates and checks not run
+==============================
+
+The figures that rest on an assumption are listed below with it.
+
++------------------------+-----------------------------------------------+--------------------------------------+
+| item                   | assumption                                    | figures that rest on it              |
++========================+===============================================+======================================+
+| SRAM timing models     | The kit's Liberty views of the SRAM. The kit  | hold and setup at the fast corner    |
+|                        | has no SRAM view at -40 C, so the fast corner | and the fast timing model (R10 and   |
+|                        | pairs the cells at -40 C with the SRAMs at    | R10F), the SRAM clock lead and SRAM  |
+|                        | -55 C. The stated ``A_DOUT`` load limit of    | input hold of the clock check (R10)  |
+|                        | 6.4e-14 is read as 64 fF, where the load      |                                      |
+|                        | tables end.                                   |                                      |
++------------------------+-----------------------------------------------+--------------------------------------+
+| idle-power activity    | Activity from a zero-delay simulation, so     | the idle ratio of section 7 (R10),   |
+|                        | glitch power is left out, on the nominal      | the workload power of section 6      |
+|                        | extraction. The idle check counts the SRAMs   | (R10 and R10F)                       |
+|                        | apart by their typical view.                  |                                      |
++------------------------+-----------------------------------------------+--------------------------------------+
+| feed points            | Chip TopMetal2 straps at 200 um per net,      | the static drops of section 6 (R10   |
+|                        | ideal supplies at the crossings (section 6).  | and R10F)                            |
++------------------------+-----------------------------------------------+--------------------------------------+
+| extraction corners     | The kit has nominal extraction rules only.    | the slow and fast timing figures     |
+|                        | The slow and fast parasitics are the nominal  | (R10 and R10F), the slow and fast    |
+|                        | extraction with its capacitance scaled by     | parasitics and models of section 8   |
+|                        | 1.12 and 0.88.                                |                                      |
++------------------------+-----------------------------------------------+--------------------------------------+
+
+The checks that were not run, or ran in part, are listed below. The block
+has no metal fill, so the chip must fill it and run the density rules over
+it.
+
+====================================  =================================  =================================
+check                                 base, R10                          final, R10F
+====================================  =================================  =================================
+the kit's extra DRC rules             not run                            not run
+density rules                         not run                            not run
+DRC inside the SRAMs                  not run, black boxes               not run, black boxes
+LVS inside the SRAMs                  not run, black boxes               not run, black boxes
+scan shift simulation                 pass                               not run
+four-state reset check                pass, RTL and both netlists        RTL only
+clock check                           pass                               not run
+idle power check                      pass                               not run
+hand-off views                        written                            not yet written
+``make signoff`` from a clean clone   not run                            not run
+====================================  =================================  =================================
+
+The kit's extra DRC rules passed only on the layout of the earlier outline
+(``make drc-extra``, run R09). Runs R10 and R10F ran from the working tree
+at the commits named in their records.
