@@ -368,8 +368,9 @@ def check_scan(design, report):
         source = "CLK" if master.startswith("sg13g2_slgcp") else "A"
         return clock_port(net_of.get((inst, source)), depth + 1)
 
-    # Repair may buffer a link with a pair of inverters, so inverters are
-    # followed too, and a link through an odd number of them is a break.
+    # Repair may buffer a link with a pair of inverters or pad it with delay
+    # cells for hold, so these are followed too, and a link through an odd
+    # number of inverters is a break.
     def next_in_chain(net):
         """The scan input that a net reaches through buffers, or the port net it ends on."""
         frontier, found, ends = [(net, 0)], [], []
@@ -381,7 +382,7 @@ def check_scan(design, report):
                 master = masters.get(inst, "")
                 if pin == "SCD" and not inverted:
                     found.append(inst)
-                elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_and2")):
+                elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_and2")):
                     frontier.append((net_of.get((inst, "X")), inverted))
                 elif pin == "A" and master.startswith("sg13g2_inv"):
                     frontier.append((net_of.get((inst, "Y")), 1 - inverted))
