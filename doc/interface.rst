@@ -236,8 +236,9 @@ lower  at least ``4T - (T - 1024) - 32 = 3T + 992``, in a frame that ends
 The lower bound keeps the emitted rows at the end of a frame at the offset of
 all other rows, within one line's blanking. The error cases of section 3.3,
 other than an early start of frame, emit their remaining rows at once and are
-held to the upper bound only. The stages of the block take 27.9 cycles beyond
-the four-line offset, and the final revision may add at most three.
+held to the upper bound only. The stages of the block take at most 28.825
+cycles beyond the four-line offset (section 7 of the specification), and the
+final revision may add at most three.
 
 5 Resets
 ========

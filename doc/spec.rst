@@ -702,10 +702,10 @@ reset is listed below.
 +---------------+-----------------+--------------------------------+--------------------------------------+
 | reset         | synchronized in | in its own domain              | in the other domain                  |
 +===============+=================+================================+======================================+
-| ``pix_rst_n`` | ``pix_clk``     | resets every ``pix_clk``       | passes a two-stage ``hrc_sync`` into |
-|               |                 | register, released at the      | ``rx_clk``, where it stops the       |
-|               |                 | second rising edge of          | ingress and clears the FIFO write    |
-|               |                 | ``pix_clk``                    | side                                 |
+| ``pix_rst_n`` | ``pix_clk``     | resets every ``pix_clk``       | asserts the ``rx_clk`` reset         |
+|               |                 | register, released at the      | synchronizer at once, so that every  |
+|               |                 | second rising edge of          | ``rx_clk`` register is reset, and is |
+|               |                 | ``pix_clk``                    | released through it in ``rx_clk``    |
 +---------------+-----------------+--------------------------------+--------------------------------------+
 | ``rx_rst_n``  | ``rx_clk``      | resets every ``rx_clk``        | passes a two-stage ``hrc_sync`` into |
 |               |                 | register, released at the      | ``pix_clk``, where it clears the     |
@@ -715,8 +715,9 @@ reset is listed below.
 
 The ingress therefore takes beats from the third rising edge of ``rx_clk``
 after ``rx_rst_n`` rises and after the ``pix_clk`` synchronizer releases, as
-section 4.5 states. No reset acts asynchronously on running logic of the
-other domain.
+section 4.5 states. The synchronized pix reset is the only reset that
+reaches the other domain asynchronously, and only as the assertion of that
+domain's own reset synchronizer.
 
 With ``test_mode`` high, each ``hrc_reset_sync`` passes its reset input
 straight through, so that the reset ports act directly on the registers in
