@@ -37,6 +37,10 @@ R10     nine-row window, band    SIGNOFF PASS    +0.650      0          +0.085  
         590, gaps 170 and 80
 R10F    final revision on the    SIGNOFF PASS    +0.171      0          +0.065     1,861        0      1.528       r10f_final_revision
         R10 floorplan
+R11     gaps two rows in ten,    SIGNOFF PASS    +0.708      0          +0.049     11           0      1.445       r11_release
+        pins centred, release
+R11F    final revision on the    SIGNOFF PASS    +0.357      0          +0.057     21           0      1.520       r11_release
+        R11 floorplan, release
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
 
 Runs R02, R08 and R09 kept only the overflow of the first routes (14,759,
