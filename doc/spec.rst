@@ -52,7 +52,8 @@ and may be set from 4 to 12. Of the values 4, 8 and 12, 12 comes nearest the
 the design is smaller than planned: 70,588 synthesized cells and 82,504
 instances at placement, against 47,976 and 57,659 at 4 and 58,900 and
 69,776 at 8 (``make directions``, run R10). Its corrected size is therefore
-about 85,000 instances as placed, with the clock tree and repair. Throughput
+about 85,000 instances as placed, with the clock tree and repair (84,894
+routed in run R11, fill and antenna diodes aside). Throughput
 does not depend on the parameter.
 
 2 Data format and geometry
@@ -1029,7 +1030,9 @@ sections 9.2 and 9.5 (run R10). The routed base fills it to 59.9% (1.436 of
 2.397 mm2). The band is set in whole rows of 3.78 um: bands of 566 and 576 um
 with narrower gaps gave 61.3% and 60.1% with far more routing overflow
 (section 9.3). The final revision, laid out on the same floorplan, fills it
-to 63.7% (1.528 mm2, run R10F), against the limit of 65%.
+to 63.7% (1.528 mm2, run R10F), against the limit of 65%. With the gaps
+of section 9.3 the routed base of release 1.0 fills it to 60.3% (1.445 mm2,
+run R11) and the final revision to 63.4% (1.520 mm2, run R11F).
 
 10 Power grid
 =============
