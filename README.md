@@ -117,7 +117,8 @@ latency margin also refuses its bad case.
 | latency margin of three cycles | pass, 0.78, 1.27 and 0.17 cycles | adds 0 cycles |
 
 A fresh clone of commit 0b510e4 ran `.ci/run` with an empty HOME: 15 steps
-passed, 0 failed, in 16 minutes.
+passed, 0 failed, in 16 minutes; a fresh clone of commit b78768e passed the
+same 15 steps in 15 minutes.
 
 ## Building and checking
 
