@@ -68,7 +68,7 @@ output_ns = [0.0, 10.0]
 figure = "bench_pixels_per_cycle"
 min    = 4.0
 
-# outline under 7 mm2; the outline frozen at RTL freeze replaces this bound
+# outline frozen at base RTL freeze: 3096.58 x 1935.36 um, 1.6:1, under 7 mm2
 [[goal]]
 figure = "die_area_um2"
-max    = 7000000.0
+max    = 5993000.0
