@@ -1034,6 +1034,88 @@ to 63.7% (1.528 mm2, run R10F), against the limit of 65%. With the gaps
 of section 9.3 the routed base of release 1.0 fills it to 60.3% (1.445 mm2,
 run R11) and the final revision to 63.4% (1.520 mm2, run R11F).
 
+9.7 Spare cells
+---------------
+
+Spare cells allow a logic fix to be made in the metal layers alone once the
+base layers are committed. They are placed at the floorplan stage as fixed
+instances named ``spare_<region>_<nn>_<cell>``, before the power grid, so the
+final revision, which starts from the base's floorplan, holds the same cells
+in the same places. Each cluster contains the cells listed below, in two rows
+45.12 um wide.
+
+==================  =================================  =====  ===================
+cell                function                           count  inputs
+==================  =================================  =====  ===================
+``sg13g2_inv_2``    inverter                           2      tied low
+``sg13g2_nand2_2``  NAND2                              2      tied low
+``sg13g2_nor2_2``   NOR2                               2      tied low
+``sg13g2_a21oi_2``  AND-OR-invert                      1      tied low
+``sg13g2_o21ai_1``  OR-AND-invert                      1      tied low
+``sg13g2_xor2_1``   XOR2                               1      tied low
+``sg13g2_mux2_2``   MUX2                               1      tied low
+``sg13g2_buf_2``    buffer                             1      tied low
+``sg13g2_buf_8``    buffer, strong                     1      tied low
+``sg13g2_dfrbp_1``  flip-flop with asynchronous reset  2      ``pix_clk``, D low,
+                                                              reset high
+``sg13g2_slgcp_1``  clock gate with test enable        1      ``pix_clk``, enable
+                                                              and test enable low
+``sg13g2_tielo``    tie low                            4      none
+``sg13g2_tiehi``    tie high                           1      none
+==================  =================================  =====  ===================
+
+Every input is tied to a tie cell of its own cluster, at most eight inputs
+to a tie cell, and every output is left open. The tie nets are named
+``spare_<region>_<nn>_low_<k>`` and ``spare_<region>_<nn>_high_0``. The flip-flops and the clock
+gate are on ``pix_clk``, so the clock tree builder balances them with the
+registers around them and a metal change connects only data and outputs.
+Because their data and enable pins are tied, they add no timed or
+unconstrained endpoint. The spare flip-flops have no scan twin and are on no
+scan chain. Placement, resizing and buffer removal must leave the spares
+unchanged, so the cells with no clock and every tie net are marked do not
+touch. The clocked cells are only fixed in place, because the clock tree
+builder must reconnect their clock pins.
+
+A metal change adds a wire from the logic to a spare and one back. Every
+standard-cell place lies within 250 um of a cluster centre, measured along x
+plus along y, so the two wires are at most 500 um long. On Metal2 to Metal5 at
+the layout's 0.173 fF/um they load the spare with about 95 fF, pins
+included, and add about 45 ps of wire delay. At the slow corner, with an
+input slew of 0.3 ns, a spare of drive 2 then switches in at most 0.61 ns with
+an output slew of at most 0.63 ns. The drive-1 XOR2 and OR-AND-invert take
+1.09 and 1.22 ns with slews of 1.22 and 1.44 ns. These stay well inside the
+kit's slew limit of 2.51 ns and the cycle of 7.843 ns.
+
+The clusters stand on a grid in each region, with the fewest columns c and
+rows r for which w / 2c + h / 2r is at most 250 um in a region of width w and
+height h. In a gap each cluster takes the open rows nearest its place on
+the grid. The clusters of each region are listed below.
+
+==================================  ==================  ========
+region                              size                clusters
+==================================  ==================  ========
+band                                2,604 x 590 um      13 x 2
+east region                         454 x 1,898 um      2 x 7
+channel CN                          2,604 x 80 um       7 x 1
+channel CS                          2,604 x 80 um       7 x 1
+western gaps, inner segments        170 x 383 um        1 x 2 each
+eastern gaps, inner segments        80 x 383 um         1 each
+outer gap segments, logic only      170 or 80 x 191 um  1 each
+all                                                     64
+==================================  ==================  ========
+
+The inner segment of a gap lies between the band and a channel, and the
+outer one between the channel and the core edge. The outer segments hold
+only the input buffers of the north and south pins and no register, so
+their clusters are the second row alone, without flip-flops, clock gate
+and the two ties that serve them. With clocked clusters there, the
+``pix_clk`` tree drew wires into all four segments, and global routing
+overflowed by about 250 tracks more round the crossing of channel CN and
+the eastern gap.
+
+The 64 clusters hold 948 spare cells and 312 tie cells, 0.020 mm2 of cell
+area in all. This raises utilization by 0.8 points.
+
 10 Power grid
 =============
 

@@ -46,6 +46,7 @@ export MAKE_TRACKS          = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL        = $(PROJECT_DIR)/flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_TAPCELL_TCL     = $(PROJECT_DIR)/flow/spares.tcl
 export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
 
 # Keep-outs round the macros are drawn by the macro script, and the channels
