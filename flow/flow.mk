@@ -83,7 +83,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 
 FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/, \
-    config.mk floorplan.tcl scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl pdn.tcl)
+    config.mk floorplan.tcl scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl spares.tcl pdn.tcl)
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
 	$(ORFS) do-floorplan
@@ -118,9 +118,10 @@ check-floorplan: $(FLOW_DIR)/ouse_hrc_placed.def
 
 # A placement that breaks the floorplan must be refused (exit status 1). The
 # bad case holds too few cells to load its core, so the utilization item is
-# shown to fail on the real placement held to a limit of 50%, and the pin
-# spacing on the real placement with one scan pin moved into the north-east
-# corner of the die.
+# shown to fail on the real placement held to a limit of 50%, the pin spacing
+# on the real placement with one scan pin moved into the north-east corner of
+# the die, and the spare cells with one band cluster removed and with one
+# cell of channel CN moved into the band.
 check-floorplan-bad: $(FLOW_DIR)/ouse_hrc_placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(PROJECT_DIR)/tests/cases/floorplan_bad/placed.def \
 	    --flow $(PROJECT_DIR)/flow; test $$? -eq 1
@@ -131,6 +132,16 @@ check-floorplan-bad: $(FLOW_DIR)/ouse_hrc_placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOW_DIR)/pin_in_corner.def --flow $(PROJECT_DIR)/flow \
 	    > $(FLOW_DIR)/check_floorplan_pins.log; status=$$?; grep '^MISS' $(FLOW_DIR)/check_floorplan_pins.log; \
 	    test $$status -eq 1 && grep -q '^MISS  pin spacing' $(FLOW_DIR)/check_floorplan_pins.log
+	sed '/^COMPONENTS/,/^END COMPONENTS/ { /^    - spare_band_05_/d }' $< > $(FLOW_DIR)/spare_cluster_removed.def
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOW_DIR)/spare_cluster_removed.def --flow $(PROJECT_DIR)/flow \
+	    > $(FLOW_DIR)/check_floorplan_spare_count.log; status=$$?; grep '^MISS' $(FLOW_DIR)/check_floorplan_spare_count.log; \
+	    test $$status -eq 1 && grep -q '^MISS  spare count' $(FLOW_DIR)/check_floorplan_spare_count.log \
+	    && grep '^      band holds 25 clusters' $(FLOW_DIR)/check_floorplan_spare_count.log
+	sed '/^    - spare_cn_03_nand2_0 / s/FIXED ( [0-9]* [0-9]* )/FIXED ( 1300000 950000 )/' $< > $(FLOW_DIR)/spare_moved.def
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOW_DIR)/spare_moved.def --flow $(PROJECT_DIR)/flow \
+	    > $(FLOW_DIR)/check_floorplan_spare_regions.log; status=$$?; grep '^MISS' $(FLOW_DIR)/check_floorplan_spare_regions.log; \
+	    test $$status -eq 1 && grep -q '^MISS  spare regions' $(FLOW_DIR)/check_floorplan_spare_regions.log \
+	    && grep '^      spare_cn_03_nand2_0 .* outside cn' $(FLOW_DIR)/check_floorplan_spare_regions.log
 
 # Cell counts at the first synthesis and placement for several values of the
 # size parameter, each in a flow folder of its own

@@ -5,6 +5,7 @@
 """Holds a placed DEF and the flow settings to the floorplan of ouse_hrc."""
 
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -21,6 +22,57 @@ ROW_NAMES = ["N1", "N2", "N3", "S3", "S2", "S1"]
 NORTH_PORTS = ("pix_clk", "rx_clk", "pix_rst_n", "rx_rst_n", "scan_en", "test_mode", "scan_in", "scan_out")
 PIN_STEP_MIN = 5.0
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+OUTPUT_PINS = ("Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO")
+ROW_HEIGHT = 3.78
+
+# Spare clusters by region, and the cells of one cluster by kind
+SPARE_NAME = re.compile(r"spare_(band|east|cn|cs|gap_[we][ns]_(?:inner|outer))_(\d\d)_(\w+)$")
+SPARE_CLUSTERS = {
+    "band":         26,
+    "east":         14,
+    "cn":           7,
+    "cs":           7,
+    "gap_wn_inner": 2,
+    "gap_wn_outer": 1,
+    "gap_ws_inner": 2,
+    "gap_ws_outer": 1,
+    "gap_en_inner": 1,
+    "gap_en_outer": 1,
+    "gap_es_inner": 1,
+    "gap_es_outer": 1,
+}
+SPARE_MIX = {
+    "dff_0":     "sg13g2_dfrbp_1",
+    "dff_1":     "sg13g2_dfrbp_1",
+    "clkgate_0": "sg13g2_slgcp_1",
+    "inv_0":     "sg13g2_inv_2",
+    "inv_1":     "sg13g2_inv_2",
+    "nand2_0":   "sg13g2_nand2_2",
+    "nand2_1":   "sg13g2_nand2_2",
+    "nor2_0":    "sg13g2_nor2_2",
+    "nor2_1":    "sg13g2_nor2_2",
+    "a21oi_0":   "sg13g2_a21oi_2",
+    "o21ai_0":   "sg13g2_o21ai_1",
+    "xor2_0":    "sg13g2_xor2_1",
+    "mux2_0":    "sg13g2_mux2_2",
+    "buf2_0":    "sg13g2_buf_2",
+    "buf8_0":    "sg13g2_buf_8",
+    "tiehi_0":   "sg13g2_tiehi",
+    "tielo_0":   "sg13g2_tielo",
+    "tielo_1":   "sg13g2_tielo",
+    "tielo_2":   "sg13g2_tielo",
+    "tielo_3":   "sg13g2_tielo",
+}
+SPARE_CLOCKED = ("dff_0", "dff_1", "clkgate_0")
+
+# Clusters of the outer gap segments, which hold no register, have no
+# flip-flops, no clock gate and none of their ties
+SPARE_LOGIC_ONLY = ("gap_wn_outer", "gap_ws_outer", "gap_en_outer", "gap_es_outer")
+SPARE_LOGIC_MIX = {kind: master for kind, master in SPARE_MIX.items()
+                   if kind not in SPARE_CLOCKED + ("tiehi_0", "tielo_0")}
+SPARE_CLUSTER_SPAN = 60.0
+SPARE_REACH = 250.0
+SPARE_SAMPLE_STEP = 2.0
 
 
 class Unreadable(Exception):
@@ -31,18 +83,27 @@ class Unreadable(Exception):
 # Reading
 # ------------------------------------------------------------------------------
 
-def read_lef_sizes(paths):
+def read_lef(paths):
+    """Size of every macro, and the direction of each of its signal pins."""
     sizes = {}
+    directions = defaultdict(dict)
     for path in paths:
-        macro = None
+        macro = pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
+                    macro, pin = words[1], None
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    directions[macro][pin] = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    directions[macro].pop(pin, None)
+                    pin = None
+    return sizes, directions
 
 
 def sections(text):
@@ -72,11 +133,13 @@ def read_def(path):
                       for x, y, _, n, _, sx, _ in rows]
 
     design["components"] = {}
+    design["status"] = {}
     for statement in statements(parts.get("COMPONENTS", "")):
         words = statement.split()
-        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
-        location = (int(place.group(1)) / scale, int(place.group(2)) / scale, place.group(3)) if place else None
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        location = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None
         design["components"][words[1]] = (words[2], location)
+        design["status"][words[1]] = place.group(1) if place else "UNPLACED"
 
     design["pins"] = {}
     for statement in statements(parts.get("PINS", "")):
@@ -123,6 +186,49 @@ def read_settings(flow):
 
 
 # ------------------------------------------------------------------------------
+# Connectivity
+# ------------------------------------------------------------------------------
+
+class Wiring:
+    """Drivers and loads of the DEF's nets, by pin name."""
+
+    def __init__(self, design):
+        self.nets = design["nets"]
+        self.masters = {name: master for name, (master, _) in design["components"].items()}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.net_of = {}
+        self.ports = {}
+        for net, pins in self.nets.items():
+            for inst, pin in pins:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    self.ports[pin] = net
+                elif pin in OUTPUT_PINS:
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+        self.port_of = {}
+        for port, net in self.ports.items():
+            self.port_of.setdefault(net, port)
+
+    def clock_port(self, net, depth=0):
+        """The port that a clock net comes from through buffers and clock gates."""
+        if net in self.port_of:
+            return self.port_of[net]
+        if depth > 64 or net not in self.driver:
+            return None
+        inst, _ = self.driver[net]
+        source = "CLK" if self.masters.get(inst, "").startswith("sg13g2_slgcp") else "A"
+        return self.clock_port(self.net_of.get((inst, source)), depth + 1)
+
+    def drives(self, inst, pin):
+        """Whether the net on an output pin reaches any other pin or port."""
+        net = self.net_of.get((inst, pin))
+        return net is not None and len(self.nets[net]) > 1
+
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -152,7 +258,7 @@ def core_of(design):
     left = min(x for x, _, _ in design["rows"])
     right = max(x + width for x, _, width in design["rows"])
     bottom = min(y for _, y, _ in design["rows"])
-    top = max(y for _, y, _ in design["rows"]) + 3.78
+    top = max(y for _, y, _ in design["rows"]) + ROW_HEIGHT
     return (left, bottom, right, top)
 
 
@@ -214,13 +320,15 @@ def check_keepouts(design, sizes, macros, core, keepout, report):
 
 
 def check_utilization(design, sizes, macros, core, limit, report):
-    area = 0.0
-    for master, location in design["components"].values():
+    area = spare_area = 0.0
+    for name, (master, location) in design["components"].items():
         if master == SRAM or master.startswith(NOT_COUNTED):
             continue
         if master not in sizes:
             raise Unreadable(f"no LEF size for {master}")
         area += sizes[master][0] * sizes[master][1]
+        if name.startswith("spare_"):
+            spare_area += sizes[master][0] * sizes[master][1]
 
     middle = (core[1] + core[3]) / 2
     stacks = 0.0
@@ -233,26 +341,57 @@ def check_utilization(design, sizes, macros, core, limit, report):
     utilization = 100.0 * area / free if free > 0 else float("inf")
     report.item("utilization", f"{utilization:.1f}% ({area / 1e6:.3f} of {free / 1e6:.3f} mm2)",
                 f"at most {limit:g}%", utilization <= limit)
+    if free > 0:
+        print(f"      {100.0 * (area - spare_area) / free:.1f}% without the {spare_area / 1e6:.3f} mm2 "
+              f"of spare cells and their ties")
 
 
-def report_regions(design, sizes, macros, core):
+def stacks_of(macros, core):
     middle = (core[1] + core[3]) / 2
     north = [b for b in macros.values() if (b[1] + b[3]) / 2 > middle]
     south = [b for b in macros.values() if (b[1] + b[3]) / 2 <= middle]
+    return north, south
+
+
+def regions_of(macros, core):
+    """Band, east region, channels and gap segments as boxes, or None unless the macros form two stacks."""
+    north, south = stacks_of(macros, core)
     if len({b[1] for b in north}) < 3 or len({b[1] for b in south}) < 3:
-        print("\nregion densities not reported: the macros do not form two stacks of three rows")
-        return
+        return None
     stack_right = max(b[2] for b in macros.values())
     north_rows = sorted({b[1] for b in north}, reverse=True)
     south_rows = sorted({b[1] for b in south})
     height = north[0][3] - north[0][1]
+    width = north[0][2] - north[0][0]
 
     # Channels lie between the two outer rows of each stack
-    channel_north = (core[0], north_rows[1] + height, stack_right, north_rows[0])
-    channel_south = (core[0], south_rows[0] + height, stack_right, south_rows[1])
-    band = (core[0], max(south_rows) + height, stack_right, min(north_rows))
-    east = (stack_right, core[1], core[2], core[3])
-    regions = {"band": band, "east region": east, "channel CN": channel_north, "channel CS": channel_south}
+    regions = {
+        "band": (core[0], max(south_rows) + height, stack_right, min(north_rows)),
+        "east": (stack_right, core[1], core[2], core[3]),
+        "cn":   (core[0], north_rows[1] + height, stack_right, north_rows[0]),
+        "cs":   (core[0], south_rows[0] + height, stack_right, south_rows[1]),
+    }
+
+    # Each gap between macro columns is cut by its channel
+    columns = sorted({round(b[0], 3) for b in macros.values()})
+    for gap, left, right in zip("we", columns, columns[1:]):
+        left += width
+        regions[f"gap_{gap}n_inner"] = (left, min(north_rows), right, north_rows[1] + height)
+        regions[f"gap_{gap}n_outer"] = (left, north_rows[0], right, core[3])
+        regions[f"gap_{gap}s_inner"] = (left, south_rows[1], right, max(south_rows) + height)
+        regions[f"gap_{gap}s_outer"] = (left, core[1], right, south_rows[0] + height)
+    return regions
+
+
+def report_regions(design, sizes, macros, core):
+    derived = regions_of(macros, core)
+    if derived is None:
+        print("\nregion densities not reported: the macros do not form two stacks of three rows")
+        return
+    north, south = stacks_of(macros, core)
+    stack_right = max(b[2] for b in macros.values())
+    regions = {"band": derived["band"], "east region": derived["east"],
+               "channel CN": derived["cn"], "channel CS": derived["cs"]}
 
     def area_of(box):
         return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
@@ -342,31 +481,9 @@ def check_pins(design, macros, core, report):
         print(f"      {line}")
 
 
-def check_scan(design, report):
-    masters = {name: master for name, (master, _) in design["components"].items()}
-    loads = defaultdict(list)
-    driver = {}
-    for net, pins in design["nets"].items():
-        for inst, pin in pins:
-            if inst == "PIN":
-                continue
-            if pin in ("Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"):
-                driver[net] = (inst, pin)
-            else:
-                loads[net].append((inst, pin))
-    net_of = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins}
-    ports = {pin: net for net, pins in design["nets"].items() for inst, pin in pins if inst == "PIN"}
-
-    def clock_port(net, depth=0):
-        if net in ports.values():
-            names = [p for p, n in ports.items() if n == net]
-            return names[0]
-        if depth > 64 or net not in driver:
-            return None
-        inst, _ = driver[net]
-        master = masters.get(inst, "")
-        source = "CLK" if master.startswith("sg13g2_slgcp") else "A"
-        return clock_port(net_of.get((inst, source)), depth + 1)
+def check_scan(wiring, report):
+    masters, loads, net_of, ports = wiring.masters, wiring.loads, wiring.net_of, wiring.ports
+    chain_nets = set()
 
     # Repair may buffer a link with a pair of inverters or pad it with delay
     # cells for hold, so these are followed too, and a link through an odd
@@ -376,6 +493,7 @@ def check_scan(design, report):
         frontier, found, ends = [(net, 0)], [], []
         while frontier:
             current, inverted = frontier.pop()
+            chain_nets.add(current)
             if current in ports.values() and not inverted:
                 ends.append(current)
             for inst, pin in loads.get(current, []):
@@ -405,7 +523,7 @@ def check_scan(design, report):
             inst = found[0]
             length += 1
             on_chains.add(inst)
-            clock = clock_port(net_of.get((inst, "CLK")))
+            clock = wiring.clock_port(net_of.get((inst, "CLK")))
             if clock != ("rx_clk" if chain == 0 else "pix_clk"):
                 wrong_clock += 1
             net = net_of.get((inst, "Q"))
@@ -422,6 +540,197 @@ def check_scan(design, report):
     spread = max(pix) - min(pix) if pix else 0
     report.item("pix_clk chain balance", f"{min(pix, default=0)} to {max(pix, default=0)} flip-flops",
                 "within 2", len(pix) == 15 and spread <= 2)
+
+    # Spare flip-flops have no scan input and drive nothing
+    plain = {name for name, master in masters.items() if master.startswith("sg13g2_df")}
+    spares = {name for name in plain
+              if name.startswith("spare_") and not wiring.drives(name, "Q") and not wiring.drives(name, "Q_N")}
+    wrong = [f"{name} is a functional flip-flop without scan" for name in sorted(plain - spares)]
+    wrong += [f"{inst} has {pin} on a scan chain" for (inst, pin), net in net_of.items()
+              if inst in spares and net in chain_nets]
+    report.item("plain flip-flops", f"{len(spares)} spare, {len(plain - spares)} functional",
+                "spares only, on no chain", not wrong)
+    for line in wrong[:5]:
+        print(f"      {line}")
+
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+def spare_clusters(design):
+    """Spare cells by cluster as {(region, number): {kind: name}}, and spare names of no cluster."""
+    clusters = defaultdict(dict)
+    strays = []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters[(match.group(1), match.group(2))][match.group(3)] = name
+        else:
+            strays.append(name)
+    return clusters, sorted(strays)
+
+
+def inside(point, box):
+    return box[0] - 0.001 <= point[0] <= box[2] + 0.001 and box[1] - 0.001 <= point[1] <= box[3] + 0.001
+
+
+def check_spare_count(clusters, strays, report):
+    per_region = defaultdict(int)
+    for region, _ in clusters:
+        per_region[region] += 1
+    wrong = [f"{region} holds {per_region[region]} clusters, not {count}"
+             for region, count in SPARE_CLUSTERS.items() if per_region[region] != count]
+    wrong += [f"{name} belongs to no cluster" for name in strays]
+    ties = sum(kind.startswith("tie") for cells in clusters.values() for kind in cells)
+    cells = sum(len(cells) for cells in clusters.values()) - ties
+    report.item("spare count", f"{len(clusters)} clusters, {cells} cells, {ties} ties",
+                f"{sum(SPARE_CLUSTERS.values())} clusters by region", not wrong)
+    for line in wrong[:5]:
+        print(f"      {line}")
+
+
+def check_spare_mix(clusters, wiring, report):
+    uneven = []
+    for (region, number), found in sorted(clusters.items()):
+        kinds = {kind: wiring.masters[name] for kind, name in found.items()}
+        mix = SPARE_LOGIC_MIX if region in SPARE_LOGIC_ONLY else SPARE_MIX
+        missing = sorted(set(mix) - set(kinds))
+        extra = sorted(set(kinds) - set(mix))
+        other = sorted(kind for kind in kinds if kind in mix and kinds[kind] != mix[kind])
+        faults = [f"lacks {' '.join(missing)}" if missing else "",
+                  f"has the extra {' '.join(extra)}" if extra else "",
+                  f"has other masters for {' '.join(other)}" if other else ""]
+        if any(faults):
+            uneven.append(f"spare_{region}_{number} " + ", ".join(fault for fault in faults if fault))
+    tie_kinds = sum(kind.startswith("tie") for kind in SPARE_MIX)
+    report.item("spare mix", f"{len(clusters) - len(uneven)} of {len(clusters)} clusters complete",
+                f"{len(SPARE_MIX) - tie_kinds} cells and {tie_kinds} ties, outer gaps "
+                f"{len(SPARE_LOGIC_MIX) - tie_kinds + 2} and {tie_kinds - 2}", bool(clusters) and not uneven)
+    for line in uneven[:5]:
+        print(f"      {line}")
+
+
+def check_spare_regions(design, sizes, regions, clusters, report):
+    """Spare cells in the region of their name, and the centre of each cluster."""
+    outside, loose, centres = [], [], {}
+    for (region, number), found in sorted(clusters.items()):
+        boxes = []
+        for name in sorted(found.values()):
+            master, location = design["components"][name]
+            if location is None:
+                outside.append(f"{name} is not placed")
+                continue
+            box = box_of(location, sizes[master])
+            boxes.append(box)
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            if regions is None or region not in regions or not inside(centre, regions[region]):
+                outside.append(f"{name} at ({centre[0]:.1f}, {centre[1]:.1f}) is outside {region}")
+        if not boxes:
+            continue
+        left, bottom = min(b[0] for b in boxes), min(b[1] for b in boxes)
+        right, top = max(b[2] for b in boxes), max(b[3] for b in boxes)
+        if right - left > SPARE_CLUSTER_SPAN or top - bottom > SPARE_CLUSTER_SPAN:
+            loose.append(f"spare_{region}_{number} spreads over {right - left:.1f} x {top - bottom:.1f} um")
+        centres[(region, number)] = ((left + right) / 2, (bottom + top) / 2)
+
+    measured = f"{len(outside)} cells outside, {len(loose)} clusters loose" if regions else "no regions"
+    report.item("spare regions", measured if clusters else "no spare cells",
+                f"own region, within {SPARE_CLUSTER_SPAN:g} um", bool(clusters) and not outside and not loose)
+    for line in (outside + loose)[:5]:
+        print(f"      {line}")
+    return centres
+
+
+def check_spare_spread(design, macros, regions, centres, report):
+    empty = [name for name in SPARE_CLUSTERS
+             if regions is None or name not in regions
+             or not any(inside(centre, regions[name]) for centre in centres.values())]
+
+    # Nearest centre along each row, from the lowest value of (dy - cx)
+    # west of a point and of (dy + cx) east of it
+    obstacles = [box[:4] for box in macros.values()] + design["blockages"]
+    ordered = sorted(centres.values())
+    xs = [cx for cx, _ in ordered]
+    farthest, where = 0.0, None
+    for row_left, row_bottom, row_width in design["rows"] if ordered else []:
+        row_top, middle = row_bottom + ROW_HEIGHT, row_bottom + ROW_HEIGHT / 2
+        west, east = [], []
+        for cx, cy in ordered:
+            west.append(min(west[-1] if west else float("inf"), abs(middle - cy) - cx))
+        for cx, cy in reversed(ordered):
+            east.append(min(east[-1] if east else float("inf"), abs(middle - cy) + cx))
+        east.reverse()
+
+        cuts = sorted((b[0], b[2]) for b in obstacles if b[1] < row_top - 0.001 and row_bottom + 0.001 < b[3]
+                      and b[0] < row_left + row_width and row_left < b[2])
+        start, stretches = row_left, []
+        for cut_left, cut_right in cuts:
+            if cut_left > start:
+                stretches.append((start, cut_left))
+            start = max(start, cut_right)
+        if start < row_left + row_width:
+            stretches.append((start, row_left + row_width))
+
+        for left, right in stretches:
+            steps = max(1, int((right - left) / SPARE_SAMPLE_STEP))
+            for step in range(steps + 1):
+                x = left + (right - left) * step / steps
+                index = bisect.bisect_right(xs, x)
+                distance = min(x + west[index - 1] if index else float("inf"),
+                               east[index] - x if index < len(xs) else float("inf"))
+                if where is None or distance > farthest:
+                    farthest, where = distance, (x, middle)
+
+    measured = f"{farthest:.1f} um at ({where[0]:.1f}, {where[1]:.1f})" if where else "no cluster or no free row"
+    report.item("spare spread", measured, f"at most {SPARE_REACH:g} um, every region",
+                where is not None and farthest <= SPARE_REACH and not empty)
+    for name in empty:
+        print(f"      {name} holds no cluster")
+
+
+def check_spare_ties(directions, wiring, clusters, report):
+    wrong = []
+    for (region, number), found in sorted(clusters.items()):
+        prefix = f"spare_{region}_{number}_tie"
+        for kind, name in sorted(found.items()):
+            if kind.startswith("tie"):
+                continue
+            master = wiring.masters[name]
+            if master not in directions:
+                raise Unreadable(f"no LEF pins for {master}")
+            for pin, direction in sorted(directions[master].items()):
+                net = wiring.net_of.get((name, pin))
+                if direction == "OUTPUT":
+                    if wiring.drives(name, pin):
+                        wrong.append(f"{name}/{pin} drives {net}")
+                elif net is None:
+                    wrong.append(f"{name}/{pin} is open")
+                elif kind in SPARE_CLOCKED and pin == "CLK":
+                    if wiring.clock_port(net) != "pix_clk":
+                        wrong.append(f"{name}/CLK is on {net}, which pix_clk does not drive")
+                else:
+                    drivers = [inst for inst, other in wiring.nets[net]
+                               if inst == "PIN" or directions.get(wiring.masters.get(inst), {}).get(other) == "OUTPUT"]
+                    ties, wanted = (("sg13g2_tiehi",), "the tie-high cell") if pin == "RESET_B" \
+                        else (("sg13g2_tiehi", "sg13g2_tielo"), "a tie cell")
+                    if len(drivers) != 1 or not drivers[0].startswith(prefix) \
+                            or wiring.masters.get(drivers[0]) not in ties:
+                        wrong.append(f"{name}/{pin} is on {net}, not on {wanted} of its own cluster")
+    report.item("spare ties", f"{len(wrong)} pins wrong" if clusters else "no spare cells",
+                "own ties, pix_clk, no load", bool(clusters) and not wrong)
+    for line in wrong[:5]:
+        print(f"      {line}")
+
+
+def check_spares_fixed(design, clusters, report):
+    names = [name for found in clusters.values() for name in found.values()]
+    loose = sorted(name for name in names if design["status"][name] != "FIXED")
+    report.item("spares fixed", f"{len(names) - len(loose)} of {len(names)}", "all", bool(names) and not loose)
+    for name in loose[:5]:
+        print(f"      {name} is {design['status'][name]}")
 
 
 def check_layers(design, settings, report):
@@ -461,7 +770,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        sizes = read_lef_sizes(os.path.join(args.lef_dir, name) for name in KIT_LEFS)
+        sizes, directions = read_lef(os.path.join(args.lef_dir, name) for name in KIT_LEFS)
         design = read_def(args.def_file)
         settings = read_settings(args.flow)
         core = core_of(design)
@@ -477,8 +786,18 @@ def main():
         check_keepouts(design, sizes, macros, core, args.keepout, report)
         check_utilization(design, sizes, macros, core, args.max_utilization, report)
         check_pins(design, macros, core, report)
-        check_scan(design, report)
+        wiring = Wiring(design)
+        check_scan(wiring, report)
         check_layers(design, settings, report)
+
+        regions = regions_of(macros, core)
+        clusters, strays = spare_clusters(design)
+        check_spare_count(clusters, strays, report)
+        check_spare_mix(clusters, wiring, report)
+        centres = check_spare_regions(design, sizes, regions, clusters, report)
+        check_spare_spread(design, macros, regions, centres, report)
+        check_spare_ties(directions, wiring, clusters, report)
+        check_spares_fixed(design, clusters, report)
         report_regions(design, sizes, macros, core)
     except (Unreadable, KeyError) as error:
         print(f"check_floorplan: cannot run: {error}")

@@ -23,6 +23,12 @@ class Broken(Exception):
     pass
 
 
+def is_spare(design, instance, outputs):
+    """A plain flip-flop named as a spare whose Q and Q_N reach no cell input and no output port."""
+    nets = instance.pins.get("Q", []) + instance.pins.get("Q_N", [])
+    return instance.name.startswith("spare_") and not any(net in design.loads or net in outputs for net in nets)
+
+
 def source(design, net):
     """The port or cell pin behind net, looking through buffers, and whether it is inverted."""
     inverted = False
@@ -135,8 +141,13 @@ def main():
         print(f"FAIL netlist not read: {error}")
         return 1
 
+    # Spare flip-flops drive nothing until a metal change uses them
+    outputs = {bit for port, (direction, _) in design.ports.items() if direction == "output"
+               for bit in design.bits(port)}
     scan_flops = {i.name for i in design.instances if SCAN_FLOP.match(i.master)}
-    plain_flops = [i.name for i in design.instances if PLAIN_FLOP.match(i.master)]
+    plain = [i for i in design.instances if PLAIN_FLOP.match(i.master)]
+    spare_flops = [i.name for i in plain if is_spare(design, i, outputs)]
+    plain_flops = [i.name for i in plain if not is_spare(design, i, outputs)]
 
     chains = []
     errors = []
@@ -170,6 +181,7 @@ def main():
     missing = sorted(scan_flops - set(on_chains))
     doubled = sorted(name for name, found in on_chains.items() if len(found) > 1)
     print(f"scan flip-flops {len(scan_flops)}, on chains {len(on_chains)}, plain flip-flops {len(plain_flops)}")
+    print(f"spare flip-flops {len(spare_flops)}, on no chain")
     if missing:
         errors.append(f"{len(missing)} scan flip-flops are on no chain, such as {missing[0]}")
     if doubled:
