@@ -135,3 +135,18 @@ final-views: final-layout
 	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_FLOW_ARGS) \
 	    VIEWS=$(FINAL_DIR)/views VIEWS_LAYOUT=$(FINAL_ECO_RESULTS) VIEWS_REVISION=final \
 	    VIEWS_SOURCES="$(VIEWS_SOURCES) eco" base-views
+
+# ------------------------------------------------------------------------------
+# The kit's extra DRC rules on the final revision
+# ------------------------------------------------------------------------------
+
+# As make drc-extra does for the base, from a copy of the final revision's
+# configuration that differs only in that setting
+FINAL_DRC_EXTRA_CFG = build/ouse_hrc_final_drc_extra.toml
+
+.PHONY: final-drc-extra
+final-drc-extra: final-layout
+	mkdir -p $(PROJECT_DIR)/build
+	cd $(PROJECT_DIR) && sed -e 's/^extra_rules = false$$/extra_rules = true/' $(FINAL_SIGNOFF_CFG) > $(FINAL_DRC_EXTRA_CFG)
+	cd $(PROJECT_DIR) && grep -q '^extra_rules = true$$' $(FINAL_DRC_EXTRA_CFG)
+	cd $(PROJECT_DIR) && signoff run $(FINAL_DRC_EXTRA_CFG) --only drc -j 4 --out $(OUT)/final_drc_extra
