@@ -25,6 +25,9 @@ SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 OUTPUT_PINS = ("Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO")
 ROW_HEIGHT = 3.78
 
+# The outline frozen at RTL freeze, 3,096.58 x 1,935.36 um
+OUTLINE_AREA_MAX = 5.993e6
+
 # Spare clusters by region, and the cells of one cluster by kind
 SPARE_NAME = re.compile(r"spare_(band|east|cn|cs|gap_[we][ns]_(?:inner|outer))_(\d\d)_(\w+)$")
 SPARE_CLUSTERS = {
@@ -268,7 +271,8 @@ def check_outline(design, report):
     ratio = width / height
     report.item("outline aspect", f"{width:.1f} x {height:.1f} um, {ratio:.3f}", "1.6 within 1%",
                 abs(ratio - 1.6) <= 0.016)
-    report.item("outline area", f"{width * height / 1e6:.3f} mm2", "under 7 mm2", width * height < 7e6)
+    report.item("outline area", f"{width * height / 1e6:.4f} mm2", f"at most {OUTLINE_AREA_MAX / 1e6:g} mm2, frozen",
+                width * height <= OUTLINE_AREA_MAX)
 
 
 def check_macros(design, sizes, core, report):
