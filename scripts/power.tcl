@@ -58,9 +58,12 @@ if {[info exists ::env(OPEN_GATES)] && $::env(OPEN_GATES)} {
             if {[get_property $pin direction] ne "input"} continue
             set cell [get_property [get_cells -of_objects $pin] ref_name]
             if {[regexp {^sg13g2_(buf|inv|slgcp)_} $cell]} {
+                # Spare clock gates leave their outputs open
                 foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                    set load [get_nets -quiet -of_objects $output]
+                    if {$load in {"" NULL}} continue
                     lappend tree $output
-                    lappend nets [get_nets -of_objects $output]
+                    lappend nets $load
                 }
             }
         }
