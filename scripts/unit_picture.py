@@ -31,9 +31,11 @@ UNITS = [
     ("propagation",          "#9467bd", ("u_propagate",)),
     ("reconstruction",       "#17becf", ("u_reconstruct",)),
     ("egress",               "#e377c2", ("u_egress",)),
+    ("spare cells",          "#000000", ()),
     ("control, other",       "#b4b4b4", ()),
 ]
 OTHER = len(UNITS) - 1
+SPARE = len(UNITS) - 2
 MACRO_FILL = "#f2f2f2"
 DIE_FRAME = "#404040"
 TEXT_COLOR = "#202020"
@@ -158,7 +160,10 @@ for index, name in enumerate(names):
     elif not inputs[cell_types[index]]:
         tie[index] = True
     top = re.split(r"[.\[]", name.replace("\\", ""), maxsplit=1)[0]
-    if top in unit_of_top:
+    if top.startswith("spare_"):
+        unit[index] = SPARE
+        named[index] = True
+    elif top in unit_of_top:
         unit[index] = unit_of_top[top]
         named[index] = True
     elif top.startswith("u_"):
@@ -226,6 +231,8 @@ while frontier:
 # Repair buffers pass the vote on but are drawn gray, like tie cells.
 shown = [unit[cell] for cell in range(count)]
 for cell in range(count):
+    if unit[cell] == SPARE:
+        continue
     if unit[cell] is None or clock_tree[cell] or repair[cell] or tie[cell]:
         shown[cell] = OTHER
 
