@@ -21,22 +21,23 @@ Two revisions are delivered, with the same outline, pins, macro placement
 and power grid. The base revision is signed off and kept as the fallback.
 The final revision also reconstructs fully clipped quads (section 13 of the
 specification) and is laid out on the base's frozen floorplan. Both
-revisions were signed off for release 1.0 in one run of ``make signoff
-SIGNOFF_ARGS=--release`` from a clean checkout of commit 0b510e4. Each figure
+revisions, each with the spare cells of section 9, were signed off for
+release 1.1 in one run of ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of commit d5f53f1. Each figure
 in these notes names the sign-off run of its revision, as listed below.
 
 ========  ===================================  ====================  ======  ============
 revision  RTL                                  layout                run     verdict
 ========  ===================================  ====================  ======  ============
-base      ``rtl/``                             ``build/flow``        R11     SIGNOFF PASS
-final     ``rtl/`` with the patch in ``eco/``  ``build/final/flow``  R11F    SIGNOFF PASS
+base      ``rtl/``                             ``build/flow``        R12     SIGNOFF PASS
+final     ``rtl/`` with the patch in ``eco/``  ``build/final/flow``  R12F    SIGNOFF PASS
 ========  ===================================  ====================  ======  ============
 
 2 Outline, pins and layers
 ==========================
 
-The final revision is laid out on the floorplan of the base of run R11, and
-the frozen check of run R11F found no change to the outline, the pins,
+The final revision is laid out on the floorplan of the base of run R12, and
+the frozen check of run R12F found no change to the outline, the pins,
 their order or the macro placement. Coordinates in these notes are in um
 from the lower-left corner of the outline. The outline is listed below.
 
@@ -111,20 +112,20 @@ the insertion delay and the SRAM clock lead from the project's clock check
 run ran on both revisions.
 
 ==================================================  =======  ===========  =============
-figure                                              corner   base, R11    final, R11F
+figure                                              corner   base, R12    final, R12F
 ==================================================  =======  ===========  =============
-``pix_clk`` mean arrival at the registers           slow     2.552 ns     2.240 ns
-``pix_clk`` mean arrival at the registers           typical  1.627 ns     1.441 ns
-``pix_clk`` mean arrival at the registers           fast     1.091 ns     0.972 ns
-``rx_clk`` mean arrival at the registers            slow     1.247 ns     1.233 ns
-``rx_clk`` mean arrival at the registers            typical  0.808 ns     0.800 ns
-``rx_clk`` mean arrival at the registers            fast     0.557 ns     0.551 ns
-``pix_clk`` insertion delay (limit 3.0 ns)          slow     2.822 ns     2.468 ns
-``pix_clk`` insertion delay                         fast     1.225 ns     1.071 ns
-SRAM clock lead on the register mean, least         slow     0.930 ns     0.940 ns
-SRAM clock lead on the register mean, most          slow     1.030 ns     1.009 ns
-port register skew, ``pix_clk`` (limit 0.5 ns)      slow     0.071 ns     0.081 ns
-port register skew, ``rx_clk`` (limit 0.5 ns)       slow     0.016 ns     0.036 ns
+``pix_clk`` mean arrival at the registers           slow     2.283 ns     2.442 ns
+``pix_clk`` mean arrival at the registers           typical  1.460 ns     1.560 ns
+``pix_clk`` mean arrival at the registers           fast     0.995 ns     1.050 ns
+``rx_clk`` mean arrival at the registers            slow     1.194 ns     1.277 ns
+``rx_clk`` mean arrival at the registers            typical  0.796 ns     0.833 ns
+``rx_clk`` mean arrival at the registers            fast     0.571 ns     0.577 ns
+``pix_clk`` insertion delay (limit 3.0 ns)          slow     2.489 ns     2.739 ns
+``pix_clk`` insertion delay                         fast     1.125 ns     1.154 ns
+SRAM clock lead on the register mean, least         slow     0.947 ns     0.939 ns
+SRAM clock lead on the register mean, most          slow     1.047 ns     1.047 ns
+port register skew, ``pix_clk`` (limit 0.5 ns)      slow     0.066 ns     0.085 ns
+port register skew, ``rx_clk`` (limit 0.5 ns)       slow     0.033 ns     0.039 ns
 ==================================================  =======  ===========  =============
 
 The insertion delay is the latest arrival at a register or SRAM clock pin.
@@ -212,7 +213,7 @@ boundary is listed below and given in full in section 5 of
 Either reset empties the crossing FIFO, and no beat is accepted while
 either domain is in reset. From the first ``pix_clk`` edge after the
 release no output is unknown. The four-state reset check showed this on the
-RTL and on the synthesized and routed netlists of both runs, R11 and R11F.
+RTL and on the synthesized and routed netlists of both runs, R12 and R12F.
 Each ``scan_out`` follows the last flip-flop of its chain, which has a reset.
 
 The reset sequence at power-up is as follows.
@@ -249,10 +250,11 @@ inside the block, so the chip gets no test access to the memories.
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain
 inverts or mixes clocks. The chain lengths in flip-flops are listed below.
 They are those of the scan shift simulation on the routed netlists of runs
-R11 and R11F, which passed on both.
+R12 and R12F, which passed on both. The 120 spare flip-flops of section 9
+are on no chain.
 
 =========  ===========  ==========  ===========
-chains     clock        base, R11   final, R11F
+chains     clock        base, R12   final, R12F
 =========  ===========  ==========  ===========
 0          ``rx_clk``   881         881
 1 to 8     ``pix_clk``  695         731
@@ -293,25 +295,26 @@ must be compared with the 0.2% here. The figures of both revisions are
 listed below.
 
 =====================================  ==========  ===========
-figure                                 base, R11   final, R11F
+figure                                 base, R12   final, R12F
 =====================================  ==========  ===========
 feed points on VDD                     600         600
 feed points on VSS                     549         549
-static drop on VDD                     0.093%      0.089%
-static drop on VDD, voltage            1.12 mV     1.07 mV
-static drop on VSS                     0.187%      0.179%
-static drop on VSS, voltage            2.25 mV     2.15 mV
-power of the workload run, typical     117.9 mW    123.5 mW
+static drop on VDD                     0.128%      0.092%
+static drop on VDD, voltage            1.54 mV     1.11 mV
+static drop on VSS                     0.181%      0.186%
+static drop on VSS, voltage            2.17 mV     2.23 mV
+power of the workload run, typical     117.8 mW    125.0 mW
 =====================================  ==========  ===========
 
 Both sign-off runs read the feed points above, from
 ``signoff/ouse_hrc.feeds.toml``. Both rails of both runs are within the
 block's share of 0.2%. The share was 0.1% while the gaps held no cells
-(runs R10 and R10F, at most 0.088%), and the SRAM clock root buffers that
-now sit in the open rows of the eastern gap raised the VSS drop to 0.187%.
-The worst points of both rails lie near the north edge, just south
-of the ``pix_clk`` pins (x = 1,784 to 1,815 um, y = 1,902 to 1,905 um), and
-on VSS they are SRAM clock root buffers. The nearest assumed VSS strap runs
+(runs R10 and R10F, at most 0.088%), and the clock root buffers and input
+buffers that now sit in the open rows of the eastern gap raised the drop to
+at most 0.186%. The worst points of both rails lie near the north edge,
+just south of the ``pix_clk`` pins (x = 1,777 to 1,820 um, y = 1,901 to
+1,906 um), at the ``pix_clk`` and SRAM clock roots on VDD and at input
+buffers of the north pins on VSS. The nearest assumed VSS strap runs
 about 150 um south of them, at y = 1,750 um. The power includes the SRAMs.
 
 7 Idle power
@@ -321,15 +324,20 @@ The block needs no clock-stop or power-down input, because its clock gates
 follow the valid beats (section 8.3 of the specification). With the clocks
 running and no valid pixels its standard-cell power must stay at or below
 15% of that at full load. The figures are listed below, and they are
-estimates (section 9).
+estimates (section 10).
 
 ==============================================  ==========  =============
-figure                                          base, R11   final, R11F
+figure                                          base, R12   final, R12F
 ==============================================  ==========  =============
-standard-cell power, idle run                   7.884 mW    7.835 mW
-standard-cell power, workload run               96.068 mW   101.945 mW
-idle over workload                              8.2%        7.7%
+standard-cell power, idle run                   9.616 mW    10.022 mW
+standard-cell power, workload run               94.992 mW   102.736 mW
+idle over workload                              10.1%       9.8%
 ==============================================  ==========  =============
+
+The spare flip-flops and clock gates of section 9 stay clocked while the
+design's own clock gates are closed, and they and their tree branches add
+1.7 mW (base) and 2.2 mW (final revision) to the idle power of release
+1.0 (runs R11 and R11F).
 
 8 Views
 =======
@@ -337,17 +345,16 @@ idle over workload                              8.2%        7.7%
 Each revision has a set of views, written from its routed layout into a
 separate folder, as listed below. The file ``MANIFEST`` in each folder
 lists each view with its size, checksum and source, and the commit that
-wrote it. Both sets were written by ``make views`` at commit e6cfccc, whose
-sources differ from those of commit 0b510e4 only in the recorded figures.
+wrote it. Both sets were written by ``make views`` at commit d5f53f1.
 The release run wrote no views. The layouts that they were written from are
-identical to those of runs R11 and R11F, as a comparison of the DEF files
+identical to those of runs R12 and R12F, as a comparison of the DEF files
 showed.
 
 ========  =======================  ======================  ====================================================  ======
 revision  views                    target                  layout                                                run
 ========  =======================  ======================  ====================================================  ======
-base      ``build/views``          ``make base-views``     ``build/flow/results/ihp-sg13g2/ouse_hrc/eco``        R11
-final     ``build/final/views``    ``make final-views``    ``build/final/flow/results/ihp-sg13g2/ouse_hrc/eco``  R11F
+base      ``build/views``          ``make base-views``     ``build/flow/results/ihp-sg13g2/ouse_hrc/eco``        R12
+final     ``build/final/views``    ``make final-views``    ``build/final/flow/results/ihp-sg13g2/ouse_hrc/eco``  R12F
 ========  =======================  ======================  ====================================================  ======
 
 The files of each revision are listed below.
@@ -395,8 +402,8 @@ The files of each revision are listed below.
 +-----------------------------------+----------+---------------------------------------+---------------------------------------------+
 
 The sign-off runs read the same layouts as ``ouse_hrc_final.def`` and
-``ouse_hrc_final.gds`` in ``build/flow`` (R11) and ``build/final/flow``
-(R11F). The typical parasitics are a nominal extraction of the final DEF
+``ouse_hrc_final.gds`` in ``build/flow`` (R12) and ``build/final/flow``
+(R12F). The typical parasitics are a nominal extraction of the final DEF
 with the cut resistances of the technology LEF, as sign-off extracts. The
 flow's final SPEF is not handed off, because the platform's wire
 settings give each cut a tenth of that resistance.
@@ -423,19 +430,48 @@ The figures of the timing models are listed below. They were read with
 propagated clocks, zero input slew and no load outside the block.
 
 ==========================================  ==========  ==========  ==========  ============  ============  ============
-figure                                      R11 slow    R11 typ.    R11 fast    R11F slow     R11F typ.     R11F fast
+figure                                      R12 slow    R12 typ.    R12 fast    R12F slow     R12F typ.     R12F fast
 ==========================================  ==========  ==========  ==========  ============  ============  ============
-clock-to-output, ``out_tvalid``, late       3.186 ns    2.004 ns    1.324 ns    2.661 ns      1.694 ns      1.134 ns
-clock-to-output, ``out_tdata[0]``, late     2.706 ns    1.738 ns    1.180 ns    2.551 ns      1.644 ns      1.120 ns
-clock-to-output, ``scan_out[0]``, late      2.966 ns    1.801 ns    1.141 ns    2.939 ns      1.802 ns      1.153 ns
-setup, ``in_tvalid`` to ``rx_clk``          0.289 ns    0.100 ns    0.001 ns    -0.086 ns     -0.100 ns     -0.102 ns
-hold, ``in_tvalid`` to ``rx_clk``           0.403 ns    0.310 ns    0.246 ns    0.609 ns      0.422 ns      0.315 ns
-minimum period, ``pix_clk``                 7.093 ns    4.268 ns    2.759 ns    7.442 ns      4.454 ns      2.839 ns
-minimum period, ``rx_clk``                  3.024 ns    1.942 ns    1.316 ns    2.981 ns      1.934 ns      1.324 ns
+clock-to-output, ``out_tvalid``, late       2.790 ns    1.759 ns    1.183 ns    2.798 ns      1.782 ns      1.195 ns
+clock-to-output, ``out_tdata[0]``, late     2.590 ns    1.654 ns    1.131 ns    2.604 ns      1.667 ns      1.129 ns
+clock-to-output, ``scan_out[0]``, late      2.800 ns    1.726 ns    1.117 ns    2.918 ns      1.795 ns      1.152 ns
+setup, ``in_tvalid`` to ``rx_clk``          -0.090 ns   -0.124 ns   -0.136 ns   -0.196 ns     -0.172 ns     -0.151 ns
+hold, ``in_tvalid`` to ``rx_clk``           0.624 ns    0.442 ns    0.341 ns    0.605 ns      0.429 ns      0.327 ns
+minimum period, ``pix_clk``                 7.391 ns    4.376 ns    2.919 ns    7.605 ns      4.599 ns      2.955 ns
+minimum period, ``rx_clk``                  3.088 ns    1.990 ns    1.350 ns    2.942 ns      1.912 ns      1.315 ns
 ==========================================  ==========  ==========  ==========  ============  ============  ============
 
-9 Estimates and checks not run
-==============================
+9 Spare cells
+=============
+
+Both revisions hold the same 64 clusters of spare cells at the same places,
+for a logic change made in the metal layers alone. They are named
+``spare_<region>_<nn>_<cell>``, fixed in place and marked do not touch,
+except the clocked ones, and section 9.7 of the specification gives the mix
+and the places. Every place of the standard-cell area lies within 250 um of
+a cluster centre, measured along x plus along y.
+
+A change connects spares as follows:
+
+* The gates' inputs are on tie nets of their own cluster
+  (``spare_<region>_<nn>_low_<k>``, ``spare_<region>_<nn>_high_0``), which
+  are cut where a spare pin is taken into the change. Outputs are open.
+* The two flip-flops and the clock gate of a full cluster are already on the
+  ``pix_clk`` tree, balanced with the registers around them, so only their
+  data, reset and enable pins are reconnected. Their resets are tied high.
+* The spare flip-flops have no scan input and are on no chain. A register
+  added by a change is therefore not scanned, and the chain lengths of
+  section 5 stay as they are.
+* The clusters of the outer gap segments, along rows N1 and S1, hold gates
+  only.
+
+After the change, the block's own checks must run again on the changed
+layout. The floorplan check counts a spare whose output drives a load as a
+functional cell, so its spare items then fail for each spare used, and
+those items must be read against the change.
+
+10 Estimates and checks not run
+===============================
 
 The figures that rest on an assumption are listed below with it.
 
@@ -445,20 +481,20 @@ The figures that rest on an assumption are listed below with it.
 | SRAM timing models     | The kit's Liberty views of the SRAM. The kit  | hold and setup at the fast corner    |
 |                        | has no SRAM view at -40 C, so the fast corner | and the fast timing model, the SRAM  |
 |                        | pairs the cells at -40 C with the SRAMs at    | clock lead and SRAM input hold of    |
-|                        | -55 C. The stated ``A_DOUT`` load limit of    | the clock check (R11 and R11F)       |
+|                        | -55 C. The stated ``A_DOUT`` load limit of    | the clock check (R12 and R12F)       |
 |                        | 6.4e-14 is read as 64 fF, where the load      |                                      |
 |                        | tables end.                                   |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
 | idle-power activity    | Activity from a zero-delay simulation, so     | the idle ratio of section 7 and the  |
-|                        | glitch power is left out, on the nominal      | workload power of section 6 (R11 and |
-|                        | extraction. The idle check counts the SRAMs   | R11F)                                |
+|                        | glitch power is left out, on the nominal      | workload power of section 6 (R12 and |
+|                        | extraction. The idle check counts the SRAMs   | R12F)                                |
 |                        | apart by their typical view.                  |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
-| feed points            | Chip TopMetal2 straps at 200 um per net,      | the static drops of section 6 (R11   |
-|                        | ideal supplies at the crossings (section 6).  | and R11F)                            |
+| feed points            | Chip TopMetal2 straps at 200 um per net,      | the static drops of section 6 (R12   |
+|                        | ideal supplies at the crossings (section 6).  | and R12F)                            |
 +------------------------+-----------------------------------------------+--------------------------------------+
 | extraction corners     | The kit has nominal extraction rules only.    | the slow and fast timing figures     |
-|                        | The slow and fast parasitics are the nominal  | (R11 and R11F), the slow and fast    |
+|                        | The slow and fast parasitics are the nominal  | (R12 and R12F), the slow and fast    |
 |                        | extraction with its capacitance scaled by     | parasitics and models of section 8   |
 |                        | 1.12 and 0.88.                                |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
@@ -468,29 +504,32 @@ are listed below. The block has no metal fill, so the chip must fill it and
 run the density rules over it.
 
 ====================================  =================================  =================================
-check                                 base, R11                          final, R11F
+check                                 base, R12                          final, R12F
 ====================================  =================================  =================================
-the kit's extra DRC rules             not run                            not run
+the kit's extra DRC rules             pass, 862 rules, outside the       pass, 862 rules, outside the
+                                      release run                        release run
 density rules                         not run                            not run
 DRC inside the SRAMs                  not run, black boxes               not run, black boxes
 LVS inside the SRAMs                  not run, black boxes               not run, black boxes
-RTL equivalence in sign-off           in part (88 of 39,076 points)      in part (129 of 40,684 points)
+RTL equivalence in sign-off           in part (88 of 39,076 points)      in part (127 of 40,684 points)
 equivalence check, ``scan_en`` at 0   pass, both netlists                pass, both netlists
 equivalence with ``scan_en`` at 1     not run                            not run
 scan shift simulation                 pass                               pass
 four-state reset check                pass, RTL and both netlists        pass, RTL and both netlists
 clock check                           pass                               pass
 idle power check                      pass                               pass
+floorplan check with spare cells      pass                               pass
 hand-off views                        written, outside the release run   written, outside the release run
-sign-off from a clean checkout        pass, commit 0b510e4               pass, commit 0b510e4
+sign-off from a clean checkout        pass, commit d5f53f1               pass, commit d5f53f1
 ====================================  =================================  =================================
 
 The sign-off command leaves the kit's extra DRC rules out of a release of
-over 10,000 cells, and they last passed on the layout of the earlier outline
-(``make drc-extra``, run R09). Its RTL equivalence is not a full proof. In
-run R11, 88 of its 39,076 compare points rest on 64 random runs of 20,000
-cycles rather than on a proof, and in run R11F 129 of its 40,684 compare
-points. The project's equivalence check (``make equivalence``) proved the
-routed and synthesized netlists of both revisions equal to their RTL. Both
-compare only with ``scan_en`` held at 0, so the shift path rests on the scan
-shift simulation.
+over 10,000 cells. ``make drc-extra`` and ``make final-drc-extra`` ran them
+on both layouts of release 1.1 and found no marker. The sign-off command's
+RTL equivalence is not a full proof. In run R12, 88 of its 39,076 compare
+points rest on 64 random runs of 20,000 cycles rather than on a proof, and
+in run R12F 127 of its 40,684 compare points. The project's equivalence
+check (``make equivalence``) proved the routed and synthesized netlists of
+both revisions, spares included, equal to their RTL. Both compare only
+with ``scan_en`` held at 0, so the shift path rests on the scan shift
+simulation.

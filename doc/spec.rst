@@ -1034,6 +1034,11 @@ to 63.7% (1.528 mm2, run R10F), against the limit of 65%. With the gaps
 of section 9.3 the routed base of release 1.0 fills it to 60.3% (1.445 mm2,
 run R11) and the final revision to 63.4% (1.520 mm2, run R11F).
 
+With the spare cells of section 9.7, the routed base of release 1.1 fills
+the outline to 60.6% (1.454 mm2, 59.8% without the spares, run R12) and the
+final revision to 64.3% (1.542 mm2, 63.5% without them, run R12F), against
+the limit of 65%. The base's figure at freeze stays the 60.3% of run R11.
+
 9.7 Spare cells
 ---------------
 

@@ -41,6 +41,10 @@ R11     gaps two rows in ten,    SIGNOFF PASS    +0.708      0          +0.049  
         pins centred, release
 R11F    final revision on the    SIGNOFF PASS    +0.357      0          +0.057     21           0      1.520       r11_release
         R11 floorplan, release
+R12     spare cells, release     SIGNOFF PASS    +0.395      0          +0.087     23           0      1.454       r12_release
+        1.1
+R12F    final revision with the  SIGNOFF PASS    +0.214      0          +0.052     61           0      1.542       r12_release
+        spare cells, release 1.1
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
 
 Runs R02, R08 and R09 kept only the overflow of the first routes (14,759,

@@ -11,114 +11,120 @@ SG13G2 with 18 single-port 512x64 SRAMs, clocked at 127.5 MHz.
 
 <img src="runs/layout.png" alt="Routed layout, cells colored by unit" width="480">
 
-The picture shows the routed base of run R11 with the standard cells colored
-by unit and the 18 SRAMs outlined; `runs/layout_units.png` is the large one.
+The picture shows the routed base of run R12 with the standard cells colored
+by unit, the spare cells in black and the 18 SRAMs outlined;
+`runs/layout_units.png` is the large one.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 0b510e4, tagged `v1.0`. A clean checkout of it ran
-`make signoff SIGNOFF_ARGS=--release`, which builds both revisions and runs
-the sign-off command with `--release` and the project's own checks on each:
+The repository carries no tags, so the releases are listed here by commit.
+
+| release | commit | runs | what it changed |
+|---|---|---|---|
+| 1.0 | 0b510e4 | R11, R11F | both revisions signed off: the gaps' open rows, the north scan pins centred, the final revision's checks and views |
+| 1.1 | d5f53f1 | R12, R12F | 64 spare-cell clusters in both revisions for metal-only changes, the kit's extra DRC rules run on both layouts, the outline bound of the locked limits set to the frozen outline |
+
+Release 1.1 changes no function, pin, outline or macro placement. Release
+1.0 still builds from its commit. A clean checkout of commit d5f53f1, beside
+the locked limits, ran `make signoff SIGNOFF_ARGS=--release`, which builds
+both revisions and runs the sign-off command with `--release` and the
+project's own checks on each:
 
 | revision | run | sign-off command | own checks |
 |---|---|---|---|
-| base | R11 | SIGNOFF PASS, 29 checks | 11 of 11 steps pass |
-| final revision (patch in `eco/`) | R11F | SIGNOFF PASS, 30 checks, frozen check 0 changes | 9 of 9 steps pass |
+| base | R12 | SIGNOFF PASS, 30 checks, lock check passed | 11 of 11 steps pass |
+| final revision (patch in `eco/`) | R12F | SIGNOFF PASS, 31 checks, lock check passed, frozen check 0 changes | 9 of 9 steps pass |
 
-All 5 steps of the make target passed, so both revisions are signed off.
-One item of the flow stays open: global routing ends 11 tracks (base) and
-21 tracks (final revision) over its adjusted capacity, on edges that all
-have free tracks, and detailed routing is started from there (see below).
-The record of the run is `runs/r11_release.rst`, and the figures that a
-release run compares against are in `runs/signoff.csv`. The commits after
-the tag hold the run's records, this README and document corrections, and
-change no input of either layout.
+All 5 steps of the make target passed, in 1 hour and 36 minutes, so both
+revisions are signed off. The kit's extra DRC rules ran on both layouts
+outside the release run and found no marker. The record of the run is
+`runs/r12_release.rst`, and the figures that a release run compares against
+are in `runs/signoff.csv`. One item of the flow stays open: global routing
+ends 23 tracks (base) and 61 tracks (final revision) over its adjusted
+capacity, on edges that all have free tracks (see below).
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-both revisions in the release run, on the layouts that commit 0b510e4
-builds (run R11 for the base, R11F for the final revision, the patch in
-`eco/` laid out on the base's frozen floorplan). Later commits change no
-input of either layout.
+both revisions in the release run, on the layouts that commit d5f53f1
+builds (run R12 for the base, R12F for the final revision, the patch in
+`eco/` laid out on the base's frozen floorplan).
 
-| target | limit | base, R11 | final revision, R11F |
+| target | limit | base, R12 | final revision, R12F |
 |---|---|---|---|
-| `pix_clk`, slow corner, 5% OCV, 235 ps uncertainty | 127.5 MHz | setup +0.708 ns (`func`), +5.094 ns (`shift`); TNS 0 in both modes at every corner | setup +0.357 ns (`func`), +5.603 ns (`shift`); TNS 0 in both modes at every corner |
+| `pix_clk`, slow corner, 5% OCV, 235 ps uncertainty | 127.5 MHz | setup +0.395 ns (`func`), +5.438 ns (`shift`); TNS 0 in both modes at every corner | setup +0.214 ns (`func`), +5.552 ns (`shift`); TNS 0 in both modes at every corner |
 | `rx_clk`, asynchronous | 100 MHz | met in the same run | met in the same run |
-| hold, slow, typical and fast corners, 50 ps | 0 ns | +0.049 ns (fast, `shift`), +0.087 ns (fast, `func`), +0.134 ns (typical), +0.178 ns (slow) | +0.057 ns (fast), +0.103 ns (typical), +0.168 ns (slow) |
-| placed timing, slow corner, ideal clocks | within 5% of the period | +0.498 ns (`func`) | +0.494 ns (`func`) |
+| hold, slow, typical and fast corners, 50 ps | 0 ns | +0.087 ns (fast), +0.152 ns (typical), +0.249 ns (slow) | +0.052 ns (fast), +0.120 ns (typical), +0.227 ns (slow) |
+| placed timing, slow corner, ideal clocks | within 5% of the period | +0.511 ns (`func`) | +0.497 ns (`func`) |
 | throughput | 4 pixels per cycle | 4.0 (`FIGURE pixels_per_cycle`) | 4.0 |
 | latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines, asserted on every pixel of every run | worst 28.83 cycles, asserted on every pixel of every run and of its own run |
 | latency left to the final revision | 3 cycles | 3.17 (`make latency-margin`: 0.17 to spare with three added) | the final revision adds 0 cycles (section 13.7 of the specification) |
-| outline | 1.6:1, under 7 mm2 | 3,096.58 x 1,935.36 um, 1.600, 5.993 mm2, frozen | the same, frozen (sign-off's frozen check, 0 changes) |
-| utilization | 60% at freeze, 65% final | 60.3% routed (1.445 of 2.397 mm2), 58.1% placed | 63.4% routed (1.520 mm2), 61.5% placed |
-| size, as placed | about 100,000 planned | 84,894 instances at 12 directions (corrected size) | 88,765 instances |
+| outline | 1.6:1, at most 5.993 mm2 (frozen) | 3,096.58 x 1,935.36 um, 1.600, 5.993 mm2 | the same (sign-off's frozen check, 0 changes) |
+| utilization, with spare cells | 60% at freeze, 65% final | 60.6% routed (59.8% without spares), 58.9% placed; the freeze figure stays 60.3% (R11) | 64.3% routed (63.5% without spares), 62.2% placed |
+| spare cells | about 1% of the instances, every region within reach | 948 spare and 312 tie cells in 64 clusters, every place within 248.0 um (limit 250) | the same cells in the same places |
+| size, as placed | about 100,000 planned | 85,464 instances at 12 directions (corrected size) | 90,961 instances |
 | signal layers, grid layers | Metal1-5, Metal5 and TopMetal1 | Metal2-5 signals, TopMetal1 supply pins | the same |
-| static IR drop | 2.5% per rail | 0.093% VDD, 0.187% VSS at 600 and 549 assumed feed points | 0.089% VDD, 0.179% VSS at the same feed points |
-| `pix_clk` insertion delay | 3.0 ns | 2.822 ns (`make clock-check`) | 2.468 ns (`make final-checks`) |
-| SRAM clock lead on the register mean, slow corner | 0.9 to 1.1 ns | 0.930 to 1.030 ns | 0.940 to 1.009 ns |
-| skew at port registers, `func`, slow corner | 0.5 ns | 0.071 ns `pix_clk`, 0.016 ns `rx_clk` | 0.081 ns `pix_clk`, 0.036 ns `rx_clk` |
-| idle standard-cell power | 15% of full load | 8.2% (estimate) | 7.7% (estimate) |
+| static IR drop | 2.5% per rail | 0.128% VDD, 0.181% VSS at 600 and 549 assumed feed points | 0.092% VDD, 0.186% VSS at the same feed points |
+| `pix_clk` insertion delay | 3.0 ns | 2.489 ns (`make clock-check`) | 2.739 ns (`make final-checks`) |
+| SRAM clock lead on the register mean, slow corner | 0.9 to 1.1 ns | 0.947 to 1.047 ns | 0.939 to 1.047 ns |
+| skew at port registers, `func`, slow corner | 0.5 ns | 0.066 ns `pix_clk`, 0.033 ns `rx_clk` | 0.085 ns `pix_clk`, 0.039 ns `rx_clk` |
+| idle standard-cell power | 15% of full load | 10.1% (estimate) | 9.8% (estimate) |
 | DRC, LVS, router violations | 0 | 0, 0, 0 | 0, 0, 0 |
-| global routing overflow before detailed routing | none | 11 tracks, all edges with free tracks (open) | 21 tracks (open) |
+| DRC with the kit's extra rules | 0 | 0 of 862 rules (`make drc-extra`) | 0 of 862 rules (`make final-drc-extra`) |
+| global routing overflow before detailed routing | none | 23 tracks, all edges with free tracks (open) | 61 tracks (open) |
 
 ## Status
 
-Closed in this round, each with its run in `runs/r11_release.rst`:
+Closed in this round, each with its run in `runs/r12_release.rst`:
 
-- Placed timing at the slow corner is met on both revisions (base +0.498 ns,
-  final revision +0.494 ns, `func`). The miss of run R10 (-1.368 ns) came
-  from the gaps between the macro columns: legalization cleared the cells
-  that the global placer had put in them and moved them up to 300 um. Two
-  rows of every ten in a gap are now open to cells, and setup is repaired
-  at placement.
-- The 32 north scan pins, three of which sat in the north-east corner 0.48 um
-  apart, are centred over the east region at 12 um on the same side and in
-  the same order, and the floorplan check measures pin spacing.
-- The final revision's own checks run (`make final-checks`, all 9 steps
-  pass), its views are written (`make final-views`), its surviving mutant of
-  the extrapolation has a test that kills it, and `make signoff` covers both
-  revisions from a clean checkout.
-- The integration notes cover pins, supplies, feed pitch and IR drop, clock
-  insertion, port budgets, scan, resets, views per revision and what is
-  estimated.
+- Both revisions hold 64 clusters of spare cells (section 9.7 of the
+  specification): gates, two reset flip-flops on `pix_clk` and a clock gate
+  in each cluster, gates only in the four outer gap segments, every input
+  tied in its cluster and every output open. They are fixed at the
+  floorplan stage, so the final revision's frozen start holds them, and the
+  sign-off command needed no entry for them. The floorplan check holds
+  their count, mix, regions, reach, ties and placement, and refuses a
+  layout with a cluster removed or a spare moved out of its region.
+- The kit's extra DRC rules ran on both layouts of this release: 862 rules,
+  no marker, in 46 and 47 minutes.
+- The release run sat beside the locked limits, so the sign-off command's
+  lock check ran and passed on both revisions.
 
 Open items, each in `signoff/pending` or the run record with its figure:
 
-- Global routing ends 11 tracks (base) and 21 tracks (final revision) over
-  its adjusted capacity, on gcells that straddle the SRAM corners at the
-  band's edges and the crossing of channel CN with the eastern gap. Every
-  such edge has free tracks, and detailed routing ends with no violation.
-  Eleven layouts were tried this round (from 61 tracks, run R10).
+- Global routing ends 23 tracks (base) and 61 tracks (final revision) over
+  its adjusted capacity, against 11 and 21 in release 1.0, round the
+  crossing of channel CN with the eastern gap and at the SRAM corners at the
+  band's edges. Every such edge has free tracks, and detailed routing ends
+  with no violation. Clocked spare clusters in the outer gap segments had
+  taken the base to 288 tracks.
 - Mutant survivors with their reasons: read enables stuck on (23, 94, 95 of
   the base's draw, 28, 94, 95 of the final revision's), which read data that
   is never selected; reasoned, not proved.
 - The sign-off command's RTL equivalence rests 88 of 39,076 compare points
-  on 20,000 random cycles rather than a full proof (its own note). The
-  project's own equivalence check proves the synthesized and routed
-  netlists equal to the RTL.
-- Not run: the kit's extra DRC rules and its density rules (the block has no
-  metal fill), and the SRAMs are black boxes in DRC and LVS. The IR-drop
-  feed points assume the chip's TopMetal2 straps of section 6 of the
-  integration notes, and idle power is an estimate from zero-delay activity.
+  (127 of 40,684 on the final revision) on 20,000 random cycles rather than
+  a full proof (its own note). The project's own equivalence check proves
+  the synthesized and routed netlists, spares included, equal to the RTL.
+- Not run: the kit's density rules (the block has no metal fill), and the
+  SRAMs are black boxes in DRC and LVS. The IR-drop feed points assume the
+  chip's TopMetal2 straps of section 6 of the integration notes, and idle
+  power is an estimate from zero-delay activity.
+- The spare flip-flops and clock gates stay clocked, which raised the idle
+  power from 8.2% to 10.1% on the base (limit 15%), and a metal change that
+  uses a spare flip-flop adds a register that is on no scan chain.
 
 The own checks of the release run are listed below; each check but the
 latency margin also refuses its bad case.
 
-| own check | base, R11 | final revision, R11F |
+| own check | base, R12 | final revision, R12F |
 |---|---|---|
-| scan shift through the 16 chains of the routed netlist | pass, 881 and 694 to 695 flip-flops | pass, 881 and 730 to 731 flip-flops |
+| scan shift through the 16 chains of the routed netlist | pass, 881 and 694 to 695 flip-flops, 120 spare flip-flops on no chain | pass, 881 and 730 to 731 flip-flops |
 | four-state reset check on RTL, synthesized and routed netlists | pass | pass |
-| clock check: insertion delay, SRAM lead, skew, SRAM input hold | pass, hold +0.372 ns slow, +0.087 ns fast | pass, hold +0.446 ns slow, +0.161 ns fast |
-| idle standard-cell power against full load | pass, 8.2% (estimate) | pass, 7.7% (estimate) |
+| clock check: insertion delay, SRAM lead, skew, SRAM input hold | pass, hold +0.482 ns slow, +0.179 ns fast | pass, hold +0.348 ns slow, +0.115 ns fast |
+| idle standard-cell power against full load | pass, 10.1% (estimate) | pass, 9.8% (estimate) |
 | equivalence of the routed and synthesized netlists with the RTL | pass | pass, against the patched RTL |
-| floorplan, pins, scan and utilization | pass, 58.1% placed, 60.3% routed | pass, 61.5% placed, 63.4% routed |
+| floorplan, pins, scan, spare cells and utilization | pass, 58.9% placed, 60.6% routed | pass, 62.2% placed, 64.3% routed |
 | latency margin of three cycles | pass, 0.78, 1.27 and 0.17 cycles | adds 0 cycles |
-
-A fresh clone of commit 0b510e4 ran `.ci/run` with an empty HOME: 15 steps
-passed, 0 failed, in 16 minutes; a fresh clone of commit b78768e passed the
-same 15 steps in 15 minutes.
 
 ## Building and checking
 
@@ -142,7 +148,7 @@ disk. The test command is `make ci`.
 | `make feeds` | writes the IR-drop feed points of the final layout to `signoff/ouse_hrc.feeds.toml` |
 | `make directions` | synthesis and placement at 4, 8 and 12 directions, with the cell counts |
 | `make picture` | the layout pictures, cells colored by unit, into `runs/` |
-| `make drc-extra` | the DRC check alone with the kit's extra rules, which the whole run leaves out at this size |
+| `make drc-extra`, `make final-drc-extra` | the DRC check alone with the kit's extra rules on the base and on the final revision, which the whole run leaves out at this size |
 | `make signoff` | both revisions: the base's whole sign-off and own checks, then the final revision's layout, floorplan check, whole sign-off and own checks; every step runs, and `SIGNOFF_ARGS` goes to both sign-off runs (`--release` for a release) |
 
 Each revision's sign-off configuration (`signoff/ouse_hrc.toml`,
