@@ -25,7 +25,8 @@ The repository carries no tags, so the releases are listed here by commit.
 | 1.1 | d5f53f1 | R12, R12F | 64 spare-cell clusters in both revisions for metal-only changes, the kit's extra DRC rules run on both layouts, the outline bound of the locked limits set to the frozen outline |
 
 Release 1.1 changes no function, pin, outline or macro placement. Release
-1.0 still builds from its commit. A clean checkout of commit d5f53f1, beside
+1.0 builds from its commit, which this round built again through global
+routing to the same 11 tracks of overflow. A clean checkout of commit d5f53f1, beside
 the locked limits, ran `make signoff SIGNOFF_ARGS=--release`, which builds
 both revisions and runs the sign-off command with `--release` and the
 project's own checks on each:
@@ -41,7 +42,9 @@ outside the release run and found no marker. The record of the run is
 `runs/r12_release.rst`, and the figures that a release run compares against
 are in `runs/signoff.csv`. One item of the flow stays open: global routing
 ends 23 tracks (base) and 61 tracks (final revision) over its adjusted
-capacity, on edges that all have free tracks (see below).
+capacity, on edges that all have free tracks (see below). The commits after
+d5f53f1 hold the run's records, these documents and the coloring of the
+layout pictures, and change no input of either layout.
 
 ## Targets and results
 
@@ -125,6 +128,10 @@ latency margin also refuses its bad case.
 | equivalence of the routed and synthesized netlists with the RTL | pass | pass, against the patched RTL |
 | floorplan, pins, scan, spare cells and utilization | pass, 58.9% placed, 60.6% routed | pass, 62.2% placed, 64.3% routed |
 | latency margin of three cycles | pass, 0.78, 1.27 and 0.17 cycles | adds 0 cycles |
+
+A fresh clone of commit f157742 ran `.ci/run` with an empty HOME: 15 steps
+passed, 0 failed, in 15 minutes, with the spare-cell items and their bad
+cases in the floorplan check.
 
 ## Building and checking
 
