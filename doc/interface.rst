@@ -90,18 +90,21 @@ A configuration packet is exactly two configuration beats, the second with
 ``in_tlast`` (see section 3.1 of the specification). Packets may arrive
 between or within frames. The fields are listed below.
 
-====  =====  ==========  ===========================================  =======
-beat  bits   field       meaning                                      default
-====  =====  ==========  ===========================================  =======
-0     11:0   ``thr_r``   clip threshold of the R channel              4095
-0     23:12  ``thr_g``   clip threshold of both G channels            4095
-0     35:24  ``thr_b``   clip threshold of the B channel              4095
-0     47:36  ``height``  rows per frame, values below 4 act as 4      3072
-1     4:0    ``decay``   confidence lost per quad of propagation      2
-1     9:5    ``desat``   desaturation strength                        16
-1     11:10  ``phase``   Bayer phase, 0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR  0
-1     47:12              reserved, ignored
-====  =====  ==========  ===========================================  =======
+====  =====  ============  ===========================================  =======
+beat  bits   field         meaning                                      default
+====  =====  ============  ===========================================  =======
+0     11:0   ``thr_r``     clip threshold of the R channel              4095
+0     23:12  ``thr_g``     clip threshold of both G channels            4095
+0     35:24  ``thr_b``     clip threshold of the B channel              4095
+0     47:36  ``height``    rows per frame, values below 4 act as 4      3072
+1     4:0    ``decay``     confidence lost per quad of propagation      2
+1     9:5    ``desat``     desaturation strength                        16
+1     11:10  ``phase``     Bayer phase, 0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR  0
+1     12     ``full_off``  1 passes fully clipped quads as the base     0
+                           revision does, with the metal change only,
+                           otherwise reserved
+1     47:13                reserved, ignored
+====  =====  ============  ===========================================  =======
 
 A packet is accepted only when it is complete, which is a first beat without
 ``in_tlast`` followed directly, among the beats of the stream and whatever the
@@ -117,8 +120,8 @@ specification):
 * ``rx_rst_n`` or ``pix_rst_n`` is asserted before the second beat.
 
 The input side loads thresholds, height and phase from the shadow registers
-at each start of frame. The output side loads decay, desaturation strength
-and phase when output row 0 of that frame starts. A packet that completes
+at each start of frame. The output side loads decay, desaturation strength,
+phase and ``full_off`` when output row 0 of that frame starts. A packet that completes
 during a frame therefore applies to the next frame, and the tail of a frame
 keeps its own values (see section 3.3 of the specification). After
 ``pix_rst_n`` every copy holds the defaults.
@@ -253,11 +256,13 @@ at the ports is listed below.
 | ``rx_rst_n``  | A partial configuration packet is discarded. A frame in progress ends on its |
 |               | last complete row and its remaining rows are emitted, so ``out_tvalid`` and  |
 |               | the output continue. Pixel beats are dropped until the next start of frame,  |
-|               | and configuration beats are accepted. The configuration values are kept.     |
+|               | and configuration beats are accepted. The configuration values are kept,     |
+|               | ``full_off`` included.                                                       |
 +---------------+------------------------------------------------------------------------------+
 | ``pix_rst_n`` | ``out_tvalid`` falls at once and stays low, and the other outputs are 0. No  |
-|               | frame or emission remains, the configuration returns to its defaults and     |
-|               | ``T`` to 1,024. Pixel beats are dropped until the next start of frame.       |
+|               | frame or emission remains, the configuration returns to its defaults         |
+|               | (``full_off`` to 0) and ``T`` to 1,024. Pixel beats are dropped until the    |
+|               | next start of frame.                                                         |
 +---------------+------------------------------------------------------------------------------+
 | either        | The crossing FIFO is emptied, so no beat written before the reset leaves the |
 |               | block after it. No beat is accepted while either domain is in reset.         |
@@ -308,6 +313,14 @@ outcome says so.
 | the emission of one frame  | The emission of rows ``H-4`` to ``H-1`` and the first four | 3.3, 4.2 |
 | and the input of the next  | rows of the next frame proceed together. The old tail      |          |
 |                            | keeps its own configuration.                               |          |
++----------------------------+------------------------------------------------------------+----------+
+| ``full_off`` changes       | Frame N, its four emitted rows included, leaves with N's   | 13.10    |
+| between frames N and N+1,  | value, and N+1 with the new value from its output row 0.   |          |
+| with no blanking           | This holds when N's last output beat and N+1's first are   |          |
+|                            | formed in consecutive cycles.                              |          |
++----------------------------+------------------------------------------------------------+----------+
+| ``full_off`` at 1 and      | The field reads 0, so fully clipped quads are rebuilt as   | 13.10    |
+| ``test_mode`` high         | with ``full_off`` at 0.                                    |          |
 +----------------------------+------------------------------------------------------------+----------+
 | line buffers: the write of | The event reads column ``c`` of all eight lines, that of   | 4.1, 6.1 |
 | the incoming row and the   | row ``R-8`` included. Beat ``c`` of row ``R`` is written   |          |

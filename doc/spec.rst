@@ -125,18 +125,21 @@ Configuration arrives in-band as a packet of exactly two beats with
 configuration beat, and a configuration beat is never a pixel beat. The second
 beat carries ``in_tlast``. The fields are listed below.
 
-====  ========  ======  ========================================  =======
-beat  bits      field   meaning                                   default
-====  ========  ======  ========================================  =======
-0     11:0      thr_r   clip threshold of the R channel           4095
-0     23:12     thr_g   clip threshold of both G channels         4095
-0     35:24     thr_b   clip threshold of the B channel           4095
-0     47:36     height  rows per frame, values below 4 act as 4   3072
-1     4:0       decay   confidence lost per quad of propagation   2
-1     9:5       desat   desaturation strength                     16
-1     11:10     phase   Bayer phase (section 2.2)                 0
-1     47:12     --      reserved, ignored                         --
-====  ========  ======  ========================================  =======
+====  ========  ========  ========================================  =======
+beat  bits      field     meaning                                   default
+====  ========  ========  ========================================  =======
+0     11:0      thr_r     clip threshold of the R channel           4095
+0     23:12     thr_g     clip threshold of both G channels         4095
+0     35:24     thr_b     clip threshold of the B channel           4095
+0     47:36     height    rows per frame, values below 4 act as 4   3072
+1     4:0       decay     confidence lost per quad of propagation   2
+1     9:5       desat     desaturation strength                     16
+1     11:10     phase     Bayer phase (section 2.2)                 0
+1     12        full_off  fully clipped quads as in the base        0
+                          revision (section 13.10), with the metal
+                          change only, otherwise reserved
+1     47:13     --        reserved, ignored                         --
+====  ========  ========  ========================================  =======
 
 3.2 Acceptance
 --------------
@@ -288,11 +291,11 @@ reset          effect
                A frame in progress ends on its last complete row, and its remaining
                rows are emitted. Pixel beats are then dropped until the next start of
                frame, and configuration beats are accepted. The output side and the
-               configuration values are kept.
+               configuration values, ``full_off`` included, are kept.
 ``pix_rst_n``  all ``pix_clk`` logic returns to its reset state: no frame, no
-               emission, ``out_tvalid`` low, configuration at its defaults and ``T``
-               at 1,024. The FIFO is emptied. Pixel beats are dropped until the next
-               start of frame.
+               emission, ``out_tvalid`` low, configuration at its defaults
+               (``full_off`` at 0) and ``T`` at 1,024. The FIFO is emptied. Pixel
+               beats are dropped until the next start of frame.
 =============  ===================================================================
 
 When both resets are asserted together, the result is that of ``pix_rst_n``
@@ -1691,3 +1694,85 @@ of section 12.1 they need directed cases of gradients up to the field
 limits, fully clipped quads at every frame edge and corner, blown regions
 wider than the search, and thresholds that change between frames with no
 blanking.
+
+13.10 Field switch in metal
+---------------------------
+
+The final revision's base layers, spare cells included (section 9.7), are
+the ones taken to masks in release 1.1. Until the image quality of the
+rebuilt quads is approved, the configuration field ``full_off`` selects
+between the final revision's behavior and the base revision's for fully
+clipped quads. It is added as a change in metal and via layers only, on the
+spare cells, and is built as a second patch in ``eco/`` applied after the
+final revision's patch. The final revision without it stays a released
+revision, and the base revision keeps bit 12 reserved and ignored.
+
+The field's values are listed below.
+
+============  ===================================================================
+``full_off``  fully clipped quads
+============  ===================================================================
+0 (default)   rebuilt as section 13.5 describes
+1             every pixel leaves with its input value and its reconstructed flag
+              clear, as in the base revision
+============  ===================================================================
+
+Every other pixel leaves exactly as in the base revision at either value
+(section 13), so with ``full_off`` at 1 the output equals the base
+revision's at every pixel and flag.
+
+The field applies as ``desat`` does (section 3.3). An accepted packet copies
+it into the shadow register, the input start of frame copies it into the
+frame's copy, and the output side uses it from output row 0 of that frame on.
+The tail of the previous frame keeps its own value, even when it is emitted
+while the new frame arrives. A packet that completes during a frame applies
+to the next frame, and a packet that is discarded (section 3.2) leaves the
+field as it was. ``pix_rst_n`` returns every copy to 0, and ``rx_rst_n``
+keeps them.
+
+The field has one register beside each copy of ``desat`` in the control
+logic, loaded on the same enables, and one in the reconstruction stage. It
+does not travel in the records of the window and pipeline stages, which
+would need a flip-flop in every stage. The registers are listed below. All
+are clocked by ``pix_clk`` and cleared by the synchronized ``pix_clk`` reset.
+
+====================  ===================  ======================  =================================================
+register              module               loads                   when
+====================  ===================  ======================  =================================================
+``shadow_full_off``   ``hrc_config``       beat 1, bit 12          a packet is accepted (second beat)
+``frame_full_off``    ``hrc_control``      ``shadow_full_off``     the input start of frame, with the frame's copy
+                                                                   of the configuration
+``emit_full_off``     ``hrc_control``      ``frame_full_off``      an emission starts, with the emission's copy
+``out_full_off``      ``hrc_control``      ``frame_full_off``      every cycle, with the output copy: the frame's
+                                           or ``emit_full_off``    value at the first beat of output row 0 formed
+                                                                   from the frame, the emission's value at the first
+                                                                   beat of output row 0 formed by an emission,
+                                                                   otherwise its own value
+``recon_full_off``    ``hrc_reconstruct``  ``out_full_off``        the cycle in which the first beat of output row 0
+                                                                   enters reconstruction stage 2
+====================  ===================  ======================  =================================================
+
+Reconstruction stage 3 selects each pixel's value and flag from the
+registers of stage 2, so the reconstruction copy loads in the cycle in
+which the first beat of output row 0 is written into them. The output copy
+already holds the new frame's value at that point, since it changed when
+that beat was formed in the control logic, the depth of window, search,
+weighting and propagation earlier (section 7), and cannot change again
+before the next frame's output row 0. When the previous
+frame's last beat is one cycle ahead, as when its last emitted row is read
+by catch-up and the new frame has no blanking, that beat is selected with
+the old value and the new frame's first beat with the new one.
+
+While ``test_mode`` is high the field reads 0. Its registers are spare
+flip-flops on no scan chain, whose content is unknown in capture, so the
+reconstruction copy reaches the pixels only through a gate with
+``test_mode``. The field after that gate clears each of the four bits of
+``extrapolated_full`` (the fully clipped pixels of stage 2) ahead of all its
+loads, the value select and the reconstructed flag alike, so that both
+follow the base revision. Clearing the select alone would leave every flag
+of the quad set.
+
+The field adds no cycle. The path from the output copy in the control logic
+to the reconstruction copy in the north-east is about 2.7 mm long, and is
+buffered by spare buffers of the band's clusters within one ``pix_clk``
+period.
