@@ -46,3 +46,102 @@ metal-rtl:
 	cmp -s $(METAL_STAGING)/design.json $(METAL_DIR)/design.json || cp $(METAL_STAGING)/design.json $(METAL_DIR)/design.json
 	rm -rf $(METAL_STAGING)
 
+# ------------------------------------------------------------------------------
+# Metal change of the final revision's routed layout
+# ------------------------------------------------------------------------------
+
+# The change runs in the final revision's flow folder, as a variant of its
+# own that starts from the final revision's routed and filled database. No
+# cell is placed or filled, so the stock flow's report and GDS steps follow.
+METAL_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/ouse_hrc/metal
+METAL_HOOKS   = $(PROJECT_DIR)/flow/metal_change.tcl $(PROJECT_DIR)/flow/metal_connections.tcl
+
+$(METAL_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(METAL_HOOKS)
+	mkdir -p $(METAL_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/6_start.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_start.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=metal RUN_SCRIPT=$(PROJECT_DIR)/flow/metal_change.tcl RUN_LOG_NAME_STEM=6_0_metal run
+
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=metal do-6_report
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=metal do-gds
+
+$(FLOW_DIR)/ouse_hrc_metal.def: $(METAL_RESULTS)/6_final.odb
+	cp $(METAL_RESULTS)/6_final.def $@
+
+$(FLOW_DIR)/ouse_hrc_metal.gds: $(METAL_RESULTS)/6_final.gds
+	cp $< $@
+
+.PHONY: metal-route metal-layout
+metal-route: $(FLOW_DIR)/ouse_hrc_metal.def $(FLOW_DIR)/ouse_hrc_metal.gds
+
+metal-layout: final-layout
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_FLOW_ARGS) metal-route
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL, the reference of sign-off's netlist proof
+# ------------------------------------------------------------------------------
+
+METAL_FLOW_ARGS = FLOW_DIR=$(METAL_DIR)/flow DESIGN_JSON=$(METAL_DIR)/design.json \
+    RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
+        $(METAL_DIR)/design.json $(PROJECT_DIR))"
+
+.PHONY: metal-synth
+metal-synth: metal-rtl
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(METAL_FLOW_ARGS) \
+	    $(METAL_DIR)/flow/synth/ouse_hrc.v
+	cat $(METAL_DIR)/flow/synth/reports/synth_results.txt
+
+# ------------------------------------------------------------------------------
+# Own checks of the metal change
+# ------------------------------------------------------------------------------
+
+# The base's checks on the changed layout, with the patched RTL as the
+# reference, the metal change's expectations for the bench runs, and the
+# list of spares that the change took
+METAL_LAYOUT   = $(FINAL_DIR)/flow/results/ihp-sg13g2/ouse_hrc/metal
+METAL_DEF      = $(FINAL_DIR)/flow/ouse_hrc_metal.def
+METAL_NETLIST  = $(METAL_LAYOUT)/6_final.v
+METAL_USED     = $(METAL_LAYOUT)/spares_used.txt
+
+METAL_CHECK_ARGS = $(METAL_FLOW_ARGS) CHECKS=$(METAL_DIR)/checks BENCH_CASES=tests/cases_metal/ \
+    LAYOUT_RESULTS=$(METAL_LAYOUT) USED_SPARES=$(METAL_USED) \
+    BENCH_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["bench"]["files"]))' \
+        $(METAL_DIR)/design.json $(PROJECT_DIR))"
+
+# The changed routed netlist and the patched RTL's synthesized netlist,
+# proved equal to the RTL with both patches
+.PHONY: metal-equivalence metal-equivalence-bad metal-checks
+metal-equivalence: metal-layout metal-synth
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(METAL_CHECK_ARGS) equivalence
+
+metal-equivalence-bad: metal-layout metal-synth
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(METAL_CHECK_ARGS) equivalence-bad
+
+# The reset check's bad case patches the base RTL, and the change adds no
+# latency, so neither runs here
+METAL_CHECK_STEPS = scan-sim scan-sim-bad reset-check clock-check clock-check-bad \
+                    idle-power idle-power-bad equivalence equivalence-bad
+
+metal-checks: metal-layout metal-synth
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(METAL_CHECK_ARGS) \
+	    CHECK_STEPS="$(METAL_CHECK_STEPS)" checks
+
+# ------------------------------------------------------------------------------
+# Testbench and sign-off of the metal change
+# ------------------------------------------------------------------------------
+
+METAL_SIGNOFF_CFG := signoff/ouse_hrc_metal.toml
+
+metal-bench: metal-rtl
+	cd $(PROJECT_DIR) && signoff run $(METAL_SIGNOFF_CFG) --only lock,design,bench --out $(PROJECT_DIR)/build/signoff/metal_bench
+
+.PHONY: signoff-metal
+signoff-metal: metal-layout metal-synth
+	cd $(PROJECT_DIR) && signoff run $(METAL_SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(PROJECT_DIR)/build/signoff/metal
+
+# The floorplan and scan checks of eco/metal_checks.mk read the changed layout
+metal-check-floorplan metal-check-floorplan-bad metal-scan-bad: metal-layout

@@ -34,13 +34,15 @@ PIX_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.
 # Inputs
 # ------------------------------------------------------------------------------
 
-# The flow may run again at any time, so its results are copied first
-SNAPSHOT = $(CHECKS)/results
+# The flow may run again at any time, so its results are copied first. The
+# metal change's checks read the layout from its own variant.
+SNAPSHOT        = $(CHECKS)/results
+LAYOUT_RESULTS ?= $(ECO_RESULTS)
 
-$(SNAPSHOT)/6_final.v: $(ECO_RESULTS)/6_final.odb
+$(SNAPSHOT)/6_final.v: $(LAYOUT_RESULTS)/6_final.odb
 	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.def $(@D)/6_final.def
-	cp $(ECO_RESULTS)/6_final.v $@.tmp
+	cp $(LAYOUT_RESULTS)/6_final.def $(@D)/6_final.def
+	cp $(LAYOUT_RESULTS)/6_final.v $@.tmp
 	mv $@.tmp $@
 
 $(SNAPSHOT)/synth.v: $(SYNTH_NETLIST)
@@ -86,6 +88,7 @@ $(CHECKS)/layout/ouse_hrc_%.spef: $(SPEF) $(SCRIPTS)/scale_spef.py
 # Chains of netlist $(1) traced by pin, then shifted in folder $(2)
 scan_shift = mkdir -p $(2) && cd $(2) \
     && python3 $(SCRIPTS)/scan_chains.py $(1) --liberty $(TYPICAL_LIBS) --plusargs chains.txt \
+        $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
     && $(call SIM_TOP,scan_shift_tb) $(SIM_MODELS) $(1) $(SCRIPTS)/scan_shift_tb.sv $$(cat chains.txt)
 
 scan-sim: $(SNAPSHOT)/6_final.v $(MODELS)
@@ -94,7 +97,7 @@ scan-sim: $(SNAPSHOT)/6_final.v $(MODELS)
 # One flip-flop shifts its own D net, which must break its chain
 scan-sim-bad: $(SNAPSHOT)/6_final.v $(MODELS)
 	mkdir -p $(CHECKS)/scan_bad
-	python3 $(SCRIPTS)/scan_chains.py $< --liberty $(TYPICAL_LIBS) \
+	python3 $(SCRIPTS)/scan_chains.py $< --liberty $(TYPICAL_LIBS) $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
 	    --rewire $(CASES)/scan_broken/rewire.toml --write $(CHECKS)/scan_bad/broken.v
 	if ( $(call scan_shift,$(CHECKS)/scan_bad/broken.v,$(CHECKS)/scan_bad) ) > $(CHECKS)/scan_bad/run.log 2>&1; then \
 	    cat $(CHECKS)/scan_bad/run.log; echo "FAIL a broken chain passed"; exit 1; fi

@@ -1,0 +1,378 @@
+# ==============================================================================
+# metal_change.tcl    Metal-only change of the routed final revision
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_start.odb 6_start.sdc
+set_propagated_clock [all_clocks]
+
+set ::block [ord::get_db_block]
+set ::dbu   [$::block getDbUnitsPerMicron]
+set ::roles [dict create]
+set ::taken_cells {}
+set ::taken_nets  {}
+set ::touched [dict create]
+
+# Spare kinds by the name that the floorplan stage gives each cell
+set ::spare_kinds {
+    dff   {dff_0 dff_1}
+    mux2  {mux2_0}
+    nand2 {nand2_0 nand2_1}
+    nor2  {nor2_0 nor2_1}
+    buf8  {buf8_0}
+    buf2  {buf2_0}
+    inv   {inv_0 inv_1}
+}
+
+# Each input of a cell may take one more load up to the library's fanout
+# limit of eight
+set ::max_loads 8
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 160 "Metal change: no cell $name"
+    }
+    return $inst
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc centre_of_names {names} {
+    set x 0.0
+    set y 0.0
+    foreach name $names {
+        if {[dict exists $::roles $name]} {
+            set inst [dict get $::roles $name]
+        } else {
+            set inst [find_inst $name]
+        }
+        lassign [centre_of $inst] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set count [llength $names]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc load_count {net} {
+    set count 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# ------------------------------------------------------------------------------
+# Spare cells by query
+# ------------------------------------------------------------------------------
+
+proc free_spares {kind} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] || [lsearch -exact $::taken_cells $name] >= 0} {
+            continue
+        }
+        foreach suffix [dict get $::spare_kinds $kind] {
+            if {[string match *_$suffix $name]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+proc nearest_spare {kind x y} {
+    set best ""
+    set best_distance 1e12
+    foreach inst [free_spares $kind] {
+        lassign [centre_of $inst] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 161 "Metal change: no free spare of kind $kind"
+    }
+    return $best
+}
+
+proc take {role inst} {
+    dict set ::roles $role $inst
+    lappend ::taken_cells [$inst getName]
+    $inst setDoNotTouch 0
+    lassign [centre_of $inst] x y
+    puts [format "Metal change: %-14s %-28s at %8.2f %8.2f" $role [$inst getName] $x $y]
+}
+
+proc spare {role kind near} {
+    lassign [centre_of_names $near] x y
+    take $role [nearest_spare $kind $x $y]
+}
+
+# Spares at equal steps from one role to another, the first at the start
+proc spare_chain {prefix kind from to count} {
+    lassign [centre_of [dict get $::roles $from]] x0 y0
+    lassign [centre_of [dict get $::roles $to]] x1 y1
+    for {set step 0} {$step < $count} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / double($count)}]
+        take ${prefix}_$step [nearest_spare $kind $x $y]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Nets by query
+# ------------------------------------------------------------------------------
+
+proc touch {net} {
+    dict set ::touched [$net getName] 1
+}
+
+proc net_of_pin {inst pin name} {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} {
+        utl::error FLW 162 "Metal change: [$inst getName] has no pin $pin"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $net setSigType SIGNAL
+        $term connect $net
+    }
+    return $net
+}
+
+proc buffer_like {inst} {
+    return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+}
+
+# Nets of a buffer tree from its root net
+proc tree_nets {root} {
+    set nets [list $root]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach term [[lindex $nets $index] getITerms] {
+            set inst [$term getInst]
+            if {[$term isInputSignal] && [buffer_like $inst]} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Layers of a net's routed wire
+proc wire_layers {net} {
+    set layers [dict create]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL"} {
+            dict set layers [$layer getName] 1
+        }
+    }
+    return [dict keys $layers]
+}
+
+proc on_frozen_layer {net} {
+    foreach layer [wire_layers $net] {
+        if {[lsearch -exact $::frozen_layers $layer] >= 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A port's own net is left out, so that each input port keeps its single
+# buffer, and so is a net with wires on a frozen layer, which would lose
+# them when it is routed again
+proc nearest_net {nets x y} {
+    set best ""
+    set best_distance 1e12
+    foreach net $nets {
+        if {[load_count $net] >= $::max_loads || [llength [$net getBTerms]] || [on_frozen_layer $net]} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            lassign [centre_of [$term getInst]] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+# The synchronized pix reset, after its test-mode bypass, is the buffer tree
+# behind the reset pin of the output copy of the configuration
+proc reset_root {} {
+    set net [[[find_inst {u_control.out_config[0]$_DFFE_PP0P_}] findITerm RESET_B] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc source_net {role kind args} {
+    switch $kind {
+        spare {
+            lassign $args from pin
+            set suffix [expr {$pin eq "Q_N" ? "_n" : ""}]
+            return [net_of_pin [dict get $::roles $from] $pin full_off_$from$suffix]
+        }
+        cell {
+            lassign $args name pin
+            return [net_of_pin [find_inst $name] $pin full_off_${role}_in]
+        }
+        net {
+            set net [$::block findNet [lindex $args 0]]
+            if {$net eq "NULL"} {
+                utl::error FLW 163 "Metal change: no net [lindex $args 0]"
+            }
+            return $net
+        }
+        reset {
+            lassign [centre_of [dict get $::roles $role]] x y
+            return [nearest_net [tree_nets $::reset_root] $x $y]
+        }
+        test_mode {
+            lassign [centre_of [dict get $::roles $role]] x y
+            return [nearest_net [tree_nets [$::block findNet test_mode]] $x $y]
+        }
+    }
+    utl::error FLW 164 "Metal change: unknown source $kind"
+}
+
+# ------------------------------------------------------------------------------
+# Connections
+# ------------------------------------------------------------------------------
+
+proc connect {role pin kind args} {
+    set inst [dict get $::roles $role]
+    set term [$inst findITerm $pin]
+    set old [$term getNet]
+    set net [source_net $role $kind {*}$args]
+    if {$net eq ""} {
+        utl::error FLW 165 "Metal change: no net with room for $role/$pin"
+    }
+    if {[load_count $net] >= $::max_loads} {
+        utl::error FLW 166 "Metal change: [$net getName] has no room for $role/$pin"
+    }
+    if {$old ne "NULL"} {
+        if {![string match spare_* [$old getName]]} {
+            utl::error FLW 167 "Metal change: $role/$pin is on [$old getName], not on a spare tie"
+        }
+        $old setDoNotTouch 0
+        if {[lsearch -exact $::taken_nets [$old getName]] < 0} {
+            lappend ::taken_nets [$old getName]
+        }
+        $term disconnect
+        touch $old
+    }
+    $term connect $net
+    touch $net
+    puts [format "Metal change: %-26s <- %s" "$role/$pin" [$net getName]]
+}
+
+proc move_loads {name pin to keep} {
+    set net [[[find_inst $name] findITerm $pin] getNet]
+    lassign $to role out
+    set target [net_of_pin [dict get $::roles $role] $out full_off_$role]
+    set moved 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [lsearch -exact $keep [[$term getMTerm] getName]] < 0} {
+            $term disconnect
+            $term connect $target
+            incr moved
+        }
+    }
+    touch $net
+    touch $target
+    puts "Metal change: $moved loads of [$net getName] moved to [$target getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Reconnection and incremental routing
+# ------------------------------------------------------------------------------
+
+# New wires stay on Metal2 to Metal4, so that Metal5, Via4 and the top
+# layers keep their masks. A net that is routed again loses all its wires,
+# so none may have any on those layers.
+set ::frozen_layers {Metal5 TopMetal1 TopMetal2}
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal Metal2-Metal4
+global_route -start_incremental
+
+set ::reset_root [reset_root]
+puts "Metal change: synchronized pix reset tree from [$::reset_root getName]"
+source $::env(PROJECT_DIR)/flow/metal_connections.tcl
+
+foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {[on_frozen_layer $net]} {
+        utl::error FLW 168 "Metal change: $name has wires on [wire_layers $net], which stay frozen"
+    }
+}
+foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Metal change: [llength $::taken_cells] spare cells and [llength $::taken_nets] tie nets taken,\
+      [dict size $::touched] nets to route again"
+
+global_route -end_incremental
+
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/metal_route_drc.rpt -verbose 1 {*}$arguments
+check_antennas -report_file $::env(REPORTS_DIR)/metal_antennas.rpt
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+set stream [open $::env(RESULTS_DIR)/spares_used.txt w]
+puts $stream "# Spare cells and tie nets taken by the metal change, written by flow/metal_change.tcl"
+foreach name $::taken_cells {
+    puts $stream "cell $name"
+}
+foreach name $::taken_nets {
+    puts $stream "net  $name"
+}
+close $stream
+
+set stream [open $::env(RESULTS_DIR)/nets_changed.txt w]
+puts $stream "# Nets whose wires the metal change laid again, written by flow/metal_change.tcl"
+foreach name [lsort [dict keys $::touched]] {
+    puts $stream $name
+}
+close $stream
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
