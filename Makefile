@@ -11,6 +11,7 @@ include scripts/checks.mk
 include flow/views.mk
 include eco/final.mk
 include eco/metal.mk
+include eco/metal_checks.mk
 
 .PHONY: all cases cases-check model-test bench bench-ci mutants coverage early feeds feeds-check layout-check picture ci drc-extra signoff clean
 

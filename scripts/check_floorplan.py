@@ -9,7 +9,7 @@ import bisect
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 KIT_LEFS = ("sg13g2_tech.lef", "sg13g2_stdcell.lef", SRAM + ".lef")
@@ -30,6 +30,7 @@ OUTLINE_AREA_MAX = 5.993e6
 
 # Spare clusters by region, and the cells of one cluster by kind
 SPARE_NAME = re.compile(r"spare_(band|east|cn|cs|gap_[we][ns]_(?:inner|outer))_(\d\d)_(\w+)$")
+SPARE_TIE_NET = re.compile(r"spare_(band|east|cn|cs|gap_[we][ns]_(?:inner|outer))_(\d\d)_(low_\d|high_\d)$")
 SPARE_CLUSTERS = {
     "band":         26,
     "east":         14,
@@ -67,6 +68,10 @@ SPARE_MIX = {
     "tielo_3":   "sg13g2_tielo",
 }
 SPARE_CLOCKED = ("dff_0", "dff_1", "clkgate_0")
+SPARE_FLOPS = ("dff_0", "dff_1")
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+INVERTERS = ("sg13g2_inv_",)
+SCAN_GATES = ("sg13g2_and2",)
 
 # Clusters of the outer gap segments, which hold no register, have no
 # flip-flops, no clock gate and none of their ties
@@ -188,6 +193,20 @@ def read_settings(flow):
     return settings
 
 
+def read_used_spares(path):
+    """Spare cells and tie nets that a metal change takes, as two sets of names."""
+    used = {"cell": set(), "net": set()}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 2 or words[0] not in used:
+                raise Unreadable(f"{path} line {number}: 'cell NAME' or 'net NAME' expected")
+            used[words[0]].add(words[1])
+    return used["cell"], used["net"]
+
+
 # ------------------------------------------------------------------------------
 # Connectivity
 # ------------------------------------------------------------------------------
@@ -201,10 +220,12 @@ class Wiring:
         self.driver = {}
         self.loads = defaultdict(list)
         self.net_of = {}
+        self.pins_of = defaultdict(dict)
         self.ports = {}
         for net, pins in self.nets.items():
             for inst, pin in pins:
                 self.net_of[(inst, pin)] = net
+                self.pins_of[inst][pin] = net
                 if inst == "PIN":
                     self.ports[pin] = net
                 elif pin in OUTPUT_PINS:
@@ -229,6 +250,19 @@ class Wiring:
         """Whether the net on an output pin reaches any other pin or port."""
         net = self.net_of.get((inst, pin))
         return net is not None and len(self.nets[net]) > 1
+
+    def source(self, net):
+        """The net behind buffers and inverters, and whether it arrives inverted."""
+        inverted = False
+        for _ in range(64):
+            if net is None or net in self.port_of or net not in self.driver:
+                break
+            master = self.masters.get(self.driver[net][0], "")
+            if not master.startswith(BUFFERS + INVERTERS):
+                break
+            inverted ^= master.startswith(INVERTERS)
+            net = self.net_of.get((self.driver[net][0], "A"))
+        return net, inverted
 
 
 # ------------------------------------------------------------------------------
@@ -485,7 +519,7 @@ def check_pins(design, macros, core, report):
         print(f"      {line}")
 
 
-def check_scan(wiring, report):
+def check_scan(wiring, report, used_flops=frozenset()):
     masters, loads, net_of, ports = wiring.masters, wiring.loads, wiring.net_of, wiring.ports
     chain_nets = set()
 
@@ -545,15 +579,20 @@ def check_scan(wiring, report):
     report.item("pix_clk chain balance", f"{min(pix, default=0)} to {max(pix, default=0)} flip-flops",
                 "within 2", len(pix) == 15 and spread <= 2)
 
-    # Spare flip-flops have no scan input and drive nothing
+    # Spare flip-flops have no scan input and drive nothing, unless a metal
+    # change uses them
     plain = {name for name, master in masters.items() if master.startswith("sg13g2_df")}
     spares = {name for name in plain
               if name.startswith("spare_") and not wiring.drives(name, "Q") and not wiring.drives(name, "Q_N")}
-    wrong = [f"{name} is a functional flip-flop without scan" for name in sorted(plain - spares)]
+    spares |= plain & used_flops
+    wrong = [f"{name} drives a load but is not a used spare" if name.startswith("spare_")
+             else f"{name} is a functional flip-flop without scan" for name in sorted(plain - spares)]
     wrong += [f"{inst} has {pin} on a scan chain" for (inst, pin), net in net_of.items()
               if inst in spares and net in chain_nets]
-    report.item("plain flip-flops", f"{len(spares)} spare, {len(plain - spares)} functional",
-                "spares only, on no chain", not wrong)
+    measured = f"{len(spares)} spare, {len(plain - spares)} functional"
+    if used_flops:
+        measured = f"{len(spares)} spare ({len(plain & used_flops)} used), {len(plain - spares)} other"
+    report.item("plain flip-flops", measured, "spares only, on no chain", not wrong)
     for line in wrong[:5]:
         print(f"      {line}")
 
@@ -695,12 +734,12 @@ def check_spare_spread(design, macros, regions, centres, report):
         print(f"      {name} holds no cluster")
 
 
-def check_spare_ties(directions, wiring, clusters, report):
+def check_spare_ties(directions, wiring, clusters, report, used_cells=frozenset()):
     wrong = []
     for (region, number), found in sorted(clusters.items()):
         prefix = f"spare_{region}_{number}_tie"
         for kind, name in sorted(found.items()):
-            if kind.startswith("tie"):
+            if kind.startswith("tie") or name in used_cells:
                 continue
             master = wiring.masters[name]
             if master not in directions:
@@ -723,8 +762,10 @@ def check_spare_ties(directions, wiring, clusters, report):
                     if len(drivers) != 1 or not drivers[0].startswith(prefix) \
                             or wiring.masters.get(drivers[0]) not in ties:
                         wrong.append(f"{name}/{pin} is on {net}, not on {wanted} of its own cluster")
-    report.item("spare ties", f"{len(wrong)} pins wrong" if clusters else "no spare cells",
-                "own ties, pix_clk, no load", bool(clusters) and not wrong)
+    measured = f"{len(wrong)} pins wrong" if clusters else "no spare cells"
+    if used_cells:
+        measured += f", {len(used_cells)} used cells apart"
+    report.item("spare ties", measured, "own ties, pix_clk, no load", bool(clusters) and not wrong)
     for line in wrong[:5]:
         print(f"      {line}")
 
@@ -735,6 +776,170 @@ def check_spares_fixed(design, clusters, report):
     report.item("spares fixed", f"{len(names) - len(loose)} of {len(names)}", "all", bool(names) and not loose)
     for name in loose[:5]:
         print(f"      {name} is {design['status'][name]}")
+
+
+# ------------------------------------------------------------------------------
+# Spare cells used by a metal change
+# ------------------------------------------------------------------------------
+
+def check_used_names(design, used_cells, used_nets):
+    unknown = [f"cell {name}" for name in sorted(used_cells)
+               if name not in design["components"] or not SPARE_NAME.match(name)]
+    unknown += [f"net {name}" for name in sorted(used_nets)
+                if name not in design["nets"] or not SPARE_TIE_NET.match(name)]
+    if unknown:
+        more = f" and {len(unknown) - 1} more" if len(unknown) > 1 else ""
+        raise Unreadable(f"the list of used spares names {unknown[0]}{more}, "
+                         f"which this layout holds as no spare cell or tie net")
+
+
+def pins_by_direction(directions, wiring, name, wanted):
+    master = wiring.masters[name]
+    if master not in directions:
+        raise Unreadable(f"no LEF pins for {master}")
+    return {pin: wiring.net_of.get((name, pin)) for pin, direction in sorted(directions[master].items())
+            if direction == wanted}
+
+
+def check_used_cells(directions, wiring, used_cells, used_flops, used_nets, report):
+    ties = {net for net in wiring.nets if SPARE_TIE_NET.match(net)}
+    ties |= {net for net, (inst, _) in wiring.driver.items()
+             if inst.startswith("spare_") and wiring.masters.get(inst, "").startswith("sg13g2_tie")}
+    report.item("used spare list", f"{len(used_cells)} cells, {len(used_flops)} flip-flops, {len(used_nets)} ties",
+                "spares of this layout", True)
+
+    wrong = []
+    for name in sorted(used_cells):
+        for pin, net in pins_by_direction(directions, wiring, name, "INPUT").items():
+            if net is None:
+                wrong.append(f"{name}/{pin} is open")
+            elif net in ties:
+                wrong.append(f"{name}/{pin} is still on the tie net {net}")
+        if not any(wiring.drives(name, pin) for pin in pins_by_direction(directions, wiring, name, "OUTPUT")):
+            wrong.append(f"{name} drives no load")
+    report.item("used spares", f"{len(wrong)} faults in {len(used_cells)} cells",
+                "off the ties, each with a load", not wrong)
+    for line in wrong[:5]:
+        print(f"      {line}")
+
+
+def pix_reset(wiring, spare_cells):
+    """The net of the synchronized pix reset, from which most pix_clk registers take RESET_B."""
+    sources = Counter()
+    for inst, pins in wiring.pins_of.items():
+        if "RESET_B" not in pins or inst in spare_cells or wiring.clock_port(pins.get("CLK")) != "pix_clk":
+            continue
+        net, inverted = wiring.source(pins["RESET_B"])
+        driver = wiring.driver.get(net)
+        if driver and not inverted and not wiring.masters.get(driver[0], "").startswith("sg13g2_tie"):
+            sources[net] += 1
+
+    # The synchronizer's last stage is a pix_clk flip-flop reset straight
+    # from the port. Its output may pass the test_mode bypass first.
+    port = wiring.ports.get("pix_rst_n")
+
+    def is_stage(net):
+        driver = wiring.driver.get(net)
+        if driver is None or driver[1] != "Q":
+            return False
+        pins = wiring.pins_of[driver[0]]
+        return wiring.clock_port(pins.get("CLK")) == "pix_clk" and wiring.source(pins.get("RESET_B")) == (port, False)
+
+    for net, _ in sources.most_common(1):
+        inst, _ = wiring.driver[net]
+        inputs = [other for pin, other in wiring.pins_of[inst].items() if pin not in OUTPUT_PINS]
+        if is_stage(net) or any(is_stage(wiring.source(other)[0]) for other in inputs):
+            return net
+    raise Unreadable("no pix_clk register takes its reset from a pix_clk reset synchronizer")
+
+
+def feeds_scan(wiring, net):
+    """Whether a net reaches a scan pin or a scan output as a chain link does."""
+    frontier, seen = [net], set()
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        if wiring.port_of.get(net, "").startswith("scan_out"):
+            return True
+        for inst, pin in wiring.loads.get(net, []):
+            if pin in ("SCD", "SCE"):
+                return True
+            if wiring.masters.get(inst, "").startswith(BUFFERS + INVERTERS + SCAN_GATES):
+                frontier += [other for out, other in wiring.pins_of[inst].items() if out in OUTPUT_PINS]
+    return False
+
+
+def check_used_flops(directions, wiring, clusters, used_flops, report):
+    spare_cells = {name for found in clusters.values() for name in found.values()}
+    reset = pix_reset(wiring, spare_cells)
+    reset_driver = "/".join(wiring.driver[reset])
+
+    wrong, faulty = [], 0
+    for name in sorted(used_flops):
+        faults = len(wrong)
+        pins = wiring.pins_of[name]
+        if wiring.clock_port(pins.get("CLK")) != "pix_clk":
+            wrong.append(f"{name}/CLK is on {pins.get('CLK')}, which pix_clk does not drive")
+        source, inverted = wiring.source(pins.get("RESET_B"))
+        if source != reset or inverted:
+            wrong.append(f"{name}/RESET_B comes from {source}{' inverted' if inverted else ''}, "
+                         f"not from the pix reset {reset} of {reset_driver}")
+        scan_pins = sorted({"SCD", "SCE"} & (set(directions.get(wiring.masters[name], {})) | set(pins)))
+        if scan_pins:
+            wrong.append(f"{name} has the scan pins {' '.join(scan_pins)}")
+        for pin in ("Q", "Q_N"):
+            if feeds_scan(wiring, pins.get(pin)):
+                wrong.append(f"{name}/{pin} feeds a scan path")
+        faulty += len(wrong) > faults
+    report.item("used flip-flops", f"{len(used_flops) - faulty} of {len(used_flops)} right",
+                "pix_clk, pix reset, on no chain", not wrong)
+    print(f"      pix reset {reset} from {reset_driver}")
+    for line in wrong[:5]:
+        print(f"      {line}")
+
+
+def check_test_mode_gate(directions, wiring, used_cells, used_flops, report):
+    test_mode = wiring.ports.get("test_mode")
+    if test_mode is None:
+        raise Unreadable("the DEF has no test_mode port")
+    gates = {name for name in used_cells
+             if any(wiring.source(net)[0] == test_mode
+                    for net in pins_by_direction(directions, wiring, name, "INPUT").values())}
+
+    # Forward from the flip-flops through used cells, up to a gate
+    frontier = [(net, name) for name in sorted(used_flops)
+                for net in pins_by_direction(directions, wiring, name, "OUTPUT").values() if net]
+    seen, reached, outside = set(), set(), []
+    while frontier:
+        net, origin = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in wiring.port_of:
+            outside.append(f"port {wiring.port_of[net]} reads {net} of {origin} ahead of the test_mode gate")
+        for inst, pin in wiring.loads.get(net, []):
+            if inst in gates:
+                reached.add(inst)
+            elif inst not in used_cells:
+                outside.append(f"{inst}/{pin} reads {net} of {origin} ahead of the test_mode gate")
+            elif inst not in used_flops:
+                outputs = pins_by_direction(directions, wiring, inst, "OUTPUT").values()
+                frontier += [(other, origin) for other in outputs if other]
+
+    if used_flops:
+        measured = f"{len(reached)} reached, {len(outside)} reads outside"
+    else:
+        measured = "no used flip-flops"
+    report.item("test_mode gate", measured, "used cells only, up to the gate",
+                not outside and (bool(reached) or not used_flops))
+    for name in sorted(reached):
+        print(f"      {name} gates the used flip-flops with test_mode")
+    if used_flops and not reached:
+        print("      no used cell with a test_mode input reads the used flip-flops")
+    for line in outside[:5]:
+        print(f"      {line}")
 
 
 def check_layers(design, settings, report):
@@ -764,13 +969,16 @@ def check_layers(design, settings, report):
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
-        epilog="Exit status 0 when every target is met, 1 on a miss, 2 when an input can't be read.")
+        epilog="Exit status 0 when every target is met, 1 on a miss, 2 when an input can't be read "
+               "or the list of used spares names something unknown.")
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--flow", required=True, help="folder of config.mk, fastroute.tcl and pdn.tcl")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "ihp-sg13g2", "lef"))
     parser.add_argument("--max-utilization", type=float, default=65.0)
     parser.add_argument("--keepout", type=float, default=4.0)
+    parser.add_argument("--used-spares", help="spare cells and tie nets that a metal change takes, "
+                                              "one 'cell NAME' or 'net NAME' a line")
     args = parser.parse_args()
 
     try:
@@ -778,6 +986,9 @@ def main():
         design = read_def(args.def_file)
         settings = read_settings(args.flow)
         core = core_of(design)
+        used_cells, used_nets = read_used_spares(args.used_spares) if args.used_spares else (set(), set())
+        check_used_names(design, used_cells, used_nets)
+        used_flops = {name for name in used_cells if SPARE_NAME.match(name).group(3) in SPARE_FLOPS}
     except (OSError, Unreadable, ValueError) as error:
         print(f"check_floorplan: cannot run: {error}")
         return 2
@@ -791,7 +1002,7 @@ def main():
         check_utilization(design, sizes, macros, core, args.max_utilization, report)
         check_pins(design, macros, core, report)
         wiring = Wiring(design)
-        check_scan(wiring, report)
+        check_scan(wiring, report, used_flops)
         check_layers(design, settings, report)
 
         regions = regions_of(macros, core)
@@ -800,8 +1011,12 @@ def main():
         check_spare_mix(clusters, wiring, report)
         centres = check_spare_regions(design, sizes, regions, clusters, report)
         check_spare_spread(design, macros, regions, centres, report)
-        check_spare_ties(directions, wiring, clusters, report)
+        check_spare_ties(directions, wiring, clusters, report, used_cells)
         check_spares_fixed(design, clusters, report)
+        if args.used_spares:
+            check_used_cells(directions, wiring, used_cells, used_flops, used_nets, report)
+            check_used_flops(directions, wiring, clusters, used_flops, report)
+            check_test_mode_gate(directions, wiring, used_cells, used_flops, report)
         report_regions(design, sizes, macros, core)
     except (Unreadable, KeyError) as error:
         print(f"check_floorplan: cannot run: {error}")

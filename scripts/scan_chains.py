@@ -17,6 +17,9 @@ INVERTER = re.compile(r"sg13g2_inv_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 PLAIN_FLOP = re.compile(r"sg13g2_df\w+$")
 AND_GATE = re.compile(r"sg13g2_and2_\d+$")
+SPARE_REGION = r"spare_(?:band|east|cn|cs|gap_[we][ns]_(?:inner|outer))_\d\d_"
+SPARE_CELL = re.compile(SPARE_REGION + r"\w+$")
+SPARE_TIE_NET = re.compile(SPARE_REGION + r"(?:low|high)_\d$")
 
 
 class Broken(Exception):
@@ -27,6 +30,47 @@ def is_spare(design, instance, outputs):
     """A plain flip-flop named as a spare whose Q and Q_N reach no cell input and no output port."""
     nets = instance.pins.get("Q", []) + instance.pins.get("Q_N", [])
     return instance.name.startswith("spare_") and not any(net in design.loads or net in outputs for net in nets)
+
+
+def read_used_spares(path, design):
+    """Spare cells and tie nets that a metal change takes, each checked against the netlist."""
+    cells, nets = set(), set()
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 2 or words[0] not in ("cell", "net"):
+                raise netlist.Unreadable(f"{path} line {number}: 'cell NAME' or 'net NAME' expected")
+            (cells if words[0] == "cell" else nets).add(words[1])
+
+    instances = {instance.name for instance in design.instances}
+    unknown = [f"cell {name}" for name in sorted(cells) if name not in instances or not SPARE_CELL.match(name)]
+    unknown += [f"net {name}" for name in sorted(nets)
+                if not SPARE_TIE_NET.match(name) or (name not in design.drivers and name not in design.loads)]
+    if unknown:
+        more = f" and {len(unknown) - 1} more" if len(unknown) > 1 else ""
+        raise netlist.Unreadable(f"{path} names {unknown[0]}{more}, "
+                                 f"which the netlist holds as no spare cell or tie net")
+    return cells, nets
+
+
+def feeds_scan(design, net):
+    """Whether a net reaches a scan pin or a scan output as a chain link does."""
+    frontier, seen = [net], set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net.startswith("scan_out["):
+            return True
+        for instance, pin, _ in design.loads.get(net, []):
+            if pin in ("SCD", "SCE"):
+                return True
+            if BUFFER.match(instance.master) or INVERTER.match(instance.master) or AND_GATE.match(instance.master):
+                frontier += [other for out, nets in instance.pins.items() if out in ("X", "Y") for other in nets]
+    return False
 
 
 def source(design, net):
@@ -133,6 +177,8 @@ def main():
     parser.add_argument("--plusargs", help="file for the chain lengths as simulator plusargs")
     parser.add_argument("--rewire", help="file naming the chain and position of a flip-flop to break")
     parser.add_argument("--write", help="the broken copy, in which that flip-flop shifts its own D")
+    parser.add_argument("--used-spares", help="spare cells and tie nets that a metal change takes, "
+                                              "one 'cell NAME' or 'net NAME' a line")
     arguments = parser.parse_args()
 
     try:
@@ -141,13 +187,22 @@ def main():
         print(f"FAIL netlist not read: {error}")
         return 1
 
+    used = set()
+    if arguments.used_spares:
+        try:
+            used, _ = read_used_spares(arguments.used_spares, design)
+        except (OSError, netlist.Unreadable) as error:
+            print(f"FAIL used spares not read: {error}")
+            return 2
+
     # Spare flip-flops drive nothing until a metal change uses them
     outputs = {bit for port, (direction, _) in design.ports.items() if direction == "output"
                for bit in design.bits(port)}
     scan_flops = {i.name for i in design.instances if SCAN_FLOP.match(i.master)}
     plain = [i for i in design.instances if PLAIN_FLOP.match(i.master)]
-    spare_flops = [i.name for i in plain if is_spare(design, i, outputs)]
-    plain_flops = [i.name for i in plain if not is_spare(design, i, outputs)]
+    spare_flops = [i.name for i in plain if is_spare(design, i, outputs) or i.name in used]
+    plain_flops = [i.name for i in plain if not is_spare(design, i, outputs) and i.name not in used]
+    used_flops = [i for i in design.instances if i.name in used and re.search(r"_dff_\d$", i.name)]
 
     chains = []
     errors = []
@@ -181,13 +236,29 @@ def main():
     missing = sorted(scan_flops - set(on_chains))
     doubled = sorted(name for name, found in on_chains.items() if len(found) > 1)
     print(f"scan flip-flops {len(scan_flops)}, on chains {len(on_chains)}, plain flip-flops {len(plain_flops)}")
-    print(f"spare flip-flops {len(spare_flops)}, on no chain")
+    if arguments.used_spares:
+        print(f"spare flip-flops {len(spare_flops)}, on no chain, {len(used_flops)} used by the change")
+    else:
+        print(f"spare flip-flops {len(spare_flops)}, on no chain")
     if missing:
         errors.append(f"{len(missing)} scan flip-flops are on no chain, such as {missing[0]}")
     if doubled:
         errors.append(f"{len(doubled)} flip-flops are on several chains, such as {doubled[0]}")
+    if arguments.used_spares:
+        loaded = [name for name in plain_flops if SPARE_CELL.match(name)]
+        plain_flops = [name for name in plain_flops if name not in loaded]
+        errors += [f"spare flip-flop {name} drives a load but is not in the list of used spares" for name in loaded]
     if plain_flops:
         errors.append(f"{len(plain_flops)} flip-flops have no scan input, such as {plain_flops[0]}")
+
+    # Used spares stay off the chains
+    for instance in used_flops:
+        scan_pins = sorted({"SCD", "SCE"} & set(instance.pins))
+        if instance.name in on_chains or scan_pins or not PLAIN_FLOP.match(instance.master):
+            errors.append(f"used spare flip-flop {instance.name} is a scan flip-flop or on a chain")
+        for pin in ("Q", "Q_N"):
+            if any(feeds_scan(design, net) for net in instance.pins.get(pin, [])):
+                errors.append(f"used spare flip-flop {instance.name}/{pin} feeds a scan path")
 
     if arguments.rewire:
         with open(arguments.rewire, "rb") as handle:
