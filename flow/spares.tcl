@@ -58,8 +58,9 @@ foreach gap {w e} column {0 1} {
 # ------------------------------------------------------------------------------
 
 # Two rows, west to east, as {name master}. Flip-flops and the clock gate sit
-# on the pix_clk tree and every other input is tied in its own cluster, four
-# inputs a tie cell at most below the kit's fanout limit of 8.
+# on the pix_clk tree and every other input is tied in its own cluster, at
+# most eight inputs a tie cell, the kit's fanout limit (tielo_1 and tielo_2
+# drive eight each).
 set cluster_rows {
     {{dff_0 sg13g2_dfrbp_1} {dff_1 sg13g2_dfrbp_1} {clkgate_0 sg13g2_slgcp_1}
      {tiehi_0 sg13g2_tiehi} {tielo_0 sg13g2_tielo}}
