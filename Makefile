@@ -24,11 +24,12 @@ all: place
 cases:
 	python3 tests/gen_cases.py
 	python3 tests/gen_cases.py --revision final --out tests/cases_final
+	python3 tests/gen_cases.py --revision metal --out tests/cases_metal
 
 # The committed cases must be what the generator writes now
 cases-check: cases
-	git diff --exit-code --stat -- tests/cases tests/cases_final
-	test -z "$$(git status --porcelain -- tests/cases tests/cases_final)"
+	git diff --exit-code --stat -- tests/cases tests/cases_final tests/cases_metal
+	test -z "$$(git status --porcelain -- tests/cases tests/cases_final tests/cases_metal)"
 
 model-test:
 	python3 -m pytest -q model

@@ -5,7 +5,7 @@
 
 import argparse
 import sys
-from dataclasses import dataclass, field, fields
+from dataclasses import dataclass, field, fields, replace
 from typing import NamedTuple
 
 # ----------------------------------------------------------------------------
@@ -20,8 +20,9 @@ PAD_QUADS      = 3
 MAX_CONF       = 31
 TDATA_MASK     = (1 << 48) - 1
 
-# Revisions of the algorithm, the base one first
-REVISIONS      = ("base", "final")
+# Revisions of the algorithm, the base one first. The metal revision is the
+# final one with the full_off field.
+REVISIONS      = ("base", "final", "metal")
 
 # Gradient and gain fields of the ratio-row word, final revision
 GRADIENT_MAX   = 31
@@ -71,28 +72,31 @@ class OutBeat(NamedTuple):
 
 @dataclass(frozen=True)
 class Config:
-    thr_r:  int = 4095
-    thr_g:  int = 4095
-    thr_b:  int = 4095
-    height: int = 3072
-    decay:  int = 2
-    desat:  int = 16
-    phase:  int = 0
+    thr_r:    int = 4095
+    thr_g:    int = 4095
+    thr_b:    int = 4095
+    height:   int = 3072
+    decay:    int = 2
+    desat:    int = 16
+    phase:    int = 0
+    full_off: int = 0
 
     @property
     def rows(self):
         return max(MIN_HEIGHT, self.height)
 
 
-# Field layout as (beat, low bit, width)
+# Field layout as (beat, low bit, width). The base and final revisions
+# ignore full_off.
 CONFIG_FIELDS = {
-    "thr_r":  (0, 0, 12),
-    "thr_g":  (0, 12, 12),
-    "thr_b":  (0, 24, 12),
-    "height": (0, 36, 12),
-    "decay":  (1, 0, 5),
-    "desat":  (1, 5, 5),
-    "phase":  (1, 10, 2),
+    "thr_r":    (0, 0, 12),
+    "thr_g":    (0, 12, 12),
+    "thr_b":    (0, 24, 12),
+    "height":   (0, 36, 12),
+    "decay":    (1, 0, 5),
+    "desat":    (1, 5, 5),
+    "phase":    (1, 10, 2),
+    "full_off": (1, 12, 1),
 }
 
 
@@ -614,10 +618,14 @@ def output_pass(window, r, ratio_row, cfg, num_directions, cut_window=None, form
         pixels = reconstruct_row(window[4], r & 1, middle, states, cfg.phase, cfg.desat)
         return pixels, states, [pack_state(*state) for state in states]
 
+    # With full_off the metal revision still carries the gradient and gain
+    # down the ratio row, and only the fully clipped pixels leave as in the base
     levels = frame_levels(cfg)
     lumas = propagate_luma(quad_levels(middle, estimates), down_slopes(middle, above, top),
                            [unpack_luma(word) for word in ratio_row], q, top, levels[0], cfg.decay)
-    pixels = reconstruct_row(window[4], r & 1, middle, states, cfg.phase, cfg.desat, lumas, levels)
+    rebuild = revision == "final" or not cfg.full_off
+    pixels = reconstruct_row(window[4], r & 1, middle, states, cfg.phase, cfg.desat,
+                             lumas if rebuild else None, levels)
     return (pixels, [state + luma for state, luma in zip(states, lumas)],
             [pack_word(state, luma) for state, luma in zip(states, lumas)])
 
@@ -807,20 +815,23 @@ class StreamModel:
             frames.append(self.frame)
         return frames
 
-    def outputs(self, num_directions=8, revision="base"):
+    def outputs(self, num_directions=8, revision="base", test_mode=False):
         beats = []
         for frame in self.all_frames():
-            beats.extend(frame_outputs(frame, num_directions, revision))
+            beats.extend(frame_outputs(frame, num_directions, revision, test_mode))
         return beats
 
 
-def frame_outputs(frame, num_directions=8, revision="base"):
-    """Egress beats of one frame. An open frame gives only what needs no more input."""
+def frame_outputs(frame, num_directions=8, revision="base", test_mode=False):
+    """Egress beats of one frame. An open frame gives only what needs no more input.
+
+    full_off reads 0 while test_mode is high.
+    """
     complete = len(frame.rows)
     if complete < MIN_HEIGHT:
         return []
-    pixel_rows = process_frame(frame.rows, frame.config, num_directions, frame.partial_row,
-                               revision)
+    cfg = replace(frame.config, full_off=0) if test_mode else frame.config
+    pixel_rows = process_frame(frame.rows, cfg, num_directions, frame.partial_row, revision)
     if frame.closed:
         return output_beats(pixel_rows)
 
@@ -836,13 +847,13 @@ def split_frames(beats):
     return model.all_frames()
 
 
-def run_stream(beats, num_directions=8, revision="base"):
+def run_stream(beats, num_directions=8, revision="base", test_mode=False):
     check_directions(num_directions)
     check_revision(revision)
     model = StreamModel()
     for beat in beats:
         model.push(beat)
-    return model.outputs(num_directions, revision)
+    return model.outputs(num_directions, revision, test_mode)
 
 
 # ----------------------------------------------------------------------------
@@ -878,12 +889,15 @@ def main(argv=None):
     parser.add_argument("--directions", type=int, default=8,
                         help="NUM_DIRECTIONS, 4 to 12")
     parser.add_argument("--revision", choices=REVISIONS, default="base",
-                        help="base, or final with fully clipped quads rebuilt")
+                        help="base, final with fully clipped quads rebuilt, or metal "
+                             "with the full_off field")
+    parser.add_argument("--test-mode", action="store_true",
+                        help="test_mode high, which holds full_off at 0")
     arguments = parser.parse_args(argv)
 
     try:
         results = run_stream(read_beats(arguments.input), arguments.directions,
-                             arguments.revision)
+                             arguments.revision, arguments.test_mode)
     except ValueError as error:
         parser.error(str(error))
     write_beats(arguments.output, results)

@@ -39,11 +39,13 @@ module hrc_tb_monitor (
   localparam logic [3:0] OP_FIX     = 4'h5;
   localparam logic [3:0] OP_WINDOW  = 4'h6;
   localparam logic [3:0] OP_REMAIN  = 4'h7;
+  localparam logic [3:0] OP_TEST    = 4'h8;
   localparam logic [3:0] OP_END     = 4'hF;
 
   localparam int FLAG_LOWER_BOUND = 1;
   localparam int FLAG_CUT         = 2;
   localparam int FLAG_AT_ONCE     = 4;
+  localparam int FLAG_ADJACENT    = 8;
 
   // Latency bound beyond four line intervals, and the floor of the lower bound
   localparam real UPPER_MARGIN = 32.0;
@@ -97,6 +99,9 @@ module hrc_tb_monitor (
   logic   check_ppc;
   logic   check_pace;
   logic   print_busy;
+  logic   test_mode;
+  logic   test_mode_record;
+  logic [63:0] test_mode_header;
   int     expected_count;
   int     frame_count;
   int     row_count;
@@ -142,6 +147,7 @@ module hrc_tb_monitor (
   int     window_misses;
   int     file_errors;
   int     ordering;
+  int     not_adjacent;
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -206,6 +212,8 @@ module hrc_tb_monitor (
     check_ppc = $test$plusargs("ppc");
     check_pace = $test$plusargs("rx_at_pix");
     print_busy = $test$plusargs("busy");
+    test_mode = $test$plusargs("test_mode");
+    test_mode_record = 1'b0;
 
     // The final revision's expectations lie in a folder of their own
     if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/";
@@ -291,6 +299,10 @@ module hrc_tb_monitor (
           window_high[window_count] = int'(word[27:0]);
           window_count++;
         end
+        OP_TEST: begin
+          test_mode_record = 1'b1;
+          test_mode_header = word;
+        end
         default: begin
           file_errors++;
           fail($sformatf("unknown frame record %h", word));
@@ -299,6 +311,24 @@ module hrc_tb_monitor (
       if (n == MAX_RECORDS - 1) begin
         file_errors++;
         fail("frames.hex has no end record");
+      end
+    end
+
+    // A case whose output depends on test_mode has its own expected beats for it
+    if (test_mode && test_mode_record) begin
+      if (int'(test_mode_header[55:32]) != expected_count) begin
+        file_errors++;
+        fail("out_test_mode.hex and out.hex differ in length");
+      end else begin
+        $readmemh({folder, "/out_test_mode.hex"}, expected, 0, expected_count - 1);
+        sum = '0;
+        for (int n = 0; n < expected_count; n++) sum = sum * 32'd31 + fold({8'd0, expected[n]});
+        if (sum !== test_mode_header[31:0]) begin
+          file_errors++;
+          fail({folder, "/out_test_mode.hex does not match its checksum"});
+        end else begin
+          $display("INFO expected beats of test_mode from %s/out_test_mode.hex", folder);
+        end
       end
     end
 
@@ -591,6 +621,31 @@ module hrc_tb_monitor (
     $display("INFO frame %0d: emitted rows checked at a pace of %0.0f cycles", f, pace);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Frames that leave back to back
+  // ---------------------------------------------------------------------------
+  // A flagged frame's last egress beat and the next frame's first must leave
+  // in consecutive pix_clk cycles. Their data are checked with every beat.
+  task automatic check_adjacent(input int f);
+    int cycles;
+
+    if (f + 1 >= frame_count || received[f] != frame_beats[f] || received[f + 1] == 0) begin
+      not_adjacent++;
+      fail($sformatf("frame %0d: no last beat of it and first beat of frame %0d to compare",
+                     f, f + 1));
+      return;
+    end
+    cycles = $rtoi((first_time[f + 1] - last_time[f]) / period_ns + 0.5);
+    if (cycles != 1) begin
+      not_adjacent++;
+      fail($sformatf("frame %0d: last beat %0d cycles before the first beat of frame %0d, not 1",
+                     f, cycles, f + 1));
+    end else begin
+      $display("INFO frame %0d: last beat and the first beat of frame %0d in consecutive cycles",
+               f, f + 1);
+    end
+  endtask
+
   // Called by the top once the run is over
   task automatic report();
     real lowest;
@@ -650,6 +705,10 @@ module hrc_tb_monitor (
       for (int f = 0; f < frame_count; f++) check_pace_of(f);
     end
 
+    for (int f = 0; f < frame_count; f++) begin
+      if ((frame_flags[f] & FLAG_ADJACENT) != 0) check_adjacent(f);
+    end
+
     if (print_busy) begin
       $display("FIGURE busy_start_ns %0.1f", first_egress_ns);
       $display("FIGURE busy_end_ns %0.1f", last_ingress_ns);
@@ -665,6 +724,7 @@ module hrc_tb_monitor (
     if (slow_end > 0)          $display("FAILED emission after an error not at once: %0d frames", slow_end);
     if (off_pace > 0)          $display("FAILED emitted rows off their pace: %0d rows", off_pace);
     if (ordering > 0)          $display("FAILED egress before ingress: %0d beats", ordering);
+    if (not_adjacent > 0)      $display("FAILED frames not back to back: %0d", not_adjacent);
     if (unexpected > 0)        $display("FAILED unexpected egress beats: %0d", unexpected);
     if (missing > 0)           $display("FAILED expected beats missing");
     if (window_misses > 0)     $display("FAILED resets outside their windows: %0d", window_misses);
@@ -698,6 +758,10 @@ module hrc_tb_monitor (
     window_misses     = 0;
     file_errors       = 0;
     ordering          = 0;
+    not_adjacent      = 0;
+    test_mode         = 1'b0;
+    test_mode_record  = 1'b0;
+    test_mode_header  = '0;
     armed             = 1'b0;
     last_reset        = 1'b0;
     reset_fall_ns     = 1.0e18;

@@ -31,6 +31,7 @@ OP_ROW     = 0x4
 OP_FIX     = 0x5
 OP_WINDOW  = 0x6
 OP_REMAINING = 0x7
+OP_TEST_MODE = 0x8
 OP_END     = 0xF
 
 RESET_RX  = 1
@@ -39,6 +40,7 @@ RESET_PIX = 2
 FLAG_LOWER_BOUND = 1
 FLAG_CUT         = 2
 FLAG_AT_ONCE     = 4
+FLAG_ADJACENT    = 8
 
 # Gap that lets the crossing FIFO drain before an rx reset, in rx_clk cycles
 DRAIN_CYCLES = 8
@@ -279,14 +281,16 @@ def plain_rows(height, phase, values):
 class Case:
     """One bench run: beats with gaps and resets, and the run's plusargs."""
 
-    def __init__(self, name, row_blank, frame_blank, rx_ns=10.0, extra=()):
+    def __init__(self, name, row_blank, frame_blank, rx_ns=10.0, extra=(), test_mode=False):
         self.name = name
         self.row_blank = row_blank
         self.frame_blank = frame_blank
         self.rx_ns = rx_ns
         self.extra = list(extra)
+        self.test_mode = test_mode
         self.steps = []
         self.checks = []
+        self.adjacent = []
 
     def plusargs(self):
         words = [f"+test={self.name}"]
@@ -337,9 +341,14 @@ class Case:
         """Names the frame that the next beat starts."""
         self.steps.append(("mark", name))
 
-    def check(self, function, **values):
-        """A check of the built case, called as function(build, **values)."""
-        self.checks.append((function, values))
+    def check(self, function, revision="base", **values):
+        """A check of the built case in one revision, called as function(build, **values)."""
+        self.checks.append((function, revision, values))
+
+    def next_adjacent(self, name):
+        """The named frame's last egress beat and the next frame's first leave
+        in consecutive cycles, which the bench asserts."""
+        self.adjacent.append(name)
 
     # Timing and resets
     def gap(self, cycles):
@@ -500,6 +509,7 @@ class Build:
         self.beats = []
         self.schedule = []
         self.segments = []
+        self.test_mode_segments = []
         self.windows = []
         self.marks = {}
 
@@ -640,13 +650,35 @@ class Build:
                 len(frame.rows) if frame else 0, len(tracker.row))
 
     def close_segment(self, stream, tracker):
-        outputs = stream.outputs(self.directions, self.revision)
+        outputs = []
+        test_mode_outputs = []
+        for frame in stream.all_frames():
+            beats = hrc.frame_outputs(frame, self.directions, self.revision)
+            if self.revision == "metal" and frame.config.full_off:
+                self.check_full_off(frame, beats)
+            outputs.extend(beats)
+            if self.case.test_mode:
+                test_mode_outputs.extend(hrc.frame_outputs(frame, self.directions, self.revision,
+                                                           test_mode=True))
         frames = tracker.cut()
         count = sum(frame_beat_count(f) for f in frames)
         if count != len(outputs):
             raise CaseError(f"{self.case.name}: framing gives {count} beats, "
                             f"the model {len(outputs)}")
         self.segments.append((frames, outputs))
+        self.test_mode_segments.append(test_mode_outputs)
+
+    def check_full_off(self, frame, beats):
+        """A frame with full_off set leaves exactly as in the base revision, and
+        holds fully clipped quads that the final revision would rebuild."""
+        if not beats:
+            return
+        if beats != hrc.frame_outputs(frame, self.directions, "base"):
+            raise CaseError(f"{self.case.name}: a frame with full_off set differs from the base")
+        final = hrc.frame_outputs(frame, self.directions, "final")
+        rebuilt = sum(bin((old.tuser ^ new.tuser) >> 1).count("1") for old, new in zip(beats, final))
+        if rebuilt == 0:
+            raise CaseError(f"{self.case.name}: a frame with full_off set has no fully clipped quad")
 
     def check_mapping(self):
         """Unflagged output pixels equal their input pixels at the recorded index."""
@@ -673,6 +705,13 @@ class Build:
     def expected(self):
         return [beat for _, outputs in self.segments for beat in outputs]
 
+    def test_mode_expected(self):
+        """Expected beats with test_mode high, None where they equal the others."""
+        if not self.case.test_mode:
+            return None
+        beats = [beat for outputs in self.test_mode_segments for beat in outputs]
+        return None if beats == self.expected() else beats
+
     def frame_output(self, name):
         """Tracked frame that a mark names, and its expected beats."""
         first = self.marks.get(name)
@@ -689,6 +728,9 @@ class Build:
         words = []
         start = 0
         frame_starts = []
+        adjacent = {self.marks[name] for name in self.case.adjacent}
+        if len(adjacent) != len(self.case.adjacent):
+            raise CaseError(f"{self.case.name}: an adjacent frame has no mark")
         for number, (frames, outputs) in enumerate(self.segments):
             if number:
                 words.append(OP_SEGMENT << 60)
@@ -703,6 +745,12 @@ class Build:
                     flags |= FLAG_CUT
                 if frame.kind in ("short", "rxreset"):
                     flags |= FLAG_AT_ONCE
+                if frame.rows[0][0] in adjacent:
+                    later = frames[frames.index(frame) + 1:]
+                    if not any(frame_beat_count(f) for f in later):
+                        raise CaseError(f"{self.case.name}: no frame leaves after an adjacent one")
+                    flags |= FLAG_ADJACENT
+                    adjacent.discard(frame.rows[0][0])
                 words.append((OP_FRAME << 60) | (len(frame.rows) << 48) | (flags << 44)
                              | (count << 24) | frame.end)
                 if frame.kind in ("short", "rxreset"):
@@ -716,6 +764,8 @@ class Build:
                             words.append((OP_FIX << 60) | (column << 36) | shift)
                 start += count
             frame_starts.append(starts)
+        if adjacent:
+            raise CaseError(f"{self.case.name}: an adjacent frame leaves no beat")
 
         total = start
         for domain, window, segment, snap in self.window_requests:
@@ -788,6 +838,16 @@ def write_case(build, folder):
     records = build.frame_records()
     build.fix_count_check(records)
     frames.extend(records)
+
+    # Expected beats of the run with test_mode high, where they differ
+    test_mode_path = folder / "out_test_mode.hex"
+    test_mode_beats = build.test_mode_expected()
+    if test_mode_beats is not None:
+        test_mode_words = [(int(b.tlast) << 53) | (b.tuser << 48) | b.tdata for b in test_mode_beats]
+        frames.append((OP_TEST_MODE << 60) | (len(test_mode_words) << 32) | checksum(test_mode_words))
+        write_hex(test_mode_path, test_mode_words, 14)
+    elif test_mode_path.exists():
+        test_mode_path.unlink()
     frames.append(OP_END << 60)
 
     write_hex(folder / "in.hex", in_words, 13)
@@ -881,7 +941,8 @@ def case_pace():
 
 
 def case_idle():
-    case = Case("idle", row_blank=32, frame_blank=320, extra=["+idle_ns=20000"])
+    # The bench also runs this case with test_mode high
+    case = Case("idle", row_blank=32, frame_blank=320, extra=["+idle_ns=20000"], test_mode=True)
     case.config(thr_r=3400, thr_g=3200, thr_b=3000, height=6, decay=2, desat=16, phase=0)
     case.frame(busy_scene(6, 0, 300, (3400, 3200, 3000), blobs=30))
     return case
@@ -1526,16 +1587,19 @@ def main(argv=None):
     parser.add_argument("--directions", type=int,
                         help="NUM_DIRECTIONS, by default the top's own")
     parser.add_argument("--only", nargs="*", help="names of the cases to build")
-    parser.add_argument("--revision", choices=("base", "final"), default="base",
+    parser.add_argument("--revision", choices=hrc.REVISIONS, default="base",
                         help="model revision of the expected outputs")
     parser.add_argument("--plusargs", action="store_true",
                         help="print the runs' plusargs and build nothing")
     arguments = parser.parse_args(argv)
 
     cases = dict(CASES)
-    if arguments.revision == "final":
+    if arguments.revision in ("final", "metal"):
         import final_cases
         cases.update(final_cases.FINAL_CASES)
+    if arguments.revision == "metal":
+        import metal_cases
+        cases.update(metal_cases.metal_runs(cases))
     names = arguments.only or list(cases)
     unknown = [n for n in names if n not in cases]
     if unknown:
@@ -1553,18 +1617,20 @@ def main(argv=None):
             build = Build(case, directions, arguments.revision).run()
 
             # The directed checks show that a case reaches what it aims at in
-            # the base model, and the final revision runs the same stimulus
-            if arguments.revision == "base":
-                for function, values in case.checks:
+            # the revision that it was written for, and the later revisions run
+            # the same stimulus
+            for function, revision, values in case.checks:
+                if revision == arguments.revision:
                     function(build, **values)
             count_in, count_out = write_case(build, Path(arguments.out) / name)
             print(f"{name:14s} {count_in:7d} beats in {count_out:7d} beats out   "
                   f"{case.plusargs()}")
-        # The final revision's own runs, which its design description adds
-        # to the base's
-        if arguments.revision == "final" and not arguments.only:
-            runs = [cases[name]().plusargs() for name in final_cases.FINAL_CASES]
-            (Path(arguments.out) / "runs.txt").write_text("\n".join(runs) + "\n")
+        # The revision's own runs, which its design description adds to the
+        # base's and, for the metal revision, to the final revision's
+        if arguments.revision != "base" and not arguments.only:
+            own = final_cases.FINAL_CASES if arguments.revision == "final" else metal_cases.METAL_CASES
+            runs = [cases[name]().plusargs() + "\n" for name in own]
+            (Path(arguments.out) / "runs.txt").write_text("".join(runs))
     except (CaseError, OSError) as error:
         print(f"gen_cases: {error}", file=sys.stderr)
         return 1
