@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 set ::block [ord::get_db_block]
 set ::dbu   [$::block getDbUnitsPerMicron]
 set ::roles [dict create]
+set ::registers [dict create]
 set ::taken_cells {}
 set ::taken_nets  {}
 set ::touched [dict create]
@@ -114,9 +115,14 @@ proc take {role inst} {
     puts [format "Metal change: %-14s %-28s at %8.2f %8.2f" $role [$inst getName] $x $y]
 }
 
-proc spare {role kind near} {
+# A flip-flop's output net takes the name of the RTL register that it
+# holds, so that the netlist reads as the patched RTL
+proc spare {role kind near {register ""}} {
     lassign [centre_of_names $near] x y
     take $role [nearest_spare $kind $x $y]
+    if {$register ne ""} {
+        dict set ::registers $role $register
+    }
 }
 
 # Spares at equal steps from one role to another, the first at the start
@@ -239,8 +245,13 @@ proc source_net {role kind args} {
     switch $kind {
         spare {
             lassign $args from pin
-            set suffix [expr {$pin eq "Q_N" ? "_n" : ""}]
-            return [net_of_pin [dict get $::roles $from] $pin full_off_$from$suffix]
+            set name full_off_$from
+            if {$pin eq "Q" && [dict exists $::registers $from]} {
+                set name [dict get $::registers $from]
+            } elseif {$pin eq "Q_N"} {
+                set name full_off_${from}_n
+            }
+            return [net_of_pin [dict get $::roles $from] $pin $name]
         }
         cell {
             lassign $args name pin
@@ -296,21 +307,67 @@ proc connect {role pin kind args} {
     puts [format "Metal change: %-26s <- %s" "$role/$pin" [$net getName]]
 }
 
+# Whether a load pin leads, through logic alone, back to the D pin of the
+# register that drives it: the hold path of a register with an enable
+proc in_hold_path {term register depth} {
+    set nets {}
+    foreach out [[$term getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+        }
+    }
+    for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set inst [$load getInst]
+                if {$inst eq $register && [[$load getMTerm] getName] eq "D"} {
+                    return 1
+                }
+                if {[[$inst getMaster] isSequential]} {
+                    continue
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# Every load of a register's output moves to a spare's output, except the
+# pins named in keep, the register's own hold path and the change's spares
 proc move_loads {name pin to keep} {
-    set net [[[find_inst $name] findITerm $pin] getNet]
+    set register [find_inst $name]
+    set net [[$register findITerm $pin] getNet]
     lassign $to role out
     set target [net_of_pin [dict get $::roles $role] $out full_off_$role]
     set moved 0
+    set kept 0
     foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [lsearch -exact $keep [[$term getMTerm] getName]] < 0} {
-            $term disconnect
-            $term connect $target
-            incr moved
+        if {![$term isInputSignal]} {
+            continue
         }
+        if {[lsearch -exact $keep [[$term getMTerm] getName]] >= 0
+            || [lsearch -exact $::taken_cells [[$term getInst] getName]] >= 0
+            || [in_hold_path $term $register 4]} {
+            incr kept
+            continue
+        }
+        $term disconnect
+        $term connect $target
+        incr moved
     }
     touch $net
     touch $target
-    puts "Metal change: $moved loads of [$net getName] moved to [$target getName]"
+    puts "Metal change: $moved loads of [$net getName] moved to [$target getName], $kept kept"
 }
 
 # ------------------------------------------------------------------------------

@@ -8,24 +8,25 @@
 
 # A copy's MUX2 is taken first, since a cluster holds one, and its
 # flip-flop from the same cluster.
-#     role           kind   near
+#     role           kind   near                                                     register
 spare shadow_load    mux2   {u_config.shadow[2]$_DFFE_PP0P_ u_cdc_fifo.read_data[12]$_DFF_P_}
-spare shadow         dff    {shadow_load}
+spare shadow         dff    {shadow_load}                                            u_config.shadow_full_off
 spare frame_load     mux2   {u_control.in_config[2]$_DFF_PP0_}
-spare frame          dff    {frame_load}
+spare frame          dff    {frame_load}                                             u_control.frame_full_off
 spare emit_load      mux2   {u_control.emit_config[0]$_DFFE_PP0P_}
-spare emit           dff    {emit_load}
+spare emit           dff    {emit_load}                                              u_control.emit_full_off
 spare out_frame      mux2   {u_control.out_config[0]$_DFFE_PP0P_}
-spare out            dff    {out_frame}
+spare out            dff    {out_frame}                                              u_control.out_full_off
 spare out_emit       mux2   {out}
 spare recon_load     mux2   {u_reconstruct.valid_stage[1]$_DFF_PP0_ u_reconstruct.sof_1$_DFFE_PP_}
-spare recon          dff    {recon_load}
+spare recon          dff    {recon_load}                                             u_reconstruct.recon_full_off
 spare recon_enable   nand2  {recon}
 spare test_gate      nor2   {recon}
 spare select_0       nor2   {u_reconstruct.u_extrapolate.out_full[0]$_DFFE_PP_}
 spare select_1       nor2   {u_reconstruct.u_extrapolate.out_full[1]$_DFFE_PP_}
 spare select_2       nor2   {u_reconstruct.u_extrapolate.out_full[2]$_DFFE_PP_}
 spare select_3       nor2   {u_reconstruct.u_extrapolate.out_full[3]$_DFFE_PP_}
+spare select_1_n     inv    {select_1}
 
 # The wire from the output copy to the reconstruction copy, about 2.7 mm,
 # is driven by the output copy's own cluster and then by the band's
@@ -117,10 +118,14 @@ connect select_2       B        spare test_gate Y
 connect select_3       A        cell  {u_reconstruct.u_extrapolate.out_full[3]$_DFFE_PP_} Q_N
 connect select_3       B        spare test_gate Y
 
-# Every load of a select but the next scan cell's data input moves to the
-# gated select
+# Every load of a select moves to the gated select, but the next scan cell's
+# data input and the register's own hold path. Pixel 1's value select reads
+# the complement, which the gated select's inverter gives.
+connect select_1_n     A        spare select_1 Y
+
 #          cell                                                  pin  to               keep
 move_loads {u_reconstruct.u_extrapolate.out_full[0]$_DFFE_PP_}   Q    {select_0 Y}     SCD
 move_loads {u_reconstruct.u_extrapolate.out_full[1]$_DFFE_PP_}   Q    {select_1 Y}     SCD
+move_loads {u_reconstruct.u_extrapolate.out_full[1]$_DFFE_PP_}   Q_N  {select_1_n Y}   SCD
 move_loads {u_reconstruct.u_extrapolate.out_full[2]$_DFFE_PP_}   Q    {select_2 Y}     SCD
 move_loads {u_reconstruct.u_extrapolate.out_full[3]$_DFFE_PP_}   Q    {select_3 Y}     SCD
