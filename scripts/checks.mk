@@ -109,9 +109,10 @@ scan-sim-bad: $(SNAPSHOT)/6_final.v $(MODELS)
 # Reset
 # ------------------------------------------------------------------------------
 
-# Four-state run of the reset testbench on design files $(1), in folder $(2)
+# Four-state run of the reset testbench on design files $(1), in folder $(2),
+# with plusargs $(3)
 reset_run = mkdir -p $(2) && cd $(2) \
-    && $(call SIM_TOP,reset_check_tb) $(SIM_MODELS) $(1) $(SCRIPTS)/reset_check_tb.sv
+    && $(call SIM_TOP,reset_check_tb) $(SIM_MODELS) $(1) $(SCRIPTS)/reset_check_tb.sv $(3)
 
 reset-check: $(SNAPSHOT)/6_final.v $(SNAPSHOT)/synth.v $(MODELS)
 	@echo "=== RTL"
@@ -119,7 +120,7 @@ reset-check: $(SNAPSHOT)/6_final.v $(SNAPSHOT)/synth.v $(MODELS)
 	@echo "=== synthesized netlist"
 	$(call reset_run,$(SNAPSHOT)/synth.v,$(CHECKS)/reset/synthesis)
 	@echo "=== routed netlist"
-	$(call reset_run,$(SNAPSHOT)/6_final.v,$(CHECKS)/reset/layout)
+	$(call reset_run,$(SNAPSHOT)/6_final.v,$(CHECKS)/reset/layout,+plain_flops)
 
 # The egress valid register loses its reset in a copy of the RTL
 reset-check-bad: $(MODELS)

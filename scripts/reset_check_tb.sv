@@ -8,6 +8,7 @@
 package reset_check_probes;
   int srams = 0;
   int gates = 0;
+  int flops = 0;
 endpackage
 
 
@@ -116,6 +117,10 @@ module reset_check_tb;
              CHECK_CYCLES, reset_check_probes::srams, reset_check_probes::gates);
     if (reset_check_probes::srams == 0) fail("no SRAM found to watch");
     if (reset_check_probes::gates == 0) fail("no clock gate found to watch");
+    if ($test$plusargs("plain_flops")) begin
+      $display("INFO %0d plain flip-flops watched", reset_check_probes::flops);
+      if (reset_check_probes::flops == 0) fail("no plain flip-flop found to watch");
+    end
     if (errors == 0) $display("PASS no unknown output, SRAM control or clock-gate enable after reset");
     else $error("FAIL %0d unknown or nonzero values after reset", errors);
     $finish;
@@ -160,3 +165,19 @@ endmodule
 
 bind RM_IHPSG13_1P_512x64_c2_bm_bist reset_check_sram_probe sram_probe (.*);
 bind sg13g2_slgcp_1 reset_check_gate_probe gate_probe (.CLK(CLK), .GATE(GATE));
+
+// Watches the output of one plain flip-flop once the resets have been
+// released. After scan insertion every plain flip-flop of the routed netlist
+// is a spare, and the metal change's own registers are among them.
+module reset_check_flop_probe (
+  input CLK,
+  input Q
+);
+  initial if ($test$plusargs("plain_flops")) reset_check_probes::flops++;
+  always @(negedge reset_check_tb.pix_clk) begin
+    if (reset_check_tb.checking && $test$plusargs("plain_flops") && $isunknown(Q))
+      reset_check_tb.fail($sformatf("%m: plain flip-flop output unknown"));
+  end
+endmodule
+
+bind sg13g2_dfrbp_1 reset_check_flop_probe flop_probe (.CLK(CLK), .Q(Q));
