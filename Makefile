@@ -83,7 +83,8 @@ picture: $(FLOW_DIR)/ouse_hrc_final.def
 # ------------------------------------------------------------------------------
 
 CI_STEPS = model-test cases-check bench-ci place placed-timing check-floorplan check-floorplan-bad early layout-check feeds-check \
-           equivalence equivalence-bad final-bench final-check-floorplan final-equivalence
+           equivalence equivalence-bad final-bench final-check-floorplan final-equivalence \
+           metal-bench metal-check-floorplan metal-check-floorplan-bad metal-scan-bad metal-equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -115,13 +116,15 @@ drc-extra: eco
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Both revisions from the same checkout: the base with the project's own
-# checks, then the final revision on the base's frozen floorplan with its
-# own. Every step runs, and the target fails if any step failed.
-# SIGNOFF_ARGS goes to both sign-off runs, for example "--release --record".
+# Every revision from the same checkout: the base with the project's own
+# checks, the final revision on the base's frozen floorplan with its own,
+# and the metal change on the final revision's routed layout with its own.
+# Every step runs, and the target fails if any step failed. SIGNOFF_ARGS
+# goes to every sign-off run, for example "--release".
 FINAL_SIGNOFF_CFG := signoff/ouse_hrc_final.toml
 SIGNOFF_ARGS      ?=
-SIGNOFF_STEPS      = signoff-base checks final-check-floorplan signoff-final final-checks
+SIGNOFF_STEPS      = signoff-base checks final-check-floorplan signoff-final final-checks \
+                     signoff-metal metal-checks metal-reset-check-bad metal-check-floorplan metal-check-floorplan-bad metal-scan-bad
 
 .PHONY: signoff-base signoff-final
 

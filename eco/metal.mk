@@ -145,3 +145,41 @@ signoff-metal: metal-layout metal-synth
 
 # The floorplan and scan checks of eco/metal_checks.mk read the changed layout
 metal-check-floorplan metal-check-floorplan-bad metal-scan-bad: metal-layout
+
+# ------------------------------------------------------------------------------
+# Hand-off views and the kit's extra DRC rules
+# ------------------------------------------------------------------------------
+
+# The base's view rules and checks, on the changed layout
+.PHONY: metal-views metal-drc-extra
+metal-views: metal-layout
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_FLOW_ARGS) \
+	    VIEWS=$(METAL_DIR)/views VIEWS_LAYOUT=$(METAL_LAYOUT) VIEWS_REVISION=metal \
+	    VIEWS_SOURCES="$(VIEWS_SOURCES) eco flow/metal_change.tcl flow/metal_connections.tcl" base-views
+
+# As make drc-extra does for the base, from a copy of the metal change's
+# configuration that differs only in that setting
+METAL_DRC_EXTRA_CFG = build/ouse_hrc_metal_drc_extra.toml
+
+metal-drc-extra: metal-layout
+	mkdir -p $(PROJECT_DIR)/build
+	cd $(PROJECT_DIR) && sed -e 's/^extra_rules = false$$/extra_rules = true/' $(METAL_SIGNOFF_CFG) > $(METAL_DRC_EXTRA_CFG)
+	cd $(PROJECT_DIR) && grep -q '^extra_rules = true$$' $(METAL_DRC_EXTRA_CFG)
+	cd $(PROJECT_DIR) && signoff run $(METAL_DRC_EXTRA_CFG) --only drc -j 4 --out $(OUT)/metal_drc_extra
+
+# The last used flip-flop of the list with its reset pin back on its
+# cluster's tie must leave its output unknown after reset, which the reset
+# check must refuse
+METAL_RESET_BAD = $(METAL_DIR)/checks/reset_bad
+
+.PHONY: metal-reset-check-bad
+metal-reset-check-bad: metal-layout $(MODELS)
+	mkdir -p $(METAL_RESET_BAD)
+	flop=$$(awk '$$1 == "cell" && $$2 ~ /_dff_[0-9]$$/ { name = $$2 } END { print name }' $(METAL_USED)); \
+	sed "/^ sg13g2_dfrbp_1 $$flop (/ s/\.RESET_B([^)]*)/.RESET_B($${flop%_dff_*}_high_0)/" $(METAL_NETLIST) > $(METAL_RESET_BAD)/bad.v; \
+	! cmp -s $(METAL_NETLIST) $(METAL_RESET_BAD)/bad.v || { echo "FAIL the bad case left the netlist unchanged"; exit 1; }; \
+	if ( $(call reset_run,$(METAL_RESET_BAD)/bad.v,$(METAL_RESET_BAD),+plain_flops) ) > $(METAL_RESET_BAD)/run.log 2>&1; then \
+	    tail -5 $(METAL_RESET_BAD)/run.log; echo "FAIL a used flip-flop without reset passed"; exit 1; fi; \
+	grep -m 3 "ERROR" $(METAL_RESET_BAD)/run.log; \
+	grep -q "$$flop.flop_probe: plain flip-flop output unknown" $(METAL_RESET_BAD)/run.log
+	@echo "PASS the used flip-flop without reset was refused"

@@ -196,8 +196,9 @@ views_check = status=0; mkdir -p $(1)/check; \
     $(foreach corner,$(VIEWS_CORNERS),$(call model_check,$(1),$(corner))) \
     test $$status -eq 0
 
-# Both revisions, the final one from eco/final.mk
-views: base-views final-views
+# Every revision, the final one from eco/final.mk and the metal change from
+# eco/metal.mk
+views: base-views final-views metal-views
 
 base-views: $(addprefix $(VIEWS)/,$(VIEW_FILES) check/ouse_hrc_model_top.v MANIFEST)
 	@$(call views_check,$(VIEWS))
