@@ -241,3 +241,53 @@ column names the run or check that covers each.
 |                      | so nothing records which lines hold the  |        |                                        |                |
 |                      | remaining rows.                          |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+
+5 Review of the metal change
+============================
+
+The metal change of release 1.2 adds the field ``full_off`` to the final
+revision on its spare cells. The plan of the change was reviewed in the same
+way as the plan of the block, and the findings below were fixed in section
+13.10 of the specification and in the change's scripts.
+
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| finding              | failing case                             | sev.   | fix                                    | covered by     |
++======================+==========================================+========+========================================+================+
+| R14 Without an       | Frame N of 3,072 rows, a packet between  | high   | One copy of the field beside each copy | run:           |
+| emission copy a      | frames sets full_off from 0 to 1, and    |        | of desat, the shadow, frame, emission  | configuration, |
+| frame's tail takes   | the start of frame N+1 follows N's last  |        | and output copies, loaded on the same  | run: edges     |
+| the next frame's     | row at once. With only a frame copy and  |        | enables (13.10).                       |                |
+| field                | an output copy, the output copy takes    |        |                                        |                |
+|                      | N+1's value when N's emission starts,    |        |                                        |                |
+|                      | and all four emitted rows of N (16,384   |        |                                        |                |
+|                      | pixels) leave with N+1's setting.        |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R15 The              | Frame N's last output beat and N+1's     | medium | The copy loads in the cycle in which   | run: pace,     |
+| reconstruction       | first are formed in consecutive cycles.  |        | the new frame's first beat enters      | which asserts  |
+| copy's load point is | A copy loaded as the new first beat      |        | stage 2, whose registers the select    | the two beats  |
+| one cycle off        | enters the stage ahead of the select     |        | reads (13.10).                         | in consecutive |
+|                      | gives N's last beat the new value, and   |        |                                        | cycles         |
+|                      | one loaded as it reaches the select      |        |                                        |                |
+|                      | gives N+1's first beat the old one.      |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R16 One gate cannot  | With full_off at 1 and a fully clipped   | medium | Four gates, one on each pixel's select | runs:          |
+| restore four pixels  | quad, extrapolated_full drives both the  |        | ahead of all its loads (13.10).        | configuration, |
+| and their flags      | value select and the reconstructed       |        |                                        | edges, idle;   |
+|                      | flags, so a gate on the select alone     |        |                                        | model tests    |
+|                      | leaves every flag of the quad set.       |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R17 The spares are   | The floorplan stage marks every          | medium | The change clears the mark on exactly  | make metal-    |
+| do-not-touch, so the | unclocked spare and every tie net do-    |        | the cells and tie nets that it takes,  | layout (CI),   |
+| reconnection stops   | not-touch, and the routed database keeps |        | and writes their list.                 | record R13M    |
+|                      | the mark, so the first step of the       |        |                                        |                |
+|                      | change, moving a spare flip-flop's D off |        |                                        |                |
+|                      | its tie, stops.                          |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R18 The own scan and | The scan check counts a spare flip-flop  | medium | Both checks read the list of used      | make metal-    |
+| floorplan checks     | as spare only while its outputs have no  |        | spares and hold each to the change     | check-         |
+| fail on every used   | load, and the floorplan check refuses a  |        | (pix_clk, the synchronized pix reset,  | floorplan-bad, |
+| spare                | spare that drives or is off its          |        | no chain, read through the test_mode   | make metal-    |
+|                      | cluster's ties, so every used spare      |        | gate), and every other spare to its    | scan-bad       |
+|                      | fails a check and release 1.2 cannot be  |        | ties.                                  |                |
+|                      | signed off.                              |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
