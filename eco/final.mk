@@ -89,6 +89,11 @@ final-check-floorplan: final-layout
 	    | grep -E '^(pass|MISS)  utilization' | tee $(FINAL_DIR)/utilization.txt
 	grep -q '^pass  utilization' $(FINAL_DIR)/utilization.txt
 
+# Constraints and taps of the final revision's placed design
+.PHONY: final-early
+final-early: final-layout
+	cd $(PROJECT_DIR) && signoff run $(FINAL_SIGNOFF_CFG) --early $(FINAL_DIR)/flow/ouse_hrc_placed.def --out $(PROJECT_DIR)/build/signoff/final_early
+
 # The final revision's testbench, against its own expectations
 .PHONY: final-bench
 final-bench: final-rtl

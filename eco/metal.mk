@@ -136,6 +136,11 @@ metal-checks: metal-layout metal-synth
 
 METAL_SIGNOFF_CFG := signoff/ouse_hrc_metal.toml
 
+# Constraints and taps of the changed layout, which places nothing of its own
+.PHONY: metal-early
+metal-early: metal-layout metal-rtl
+	cd $(PROJECT_DIR) && signoff run $(METAL_SIGNOFF_CFG) --early $(METAL_DEF) --out $(PROJECT_DIR)/build/signoff/metal_early
+
 metal-bench: metal-rtl
 	cd $(PROJECT_DIR) && signoff run $(METAL_SIGNOFF_CFG) --only lock,design,bench --out $(PROJECT_DIR)/build/signoff/metal_bench
 
@@ -158,12 +163,14 @@ metal-views: metal-layout
 	    VIEWS_SOURCES="$(VIEWS_SOURCES) eco flow/metal_change.tcl flow/metal_connections.tcl" base-views
 
 # As make drc-extra does for the base, from a copy of the metal change's
-# configuration that differs only in that setting
+# configuration that differs only in that setting and in its name, so that
+# it can run beside a whole sign-off of the metal change
 METAL_DRC_EXTRA_CFG = build/ouse_hrc_metal_drc_extra.toml
 
 metal-drc-extra: metal-layout
 	mkdir -p $(PROJECT_DIR)/build
-	cd $(PROJECT_DIR) && sed -e 's/^extra_rules = false$$/extra_rules = true/' $(METAL_SIGNOFF_CFG) > $(METAL_DRC_EXTRA_CFG)
+	cd $(PROJECT_DIR) && sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	    -e 's/^name    = "ouse_hrc_metal"$$/name    = "ouse_hrc_metal_drc_extra"/' $(METAL_SIGNOFF_CFG) > $(METAL_DRC_EXTRA_CFG)
 	cd $(PROJECT_DIR) && grep -q '^extra_rules = true$$' $(METAL_DRC_EXTRA_CFG)
 	cd $(PROJECT_DIR) && signoff run $(METAL_DRC_EXTRA_CFG) --only drc -j 4 --out $(OUT)/metal_drc_extra
 
