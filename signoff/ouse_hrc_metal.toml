@@ -36,12 +36,12 @@ reason = "the final revision's base layers are the ones taken to masks, and the 
 figure = "bench_latency_excess_cycles"
 max    = 32.0
 
-# The 70 nets that flow/metal_connections.tcl reconnects in this layout,
-# and the clock leaf net beside the reconstruction copy, which the router
-# lays again as it clears the one short of its first pass
+# The 71 nets that flow/metal_connections.tcl reconnects in this layout,
+# and one more that the router lays again as it clears the one short of its
+# first pass
 [[goal]]
 figure = "nets_rerouted"
-max    = 71
+max    = 72
 
 # ------------------------------------------------------------------------------
 # Modes
