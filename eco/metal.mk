@@ -190,3 +190,30 @@ metal-reset-check-bad: metal-layout $(MODELS)
 	grep -m 3 "ERROR" $(METAL_RESET_BAD)/run.log; \
 	grep -q "$$flop.flop_probe: plain flip-flop output unknown" $(METAL_RESET_BAD)/run.log
 	@echo "PASS the used flip-flop without reset was refused"
+
+# ------------------------------------------------------------------------------
+# Slack report of the change's paths
+# ------------------------------------------------------------------------------
+
+# Worst setup and hold through each used spare, and recovery and removal of
+# the new flip-flops' resets, in both modes at the slow and fast corners. It
+# is a report for the run record, and the sign-off command's slack check
+# judges every path. It reads the snapshot and parasitics of make
+# metal-checks.
+METAL_PATHS = $(METAL_DIR)/checks/paths
+
+metal_paths = PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(METAL_DIR)/checks/results/6_final.def \
+    SPEF_FILE=$(METAL_DIR)/checks/layout/ouse_hrc_$(1).spef SDC_FILE=$(PROJECT_DIR)/constraints/$(2).sdc \
+    CORNER=$(1) MODE=$(2) STDCELL_LIB=$(word 1,$(3)) SRAM_LIB=$(word 2,$(3)) USED_SPARES=$(METAL_USED) \
+    $(LAYOUT_RUN) $(SCRIPTS)/metal_paths.tcl > $(METAL_PATHS)/$(1)_$(2).log 2>&1 \
+    || { tail -20 $(METAL_PATHS)/$(1)_$(2).log; exit 1; }; \
+    sed -n '/^Metal change paths/,$$p' $(METAL_PATHS)/$(1)_$(2).log
+
+.PHONY: metal-paths
+metal-paths:
+	test -f $(METAL_DIR)/checks/layout/ouse_hrc_slow.spef || { echo "make metal-checks first"; exit 1; }
+	mkdir -p $(METAL_PATHS)
+	$(call metal_paths,slow,func,$(SLOW_LIBS))
+	$(call metal_paths,fast,func,$(FAST_LIBS))
+	$(call metal_paths,slow,shift,$(SLOW_LIBS))
+	$(call metal_paths,fast,shift,$(FAST_LIBS))
