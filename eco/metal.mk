@@ -148,8 +148,6 @@ metal-bench: metal-rtl
 signoff-metal: metal-layout metal-synth
 	cd $(PROJECT_DIR) && signoff run $(METAL_SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(PROJECT_DIR)/build/signoff/metal
 
-# The floorplan and scan checks of eco/metal_checks.mk read the changed layout
-metal-check-floorplan metal-check-floorplan-bad metal-scan-bad: metal-layout
 
 # ------------------------------------------------------------------------------
 # Hand-off views and the kit's extra DRC rules
@@ -217,3 +215,10 @@ metal-paths:
 	$(call metal_paths,fast,func,$(FAST_LIBS))
 	$(call metal_paths,slow,shift,$(SLOW_LIBS))
 	$(call metal_paths,fast,shift,$(FAST_LIBS))
+
+# Outside the final revision's own flow folder, the changed layout's files
+# come from make metal-layout, so that the checks of eco/metal_checks.mk
+# build it first in a fresh checkout
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(FINAL_DIR)/flow))
+$(METAL_DEF) $(METAL_USED) $(METAL_NETLIST): metal-layout ;
+endif
