@@ -222,3 +222,14 @@ metal-paths:
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(FINAL_DIR)/flow))
 $(METAL_DEF) $(METAL_USED) $(METAL_NETLIST): metal-layout ;
 endif
+
+# ------------------------------------------------------------------------------
+# Picture of the changed layout
+# ------------------------------------------------------------------------------
+
+# Cells colored by unit, as make picture draws the base, with the spares
+# that the change takes marked
+.PHONY: metal-picture
+metal-picture: metal-layout
+	klayout -zz -r $(PROJECT_DIR)/scripts/unit_picture.py -rd layout=$(METAL_DEF) \
+	    -rd png=$(PROJECT_DIR)/runs/layout_metal.png -rd width=2400 -rd used=$(METAL_USED)

@@ -2,7 +2,7 @@
 # unit_picture.py    PNG of a placed DEF, cells colored by unit
 # ==============================================================================
 # Run as: klayout -zz -r scripts/unit_picture.py -rd layout=FILE.def -rd png=FILE
-#         [-rd width=2400] [-rd small=FILE] [-rd small_width=640]
+#         [-rd width=2400] [-rd small=FILE] [-rd small_width=640] [-rd used=FILE]
 
 import collections
 import os
@@ -16,6 +16,7 @@ platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 width = int(width) if "width" in globals() else 2400
 small = small if "small" in globals() else ""
 small_width = int(small_width) if "small_width" in globals() else 640
+used = used if "used" in globals() else ""
 
 # ------------------------------------------------------------------------------
 # Units and colors
@@ -34,8 +35,17 @@ UNITS = [
     ("spare cells",          "#000000", ()),
     ("control, other",       "#b4b4b4", ()),
 ]
+# The spares that a metal change takes, from its list of used spares, are
+# drawn as marks 30 um wide, since a single cell is below one pixel
+USED_MARK = 30.0
+used_names = set()
+if used:
+    UNITS.insert(len(UNITS) - 2, ("spares of the metal change", "#ff0000", ()))
+    with open(used) as listing:
+        used_names = {line.split()[1] for line in listing if line.startswith("cell ")}
 OTHER = len(UNITS) - 1
 SPARE = len(UNITS) - 2
+USED = len(UNITS) - 3 if used else None
 MACRO_FILL = "#f2f2f2"
 DIE_FRAME = "#404040"
 TEXT_COLOR = "#202020"
@@ -161,7 +171,7 @@ for index, name in enumerate(names):
         tie[index] = True
     top = re.split(r"[.\[]", name.replace("\\", ""), maxsplit=1)[0]
     if top.startswith("spare_"):
-        unit[index] = SPARE
+        unit[index] = USED if name in used_names else SPARE
         named[index] = True
     elif top in unit_of_top:
         unit[index] = unit_of_top[top]
@@ -212,7 +222,8 @@ for cell in range(count):
 # after round out from the named cells, and keeps it. Clock, reset and
 # scan-enable nets and scan data pins do not count, and cells never reached
 # stay gray.
-frontier = [cell for cell in range(count) if unit[cell] is not None]
+# The used spares of a metal change pass no unit on.
+frontier = [cell for cell in range(count) if unit[cell] is not None and not (used and unit[cell] == USED)]
 rounds = 0
 while frontier:
     votes = collections.defaultdict(collections.Counter)
@@ -231,7 +242,7 @@ while frontier:
 # Repair buffers pass the vote on but are drawn gray, like tie cells.
 shown = [unit[cell] for cell in range(count)]
 for cell in range(count):
-    if unit[cell] == SPARE:
+    if unit[cell] == SPARE or (used and unit[cell] == USED):
         continue
     if unit[cell] is None or clock_tree[cell] or repair[cell] or tie[cell]:
         shown[cell] = OTHER
@@ -288,6 +299,15 @@ for cell in range(count):
         w, h = h, w
     box = pya.Box(x, y, x + w, y + h)
     top.shapes(macro_layers[shown[cell]] if macro[cell] else unit_layers[shown[cell]]).insert(box)
+
+# Marks of the used spares, on top of every other cell
+mark_layer = picture.layer(len(UNITS) + 1, 0)
+if used:
+    half = int(USED_MARK * scale / 2)
+    for cell in range(count):
+        if shown[cell] == USED and places[cell] is not None:
+            x, y, _ = places[cell]
+            top.shapes(mark_layer).insert(pya.Box(x - half, y - half, x + half, y + half))
 
 x0, y0, x1, y1 = die
 top.shapes(die_layer).insert(pya.Box(x0, y0, x1, y1))
@@ -353,6 +373,8 @@ for layer, (_, color, _) in zip(macro_layers, UNITS):
 # Gray goes in first, so that units win the pixels they share with it.
 for index in [OTHER] + list(range(OTHER)):
     add_layer(unit_layers[index], UNITS[index][1], UNITS[index][1], 0, 1)
+if used:
+    add_layer(mark_layer, UNITS[USED][1], "#000000", 0, 1)
 add_layer(text_layer, TEXT_COLOR, TEXT_COLOR, 0, 0)
 labels = add_layer(label_layer, TEXT_COLOR, TEXT_COLOR, 0, 0)
 
