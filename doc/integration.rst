@@ -20,18 +20,22 @@ specification.
 Two revisions are delivered, with the same outline, pins, macro placement
 and power grid. The base revision is signed off and kept as the fallback.
 The final revision also reconstructs fully clipped quads (section 13 of the
-specification) and is laid out on the base's frozen floorplan. Both
-revisions, each with the spare cells of section 9, were signed off for
-release 1.1 in one run of ``make signoff SIGNOFF_ARGS=--release`` from a
-clean checkout of commit d5f53f1. Each figure
-in these notes names the sign-off run of its revision, as listed below.
+specification) and is laid out on the base's frozen floorplan. Its metal
+change of release 1.2 adds the field ``full_off`` in metal and via layers
+only (section 10). The three layouts were signed off for release 1.2 in one
+run of ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+commit 8781f06. The base and the final revision are the layouts of release
+1.1, so the figures of sections 2 to 9 are those of runs R12 and R12F, and
+the release run gave the same. Each figure in these notes names the
+sign-off run of its revision, as listed below.
 
-========  ===================================  ====================  ======  ============
-revision  RTL                                  layout                run     verdict
-========  ===================================  ====================  ======  ============
-base      ``rtl/``                             ``build/flow``        R12     SIGNOFF PASS
-final     ``rtl/`` with the patch in ``eco/``  ``build/final/flow``  R12F    SIGNOFF PASS
-========  ===================================  ====================  ======  ============
+========  =========================================  ====================  ============  ============
+revision  RTL                                        layout                runs          verdict
+========  =========================================  ====================  ============  ============
+base      ``rtl/``                                   ``build/flow``        R12, R13      SIGNOFF PASS
+final     ``rtl/`` with the first patch in ``eco/``  ``build/final/flow``  R12F, R13F    SIGNOFF PASS
+metal     ``rtl/`` with both patches in ``eco/``     ``build/final/flow``  R13M          SIGNOFF PASS
+========  =========================================  ====================  ============  ============
 
 2 Outline, pins and layers
 ==========================
@@ -324,7 +328,7 @@ The block needs no clock-stop or power-down input, because its clock gates
 follow the valid beats (section 8.3 of the specification). With the clocks
 running and no valid pixels its standard-cell power must stay at or below
 15% of that at full load. The figures are listed below, and they are
-estimates (section 10).
+estimates (section 11).
 
 ==============================================  ==========  =============
 figure                                          base, R12   final, R12F
@@ -465,12 +469,122 @@ A change connects spares as follows:
 * The clusters of the outer gap segments, along rows N1 and S1, hold gates
   only.
 
-After the change, the block's own checks must run again on the changed
-layout. The floorplan check counts a spare whose output drives a load as a
-functional cell, so its spare items then fail for each spare used, and
-those items must be read against the change.
+After a change, the block's own checks run again on the changed layout.
+The floorplan and scan checks read the list of used spares that the
+change's layout stage writes, hold each used spare to the change and every
+other spare to its ties (section 10).
 
-10 Estimates and checks not run
+10 Metal change of release 1.2
+==============================
+
+Release 1.2 adds the configuration field ``full_off`` (beat 1, bit 12; see
+section 2.2 of *Ouse-HRC interface* and section 13.10 of the specification)
+to the final revision as a change in metal and via layers only. With the
+field at 1, fully clipped quads leave as the base revision passes them, and
+the final revision's output then equals the base revision's at every pixel
+and flag. The field defaults to 0, ``pix_rst_n`` clears it and ``rx_rst_n``
+keeps it. The base revision and the final revision of release 1.1 ignore
+bit 12.
+
+The change starts from the final revision's routed and filled layout and
+reconnects spare cells of section 9 from a table of connections
+(``flow/metal_connections.tcl``), by ``make metal-layout``. Its layout is
+``build/final/flow/ouse_hrc_metal.def`` and ``.gds``. Outline, pins, cells
+and their places, fill, clock tree, scan chains and supplies are those of
+the final revision, so sections 2 to 9 hold for it too, with the figures of
+the final revision unless this section gives its own.
+
+The layers of the change are listed below. The sign-off command's frozen
+check compares each unchanged layer, and the placement and masters of
+every cell, with the final revision's routed DEF of the same build.
+
++-------------------------------------------+-----------+-----------------------------------------------+
+| layers                                    | masks     | state                                         |
++===========================================+===========+===============================================+
+| base layers, every cell with fill and     | unchanged | the same cells in the same places (frozen     |
+| tie cells                                 |           | check ``base_layers``)                        |
++-------------------------------------------+-----------+-----------------------------------------------+
+| Metal1, Via1, Metal2, Via2, Metal3, Via3, | 7 changed | wires of the 71 reconnected nets and of one   |
+| Metal4                                    |           | net that the router moved aside               |
++-------------------------------------------+-----------+-----------------------------------------------+
+| Via4, Metal5, TopVia1, TopMetal1,         | unchanged | frozen check ``layers``                       |
+| TopVia2, TopMetal2                        |           |                                               |
++-------------------------------------------+-----------+-----------------------------------------------+
+
+Metal4 and Via3 cannot stay frozen, because several nets that the change
+joins (among them ``u_cdc_fifo.read_data[12]``) already have wires on
+Metal4, and a net is routed again whole. The change refuses any net with
+wires on Metal5 or above, so Metal5 and Via4 keep their masks.
+
+The change takes 22 spare cells in 12 clusters (8 in the band, 4 in the
+east region) and cuts 26 tie nets. The file ``spares_used.txt`` beside the
+layout lists them, and every other spare stays on its ties. The cells by
+function are listed below.
+
+==================  =====  ===============  ===========================================
+function            cells  cell             clusters
+==================  =====  ===============  ===========================================
+field registers     5      ``dfrbp_1``      band 13 to 16, east 7
+load enables        6      ``mux2_2``       band 13 to 17, east 7
+reconstruction      1      ``nand2_2``      east 7
+enable
+``test_mode`` gate  1      ``nor2_2``       east 7
+gated selects       4      ``nor2_2``       east 5, 9 and 11
+pixel 1 complement  1      ``inv_2``        east 5
+wire to the         4      ``buf_8``        band 16, 19, 22 and 24
+reconstruction
+==================  =====  ===============  ===========================================
+
+The five field registers, their cells and the nets that carry their names
+are listed below. Their resets come from the synchronized ``pix_clk``
+reset tree, and their clocks from the ``pix_clk`` tree that they were
+placed on.
+
+==================================  ========================  ============================
+register (net)                      spare cell                load enable
+==================================  ========================  ============================
+``u_config.shadow_full_off``        ``spare_band_14_dff_1``   packet accepted
+``u_control.frame_full_off``        ``spare_band_15_dff_1``   input start of frame
+``u_control.emit_full_off``         ``spare_band_13_dff_1``   emission starts
+``u_control.out_full_off``          ``spare_band_16_dff_1``   every cycle
+``u_reconstruct.recon_full_off``    ``spare_east_07_dff_1``   output row 0 enters stage 2
+==================================  ========================  ============================
+
+The five registers are plain flip-flops on no scan chain, so scan can
+neither load nor read them, and the chains keep the lengths of section 5.
+While ``test_mode`` is high the field reads 0 through the gate in cluster
+east 7, so capture cycles see the final revision's function and no unknown
+value from these registers. A test program must treat them as
+non-scan registers, and faults in the field's own logic (the five
+registers, their load enables and the field's side of the ``test_mode``
+gate) are not covered by scan.
+
+The worst slack of the paths through the change's cells, from ``make
+metal-paths`` on the parasitics of ``make metal-checks``, is listed below.
+Every path of the block is judged by the sign-off command's slack check.
+
+=============================================  ==========  ==========
+path                                           slow        fast
+=============================================  ==========  ==========
+setup, ``func``, output copy from the          +1.792 ns   +5.399 ns
+emission copy
+setup, ``func``, output copy to the            +5.371 ns   +6.742 ns
+reconstruction copy, 2.6 mm through 4 buffers
+setup, ``func``, gated selects to the          +3.810 ns   +6.212 ns
+output registers
+hold, ``func``, worst of the change            +0.474 ns   +0.168 ns
+recovery and removal of the field registers    +2.826 ns   +1.124 ns
+setup and hold, ``shift``                      +33.949 ns  +0.168 ns
+=============================================  ==========  ==========
+
+The views of the changed layout are written by ``make metal-views`` into
+``build/metal/views``, with the file names of section 8, and were written
+at commit 847c857 from a layout identical to run R13M's. Their timing
+models differ from the final revision's by at most 0.08 ns
+(``pix_clk`` minimum period 7.606 ns slow, 4.679 ns typical and 3.014 ns
+fast, ``out_tvalid`` clock-to-output 2.800, 1.783 and 1.196 ns).
+
+11 Estimates and checks not run
 ===============================
 
 The figures that rest on an assumption are listed below with it.
@@ -503,33 +617,40 @@ The checks that were not run or ran in part, and the project's own checks,
 are listed below. The block has no metal fill, so the chip must fill it and
 run the density rules over it.
 
-====================================  =================================  =================================
-check                                 base, R12                          final, R12F
-====================================  =================================  =================================
-the kit's extra DRC rules             pass, 862 rules, outside the       pass, 862 rules, outside the
-                                      release run                        release run
-density rules                         not run                            not run
-DRC inside the SRAMs                  not run, black boxes               not run, black boxes
-LVS inside the SRAMs                  not run, black boxes               not run, black boxes
-RTL equivalence in sign-off           in part (88 of 39,076 points)      in part (127 of 40,684 points)
-equivalence check, ``scan_en`` at 0   pass, both netlists                pass, both netlists
-equivalence with ``scan_en`` at 1     not run                            not run
-scan shift simulation                 pass                               pass
-four-state reset check                pass, RTL and both netlists        pass, RTL and both netlists
-clock check                           pass                               pass
-idle power check                      pass                               pass
-floorplan check with spare cells      pass                               pass
-hand-off views                        written, outside the release run   written, outside the release run
-sign-off from a clean checkout        pass, commit d5f53f1               pass, commit d5f53f1
-====================================  =================================  =================================
+====================================  ===========================  ===========================  ===========================
+check                                 base                         final                        metal change
+====================================  ===========================  ===========================  ===========================
+the kit's extra DRC rules             pass, 862 rules, outside     pass, 862 rules, outside     pass, 862 rules, outside
+                                      the release run              the release run              the release run
+density rules                         not run                      not run                      not run
+DRC inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
+LVS inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
+RTL equivalence in sign-off           in part (88 of 39,076        in part (127 of 40,684       in part (124 of 40,699 points)
+                                      points)                      points)
+equivalence check, ``scan_en`` at 0   pass, both netlists          pass, both netlists          pass, both netlists
+equivalence with ``scan_en`` at 1     not run                      not run                      not run
+scan shift simulation                 pass                         pass                         pass, 5 used spares on no
+                                                                                                chain
+four-state reset check                pass, RTL and both netlists  pass, RTL and both netlists  pass, with the field's
+                                                                                                registers
+clock check                           pass                         pass                         pass
+idle power check                      pass                         pass                         pass
+floorplan check with spare cells      pass                         pass                         pass, used spares held to
+                                                                                                the change
+hand-off views                        written, outside the         written, outside the         written, outside the
+                                      release run                  release run                  release run
+sign-off from a clean checkout        pass, commit d5f53f1 (R12)   pass, commit d5f53f1 (R12F)  pass, commit 8781f06 (R13M)
+====================================  ===========================  ===========================  ===========================
 
 The sign-off command leaves the kit's extra DRC rules out of a release of
 over 10,000 cells. ``make drc-extra`` and ``make final-drc-extra`` ran them
-on both layouts of release 1.1 and found no marker. The sign-off command's
-RTL equivalence is not a full proof. In run R12, 88 of its 39,076 compare
-points rest on 64 random runs of 20,000 cycles rather than on a proof, and
-in run R12F 127 of its 40,684 compare points. The project's equivalence
-check (``make equivalence``) proved the routed and synthesized netlists of
-both revisions, spares included, equal to their RTL. Both compare only
+on both layouts of release 1.1 and found no marker, and ``make
+metal-drc-extra`` found none on the metal change's layout. The sign-off
+command's RTL equivalence is not a full proof. In run R12, 88 of its 39,076
+compare points rest on 64 random runs of 20,000 cycles rather than on a
+proof, in run R12F 127 of its 40,684 compare points, and in run R13M
+124 of 40,699 points. The project's equivalence check (``make equivalence``) proved the
+routed and synthesized netlists of each revision, spares included, equal to
+their RTL, the metal change's to the RTL with both patches. Both compare only
 with ``scan_en`` held at 0, so the shift path rests on the scan shift
 simulation.

@@ -28,7 +28,7 @@ R04     R03E, whole sign-off     SIGNOFF PASS    +0.302      0          +0.072  
 R05     clock gates for idle     GDS             +0.036      0          +0.002     --           0      1.298       r05_own_checks_and_idle_power
 R05G    R05 with scan_out gates  GDS             -0.174      -7.98      --         --           0      --          r05_own_checks_and_idle_power
 R06     clock-gated, final       SIGNOFF PASS    +0.352      0          +0.021     --           0      1.287       r06_final_signoff
-R07     final revision trial     synthesis       +1.224      0          +0.254     --           --     0.050 (1)   r07_final_trial
+R07     final revision trial     synthesis       +1.224      0          +0.254     --           --     0.050 (2)   r07_final_trial
 R08     outline frozen, band     SIGNOFF PASS    +0.555      0          +0.071     not kept     0      1.283       r08_outline_freeze
         518, early SRAM branch
 R09     chains balanced, SRAM    SIGNOFF PASS    +0.220      0          +0.073     not kept     0      1.292       r09_final_base
@@ -44,12 +44,21 @@ R11F    final revision on the    SIGNOFF PASS    +0.357      0          +0.057  
 R12     spare cells, release     SIGNOFF PASS    +0.395      0          +0.087     23           0      1.454       r12_release
         1.1
 R12F    final revision with the  SIGNOFF PASS    +0.214      0          +0.052     61           0      1.542       r12_release
-        spare cells, release 1.1
+        spare cells, release
+        1.1
+R13     base, release 1.2        SIGNOFF PASS    +0.395      0          +0.087     23           0      1.454       r13_release
+R13F    final revision, release  SIGNOFF PASS    +0.214      0          +0.052     61           0      1.542       r13_release
+        1.2
+R13M    metal change full_off,   SIGNOFF PASS    +0.213      0          +0.052     61 (1)       0      1.542       r13_release
+        release 1.2
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
 
 Runs R02, R08 and R09 kept only the overflow of the first routes (14,759,
 60,520 and 59,417 tracks), not the figure at the end, and their logs were
 not kept; run R03's end figure is in its record.
 
-(1) Run R07 synthesized only the final revision's added logic, timed with
+(1) Run R13M routes 72 nets again in the router's incremental mode on the
+final revision's routed layout, whose global routing figure it keeps.
+
+(2) Run R07 synthesized only the final revision's added logic, timed with
 ideal clocks and no wires; its area is the synthesized cell area.
