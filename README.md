@@ -54,9 +54,9 @@ that a release run compares against are in `runs/signoff.csv`. One item of
 the flow stays open: global routing ends 23 tracks (base) and 61 tracks
 (final revision and its metal change) over its adjusted capacity, on edges
 that all have free tracks (see below). The commits after 8781f06 hold the
-run's records, these documents and a CI fix that lets the metal change's
-floorplan checks build its layout first in a fresh checkout; none changes
-an input of a layout.
+run's records, these documents, a CI fix that lets the metal change's
+floorplan checks build its layout first in a fresh checkout, and the
+picture of the metal change; none changes an input of a layout.
 
 ## Status
 
