@@ -12,6 +12,7 @@ include flow/views.mk
 include eco/final.mk
 include eco/metal.mk
 include eco/metal_checks.mk
+include scripts/latency_bound.mk
 
 .PHONY: all cases cases-check model-test bench bench-ci mutants coverage early feeds feeds-check layout-check picture ci drc-extra signoff clean
 
