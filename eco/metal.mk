@@ -54,7 +54,8 @@ metal-rtl:
 # own that starts from the final revision's routed and filled database. No
 # cell is placed or filled, so the stock flow's report and GDS steps follow.
 METAL_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/ouse_hrc/metal
-METAL_HOOKS   = $(PROJECT_DIR)/flow/metal_change.tcl $(PROJECT_DIR)/flow/metal_connections.tcl
+METAL_HOOKS   = $(PROJECT_DIR)/flow/metal_change.tcl $(PROJECT_DIR)/flow/metal_connections.tcl \
+                $(PROJECT_DIR)/flow/metal_enables.tcl
 
 $(METAL_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(METAL_HOOKS)
 	mkdir -p $(METAL_RESULTS)
@@ -158,7 +159,7 @@ signoff-metal: metal-layout metal-synth
 metal-views: metal-layout
 	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_FLOW_ARGS) \
 	    VIEWS=$(METAL_DIR)/views VIEWS_LAYOUT=$(METAL_LAYOUT) VIEWS_REVISION=metal \
-	    VIEWS_SOURCES="$(VIEWS_SOURCES) eco flow/metal_change.tcl flow/metal_connections.tcl" base-views
+	    VIEWS_SOURCES="$(VIEWS_SOURCES) eco flow/metal_change.tcl flow/metal_connections.tcl flow/metal_enables.tcl" base-views
 
 # As make drc-extra does for the base, from a copy of the metal change's
 # configuration that differs only in that setting and in its name, so that
@@ -188,6 +189,38 @@ metal-reset-check-bad: metal-layout $(MODELS)
 	grep -m 3 "ERROR" $(METAL_RESET_BAD)/run.log; \
 	grep -q "$$flop.flop_probe: plain flip-flop output unknown" $(METAL_RESET_BAD)/run.log
 	@echo "PASS the used flip-flop without reset was refused"
+
+# ------------------------------------------------------------------------------
+# Enable finder on cases that it must refuse
+# ------------------------------------------------------------------------------
+
+# On the final revision's routed database, after the shadow copy's enable as
+# a case that must pass: a synchronizer stage, which loads in every cycle,
+# the shadow copy of desat with a new value that it does not read, and the
+# FIFO's read register, whose next state reads more inputs than the bound
+# before any enable qualifies
+METAL_ENABLES_BAD = $(METAL_DIR)/checks/enables_bad
+
+metal_enable_case = PROJECT_DIR=$(PROJECT_DIR) STDCELL_LIB=$(word 1,$(SLOW_LIBS)) SRAM_LIB=$(word 2,$(SLOW_LIBS)) \
+    ODB_FILE=$(FINAL_ECO_RESULTS)/6_final.odb REGISTER='$(1)' VALUES='$(2)' \
+    $(LAYOUT_RUN) $(SCRIPTS)/metal_enables_case.tcl > $(METAL_ENABLES_BAD)/$(3).log 2>&1
+
+metal_enable_refused = \
+    if ( $(call metal_enable_case,$(1),$(2),$(3)) ); then \
+        tail -3 $(METAL_ENABLES_BAD)/$(3).log; echo "FAIL the finder took an enable of $(2) into $(1)"; exit 1; fi; \
+    grep -m 1 "FLW-$(4)" $(METAL_ENABLES_BAD)/$(3).log \
+        || { tail -3 $(METAL_ENABLES_BAD)/$(3).log; echo "FAIL $(3) stopped without FLW-$(4)"; exit 1; }
+
+.PHONY: metal-enables-bad
+metal-enables-bad: final-layout
+	mkdir -p $(METAL_ENABLES_BAD)
+	$(call metal_enable_case,u_config.shadow[2],u_cdc_fifo.read_data[5],shadow) \
+	    || { tail -3 $(METAL_ENABLES_BAD)/shadow.log; echo "FAIL the shadow copy's enable was not found"; exit 1; }
+	grep "^Enable of" $(METAL_ENABLES_BAD)/shadow.log
+	$(call metal_enable_refused,u_cdc_fifo.u_writer_ready_sync.second_stage,u_cdc_fifo.u_writer_ready_sync.first_stage,no_enable,0175)
+	$(call metal_enable_refused,u_config.shadow[2],u_cdc_fifo.read_data[6],other_value,0174)
+	$(call metal_enable_refused,u_cdc_fifo.read_data[12],u_cdc_fifo.g_word[0].stored[12],over_bound,0173)
+	@echo "PASS the finder refused the three cases"
 
 # ------------------------------------------------------------------------------
 # Slack report of the change's paths

@@ -13,6 +13,9 @@ set ::registers [dict create]
 set ::taken_cells {}
 set ::taken_nets  {}
 set ::touched [dict create]
+set ::enables [dict create]
+
+source $::env(PROJECT_DIR)/flow/metal_enables.tcl
 
 # Spare kinds by the name that the floorplan stage gives each cell
 set ::spare_kinds {
@@ -29,14 +32,6 @@ set ::spare_kinds {
 # limit of eight
 set ::max_loads 8
 
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        utl::error FLW 160 "Metal change: no cell $name"
-    }
-    return $inst
-}
-
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
@@ -50,7 +45,7 @@ proc centre_of_names {names} {
         if {[dict exists $::roles $name]} {
             set inst [dict get $::roles $name]
         } else {
-            set inst [find_inst $name]
+            set inst [find_register $name]
         }
         lassign [centre_of $inst] px py
         set x [expr {$x + $px}]
@@ -149,6 +144,10 @@ proc net_of_pin {inst pin name} {
     if {$term eq "NULL"} {
         utl::error FLW 162 "Metal change: [$inst getName] has no pin $pin"
     }
+    return [net_of_term $term $name]
+}
+
+proc net_of_term {term name} {
     set net [$term getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block $name]
@@ -231,7 +230,7 @@ proc nearest_net {nets x y} {
 # The synchronized pix reset, after its test-mode bypass, is the buffer tree
 # behind the reset pin of the output copy of the configuration
 proc reset_root {} {
-    set net [[[find_inst {u_control.out_config[0]$_DFFE_PP0P_}] findITerm RESET_B] getNet]
+    set net [[[find_register {u_control.out_config[0]}] findITerm RESET_B] getNet]
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} {
@@ -253,16 +252,19 @@ proc source_net {role kind args} {
             }
             return [net_of_pin [dict get $::roles $from] $pin $name]
         }
-        cell {
-            lassign $args name pin
-            return [net_of_pin [find_inst $name] $pin full_off_${role}_in]
-        }
-        net {
-            set net [$::block findNet [lindex $args 0]]
-            if {$net eq "NULL"} {
-                utl::error FLW 163 "Metal change: no net [lindex $args 0]"
+        register {
+            lassign $args name polarity
+            if {$polarity eq ""} {
+                set polarity value
             }
-            return $net
+            set term [register_output [find_register $name] $polarity]
+            if {$term eq ""} {
+                utl::error FLW 163 "Metal change: register $name has no output of its $polarity"
+            }
+            return [net_of_term $term full_off_${role}_in]
+        }
+        enable {
+            return [lindex [dict get $::enables $role] 0]
         }
         reset {
             lassign [centre_of [dict get $::roles $role]] x y
@@ -274,6 +276,28 @@ proc source_net {role kind args} {
         }
     }
     utl::error FLW 164 "Metal change: unknown source $kind"
+}
+
+# Enables of a register's values, found in the netlist, for the MUX2 roles
+# that copy them. Each is the first copy of its signal that can take one
+# more load and has no wires on a frozen layer.
+proc enable {roles register values} {
+    foreach role $roles copies [find_enables $register $values] {
+        set chosen ""
+        foreach copy $copies {
+            set net [lindex $copy 0]
+            if {[load_count $net] < $::max_loads && ![llength [$net getBTerms]] && ![on_frozen_layer $net]} {
+                set chosen $copy
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            utl::error FLW 169 "Metal change: no copy of the enable of $role can take a load"
+        }
+        dict set ::enables $role $chosen
+        lassign $chosen net level
+        puts [format "Metal change: %-14s enable %s, selecting at %d" $role [$net getName] $level]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -307,9 +331,26 @@ proc connect {role pin kind args} {
     puts [format "Metal change: %-26s <- %s" "$role/$pin" [$net getName]]
 }
 
-# Whether a load pin leads, through logic alone, back to the D pin of the
-# register that drives it: the hold path of a register with an enable
-proc in_hold_path {term register depth} {
+# A MUX2 that takes the new value while its enable selects, else the other
+# value, each source as connect takes it
+proc select {role new other} {
+    if {[lindex [dict get $::enables $role] 1]} {
+        connect $role A0 {*}$other
+        connect $role A1 {*}$new
+    } else {
+        connect $role A0 {*}$new
+        connect $role A1 {*}$other
+    }
+    connect $role S enable
+}
+
+# Whether a load pin leads, through logic alone, to one of the pins that
+# decide the next state of the register that drives it: the hold path of a
+# register with an enable, on its data pin or on the enable of its clock gate
+proc in_hold_path {term own depth} {
+    if {[lsearch -exact $own $term] >= 0} {
+        return 1
+    }
     set nets {}
     foreach out [[$term getInst] getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -323,10 +364,10 @@ proc in_hold_path {term register depth} {
                 if {![$load isInputSignal]} {
                     continue
                 }
-                set inst [$load getInst]
-                if {$inst eq $register && [[$load getMTerm] getName] eq "D"} {
+                if {[lsearch -exact $own $load] >= 0} {
                     return 1
                 }
+                set inst [$load getInst]
                 if {[[$inst getMaster] isSequential]} {
                     continue
                 }
@@ -342,32 +383,57 @@ proc in_hold_path {term register depth} {
     return 0
 }
 
-# Every load of a register's output moves to a spare's output, except the
-# pins named in keep, the register's own hold path and the change's spares
-proc move_loads {name pin to keep} {
-    set register [find_inst $name]
-    set net [[$register findITerm $pin] getNet]
-    lassign $to role out
-    set target [net_of_pin [dict get $::roles $role] $out full_off_$role]
-    set moved 0
-    set kept 0
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} {
+# Every load of a register's value moves to the gated select, and every
+# load of its complement to a spare inverter of the select, taken only
+# where there is such a load. The pins named in keep, the register's own
+# hold path and the change's spares keep their nets.
+proc move_loads {register select keep} {
+    set inst [find_register $register]
+    set own [next_state_pins $inst]
+    set moves {}
+    foreach polarity {value complement} role [list $select ${select}_n] {
+        set term [register_output $inst $polarity]
+        if {$term eq "" || [$term getNet] eq "NULL"} {
             continue
         }
-        if {[lsearch -exact $keep [[$term getMTerm] getName]] >= 0
-            || [lsearch -exact $::taken_cells [[$term getInst] getName]] >= 0
-            || [in_hold_path $term $register 4]} {
-            incr kept
-            continue
+        set loads {}
+        set kept 0
+        foreach load [[$term getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[lsearch -exact $keep [[$load getMTerm] getName]] >= 0
+                || [lsearch -exact $::taken_cells [[$load getInst] getName]] >= 0
+                || [in_hold_path $load $own 4]} {
+                incr kept
+                continue
+            }
+            lappend loads $load
         }
-        $term disconnect
-        $term connect $target
-        incr moved
+        if {[llength $loads]} {
+            lappend moves [list [$term getNet] $role $loads $kept]
+        }
     }
-    touch $net
-    touch $target
-    puts "Metal change: $moved loads of [$net getName] moved to [$target getName], $kept kept"
+
+    # Inverters on the select first, then the loads
+    foreach move $moves {
+        lassign $move net role
+        if {$role ne $select} {
+            spare $role inv $select
+            connect $role A spare $select Y
+        }
+    }
+    foreach move $moves {
+        lassign $move net role loads kept
+        set target [net_of_pin [dict get $::roles $role] Y full_off_$role]
+        foreach load $loads {
+            $load disconnect
+            $load connect $target
+        }
+        touch $net
+        touch $target
+        puts "Metal change: [llength $loads] loads of [$net getName] moved to [$target getName], $kept kept"
+    }
 }
 
 # ------------------------------------------------------------------------------

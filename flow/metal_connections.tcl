@@ -6,27 +6,26 @@
 # Spare cells, each the free one of its kind nearest the cells named
 # ------------------------------------------------------------------------------
 
-# A copy's MUX2 is taken first, since a cluster holds one, and its
-# flip-flop from the same cluster.
-#     role           kind   near                                                     register
-spare shadow_load    mux2   {u_config.shadow[2]$_DFFE_PP0P_ u_cdc_fifo.read_data[12]$_DFF_P_}
-spare shadow         dff    {shadow_load}                                            u_config.shadow_full_off
-spare frame_load     mux2   {u_control.in_config[2]$_DFF_PP0_}
-spare frame          dff    {frame_load}                                             u_control.frame_full_off
-spare emit_load      mux2   {u_control.emit_config[0]$_DFFE_PP0P_}
-spare emit           dff    {emit_load}                                              u_control.emit_full_off
-spare out_frame      mux2   {u_control.out_config[0]$_DFFE_PP0P_}
-spare out            dff    {out_frame}                                              u_control.out_full_off
+# Cells are named by role or by RTL register. A copy's MUX2 is taken first,
+# since a cluster holds one, and its flip-flop from the same cluster.
+#     role           kind   near                                              register
+spare shadow_load    mux2   {u_config.shadow[2] u_cdc_fifo.read_data[12]}
+spare shadow         dff    {shadow_load}                                     u_config.shadow_full_off
+spare frame_load     mux2   {u_control.in_config[2]}
+spare frame          dff    {frame_load}                                      u_control.frame_full_off
+spare emit_load      mux2   {u_control.emit_config[0]}
+spare emit           dff    {emit_load}                                       u_control.emit_full_off
+spare out_frame      mux2   {u_control.out_config[0]}
+spare out            dff    {out_frame}                                       u_control.out_full_off
 spare out_emit       mux2   {out}
-spare recon_load     mux2   {u_reconstruct.valid_stage[1]$_DFF_PP0_ u_reconstruct.sof_1$_DFFE_PP_}
-spare recon          dff    {recon_load}                                             u_reconstruct.recon_full_off
+spare recon_load     mux2   {u_reconstruct.valid_stage[1] u_reconstruct.sof_1}
+spare recon          dff    {recon_load}                                      u_reconstruct.recon_full_off
 spare recon_enable   nand2  {recon}
 spare test_gate      nor2   {recon}
-spare select_0       nor2   {u_reconstruct.u_extrapolate.out_full[0]$_DFFE_PP_}
-spare select_1       nor2   {u_reconstruct.u_extrapolate.out_full[1]$_DFFE_PP_}
-spare select_2       nor2   {u_reconstruct.u_extrapolate.out_full[2]$_DFFE_PP_}
-spare select_3       nor2   {u_reconstruct.u_extrapolate.out_full[3]$_DFFE_PP_}
-spare select_1_n     inv    {select_1}
+spare select_0       nor2   {u_reconstruct.u_extrapolate.out_full[0]}
+spare select_1       nor2   {u_reconstruct.u_extrapolate.out_full[1]}
+spare select_2       nor2   {u_reconstruct.u_extrapolate.out_full[2]}
+spare select_3       nor2   {u_reconstruct.u_extrapolate.out_full[3]}
 
 # The wire from the output copy to the reconstruction copy, about 2.7 mm,
 # is driven by the output copy's own cluster and then by the band's
@@ -34,17 +33,26 @@ spare select_1_n     inv    {select_1}
 spare_chain wire     buf8   out recon 4
 
 # ------------------------------------------------------------------------------
+# Enables of the copies
+# ------------------------------------------------------------------------------
+
+# Each copy of the field loads on the enable of the same copy of desat. The
+# stage finds it in the next state of desat bit 0 (bit 2 of config_t, bit 0
+# of output_config_t), with that bit's new values in priority order.
+#      MUX2 roles             register                   new values
+enable shadow_load            u_config.shadow[2]         {u_cdc_fifo.read_data[5]}
+enable frame_load             u_control.in_config[2]     {u_config.shadow[2]}
+enable emit_load              u_control.emit_config[0]   {u_control.in_config[2]}
+enable {out_frame out_emit}   u_control.out_config[0]    {u_control.in_config[2] u_control.emit_config[0]}
+
+# ------------------------------------------------------------------------------
 # Shadow register, loaded when a packet is accepted
 # ------------------------------------------------------------------------------
 
-# The enable nets below were found by simulating the load logic of desat
-# bit 0 of each copy in this netlist. A net in the comment's polarity
-# selects the new value.
+#      MUX2           new value                            else
+select shadow_load    {register u_cdc_fifo.read_data[12]}  {spare shadow Q}
 
 #       cell           pin      source
-connect shadow_load    A0       spare shadow Q
-connect shadow_load    A1       cell  {u_cdc_fifo.read_data[12]$_DFF_P_} Q
-connect shadow_load    S        net   net19052
 connect shadow         D        spare shadow_load X
 connect shadow         RESET_B  reset
 
@@ -52,9 +60,7 @@ connect shadow         RESET_B  reset
 # Frame copy, loaded at the input start of frame
 # ------------------------------------------------------------------------------
 
-connect frame_load     A0       spare frame Q
-connect frame_load     A1       spare shadow Q
-connect frame_load     S        net   _035367_
+select  frame_load     {spare shadow Q}  {spare frame Q}
 connect frame          D        spare frame_load X
 connect frame          RESET_B  reset
 
@@ -62,9 +68,7 @@ connect frame          RESET_B  reset
 # Emission copy, loaded when an emission starts
 # ------------------------------------------------------------------------------
 
-connect emit_load      A0       spare emit Q
-connect emit_load      A1       spare frame Q
-connect emit_load      S        net   net21546
+select  emit_load      {spare frame Q}   {spare emit Q}
 connect emit           D        spare emit_load X
 connect emit           RESET_B  reset
 
@@ -72,12 +76,8 @@ connect emit           RESET_B  reset
 # Output copy: the frame's value, else the emission's, else its own
 # ------------------------------------------------------------------------------
 
-connect out_emit       A0       spare out Q
-connect out_emit       A1       spare emit Q
-connect out_emit       S        net   _068927_
-connect out_frame      A0       spare out_emit X
-connect out_frame      A1       spare frame Q
-connect out_frame      S        net   net20790
+select  out_emit       {spare emit Q}    {spare out Q}
+select  out_frame      {spare frame Q}   {spare out_emit X}
 connect out            D        spare out_frame X
 connect out            RESET_B  reset
 
@@ -94,8 +94,8 @@ connect wire_3         A        spare wire_2 X
 # Reconstruction copy, loaded as output row 0 enters stage 2
 # ------------------------------------------------------------------------------
 
-connect recon_enable   A        cell  {u_reconstruct.valid_stage[1]$_DFF_PP0_} Q
-connect recon_enable   B        cell  {u_reconstruct.sof_1$_DFFE_PP_} Q
+connect recon_enable   A        register u_reconstruct.valid_stage[1]
+connect recon_enable   B        register u_reconstruct.sof_1
 connect recon_load     A0       spare wire_3 X
 connect recon_load     A1       spare recon Q
 connect recon_load     S        spare recon_enable Y
@@ -109,23 +109,20 @@ connect recon          RESET_B  reset
 connect test_gate      A        spare recon Q_N
 connect test_gate      B        test_mode
 
-connect select_0       A        cell  {u_reconstruct.u_extrapolate.out_full[0]$_DFFE_PP_} Q_N
+connect select_0       A        register u_reconstruct.u_extrapolate.out_full[0] complement
 connect select_0       B        spare test_gate Y
-connect select_1       A        cell  {u_reconstruct.u_extrapolate.out_full[1]$_DFFE_PP_} Q_N
+connect select_1       A        register u_reconstruct.u_extrapolate.out_full[1] complement
 connect select_1       B        spare test_gate Y
-connect select_2       A        cell  {u_reconstruct.u_extrapolate.out_full[2]$_DFFE_PP_} Q_N
+connect select_2       A        register u_reconstruct.u_extrapolate.out_full[2] complement
 connect select_2       B        spare test_gate Y
-connect select_3       A        cell  {u_reconstruct.u_extrapolate.out_full[3]$_DFFE_PP_} Q_N
+connect select_3       A        register u_reconstruct.u_extrapolate.out_full[3] complement
 connect select_3       B        spare test_gate Y
 
-# Every load of a select moves to the gated select, but the next scan cell's
-# data input and the register's own hold path. Pixel 1's value select reads
-# the complement, which the gated select's inverter gives.
-connect select_1_n     A        spare select_1 Y
-
-#          cell                                                  pin  to               keep
-move_loads {u_reconstruct.u_extrapolate.out_full[0]$_DFFE_PP_}   Q    {select_0 Y}     SCD
-move_loads {u_reconstruct.u_extrapolate.out_full[1]$_DFFE_PP_}   Q    {select_1 Y}     SCD
-move_loads {u_reconstruct.u_extrapolate.out_full[1]$_DFFE_PP_}   Q_N  {select_1_n Y}   SCD
-move_loads {u_reconstruct.u_extrapolate.out_full[2]$_DFFE_PP_}   Q    {select_2 Y}     SCD
-move_loads {u_reconstruct.u_extrapolate.out_full[3]$_DFFE_PP_}   Q    {select_3 Y}     SCD
+# Every load of a select register moves to its gated select, but the next
+# scan cell's data input and the register's own hold path. Loads of the
+# complement output get a spare inverter of the gated select.
+#          register                                  gated select  keep
+move_loads u_reconstruct.u_extrapolate.out_full[0]   select_0      SCD
+move_loads u_reconstruct.u_extrapolate.out_full[1]   select_1      SCD
+move_loads u_reconstruct.u_extrapolate.out_full[2]   select_2      SCD
+move_loads u_reconstruct.u_extrapolate.out_full[3]   select_3      SCD
