@@ -291,3 +291,57 @@ way as the plan of the block, and the findings below were fixed in section
 |                      | fails a check and release 1.2 cannot be  |        | ties.                                  |                |
 |                      | signed off.                              |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+
+6 Review of the power plan
+==========================
+
+The power plan of release 1.3 (section 14 of the specification) was reviewed
+in the same way before its RTL was written. The reviewer worked frame
+edges, resets of both domains in mid-traffic and during the emission, scan
+shift and capture, both passes, rows cut short, the final revision's extra
+logic and the metal change through it, and recomputed the estimates. The
+findings below were fixed in the specification, the RTL and the metal
+change's stage.
+
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| finding              | failing case                             | sev.   | fix                                    | covered by     |
++======================+==========================================+========+========================================+================+
+| R19 A gate enabled   | Beat b has no flag and beat b+1's quad   | high   | The enable is the flag of the quad     | every bench    |
+| from its own stage   | has cr set. A gate enabled by the flag   |        | that the registers load next, from the | run of the     |
+| loads one quad late  | of the quad that its registers hold      |        | stage before, with that stage's valid  | three          |
+|                      | stays closed at the edge that takes      |        | bit (14.3).                            | revisions,     |
+|                      | b+1's candidate, so b+1 gets the last    |        |                                        | RTL and        |
+|                      | flagged quad's rg and its rebuilt R      |        |                                        | netlists       |
+|                      | pixel is wrong.                          |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R20 The metal        | The table names five nets of release     | medium | The stage finds each copy's enable on  | make metal-    |
+| change's table names | 1.2's netlist (net19052, _035367_ and    |        | the netlist it changes, by the cells'  | enables-bad,   |
+| nets of the old      | others). A new synthesis renumbers them, |        | functions, and the table names         | make metal-    |
+| netlist              | and a net of the same name elsewhere     |        | registers and roles only. On release   | equivalence,   |
+|                      | would load shadow_full_off on a wrong    |        | 1.2's netlist it found the same five   | run R14M       |
+|                      | enable, stopped only by equivalence.     |        | nets (13.10).                          |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R21 The final        | P1 to P3 recomputed at 12.4 mW, less     | medium | Clock tree cells named for the tree    | runs R14T and  |
+| revision's bound     | 0.25 mW for the new gates, leave the     |        | builder (P4, 1.2 mW in trial R14T),    | R14F (power    |
+| rests on an          | final revision at about 111.9 mW, 0.65   |        | and the combinational saving measured  | figure)        |
+| underived measure    | mW under 112.5 mW, with P4 (1 mW)        |        | on synthesized netlists (14.3).        |                |
+|                      | underived.                               |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R22 Which test       | The plan's test_mode differs from        | low    | test_mode stays for the new gates,     | scan shift     |
+| enable the new gates | section 8.3, where every gate takes      |        | since with scan_en their registers     | simulation     |
+| take                 | scan_en.                                 |        | would load in capture only for flagged |                |
+|                      |                                          |        | quads, which they did not before.      |                |
+|                      |                                          |        | Section 8.3 states both.               |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R23 An unreset flag  | A flag register built like the records   | low    | Every enable is a reset valid bit and  | four-state     |
+| leaves a gate enable | beside it, loaded on valid with no       |        | flags; the search's flag bit is reset  | reset check    |
+| unknown              | reset, is unknown after pix_rst_n, and   |        | (14.3).                                | (RTL and       |
+|                      | so is the enable of the gate it feeds.   |        |                                        | netlist)       |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R24 The final        | The luminance rise (13.3) reads the      | low    | The records of the quads above load on | run: final,    |
+| revision reads the   | record above every quad through          |        | every valid beat, outside the grid's   | all runs of    |
+| quads above of every | above_lg and above_cg. Gated with the    |        | gate (14.3).                           | the final      |
+| quad                 | grid, d would read 0 for 31 under an     |        |                                        | revision       |
+|                      | unflagged beat and a wrong gradient      |        |                                        |                |
+|                      | would reach the ratio row.               |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+

@@ -567,8 +567,8 @@ SRAM read                                         macro address and enable      
 SRAM capture                                      ``read_data`` at the macro            1         1
 row select                                        ``event_rows``                        1         1
 window entry and logarithm                        ``taps``, ``quad_pixels``             1         1
-quad records                                      ``quad_grid``                         1         1
-directional search (``SEARCH_LATENCY``)           ``valid_choice``, ``out_vote``        2         2
+quad records                                      ``quad_grid``, ``quad_center``        1         1
+directional search (``SEARCH_LATENCY``)           ``valid_choice``, ``vote``            2         2
 weighting and normalization (``WEIGHT_LATENCY``)  ``valid_stage[1]`` to ``[6]``         6         6
 propagation (``PROPAGATE_LATENCY``)               ``valid_candidate``, ``valid_loop``   2         2
 reconstruction and desaturation                   ``valid_stage[1]`` to ``[3]``         3         3
@@ -680,8 +680,11 @@ test enable is driven by ``scan_en``, so every gate passes the clock
 throughout shift.
 
 Each pipeline section after the crossing FIFO has one gate next to the root
-of its subtree, enabled by the valid of that section. Synthesis infers finer
-gates below it from register enables, on the same cell. The SRAM clock pins
+of its subtree, enabled by the valid of that section. Below the gates of the
+window and the weighting, and in the search units, the gates of the power
+measures of section 14.3 load registers only for quads with a clip flag.
+Their test enable is ``test_mode``, so that in capture their registers load
+on the section's valid as they did before those gates existed. The SRAM clock pins
 are on an ungated branch, which is timed to arrive early (section 11.4), and
 each macro is enabled on ``A_MEN`` only for its own accesses. With no valid
 beat in the pipeline, only the trunk, the read side of the FIFO and the
@@ -1776,3 +1779,161 @@ The field adds no cycle. The path from the output copy in the control logic
 to the reconstruction copy in the north-east is about 2.7 mm long, and is
 buffered by spare buffers of the band's clusters within one ``pix_clk``
 period.
+
+14 Power
+========
+
+14.1 Budget
+-----------
+
+The block's power at full load is the sign-off command's figure on the
+workload run of section 12.1, at the typical corner with extracted wires.
+It sets part of the camera's supply and thermal budget, so release 1.3 is a
+new spin of all layers that takes at least a tenth off it, with the
+function, outline, pins, macro placement, latency and every other target
+unchanged. The bounds are listed below.
+
+==========================  ===========  ==============
+revision                    release 1.2  release 1.3
+==========================  ===========  ==============
+base                        117.8 mW     106.0 mW
+final revision              125.0 mW     112.5 mW
+final revision, metal       125.0 mW     112.5 mW
+==========================  ===========  ==============
+
+The standard-cell power of the idle run stays at most 15% of the standard-cell
+power of the workload run (section 12.4), and no higher in mW than in release
+1.2 (9.62 mW on the base). The figure counts no
+glitches, so a measure aimed at glitches is not counted.
+
+14.2 Where the power goes
+-------------------------
+
+On the base of release 1.2, 57.3 mW of the 117.8 mW is sequential, almost
+all of it in the scan flip-flops, 17.8 mW is the clock group (17.6 mW in
+the tree's cells), 25.6 mW the 18
+SRAMs and 17.1 mW combinational logic. A flip-flop whose clock runs in
+every cycle takes 5 to 8 uW, and one behind a gate that is mostly closed
+about 1.2 uW. Every unit but the search units has one clock gate, on its
+stage valid bits, and that gate is open in almost every cycle of the
+workload. Of the workload's quads, 65.6% have no clip flag, and in 63% of
+the output beats neither quad has one.
+
+Sections 5.4 and 5.5 leave the directional search and the weighting of an
+unclipped quad unused. Its local estimate is its own ratios with confidence
+31, whatever the votes, and section 5.7 passes its pixels unchanged. The
+registers of those two stages, and the candidate grid that feeds the
+search, are therefore the largest share of power that the function does
+not need.
+
+14.3 Measures
+-------------
+
+Each register measure loads a group of registers only in the cycles whose
+value a later stage uses, through a clock gate of the ``hrc_clock_gate``
+wrapper. The enable of a gate is the flag of the quad that its registers
+load next, taken from the stage before them together with that stage's
+valid bit, so a stage that skips a quad loads the next quad with a flag in
+the same cycle as before. The flags travel in registers that are reset or
+loaded on every valid beat, so no gate enable is unknown after a reset.
+Every new gate opens while ``test_mode`` is high, so scan shifts and
+captures every register as before the measure, and no register or stage is
+added on the pixel path. The 59 new gates are listed below with their
+enables.
+
+=========================  =====  ===================================================
+registers                  gates  enable
+=========================  =====  ===================================================
+search, first stage        24     ``quad_valid`` and a flag of ``quad_center[k]``
+search, vote               24     ``valid_choice[k]``, that bit registered with reset
+weighting, stages 1 to 5   10     the stage before's valid bit and its quad's flag
+candidate grid             1      ``valid_taps`` and a flag in either quad
+=========================  =====  ===================================================
+
+The measures are listed below, with the saving estimated from the measured
+flip-flops and the fraction of the workload's section-clock cycles in which
+each gate stays closed (69.6% for a quad's gates and 67.3% for the grid),
+with their share of the tree's leaf buffers. The new gates and flip-flops
+cost about 0.5 mW. The combinational logic behind a held register switches
+less too: on synthesized netlists without wires, the workload's
+combinational power fell from 9.8 to 6.1 mW.
+
+====  ===============================  ==========================================  ========
+name  registers or cells               load only for                               estimate
+====  ===============================  ==========================================  ========
+P1    search units, both stages, per   a quad with a clip flag                     5.8 mW
+      quad (choice, candidate,
+      differences, vote)
+P2    weighting, per quad: products,   a quad with a clip flag                     5.2 mW
+      sums and stages 1 to 5 of the
+      division
+P3    candidate grid of the window     a beat with a clip flag in either quad      2.1 mW
+P4    clock tree cells                 (inverters listed ahead of buffers for the  1.3 mW
+                                       tree builder)                               (final)
+====  ===============================  ==========================================  ========
+
+Why the function is unchanged:
+
+* P1. A quad's vote is read by the weighting stage alone, and the weighting
+  stage uses it only for a quad with a clip flag (P2). The flag travels
+  with the quad from the window to the search's second stage, so both
+  stages of a unit load for exactly the quads whose votes are read. For any
+  other quad the registers keep the votes of the last quad that had a flag.
+* P2. The estimate of an unclipped quad is its own ratios with confidence
+  31, which travel in the stage records loaded on every valid beat. The
+  products, sums and division of a quad are read only by the estimate
+  select of the last stage, and only when the quad has a flag. The flag
+  travels in the same records.
+* P3. The grid is formed again from the window's quad records at every
+  load and does not shift, and the search is its only reader apart from
+  the two quads' own ratios. The two centre quads' whole records, own
+  ratios included, are therefore held in ``quad_center``, which loads on
+  every valid beat (32 more flip-flops), and the grid loads when either
+  quad of the beat has a flag. In the final revision the
+  records of the quads above, which the luminance rise of section 13.3
+  reads for every quad, load on every valid beat too.
+* P4. The tree builder, left to choose its cells, built the final
+  revision's tree from buffers alone, whose two stages took 3.4 mW more
+  than the base's inverters for 5% more sinks. Naming the cells changes
+  no logic, and the tree's insertion delay fell by 0.27 ns in a trial
+  (run R14T).
+
+The registers keep values of earlier quads in the cycles they skip, so a
+reset of either domain in mid-traffic leaves them as it would without the
+measure: no later stage reads them until a quad with a flag loads them
+again, and every register that is reset loads as before.
+
+14.4 Judged and not taken
+-------------------------
+
+* SRAM reads that no window row uses: rows outside the frame in its first
+  and last four rows, and the oldest row in the even pass. They are about
+  15% of the reads in the workload's 8-row frames (2.8 mW) and about 6% in
+  a frame of 3,072 rows (1.2 mW). Gating them needs a per-line enable from
+  the row's position in the frame at the macro pins, and the access
+  schedule of the interface document then depends on the frame's height.
+  Left for a later release.
+* Power recovery of the layout's repair (cells sized down on paths with
+  slack): in a trial on the base (run R14T) it resized 1,643 cells, saved
+  0.1 mW, and left the line-buffer row select 0.095 ns short at the slow
+  corner.
+* Hold buffers: 494 cells and 0.11 mW. A smaller hold margin saves nothing
+  that counts and costs margin at the SRAM inputs.
+* Clocked spare cells: 120 flip-flops and 60 gates of the spare clusters,
+  0.92 mW. Their clocks could stop behind the clusters' spare gates with
+  the enables tied low, but every metal change that takes a spare
+  flip-flop would then also have to open its gate. Left as in release 1.2.
+* Clock tree: 17.6 mW in 2,163 cells on the base, most of them leaf
+  inverters driving eight flip-flops each, the kit's fanout limit. The
+  leaves below the gates of P1 to P3 stop with them.
+* Reconstruction arithmetic of pixels that need none: stage 1 (50
+  flip-flops) would save about 0.19 mW and stage 2 (58) about 0.18 mW, and
+  the side stage's logarithms about 0.17 mW a stage, but the final
+  revision reads the side stage of every quad in stages 1 to 6. Each gate
+  saves less than its share of the risk.
+* The final revision's extrapolation of fully clipped quads: its stage 1 (70
+  flip-flops) would save about 0.23 mW and stage 2 (44) about 0.15 mW.
+  Left as it is for the same reason.
+* The window's taps, the line-buffer capture registers and the
+  reconstruction's side stage load on every beat that forms an output, and
+  every later stage reads them.

@@ -46,7 +46,7 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
    } output_config_t;
  
    // Line of each window row, with rows outside the frame mirrored
-@@ -194,6 +200,11 @@
+@@ -196,6 +202,11 @@
    assign clip_thr_b    = start_beat ? shadow.thr_b : in_config.thr_b;
    assign clip_phase    = start_beat ? shadow.phase : in_config.phase;
  
@@ -58,7 +58,7 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
    assign clip_clock_enable = write_valid | write_valid_delayed;
  
    // ---------------------------------------------------------------------------
-@@ -246,7 +257,8 @@
+@@ -248,7 +259,8 @@
    // Output-side values switch where output row 0 starts
    always_comb begin
      if (frame_read && frame_first)
@@ -68,7 +68,7 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
      else if (emit_read && emit_first)
        out_config_next = emit_config;
      else
-@@ -392,7 +404,8 @@
+@@ -394,7 +406,8 @@
        emit_col      <= end_height ? 10'd0 : emit_start_col;
        emit_row      <= row - (end_height ? 12'd3 : 12'd4 - {11'd0, read_wraps});
        emit_base     <= base;
@@ -78,7 +78,7 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
        emit_wait     <= interval_left[16] ? 16'd0 : interval_left[15:0];
  
        // Short rows and receiver resets emit at once, a start of frame in
-@@ -431,7 +444,8 @@
+@@ -433,7 +446,8 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        tail_count          <= 2'd0;
@@ -344,7 +344,7 @@ diff -ruN a/rtl/hrc_reconstruct.sv b/rtl/hrc_reconstruct.sv
 diff -ruN a/rtl/hrc_window.sv b/rtl/hrc_window.sv
 --- a/rtl/hrc_window.sv
 +++ b/rtl/hrc_window.sv
-@@ -17,6 +17,8 @@
+@@ -18,6 +18,8 @@
    output logic                                         quad_valid,
    output candidate_t [GRID_ROWS-1:0][GRID_COLUMNS-1:0] quad_grid,
    output quad_t      [1:0]                             quad_center,
@@ -353,15 +353,19 @@ diff -ruN a/rtl/hrc_window.sv b/rtl/hrc_window.sv
    output logic                                         center_valid,
    output beat_t                                        center_info,
    output quad_t      [1:0]                             center_quads,
-@@ -381,6 +383,8 @@
-         center_log[quad].cr <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cr;
-         center_log[quad].cg <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cg;
-         center_log[quad].cb <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cb;
-+        above_lg[quad]      <= records[GRID_CENTER_ROW - 2][GRID_CENTER_QUAD + quad].lg;
-+        above_cg[quad]      <= records[GRID_CENTER_ROW - 2][GRID_CENTER_QUAD + quad].cg;
-       end
+@@ -364,8 +366,11 @@
+ 
+   always_ff @(posedge section_clk) begin
+     if (valid_taps) begin
+-      for (int quad = 0; quad < 2; quad++)
++      for (int quad = 0; quad < 2; quad++) begin
+         quad_center[quad] <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad];
++        above_lg[quad]    <= records[GRID_CENTER_ROW - 2][GRID_CENTER_QUAD + quad].lg;
++        above_cg[quad]    <= records[GRID_CENTER_ROW - 2][GRID_CENTER_QUAD + quad].cg;
++      end
        pixels_quads <= pixels_taps;
        info_quads   <= info_taps;
+     end
 diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
 --- a/rtl/ouse_hrc.sv
 +++ b/rtl/ouse_hrc.sv
@@ -394,7 +398,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
    logic                                         center_valid;
    beat_t                                        center_info;
    quad_t      [1:0]                             center_quads;
-@@ -246,6 +254,8 @@
+@@ -247,6 +255,8 @@
      .quad_valid    (quad_valid),
      .quad_grid     (quad_grid),
      .quad_center   (quad_center),
@@ -403,7 +407,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
      .center_valid  (center_valid),
      .center_info   (center_info),
      .center_quads  (center_quads),
-@@ -271,6 +281,22 @@
+@@ -273,6 +283,22 @@
    end
  
    // --------------------------------------------------------------------------
@@ -426,7 +430,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
    // Weighting
    // --------------------------------------------------------------------------
    logic         lookahead_valid;
-@@ -299,22 +325,28 @@
+@@ -302,22 +328,28 @@
    // --------------------------------------------------------------------------
    // Propagation
    // --------------------------------------------------------------------------
@@ -459,7 +463,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -331,12 +363,17 @@
+@@ -334,12 +366,17 @@
      .clk          (pix_clk),
      .rst_n        (pix_reset_n),
      .test_enable  (scan_en),

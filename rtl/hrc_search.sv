@@ -9,6 +9,7 @@ module hrc_search
 )(
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         test_mode,
   input  logic                                         in_valid,
   input  candidate_t [GRID_ROWS-1:0][GRID_COLUMNS-1:0] in_grid,
   input  quad_t      [1:0]                             in_center,
@@ -68,92 +69,120 @@ module hrc_search
   endfunction
 
   // ---------------------------------------------------------------------------
-  // First unclipped candidate
+  // Quads that need the search
   // ---------------------------------------------------------------------------
-  // Base weights 28 - 6 * dist are even, so bit 0 is not stored
-  logic                  valid_choice;
-  logic       [1:0][4:0] base_next;
-  candidate_t [1:0]      chosen_next;
-  logic       [1:0][7:0] rg_difference_next;
-  logic       [1:0][7:0] bg_difference_next;
-  logic       [1:0][4:1] base_choice;
-  candidate_t [1:0]      chosen;
-  logic       [1:0][7:0] rg_difference;
-  logic       [1:0][7:0] bg_difference;
+  // Only a quad with a clip flag takes its estimate from the votes. Both
+  // stages of each quad therefore load only for such a quad, through clock
+  // gates of their own.
+  logic [1:0] search_quad;
+  logic [1:0] valid_choice;
 
   always_comb begin
-    candidate_t candidate;
-    logic       rg_known;
-    logic       bg_known;
-    for (int quad = 0; quad < 2; quad++) begin
-      chosen_next[quad] = '0;
-      base_next[quad]   = 5'd0;
+    for (int quad = 0; quad < 2; quad++)
+      search_quad[quad] = in_valid & (in_center[quad].cr | in_center[quad].cg | in_center[quad].cb);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      valid_choice <= 2'b00;
+    else
+      valid_choice <= search_quad;
+  end
+
+  for (genvar quad = 0; quad < 2; quad++) begin : g_quad
+    logic choice_clk;
+    logic vote_clk;
+
+    hrc_clock_gate u_choice_gate (
+      .clk         (clk),
+      .enable      (search_quad[quad]),
+      .test_enable (test_mode),
+      .gated_clk   (choice_clk)
+    );
+
+    hrc_clock_gate u_vote_gate (
+      .clk         (clk),
+      .enable      (valid_choice[quad]),
+      .test_enable (test_mode),
+      .gated_clk   (vote_clk)
+    );
+
+    // -------------------------------------------------------------------------
+    // First unclipped candidate
+    // -------------------------------------------------------------------------
+    // Base weights 28 - 6 * dist are even, so bit 0 is not stored
+    logic       [4:0] base_next;
+    candidate_t       chosen_next;
+    logic       [7:0] rg_difference_next;
+    logic       [7:0] bg_difference_next;
+    logic       [4:1] base_choice;
+    candidate_t       chosen;
+    logic       [7:0] rg_difference;
+    logic       [7:0] bg_difference;
+
+    always_comb begin
+      candidate_t candidate;
+      logic       rg_known;
+      logic       bg_known;
+      chosen_next = '0;
+      base_next   = 5'd0;
 
       // Scanned from the last, so the first unclipped candidate wins
       for (int index = CANDIDATES - 1; index >= 0; index--) begin
         candidate = in_grid[GRID_CENTER_ROW + OFFSET_Y[DIRECTION][index]][GRID_CENTER_QUAD + quad + OFFSET_X[DIRECTION][index]];
         if (candidate.has_rg | candidate.has_bg) begin
-          chosen_next[quad] = candidate;
-          base_next[quad]   = 5'(28 - 6 * distance(index));
+          chosen_next = candidate;
+          base_next   = 5'(28 - 6 * distance(index));
         end
       end
 
       // Agreement terms only where both sides give the ratio
       rg_known = ~(in_center[quad].cr | in_center[quad].cg);
       bg_known = ~(in_center[quad].cb | in_center[quad].cg);
-      rg_difference_next[quad] = (chosen_next[quad].has_rg & rg_known) ? magnitude(chosen_next[quad].rg, in_center[quad].rg) : 8'd0;
-      bg_difference_next[quad] = (chosen_next[quad].has_bg & bg_known) ? magnitude(chosen_next[quad].bg, in_center[quad].bg) : 8'd0;
+      rg_difference_next = (chosen_next.has_rg & rg_known) ? magnitude(chosen_next.rg, in_center[quad].rg) : 8'd0;
+      bg_difference_next = (chosen_next.has_bg & bg_known) ? magnitude(chosen_next.bg, in_center[quad].bg) : 8'd0;
     end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid_choice <= 1'b0;
-    else
-      valid_choice <= in_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      for (int quad = 0; quad < 2; quad++)
-        base_choice[quad] <= base_next[quad][4:1];
+    always_ff @(posedge choice_clk) begin
+      base_choice   <= base_next[4:1];
       chosen        <= chosen_next;
       rg_difference <= rg_difference_next;
       bg_difference <= bg_difference_next;
     end
-  end
 
-  // ---------------------------------------------------------------------------
-  // Agreement and weights
-  // ---------------------------------------------------------------------------
-  vote_t [1:0] vote_next;
+    // -------------------------------------------------------------------------
+    // Agreement and weights
+    // -------------------------------------------------------------------------
+    vote_t vote_next;
+    vote_t vote;
 
-  always_comb begin
-    logic [8:0]        agree;
-    logic signed [9:0] difference;
-    logic [4:0]        weight;
-    for (int quad = 0; quad < 2; quad++) begin
-      agree      = {1'b0, rg_difference[quad]} + {1'b0, bg_difference[quad]};
-      difference = $signed({5'b00000, base_choice[quad], 1'b0}) - $signed({2'b00, agree[8:1]});
+    always_comb begin
+      logic [8:0]        agree;
+      logic signed [9:0] difference;
+      logic [4:0]        weight;
+      agree      = {1'b0, rg_difference} + {1'b0, bg_difference};
+      difference = $signed({5'b00000, base_choice, 1'b0}) - $signed({2'b00, agree[8:1]});
       weight     = difference[9] ? 5'd0 : difference[4:0];
 
-      vote_next[quad].weight_rg = chosen[quad].has_rg ? weight : 5'd0;
-      vote_next[quad].weight_bg = chosen[quad].has_bg ? weight : 5'd0;
-      vote_next[quad].rg        = chosen[quad].rg;
-      vote_next[quad].bg        = chosen[quad].bg;
+      vote_next.weight_rg = chosen.has_rg ? weight : 5'd0;
+      vote_next.weight_bg = chosen.has_bg ? weight : 5'd0;
+      vote_next.rg        = chosen.rg;
+      vote_next.bg        = chosen.bg;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (valid_choice)
-      out_vote <= vote_next;
+    always_ff @(posedge vote_clk) begin
+      vote <= vote_next;
+    end
+
+    assign out_vote[quad] = vote;
   end
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
   // The missing ratio of a half quad passes into the vote unmasked, so the
-  // window must give it as 0
+  // window must give it as 0. Only a beat with a clip flag is checked,
+  // because the window loads the grid for no other beat.
   logic half_quads_legal;
 
   always_comb begin
@@ -170,6 +199,6 @@ module hrc_search
   end
 
   assert_half_quads: assert property (@(posedge clk) disable iff (!rst_n)
-    in_valid |-> half_quads_legal);
+    (|search_quad) |-> half_quads_legal);
 
 endmodule

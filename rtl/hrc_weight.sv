@@ -10,6 +10,7 @@ module hrc_weight
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            test_enable,
+  input  logic                            test_mode,
   input  logic                            in_valid,
   input  beat_t                           in_info,
   input  quad_t [1:0]                     in_quads,
@@ -120,113 +121,127 @@ module hrc_weight
   assign lookahead_col   = info_stage[STAGES - RATIO_READ_AHEAD].col;
 
   // ---------------------------------------------------------------------------
-  // Stage 1: products and weight sums
+  // Clock gates of each quad's arithmetic
   // ---------------------------------------------------------------------------
-  // Ratio 0 is rg and ratio 1 is bg, each with its own weight sum
-  logic [1:0][1:0][NUM_DIRECTIONS-1:0][12:0] product_next;
-  logic [1:0][1:0][NUM_DIRECTIONS-1:0][12:0] product;
-  logic [1:0][1:0][8:0]                      weight_next;
-  logic [1:0][1:0][8:0]                      weight_product;
+  // The sums and the division serve only a quad with a clip flag, since an
+  // unclipped quad takes its own ratios at stage 6. Stages 1 to 5 of each
+  // quad therefore load only for such a quad.
+  state_t [1:0] estimate_next;
 
-  always_comb begin
-    logic [12:0] rg_weight;
-    logic [12:0] bg_weight;
-    logic [12:0] rg_wide;
-    logic [12:0] bg_wide;
-    for (int quad = 0; quad < 2; quad++) begin
-      weight_next[quad] = '0;
+  for (genvar quad = 0; quad < 2; quad++) begin : g_quad
+    logic [STAGES-1:1] stage_load;
+    logic [STAGES-1:1] stage_clk;
+
+    always_comb begin
+      stage_load[1] = in_valid & ~own_input[quad].unclipped;
+      for (int stage = 2; stage < STAGES; stage++)
+        stage_load[stage] = valid_stage[stage - 1] & ~own_stage[stage - 1][quad].unclipped;
+    end
+
+    for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
+      hrc_clock_gate u_clock_gate (
+        .clk         (section_clk),
+        .enable      (stage_load[stage]),
+        .test_enable (test_mode),
+        .gated_clk   (stage_clk[stage])
+      );
+    end
+
+    // -------------------------------------------------------------------------
+    // Stage 1: products and weight sums
+    // -------------------------------------------------------------------------
+    // Ratio 0 is rg and ratio 1 is bg, each with its own weight sum
+    logic [1:0][NUM_DIRECTIONS-1:0][12:0] product_next;
+    logic [1:0][NUM_DIRECTIONS-1:0][12:0] product;
+    logic [1:0][8:0]                      weight_next;
+    logic [1:0][8:0]                      weight_product;
+
+    always_comb begin
+      logic [12:0] rg_weight;
+      logic [12:0] bg_weight;
+      logic [12:0] rg_wide;
+      logic [12:0] bg_wide;
+      weight_next = '0;
       for (int direction = 0; direction < NUM_DIRECTIONS; direction++) begin
         rg_weight = {8'd0, in_votes[direction][quad].weight_rg};
         bg_weight = {8'd0, in_votes[direction][quad].weight_bg};
         rg_wide   = {{5{in_votes[direction][quad].rg[7]}}, in_votes[direction][quad].rg};
         bg_wide   = {{5{in_votes[direction][quad].bg[7]}}, in_votes[direction][quad].bg};
-        product_next[quad][0][direction] = rg_weight * rg_wide;
-        product_next[quad][1][direction] = bg_weight * bg_wide;
-        weight_next[quad][0] = weight_next[quad][0] + {4'd0, in_votes[direction][quad].weight_rg};
-        weight_next[quad][1] = weight_next[quad][1] + {4'd0, in_votes[direction][quad].weight_bg};
+        product_next[0][direction] = rg_weight * rg_wide;
+        product_next[1][direction] = bg_weight * bg_wide;
+        weight_next[0] = weight_next[0] + {4'd0, in_votes[direction][quad].weight_rg};
+        weight_next[1] = weight_next[1] + {4'd0, in_votes[direction][quad].weight_bg};
       end
     end
-  end
 
-  always_ff @(posedge section_clk) begin
-    if (in_valid) begin
+    always_ff @(posedge stage_clk[1]) begin
       product        <= product_next;
       weight_product <= weight_next;
     end
-  end
 
-  // ---------------------------------------------------------------------------
-  // Stage 2: sums
-  // ---------------------------------------------------------------------------
-  logic [1:0][1:0][16:0] total_next;
-  logic [1:0][1:0][16:0] total;
-  logic [1:0][1:0][8:0]  weight_total;
-  logic [1:0][1:0][9:0]  triple_total;
+    // -------------------------------------------------------------------------
+    // Stage 2: sums
+    // -------------------------------------------------------------------------
+    logic [1:0][16:0] total_next;
+    logic [1:0][16:0] total;
+    logic [1:0][8:0]  weight_total;
+    logic [1:0][9:0]  triple_total;
 
-  always_comb begin
-    for (int quad = 0; quad < 2; quad++) begin
+    always_comb begin
       for (int ratio = 0; ratio < 2; ratio++) begin
-        total_next[quad][ratio] = '0;
+        total_next[ratio] = '0;
         for (int direction = 0; direction < NUM_DIRECTIONS; direction++)
-          total_next[quad][ratio] = total_next[quad][ratio] + {{4{product[quad][ratio][direction][12]}}, product[quad][ratio][direction]};
+          total_next[ratio] = total_next[ratio] + {{4{product[ratio][direction][12]}}, product[ratio][direction]};
       end
     end
-  end
 
-  always_ff @(posedge section_clk) begin
-    if (valid_stage[1]) begin
+    always_ff @(posedge stage_clk[2]) begin
       total        <= total_next;
       weight_total <= weight_product;
-      for (int quad = 0; quad < 2; quad++) begin
-        for (int ratio = 0; ratio < 2; ratio++)
-          triple_total[quad][ratio] <= {1'b0, weight_product[quad][ratio]} + {weight_product[quad][ratio], 1'b0};
-      end
+      for (int ratio = 0; ratio < 2; ratio++)
+        triple_total[ratio] <= {1'b0, weight_product[ratio]} + {weight_product[ratio], 1'b0};
     end
-  end
 
-  // ---------------------------------------------------------------------------
-  // Stage 3: rounded magnitude and quotient bit 6
-  // ---------------------------------------------------------------------------
-  // n = |S| + (W >> 1) is formed beside n - 64W and n - 128W, so that bit 6
-  // needs no second carry chain. A quotient of 128 needs a mean of -127.5 or
-  // below, so only a negative sum reaches it. It is flagged apart, so that
-  // bit 6 and the three pairs of bits below it cover 0 to 127.
-  logic [1:0][1:0]       negative_3_next;
-  logic [1:0][1:0]       limit_3_next;
-  logic [1:0][1:0]       quotient_3_next;
-  logic [1:0][1:0][14:0] remainder_3_next;
-  logic [1:0][1:0]       negative_3;
-  logic [1:0][1:0]       limit_3;
-  logic [1:0][1:0]       quotient_3;
-  logic [1:0][1:0][14:0] remainder_3;
-  logic [1:0][1:0][8:0]  weight_3;
-  logic [1:0][1:0][9:0]  triple_3;
+    // -------------------------------------------------------------------------
+    // Stage 3: rounded magnitude and quotient bit 6
+    // -------------------------------------------------------------------------
+    // n = |S| + (W >> 1) is formed beside n - 64W and n - 128W, so that bit 6
+    // needs no second carry chain. A quotient of 128 needs a mean of -127.5 or
+    // below, so only a negative sum reaches it. It is flagged apart, so that
+    // bit 6 and the three pairs of bits below it cover 0 to 127.
+    logic [1:0]       negative_3_next;
+    logic [1:0]       limit_3_next;
+    logic [1:0]       quotient_3_next;
+    logic [1:0][14:0] remainder_3_next;
+    logic [1:0]       negative_3;
+    logic [1:0]       limit_3;
+    logic [1:0]       quotient_3;
+    logic [1:0][14:0] remainder_3;
+    logic [1:0][8:0]  weight_3;
+    logic [1:0][9:0]  triple_3;
 
-  always_comb begin
-    logic [17:0] magnitude_base;
-    logic [17:0] half_weight;
-    logic [17:0] dividend;
-    logic [17:0] minus_64;
-    logic [17:0] minus_128;
-    for (int quad = 0; quad < 2; quad++) begin
+    always_comb begin
+      logic [17:0] magnitude_base;
+      logic [17:0] half_weight;
+      logic [17:0] dividend;
+      logic [17:0] minus_64;
+      logic [17:0] minus_128;
       for (int ratio = 0; ratio < 2; ratio++) begin
-        negative_3_next[quad][ratio] = total[quad][ratio][16];
+        negative_3_next[ratio] = total[ratio][16];
 
-        magnitude_base = {2'b00, negative_3_next[quad][ratio] ? ~total[quad][ratio][15:0] : total[quad][ratio][15:0]};
-        half_weight    = {10'd0, weight_total[quad][ratio][8:1]};
-        dividend       = magnitude_base + half_weight + {17'd0, negative_3_next[quad][ratio]};
-        minus_64       = magnitude_base + half_weight + {17'd0, negative_3_next[quad][ratio]} - {3'b000, weight_total[quad][ratio], 6'd0};
-        minus_128      = magnitude_base + half_weight + {17'd0, negative_3_next[quad][ratio]} - {2'b00, weight_total[quad][ratio], 7'd0};
+        magnitude_base = {2'b00, negative_3_next[ratio] ? ~total[ratio][15:0] : total[ratio][15:0]};
+        half_weight    = {10'd0, weight_total[ratio][8:1]};
+        dividend       = magnitude_base + half_weight + {17'd0, negative_3_next[ratio]};
+        minus_64       = magnitude_base + half_weight + {17'd0, negative_3_next[ratio]} - {3'b000, weight_total[ratio], 6'd0};
+        minus_128      = magnitude_base + half_weight + {17'd0, negative_3_next[ratio]} - {2'b00, weight_total[ratio], 7'd0};
 
-        limit_3_next[quad][ratio]     = ~minus_128[17];
-        quotient_3_next[quad][ratio]  = ~minus_64[17];
-        remainder_3_next[quad][ratio] = minus_64[17] ? dividend[14:0] : minus_64[14:0];
+        limit_3_next[ratio]     = ~minus_128[17];
+        quotient_3_next[ratio]  = ~minus_64[17];
+        remainder_3_next[ratio] = minus_64[17] ? dividend[14:0] : minus_64[14:0];
       end
     end
-  end
 
-  always_ff @(posedge section_clk) begin
-    if (valid_stage[2]) begin
+    always_ff @(posedge stage_clk[3]) begin
       negative_3  <= negative_3_next;
       limit_3     <= limit_3_next;
       quotient_3  <= quotient_3_next;
@@ -234,33 +249,29 @@ module hrc_weight
       weight_3    <= weight_total;
       triple_3    <= triple_total;
     end
-  end
 
-  // ---------------------------------------------------------------------------
-  // Stages 4 and 5: quotient bits 5 to 2
-  // ---------------------------------------------------------------------------
-  logic [1:0][1:0][2:0]  quotient_4_next;
-  logic [1:0][1:0][12:0] remainder_4_next;
-  logic [1:0][1:0]       negative_4;
-  logic [1:0][1:0]       limit_4;
-  logic [1:0][1:0][2:0]  quotient_4;
-  logic [1:0][1:0][12:0] remainder_4;
-  logic [1:0][1:0][8:0]  weight_4;
-  logic [1:0][1:0][9:0]  triple_4;
+    // -------------------------------------------------------------------------
+    // Stages 4 and 5: quotient bits 5 to 2
+    // -------------------------------------------------------------------------
+    logic [1:0][2:0]  quotient_4_next;
+    logic [1:0][12:0] remainder_4_next;
+    logic [1:0]       negative_4;
+    logic [1:0]       limit_4;
+    logic [1:0][2:0]  quotient_4;
+    logic [1:0][12:0] remainder_4;
+    logic [1:0][8:0]  weight_4;
+    logic [1:0][9:0]  triple_4;
 
-  always_comb begin
-    logic [16:0] step;
-    for (int quad = 0; quad < 2; quad++) begin
+    always_comb begin
+      logic [16:0] step;
       for (int ratio = 0; ratio < 2; ratio++) begin
-        step = divide_pair(remainder_3[quad][ratio], weight_3[quad][ratio], triple_3[quad][ratio], 4);
-        quotient_4_next[quad][ratio]  = {quotient_3[quad][ratio], step[16:15]};
-        remainder_4_next[quad][ratio] = step[12:0];
+        step = divide_pair(remainder_3[ratio], weight_3[ratio], triple_3[ratio], 4);
+        quotient_4_next[ratio]  = {quotient_3[ratio], step[16:15]};
+        remainder_4_next[ratio] = step[12:0];
       end
     end
-  end
 
-  always_ff @(posedge section_clk) begin
-    if (valid_stage[3]) begin
+    always_ff @(posedge stage_clk[4]) begin
       negative_4  <= negative_3;
       limit_4     <= limit_3;
       quotient_4  <= quotient_4_next;
@@ -268,30 +279,26 @@ module hrc_weight
       weight_4    <= weight_3;
       triple_4    <= triple_3;
     end
-  end
 
-  logic [1:0][1:0][4:0]  quotient_5_next;
-  logic [1:0][1:0][10:0] remainder_5_next;
-  logic [1:0][1:0]       negative_5;
-  logic [1:0][1:0]       limit_5;
-  logic [1:0][1:0][4:0]  quotient_5;
-  logic [1:0][1:0][10:0] remainder_5;
-  logic [1:0][1:0][8:0]  weight_5;
-  logic [1:0][1:0][9:0]  triple_5;
+    logic [1:0][4:0]  quotient_5_next;
+    logic [1:0][10:0] remainder_5_next;
+    logic [1:0]       negative_5;
+    logic [1:0]       limit_5;
+    logic [1:0][4:0]  quotient_5;
+    logic [1:0][10:0] remainder_5;
+    logic [1:0][8:0]  weight_5;
+    logic [1:0][9:0]  triple_5;
 
-  always_comb begin
-    logic [16:0] step;
-    for (int quad = 0; quad < 2; quad++) begin
+    always_comb begin
+      logic [16:0] step;
       for (int ratio = 0; ratio < 2; ratio++) begin
-        step = divide_pair({2'b00, remainder_4[quad][ratio]}, weight_4[quad][ratio], triple_4[quad][ratio], 2);
-        quotient_5_next[quad][ratio]  = {quotient_4[quad][ratio], step[16:15]};
-        remainder_5_next[quad][ratio] = step[10:0];
+        step = divide_pair({2'b00, remainder_4[ratio]}, weight_4[ratio], triple_4[ratio], 2);
+        quotient_5_next[ratio]  = {quotient_4[ratio], step[16:15]};
+        remainder_5_next[ratio] = step[10:0];
       end
     end
-  end
 
-  always_ff @(posedge section_clk) begin
-    if (valid_stage[4]) begin
+    always_ff @(posedge stage_clk[5]) begin
       negative_5  <= negative_4;
       limit_5     <= limit_4;
       quotient_5  <= quotient_5_next;
@@ -299,35 +306,33 @@ module hrc_weight
       weight_5    <= weight_4;
       triple_5    <= triple_4;
     end
-  end
 
-  // ---------------------------------------------------------------------------
-  // Stage 6: quotient bits 1 and 0, sign and selection
-  // ---------------------------------------------------------------------------
-  state_t [1:0] estimate_next;
+    // -------------------------------------------------------------------------
+    // Stage 6: quotient bits 1 and 0, sign and selection
+    // -------------------------------------------------------------------------
+    state_t estimate;
 
-  always_comb begin
-    logic [16:0]     step;
-    logic [1:0]      low;
-    logic [5:0]      negated_high;
-    logic [5:0]      inverted_high;
-    logic [1:0][7:0] ratio_value;
-    logic [8:0]      weaker;
-    for (int quad = 0; quad < 2; quad++) begin
+    always_comb begin
+      logic [16:0]     step;
+      logic [1:0]      low;
+      logic [5:0]      negated_high;
+      logic [5:0]      inverted_high;
+      logic [1:0][7:0] ratio_value;
+      logic [8:0]      weaker;
       for (int ratio = 0; ratio < 2; ratio++) begin
-        step = divide_pair({4'b0000, remainder_5[quad][ratio]}, weight_5[quad][ratio], triple_5[quad][ratio], 0);
+        step = divide_pair({4'b0000, remainder_5[ratio]}, weight_5[ratio], triple_5[ratio], 0);
         low  = step[16:15];
 
         // -(4H + low) is built from -H and ~H, which do not wait for low
-        negated_high  = 6'd0 - {1'b0, quotient_5[quad][ratio]};
-        inverted_high = ~{1'b0, quotient_5[quad][ratio]};
+        negated_high  = 6'd0 - {1'b0, quotient_5[ratio]};
+        inverted_high = ~{1'b0, quotient_5[ratio]};
 
-        if (weight_5[quad][ratio] == 9'd0)
+        if (weight_5[ratio] == 9'd0)
           ratio_value[ratio] = 8'd0;
-        else if (limit_5[quad][ratio])
+        else if (limit_5[ratio])
           ratio_value[ratio] = 8'h80;
-        else if (!negative_5[quad][ratio])
-          ratio_value[ratio] = {1'b0, quotient_5[quad][ratio], low};
+        else if (!negative_5[ratio])
+          ratio_value[ratio] = {1'b0, quotient_5[ratio], low};
         else if (low == 2'd0)
           ratio_value[ratio] = {negated_high, 2'b00};
         else
@@ -335,21 +340,26 @@ module hrc_weight
       end
 
       // Confidence from the weaker of the two sums
-      weaker = (weight_5[quad][0] < weight_5[quad][1]) ? weight_5[quad][0] : weight_5[quad][1];
+      weaker = (weight_5[0] < weight_5[1]) ? weight_5[0] : weight_5[1];
 
       if (own_stage[STAGES-1][quad].unclipped) begin
-        estimate_next[quad].rg   = own_stage[STAGES-1][quad].rg;
-        estimate_next[quad].bg   = own_stage[STAGES-1][quad].bg;
-        estimate_next[quad].conf = 5'd31;
+        estimate.rg   = own_stage[STAGES-1][quad].rg;
+        estimate.bg   = own_stage[STAGES-1][quad].bg;
+        estimate.conf = 5'd31;
       end
       else begin
-        estimate_next[quad].rg   = ratio_value[0];
-        estimate_next[quad].bg   = ratio_value[1];
-        estimate_next[quad].conf = weaker[8] ? 5'd31 : weaker[7:3];
+        estimate.rg   = ratio_value[0];
+        estimate.bg   = ratio_value[1];
+        estimate.conf = weaker[8] ? 5'd31 : weaker[7:3];
       end
     end
+
+    assign estimate_next[quad] = estimate;
   end
 
+  // ---------------------------------------------------------------------------
+  // Estimate register
+  // ---------------------------------------------------------------------------
   always_ff @(posedge section_clk) begin
     if (valid_stage[STAGES-1])
       out_estimate <= estimate_next;

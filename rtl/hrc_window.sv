@@ -8,6 +8,7 @@ module hrc_window
   input  logic                                         clk,
   input  logic                                         rst_n,
   input  logic                                         test_enable,
+  input  logic                                         test_mode,
   input  logic                                         event_valid,
   input  logic                                         event_read,
   input  logic                                         event_mirror,
@@ -46,15 +47,6 @@ module hrc_window
     logic [7:0] green;
     logic       clipped;
   } half_pixels_t;
-
-  typedef struct packed {
-    logic [7:0] lr;
-    logic [7:0] lg;
-    logic [7:0] lb;
-    logic       cr;
-    logic       cg;
-    logic       cb;
-  } quad_log_t;
 
   // The taps hold pixel columns 2 to 19 of the five held beats, because
   // columns 0 and 1 of the oldest beat belong to no searched quad.
@@ -360,9 +352,8 @@ module hrc_window
     end
   end
 
-  quad_log_t [1:0] center_log;
-  pixel_t    [3:0] pixels_quads;
-  beat_t           info_quads;
+  pixel_t [3:0] pixels_quads;
+  beat_t        info_quads;
 
   always_ff @(posedge section_clk or negedge rst_n) begin
     if (!rst_n)
@@ -373,15 +364,8 @@ module hrc_window
 
   always_ff @(posedge section_clk) begin
     if (valid_taps) begin
-      quad_grid <= candidates;
-      for (int quad = 0; quad < 2; quad++) begin
-        center_log[quad].lr <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].lr;
-        center_log[quad].lg <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].lg;
-        center_log[quad].lb <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].lb;
-        center_log[quad].cr <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cr;
-        center_log[quad].cg <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cg;
-        center_log[quad].cb <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cb;
-      end
+      for (int quad = 0; quad < 2; quad++)
+        quad_center[quad] <= records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad];
       pixels_quads <= pixels_taps;
       info_quads   <= info_taps;
     end
@@ -389,17 +373,34 @@ module hrc_window
 
   assign quad_valid = valid_quads;
 
+  // ---------------------------------------------------------------------------
+  // Candidate grid
+  // ---------------------------------------------------------------------------
+  // Only the search reads the grid, and only for a quad with a clip flag,
+  // so the grid loads only for a beat in which either quad has one. The
+  // own ratios of both quads travel in quad_center.
+  logic grid_load;
+  logic grid_clk;
+
   always_comb begin
+    grid_load = 1'b0;
     for (int quad = 0; quad < 2; quad++) begin
-      quad_center[quad].lr = center_log[quad].lr;
-      quad_center[quad].lg = center_log[quad].lg;
-      quad_center[quad].lb = center_log[quad].lb;
-      quad_center[quad].cr = center_log[quad].cr;
-      quad_center[quad].cg = center_log[quad].cg;
-      quad_center[quad].cb = center_log[quad].cb;
-      quad_center[quad].rg = quad_grid[GRID_CENTER_ROW][GRID_CENTER_QUAD + quad].rg;
-      quad_center[quad].bg = quad_grid[GRID_CENTER_ROW][GRID_CENTER_QUAD + quad].bg;
+      grid_load = grid_load | records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cr
+                            | records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cg
+                            | records[GRID_CENTER_ROW - 1][GRID_CENTER_QUAD + quad].cb;
     end
+    grid_load = grid_load & valid_taps;
+  end
+
+  hrc_clock_gate u_grid_gate (
+    .clk         (section_clk),
+    .enable      (grid_load),
+    .test_enable (test_mode),
+    .gated_clk   (grid_clk)
+  );
+
+  always_ff @(posedge grid_clk) begin
+    quad_grid <= candidates;
   end
 
   // ---------------------------------------------------------------------------

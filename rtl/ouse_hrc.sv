@@ -237,6 +237,7 @@ module ouse_hrc
     .clk           (pix_clk),
     .rst_n         (pix_reset_n),
     .test_enable   (scan_en),
+    .test_mode     (test_mode),
     .event_valid   (event_valid),
     .event_read    (event_read),
     .event_mirror  (event_mirror),
@@ -261,12 +262,13 @@ module ouse_hrc
     hrc_search #(
       .DIRECTION (direction)
     ) u_search (
-      .clk       (window_clk),
-      .rst_n     (pix_reset_n),
-      .in_valid  (quad_valid),
-      .in_grid   (quad_grid),
-      .in_center (quad_center),
-      .out_vote  (votes[direction])
+      .clk         (window_clk),
+      .rst_n       (pix_reset_n),
+      .test_mode   (test_mode),
+      .in_valid    (quad_valid),
+      .in_grid     (quad_grid),
+      .in_center   (quad_center),
+      .out_vote    (votes[direction])
     );
   end
 
@@ -285,6 +287,7 @@ module ouse_hrc
     .clk             (pix_clk),
     .rst_n           (pix_reset_n),
     .test_enable     (scan_en),
+    .test_mode       (test_mode),
     .in_valid        (center_valid),
     .in_info         (center_info),
     .in_quads        (center_quads),
