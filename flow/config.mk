@@ -72,10 +72,15 @@ export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # The kit's fanout limit of 8 holds on clock nets too. Skew is bounded, or
 # the tree builder spends it on timing. A fixed buffer distance made the
-# pix_clk tree longer, so none is given.
+# pix_clk tree longer, so none is given. Left to choose its cells, the tree
+# builder kept the final revision's tree to buffers, whose two stages took
+# 3.4 mW more than the base's inverters for 5% more sinks, so the cells are
+# listed, inverters first.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST     = sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
-                          -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15
+                          -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15 \
+                          -buf_list "$(CTS_BUF_LIST)"
 
 # The SRAM clock pins are taken off the register tree and get their own,
 # earlier branch after it. Repair waits for the port budgets, which follow
