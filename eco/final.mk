@@ -107,7 +107,7 @@ final-bench: final-rtl
 # their own. The bench runs of the idle power check read the final
 # revision's expectations, or its rebuilt quads fail against the base's, and
 # the bench files are named from the project's root, as sign-off reads them.
-FINAL_CHECK_ARGS = $(FINAL_FLOW_ARGS) CHECKS=$(FINAL_DIR)/checks BENCH_CASES=tests/cases_final/ \
+FINAL_CHECK_ARGS = $(FINAL_FLOW_ARGS) CHECKS=$(FINAL_DIR)/checks BENCH_CASES=tests/cases_final/ IDLE_POWER_MAX_MW=10.022 \
     BENCH_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["bench"]["files"]))' \
         $(FINAL_DIR)/design.json $(PROJECT_DIR))"
 

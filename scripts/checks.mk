@@ -28,6 +28,11 @@ SRAM_LEAD_MIN_NS   = 0.9
 SRAM_LEAD_MAX_NS   = 1.1
 IDLE_POWER_LIMIT   = 0.15
 
+# Idle standard-cell power of release 1.2 (make idle-power on its layouts,
+# run R13P), which release 1.3 must not exceed. The final revision and the
+# metal change set their own.
+IDLE_POWER_MAX_MW ?= 9.616
+
 PIX_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
 
 # ------------------------------------------------------------------------------
@@ -222,7 +227,8 @@ $(POWER)/idle_open_power.log: $(POWER)/idle.saif $(SPEF) $(SCRIPTS)/power.tcl $(
 	$(call power_run,idle,$<,OPEN_GATES=1)
 
 power_ratio = python3 $(SCRIPTS)/power_ratio.py --idle $(1) --workload $(POWER)/workload_power.log \
-    --idle-run $(POWER)/idle_trace.log --workload-run $(POWER)/workload_trace.log --limit $(IDLE_POWER_LIMIT)
+    --idle-run $(POWER)/idle_trace.log --workload-run $(POWER)/workload_trace.log --limit $(IDLE_POWER_LIMIT) \
+    --max-idle-mw $(IDLE_POWER_MAX_MW)
 
 idle-power: $(POWER)/idle_power.log $(POWER)/workload_power.log
 	$(call power_ratio,$(POWER)/idle_power.log)

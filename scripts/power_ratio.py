@@ -2,7 +2,7 @@
 # ==============================================================================
 # power_ratio.py    Idle standard-cell power against full load
 # ==============================================================================
-"""Reads the power of the idle and workload windows and holds their ratio to the limit."""
+"""Reads the power of the idle and workload windows and holds their ratio, and the idle power, to their limits."""
 
 import argparse
 import re
@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--idle-run", required=True, help="log of the idle run that traced its window")
     parser.add_argument("--workload-run", required=True, help="log of the workload run that traced its window")
     parser.add_argument("--limit", type=float, required=True, help="largest ratio that passes")
+    parser.add_argument("--max-idle-mw", type=float, help="largest idle standard-cell power that passes, in mW")
     arguments = parser.parse_args()
 
     try:
@@ -63,11 +64,16 @@ def main():
     for name, window, figures in (("workload", workload_window, workload), ("idle", idle_window, idle)):
         print(f"  {name:<10} {window[0]:>10.1f} {window[1]:>10.1f} {figures[0]:>10.3f} {figures[2]:>8.3f} {figures[1]:>8.3f}")
     print(f"  idle over workload, standard cells: {100.0 * ratio:.1f}% (limit {100.0 * arguments.limit:.0f}%)")
+    if arguments.max_idle_mw is not None:
+        print(f"  idle standard cells: {idle[0]:.3f} mW (limit {arguments.max_idle_mw:.3f} mW)")
     print("  Estimate: activity from a zero-delay run, so glitches are left out, with nominal extraction")
     print("  and one extra toggle on each net that is high when its window opens")
 
     if ratio > arguments.limit:
         print(f"FAIL idle power {100.0 * ratio:.1f}% of full load, above {100.0 * arguments.limit:.0f}%")
+        return 1
+    if arguments.max_idle_mw is not None and idle[0] > arguments.max_idle_mw:
+        print(f"FAIL idle power {idle[0]:.3f} mW, above {arguments.max_idle_mw:.3f} mW")
         return 1
     print("PASS idle power")
     return 0

@@ -17,6 +17,12 @@ gds   = "$layout.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Power of the workload, a tenth below release 1.2's 117.8 mW (section 14.1
+# of the specification)
+[[goal]]
+figure = "power_mw"
+max    = 106.0
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------

@@ -36,6 +36,12 @@ reason = "the final revision is a late change inside the base's frozen outline, 
 figure = "bench_latency_excess_cycles"
 max    = 32.0
 
+# Power of the workload, a tenth below release 1.2's 125.0 mW (section 14.1
+# of the specification)
+[[goal]]
+figure = "power_mw"
+max    = 112.5
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------

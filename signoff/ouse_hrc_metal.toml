@@ -36,6 +36,12 @@ reason = "the final revision's base layers are the ones taken to masks, and the 
 figure = "bench_latency_excess_cycles"
 max    = 32.0
 
+# Power of the workload, a tenth below release 1.2's 125.0 mW (section 14.1
+# of the specification)
+[[goal]]
+figure = "power_mw"
+max    = 112.5
+
 # The 71 nets that flow/metal_connections.tcl reconnects in this layout,
 # and one more that the router lays again as it clears the one short of its
 # first pass
