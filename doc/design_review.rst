@@ -327,11 +327,12 @@ change's stage.
 | underived measure    | mW under 112.5 mW, with P4 (1 mW)        |        | on synthesized netlists (14.3).        |                |
 |                      | underived.                               |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
-| R22 Which test       | The plan's test_mode differs from        | low    | test_mode stays for the new gates,     | scan shift     |
-| enable the new gates | section 8.3, where every gate takes      |        | since with scan_en their registers     | simulation     |
-| take                 | scan_en.                                 |        | would load in capture only for flagged |                |
-|                      |                                          |        | quads, which they did not before.      |                |
-|                      |                                          |        | Section 8.3 states both.               |                |
+| R22 Which test       | The plan's test_mode differs from        | low    | The new gates take scan_en, as every   | scan shift     |
+| enable the new gates | section 8.3, where every gate takes      |        | gate does (8.3, 14.3). With test_mode  | simulation,    |
+| take                 | scan_en, and a test_mode input would     |        | the sign-off command's equivalence     | sign-off equiv |
+|                      | need its own port on three units.        |        | check reported all 3,432 gated         | (run R14)      |
+|                      |                                          |        | registers as different in netlists     |                |
+|                      |                                          |        | that match gate for gate.              |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 | R23 An unreset flag  | A flag register built like the records   | low    | Every enable is a reset valid bit and  | four-state     |
 | leaves a gate enable | beside it, loaded on valid with no       |        | flags; the search's flag bit is reset  | reset check    |

@@ -683,8 +683,7 @@ Each pipeline section after the crossing FIFO has one gate next to the root
 of its subtree, enabled by the valid of that section. Below the gates of the
 window and the weighting, and in the search units, the gates of the power
 measures of section 14.3 load registers only for quads with a clip flag.
-Their test enable is ``test_mode``, so that in capture their registers load
-on the section's valid as they did before those gates existed. The SRAM clock pins
+Their test enable is ``scan_en`` as well. The SRAM clock pins
 are on an ungated branch, which is timed to arrive early (section 11.4), and
 each macro is enabled on ``A_MEN`` only for its own accesses. With no valid
 beat in the pipeline, only the trunk, the read side of the FIFO and the
@@ -1836,9 +1835,10 @@ load next, taken from the stage before them together with that stage's
 valid bit, so a stage that skips a quad loads the next quad with a flag in
 the same cycle as before. The flags travel in registers that are reset or
 loaded on every valid beat, so no gate enable is unknown after a reset.
-Every new gate opens while ``test_mode`` is high, so scan shifts and
-captures every register as before the measure, and no register or stage is
-added on the pixel path. The 59 new gates are listed below with their
+Every new gate opens while ``scan_en`` is high, as every other gate of the
+block does (section 8.3), so scan shifts through every register as before
+the measure, and in capture each gated register loads on its own enable.
+No register or stage is added on the pixel path. The 59 new gates are listed below with their
 enables.
 
 =========================  =====  ===================================================

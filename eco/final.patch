@@ -344,7 +344,7 @@ diff -ruN a/rtl/hrc_reconstruct.sv b/rtl/hrc_reconstruct.sv
 diff -ruN a/rtl/hrc_window.sv b/rtl/hrc_window.sv
 --- a/rtl/hrc_window.sv
 +++ b/rtl/hrc_window.sv
-@@ -18,6 +18,8 @@
+@@ -17,6 +17,8 @@
    output logic                                         quad_valid,
    output candidate_t [GRID_ROWS-1:0][GRID_COLUMNS-1:0] quad_grid,
    output quad_t      [1:0]                             quad_center,
@@ -353,7 +353,7 @@ diff -ruN a/rtl/hrc_window.sv b/rtl/hrc_window.sv
    output logic                                         center_valid,
    output beat_t                                        center_info,
    output quad_t      [1:0]                             center_quads,
-@@ -364,8 +366,11 @@
+@@ -363,8 +365,11 @@
  
    always_ff @(posedge section_clk) begin
      if (valid_taps) begin
@@ -398,7 +398,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
    logic                                         center_valid;
    beat_t                                        center_info;
    quad_t      [1:0]                             center_quads;
-@@ -247,6 +255,8 @@
+@@ -246,6 +254,8 @@
      .quad_valid    (quad_valid),
      .quad_grid     (quad_grid),
      .quad_center   (quad_center),
@@ -407,7 +407,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
      .center_valid  (center_valid),
      .center_info   (center_info),
      .center_quads  (center_quads),
-@@ -273,6 +283,22 @@
+@@ -272,6 +282,22 @@
    end
  
    // --------------------------------------------------------------------------
@@ -430,7 +430,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
    // Weighting
    // --------------------------------------------------------------------------
    logic         lookahead_valid;
-@@ -302,22 +328,28 @@
+@@ -300,22 +326,28 @@
    // --------------------------------------------------------------------------
    // Propagation
    // --------------------------------------------------------------------------
@@ -463,7 +463,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -334,12 +366,17 @@
+@@ -332,12 +364,17 @@
      .clk          (pix_clk),
      .rst_n        (pix_reset_n),
      .test_enable  (scan_en),

@@ -249,7 +249,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
      .discard_valid     (discard_valid),
      .discard_line      (discard_line),
      .request_valid     (request_valid),
-@@ -366,9 +371,11 @@
+@@ -364,9 +369,11 @@
      .clk          (pix_clk),
      .rst_n        (pix_reset_n),
      .test_enable  (scan_en),
