@@ -261,7 +261,8 @@ proc source_net {role kind args} {
             if {$term eq ""} {
                 utl::error FLW 163 "Metal change: register $name has no output of its $polarity"
             }
-            return [net_of_term $term full_off_${role}_in]
+            set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+            return [net_of_term $term full_off_${label}_$polarity]
         }
         enable {
             return [lindex [dict get $::enables $role] 0]

@@ -20,7 +20,7 @@ spare out            dff    {out_frame}                                       u_
 spare out_emit       mux2   {out}
 spare recon_load     mux2   {u_reconstruct.valid_stage[1] u_reconstruct.sof_1}
 spare recon          dff    {recon_load}                                      u_reconstruct.recon_full_off
-spare recon_enable   nand2  {recon}
+spare recon_enable   nor2   {recon}
 spare test_gate      nor2   {recon}
 spare select_0       nor2   {u_reconstruct.u_extrapolate.out_full[0]}
 spare select_1       nor2   {u_reconstruct.u_extrapolate.out_full[1]}
@@ -94,10 +94,13 @@ connect wire_3         A        spare wire_2 X
 # Reconstruction copy, loaded as output row 0 enters stage 2
 # ------------------------------------------------------------------------------
 
-connect recon_enable   A        register u_reconstruct.valid_stage[1]
-connect recon_enable   B        register u_reconstruct.sof_1
-connect recon_load     A0       spare wire_3 X
-connect recon_load     A1       spare recon Q
+# The enable is formed from the complement outputs, which drive nothing, so
+# that the change adds nets of its own. The value nets of these registers
+# can run on Metal5, which stays frozen.
+connect recon_enable   A        register u_reconstruct.valid_stage[1] complement
+connect recon_enable   B        register u_reconstruct.sof_1 complement
+connect recon_load     A0       spare recon Q
+connect recon_load     A1       spare wire_3 X
 connect recon_load     S        spare recon_enable Y
 connect recon          D        spare recon_load X
 connect recon          RESET_B  reset
