@@ -42,12 +42,12 @@ max    = 32.0
 figure = "power_mw"
 max    = 112.5
 
-# The 71 nets that flow/metal_connections.tcl reconnects in this layout,
-# and one more that the router lays again as it clears the one short of its
-# first pass
+# The 74 nets that the stage's table reconnects in the release 1.3 layout
+# (nets_changed.txt), and two more that the router lays again as it clears
+# shorts of its first pass
 [[goal]]
 figure = "nets_rerouted"
-max    = 72
+max    = 76
 
 # ------------------------------------------------------------------------------
 # Modes
