@@ -85,7 +85,8 @@ picture: $(FLOW_DIR)/ouse_hrc_final.def
 
 CI_STEPS = model-test cases-check bench-ci place placed-timing check-floorplan check-floorplan-bad early layout-check feeds-check \
            equivalence equivalence-bad final-bench final-check-floorplan final-early final-equivalence \
-           metal-bench metal-check-floorplan metal-check-floorplan-bad metal-scan-bad metal-early metal-equivalence
+           metal-bench metal-check-floorplan metal-check-floorplan-bad metal-scan-bad metal-early metal-equivalence \
+           metal-enables-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -120,30 +121,48 @@ drc-extra: eco
 # Every revision from the same checkout: the base with the project's own
 # checks, the final revision on the base's frozen floorplan with its own,
 # and the metal change on the final revision's routed layout with its own.
-# Every step runs, and the target fails if any step failed. SIGNOFF_ARGS
-# goes to every sign-off run, for example "--release".
+# The layouts are built first, one after the other, since each revision
+# starts from the one before. The base's steps then run beside those of the
+# final revision and its metal change, each lane with its share of the
+# cores. Every step runs, and the target fails if any step failed.
+# SIGNOFF_ARGS goes to every sign-off run, for example "--release".
 FINAL_SIGNOFF_CFG := signoff/ouse_hrc_final.toml
 SIGNOFF_ARGS      ?=
-SIGNOFF_STEPS      = signoff-base checks final-check-floorplan signoff-final final-checks \
-                     signoff-metal metal-checks metal-reset-check-bad metal-check-floorplan metal-check-floorplan-bad metal-scan-bad
+SIGNOFF_JOBS      ?= 7
+SIGNOFF_LAYOUTS    = eco final-layout metal-layout metal-synth
+SIGNOFF_BASE       = signoff-base checks
+SIGNOFF_REVISIONS  = final-check-floorplan signoff-final final-checks \
+                     signoff-metal metal-checks metal-reset-check-bad metal-check-floorplan metal-check-floorplan-bad metal-scan-bad \
+                     metal-enables-bad
+SIGNOFF_STEPS      = $(SIGNOFF_BASE) $(SIGNOFF_REVISIONS)
 
 .PHONY: signoff-base signoff-final
 
 signoff-base: eco
-	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(OUT)/full
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(OUT)/full
 
 signoff-final: final-layout
-	signoff run $(FINAL_SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(OUT)/final
+	signoff run $(FINAL_SIGNOFF_CFG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(OUT)/final
 
-signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+# One lane: its steps in order, each whatever the one before gave
+signoff_lane = passed=0; failed=0; \
+	for step in $(1); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	mkdir -p $(OUT)
+	@( $(call signoff_lane,$(SIGNOFF_BASE)) ) > $(OUT)/lane_base.log 2>&1 & base=$$!; \
+	( $(call signoff_lane,$(SIGNOFF_REVISIONS)) ) > $(OUT)/lane_revisions.log 2>&1 & revisions=$$!; \
+	wait $$base; base_status=$$?; wait $$revisions; revisions_status=$$?; \
+	cat $(OUT)/lane_base.log $(OUT)/lane_revisions.log; \
+	grep -h "^=== \|passed, " $(OUT)/lane_base.log $(OUT)/lane_revisions.log; \
+	test $$base_status -eq 0 && test $$revisions_status -eq 0
 
 clean:
 	rm -rf build/flow build/signoff

@@ -108,7 +108,7 @@ METAL_DEF      = $(FINAL_DIR)/flow/ouse_hrc_metal.def
 METAL_NETLIST  = $(METAL_LAYOUT)/6_final.v
 METAL_USED     = $(METAL_LAYOUT)/spares_used.txt
 
-METAL_CHECK_ARGS = $(METAL_FLOW_ARGS) CHECKS=$(METAL_DIR)/checks BENCH_CASES=tests/cases_metal/ \
+METAL_CHECK_ARGS = $(METAL_FLOW_ARGS) CHECKS=$(METAL_DIR)/checks BENCH_CASES=tests/cases_metal/ IDLE_POWER_MAX_MW=10.031 \
     LAYOUT_RESULTS=$(METAL_LAYOUT) USED_SPARES=$(METAL_USED) \
     BENCH_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["bench"]["files"]))' \
         $(METAL_DIR)/design.json $(PROJECT_DIR))"
@@ -147,7 +147,7 @@ metal-bench: metal-rtl
 
 .PHONY: signoff-metal
 signoff-metal: metal-layout metal-synth
-	cd $(PROJECT_DIR) && signoff run $(METAL_SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(PROJECT_DIR)/build/signoff/metal
+	cd $(PROJECT_DIR) && signoff run $(METAL_SIGNOFF_CFG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(PROJECT_DIR)/build/signoff/metal
 
 
 # ------------------------------------------------------------------------------
