@@ -50,7 +50,8 @@
     "files": [
       "tb/hrc_tb_driver.sv",
       "tb/hrc_tb_monitor.sv",
-      "tb/ouse_hrc_tb.sv"
+      "tb/ouse_hrc_tb.sv",
+      "tb/hrc_tb_sram_schedule.sv"
     ],
     "inc": [],
     "data": [

@@ -380,3 +380,114 @@ outcome says so.
 | inside a row               | never pixel beats, so they do not count among the 1,024    |          |
 |                            | beats of the row.                                          |          |
 +----------------------------+------------------------------------------------------------+----------+
+
+7 Memory access schedule
+========================
+
+The eight line buffers and the ratio row are held in 18 single-port
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, each line and the ratio row in
+an even and an odd bank (sections 6.1 and 6.2 of the specification). Every
+access is made for a window event, and the bank and address follow from the
+event's column ``c``, so the schedule below is fixed by the stream and not
+by the contents of the memories. ``A_DLY`` is tied high, ``A_BM`` to all
+ones and the BIST inputs low. A read has ``A_MEN`` and ``A_REN`` high, a
+write ``A_MEN`` and ``A_WEN`` high, and ``A_WEN`` and ``A_REN`` are low
+while ``A_MEN`` is low.
+
+A window event is taken in cycle ``n`` of ``pix_clk``, the cycle in which
+its beat leaves the crossing FIFO, or in which the emission or a flush
+advances the window. A beat of an input row is an event that reads and
+writes, an event of the emission reads only, and a flush, which stands for
+one of the two columns past the end of a row (section 4.1 of the
+specification), accesses no line buffer. The accesses of the event at column
+``c`` are listed below. Output column ``c-2`` and its bank are counted
+modulo 1,024, and a macro samples an access at the rising edge that ends the
+cycle given.
+
++-------------------------+----------------------------+--------------+--------------------------------+
+| access                  | macros                     | address      | cycle                          |
++=========================+============================+==============+================================+
+| line buffer read        | all eight lines, bank      | ``c >> 1``   | ``n+1``, none for a flush      |
+|                         | ``c mod 2``                |              |                                |
++-------------------------+----------------------------+--------------+--------------------------------+
+| capture of the read     | capture registers at each  |              | ``n+2``, after a read          |
+| data                    | macro                      |              |                                |
++-------------------------+----------------------------+--------------+--------------------------------+
+| line buffer write of    | line of row ``R-8``, bank  | ``c >> 1``   | ``n+2`` at the earliest, in    |
+| beat ``c`` of row ``R`` | ``c mod 2``                |              | the first cycle in which its   |
+|                         |                            |              | bank is not read               |
++-------------------------+----------------------------+--------------+--------------------------------+
+| ratio row read          | bank ``(c-2) mod 2``       | ``(c-2)>>1`` | ``n+12``, for an event that    |
+|                         |                            |              | forms output beat ``c-2``      |
++-------------------------+----------------------------+--------------+--------------------------------+
+| ratio row write, odd    | bank ``(c-2) mod 2``       | ``(c-2)>>1`` | ``n+16``, or ``n+17`` when     |
+| pass only               |                            |              | that bank is read in ``n+16``  |
++-------------------------+----------------------------+--------------+--------------------------------+
+
+Line buffer writes are made only from a write queue of two entries. A beat
+enters the queue in cycle ``n+1``, and in each cycle the oldest entry whose
+bank is not being read is written, so there is at most one line buffer write
+a cycle. Consecutive beats alternate between the banks, so at most one entry
+waits, and a waiting write can be overtaken by the write of the next column.
+During the emission a write waits while the emission reads its bank. A row
+cut short (section 4.3 of the specification) drops its entries still in the
+queue, and the last beat of a short row is not written. In the ratio row one
+word of the odd pass can wait for each bank, for one cycle at most, because
+consecutive ratio row reads fall in alternate banks.
+
+The first two events of a row form the last two output beats of the row
+before, whether they are flushes or reads of the new row. After one flush,
+ratio row column 1,023 is therefore read for line buffer column 0. A read of
+column 0 or 1 that stands for no output beat, in the first output row of a
+frame or after a flush, causes no ratio row read. A start of frame that ends
+a frame in progress is the event of the old frame's next column and writes
+column 0 of the new frame's first row. A pix reset stops every access at
+once, and the next frame starts every schedule again from column 0.
+
+The testbench checks the rules below at the macro pins in every cycle of
+every run. The column of an access is its address with the bank as the
+lowest bit.
+
+=====  ============================================================================
+rule   check at the macro pins
+=====  ============================================================================
+1      ``A_DLY``, ``A_BM`` and the BIST inputs hold their tied levels, and an
+       enabled macro has exactly one of ``A_WEN`` and ``A_REN`` high.
+2      The checks start after four consecutive cycles in which no macro is
+       enabled, which the power-on reset gives, and by the 16th cycle in any
+       case. A line buffer read of column 0 made after at least 4,096 line
+       buffer writes since the read before, the four rows that a frame stores
+       before its first read, starts the ratio row's rules again and may follow
+       a row left unfinished by a pix reset.
+3      In a cycle with a line buffer read, exactly the eight banks of one parity
+       are read, all at one address.
+4      Line buffer reads advance one column at a time from column 0, and column
+       1,023 is followed by column 0, apart from a start under rule 2. Every row
+       is therefore read in 1,024 reads in column order, its emitted part
+       included, and no column is read twice in a row.
+5      At most one line buffer write is made in a cycle, never in the bank that
+       is read in that cycle.
+6      Each line is written in column order from column 0, each column once,
+       except that a write may be overtaken by the write of the next column. A
+       new row may start at column 0 at any point.
+7      At most one ratio row bank is read in a cycle, and its reads advance one
+       column at a time as in rule 4.
+8      A ratio row read of column ``k`` is made 11 cycles after the line buffer
+       read of column ``k+2``. Columns 1,022 and 1,023 may instead follow a flush,
+       which reads no line buffer, and column 1,023 a read of column 0. Line
+       buffer reads of columns 0 and 1 may cause no ratio row read.
+9      A ratio row write of column ``k`` is made 4 cycles after the read of
+       column ``k``, or 5 cycles when its bank is read in the fourth. A row is
+       written at every column or at none, two consecutive rows are never both
+       written, and the first row after a start under rule 2 is not written.
+10     A ratio row read or write missing under rules 8 and 9 is reported at the
+       next line buffer read, unless that read starts again under rule 2,
+       because a pix reset drops the accesses in flight.
+11     Every macro reports its pins, and a run that reads no line buffer or no
+       ratio row fails.
+=====  ============================================================================
+
+The pins are sampled by the testbench's model of the macro, which is the
+kit's functional model with its pins handed to these checks, so the same
+checks run on the RTL and on the synthesized and routed netlists. The model
+sees no reset, so rules 2 and 10 infer a pix reset from the pins.

@@ -15,8 +15,13 @@ synth = "build/final/flow/synth/ouse_hrc.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
+# The kit's functional core behind a model of the macro's own pins, which
+# hands every access to the testbench's schedule checks (interface,
+# section 7), in RTL and netlist runs alike
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/hrc_tb_sram_model.sv"]
 
 # ------------------------------------------------------------------------------
 # Frozen floorplan of the base
