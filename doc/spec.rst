@@ -1831,15 +1831,15 @@ not need.
 Each register measure loads a group of registers only in the cycles whose
 value a later stage uses, through a clock gate of the ``hrc_clock_gate``
 wrapper. The enable of a gate is the flag of the quad that its registers
-load next, taken from the stage before them together with that stage's
-valid bit, so a stage that skips a quad loads the next quad with a flag in
-the same cycle as before. The flags travel in registers that are reset or
-loaded on every valid beat, so no gate enable is unknown after a reset.
-Every new gate opens while ``scan_en`` is high, as every other gate of the
-block does (section 8.3), so scan shifts through every register as before
-the measure, and in capture each gated register loads on its own enable.
-No register or stage is added on the pixel path. The 59 new gates are listed below with their
-enables.
+load next, taken from the stage before them together with that stage's valid
+bit, so a stage that skips a quad loads the next quad with a flag in the
+same cycle as before. The flags travel in registers that are reset or loaded
+on every valid beat, so no gate enable is unknown after a reset. Every new
+gate opens while ``scan_en`` is high, as every other gate of the block does
+(section 8.3), so scan shifts through every register as before the measure,
+and in capture each gated register loads on its own enable. No register or
+stage is added on the pixel path. The 61 new gates are listed below with
+their enables.
 
 =========================  =====  ===================================================
 registers                  gates  enable
@@ -1848,6 +1848,7 @@ search, first stage        24     ``quad_valid`` and a flag of ``quad_center[k]`
 search, vote               24     ``valid_choice[k]``, that bit registered with reset
 weighting, stages 1 to 5   10     the stage before's valid bit and its quad's flag
 candidate grid             1      ``valid_taps`` and a flag in either quad
+write queue, input row     2      the OR of the registers' own load enables
 =========================  =====  ===================================================
 
 The measures are listed below, with the saving estimated from the measured
@@ -1869,7 +1870,9 @@ P2    weighting, per quad: products,   a quad with a clip flag                  
       division
 P3    candidate grid of the window     a beat with a clip flag in either quad      2.1 mW
 P4    clock tree cells                 (inverters listed ahead of buffers for the  1.3 mW
-                                       tree builder)                               (final)
+                                       tree builder, final revision)               (final)
+P5    line buffers' write queue and    the cycles in which a word is queued or an  1.2 mW
+      input-row registers              input row is taken                          (idle)
 ====  ===============================  ==========================================  ========
 
 Why the function is unchanged:
@@ -1896,7 +1899,16 @@ Why the function is unchanged:
   revision's tree from buffers alone, whose two stages took 3.4 mW more
   than the base's inverters for 5% more sinks. Naming the cells changes
   no logic, and the tree's insertion delay fell by 0.27 ns in a trial
-  (run R14T).
+  (run R14T). The same list gave the base's tree 1.3 mW more than the
+  tree builder's own choice, so only the final revision names its cells.
+* P5. The two entries of the write queue (186 flip-flops) and the two
+  copies of the input row (104) load under enables of their own and were
+  clocked in every cycle, idle or not. Their gate opens on the OR of those
+  enables, and each register keeps its own, so every register loads in
+  exactly the cycles it did. P1 to P4 left the idle power of release 1.3
+  above release 1.2's (9.69 against 9.62 mW on the base), because the
+  trunk of the tree that stays clocked while the stream is idle came out
+  longer; P5 takes these registers and their leaf cells off that trunk.
 
 The registers keep values of earlier quads in the cycles they skip, so a
 reset of either domain in mid-traffic leaves them as it would without the

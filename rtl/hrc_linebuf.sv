@@ -128,7 +128,21 @@ module hrc_linebuf
       waiting_valid <= waiting_valid_next;
   end
 
-  always_ff @(posedge clk) begin
+  // The queue's words and the input row load in few cycles, and while the
+  // stream is idle in none, so each group has a clock gate on its loads
+  logic waiting_load;
+  logic waiting_clk;
+
+  assign waiting_load = |waiting_valid_next;
+
+  hrc_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (waiting_load),
+    .test_enable (test_enable),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
     for (int slot = 0; slot < WAITING; slot++) begin
       if (waiting_valid_next[slot])
         waiting[slot] <= waiting_next[slot];
@@ -254,8 +268,19 @@ module hrc_linebuf
 
   // Input row, held until the line-buffer rows of its event are captured
   logic [1:0][63:0] newest_word;
+  logic             newest_load;
+  logic             newest_clk;
 
-  always_ff @(posedge clk) begin
+  assign newest_load = (request_valid & request_newest) | (stage_valid[0] & stage_newest[0]);
+
+  hrc_clock_gate u_newest_gate (
+    .clk         (clk),
+    .enable      (newest_load),
+    .test_enable (test_enable),
+    .gated_clk   (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk) begin
     if (request_valid && request_newest)
       newest_word[0] <= store_word & PIXEL_BITS;
     if (stage_valid[0] && stage_newest[0])
