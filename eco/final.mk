@@ -70,6 +70,7 @@ final-synth: final-rtl
 # The same floorplan scripts build the same outline, pins, macro placement
 # and grid from the final revision's netlist.
 FINAL_FLOW_ARGS = FLOW_DIR=$(FINAL_DIR)/flow DESIGN_JSON=$(FINAL_DIR)/design.json \
+    CTS_BUF_LIST="sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
     RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
         $(FINAL_DIR)/design.json $(PROJECT_DIR))"
 

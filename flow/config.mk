@@ -73,14 +73,15 @@ export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/place_repair.tcl
 # The kit's fanout limit of 8 holds on clock nets too. Skew is bounded, or
 # the tree builder spends it on timing. A fixed buffer distance made the
 # pix_clk tree longer, so none is given. Left to choose its cells, the tree
-# builder kept the final revision's tree to buffers, whose two stages took
-# 3.4 mW more than the base's inverters for 5% more sinks, so the cells are
-# listed, inverters first.
+# builder made the final revision's tree of buffers alone, whose two stages
+# took 3.4 mW more than the base's inverters for 5% more sinks, so the final
+# revision names its cells (eco/final.mk). Named cells gave the base's tree
+# 1.3 mW more, so the base's are left to the tree builder.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_LIST     = sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUF_LIST    ?=
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15 \
-                          -buf_list "$(CTS_BUF_LIST)"
+                          $(if $(strip $(CTS_BUF_LIST)),-buf_list "$(CTS_BUF_LIST)")
 
 # The SRAM clock pins are taken off the register tree and get their own,
 # earlier branch after it. Repair waits for the port budgets, which follow
