@@ -101,7 +101,7 @@ proc liberty_function::parse_not {} {
 
 proc liberty_function::evaluate {expression values mask} {
     array set in $values
-    return [expr "($expression) & $mask"]
+    return [expr "($expression) & \$mask"]
 }
 
 # ------------------------------------------------------------------------------
@@ -464,7 +464,7 @@ proc fan_in {net inside} {
 # enable, or none, stops the change. Each value's result lists the copies
 # of its enable as {net level}, high-active ones first, each nearest its
 # source first.
-proc find_enables {register values {bound 12}} {
+proc find_enables {register values {bound 19}} {
     set flop [find_register $register]
     set sources {}
     foreach value $values {
