@@ -346,3 +346,29 @@ change's stage.
 |                      | unflagged beat and a wrong gradient      |        |                                        |                |
 |                      | would reach the ratio row.               |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+
+Measure P5 was added after the first layouts, when the idle power came out
+above release 1.2's, and was reviewed alone in the same way. The reviewer
+worked a waiting write, a row cut short, a pix reset with both entries
+waiting, the catch-up read, scan shift and capture through it, and compared
+ungated copies of the registers with the gated ones in every bench run (no
+mismatch; a bad enable gave 52,398). The findings below are all in the
+text of the specification.
+
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| finding              | failing case                             | sev.   | fix                                    | covered by     |
++======================+==========================================+========+========================================+================+
+| R25 The rule that    | After pix_rst_n the queue entries' line  | low    | Section 14.3 limits the rule to P1 to  | four-state     |
+| every enable comes   | and bank fields are unknown while the    |        | P3 and states that P5's enable reads   | reset check    |
+| from reset registers | stream is idle, and P5's enable reads    |        | them only through terms that the reset | (RTL and       |
+| does not hold for P5 | them, known only because each term is    |        | valid bits clear.                      | netlists)      |
+|                      | ANDed with a reset valid bit.            |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R26 Section 8.3      | P5's two gates hang off the trunk, and   | low    | Section 8.3 names P5's gates and the   | review         |
+| describes the idle   | about 650 flip-flops besides the spares  |        | registers that stay clocked while      |                |
+| clock wrongly        | stay on the ungated clock while idle,    |        | idle.                                  |                |
+|                      | not only the trunk, FIFO and counters.   |        |                                        |                |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| R27 P5's idle figure | The idle check before P5 printed 9.707   | low    | 9.71 mW in section 14.3.               | run R14        |
+| is off               | mW, not 9.69 mW.                         |        |                                        | (idle check)   |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+

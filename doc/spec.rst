@@ -682,12 +682,15 @@ throughout shift.
 Each pipeline section after the crossing FIFO has one gate next to the root
 of its subtree, enabled by the valid of that section. Below the gates of the
 window and the weighting, and in the search units, the gates of the power
-measures of section 14.3 load registers only for quads with a clip flag.
-Their test enable is ``scan_en`` as well. The SRAM clock pins
+measures P1 to P3 of section 14.3 load registers only for quads with a clip
+flag, and in the line buffers two gates of measure P5, on the trunk, clock
+the write queue and the input row only in the cycles that load them. Their
+test enable is ``scan_en`` as well. The SRAM clock pins
 are on an ungated branch, which is timed to arrive early (section 11.4), and
 each macro is enabled on ``A_MEN`` only for its own accesses. With no valid
-beat in the pipeline, only the trunk, the read side of the FIFO and the
-control counters are clocked. On the ``rx_clk`` side the FIFO words are
+beat in the pipeline, the trunk, the read side of the FIFO, the control
+logic's counters and configuration copies, the line buffers' request stages
+and the spare flip-flops stay clocked, about 770 flip-flops in all. On the ``rx_clk`` side the FIFO words are
 written only on valid beats.
 
 A root gate sees the clock about 2.0 ns before the registers that it feeds
@@ -1833,8 +1836,11 @@ value a later stage uses, through a clock gate of the ``hrc_clock_gate``
 wrapper. The enable of a gate is the flag of the quad that its registers
 load next, taken from the stage before them together with that stage's valid
 bit, so a stage that skips a quad loads the next quad with a flag in the
-same cycle as before. The flags travel in registers that are reset or loaded
-on every valid beat, so no gate enable is unknown after a reset. Every new
+same cycle as before. The flags of P1 to P3 travel in registers that are
+reset or loaded on every valid beat, so no gate enable is unknown after a
+reset. The enable of P5's queue gate also reads the entries' line and bank
+fields, which have no reset, but only through terms that the reset valid
+bits of the entries clear. Every new
 gate opens while ``scan_en`` is high, as every other gate of the block does
 (section 8.3), so scan shifts through every register as before the measure,
 and in capture each gated register loads on its own enable. No register or
@@ -1903,17 +1909,18 @@ Why the function is unchanged:
   tree builder's own choice, so only the final revision names its cells.
 * P5. The two entries of the write queue (186 flip-flops) and the two
   copies of the input row (104) load under enables of their own and were
-  clocked in every cycle, idle or not. Their gate opens on the OR of those
-  enables, and each register keeps its own, so every register loads in
-  exactly the cycles it did. P1 to P4 left the idle power of release 1.3
-  above release 1.2's (9.69 against 9.62 mW on the base), because the
+  clocked in every cycle, idle or not. Each group's gate opens on the OR of
+  those enables, and each register keeps its own, so every register loads
+  in exactly the cycles it did. P1 to P4 left the idle power of release 1.3
+  above release 1.2's (9.71 against 9.62 mW on the base), because the
   trunk of the tree that stays clocked while the stream is idle came out
   longer; P5 takes these registers and their leaf cells off that trunk.
 
-The registers keep values of earlier quads in the cycles they skip, so a
-reset of either domain in mid-traffic leaves them as it would without the
-measure: no later stage reads them until a quad with a flag loads them
-again, and every register that is reset loads as before.
+The registers of P1 to P3 keep values of earlier quads in the cycles they
+skip, so a reset of either domain in mid-traffic leaves them as it would
+without the measure: no later stage reads them until a quad with a flag
+loads them again, and every register that is reset loads as before. The
+registers of P5 load in exactly their old cycles.
 
 14.4 Judged and not taken
 -------------------------

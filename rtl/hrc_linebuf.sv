@@ -129,7 +129,7 @@ module hrc_linebuf
   end
 
   // The queue's words and the input row load in few cycles, and while the
-  // stream is idle in none, so each group has a clock gate on its loads
+  // stream is idle in none, so each group has a clock gate on its loads.
   logic waiting_load;
   logic waiting_clk;
 
