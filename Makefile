@@ -122,19 +122,20 @@ drc-extra: eco
 # checks, the final revision on the base's frozen floorplan with its own,
 # and the metal change on the final revision's routed layout with its own.
 # The layouts are built first, one after the other, since each revision
-# starts from the one before. The base's steps then run beside those of the
-# final revision and its metal change, each lane with its share of the
-# cores. Every step runs, and the target fails if any step failed.
-# SIGNOFF_ARGS goes to every sign-off run, for example "--release".
+# starts from the one before. Three lanes then run side by side: the base's
+# and the metal change's sign-off runs, the final revision's sign-off run,
+# and the own checks of all three, so that no more than two sign-off runs
+# share the memory. Every step runs, and the target fails if any step
+# failed. SIGNOFF_ARGS goes to every sign-off run, for example "--release".
 FINAL_SIGNOFF_CFG := signoff/ouse_hrc_final.toml
 SIGNOFF_ARGS      ?=
-SIGNOFF_JOBS      ?= 7
+SIGNOFF_JOBS      ?= 5
 SIGNOFF_LAYOUTS    = eco final-layout metal-layout metal-synth
-SIGNOFF_BASE       = signoff-base checks
-SIGNOFF_REVISIONS  = final-check-floorplan signoff-final final-checks \
-                     signoff-metal metal-checks metal-reset-check-bad metal-check-floorplan metal-check-floorplan-bad metal-scan-bad \
-                     metal-enables-bad
-SIGNOFF_STEPS      = $(SIGNOFF_BASE) $(SIGNOFF_REVISIONS)
+SIGNOFF_LANE_1     = signoff-base signoff-metal
+SIGNOFF_LANE_2     = final-check-floorplan signoff-final
+SIGNOFF_LANE_3     = checks final-checks metal-checks metal-reset-check-bad metal-check-floorplan \
+                     metal-check-floorplan-bad metal-scan-bad metal-enables-bad
+SIGNOFF_STEPS      = $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2) $(SIGNOFF_LANE_3)
 
 .PHONY: signoff-base signoff-final
 
@@ -157,12 +158,13 @@ signoff_lane = passed=0; failed=0; \
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	mkdir -p $(OUT)
-	@( $(call signoff_lane,$(SIGNOFF_BASE)) ) > $(OUT)/lane_base.log 2>&1 & base=$$!; \
-	( $(call signoff_lane,$(SIGNOFF_REVISIONS)) ) > $(OUT)/lane_revisions.log 2>&1 & revisions=$$!; \
-	wait $$base; base_status=$$?; wait $$revisions; revisions_status=$$?; \
-	cat $(OUT)/lane_base.log $(OUT)/lane_revisions.log; \
-	grep -h "^=== \|passed, " $(OUT)/lane_base.log $(OUT)/lane_revisions.log; \
-	test $$base_status -eq 0 && test $$revisions_status -eq 0
+	@( $(call signoff_lane,$(SIGNOFF_LANE_1)) ) > $(OUT)/lane_1.log 2>&1 & one=$$!; \
+	( $(call signoff_lane,$(SIGNOFF_LANE_2)) ) > $(OUT)/lane_2.log 2>&1 & two=$$!; \
+	( $(call signoff_lane,$(SIGNOFF_LANE_3)) ) > $(OUT)/lane_3.log 2>&1 & three=$$!; \
+	status=0; for lane in $$one $$two $$three; do wait $$lane || status=1; done; \
+	cat $(OUT)/lane_1.log $(OUT)/lane_2.log $(OUT)/lane_3.log; \
+	grep -h "^=== \|passed, " $(OUT)/lane_1.log $(OUT)/lane_2.log $(OUT)/lane_3.log; \
+	test $$status -eq 0
 
 clean:
 	rm -rf build/flow build/signoff

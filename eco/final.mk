@@ -19,10 +19,11 @@ FINAL_MODULES  = $(wildcard $(PROJECT_DIR)/eco/*.sv)
 
 # The patch must apply with no fuzz and no rejected hunk, so that a change of
 # the base at a patched line stops here rather than build something else.
-# The copy is made in a staging folder and only files whose content changed
-# replace the old ones, so that the layout and its checks are not redone for
-# an unchanged revision.
-FINAL_STAGING = $(FINAL_DIR)/staging
+# The copy is made in a staging folder of the make process's own, so that
+# sign-off lanes running side by side do not share one, and only files whose
+# content changed replace the old ones, so that the layout and its checks
+# are not redone for an unchanged revision.
+FINAL_STAGING := $(FINAL_DIR)/staging.$(shell echo $$PPID)
 
 final-rtl:
 	rm -rf $(FINAL_STAGING)

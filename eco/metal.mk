@@ -7,7 +7,7 @@ PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 METAL_DIR     ?= $(PROJECT_DIR)/build/metal
 METAL_PREFIX   = $(patsubst $(PROJECT_DIR)/%,%,$(METAL_DIR))
 METAL_PATCH    = $(PROJECT_DIR)/eco/metal.patch
-METAL_STAGING  = $(METAL_DIR)/staging
+METAL_STAGING := $(METAL_DIR)/staging.$(shell echo $$PPID)
 
 .PHONY: metal-rtl metal-bench
 
