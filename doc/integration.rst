@@ -20,29 +20,30 @@ specification.
 Two revisions are delivered, with the same outline, pins, macro placement
 and power grid. The base revision is signed off and kept as the fallback.
 The final revision also reconstructs fully clipped quads (section 13 of the
-specification) and is laid out on the base's frozen floorplan. Its metal
-change of release 1.2 adds the field ``full_off`` in metal and via layers
-only (section 10). The three layouts were signed off for release 1.2 in one
-run of ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
-commit 8781f06. The base and the final revision are the layouts of release
-1.1, so the figures of sections 2 to 9 are those of runs R12 and R12F, and
-the release run gave the same. Each figure in these notes names the
-sign-off run of its revision, as listed below.
+specification) and is laid out on the base's frozen floorplan, and its
+metal change adds the field ``full_off`` in metal and via layers only
+(section 10). Release 1.3 is a new spin of all layers of both revisions
+that takes a sixth off the power at full load (section 14 of the
+specification), with the outline, pins, pin order and macro placement of
+release 1.2. The three layouts were signed off in one run of ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit dbfe953, and each
+figure in these notes names the sign-off run of its revision, as listed
+below.
 
 ========  =========================================  ====================  ============  ============
 revision  RTL                                        layout                runs          verdict
 ========  =========================================  ====================  ============  ============
-base      ``rtl/``                                   ``build/flow``        R12, R13      SIGNOFF PASS
-final     ``rtl/`` with the first patch in ``eco/``  ``build/final/flow``  R12F, R13F    SIGNOFF PASS
-metal     ``rtl/`` with both patches in ``eco/``     ``build/final/flow``  R13M          SIGNOFF PASS
+base      ``rtl/``                                   ``build/flow``        R14           SIGNOFF PASS
+final     ``rtl/`` with the first patch in ``eco/``  ``build/final/flow``  R14F          SIGNOFF PASS
+metal     ``rtl/`` with both patches in ``eco/``     ``build/final/flow``  R14M          SIGNOFF PASS
 ========  =========================================  ====================  ============  ============
 
 2 Outline, pins and layers
 ==========================
 
-The final revision is laid out on the floorplan of the base of run R12, and
-the frozen check of run R12F found no change to the outline, the pins,
-their order or the macro placement. Coordinates in these notes are in um
+The final revision is laid out on the floorplan of the base of run R14, and
+the frozen check of run R14F found no change to the outline, the pins,
+their order or the macro placement, which are those of release 1.2. Coordinates in these notes are in um
 from the lower-left corner of the outline. The outline is listed below.
 
 ===============================  ======================
@@ -116,20 +117,20 @@ the insertion delay and the SRAM clock lead from the project's clock check
 run ran on both revisions.
 
 ==================================================  =======  ===========  =============
-figure                                              corner   base, R12    final, R12F
+figure                                              corner   base, R14    final, R14F
 ==================================================  =======  ===========  =============
-``pix_clk`` mean arrival at the registers           slow     2.283 ns     2.442 ns
-``pix_clk`` mean arrival at the registers           typical  1.460 ns     1.560 ns
-``pix_clk`` mean arrival at the registers           fast     0.995 ns     1.050 ns
-``rx_clk`` mean arrival at the registers            slow     1.194 ns     1.277 ns
-``rx_clk`` mean arrival at the registers            typical  0.796 ns     0.833 ns
-``rx_clk`` mean arrival at the registers            fast     0.571 ns     0.577 ns
-``pix_clk`` insertion delay (limit 3.0 ns)          slow     2.489 ns     2.739 ns
-``pix_clk`` insertion delay                         fast     1.125 ns     1.154 ns
-SRAM clock lead on the register mean, least         slow     0.947 ns     0.939 ns
-SRAM clock lead on the register mean, most          slow     1.047 ns     1.047 ns
-port register skew, ``pix_clk`` (limit 0.5 ns)      slow     0.066 ns     0.085 ns
-port register skew, ``rx_clk`` (limit 0.5 ns)       slow     0.033 ns     0.039 ns
+``pix_clk`` mean arrival at the registers           slow     2.373 ns     2.298 ns
+``pix_clk`` mean arrival at the registers           typical  1.523 ns     1.481 ns
+``pix_clk`` mean arrival at the registers           fast     1.026 ns     1.012 ns
+``rx_clk`` mean arrival at the registers            slow     1.298 ns     1.260 ns
+``rx_clk`` mean arrival at the registers            typical  0.834 ns     0.826 ns
+``rx_clk`` mean arrival at the registers            fast     0.566 ns     0.579 ns
+``pix_clk`` insertion delay (limit 3.0 ns)          slow     2.611 ns     2.549 ns
+``pix_clk`` insertion delay                         fast     1.166 ns     1.110 ns
+SRAM clock lead on the register mean, least         slow     0.939 ns     0.933 ns
+SRAM clock lead on the register mean, most          slow     1.026 ns     1.032 ns
+port register skew, ``pix_clk`` (limit 0.5 ns)      slow     0.045 ns     0.083 ns
+port register skew, ``rx_clk`` (limit 0.5 ns)       slow     0.036 ns     0.022 ns
 ==================================================  =======  ===========  =============
 
 The insertion delay is the latest arrival at a register or SRAM clock pin.
@@ -217,7 +218,7 @@ boundary is listed below and given in full in section 5 of
 Either reset empties the crossing FIFO, and no beat is accepted while
 either domain is in reset. From the first ``pix_clk`` edge after the
 release no output is unknown. The four-state reset check showed this on the
-RTL and on the synthesized and routed netlists of both runs, R12 and R12F.
+RTL and on the synthesized and routed netlists of both runs, R14 and R14F.
 Each ``scan_out`` follows the last flip-flop of its chain, which has a reset.
 
 The reset sequence at power-up is as follows.
@@ -254,17 +255,17 @@ inside the block, so the chip gets no test access to the memories.
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain
 inverts or mixes clocks. The chain lengths in flip-flops are listed below.
 They are those of the scan shift simulation on the routed netlists of runs
-R12 and R12F, which passed on both. The 120 spare flip-flops of section 9
+R14 and R14F, which passed on both. The 120 spare flip-flops of section 9
 are on no chain.
 
 =========  ===========  ==========  ===========
-chains     clock        base, R12   final, R12F
+chains     clock        base, R14   final, R14F
 =========  ===========  ==========  ===========
 0          ``rx_clk``   881         881
-1 to 8     ``pix_clk``  695         731
-9 to 12    ``pix_clk``  695         730
-13 to 15   ``pix_clk``  694         730
-all 16     both         11,303      11,839
+1 to 7     ``pix_clk``  698         734
+8 to 11    ``pix_clk``  698         733
+12 to 15   ``pix_clk``  697         733
+all 16     both         11,347      11,883
 =========  ===========  ==========  ===========
 
 6 Power and IR drop
@@ -299,27 +300,27 @@ must be compared with the 0.2% here. The figures of both revisions are
 listed below.
 
 =====================================  ==========  ===========
-figure                                 base, R12   final, R12F
+figure                                 base, R14   final, R14F
 =====================================  ==========  ===========
 feed points on VDD                     600         600
 feed points on VSS                     549         549
-static drop on VDD                     0.128%      0.092%
-static drop on VDD, voltage            1.54 mV     1.11 mV
-static drop on VSS                     0.181%      0.186%
-static drop on VSS, voltage            2.17 mV     2.23 mV
-power of the workload run, typical     117.8 mW    125.0 mW
+static drop on VDD                     0.089%      0.106%
+static drop on VDD, voltage            1.07 mV     1.27 mV
+static drop on VSS                     0.178%      0.178%
+static drop on VSS, voltage            2.13 mV     2.14 mV
+power of the workload run, typical     98.7 mW     101.3 mW
 =====================================  ==========  ===========
 
 Both sign-off runs read the feed points above, from
 ``signoff/ouse_hrc.feeds.toml``. Both rails of both runs are within the
-block's share of 0.2%. The share was 0.1% while the gaps held no cells
-(runs R10 and R10F, at most 0.088%), and the clock root buffers and input
-buffers that now sit in the open rows of the eastern gap raised the drop to
-at most 0.186%. The worst points of both rails lie near the north edge,
-just south of the ``pix_clk`` pins (x = 1,777 to 1,820 um, y = 1,901 to
-1,906 um), at the ``pix_clk`` and SRAM clock roots on VDD and at input
-buffers of the north pins on VSS. The nearest assumed VSS strap runs
-about 150 um south of them, at y = 1,750 um. The power includes the SRAMs.
+block's share of 0.2%. The worst points of both rails lie near the north
+edge, just south of the ``pix_clk`` pins (x = 1,784 to 1,814 um, y = 1,901
+to 1,906 um), at the ``pix_clk`` and SRAM clock roots. The nearest assumed
+VSS strap runs about 150 um south of them, at y = 1,750 um. The power
+includes the SRAMs, and is the sign-off command's figure on the workload
+run, which counts no glitches. Release 1.2 took 117.8 mW (base) and 125.0
+mW (final revision) on the same run; section 14 of the specification gives
+the measures.
 
 7 Idle power
 ============
@@ -327,15 +328,16 @@ about 150 um south of them, at y = 1,750 um. The power includes the SRAMs.
 The block needs no clock-stop or power-down input, because its clock gates
 follow the valid beats (section 8.3 of the specification). With the clocks
 running and no valid pixels its standard-cell power must stay at or below
-15% of that at full load. The figures are listed below, and they are
-estimates (section 11).
+15% of that at full load, and from release 1.3 on no higher than release
+1.2's. The figures are listed below, and they are estimates (section 11).
 
 ==============================================  ==========  =============
-figure                                          base, R12   final, R12F
+figure                                          base, R14   final, R14F
 ==============================================  ==========  =============
-standard-cell power, idle run                   9.616 mW    10.022 mW
-standard-cell power, workload run               94.992 mW   102.736 mW
-idle over workload                              10.1%       9.8%
+standard-cell power, idle run                   8.213 mW    8.649 mW
+standard-cell power, workload run               75.683 mW   77.798 mW
+idle over workload                              10.9%       11.1%
+idle run of release 1.2, which is the bound     9.616 mW    10.022 mW
 ==============================================  ==========  =============
 
 The spare flip-flops and clock gates of section 9 stay clocked while the
@@ -349,16 +351,15 @@ design's own clock gates are closed, and they and their tree branches add
 Each revision has a set of views, written from its routed layout into a
 separate folder, as listed below. The file ``MANIFEST`` in each folder
 lists each view with its size, checksum and source, and the commit that
-wrote it. Both sets were written by ``make views`` at commit d5f53f1.
-The release run wrote no views. The layouts that they were written from are
-identical to those of runs R12 and R12F, as a comparison of the DEF files
-showed.
+wrote it. The three sets were written by ``make views`` at commit dbfe953,
+outside the release run, from layouts whose DEF files equal those of runs
+R14, R14F and R14M byte for byte.
 
 ========  =======================  ======================  ====================================================  ======
 revision  views                    target                  layout                                                run
 ========  =======================  ======================  ====================================================  ======
-base      ``build/views``          ``make base-views``     ``build/flow/results/ihp-sg13g2/ouse_hrc/eco``        R12
-final     ``build/final/views``    ``make final-views``    ``build/final/flow/results/ihp-sg13g2/ouse_hrc/eco``  R12F
+base      ``build/views``          ``make base-views``     ``build/flow/results/ihp-sg13g2/ouse_hrc/eco``        R14
+final     ``build/final/views``    ``make final-views``    ``build/final/flow/results/ihp-sg13g2/ouse_hrc/eco``  R14F
 ========  =======================  ======================  ====================================================  ======
 
 The files of each revision are listed below.
@@ -406,8 +407,8 @@ The files of each revision are listed below.
 +-----------------------------------+----------+---------------------------------------+---------------------------------------------+
 
 The sign-off runs read the same layouts as ``ouse_hrc_final.def`` and
-``ouse_hrc_final.gds`` in ``build/flow`` (R12) and ``build/final/flow``
-(R12F). The typical parasitics are a nominal extraction of the final DEF
+``ouse_hrc_final.gds`` in ``build/flow`` (R14) and ``build/final/flow``
+(R14F). The typical parasitics are a nominal extraction of the final DEF
 with the cut resistances of the technology LEF, as sign-off extracts. The
 flow's final SPEF is not handed off, because the platform's wire
 settings give each cut a tenth of that resistance.
@@ -433,17 +434,19 @@ cut short and one that carries the slow corner's figures.
 The figures of the timing models are listed below. They were read with
 propagated clocks, zero input slew and no load outside the block.
 
-==========================================  ==========  ==========  ==========  ============  ============  ============
-figure                                      R12 slow    R12 typ.    R12 fast    R12F slow     R12F typ.     R12F fast
-==========================================  ==========  ==========  ==========  ============  ============  ============
-clock-to-output, ``out_tvalid``, late       2.790 ns    1.759 ns    1.183 ns    2.798 ns      1.782 ns      1.195 ns
-clock-to-output, ``out_tdata[0]``, late     2.590 ns    1.654 ns    1.131 ns    2.604 ns      1.667 ns      1.129 ns
-clock-to-output, ``scan_out[0]``, late      2.800 ns    1.726 ns    1.117 ns    2.918 ns      1.795 ns      1.152 ns
-setup, ``in_tvalid`` to ``rx_clk``          -0.090 ns   -0.124 ns   -0.136 ns   -0.196 ns     -0.172 ns     -0.151 ns
-hold, ``in_tvalid`` to ``rx_clk``           0.624 ns    0.442 ns    0.341 ns    0.605 ns      0.429 ns      0.327 ns
-minimum period, ``pix_clk``                 7.391 ns    4.376 ns    2.919 ns    7.605 ns      4.599 ns      2.955 ns
-minimum period, ``rx_clk``                  3.088 ns    1.990 ns    1.350 ns    2.942 ns      1.912 ns      1.315 ns
-==========================================  ==========  ==========  ==========  ============  ============  ============
+=======================================  =========  =========  =========  =========  =========  =========
+figure                                   R14 slow   R14 typ.   R14 fast   R14F slow  R14F typ.  R14F fast
+=======================================  =========  =========  =========  =========  =========  =========
+clock-to-output, ``out_tvalid``, late    2.609 ns   1.678 ns   1.135 ns   2.587 ns   1.685 ns   1.170 ns
+clock-to-output, ``out_tdata[0]``, late  2.668 ns   1.707 ns   1.147 ns   2.766 ns   1.774 ns   1.208 ns
+clock-to-output, ``scan_out[0]``, late   2.920 ns   1.782 ns   1.136 ns   2.935 ns   1.797 ns   1.159 ns
+setup, ``in_tvalid`` to ``rx_clk``       -0.144 ns  -0.126 ns  -0.116 ns  -0.219 ns  -0.180 ns  -0.157 ns
+hold, ``in_tvalid`` to ``rx_clk``        0.618 ns   0.414 ns   0.302 ns   0.640 ns   0.449 ns   0.346 ns
+minimum period, ``pix_clk``              7.563 ns   4.489 ns   2.915 ns   7.297 ns   4.419 ns   2.830 ns
+minimum period, ``rx_clk``               3.074 ns   1.973 ns   1.337 ns   3.010 ns   1.944 ns   1.344 ns
+=======================================  =========  =========  =========  =========  =========  =========
+
+The metal change's models equal the final revision's within 0.003 ns.
 
 9 Spare cells
 =============
@@ -474,29 +477,34 @@ The floorplan and scan checks read the list of used spares that the
 change's layout stage writes, hold each used spare to the change and every
 other spare to its ties (section 10).
 
-10 Metal change of release 1.2
-==============================
+10 Metal change
+===============
 
-Release 1.2 adds the configuration field ``full_off`` (beat 1, bit 12; see
+Release 1.2 added the configuration field ``full_off`` (beat 1, bit 12; see
 section 2.2 of *Ouse-HRC interface* and section 13.10 of the specification)
 to the final revision as a change in metal and via layers only. With the
 field at 1, fully clipped quads leave as the base revision passes them, and
 the final revision's output then equals the base revision's at every pixel
 and flag. The field defaults to 0, ``pix_rst_n`` clears it and ``rx_rst_n``
-keeps it. The base revision and the final revision of release 1.1 ignore
-bit 12.
+keeps it. The base revision ignores bit 12.
 
 The change starts from the final revision's routed and filled layout and
-reconnects spare cells of section 9 from a table of connections
-(``flow/metal_connections.tcl``), by ``make metal-layout``. Its layout is
+reconnects spare cells of section 9, by ``make metal-layout``. Release 1.3
+is a new spin of all layers, so the change was derived again on its final
+revision by the same stage (``flow/metal_change.tcl``). The stage takes
+spares by query and finds the load enables of the copies of ``desat`` in
+the netlist it changes, so its table (``flow/metal_connections.tcl``) names
+registers and roles only. Its layout is
 ``build/final/flow/ouse_hrc_metal.def`` and ``.gds``. Outline, pins, cells
 and their places, fill, clock tree, scan chains and supplies are those of
 the final revision, so sections 2 to 9 hold for it too, with the figures of
 the final revision unless this section gives its own.
 
-The layers of the change are listed below. The sign-off command's frozen
-check compares each unchanged layer, and the placement and masters of
-every cell, with the final revision's routed DEF of the same build.
+The layers of the change are listed below, as ``scripts/metal_masks.py``
+counts them from the final revision's and the change's routed DEFs of run
+R14M. The sign-off command's frozen check compares each unchanged layer,
+and the placement and masters of every cell, with the final revision's
+routed DEF of the same build.
 
 +-------------------------------------------+-----------+-----------------------------------------------+
 | layers                                    | masks     | state                                         |
@@ -504,19 +512,26 @@ every cell, with the final revision's routed DEF of the same build.
 | base layers, every cell with fill and     | unchanged | the same cells in the same places (frozen     |
 | tie cells                                 |           | check ``base_layers``)                        |
 +-------------------------------------------+-----------+-----------------------------------------------+
-| Metal1, Via1, Metal2, Via2, Metal3, Via3, | 7 changed | wires of the 71 reconnected nets and of one   |
-| Metal4                                    |           | net that the router moved aside               |
+| Metal1, Via1, Metal2, Via2, Metal3        | 5 changed | wires of 72 to 74 of the 74 nets routed again |
++-------------------------------------------+-----------+-----------------------------------------------+
+| Via3, Metal4                              | 2 changed | wires of 33 nets, 11 of which had Metal4      |
+|                                           |           | wires before                                  |
 +-------------------------------------------+-----------+-----------------------------------------------+
 | Via4, Metal5, TopVia1, TopMetal1,         | unchanged | frozen check ``layers``                       |
 | TopVia2, TopMetal2                        |           |                                               |
 +-------------------------------------------+-----------+-----------------------------------------------+
 
-Metal4 and Via3 cannot stay frozen, because several nets that the change
-joins (among them ``u_cdc_fifo.read_data[12]``) already have wires on
-Metal4, and a net is routed again whole. The change refuses any net with
-wires on Metal5 or above, so Metal5 and Via4 keep their masks.
+Each mask that changes is needed. Every spare cell's pins are on Metal1,
+so each new connection starts there and through Via1, and Metal2 and
+Metal3 carry the routes between the clusters. Metal4 and Via3 cannot stay
+frozen, because 11 of the nets that the change joins already have wires on
+Metal4 and a net is routed again whole, and the 2.6 mm wire to the
+reconstruction stage crosses the macro rows. The change refuses any net
+with wires on Metal5 or above, so Metal5 and Via4 keep their masks; for
+that reason the reconstruction copy's enable is taken from the complement
+outputs of two registers, whose value nets run on Metal5.
 
-The change takes 22 spare cells in 12 clusters (8 in the band, 4 in the
+The change takes 23 spare cells in 11 clusters (8 in the band, 3 in the
 east region) and cuts 26 tie nets. The file ``spares_used.txt`` beside the
 layout lists them, and every other spare stays on its ties. The cells by
 function are listed below.
@@ -524,14 +539,15 @@ function are listed below.
 ==================  =====  ===============  ===========================================
 function            cells  cell             clusters
 ==================  =====  ===============  ===========================================
-field registers     5      ``dfrbp_1``      band 13 to 16, east 7
-load enables        6      ``mux2_2``       band 13 to 17, east 7
-reconstruction      1      ``nand2_2``      east 7
+field registers     5      ``dfrbp_1``      band 1, 2, 3 and 15, east 5
+load enables        6      ``mux2_2``       band 1, 2, 3, 14 and 15, east 5
+reconstruction      1      ``nor2_2``       east 5
 enable
-``test_mode`` gate  1      ``nor2_2``       east 7
-gated selects       4      ``nor2_2``       east 5, 9 and 11
-pixel 1 complement  1      ``inv_2``        east 5
-wire to the         4      ``buf_8``        band 16, 19, 22 and 24
+``test_mode`` gate  1      ``nor2_2``       east 5
+gated selects       4      ``nor2_2``       east 3 and 7
+complements of      2      ``inv_2``        east 3 and 7
+pixels 1 and 3
+wire to the         4      ``buf_8``        band 8, 11, 15 and 18
 reconstruction
 ==================  =====  ===============  ===========================================
 
@@ -543,46 +559,41 @@ placed on.
 ==================================  ========================  ============================
 register (net)                      spare cell                load enable
 ==================================  ========================  ============================
-``u_config.shadow_full_off``        ``spare_band_14_dff_1``   packet accepted
-``u_control.frame_full_off``        ``spare_band_15_dff_1``   input start of frame
-``u_control.emit_full_off``         ``spare_band_13_dff_1``   emission starts
-``u_control.out_full_off``          ``spare_band_16_dff_1``   every cycle
-``u_reconstruct.recon_full_off``    ``spare_east_07_dff_1``   output row 0 enters stage 2
+``u_config.shadow_full_off``        ``spare_band_01_dff_1``   packet accepted
+``u_control.frame_full_off``        ``spare_band_02_dff_1``   input start of frame
+``u_control.emit_full_off``         ``spare_band_03_dff_1``   emission starts
+``u_control.out_full_off``          ``spare_band_15_dff_1``   every cycle
+``u_reconstruct.recon_full_off``    ``spare_east_05_dff_1``   output row 0 enters stage 2
 ==================================  ========================  ============================
 
 The five registers are plain flip-flops on no scan chain, so scan can
 neither load nor read them, and the chains keep the lengths of section 5.
 While ``test_mode`` is high the field reads 0 through the gate in cluster
-east 7, so capture cycles see the final revision's function and no unknown
+east 5, so capture cycles see the final revision's function and no unknown
 value from these registers. A test program must treat them as
 non-scan registers, and faults in the field's own logic (the five
 registers, their load enables and the field's side of the ``test_mode``
 gate) are not covered by scan.
 
 The worst slack of the paths through the change's cells, from ``make
-metal-paths`` on the parasitics of ``make metal-checks``, is listed below.
-Every path of the block is judged by the sign-off command's slack check.
+metal-paths`` on the parasitics of the metal change's own checks in the
+release run, is listed below. Every path of the block is judged by the
+sign-off command's slack check.
 
 =============================================  ==========  ==========
 path                                           slow        fast
 =============================================  ==========  ==========
-setup, ``func``, output copy from the          +1.792 ns   +5.399 ns
-emission copy
-setup, ``func``, output copy to the            +5.371 ns   +6.742 ns
-reconstruction copy, 2.6 mm through 4 buffers
-setup, ``func``, gated selects to the          +3.810 ns   +6.212 ns
-output registers
-hold, ``func``, worst of the change            +0.474 ns   +0.168 ns
-recovery and removal of the field registers    +2.826 ns   +1.124 ns
-setup and hold, ``shift``                      +33.949 ns  +0.168 ns
+setup, ``func``, worst of the change (output   +2.444 ns   +5.653 ns
+copy)
+hold, ``func``, worst of the change            +0.479 ns   +0.170 ns
+(reconstruction copy)
+recovery and removal of the field registers    +2.444 ns   +1.250 ns
+setup and hold, ``shift``                      +34.601 ns  +0.170 ns
 =============================================  ==========  ==========
 
 The views of the changed layout are written by ``make metal-views`` into
 ``build/metal/views``, with the file names of section 8, and were written
-at commit 847c857 from a layout identical to run R13M's. Their timing
-models differ from the final revision's by at most 0.08 ns
-(``pix_clk`` minimum period 7.606 ns slow, 4.679 ns typical and 3.014 ns
-fast, ``out_tvalid`` clock-to-output 2.800, 1.783 and 1.196 ns).
+with the other two sets (section 8).
 
 11 Estimates and checks not run
 ===============================
@@ -595,20 +606,20 @@ The figures that rest on an assumption are listed below with it.
 | SRAM timing models     | The kit's Liberty views of the SRAM. The kit  | hold and setup at the fast corner    |
 |                        | has no SRAM view at -40 C, so the fast corner | and the fast timing model, the SRAM  |
 |                        | pairs the cells at -40 C with the SRAMs at    | clock lead and SRAM input hold of    |
-|                        | -55 C. The stated ``A_DOUT`` load limit of    | the clock check (R12 and R12F)       |
+|                        | -55 C. The stated ``A_DOUT`` load limit of    | the clock check (R14 and R14F)       |
 |                        | 6.4e-14 is read as 64 fF, where the load      |                                      |
 |                        | tables end.                                   |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
 | idle-power activity    | Activity from a zero-delay simulation, so     | the idle ratio of section 7 and the  |
-|                        | glitch power is left out, on the nominal      | workload power of section 6 (R12 and |
-|                        | extraction. The idle check counts the SRAMs   | R12F)                                |
+|                        | glitch power is left out, on the nominal      | workload power of section 6 (R14 and |
+|                        | extraction. The idle check counts the SRAMs   | R14F)                                |
 |                        | apart by their typical view.                  |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
-| feed points            | Chip TopMetal2 straps at 200 um per net,      | the static drops of section 6 (R12   |
-|                        | ideal supplies at the crossings (section 6).  | and R12F)                            |
+| feed points            | Chip TopMetal2 straps at 200 um per net,      | the static drops of section 6 (R14   |
+|                        | ideal supplies at the crossings (section 6).  | and R14F)                            |
 +------------------------+-----------------------------------------------+--------------------------------------+
 | extraction corners     | The kit has nominal extraction rules only.    | the slow and fast timing figures     |
-|                        | The slow and fast parasitics are the nominal  | (R12 and R12F), the slow and fast    |
+|                        | The slow and fast parasitics are the nominal  | (R14 and R14F), the slow and fast    |
 |                        | extraction with its capacitance scaled by     | parasitics and models of section 8   |
 |                        | 1.12 and 0.88.                                |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
@@ -620,13 +631,13 @@ run the density rules over it.
 ====================================  ===========================  ===========================  ===========================
 check                                 base                         final                        metal change
 ====================================  ===========================  ===========================  ===========================
-the kit's extra DRC rules             pass, 862 rules, outside     pass, 862 rules, outside     pass, 862 rules, outside
-                                      the release run              the release run              the release run
+the kit's extra DRC rules             pass, 862 rules, outside     pass, 862 rules, outside     not finished
+                                      the release run              the release run
 density rules                         not run                      not run                      not run
 DRC inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
 LVS inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
-RTL equivalence in sign-off           in part (88 of 39,076        in part (127 of 40,684       in part (124 of 40,699 points)
-                                      points)                      points)
+RTL equivalence in sign-off           in part (96 of 39,208        in part (124 of 40,816       in part (127 of 40,831
+                                      points)                      points)                      points)
 equivalence check, ``scan_en`` at 0   pass, both netlists          pass, both netlists          pass, both netlists
 equivalence with ``scan_en`` at 1     not run                      not run                      not run
 scan shift simulation                 pass                         pass                         pass, 5 used spares on no
@@ -639,17 +650,16 @@ floorplan check with spare cells      pass                         pass         
                                                                                                 the change
 hand-off views                        written, outside the         written, outside the         written, outside the
                                       release run                  release run                  release run
-sign-off from a clean checkout        pass, commit d5f53f1 (R12)   pass, commit d5f53f1 (R12F)  pass, commit 8781f06 (R13M)
+sign-off from a clean checkout        pass, commit dbfe953 (R14)   pass, commit dbfe953 (R14F)  pass, commit dbfe953 (R14M)
 ====================================  ===========================  ===========================  ===========================
 
 The sign-off command leaves the kit's extra DRC rules out of a release of
-over 10,000 cells. ``make drc-extra`` and ``make final-drc-extra`` ran them
-on both layouts of release 1.1 and found no marker, and ``make
-metal-drc-extra`` found none on the metal change's layout. The sign-off
-command's RTL equivalence is not a full proof. In run R12, 88 of its 39,076
-compare points rest on 64 random runs of 20,000 cycles rather than on a
-proof, in run R12F 127 of its 40,684 compare points, and in run R13M
-124 of 40,699 points. The project's equivalence check (``make equivalence``) proved the
+over 10,000 cells. ``make drc-extra``, ``make final-drc-extra`` and ``make
+metal-drc-extra`` ran them on the three layouts of release 1.3 outside the
+release run (862 rules, no marker on the base and the final revision; the metal change's run had not finished when these notes were written). The sign-off command's RTL equivalence is not a
+full proof. In run R14, 96 of its 39,208 compare points rest on 64 random
+runs of 20,000 cycles rather than on a proof, in run R14F 124 of its 40,816
+compare points, and in run R14M 127 of 40,831 points. The project's equivalence check (``make equivalence``) proved the
 routed and synthesized netlists of each revision, spares included, equal to
 their RTL, the metal change's to the RTL with both patches. Both compare only
 with ``scan_en`` held at 0, so the shift path rests on the scan shift

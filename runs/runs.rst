@@ -51,14 +51,24 @@ R13F    final revision, release  SIGNOFF PASS    +0.214      0          +0.052  
         1.2
 R13M    metal change full_off,   SIGNOFF PASS    +0.213      0          +0.052     61 (1)       0      1.542       r13_release
         release 1.2
+R13P    release 1.2 rebuilt,     power check     --          --         --         23           --     1.454       r13p_power_baseline
+        power by group and unit
+R14T    layout measures tried    power, slack    -0.095,     -0.161, 0  +0.085     not kept     not    not kept    r14t_layout_power_trials
+        against power                            +0.623                                          run
+R14     base, release 1.3        SIGNOFF PASS    +0.247      0          +0.077     11           0      1.417       r14_release
+R14F    final revision, release  SIGNOFF PASS    +0.540      0          +0.051     11           0      1.486       r14_release
+        1.3
+R14M    metal change full_off,   SIGNOFF PASS    +0.540      0          +0.051     11 (1)       0      1.486       r14_release
+        release 1.3
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
 
 Runs R02, R08 and R09 kept only the overflow of the first routes (14,759,
 60,520 and 59,417 tracks), not the figure at the end, and their logs were
 not kept; run R03's end figure is in its record.
 
-(1) Run R13M routes 72 nets again in the router's incremental mode on the
-final revision's routed layout, whose global routing figure it keeps.
+(1) Runs R13M and R14M route 72 nets again in the router's incremental
+mode on the final revision's routed layout, whose global routing figure
+they keep (72 and 74 nets with the router's own).
 
 (2) Run R07 synthesized only the final revision's added logic, timed with
 ideal clocks and no wires; its area is the synthesized cell area.

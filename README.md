@@ -6,17 +6,17 @@ four 12-bit pixels per `pix_clk` cycle over AXI4-Stream, finds for each partly
 clipped 2x2 quad the nearest unclipped quads in 12 directions, propagates
 their color ratios along and down the image, and rebuilds the clipped
 channels. The final revision also rebuilds fully clipped quads from the
-propagated gradient and ratios, and its metal change of release 1.2 adds a
-configuration field, `full_off`, that passes them as the base does. It is
-one flat block, `ouse_hrc`, on IHP
-SG13G2 with 18 single-port 512x64 SRAMs, clocked at 127.5 MHz.
+propagated gradient and ratios, and its metal change adds a configuration
+field, `full_off`, that passes them as the base does. It is one flat block,
+`ouse_hrc`, on IHP SG13G2 with 18 single-port 512x64 SRAMs, clocked at
+127.5 MHz.
 
 <img src="runs/layout.png" alt="Routed layout, cells colored by unit" width="480">
 
-The picture shows the routed base of run R12 with the standard cells colored
+The picture shows the routed base of run R14 with the standard cells colored
 by unit, the spare cells in black and the 18 SRAMs outlined;
 `runs/layout_units.png` is the large one, and `runs/layout_metal.png` marks
-the 22 spares that the metal change of run R13M takes.
+the 23 spares that the metal change of run R14M takes.
 
 ## Releases
 
@@ -27,148 +27,163 @@ The repository carries no tags, so the releases are listed here by commit.
 | 1.0 | 0b510e4 | R11, R11F | both revisions signed off: the gaps' open rows, the north scan pins centred, the final revision's checks and views |
 | 1.1 | d5f53f1 | R12, R12F | 64 spare-cell clusters in both revisions for metal-only changes, the kit's extra DRC rules run on both layouts, the outline bound of the locked limits set to the frozen outline |
 | 1.2 | 8781f06 | R13, R13F, R13M | the metal change of the final revision: the field `full_off` on 22 spare cells, in seven metal and via masks, with the base layers of release 1.1 |
+| 1.3 | dbfe953 | R14, R14F, R14M | a new spin of all layers that takes a sixth off the power at full load: clock gates on the search, weighting and candidate grid of unclipped quads and on the line buffers' queue, named clock tree cells for the final revision, and the metal change laid again by its stage |
 
-Release 1.2 adds the configuration field `full_off` (beat 1, bit 12) to the
-final revision. With the field at 1, fully clipped quads leave with their
-input values and flags clear, so the output equals the base revision's; it
-defaults to 0 and reads 0 while `test_mode` is high (section 13.10 of the
-specification). It is made in metal only: a second RTL patch in `eco/`, and
-a scripted change of the final revision's routed layout that reconnects
-spare cells and routes 72 nets again, with no cell added, removed, moved or
-resized. Metal1 to Metal4 and Via1 to Via3 change; Via4, Metal5, the top
-layers and every base layer stay as in release 1.1. The base and the final
-revision of release 1.1 are unchanged and build from their commits.
+Release 1.3 is a new spin of all layers of the base and the final revision
+that takes a sixth off the power of the workload (the sign-off command's
+`power_mw`, on the workload run of release 1.2) with the function, outline,
+pins, pin order, macro placement, latency and every other target unchanged.
+The plan is section 14 of the specification, from the measured shares of
+run R13P: the search units, the weighting and the window's candidate grid
+load only for quads with a clip flag (65.6% of the workload's quads have
+none), the line buffers' write queue and input row load on their own
+enables, and the final revision names its clock tree's cells. 61 clock
+gates of the `hrc_clock_gate` wrapper were added; they open while `scan_en`
+is high, as every gate of the block does. No stage was added and the
+outputs are bit for bit those of release 1.2, as the locked testbench and
+case files check. The metal change's stage laid `full_off` again on the new
+final revision, finding its enables in the new netlist.
 
-A clean checkout of commit 8781f06, beside the locked limits, ran `make
+| revision | release 1.2 | release 1.3 | bound |
+|---|---|---|---|
+| base, `ouse_hrc` | 117.8 mW (R13) | 98.72 mW (R14) | 106.0 mW |
+| final revision, `ouse_hrc_final` | 125.0 mW (R13F) | 101.30 mW (R14F) | 112.5 mW |
+| metal change, `ouse_hrc_metal` | 125.0 mW (R13M) | 101.31 mW (R14M) | 112.5 mW |
+
+A clean clone of commit dbfe953, beside the locked limits, ran `make
 signoff SIGNOFF_ARGS=--release`, which builds the three revisions and runs
 the sign-off command with `--release` and the project's own checks on each:
 
 | revision | run | sign-off command | own checks |
 |---|---|---|---|
-| base | R13 | SIGNOFF PASS, 30 checks, lock check passed | 11 of 11 steps pass |
-| final revision (patch in `eco/`) | R13F | SIGNOFF PASS, 31 checks, lock check passed, frozen check 0 changes | 9 of 9 steps pass |
-| metal change (second patch in `eco/`, `flow/metal_change.tcl`) | R13M | SIGNOFF PASS, 31 checks, lock check passed, frozen check 0 cells changed, base layers and Via4 to TopMetal2 unchanged, 72 nets rerouted (bound 72) | 9 of 9 steps pass, and the reset check's, floorplan check's and scan check's bad cases of the change |
+| base | R14 | SIGNOFF PASS, 30 checks, lock check passed (limits, testbench and case sums), record passed; the step ran twice (see below) | 11 of 11 steps pass |
+| final revision (patch in `eco/`) | R14F | SIGNOFF PASS, 31 checks, lock check passed (limits, testbench and case sums), frozen check 0 changes, record passed | 9 of 9 steps pass, and its floorplan check |
+| metal change (second patch in `eco/`, `flow/metal_change.tcl`) | R14M | SIGNOFF PASS, 31 checks, lock and record passed, frozen check 0 cells changed, base layers and Via4 to TopMetal2 unchanged, 74 nets rerouted (bound 74) | 9 of 9 steps pass, and the reset, floorplan, scan and enable-finder bad cases |
 
-All 11 steps of the make target passed, in 3 hours and 2 minutes, so the three revisions are signed off. The kit's extra DRC rules ran on the changed layout outside the release run and found no marker. The record of the run is `runs/r13_release.rst`, and the figures
-that a release run compares against are in `runs/signoff.csv`. One item of
-the flow stays open: global routing ends 23 tracks (base) and 61 tracks
-(final revision and its metal change) over its adjusted capacity, on edges
-that all have free tracks (see below). The commits after 8781f06 hold the
-run's records, these documents, a CI fix that lets the metal change's
-floorplan checks build its layout first in a fresh checkout, and the
-picture of the metal change; none changes an input of a layout.
+Eleven of the twelve steps of the make target passed, in 73 minutes. The
+base's sign-off step was stopped by the machine's out-of-memory killer 14
+minutes in, with every check up to then passed, while the extra-rule DRC of
+the final revision and the hand-off views ran beside the release run in
+another checkout. It ran again alone in the same clone, `make signoff-base
+SIGNOFF_ARGS=--release`, and gave SIGNOFF PASS, 30 checks. The record of the run
+is `runs/r14_release.rst`, with the power by group, share and unit against
+release 1.2, and the figures that a release run compares against are in
+`runs/signoff.csv`. The kit's extra DRC rules ran on the three layouts
+outside the release run: 862 rules and no marker on the base (53 minutes) and on the final revision (45 minutes); the metal change's run had not finished at this commit. The commits after dbfe953 hold the
+run's records, these documents, the layout pictures and a script that
+counts the metal change's masks; none changes an input of a layout. A
+fresh clone of commit cf0ae0d ran `make ci`: 23 steps passed, 0 failed, in
+22.5 minutes.
+
 
 ## Status
 
-Closed in this round, each with its run in `runs/r13_release.rst`:
+Closed in this round, each with its run in `runs/r14_release.rst`:
 
-- The field `full_off`, specified in the packet table, the reset tables
-  and the requests that meet of the interface, and in section 13.10 of the
-  specification, with its five registers, their enables and the cycle at
-  which the reconstruction copy loads. Design review findings R14 to R18
-  are fixed and listed with their tests in `doc/design_review.rst`.
-- The reference model's metal revision and the bench cases of the change,
-  written from the specification: the field set and cleared with fully
-  clipped quads at the frame edges, back-to-back frames changed between
-  them, the two frames' edge beats asserted in consecutive cycles, packets
-  completing in mid-frame and cut short, each reset, four-row frames and
-  test mode. Every frame with the field set equals the base model. The
-  mutants of the patched RTL include the new lines (two drawn, both
-  caught), and coverage leaves no new line or branch uncovered.
-- The layout change takes its spares by name and query, clears the
-  do-not-touch mark on exactly the 22 cells and 26 tie nets it takes, and
-  writes their list. The own equivalence check proves the changed routed
-  netlist equal to the RTL with both patches, and refuses its bad case.
-  The floorplan and scan checks hold each used spare to the change and
-  every other spare to its ties, each with its bad cases. The reset check
-  watches every plain flip-flop after reset, and refuses a used flip-flop
-  without reset.
-- Every new path meets setup and hold in both modes at every corner, with
-  the field registers' recovery and removal timed (`make metal-paths`:
-  worst setup +1.792 ns slow, worst hold +0.168 ns fast).
-- `make metal-drc-extra` ran the kit's extra DRC rules on the changed
-  layout: 862 rules, no marker, in 52 minutes.
+- Power of the workload at full load, against a tenth off release 1.2:
+  98.72 mW on the base (bound 106.0), 101.30 mW on the final revision and
+  101.31 mW on its metal change (bound 112.5), as sign-off goals in each
+  level's configuration. Idle standard-cell power stays below release
+  1.2's in mW and under 15% of full load on every revision.
+- The power measured first by group, share and unit (run R13P,
+  `scripts/power_table.py`), then planned in section 14 of the
+  specification with each measure's estimate, cost and why the function is
+  unchanged, reviewed before the RTL (findings R19 to R24) and again for
+  the idle measure P5 (R25 to R27).
+- The memory access schedule of the 18 macros in section 7 of the
+  interface document, checked at the macro pins on every cycle of every
+  bench run by a new bench file, through a model of the macro named in each
+  sign-off configuration. The read-enable mutants that survived release
+  1.2 are now caught, and the base's draw leaves no survivor.
+- The metal change laid again on the new final revision by its stage, which
+  finds the copies' load enables in the netlist it changes; 23 spares, 72
+  nets of the stage and 74 rerouted (bound 74), the same seven masks, each
+  stated with its reason in the integration notes.
+- The lower latency bound case run on the base and the final revision
+  (`make latency-bound`, `runs/latency_bound.rst`).
+- `make signoff` runs its sign-off runs and checks in three lanes after the
+  layouts, which brought a release run from three hours to 73 minutes.
 
 Open items, each in `signoff/pending` or the run record with its figure:
 
-- Global routing ends 23 tracks (base) and 61 tracks (final revision) over
-  its adjusted capacity, round the crossing of channel CN with the eastern
-  gap and at the SRAM corners at the band's edges. Every such edge has free
-  tracks, and detailed routing ends with no violation. A metal change
-  cannot move it.
-- Mutant survivors with their reasons: read enables stuck on (29, 94 and
-  95 of the metal change's draw), which read data that is never selected;
-  reasoned, not proved.
-- The sign-off command's RTL equivalence rests 88 of 39,076 compare points of the base (127 of 40,684 on the final revision, 124 of 40,699 on the metal change) on
-  20,000 random cycles rather than a full proof (its own note). The
+- Global routing ends 11 tracks over its adjusted capacity on the base and
+  11 on the final revision (23 and 61 in release 1.2), on edges that all
+  have free tracks; detailed routing ends with no violation.
+- The sign-off command's RTL equivalence rests 96 of 39,208 compare points
+  of the base (124 of 40,816 on the final revision, 127 of 40,831 on the metal change) on
+  20,000 random cycles rather than a full proof, by its own note. The
   project's own equivalence check proves the synthesized and routed
   netlists equal to the RTL.
-- The five field registers are on no scan chain, so scan cannot load or
-  read them, and the faults of the field's own logic are not covered by
-  scan test. Test mode reads the field as 0.
-- Section 7 of the specification states a lower bound on latency in frames
-  that end at a start of frame, which the last emitted rows cannot meet
-  when the next frame arrives with much shorter row blanking: a bench case
-  with 2,000 cycles of row blanking followed by none failed it on 6,144
-  beats of the metal change's RTL. The catch-up read of the last rows is
-  the base revision's, so the base is taken to share it; that is reasoned,
-  not run. The committed case of review R15 uses 8 cycles, which meets the
-  bound, and the bound is left as it is.
-- The metal change's bench has no runs of its own, because the sign-off
-  command takes at most 12 runs. Its cases are added to six runs of the
-  base's list, in `tests/cases_metal`.
+- The five field registers of the metal change are on no scan chain, so
+  faults of the field's own logic are not covered by scan test.
+- The lower latency bound of section 7 of the specification fails for the
+  last emitted rows of a frame with 20 or more cycles of row blanking
+  followed at once by a frame without, on the base and the final revision
+  alike. The testbench is locked in this release, so the specification and
+  the bench's assertion are corrected later.
+- The new clock gates open while `scan_en` is high, as every gate of the
+  block, not while `test_mode` is: with `test_mode` on their test pins the
+  sign-off command's equivalence check reported all 3,432 gated registers
+  as different in netlists that match gate for gate. In capture the gated
+  registers load on their own enables.
+- Mutant survivor 109 of the final revision's control draw, the
+  extrapolation's start-of-frame select of the green level, which no run of
+  the locked bench distinguishes; a new case folder for it is not written.
+  A search unit's flag stuck at 1 (survivor 110 of an earlier draw) only
+  adds loads that nothing reads.
+- The schedule checks infer a pix reset from the macro pins, so accesses
+  while the reset is held are not checked.
 - Not run: the kit's density rules (the block has no metal fill), and the
   SRAMs are black boxes in DRC and LVS. The IR-drop feed points assume the
   chip's TopMetal2 straps of section 6 of the integration notes, and idle
-  power is an estimate from zero-delay activity.
+  power is an estimate from zero-delay activity; the workload power counts
+  no glitches.
 
 The own checks of the release run are listed below; each check but the
 latency margin also refuses its bad case.
 
-| own check | base, R13 | final revision, R13F | metal change, R13M |
+| own check | base, R14 | final revision, R14F | metal change, R14M |
 |---|---|---|---|
-| scan shift through the 16 chains of the routed netlist | pass, 881 and 694 to 695 flip-flops, 120 spare flip-flops on no chain | pass, 881 and 730 to 731 flip-flops | pass, the same chains, 5 used spare flip-flops on no chain |
-| four-state reset check on RTL, synthesized and routed netlists | pass, 120 plain flip-flops known after reset | pass, the same | pass, the field's 5 registers among the 120; a used flip-flop without reset refused |
-| clock check: insertion delay, SRAM lead, skew, SRAM input hold | pass, hold +0.482 ns slow, +0.179 ns fast | pass, hold +0.348 ns slow, +0.115 ns fast | pass, hold +0.347 ns slow, +0.115 ns fast |
-| idle standard-cell power against full load | pass, 10.1% (estimate) | pass, 9.8% (estimate) | pass, 9.8% (estimate) |
+| scan shift through the 16 chains of the routed netlist | pass, 881 and 697 to 698 flip-flops, 120 spare flip-flops on no chain | pass, 881 and 733 to 734 flip-flops | pass, the same chains, 5 used spare flip-flops on no chain |
+| four-state reset check on RTL, synthesized and routed netlists | pass, no gate enable unknown after reset | pass | pass, a used flip-flop without reset refused |
+| clock check: insertion delay, SRAM lead, skew, SRAM input hold | pass, hold +0.284 ns slow, +0.106 ns fast | pass, hold +0.339 ns slow, +0.138 ns fast | pass, the same |
+| idle standard-cell power against full load and against release 1.2 | pass, 8.213 mW, 10.9% (estimate) | pass, 8.649 mW, 11.1% | pass, 8.658 mW, 11.1% |
 | equivalence of the routed and synthesized netlists with the RTL | pass | pass, against the patched RTL | pass, against the RTL with both patches |
-| floorplan, pins, scan, spare cells and utilization | pass, 58.9% placed, 60.6% routed | pass, 62.2% placed, 64.3% routed | pass, 22 used spares held to the change, 926 on their ties |
+| floorplan, pins, scan, spare cells and utilization | pass, 56.8% placed, 59.1% routed (the layout's own check) | pass, 59.8% placed, 62.0% routed | pass, 23 used spares held to the change, 925 on their ties |
+| enable finder's bad cases | | | pass, three cases refused |
 | latency margin of three cycles | pass, 0.78, 1.27 and 0.17 cycles | adds 0 cycles | adds 0 cycles |
-
-A fresh clone of commit 847c857 ran `.ci/run` with an empty HOME: 22 steps passed, 0 failed, in 24.5 minutes, among them the metal change's bench, layout, floorplan and scan checks with their bad cases, early sign-off and equivalence.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-the three revisions in the release run of commit 8781f06: run R13 for the
-base, R13F for the final revision (the first patch in `eco/` laid out on
-the base's frozen floorplan) and R13M for its metal change. The base's and
-the final revision's layouts are those of release 1.1, and their figures
-equal those of runs R12 and R12F.
+the three revisions in the release run of commit dbfe953: run R14 for
+the base, R14F for the final revision (the first patch in `eco/` laid out
+on the base's frozen floorplan) and R14M for its metal change. Release
+1.2's figures are in `runs/r13_release.rst`.
 
-| target | limit | base, R13 | final revision, R13F | metal change, R13M |
+| target | limit | base, R14 | final revision, R14F | metal change, R14M |
 |---|---|---|---|---|
-| `pix_clk`, slow corner, 5% OCV, 235 ps uncertainty | 127.5 MHz | setup +0.395 ns (`func`), +5.438 ns (`shift`); TNS 0 in both modes at every corner | setup +0.214 ns (`func`), +5.552 ns (`shift`); TNS 0 in both modes at every corner | setup +0.213 ns (`func`), +5.552 ns (`shift`); TNS 0 in both modes at every corner; new paths +1.792 ns at worst |
+| power of the workload, typical corner | 106.0 mW base, 112.5 mW final (release 1.3) | 98.72 mW (117.79 in release 1.2) | 101.30 mW (125.00) | 101.31 mW (125.01) |
+| `pix_clk`, slow corner, 5% OCV, 235 ps uncertainty | 127.5 MHz | setup +0.247 ns (`func`), +5.315 ns (`shift`); TNS 0 in both modes at every corner | setup +0.540 ns (`func`), +5.153 ns (`shift`); TNS 0 in both modes at every corner | setup +0.540 ns (`func`), +5.153 ns (`shift`); TNS 0 in both modes at every corner |
 | `rx_clk`, asynchronous | 100 MHz | met in the same run | met in the same run | met in the same run |
-| hold, slow, typical and fast corners, 50 ps | 0 ns | +0.087 ns (fast), +0.152 ns (typical), +0.249 ns (slow) | +0.052 ns (fast), +0.120 ns (typical), +0.227 ns (slow) | +0.052 ns (fast), +0.121 ns (typical), +0.227 ns (slow); new paths +0.168 ns at worst |
-| placed timing, slow corner, ideal clocks | within 5% of the period | +0.511 ns (`func`) | +0.497 ns (`func`) | the final revision's placement |
+| hold, slow, typical and fast corners | 0 ns | +0.077 ns (fast), +0.139 ns (typical), +0.218 ns (slow) | +0.051 ns (fast), +0.100 ns (typical), +0.179 ns (slow) | +0.051 ns (fast), +0.100 ns (typical), +0.179 ns (slow) |
 | throughput | 4 pixels per cycle | 4.0 (`FIGURE pixels_per_cycle`) | 4.0 | 4.0 |
-| latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines, asserted on every pixel of every run | worst 28.83 cycles, asserted on every pixel of every run and of its own run | worst 28.83 cycles, the change adds none |
-| latency left to the final revision | 3 cycles | 3.17 (`make latency-margin`: 0.17 to spare with three added) | the final revision adds 0 cycles (section 13.7 of the specification) | adds 0 cycles |
+| latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines, asserted on every pixel of every run | worst 28.83 cycles | worst 28.83 cycles, the change adds none |
+| latency left to the final revision | 3 cycles | 3.17 (`make latency-margin`: 0.78, 1.27 and 0.17 cycles to spare with three added) | the final revision adds 0 cycles (section 13.7 of the specification) | adds 0 cycles |
 | outline | 1.6:1, at most 5.993 mm2 (frozen) | 3,096.58 x 1,935.36 um, 1.600, 5.993 mm2 | the same (sign-off's frozen check, 0 changes) | the same (frozen check, 0 changes) |
-| base layers | frozen for the metal change | | | 0 cells added, removed, resized or moved, fill included; 72 nets rerouted (bound 72); 7 masks changed (Metal1 to Metal4, Via1 to Via3) |
-| utilization, with spare cells | 60% at freeze, 65% final | 60.6% routed (59.8% without spares), 58.9% placed; the freeze figure stays 60.3% (R11) | 64.3% routed (63.5% without spares), 62.2% placed | 64.3% routed, the same cells |
-| spare cells | about 1% of the instances, every region within reach | 948 spare and 312 tie cells in 64 clusters, every place within 248.0 um (limit 250) | the same cells in the same places | 22 cells of 12 clusters used, 926 left on their ties |
-| size, as placed | about 100,000 planned | 85,464 instances at 12 directions (corrected size) | 90,961 instances | 90,961 instances |
-| signal layers, grid layers | Metal1-5, Metal5 and TopMetal1 | Metal2-5 signals, TopMetal1 supply pins | the same | the same, new wires on Metal2-4 |
-| static IR drop | 2.5% per rail | 0.128% VDD, 0.181% VSS at 600 and 549 assumed feed points | 0.092% VDD, 0.186% VSS at the same feed points | 0.092% VDD, 0.186% VSS at the same feed points |
-| `pix_clk` insertion delay | 3.0 ns | 2.489 ns (`make clock-check`) | 2.739 ns (`make final-checks`) | 2.739 ns (`make metal-checks`) |
-| SRAM clock lead on the register mean, slow corner | 0.9 to 1.1 ns | 0.947 to 1.047 ns | 0.939 to 1.047 ns | 0.939 to 1.047 ns |
-| skew at port registers, `func`, slow corner | 0.5 ns | 0.066 ns `pix_clk`, 0.033 ns `rx_clk` | 0.085 ns `pix_clk`, 0.039 ns `rx_clk` | 0.084 ns `pix_clk`, 0.039 ns `rx_clk` |
-| idle standard-cell power | 15% of full load | 10.1% (estimate) | 9.8% (estimate) | 9.8% (estimate) |
+| base layers | frozen for the metal change | | | 0 cells added, removed, resized or moved, fill included; 74 nets rerouted (bound 74); 7 masks changed (Metal1 to Metal4, Via1 to Via3) |
+| utilization, with spare cells | 65% final | 59.1% routed, 56.8% placed | 62.0% routed, 59.8% placed | 62.0% routed, the same cells |
+| spare cells | about 1% of the instances, every region within reach | 948 spare and 312 tie cells in 64 clusters, every place within 248.0 um (limit 250) | the same cells in the same places | 23 cells of 11 clusters used, 925 left on their ties |
+| synthesized cells | about 100,000 planned | 63,705 | 67,953 | 68,002 |
+| signal layers, grid layers | Metal1-5, Metal5 and TopMetal1 | Metal2-5 signals, TopMetal1 supply pins | the same | the same, new wires on Metal1-4 |
+| static IR drop | 2.5% per rail | 0.089% VDD, 0.178% VSS at 600 and 549 assumed feed points | 0.106% VDD, 0.178% VSS at the same feed points | 0.106% VDD, 0.178% VSS at the same feed points |
+| `pix_clk` insertion delay | 3.0 ns | 2.611 ns (`make clock-check`) | 2.549 ns (`make final-checks`) | 2.549 ns (`make metal-checks`) |
+| SRAM clock lead on the register mean, slow corner | 0.9 to 1.1 ns | 0.939 to 1.026 ns | 0.933 to 1.032 ns | 0.933 to 1.033 ns |
+| skew at port registers, `func`, slow corner | 0.5 ns | 0.045 ns `pix_clk`, 0.036 ns `rx_clk` | 0.083 ns `pix_clk`, 0.022 ns `rx_clk` | 0.079 ns `pix_clk`, 0.022 ns `rx_clk` |
+| idle standard-cell power | 15% of full load, and no more than release 1.2's | 8.213 mW, 10.9% (estimate; 9.616 mW in release 1.2) | 8.649 mW, 11.1% (10.022 mW) | 8.658 mW, 11.1% (10.031 mW) |
 | DRC, LVS, router violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| DRC with the kit's extra rules | 0 | 0 of 862 rules (`make drc-extra`, R12) | 0 of 862 rules (`make final-drc-extra`, R12F) | 0 of 862 rules (`make metal-drc-extra`) |
-| global routing overflow before detailed routing | none | 23 tracks, all edges with free tracks (open) | 61 tracks (open) | the final revision's 61 (open) |
+| DRC with the kit's extra rules | 0 | 0 of 862 rules (`make drc-extra`, 53 minutes) | 0 of 862 rules (`make final-drc-extra`, 45 minutes) | not finished at this commit (`make metal-drc-extra`) |
+| global routing overflow before detailed routing | none | 11 tracks, all edges with free tracks (open) | 11 tracks (open) | the final revision's 11 (open) |
 
 ## Building and checking
 
@@ -181,7 +196,7 @@ disk. The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, generated cases, testbench, mutants and coverage, the flow through routing and the ECO, placed timing, floorplan check and its bad cases, early sign-off, sign-off's layout checks, the IR-drop feed points against the layout, equivalence with its bad case, the final revision's bench, layout, floorplan check, early sign-off and equivalence, and the metal change's bench, layout, floorplan and scan checks with their bad cases, early sign-off and equivalence |
+| `make ci` | model tests, generated cases, testbench with the lock check of the testbench and cases, mutants and coverage, the flow through routing and the ECO, placed timing, floorplan check and its bad cases, early sign-off, sign-off's layout checks, the IR-drop feed points against the layout, equivalence with its bad case, the final revision's bench, layout, floorplan check, early sign-off and equivalence, and the metal change's bench, layout, floorplan and scan checks with their bad cases, early sign-off, equivalence and the enable finder's bad cases |
 | `make cases` | regenerates the testbench cases of the three revisions from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make place`, `make final`, `make eco` | the flow to placement, to the routed and finished layout, and the ECO on it |
@@ -197,7 +212,11 @@ disk. The test command is `make ci`.
 | `make directions` | synthesis and placement at 4, 8 and 12 directions, with the cell counts |
 | `make picture` | the layout pictures, cells colored by unit, into `runs/` |
 | `make drc-extra`, `make final-drc-extra`, `make metal-drc-extra` | the DRC check alone with the kit's extra rules on each revision, which the whole run leaves out at this size |
-| `make signoff` | every revision: the base's whole sign-off and own checks, the final revision's layout, floorplan check, whole sign-off and own checks, then the metal change's layout, whole sign-off, own checks and floorplan and scan checks with their bad cases; every step runs, and `SIGNOFF_ARGS` goes to every sign-off run (`--release` for a release) |
+| `make signoff` | every revision: the three layouts, then in three lanes side by side the base's and the metal change's whole sign-off, the final revision's floorplan check and whole sign-off, and the own checks of all three with the metal change's floorplan, scan and enable-finder bad cases; every step runs, and `SIGNOFF_ARGS` goes to every sign-off run (`--release` for a release) |
+| `make latency-bound` | the locked testbench on the base and the final revision with cases of long row blanking ahead of a frame without, and the table of the lower latency bound |
+| `make metal-enables-bad` | the metal change's enable finder refusing three cases that have no enable or too many inputs |
+| `python3 scripts/power_table.py OUT [OUT]` | the power of one or two sign-off runs by group, share and unit, and their change |
+| `python3 scripts/metal_masks.py BEFORE.def AFTER.def` | the layers whose wires a metal change alters |
 
 Each revision's sign-off configuration (`signoff/ouse_hrc.toml`,
 `signoff/ouse_hrc_final.toml`, `signoff/ouse_hrc_metal.toml`), its run records in `runs/` and
