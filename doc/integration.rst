@@ -631,8 +631,8 @@ run the density rules over it.
 ====================================  ===========================  ===========================  ===========================
 check                                 base                         final                        metal change
 ====================================  ===========================  ===========================  ===========================
-the kit's extra DRC rules             pass, 862 rules, outside     pass, 862 rules, outside     not finished
-                                      the release run              the release run
+the kit's extra DRC rules             pass, 862 rules, outside     pass, 862 rules, outside     pass, 862 rules, outside
+                                      the release run              the release run              the release run
 density rules                         not run                      not run                      not run
 DRC inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
 LVS inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
@@ -656,7 +656,7 @@ sign-off from a clean checkout        pass, commit dbfe953 (R14)   pass, commit 
 The sign-off command leaves the kit's extra DRC rules out of a release of
 over 10,000 cells. ``make drc-extra``, ``make final-drc-extra`` and ``make
 metal-drc-extra`` ran them on the three layouts of release 1.3 outside the
-release run (862 rules, no marker on the base and the final revision; the metal change's run had not finished when these notes were written). The sign-off command's RTL equivalence is not a
+release run (862 rules, no marker on any of them). The sign-off command's RTL equivalence is not a
 full proof. In run R14, 96 of its 39,208 compare points rest on 64 random
 runs of 20,000 cycles rather than on a proof, in run R14F 124 of its 40,816
 compare points, and in run R14M 127 of 40,831 points. The project's equivalence check (``make equivalence``) proved the

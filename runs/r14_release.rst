@@ -369,7 +369,7 @@ cell area                                1.454 mm2       1.417 mm2       1.542 m
 utilization, routed                      60.6%           59.1%           64.3%           62.0%           64.3%           62.0%
 global routing overflow                  23 tracks       11 tracks       61 tracks       11 tracks       61 tracks       11 tracks
 DRC, main rules                          0               0               0               0               0               0
-DRC, extra rules                         0 of 862        0 of 862        0 of 862        0 of 862        0 of 862        running
+DRC, extra rules                         0 of 862        0 of 862        0 of 862        0 of 862        0 of 862        0 of 862
 LVS                                      clean           clean           clean           clean           clean           clean
 =======================================  ==============  ==============  ==============  ==============  ==============  ==============
 

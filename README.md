@@ -69,7 +69,7 @@ SIGNOFF_ARGS=--release`, and gave SIGNOFF PASS, 30 checks. The record of the run
 is `runs/r14_release.rst`, with the power by group, share and unit against
 release 1.2, and the figures that a release run compares against are in
 `runs/signoff.csv`. The kit's extra DRC rules ran on the three layouts
-outside the release run: 862 rules and no marker on the base (53 minutes) and on the final revision (45 minutes); the metal change's run had not finished at this commit. The commits after dbfe953 hold the
+outside the release run: 862 rules and no marker on any of them (53, 45 and 46 minutes). The commits after dbfe953 hold the
 run's records, these documents, the layout pictures and a script that
 counts the metal change's masks; none changes an input of a layout. A
 fresh clone of commit cf0ae0d ran `make ci`: 23 steps passed, 0 failed, in
@@ -182,7 +182,7 @@ on the base's frozen floorplan) and R14M for its metal change. Release
 | skew at port registers, `func`, slow corner | 0.5 ns | 0.045 ns `pix_clk`, 0.036 ns `rx_clk` | 0.083 ns `pix_clk`, 0.022 ns `rx_clk` | 0.079 ns `pix_clk`, 0.022 ns `rx_clk` |
 | idle standard-cell power | 15% of full load, and no more than release 1.2's | 8.213 mW, 10.9% (estimate; 9.616 mW in release 1.2) | 8.649 mW, 11.1% (10.022 mW) | 8.658 mW, 11.1% (10.031 mW) |
 | DRC, LVS, router violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| DRC with the kit's extra rules | 0 | 0 of 862 rules (`make drc-extra`, 53 minutes) | 0 of 862 rules (`make final-drc-extra`, 45 minutes) | not finished at this commit (`make metal-drc-extra`) |
+| DRC with the kit's extra rules | 0 | 0 of 862 rules (`make drc-extra`, 53 minutes) | 0 of 862 rules (`make final-drc-extra`, 45 minutes) | 0 of 862 rules (`make metal-drc-extra`, 46 minutes) |
 | global routing overflow before detailed routing | none | 11 tracks, all edges with free tracks (open) | 11 tracks (open) | the final revision's 11 (open) |
 
 ## Building and checking
