@@ -327,12 +327,12 @@ change's stage.
 | underived measure    | mW under 112.5 mW, with P4 (1 mW)        |        | on synthesized netlists (14.3).        |                |
 |                      | underived.                               |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
-| R22 Which test       | The plan's test_mode differs from        | low    | The new gates take scan_en, as every   | scan shift     |
-| enable the new gates | section 8.3, where every gate takes      |        | gate does (8.3, 14.3). With test_mode  | simulation,    |
-| take                 | scan_en, and a test_mode input would     |        | the sign-off command's equivalence     | sign-off equiv |
-|                      | need its own port on three units.        |        | check reported all 3,432 gated         | (run R14)      |
-|                      |                                          |        | registers as different in netlists     |                |
-|                      |                                          |        | that match gate for gate.              |                |
+| R22 Which test       | The plan's test_mode differs from        | low    | Section 8.3 names both test enables:   | scan shift     |
+| enable the new gates | section 8.3, where every gate takes      |        | scan_en for the section gates,         | simulation,    |
+| take                 | scan_en, and a test_mode input would     |        | test_mode for the 61 measures' gates,  | sign-off equiv |
+|                      | need its own port on four units.         |        | which then capture as before the       | (run R15), R28 |
+|                      |                                          |        | measures. The units take a test_mode   |                |
+|                      |                                          |        | port.                                  |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 | R23 An unreset flag  | A flag register built like the records   | low    | Every enable is a reset valid bit and  | four-state     |
 | leaves a gate enable | beside it, loaded on valid with no       |        | flags; the search's flag bit is reset  | reset check    |
@@ -371,4 +371,22 @@ text of the specification.
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+
 | R27 P5's idle figure | The idle check before P5 printed 9.707   | low    | 9.71 mW in section 14.3.               | run R14        |
 | is off               | mW, not 9.69 mW.                         |        |                                        | (idle check)   |
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+
+The build of release 1.3 at commit dbfe953 gave the new gates ``scan_en``,
+because the first layout with ``test_mode`` failed the sign-off command's
+equivalence check. The cause lay in the layout flow, not in the check, and
+is listed below.
+
++----------------------+------------------------------------------+--------+----------------------------------------+----------------+
+| finding              | failing case                             | sev.   | fix                                    | covered by     |
++======================+==========================================+========+========================================+================+
+| R28 The scan swap    | The layout step that swaps in the scan   | medium | The step reconnects only gates whose   | sign-off equiv |
+| moved every gate's   | flip-flops tied the test enable of every |        | test enable a tie cell drives, keeps   | (run R15),     |
+| test enable to       | gate to scan_en, test_mode included, so  |        | scan_en and test_mode, and stops on    | flow log (61   |
+| scan_en              | the routed netlist held the 61 measures' |        | any other source. It prints how many   | gates on       |
+|                      | gates at 0 where the synthesized one had |        | gates it left on test_mode.            | test_mode)     |
+|                      | test_mode, and the sign-off command's    |        |                                        |                |
+|                      | equivalence check, with scan_en held at  |        |                                        |                |
+|                      | 0, found 3,432 registers different.      |        |                                        |                |
 +----------------------+------------------------------------------+--------+----------------------------------------+----------------+

@@ -249,7 +249,11 @@ capture    0            1              40 ns        40 ns       straight to the 
 With ``test_mode`` high each reset synchronizer passes its reset pin
 straight through, so both resets must be held high during shift, or the
 chains would be cleared. Every clock gate passes the clock while
-``scan_en`` is high. The SRAMs are on no chain and their BIST inputs are tied
+``scan_en`` is high. The 61 gates of the power measures (section 14.3 of the
+specification) take ``test_mode`` as their test enable and stay open in
+capture too, so the registers behind them capture in every capture cycle,
+while those behind the section gates capture only when the section's enable
+is high. A pattern generator must be given both kinds of gate. The SRAMs are on no chain and their BIST inputs are tied
 inside the block, so the chip gets no test access to the memories.
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain

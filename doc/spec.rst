@@ -675,17 +675,20 @@ that ``test_mode`` selects are timed in ``shift``.
 8.3 Clock gates
 ---------------
 
-Every clock gate is an ``hrc_clock_gate`` wrapper on ``sg13g2_slgcp_1``. Its
-test enable is driven by ``scan_en``, so every gate passes the clock
-throughout shift.
+Every clock gate is an ``hrc_clock_gate`` wrapper on ``sg13g2_slgcp_1``. The
+test enable of the section gates is driven by ``scan_en``, and that of the
+61 gates of the power measures by ``test_mode``, so every gate passes the
+clock throughout shift. In capture, the section gates follow their enables
+and the measures' gates stay open, so the registers behind them load in
+every capture cycle, as they did before the measures.
 
 Each pipeline section after the crossing FIFO has one gate next to the root
 of its subtree, enabled by the valid of that section. Below the gates of the
 window and the weighting, and in the search units, the gates of the power
 measures P1 to P3 of section 14.3 load registers only for quads with a clip
 flag, and in the line buffers two gates of measure P5, on the trunk, clock
-the write queue and the input row only in the cycles that load them. Their
-test enable is ``scan_en`` as well. The SRAM clock pins
+the write queue and the input row only in the cycles that load them. The
+SRAM clock pins
 are on an ungated branch, which is timed to arrive early (section 11.4), and
 each macro is enabled on ``A_MEN`` only for its own accesses. With no valid
 beat in the pipeline, the trunk, the read side of the FIFO, the control
@@ -1841,9 +1844,8 @@ reset or loaded on every valid beat, so no gate enable is unknown after a
 reset. The enable of P5's queue gate also reads the entries' line and bank
 fields, which have no reset, but only through terms that the reset valid
 bits of the entries clear. Every new
-gate opens while ``scan_en`` is high, as every other gate of the block does
-(section 8.3), so scan shifts through every register as before the measure,
-and in capture each gated register loads on its own enable. No register or
+gate opens while ``test_mode`` is high (section 8.3), so scan shifts and
+captures through every register as before the measure. No register or
 stage is added on the pixel path. The 61 new gates are listed below with
 their enables.
 

@@ -51,8 +51,12 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 # Gates that synthesis inferred have their test enable tied off. Every gate
-# must pass the clock while scan_en is high, so each is tied to scan_en and
-# tie cells left without loads are removed.
+# must pass the clock while scan_en is high, so each of those is tied to
+# scan_en and tie cells left without loads are removed. The RTL's own gates
+# keep the test enable that the RTL gives them: scan_en for the section
+# gates, test_mode for the gates of the power measures (specification,
+# sections 8.3 and 14.3). Any other source stops the flow.
+set test_mode [[$block findBTerm test_mode] getNet]
 set gates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -66,7 +70,18 @@ set tied 0
 foreach gate $gates {
     set test_enable [$gate findITerm SCE]
     set tie_net     [$test_enable getNet]
-    if {$tie_net eq $scan_enable} continue
+    if {$tie_net eq $scan_enable || $tie_net eq $test_mode} continue
+    if {$tie_net ne "NULL"} {
+        set driven_by_tie 0
+        foreach iterm [$tie_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                set driven_by_tie 1
+            }
+        }
+        if {!$driven_by_tie} {
+            utl::error FLW 122 "Clock gate [$gate getName] has its test enable on [$tie_net getName], neither a tie, scan_en nor test_mode"
+        }
+    }
     $test_enable disconnect
     $test_enable connect $scan_enable
     incr tied
@@ -91,4 +106,8 @@ foreach inst [$block getInsts] {
 if {[llength $plain]} {
     utl::error FLW 121 "[llength $plain] registers have no scan twin, such as [lindex $plain 0]"
 }
-puts "Scan swap: $swapped flip-flops, $tied of [llength $gates] clock gates newly tied to scan_en"
+set on_test_mode 0
+foreach gate $gates {
+    if {[[$gate findITerm SCE] getNet] eq $test_mode} { incr on_test_mode }
+}
+puts "Scan swap: $swapped flip-flops, $tied of [llength $gates] clock gates newly tied to scan_en, $on_test_mode on test_mode"

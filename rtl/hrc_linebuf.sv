@@ -8,6 +8,7 @@ module hrc_linebuf
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
+  input  logic             test_mode,
 
   input  logic             store_valid,
   input  logic             store_write,
@@ -138,7 +139,7 @@ module hrc_linebuf
   hrc_clock_gate u_waiting_gate (
     .clk         (clk),
     .enable      (waiting_load),
-    .test_enable (test_enable),
+    .test_enable (test_mode),
     .gated_clk   (waiting_clk)
   );
 
@@ -276,7 +277,7 @@ module hrc_linebuf
   hrc_clock_gate u_newest_gate (
     .clk         (clk),
     .enable      (newest_load),
-    .test_enable (test_enable),
+    .test_enable (test_mode),
     .gated_clk   (newest_clk)
   );
 

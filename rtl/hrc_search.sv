@@ -9,7 +9,7 @@ module hrc_search
 )(
   input  logic                                         clk,
   input  logic                                         rst_n,
-  input  logic                                         test_enable,
+  input  logic                                         test_mode,
   input  logic                                         in_valid,
   input  candidate_t [GRID_ROWS-1:0][GRID_COLUMNS-1:0] in_grid,
   input  quad_t      [1:0]                             in_center,
@@ -96,14 +96,14 @@ module hrc_search
     hrc_clock_gate u_choice_gate (
       .clk         (clk),
       .enable      (search_quad[quad]),
-      .test_enable (test_enable),
+      .test_enable (test_mode),
       .gated_clk   (choice_clk)
     );
 
     hrc_clock_gate u_vote_gate (
       .clk         (clk),
       .enable      (valid_choice[quad]),
-      .test_enable (test_enable),
+      .test_enable (test_mode),
       .gated_clk   (vote_clk)
     );
 

@@ -10,6 +10,7 @@ module hrc_weight
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            test_enable,
+  input  logic                            test_mode,
   input  logic                            in_valid,
   input  beat_t                           in_info,
   input  quad_t [1:0]                     in_quads,
@@ -141,7 +142,7 @@ module hrc_weight
       hrc_clock_gate u_clock_gate (
         .clk         (section_clk),
         .enable      (stage_load[stage]),
-        .test_enable (test_enable),
+        .test_enable (test_mode),
         .gated_clk   (stage_clk[stage])
       );
     end

@@ -8,6 +8,7 @@ module hrc_window
   input  logic                                         clk,
   input  logic                                         rst_n,
   input  logic                                         test_enable,
+  input  logic                                         test_mode,
   input  logic                                         event_valid,
   input  logic                                         event_read,
   input  logic                                         event_mirror,
@@ -394,7 +395,7 @@ module hrc_window
   hrc_clock_gate u_grid_gate (
     .clk         (section_clk),
     .enable      (grid_load),
-    .test_enable (test_enable),
+    .test_enable (test_mode),
     .gated_clk   (grid_clk)
   );
 
