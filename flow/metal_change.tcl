@@ -252,6 +252,9 @@ proc source_net {role kind args} {
             }
             return [net_of_pin [dict get $::roles $from] $pin $name]
         }
+        net {
+            return [lindex $args 0]
+        }
         register {
             lassign $args name polarity
             if {$polarity eq ""} {
@@ -262,7 +265,23 @@ proc source_net {role kind args} {
                 utl::error FLW 163 "Metal change: register $name has no output of its $polarity"
             }
             set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
-            return [net_of_term $term full_off_${label}_$polarity]
+            set net [net_of_term $term full_off_${label}_$polarity]
+            if {[usable $net]} {
+                return $net
+            }
+
+            # The other output through a spare inverter, where this one is
+            # full or runs on a frozen layer
+            set other [expr {$polarity eq "value" ? "complement" : "value"}]
+            set term [register_output [find_register $name] $other]
+            if {$term eq "" || ![usable [set other_net [net_of_term $term full_off_${label}_$other]]]} {
+                utl::error FLW 180 "Metal change: neither output of register $name can take a load for $role"
+            }
+            set inverter ${role}_${label}_$polarity
+            lassign [centre_of [dict get $::roles $role]] x y
+            take $inverter [nearest_spare inv $x $y]
+            connect $inverter A net $other_net
+            return [net_of_pin [dict get $::roles $inverter] Y full_off_$inverter]
         }
         enable {
             return [lindex [dict get $::enables $role] 0]
@@ -279,21 +298,89 @@ proc source_net {role kind args} {
     utl::error FLW 164 "Metal change: unknown source $kind"
 }
 
+proc usable {net} {
+    return [expr {$net ne "NULL" && [load_count $net] < $::max_loads
+                  && ![llength [$net getBTerms]] && ![on_frozen_layer $net]}]
+}
+
+# Spare kinds that can stand in for a gate of the netlist, with the same pins
+set ::gate_kinds {
+    sg13g2_nor2_  nor2
+    sg13g2_nand2_ nand2
+    sg13g2_inv_   inv
+}
+
+proc gate_kind {inst} {
+    set master [[$inst getMaster] getName]
+    foreach {prefix kind} $::gate_kinds {
+        if {[string match ${prefix}* $master]} {
+            return $kind
+        }
+    }
+    return ""
+}
+
+# An enable whose every copy is full or has wires on a frozen layer is
+# formed again on a spare of its own gate's kind, beside that gate. An input
+# that cannot take the load either is taken from ahead of the buffer or
+# inverter that drives it, through a spare inverter for an inverter.
+proc rebuild_enable {role copy} {
+    lassign $copy net level
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [set kind [gate_kind [$driver getInst]]] eq ""} {
+        utl::error FLW 169 "Metal change: no copy of the enable of $role can take a load, and its gate has no spare kind"
+    }
+    set gate [$driver getInst]
+    set copy_role ${role}_enable
+    lassign [centre_of $gate] x y
+    set sources {}
+    foreach term [$gate getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set pin   [[$term getMTerm] getName]
+        set input [$term getNet]
+        if {[usable $input]} {
+            lappend sources $pin [list net $input]
+            continue
+        }
+        set source [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+        set ahead  [expr {$source eq "NULL" ? "NULL" : [[[$source getInst] findITerm A] getNet]}]
+        if {$ahead eq "NULL" || ![usable $ahead]} {
+            utl::error FLW 178 "Metal change: input $pin of [$gate getName], the enable of $role, can take no load"
+        }
+        if {[buffer_like [$source getInst]]} {
+            lappend sources $pin [list net $ahead]
+        } elseif {[gate_kind [$source getInst]] eq "inv"} {
+            take ${copy_role}_$pin [nearest_spare inv $x $y]
+            connect ${copy_role}_$pin A net $ahead
+            lappend sources $pin [list spare ${copy_role}_$pin Y]
+        } else {
+            utl::error FLW 178 "Metal change: input $pin of [$gate getName], the enable of $role, can take no load"
+        }
+    }
+    take $copy_role [nearest_spare $kind $x $y]
+    dict for {pin source} $sources {
+        connect $copy_role $pin {*}$source
+    }
+    puts "Metal change: enable of $role formed again on [[dict get $::roles $copy_role] getName] beside [$gate getName]"
+    return [list [net_of_pin [dict get $::roles $copy_role] Y full_off_$copy_role] $level]
+}
+
 # Enables of a register's values, found in the netlist, for the MUX2 roles
 # that copy them. Each is the first copy of its signal that can take one
-# more load and has no wires on a frozen layer.
+# more load and has no wires on a frozen layer, else a copy formed again.
 proc enable {roles register values} {
     foreach role $roles copies [find_enables $register $values] {
         set chosen ""
         foreach copy $copies {
-            set net [lindex $copy 0]
-            if {[load_count $net] < $::max_loads && ![llength [$net getBTerms]] && ![on_frozen_layer $net]} {
+            if {[usable [lindex $copy 0]]} {
                 set chosen $copy
                 break
             }
         }
         if {$chosen eq ""} {
-            utl::error FLW 169 "Metal change: no copy of the enable of $role can take a load"
+            set chosen [rebuild_enable $role [lindex $copies 0]]
         }
         dict set ::enables $role $chosen
         lassign $chosen net level
@@ -427,6 +514,14 @@ proc move_loads {register select keep} {
     foreach move $moves {
         lassign $move net role loads kept
         set target [net_of_pin [dict get $::roles $role] Y full_off_$role]
+        if {[on_frozen_layer $net]} {
+            foreach load $loads {
+                rebuild_load $load $target
+            }
+            touch $target
+            puts "Metal change: [llength $loads] loads of [$net getName] formed again on [$target getName], $kept kept"
+            continue
+        }
         foreach load $loads {
             $load disconnect
             $load connect $target
@@ -435,6 +530,43 @@ proc move_loads {register select keep} {
         touch $target
         puts "Metal change: [llength $loads] loads of [$net getName] moved to [$target getName], $kept kept"
     }
+}
+
+# A load on a net with wires on a frozen layer cannot leave it, so its gate
+# is formed again on a spare of the same kind that reads the new value, and
+# takes over the gate's output net. The old gate stays on its inputs, with
+# its output left open.
+proc rebuild_load {load target} {
+    set gate [$load getInst]
+    set kind [gate_kind $gate]
+    if {$kind eq ""} {
+        utl::error FLW 179 "Metal change: [$gate getName] reads a frozen net and has no spare kind"
+    }
+    set output [$gate findITerm Y]
+    set result [$output getNet]
+    if {$result eq "NULL" || [on_frozen_layer $result]} {
+        utl::error FLW 179 "Metal change: the output of [$gate getName] cannot be routed again"
+    }
+    set role rebuilt_[string trim [regsub -all {[^A-Za-z0-9]+} [$gate getName] _] _]
+    lassign [centre_of $gate] x y
+    take $role [nearest_spare $kind $x $y]
+    foreach term [$gate getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set pin [[$term getMTerm] getName]
+        if {$term eq $load} {
+            connect $role $pin net $target
+        } elseif {[usable [$term getNet]]} {
+            connect $role $pin net [$term getNet]
+        } else {
+            utl::error FLW 179 "Metal change: input $pin of [$gate getName] can take no load"
+        }
+    }
+    $output disconnect
+    [[dict get $::roles $role] findITerm Y] connect $result
+    touch $result
+    puts "Metal change: [$gate getName] formed again on [[dict get $::roles $role] getName], driving [$result getName]"
 }
 
 # ------------------------------------------------------------------------------
