@@ -26,11 +26,15 @@ cases:
 	python3 tests/gen_cases.py
 	python3 tests/gen_cases.py --revision final --out tests/cases_final
 	python3 tests/gen_cases.py --revision metal --out tests/cases_metal
+	python3 tests/levels_cases.py --revision final --out tests/cases_final_levels
+	python3 tests/levels_cases.py --revision metal --out tests/cases_metal_levels
 
-# The committed cases must be what the generator writes now
+# The committed cases must be what the generators write now
+CASE_FOLDERS = tests/cases tests/cases_final tests/cases_metal tests/cases_final_levels tests/cases_metal_levels
+
 cases-check: cases
-	git diff --exit-code --stat -- tests/cases tests/cases_final tests/cases_metal
-	test -z "$$(git status --porcelain -- tests/cases tests/cases_final tests/cases_metal)"
+	git diff --exit-code --stat -- $(CASE_FOLDERS)
+	test -z "$$(git status --porcelain -- $(CASE_FOLDERS))"
 
 model-test:
 	python3 -m pytest -q model
