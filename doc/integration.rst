@@ -498,7 +498,8 @@ is a new spin of all layers, so the change was derived again on its final
 revision by the same stage (``flow/metal_change.tcl``). The stage takes
 spares by query and finds the load enables of the copies of ``desat`` in
 the netlist it changes, so its table (``flow/metal_connections.tcl``) names
-registers and roles only. Its layout is
+registers and roles only. Where a net that the change must load runs on
+Metal5, the stage forms the signal again on spares instead (see below). Its layout is
 ``build/final/flow/ouse_hrc_metal.def`` and ``.gds``. Outline, pins, cells
 and their places, fill, clock tree, scan chains and supplies are those of
 the final revision, so sections 2 to 9 hold for it too, with the figures of
@@ -506,7 +507,7 @@ the final revision unless this section gives its own.
 
 The layers of the change are listed below, as ``scripts/metal_masks.py``
 counts them from the final revision's and the change's routed DEFs of run
-R14M. The sign-off command's frozen check compares each unchanged layer,
+R15M. The sign-off command's frozen check compares each unchanged layer,
 and the placement and masters of every cell, with the final revision's
 routed DEF of the same build.
 
@@ -516,9 +517,9 @@ routed DEF of the same build.
 | base layers, every cell with fill and     | unchanged | the same cells in the same places (frozen     |
 | tie cells                                 |           | check ``base_layers``)                        |
 +-------------------------------------------+-----------+-----------------------------------------------+
-| Metal1, Via1, Metal2, Via2, Metal3        | 5 changed | wires of 72 to 74 of the 74 nets routed again |
+| Metal1, Via1, Metal2, Via2, Metal3        | 5 changed | wires of 79 to 81 of the 82 nets routed again |
 +-------------------------------------------+-----------+-----------------------------------------------+
-| Via3, Metal4                              | 2 changed | wires of 33 nets, 11 of which had Metal4      |
+| Via3, Metal4                              | 2 changed | wires of 34 nets, 9 of which had Metal4       |
 |                                           |           | wires before                                  |
 +-------------------------------------------+-----------+-----------------------------------------------+
 | Via4, Metal5, TopVia1, TopMetal1,         | unchanged | frozen check ``layers``                       |
@@ -528,30 +529,50 @@ routed DEF of the same build.
 Each mask that changes is needed. Every spare cell's pins are on Metal1,
 so each new connection starts there and through Via1, and Metal2 and
 Metal3 carry the routes between the clusters. Metal4 and Via3 cannot stay
-frozen, because 11 of the nets that the change joins already have wires on
+frozen, because 9 of the nets that the change joins already have wires on
 Metal4 and a net is routed again whole, and the 2.6 mm wire to the
 reconstruction stage crosses the macro rows. The change refuses any net
-with wires on Metal5 or above, so Metal5 and Via4 keep their masks; for
-that reason the reconstruction copy's enable is taken from the complement
-outputs of two registers, whose value nets run on Metal5.
+with wires on Metal5 or above, so Metal5 and Via4 keep their masks. Three
+signals of the change run on Metal5 in release 1.3, and each is formed
+again on spares rather than loaded:
 
-The change takes 23 spare cells in 11 clusters (8 in the band, 3 in the
-east region) and cuts 26 tie nets. The file ``spares_used.txt`` beside the
+- the emission copy's enable, whose only copy in the netlist runs on
+  Metal5, is formed again on a ``nor2_2`` and an ``inv_2`` beside its own
+  gate, from that gate's inputs ahead of the inverter that drives one of
+  them;
+- the complement of pixel 2's fully clipped flag runs on Metal5, so its
+  gated select reads the flag's value through an ``inv_2``;
+- the one load of that complement that the select must take over is a
+  ``nor2`` whose function is formed again on a spare ``nor2_2``, which
+  drives the gate's output net; the old gate stays on its inputs with its
+  output open.
+
+The reconstruction copy's enable is taken from the complement outputs of
+two registers, whose value nets run on Metal5.
+
+The change takes 27 spare cells in 13 clusters (8 in the band, 5 in the
+east region) and cuts 29 tie nets. The file ``spares_used.txt`` beside the
 layout lists them, and every other spare stays on its ties. The cells by
 function are listed below.
 
 ==================  =====  ===============  ===========================================
 function            cells  cell             clusters
 ==================  =====  ===============  ===========================================
-field registers     5      ``dfrbp_1``      band 1, 2, 3 and 15, east 5
-load enables        6      ``mux2_2``       band 1, 2, 3, 14 and 15, east 5
-reconstruction      1      ``nor2_2``       east 5
+field registers     5      ``dfrbp_1``      band 2, 14, 15 and 16, east 11
+load enables        6      ``mux2_2``       band 1, 2, 14, 15 and 16, east 11
+emission copy's     2      ``nor2_2``,      band 15
+enable                     ``inv_2``
+reconstruction      1      ``nor2_2``       east 11
 enable
-``test_mode`` gate  1      ``nor2_2``       east 5
-gated selects       4      ``nor2_2``       east 3 and 7
-complements of      2      ``inv_2``        east 3 and 7
-pixels 1 and 3
-wire to the         4      ``buf_8``        band 8, 11, 15 and 18
+``test_mode`` gate  1      ``nor2_2``       east 11
+gated selects       4      ``nor2_2``       east 7, 9, 10 and 13
+pixel 2's flag      1      ``inv_2``        east 10
+from its value
+complements of      2      ``inv_2``        east 10 and 13
+pixels 2 and 3
+pixel 2's load      1      ``nor2_2``       east 13
+formed again
+wire to the         4      ``buf_8``        band 2, 18, 21 and 24
 reconstruction
 ==================  =====  ===============  ===========================================
 
@@ -563,17 +584,17 @@ placed on.
 ==================================  ========================  ============================
 register (net)                      spare cell                load enable
 ==================================  ========================  ============================
-``u_config.shadow_full_off``        ``spare_band_01_dff_1``   packet accepted
-``u_control.frame_full_off``        ``spare_band_02_dff_1``   input start of frame
-``u_control.emit_full_off``         ``spare_band_03_dff_1``   emission starts
-``u_control.out_full_off``          ``spare_band_15_dff_1``   every cycle
-``u_reconstruct.recon_full_off``    ``spare_east_05_dff_1``   output row 0 enters stage 2
+``u_config.shadow_full_off``        ``spare_band_14_dff_1``   packet accepted
+``u_control.frame_full_off``        ``spare_band_15_dff_1``   input start of frame
+``u_control.emit_full_off``         ``spare_band_16_dff_1``   emission starts
+``u_control.out_full_off``          ``spare_band_02_dff_1``   every cycle
+``u_reconstruct.recon_full_off``    ``spare_east_11_dff_1``   output row 0 enters stage 2
 ==================================  ========================  ============================
 
 The five registers are plain flip-flops on no scan chain, so scan can
 neither load nor read them, and the chains keep the lengths of section 5.
 While ``test_mode`` is high the field reads 0 through the gate in cluster
-east 5, so capture cycles see the final revision's function and no unknown
+east 11, so capture cycles see the final revision's function and no unknown
 value from these registers. A test program must treat them as
 non-scan registers, and faults in the field's own logic (the five
 registers, their load enables and the field's side of the ``test_mode``

@@ -1701,7 +1701,12 @@ final revision's testbench expectations come from it, and besides the runs
 of section 12.1 they need directed cases of gradients up to the field
 limits, fully clipped quads at every frame edge and corner, blown regions
 wider than the search, and thresholds that change between frames with no
-blanking.
+blanking. The clip-level case (``tests/levels_cases.py``) raises only the G
+threshold in the next frame while the fully clipped quads at the end of a
+frame's last row are still in the pipeline, so that those quads must be
+rebuilt with their own frame's G clip level. The bench allows twelve runs,
+so the idle run with ``test_mode`` high reads this case, which begins with
+the idle case's beats.
 
 13.10 Field switch in metal
 ---------------------------
