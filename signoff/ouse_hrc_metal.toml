@@ -23,6 +23,11 @@ name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
          "tb/hrc_tb_sram_model.sv"]
 
+# The kit's clock gate, modelled with checks of its test enable against
+# test_mode and scan_en (specification, sections 8.3 and 14.3)
+[sim]
+models = ["tb/hrc_tb_clock_gate_model.sv"]
+
 # ------------------------------------------------------------------------------
 # Frozen base layers of the final revision
 # ------------------------------------------------------------------------------
