@@ -1410,6 +1410,17 @@ run, the lower one in frames that end at their height or at a start of frame.
 While ``out_tvalid`` is low, ``out_tdata``, ``out_tuser`` and ``out_tlast``
 are checked to be 0.
 
+Two models replace cells and macros in every run, in the RTL and in the
+netlists, and check them on every cycle. The SRAM model checks the memory
+access schedule of section 7 of the interface document. The clock gate
+model (``tb/hrc_tb_clock_gate_model.sv``) behaves as ``sg13g2_slgcp_1`` and
+checks that each of the 61 gates of the power measures (section 14.3) has
+its test enable high while ``test_mode`` is high, and every gate but the
+spares while ``scan_en`` is high (section 8.3). It finds the measures'
+gates by instance path and fails a run that finds other than 61 of them.
+The idle run with ``test_mode`` high is the one that exercises it, since
+the testbench holds ``scan_en`` at 0.
+
 12.3 Throughput figure
 ----------------------
 
