@@ -26,23 +26,23 @@ metal change adds the field ``full_off`` in metal and via layers only
 that takes a sixth off the power at full load (section 14 of the
 specification), with the outline, pins, pin order and macro placement of
 release 1.2. The three layouts were signed off in one run of ``make signoff
-SIGNOFF_ARGS=--release`` from a clean checkout of commit dbfe953, and each
+SIGNOFF_ARGS=--release`` from a clean checkout of commit 46be288, and each
 figure in these notes names the sign-off run of its revision, as listed
 below.
 
 ========  =========================================  ====================  ============  ============
 revision  RTL                                        layout                runs          verdict
 ========  =========================================  ====================  ============  ============
-base      ``rtl/``                                   ``build/flow``        R14           SIGNOFF PASS
-final     ``rtl/`` with the first patch in ``eco/``  ``build/final/flow``  R14F          SIGNOFF PASS
-metal     ``rtl/`` with both patches in ``eco/``     ``build/final/flow``  R14M          SIGNOFF PASS
+base      ``rtl/``                                   ``build/flow``        R15           SIGNOFF PASS
+final     ``rtl/`` with the first patch in ``eco/``  ``build/final/flow``  R15F          SIGNOFF PASS
+metal     ``rtl/`` with both patches in ``eco/``     ``build/final/flow``  R15M          SIGNOFF PASS
 ========  =========================================  ====================  ============  ============
 
 2 Outline, pins and layers
 ==========================
 
-The final revision is laid out on the floorplan of the base of run R14, and
-the frozen check of run R14F found no change to the outline, the pins,
+The final revision is laid out on the floorplan of the base of run R15, and
+the frozen check of run R15F found no change to the outline, the pins,
 their order or the macro placement, which are those of release 1.2. Coordinates in these notes are in um
 from the lower-left corner of the outline. The outline is listed below.
 
@@ -117,20 +117,20 @@ the insertion delay and the SRAM clock lead from the project's clock check
 run ran on both revisions.
 
 ==================================================  =======  ===========  =============
-figure                                              corner   base, R14    final, R14F
+figure                                              corner   base, R15    final, R15F
 ==================================================  =======  ===========  =============
-``pix_clk`` mean arrival at the registers           slow     2.373 ns     2.298 ns
-``pix_clk`` mean arrival at the registers           typical  1.523 ns     1.481 ns
-``pix_clk`` mean arrival at the registers           fast     1.026 ns     1.012 ns
-``rx_clk`` mean arrival at the registers            slow     1.298 ns     1.260 ns
-``rx_clk`` mean arrival at the registers            typical  0.834 ns     0.826 ns
-``rx_clk`` mean arrival at the registers            fast     0.566 ns     0.579 ns
-``pix_clk`` insertion delay (limit 3.0 ns)          slow     2.611 ns     2.549 ns
-``pix_clk`` insertion delay                         fast     1.166 ns     1.110 ns
-SRAM clock lead on the register mean, least         slow     0.939 ns     0.933 ns
-SRAM clock lead on the register mean, most          slow     1.026 ns     1.032 ns
-port register skew, ``pix_clk`` (limit 0.5 ns)      slow     0.045 ns     0.083 ns
-port register skew, ``rx_clk`` (limit 0.5 ns)       slow     0.036 ns     0.022 ns
+``pix_clk`` mean arrival at the registers           slow     2.381 ns     2.268 ns
+``pix_clk`` mean arrival at the registers           typical  1.548 ns     1.461 ns
+``pix_clk`` mean arrival at the registers           fast     1.065 ns     1.001 ns
+``rx_clk`` mean arrival at the registers            slow     1.079 ns     1.064 ns
+``rx_clk`` mean arrival at the registers            typical  0.715 ns     0.705 ns
+``rx_clk`` mean arrival at the registers            fast     0.508 ns     0.500 ns
+``pix_clk`` insertion delay (limit 3.0 ns)          slow     2.673 ns     2.534 ns
+``pix_clk`` insertion delay                         fast     1.168 ns     1.100 ns
+SRAM clock lead on the register mean, least         slow     0.917 ns     0.947 ns
+SRAM clock lead on the register mean, most          slow     1.041 ns     1.043 ns
+port register skew, ``pix_clk`` (limit 0.5 ns)      slow     0.051 ns     0.120 ns
+port register skew, ``rx_clk`` (limit 0.5 ns)       slow     0.013 ns     0.012 ns
 ==================================================  =======  ===========  =============
 
 The insertion delay is the latest arrival at a register or SRAM clock pin.
@@ -218,7 +218,7 @@ boundary is listed below and given in full in section 5 of
 Either reset empties the crossing FIFO, and no beat is accepted while
 either domain is in reset. From the first ``pix_clk`` edge after the
 release no output is unknown. The four-state reset check showed this on the
-RTL and on the synthesized and routed netlists of both runs, R14 and R14F.
+RTL and on the synthesized and routed netlists of both runs, R15 and R15F.
 Each ``scan_out`` follows the last flip-flop of its chain, which has a reset.
 
 The reset sequence at power-up is as follows.
@@ -259,11 +259,11 @@ inside the block, so the chip gets no test access to the memories.
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain
 inverts or mixes clocks. The chain lengths in flip-flops are listed below.
 They are those of the scan shift simulation on the routed netlists of runs
-R14 and R14F, which passed on both. The 120 spare flip-flops of section 9
+R15 and R15F, which passed on both. The 120 spare flip-flops of section 9
 are on no chain.
 
 =========  ===========  ==========  ===========
-chains     clock        base, R14   final, R14F
+chains     clock        base, R15   final, R15F
 =========  ===========  ==========  ===========
 0          ``rx_clk``   881         881
 1 to 7     ``pix_clk``  698         734
@@ -304,15 +304,15 @@ must be compared with the 0.2% here. The figures of both revisions are
 listed below.
 
 =====================================  ==========  ===========
-figure                                 base, R14   final, R14F
+figure                                 base, R15   final, R15F
 =====================================  ==========  ===========
 feed points on VDD                     600         600
 feed points on VSS                     549         549
-static drop on VDD                     0.089%      0.106%
-static drop on VDD, voltage            1.07 mV     1.27 mV
-static drop on VSS                     0.178%      0.178%
-static drop on VSS, voltage            2.13 mV     2.14 mV
-power of the workload run, typical     98.7 mW     101.3 mW
+static drop on VDD                     0.108%      0.098%
+static drop on VDD, voltage            1.29 mV     1.18 mV
+static drop on VSS                     0.150%      0.171%
+static drop on VSS, voltage            1.80 mV     2.06 mV
+power of the workload run, typical     97.5 mW     101.6 mW
 =====================================  ==========  ===========
 
 Both sign-off runs read the feed points above, from
@@ -336,11 +336,11 @@ running and no valid pixels its standard-cell power must stay at or below
 1.2's. The figures are listed below, and they are estimates (section 11).
 
 ==============================================  ==========  =============
-figure                                          base, R14   final, R14F
+figure                                          base, R15   final, R15F
 ==============================================  ==========  =============
-standard-cell power, idle run                   8.213 mW    8.649 mW
-standard-cell power, workload run               75.683 mW   77.798 mW
-idle over workload                              10.9%       11.1%
+standard-cell power, idle run                   8.612 mW    8.912 mW
+standard-cell power, workload run               74.152 mW   78.156 mW
+idle over workload                              11.6%       11.4%
 idle run of release 1.2, which is the bound     9.616 mW    10.022 mW
 ==============================================  ==========  =============
 
@@ -355,15 +355,15 @@ design's own clock gates are closed, and they and their tree branches add
 Each revision has a set of views, written from its routed layout into a
 separate folder, as listed below. The file ``MANIFEST`` in each folder
 lists each view with its size, checksum and source, and the commit that
-wrote it. The three sets were written by ``make views`` at commit dbfe953,
+wrote it. The three sets were written by ``make views`` at commit 46be288,
 outside the release run, from layouts whose DEF files equal those of runs
-R14, R14F and R14M byte for byte.
+R15, R15F and R15M byte for byte.
 
 ========  =======================  ======================  ====================================================  ======
 revision  views                    target                  layout                                                run
 ========  =======================  ======================  ====================================================  ======
-base      ``build/views``          ``make base-views``     ``build/flow/results/ihp-sg13g2/ouse_hrc/eco``        R14
-final     ``build/final/views``    ``make final-views``    ``build/final/flow/results/ihp-sg13g2/ouse_hrc/eco``  R14F
+base      ``build/views``          ``make base-views``     ``build/flow/results/ihp-sg13g2/ouse_hrc/eco``        R15
+final     ``build/final/views``    ``make final-views``    ``build/final/flow/results/ihp-sg13g2/ouse_hrc/eco``  R15F
 ========  =======================  ======================  ====================================================  ======
 
 The files of each revision are listed below.
@@ -411,8 +411,8 @@ The files of each revision are listed below.
 +-----------------------------------+----------+---------------------------------------+---------------------------------------------+
 
 The sign-off runs read the same layouts as ``ouse_hrc_final.def`` and
-``ouse_hrc_final.gds`` in ``build/flow`` (R14) and ``build/final/flow``
-(R14F). The typical parasitics are a nominal extraction of the final DEF
+``ouse_hrc_final.gds`` in ``build/flow`` (R15) and ``build/final/flow``
+(R15F). The typical parasitics are a nominal extraction of the final DEF
 with the cut resistances of the technology LEF, as sign-off extracts. The
 flow's final SPEF is not handed off, because the platform's wire
 settings give each cut a tenth of that resistance.
@@ -439,18 +439,18 @@ The figures of the timing models are listed below. They were read with
 propagated clocks, zero input slew and no load outside the block.
 
 =======================================  =========  =========  =========  =========  =========  =========
-figure                                   R14 slow   R14 typ.   R14 fast   R14F slow  R14F typ.  R14F fast
+figure                                   R15 slow   R15 typ.   R15 fast   R15F slow  R15F typ.  R15F fast
 =======================================  =========  =========  =========  =========  =========  =========
-clock-to-output, ``out_tvalid``, late    2.609 ns   1.678 ns   1.135 ns   2.587 ns   1.685 ns   1.170 ns
-clock-to-output, ``out_tdata[0]``, late  2.668 ns   1.707 ns   1.147 ns   2.766 ns   1.774 ns   1.208 ns
-clock-to-output, ``scan_out[0]``, late   2.920 ns   1.782 ns   1.136 ns   2.935 ns   1.797 ns   1.159 ns
-setup, ``in_tvalid`` to ``rx_clk``       -0.144 ns  -0.126 ns  -0.116 ns  -0.219 ns  -0.180 ns  -0.157 ns
-hold, ``in_tvalid`` to ``rx_clk``        0.618 ns   0.414 ns   0.302 ns   0.640 ns   0.449 ns   0.346 ns
-minimum period, ``pix_clk``              7.563 ns   4.489 ns   2.915 ns   7.297 ns   4.419 ns   2.830 ns
-minimum period, ``rx_clk``               3.074 ns   1.973 ns   1.337 ns   3.010 ns   1.944 ns   1.344 ns
+clock-to-output, ``out_tvalid``, late    2.827 ns   1.840 ns   1.271 ns   2.577 ns   1.666 ns   1.145 ns
+clock-to-output, ``out_tdata[0]``, late  2.743 ns   1.794 ns   1.244 ns   2.514 ns   1.637 ns   1.143 ns
+clock-to-output, ``scan_out[0]``, late   2.659 ns   1.638 ns   1.060 ns   2.752 ns   1.687 ns   1.086 ns
+setup, ``in_tvalid`` to ``rx_clk``       -0.002 ns  -0.049 ns  -0.077 ns  0.222 ns   0.069 ns   -0.015 ns
+hold, ``in_tvalid`` to ``rx_clk``        0.433 ns   0.315 ns   0.247 ns   0.507 ns   0.363 ns   0.289 ns
+minimum period, ``pix_clk``              7.101 ns   4.306 ns   2.876 ns   7.205 ns   4.306 ns   2.829 ns
+minimum period, ``rx_clk``               2.988 ns   1.911 ns   1.313 ns   2.869 ns   1.857 ns   1.274 ns
 =======================================  =========  =========  =========  =========  =========  =========
 
-The metal change's models equal the final revision's within 0.003 ns.
+The metal change's models equal the final revision's within 0.001 ns.
 
 9 Spare cells
 =============
@@ -631,20 +631,20 @@ The figures that rest on an assumption are listed below with it.
 | SRAM timing models     | The kit's Liberty views of the SRAM. The kit  | hold and setup at the fast corner    |
 |                        | has no SRAM view at -40 C, so the fast corner | and the fast timing model, the SRAM  |
 |                        | pairs the cells at -40 C with the SRAMs at    | clock lead and SRAM input hold of    |
-|                        | -55 C. The stated ``A_DOUT`` load limit of    | the clock check (R14 and R14F)       |
+|                        | -55 C. The stated ``A_DOUT`` load limit of    | the clock check (R15 and R15F)       |
 |                        | 6.4e-14 is read as 64 fF, where the load      |                                      |
 |                        | tables end.                                   |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
 | idle-power activity    | Activity from a zero-delay simulation, so     | the idle ratio of section 7 and the  |
-|                        | glitch power is left out, on the nominal      | workload power of section 6 (R14 and |
-|                        | extraction. The idle check counts the SRAMs   | R14F)                                |
+|                        | glitch power is left out, on the nominal      | workload power of section 6 (R15 and |
+|                        | extraction. The idle check counts the SRAMs   | R15F)                                |
 |                        | apart by their typical view.                  |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
-| feed points            | Chip TopMetal2 straps at 200 um per net,      | the static drops of section 6 (R14   |
-|                        | ideal supplies at the crossings (section 6).  | and R14F)                            |
+| feed points            | Chip TopMetal2 straps at 200 um per net,      | the static drops of section 6 (R15   |
+|                        | ideal supplies at the crossings (section 6).  | and R15F)                            |
 +------------------------+-----------------------------------------------+--------------------------------------+
 | extraction corners     | The kit has nominal extraction rules only.    | the slow and fast timing figures     |
-|                        | The slow and fast parasitics are the nominal  | (R14 and R14F), the slow and fast    |
+|                        | The slow and fast parasitics are the nominal  | (R15 and R15F), the slow and fast    |
 |                        | extraction with its capacitance scaled by     | parasitics and models of section 8   |
 |                        | 1.12 and 0.88.                                |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
@@ -661,7 +661,7 @@ the kit's extra DRC rules             pass, 862 rules, outside     pass, 862 rul
 density rules                         not run                      not run                      not run
 DRC inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
 LVS inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
-RTL equivalence in sign-off           in part (96 of 39,208        in part (124 of 40,816       in part (127 of 40,831
+RTL equivalence in sign-off           in part (92 of 39,208        in part (126 of 40,816       in part (124 of 40,831
                                       points)                      points)                      points)
 equivalence check, ``scan_en`` at 0   pass, both netlists          pass, both netlists          pass, both netlists
 equivalence with ``scan_en`` at 1     not run                      not run                      not run
@@ -675,16 +675,16 @@ floorplan check with spare cells      pass                         pass         
                                                                                                 the change
 hand-off views                        written, outside the         written, outside the         written, outside the
                                       release run                  release run                  release run
-sign-off from a clean checkout        pass, commit dbfe953 (R14)   pass, commit dbfe953 (R14F)  pass, commit dbfe953 (R14M)
+sign-off from a clean checkout        pass, commit 46be288 (R15)   pass, commit 46be288 (R15F)  pass, commit 46be288 (R15M)
 ====================================  ===========================  ===========================  ===========================
 
 The sign-off command leaves the kit's extra DRC rules out of a release of
 over 10,000 cells. ``make drc-extra``, ``make final-drc-extra`` and ``make
 metal-drc-extra`` ran them on the three layouts of release 1.3 outside the
 release run (862 rules, no marker on any of them). The sign-off command's RTL equivalence is not a
-full proof. In run R14, 96 of its 39,208 compare points rest on 64 random
-runs of 20,000 cycles rather than on a proof, in run R14F 124 of its 40,816
-compare points, and in run R14M 127 of 40,831 points. The project's equivalence check (``make equivalence``) proved the
+full proof. In run R15, 92 of its 39,208 compare points rest on 64 random
+runs of 20,000 cycles rather than on a proof, in run R15F 126 of its 40,816
+compare points, and in run R15M 124 of 40,831 points. The project's equivalence check (``make equivalence``) proved the
 routed and synthesized netlists of each revision, spares included, equal to
 their RTL, the metal change's to the RTL with both patches. Both compare only
 with ``scan_en`` held at 0, so the shift path rests on the scan shift

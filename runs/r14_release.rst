@@ -15,6 +15,11 @@ three revisions of one ``make signoff SIGNOFF_ARGS=--release`` on a clean
 clone of commit dbfe953 beside the locked limits, which holds the testbench and the sums of every case file of
 release 1.2.
 
+This first build was replaced by commit 46be288 (runs R15, R15F and R15M),
+whose measures' gates open on ``test_mode`` rather than ``scan_en``; the
+cause of the equivalence failure told in section 1 below was the layout
+flow's scan swap, not the netlists.
+
 1 Measures
 ==========
 

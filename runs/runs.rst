@@ -60,15 +60,22 @@ R14F    final revision, release  SIGNOFF PASS    +0.540      0          +0.051  
         1.3
 R14M    metal change full_off,   SIGNOFF PASS    +0.540      0          +0.051     11 (1)       0      1.486       r14_release
         release 1.3
+R15     base, release 1.3,       SIGNOFF PASS    +0.647      0          +0.048     6            0      1.407       r15_release
+        gates on test_mode
+R15F    final revision, release  SIGNOFF PASS    +0.610      0          +0.074     10           0      1.485       r15_release
+        1.3, gates on test_mode
+R15M    metal change full_off,   SIGNOFF PASS    +0.610      0          +0.075     10 (1)       0      1.485       r15_release
+        release 1.3
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
 
 Runs R02, R08 and R09 kept only the overflow of the first routes (14,759,
 60,520 and 59,417 tracks), not the figure at the end, and their logs were
 not kept; run R03's end figure is in its record.
 
-(1) Runs R13M and R14M route 72 nets again in the router's incremental
-mode on the final revision's routed layout, whose global routing figure
-they keep (72 and 74 nets with the router's own).
+(1) Runs R13M, R14M and R15M route 72, 72 and 80 nets again in the
+router's incremental mode on the final revision's routed layout, whose
+global routing figure they keep (72, 74 and 82 nets with the router's
+own).
 
 (2) Run R07 synthesized only the final revision's added logic, timed with
 ideal clocks and no wires; its area is the synthesized cell area.
