@@ -79,7 +79,7 @@ layouts                    all three         built, 7 minutes
 ``final-check-floorplan``  final revision    pass, 59.9% placed
 ``signoff-final``          final revision    SIGNOFF PASS, 31 checks, lock, frozen and
                                              record passed
-own checks, three lanes    all three         11 of 11, 9 of 9, 9 of 9, and the metal
+own checks, third lane     all three         11 of 11, 9 of 9, 9 of 9, and the metal
                                              change's bad cases, 8 of 8 steps
 =========================  ================  ============================================
 
