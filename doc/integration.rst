@@ -105,7 +105,13 @@ and the chip needs no phase relation between them. Each clock must reach its
 pin as the clock that the block is timed for, so a divided clock, or one
 phase of it, is brought to the pin and defined there in the chip's
 constraints. The stream keeps up with a receiver at any ``rx_clk`` rate up
-to that of ``pix_clk``, but ``rx_clk`` was timed at 100 MHz only.
+to that of ``pix_clk``, but ``rx_clk`` was timed at 100 MHz only. The
+latency bound of ``4T + 32`` cycles holds for rows sent at one beat per
+``rx_clk`` cycle with ``rx_clk`` at 100 MHz or faster. A slower receiver, or
+beats spaced within a row, raises it to ``4T + 25 + P + 2S`` cycles, where
+``P`` is the ``rx_clk`` period and ``S`` the longest interval between
+consecutive beats of the rows concerned, both in ``pix_clk`` cycles (section
+7 of the specification).
 
 Each port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin. The chip meets the budgets when its

@@ -116,7 +116,8 @@ specification):
 * the first beat carries ``in_tlast`` (cut short),
 * a pixel beat arrives between the two beats,
 * the second beat lacks ``in_tlast`` (too long), and configuration beats are
-  then ignored up to and including the next one with ``in_tlast``,
+  then ignored up to and including the next one with ``in_tlast``. A reset of
+  either domain also ends this skipping,
 * ``rx_rst_n`` or ``pix_rst_n`` is asserted before the second beat.
 
 The input side loads thresholds, height and phase from the shadow registers
@@ -174,24 +175,30 @@ The output carries at most one beat in each ``pix_clk`` cycle, marked by
 beat. While ``out_tvalid`` is low, ``out_tdata``, ``out_tuser`` and
 ``out_tlast`` are 0 (see section 7 of the specification).
 
-An output row leaves while the input row four rows later arrives. When a
-frame ends, its last four output rows are emitted on their own. The emission
-reads one column per cycle, starts one line interval ``T`` after the first
-beat of the last row, and starts each further row ``T`` cycles after the
-previous one. A measured line interval is the number of ``pix_clk`` cycles
-between the first beats of two consecutive rows, saturated at 65,535. ``T`` is
-the shorter of the last two measured intervals of the frame when they differ,
-and one less than them when they are equal. Both measured intervals are 1,024
-after ``pix_rst_n`` until two rows of one frame have arrived (see section 4.2
-of the specification).
+An output row leaves while the input row four rows later arrives. When a frame
+ends, its last four output rows are emitted on their own. The emission reads
+one column per cycle, starts one line interval ``T`` after the first beat of
+the last row, or when the frame ends, if that is later, and starts each
+further row ``T`` cycles after the previous one. A measured line interval is
+the number of ``pix_clk`` cycles between the first beats of two consecutive
+rows, saturated at 65,535. ``T`` is the shorter of the last two measured
+intervals of the frame when they differ, and one less than them when they are
+equal. Both measured intervals are 1,024 after ``pix_rst_n`` until two rows of
+one frame have arrived (see section 4.2 of the specification).
+
+The next frame may start while the emission runs. Whenever one of its beats
+arrives at a column that the emission has not yet passed, counted from the
+start of each, the emission reads that column in the same cycle (catch-up).
+A row that catch-up has begun goes on from its next unread column when its
+start comes, and emitted row ``H-4+j`` leaves no later than row ``j`` of the
+next frame arrives.
 
 3.3 Rows, frames and errors
 ---------------------------
 
 A frame has ``height`` rows. The events that end a frame and their outcomes
 are listed below. In the error cases ``H`` is the number of complete rows
-received, and the emission of the remaining output rows starts at once,
-continuing from the last column already output.
+received.
 
 +--------------------------------+------------------------------------------------------+-------+
 | event                          | outcome                                              | spec. |
@@ -200,20 +207,32 @@ continuing from the last column already output.
 | ends                           | are emitted, paced by ``T``                          |       |
 +--------------------------------+------------------------------------------------------+-------+
 | start of frame at beat 0       | the frame ends after its complete rows, and the beat | 4.3   |
-| before row ``height-1`` has    | starts the new frame                                 |       |
-| ended                          |                                                      |       |
+| before row ``height-1`` has    | starts the new frame. Output rows ``H-4`` to ``H-1`` |       |
+| ended                          | are emitted, paced by ``T``                          |       |
 +--------------------------------+------------------------------------------------------+-------+
 | start of frame in the middle   | the partial row is discarded, the frame ends, and    | 4.3   |
-| of a row                       | the beat starts the new frame                        |       |
+| of a row                       | the beat starts the new frame. The rest of row       |       |
+|                                | ``H-4`` leaves at once, continuing from the last     |       |
+|                                | column already output, and rows ``H-3`` to ``H-1``   |       |
+|                                | follow ``T`` apart, the first ``T`` after the first  |       |
+|                                | beat of the cut row                                  |       |
 +--------------------------------+------------------------------------------------------+-------+
-| ``in_tlast`` before beat 1,023 | the row is discarded and the frame ends. Pixel beats | 4.3   |
-| (short row)                    | are dropped until the next start of frame            |       |
+| ``in_tlast`` before beat 1,023 | the row is discarded and the frame ends. The         | 4.3   |
+| (short row)                    | remaining rows leave at once, one after another,     |       |
+|                                | continuing from the last column already output.      |       |
+|                                | Pixel beats are dropped until the next start of      |       |
+|                                | frame                                                |       |
 +--------------------------------+------------------------------------------------------+-------+
 | no ``in_tlast`` on beat 1,023  | the row is kept, and further beats are dropped up to | 4.3   |
-| (long row)                     | and including the one with ``in_tlast``              |       |
+| (long row)                     | and including the one with ``in_tlast``.             |       |
+|                                | Configuration beats among them are taken as usual,   |       |
+|                                | and only a pixel beat with ``in_tlast`` ends the     |       |
+|                                | dropping                                             |       |
 +--------------------------------+------------------------------------------------------+-------+
 | ``rx_rst_n`` asserted during a | the partial row is discarded and the frame ends on   | 4.3   |
-| frame                          | the last complete row                                |       |
+| frame                          | the last complete row. The remaining rows leave at   |       |
+|                                | once, one after another, continuing from the last    |       |
+|                                | column already output                                |       |
 +--------------------------------+------------------------------------------------------+-------+
 | pixel beat outside a frame     | dropped                                              | 4.3   |
 +--------------------------------+------------------------------------------------------+-------+
@@ -231,17 +250,29 @@ interval ``T`` is the time between the first beats of consecutive input rows.
 =====  ==================================================================
 bound  cycles of ``pix_clk`` from the ingress beat to the egress pixel
 =====  ==================================================================
-upper  at most ``4T + 32``, for every egress pixel
+upper  at most ``4T + 32``, for every egress pixel of rows whose beats
+       arrive one per ``rx_clk`` cycle, with ``rx_clk`` at 100 MHz or
+       faster
 lower  at least ``4T - (T - 1024) - 32 = 3T + 992``, in a frame that ends
-       at its height or at a start of frame
+       at its height or at a start of frame, at beat 0 or in mid-row,
+       except in emitted rows that the next frame catches up
 =====  ==================================================================
 
-The lower bound keeps the emitted rows at the end of a frame at the offset of
-all other rows, within one line's blanking. The error cases of section 3.3,
-other than an early start of frame, emit their remaining rows at once and are
-held to the upper bound only. The stages of the block take at most 28.825
-cycles beyond the four-line offset (section 7 of the specification), and the
-final revision may add at most three.
+In general a pixel leaves at most ``4T + 25 + P + 2S`` cycles after its
+ingress beat, where ``P`` is the ``rx_clk`` period and ``S`` the longest
+interval between consecutive beats of the rows concerned, both in ``pix_clk``
+cycles. The lower bound keeps the emitted rows at the end of a frame at the
+offset of all other rows, within one line's blanking. An emitted row that the
+next frame catches up (section 3.2) leaves early, but no later than the row of
+the next frame that overwrites its lines arrives, and is held to the upper
+bound only. So are the rows that leave at once after a short row or
+``rx_rst_n`` (section 3.3). A frame that ends later than ``T`` after the first
+beat of its last row (at a start of frame that follows blanking, or after a
+last row that arrives slower than the others) has its emitted rows held to
+neither bound, because the block cannot know earlier that the frame has
+ended. The stages of the block take at most 28.825 cycles beyond the
+four-line offset (section 7 of the specification), and the final revision may
+add at most three.
 
 5 Resets
 ========

@@ -153,7 +153,8 @@ their values, in each of these cases:
 * the first beat carries ``in_tlast`` (cut short),
 * a pixel beat arrives between the two beats,
 * the second beat lacks ``in_tlast`` (too long); configuration beats are then
-  ignored up to and including the next one with ``in_tlast``,
+  ignored up to and including the next one with ``in_tlast``. A reset of
+  either domain also ends this skipping,
 * ``rx_rst_n`` or ``pix_rst_n`` is asserted before the second beat.
 
 3.3 When values apply
@@ -198,10 +199,11 @@ sent.
 A frame ends when its last row (row ``height-1``) ends. Output rows ``H-4`` to
 ``H-1`` then remain, and the block emits them on its own (the emission). The
 emission reads one column per cycle. It starts one pacing interval ``T``
-after the first beat of the last row, and each further row starts ``T``
-cycles after the previous one, so that these rows leave at the same offset as
-all others. Each emitted row reads its nine rows from the eight line buffers,
-rows past ``H-1`` through the mirror of section 2.4. A measured line interval
+after the first beat of the last row, or when the frame ends, if that is
+later, and each further row starts ``T`` cycles after the previous one, so
+that these rows leave at the same offset as all others unless the next frame
+catches them up (below). Each emitted row reads its nine rows from the eight
+line buffers, rows past ``H-1`` through the mirror of section 2.4. A measured line interval
 is the number of ``pix_clk`` cycles between the first beats of two
 consecutive rows, saturated at 65,535. Because the two clocks are
 asynchronous, a measured interval is the true line time rounded up or down,
@@ -210,9 +212,9 @@ and pacing four rows on one rounded up would add up to four cycles. The pace
 frame when they differ, and one cycle less than them when they are equal,
 since two equal intervals may both be rounded up. The pace never exceeds the
 line time, so no emitted row leaves later than the rows before it would place
-it, and none leaves more than 8 cycles earlier (section 7). After
-``pix_rst_n``, and until two rows of one frame have arrived, both measured
-intervals are 1,024.
+it, and none leaves more than 8 cycles earlier unless the next frame catches
+it up (section 7). After ``pix_rst_n``, and until two rows of one frame have
+arrived, both measured intervals are 1,024.
 
 The next frame may start at any time, with no blanking. Its row ``j`` is
 written into the line that emitted row ``H-4+j`` reads for the last time: the
@@ -222,17 +224,26 @@ Whenever a beat of the new frame arrives at a count that the emission has not
 yet passed, the emission reads that column in the same cycle, so every column
 of a line is read before the new frame's beat is written there (section 6.1).
 Both counts advance by at most one a cycle and start together, so this never
-needs more than the one column that the emission can read in a cycle. The
-emission is therefore complete before row 4 of the new frame arrives, and the
-new frame's first output row follows it as an ordinary next row.
+needs more than the one column that the emission can read in a cycle. A row
+that catch-up has begun goes on from its next unread column when its start
+comes. An emitted row ``H-4+j`` that the new frame catches up therefore
+leaves earlier than its pace places it, but no later than row ``j`` of the
+new frame arrives. The emission is complete before row 4 of the new frame
+arrives, and the new frame's first output row follows it as an ordinary next
+row.
 
 4.3 Error cases
 ---------------
 
 The cases below end the current frame early. ``H`` is then the number of
-complete rows received. After a start of frame at beat 0 the remaining output
-rows are emitted as in section 4.2. In the other cases their emission starts
-at once, continuing from the last column already output.
+complete rows received. The remaining output rows leave as follows:
+
+* after a start of frame at beat 0, as in section 4.2,
+* after a start of frame in mid-row, the rest of row ``H-4`` leaves at once,
+  continuing from the last column already output, and rows ``H-3`` to ``H-1``
+  follow ``T`` apart, the first ``T`` after the first beat of the cut row,
+* after a short row or ``rx_rst_n``, every remaining row leaves at once, one
+  after another, continuing from the last column already output.
 
 =========================================  ====================================================
 event                                      outcome
@@ -245,8 +256,10 @@ start of frame in the middle of a row      the partial row is discarded, the fra
 row)                                       are dropped until the next start of frame
 no ``in_tlast`` on beat 1,023 (long row)   the row is complete at beat 1,023, and further beats
                                            are dropped up to and including the one with
-                                           ``in_tlast``. A start of frame among them is taken as
-                                           a start of frame at beat 0
+                                           ``in_tlast``. Configuration beats among them are
+                                           taken as usual, and only a pixel beat with
+                                           ``in_tlast`` ends the dropping. A start of frame
+                                           among them is taken as a start of frame at beat 0
 ``rx_rst_n`` asserted during a frame       the partial row is discarded and the frame ends on
                                            the last complete row
 pixel beat outside a frame                 dropped
@@ -530,13 +543,28 @@ for each of the two quads.
 
 Each egress pixel leaves at most four line intervals plus 32 ``pix_clk``
 cycles after its ingress beat, where the line interval ``T`` is the time
-between the first beats of consecutive input rows, taken as constant within a frame. In a frame that ends at its height or
-at a start of frame, each egress pixel also leaves no earlier than
+between the first beats of consecutive input rows, taken as constant within a
+frame. This bound holds for rows whose beats arrive one per ``rx_clk`` cycle,
+with ``rx_clk`` at 100 MHz or faster. In general a pixel leaves at most
+``4T + 25 + P + 2S`` cycles after its ingress beat, where ``P`` is the
+``rx_clk`` period and ``S`` the longest interval between consecutive beats of
+the rows concerned, both in ``pix_clk`` cycles, because the capture register
+costs one ``rx_clk`` period and output beat ``c-2`` is formed by input beat
+``c``, two beat intervals later.
+
+In a frame that ends at its height or at a start of frame, at beat 0 or in
+mid-row, each egress pixel also leaves no earlier than
 ``4T - (T - 1024) - 32`` cycles after its ingress beat, so the emitted rows at
 the end of the frame keep the offset of all other rows within one line's
-blanking. The error cases of section 4.3 other than an early start of frame
-emit their remaining rows at once. While ``out_tvalid`` is low, ``out_tdata``,
-``out_tuser`` and ``out_tlast`` are 0.
+blanking. An emitted row that the next frame catches up (section 4.2) is held
+to the upper bound only. It leaves early, but no later than the row of the
+next frame that overwrites its lines arrives. A frame that ends later than
+``T`` after the first beat of its last row (at a start of frame that follows
+blanking, or after a last row that arrives slower than the others) has its
+emitted rows held to neither bound, because the block cannot know earlier
+that the frame has ended. Rows that leave at once after a short row or
+``rx_rst_n`` (section 4.3) are held to the upper bound only. While
+``out_tvalid`` is low, ``out_tdata``, ``out_tuser`` and ``out_tlast`` are 0.
 
 The latency beyond the four-line offset is derived below, in ``pix_clk``
 cycles. A pixel's latency runs from the ``rx_clk`` edge that takes its ingress

@@ -143,3 +143,14 @@ command                                              result
   cycles of blanking and more, the failing rows come from the count of
   failing beats and section 3, not from printed latencies.
 - Frames of 8 rows alone were run.
+
+3 Status
+========
+
+Section 4.2 of the specification now says that a next frame which catches up
+an emitted row makes it leave early, no later than the next frame's row that
+overwrites its lines arrives, and section 7 holds such rows to the upper
+bound only. The failing rows of section 2 are all caught up by frame B, so
+they lie within the specification. The locked testbench asserts the lower
+bound on every row of a frame that ends at its height, caught up or not, so
+these cases still fail in it, and none of them is among the committed cases.

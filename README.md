@@ -116,15 +116,9 @@ Open items, each in `signoff/pending` or the run record with its figure:
   routed netlists equal to the RTL.
 - The five field registers of the metal change are on no scan chain, so
   faults of the field's own logic are not covered by scan test.
-- The lower latency bound of section 7 of the specification fails for the
-  last emitted rows of a frame with 20 or more cycles of row blanking
-  followed at once by a frame without, on the base and the final revision
-  alike (`runs/latency_bound.rst`). A related case seen while writing the
-  clip-level case suggests that the emission takes its pace from line
+- The emission appears to take the pace of its later rows from line
   intervals that the next frame overwrites, against section 4.2 of the
-  specification; it is not yet reduced to a committed case. The testbench
-  is locked in this release, so the specification and the bench's
-  assertion are corrected later.
+  specification; it is not yet reduced to a committed case.
 - The schedule checks infer a pix reset from the macro pins, so accesses
   while the reset is held are not checked. The clock gate model's check
   against `scan_en` never fires in the bench, which holds `scan_en` at 0.
