@@ -26,6 +26,8 @@ set ::spare_kinds {
     buf8  {buf8_0}
     buf2  {buf2_0}
     inv   {inv_0 inv_1}
+    a21oi {a21oi_0}
+    o21ai {o21ai_0}
 }
 
 # Each input of a cell may take one more load up to the library's fanout
@@ -308,6 +310,8 @@ set ::gate_kinds {
     sg13g2_nor2_  nor2
     sg13g2_nand2_ nand2
     sg13g2_inv_   inv
+    sg13g2_a21oi_ a21oi
+    sg13g2_o21ai_ o21ai
 }
 
 proc gate_kind {inst} {
@@ -320,10 +324,41 @@ proc gate_kind {inst} {
     return ""
 }
 
+# A gate input as a source for a spare. An input that cannot take the load
+# is taken from further up its chain of buffers and inverters, through a
+# spare inverter, as role, where the chain inverts. Empty where none serves.
+proc input_source {input role x y} {
+    set net $input
+    set inverted 0
+    for {set step 0} {$step < 4} {incr step} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        if {[usable $net]} {
+            if {!$inverted} {
+                return [list net $net]
+            }
+            take $role [nearest_spare inv $x $y]
+            connect $role A net $net
+            return [list spare $role Y]
+        }
+        set source [$net getFirstOutput]
+        if {$source eq "NULL"} {
+            return ""
+        }
+        set inst [$source getInst]
+        if {[gate_kind $inst] eq "inv"} {
+            set inverted [expr {!$inverted}]
+        } elseif {![buffer_like $inst]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 # An enable whose every copy is full or has wires on a frozen layer is
-# formed again on a spare of its own gate's kind, beside that gate. An input
-# that cannot take the load either is taken from ahead of the buffer or
-# inverter that drives it, through a spare inverter for an inverter.
+# formed again on a spare of its own gate's kind, beside that gate.
 proc rebuild_enable {role copy} {
     lassign $copy net level
     set driver [$net getFirstOutput]
@@ -338,26 +373,12 @@ proc rebuild_enable {role copy} {
         if {![$term isInputSignal]} {
             continue
         }
-        set pin   [[$term getMTerm] getName]
-        set input [$term getNet]
-        if {[usable $input]} {
-            lappend sources $pin [list net $input]
-            continue
-        }
-        set source [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
-        set ahead  [expr {$source eq "NULL" ? "NULL" : [[[$source getInst] findITerm A] getNet]}]
-        if {$ahead eq "NULL" || ![usable $ahead]} {
+        set pin [[$term getMTerm] getName]
+        set source [input_source [$term getNet] ${copy_role}_$pin $x $y]
+        if {$source eq ""} {
             utl::error FLW 178 "Metal change: input $pin of [$gate getName], the enable of $role, can take no load"
         }
-        if {[buffer_like [$source getInst]]} {
-            lappend sources $pin [list net $ahead]
-        } elseif {[gate_kind [$source getInst]] eq "inv"} {
-            take ${copy_role}_$pin [nearest_spare inv $x $y]
-            connect ${copy_role}_$pin A net $ahead
-            lappend sources $pin [list spare ${copy_role}_$pin Y]
-        } else {
-            utl::error FLW 178 "Metal change: input $pin of [$gate getName], the enable of $role, can take no load"
-        }
+        lappend sources $pin $source
     }
     take $copy_role [nearest_spare $kind $x $y]
     dict for {pin source} $sources {
@@ -533,15 +554,14 @@ proc move_loads {register select keep} {
 }
 
 # A load on a net with wires on a frozen layer cannot leave it, so its gate
-# is formed again on a spare of the same kind that reads the new value, and
+# is formed again on spares that read the new value, and the last of them
 # takes over the gate's output net. The old gate stays on its inputs, with
-# its output left open.
+# its output left open. A gate with no spare of its kind is formed from two
+# inputs' AND (a NAND2 and an inverter): a NAND3 as a NAND2 of that AND and
+# the third input, an A22OI as an A21OI with the AND of the loaded pair.
 proc rebuild_load {load target} {
     set gate [$load getInst]
-    set kind [gate_kind $gate]
-    if {$kind eq ""} {
-        utl::error FLW 179 "Metal change: [$gate getName] reads a frozen net and has no spare kind"
-    }
+    set master [[$gate getMaster] getName]
     set output [$gate findITerm Y]
     set result [$output getNet]
     if {$result eq "NULL" || [on_frozen_layer $result]} {
@@ -549,24 +569,58 @@ proc rebuild_load {load target} {
     }
     set role rebuilt_[string trim [regsub -all {[^A-Za-z0-9]+} [$gate getName] _] _]
     lassign [centre_of $gate] x y
-    take $role [nearest_spare $kind $x $y]
+
+    set sources [dict create]
     foreach term [$gate getITerms] {
         if {![$term isInputSignal]} {
             continue
         }
         set pin [[$term getMTerm] getName]
         if {$term eq $load} {
-            connect $role $pin net $target
-        } elseif {[usable [$term getNet]]} {
-            connect $role $pin net [$term getNet]
+            dict set sources $pin [list net $target]
+        } elseif {[set source [input_source [$term getNet] ${role}_$pin $x $y]] ne ""} {
+            dict set sources $pin $source
         } else {
             utl::error FLW 179 "Metal change: input $pin of [$gate getName] can take no load"
         }
+    }
+    set load_pin [[$load getMTerm] getName]
+
+    if {[set kind [gate_kind $gate]] ne ""} {
+        take $role [nearest_spare $kind $x $y]
+        dict for {pin source} $sources {
+            connect $role $pin {*}$source
+        }
+    } elseif {[string match sg13g2_nand3_* $master]} {
+        set pair [lsearch -all -inline -not -exact {A B C} $load_pin]
+        and_of ${role}_and [dict get $sources [lindex $pair 0]] [dict get $sources [lindex $pair 1]] $x $y
+        take $role [nearest_spare nand2 $x $y]
+        connect $role A spare ${role}_and Y
+        connect $role B {*}[dict get $sources $load_pin]
+    } elseif {[string match sg13g2_a22oi_* $master]} {
+        set loaded [string index $load_pin 0]
+        set other [expr {$loaded eq "A" ? "B" : "A"}]
+        and_of ${role}_and [dict get $sources ${loaded}1] [dict get $sources ${loaded}2] $x $y
+        take $role [nearest_spare a21oi $x $y]
+        connect $role A1 {*}[dict get $sources ${other}1]
+        connect $role A2 {*}[dict get $sources ${other}2]
+        connect $role B1 spare ${role}_and Y
+    } else {
+        utl::error FLW 179 "Metal change: [$gate getName] reads a frozen net and has no spare form"
     }
     $output disconnect
     [[dict get $::roles $role] findITerm Y] connect $result
     touch $result
     puts "Metal change: [$gate getName] formed again on [[dict get $::roles $role] getName], driving [$result getName]"
+}
+
+# AND of two sources on a spare NAND2 and inverter, the inverter as role
+proc and_of {role first second x y} {
+    take ${role}_n [nearest_spare nand2 $x $y]
+    connect ${role}_n A {*}$first
+    connect ${role}_n B {*}$second
+    take $role [nearest_spare inv $x $y]
+    connect $role A spare ${role}_n Y
 }
 
 # ------------------------------------------------------------------------------

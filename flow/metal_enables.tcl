@@ -404,6 +404,23 @@ proc chain_up {net} {
     return $chain
 }
 
+# Master and input nets of the gate that drives a net, which synthesis may
+# duplicate for load. Empty for a net that no gate drives.
+proc gate_signature {net} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![combinational $net]} {
+        return ""
+    }
+    set inst [$driver getInst]
+    set pins {}
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend pins [[$term getMTerm] getName] [[$term getNet] getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] {*}$pins]
+}
+
 # ------------------------------------------------------------------------------
 # Enable finder
 # ------------------------------------------------------------------------------
@@ -617,6 +634,29 @@ proc find_enables {register values {bound 19}} {
                 lappend kept $root
             }
         }
+
+        # Gates of one master on the same input nets are one signal, and
+        # their copies are merged under the first
+        set merged {}
+        foreach root $kept {
+            set signature [gate_signature $root]
+            set same ""
+            foreach other $merged {
+                if {$signature ne "" && [gate_signature $other] eq $signature} {
+                    set same $other
+                }
+            }
+            if {$same eq ""} {
+                lappend merged $root
+                continue
+            }
+            dict for {copy selecting} [dict get $groups $root] {
+                dict set groups $same $copy $selecting
+            }
+            puts "Metal change: [$root getName] duplicates [$same getName]"
+        }
+        set kept $merged
+
         set value [lindex $values $position]
         if {[llength $kept] != 1} {
             set names {}
