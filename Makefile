@@ -28,9 +28,13 @@ cases:
 	python3 tests/gen_cases.py --revision metal --out tests/cases_metal
 	python3 tests/levels_cases.py --revision final --out tests/cases_final_levels
 	python3 tests/levels_cases.py --revision metal --out tests/cases_metal_levels
+	python3 tests/tails_cases.py --revision base --out tests/cases_tails
+	python3 tests/tails_cases.py --revision final --out tests/cases_final_tails
+	python3 tests/tails_cases.py --revision metal --out tests/cases_metal_tails
 
 # The committed cases must be what the generators write now
-CASE_FOLDERS = tests/cases tests/cases_final tests/cases_metal tests/cases_final_levels tests/cases_metal_levels
+CASE_FOLDERS = tests/cases tests/cases_final tests/cases_metal tests/cases_final_levels tests/cases_metal_levels \
+               tests/cases_tails tests/cases_final_tails tests/cases_metal_tails
 
 cases-check: cases
 	git diff --exit-code --stat -- $(CASE_FOLDERS)
