@@ -55,7 +55,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases_tails"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -70,7 +71,8 @@
       "+test=review +rx_ns=10 +row_blank=16 +frame_blank=40",
       "+test=idle +rx_ns=10 +row_blank=32 +frame_blank=320 +test_mode",
       "+test=latency +rx_ns=10 +row_blank=27 +frame_blank=3300 +rx_sweep=24 +added_cycles=0",
-      "+test=pace +rx_at_pix +row_blank=0 +frame_blank=0"
+      "+test=pace +rx_at_pix +row_blank=0 +frame_blank=0",
+      "+test=tails +rx_at_pix +row_blank=0 +frame_blank=0 +cases=tests/cases_tails/"
     ]
   },
   "spec": "doc/spec.rst",
