@@ -46,7 +46,7 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
    } output_config_t;
  
    // Line of each window row, with rows outside the frame mirrored
-@@ -196,6 +202,11 @@
+@@ -198,6 +204,11 @@
    assign clip_thr_b    = start_beat ? shadow.thr_b : in_config.thr_b;
    assign clip_phase    = start_beat ? shadow.phase : in_config.phase;
  
@@ -58,7 +58,7 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
    assign clip_clock_enable = write_valid | write_valid_delayed;
  
    // ---------------------------------------------------------------------------
-@@ -248,7 +259,8 @@
+@@ -252,7 +263,8 @@
    // Output-side values switch where output row 0 starts
    always_comb begin
      if (frame_read && frame_first)
@@ -68,7 +68,7 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
      else if (emit_read && emit_first)
        out_config_next = emit_config;
      else
-@@ -394,7 +406,8 @@
+@@ -399,7 +411,8 @@
        emit_col      <= end_height ? 10'd0 : emit_start_col;
        emit_row      <= row - (end_height ? 12'd3 : 12'd4 - {11'd0, read_wraps});
        emit_base     <= base;
@@ -76,9 +76,9 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
 +      emit_config   <= '{thr_r: in_config.thr_r, thr_g: in_config.thr_g, thr_b: in_config.thr_b,
 +                         phase: in_config.phase, decay: in_config.decay, desat: in_config.desat};
        emit_wait     <= interval_left[16] ? 16'd0 : interval_left[15:0];
+       emit_pace     <= pace_interval - 16'd1;
  
-       // Short rows and receiver resets emit at once, a start of frame in
-@@ -433,7 +446,8 @@
+@@ -439,7 +452,8 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        tail_count          <= 2'd0;
@@ -344,7 +344,7 @@ diff -ruN a/rtl/hrc_reconstruct.sv b/rtl/hrc_reconstruct.sv
 diff -ruN a/rtl/hrc_window.sv b/rtl/hrc_window.sv
 --- a/rtl/hrc_window.sv
 +++ b/rtl/hrc_window.sv
-@@ -17,6 +17,8 @@
+@@ -18,6 +18,8 @@
    output logic                                         quad_valid,
    output candidate_t [GRID_ROWS-1:0][GRID_COLUMNS-1:0] quad_grid,
    output quad_t      [1:0]                             quad_center,
@@ -353,7 +353,7 @@ diff -ruN a/rtl/hrc_window.sv b/rtl/hrc_window.sv
    output logic                                         center_valid,
    output beat_t                                        center_info,
    output quad_t      [1:0]                             center_quads,
-@@ -363,8 +365,11 @@
+@@ -370,8 +372,11 @@
  
    always_ff @(posedge section_clk) begin
      if (valid_taps) begin
@@ -389,7 +389,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
      .discard_valid     (discard_valid),
      .discard_line      (discard_line),
      .request_valid     (request_valid),
-@@ -228,6 +234,8 @@
+@@ -229,6 +235,8 @@
    logic                                         quad_valid;
    candidate_t [GRID_ROWS-1:0][GRID_COLUMNS-1:0] quad_grid;
    quad_t      [1:0]                             quad_center;
@@ -398,7 +398,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
    logic                                         center_valid;
    beat_t                                        center_info;
    quad_t      [1:0]                             center_quads;
-@@ -246,6 +254,8 @@
+@@ -248,6 +256,8 @@
      .quad_valid    (quad_valid),
      .quad_grid     (quad_grid),
      .quad_center   (quad_center),
@@ -407,7 +407,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
      .center_valid  (center_valid),
      .center_info   (center_info),
      .center_quads  (center_quads),
-@@ -272,6 +282,22 @@
+@@ -274,6 +284,22 @@
    end
  
    // --------------------------------------------------------------------------
@@ -430,7 +430,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
    // Weighting
    // --------------------------------------------------------------------------
    logic         lookahead_valid;
-@@ -300,22 +326,28 @@
+@@ -303,22 +329,28 @@
    // --------------------------------------------------------------------------
    // Propagation
    // --------------------------------------------------------------------------
@@ -463,7 +463,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -332,12 +364,17 @@
+@@ -335,12 +367,17 @@
      .clk          (pix_clk),
      .rst_n        (pix_reset_n),
      .test_enable  (scan_en),

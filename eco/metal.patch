@@ -56,15 +56,15 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
    logic [15:0]    line_timer;
    logic [15:0]    line_interval;
    logic [15:0]    line_interval_previous;
-@@ -107,6 +110,7 @@
-   logic [15:0]    emit_wait;
+@@ -108,6 +111,7 @@
+   logic [15:0]    emit_pace;
    logic [2:0]     emit_base;
    output_config_t emit_config;
 +  logic           emit_full_off;
  
    logic [1:0]     tail_count;
    output_config_t out_config;
-@@ -240,6 +244,7 @@
+@@ -243,6 +247,7 @@
    logic            frame_first;
    logic            emit_first;
    output_config_t  out_config_next;
@@ -72,7 +72,7 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
    event_t          frame_record;
    event_t          emit_record;
    event_t          new_record;
-@@ -268,6 +273,15 @@
+@@ -272,6 +277,15 @@
    end
  
    always_comb begin
@@ -88,7 +88,7 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
      frame_record.out_valid = 1'b1;
      frame_record.out_sof   = frame_first;
      frame_record.out_last  = last_column;
-@@ -352,6 +366,14 @@
+@@ -356,6 +370,14 @@
      end
    end
  
@@ -103,23 +103,23 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
    // A row cut short is never read again, so its writes still queued are
    // dropped. The queue then keeps alternating between the banks when a start
    // of frame follows a row cut after an even number of beats.
-@@ -399,6 +421,7 @@
-       emit_wait     <= 16'd0;
+@@ -404,6 +426,7 @@
+       emit_pace     <= 16'd0;
        emit_base     <= 3'd0;
        emit_config   <= '0;
 +      emit_full_off <= 1'b0;
      end
      else if (emission_starts) begin
        emit_active   <= 1'b1;
-@@ -408,6 +431,7 @@
+@@ -413,6 +436,7 @@
        emit_base     <= base;
        emit_config   <= '{thr_r: in_config.thr_r, thr_g: in_config.thr_g, thr_b: in_config.thr_b,
                           phase: in_config.phase, decay: in_config.decay, desat: in_config.desat};
 +      emit_full_off <= frame_full_off;
        emit_wait     <= interval_left[16] ? 16'd0 : interval_left[15:0];
+       emit_pace     <= pace_interval - 16'd1;
  
-       // Short rows and receiver resets emit at once, a start of frame in
-@@ -448,6 +472,7 @@
+@@ -454,6 +478,7 @@
        tail_count          <= 2'd0;
        out_config          <= '{thr_r: CONFIG_DEFAULT.thr_r, thr_g: CONFIG_DEFAULT.thr_g, thr_b: CONFIG_DEFAULT.thr_b,
                                 phase: CONFIG_DEFAULT.phase, decay: CONFIG_DEFAULT.decay, desat: CONFIG_DEFAULT.desat};
@@ -127,14 +127,14 @@ diff -ruN a/rtl/hrc_control.sv b/rtl/hrc_control.sv
        history_newest      <= '0;
        history_oldest      <= '0;
        newest_from_frame   <= 1'b0;
-@@ -459,6 +484,7 @@
+@@ -465,6 +490,7 @@
      else begin
        write_valid_delayed <= write_valid;
        out_config          <= out_config_next;
 +      out_full_off        <= out_full_off_next;
  
        // Two events follow the last column of a row. In a cycle with no
-       // read they are flushes, and a read of the next row ends them.
+       // read they are flushes, and each read of the next row takes one.
 diff -ruN a/rtl/hrc_reconstruct.sv b/rtl/hrc_reconstruct.sv
 --- a/rtl/hrc_reconstruct.sv
 +++ b/rtl/hrc_reconstruct.sv
@@ -249,7 +249,7 @@ diff -ruN a/rtl/ouse_hrc.sv b/rtl/ouse_hrc.sv
      .discard_valid     (discard_valid),
      .discard_line      (discard_line),
      .request_valid     (request_valid),
-@@ -364,9 +369,11 @@
+@@ -367,9 +372,11 @@
      .clk          (pix_clk),
      .rst_n        (pix_reset_n),
      .test_enable  (scan_en),

@@ -99,6 +99,7 @@ module hrc_control
   logic [11:0]    emit_row;
   logic [2:0]     emit_released;
   logic [15:0]    emit_wait;
+  logic [15:0]    emit_pace;
   logic [2:0]     emit_base;
   output_config_t emit_config;
 
@@ -174,7 +175,8 @@ module hrc_control
   // line time rounded either way. Two unequal intervals straddle it, so the
   // shorter is never late; two equal ones may both be rounded up, and one
   // cycle less is then taken, so that no emitted row leaves later than the
-  // line time places it.
+  // line time places it. The pace is held from the start of the emission,
+  // because the rows of a next frame measure new intervals meanwhile.
   assign pace_interval = (line_interval_previous < line_interval) ? line_interval_previous :
                          (line_interval < line_interval_previous) ? line_interval :
                          line_interval - 16'd1;
@@ -225,6 +227,7 @@ module hrc_control
   // ---------------------------------------------------------------------------
   logic            read;
   logic            flush;
+  logic            tail_hold;
   logic            window_event;
   logic            frame_first;
   logic            emit_first;
@@ -241,6 +244,7 @@ module hrc_control
 
   assign read         = frame_read | emit_read;
   assign flush        = (tail_count != 2'd0) & ~read;
+  assign tail_hold    = flush & (tail_count == 2'd1);
   assign window_event = read | flush;
   assign frame_first  = (row == 12'd4) & (col == 10'd0);
   assign emit_first   = (emit_row == 12'd0) & (emit_col == 10'd0);
@@ -385,6 +389,7 @@ module hrc_control
       emit_row      <= 12'd0;
       emit_released <= 3'd0;
       emit_wait     <= 16'd0;
+      emit_pace     <= 16'd0;
       emit_base     <= 3'd0;
       emit_config   <= '0;
     end
@@ -396,6 +401,7 @@ module hrc_control
       emit_base     <= base;
       emit_config   <= '{phase: in_config.phase, decay: in_config.decay, desat: in_config.desat};
       emit_wait     <= interval_left[16] ? 16'd0 : interval_left[15:0];
+      emit_pace     <= pace_interval - 16'd1;
 
       // Short rows and receiver resets emit at once, a start of frame in
       // mid-row has already begun its first emitted row.
@@ -419,7 +425,7 @@ module hrc_control
 
       if (release_now) begin
         emit_released <= emit_released + 3'd1;
-        emit_wait     <= pace_interval - 16'd1;
+        emit_wait     <= emit_pace;
       end
       else if (emit_wait != 16'd0) begin
         emit_wait     <= emit_wait - 16'd1;
@@ -447,13 +453,23 @@ module hrc_control
       out_config          <= out_config_next;
 
       // Two events follow the last column of a row. In a cycle with no
-      // read they are flushes, and a read of the next row ends them.
+      // read they are flushes, and each read of the next row takes one.
       if (read)
-        tail_count <= (frame_read ? last_column : emit_last) ? 2'd2 : 2'd0;
+        tail_count <= (frame_read ? last_column : emit_last) ? 2'd2 :
+                      (tail_count == 2'd2) ? 2'd1 : 2'd0;
       else if (flush)
         tail_count <= tail_count - 2'd1;
 
-      if (window_event) begin
+      // A second tail event that is a flush forms the row's last beat and
+      // keeps the newest record, which may already be the next row's
+      // column 0. The window keeps its taps for this event too.
+      if (tail_hold) begin
+        history_oldest    <= new_record;
+        oldest_from_frame <= newest_from_frame;
+        oldest_mirror     <= newest_mirror | newest_cut;
+        newest_mirror     <= newest_mirror | newest_cut;
+      end
+      else if (window_event) begin
         history_oldest    <= history_newest;
         history_newest    <= new_record;
         oldest_from_frame <= newest_from_frame;

@@ -190,8 +190,14 @@ module hrc_window
       center_raw_next[2][pixel] = event_read ? event_rows[CENTER_ROW][16 * pixel +: 12] : center_raw[2][pixel];
   end
 
+  // The flush that forms column 1023 leaves the taps as they are, because
+  // the next row's column 0 may already be in place.
+  logic taps_load;
+
+  assign taps_load = event_valid & (event_read | (event_info.out_col != 10'd1023));
+
   always_ff @(posedge section_clk) begin
-    if (event_valid) begin
+    if (taps_load) begin
       taps       <= taps_next;
       center_raw <= center_raw_next;
     end
