@@ -1425,6 +1425,12 @@ testbench are listed below.
 |                | exactly, and emitted rows checked to leave exactly the pace of section 4.2   |
 |                | apart, on each of its three cases                                            |
 +----------------+------------------------------------------------------------------------------+
+| tails          | the pace case, then emissions beside a next frame whose rows come faster     |
+|                | and slower than the frame's own, and row tails whose first event is a read   |
+|                | of the next row, received and emitted, followed by a stop                    |
+|                | (``tests/tails_cases.py``). In the final revision and its metal change it    |
+|                | takes the place of the pace run, whose case it begins with                   |
++----------------+------------------------------------------------------------------------------+
 | final          | the final revision only: ramps up to the field limits, fully clipped quads   |
 |                | at every frame edge and large blown regions (section 13); the final revision |
 |                | also runs every base run against its own expected outputs                    |
@@ -1435,6 +1441,11 @@ testbench are listed below.
 
 The latency bounds of section 7 are asserted on every egress pixel of every
 run, the lower one in frames that end at their height or at a start of frame.
+The testbench asserts the lower bound on every row of such a frame, so the
+cases keep a next frame from catching up emitted rows early enough to pass
+under it. The rule of section 4.2 that emitted rows leave no more than 8
+cycles early is checked only by the pace check, on frames that no next
+frame follows during their emission.
 While ``out_tvalid`` is low, ``out_tdata``, ``out_tuser`` and ``out_tlast``
 are checked to be 0.
 
