@@ -52,12 +52,12 @@ max    = 32.0
 figure = "power_mw"
 max    = 112.5
 
-# The 80 nets that the stage's table reconnects in the release 1.3 layout
-# (nets_changed.txt), and two more that the router lays again as it clears
-# shorts of its first pass
+# The 82 nets that the stage's table reconnects in the release 1.4 layout
+# (nets_changed.txt), and three more that the router lays again as it
+# clears shorts of its first pass
 [[goal]]
 figure = "nets_rerouted"
-max    = 82
+max    = 85
 
 # ------------------------------------------------------------------------------
 # Modes
