@@ -22,27 +22,28 @@ and power grid. The base revision is signed off and kept as the fallback.
 The final revision also reconstructs fully clipped quads (section 13 of the
 specification) and is laid out on the base's frozen floorplan, and its
 metal change adds the field ``full_off`` in metal and via layers only
-(section 10). Release 1.3 is a new spin of all layers of both revisions
-that takes a sixth off the power at full load (section 14 of the
-specification), with the outline, pins, pin order and macro placement of
-release 1.2. The three layouts were signed off in one run of ``make signoff
-SIGNOFF_ARGS=--release`` from a clean checkout of commit 46be288, and each
-figure in these notes names the sign-off run of its revision, as listed
-below.
+(section 10). Release 1.4 is a new spin of all layers of both revisions
+that mends the pace of the emitted rows and the tail of a row whose next
+row has begun (sections 4.1 and 4.2 of the specification), with the
+outline, pins, pin order and macro placement of release 1.2 and the power
+measures of release 1.3. The three layouts were signed off in one run of
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+5abf808, and each figure in these notes names the sign-off run of its
+revision, as listed below.
 
 ========  =========================================  ====================  ============  ============
 revision  RTL                                        layout                runs          verdict
 ========  =========================================  ====================  ============  ============
-base      ``rtl/``                                   ``build/flow``        R15           SIGNOFF PASS
-final     ``rtl/`` with the first patch in ``eco/``  ``build/final/flow``  R15F          SIGNOFF PASS
-metal     ``rtl/`` with both patches in ``eco/``     ``build/final/flow``  R15M          SIGNOFF PASS
+base      ``rtl/``                                   ``build/flow``        R16           SIGNOFF PASS
+final     ``rtl/`` with the first patch in ``eco/``  ``build/final/flow``  R16F          SIGNOFF PASS
+metal     ``rtl/`` with both patches in ``eco/``     ``build/final/flow``  R16M          SIGNOFF PASS
 ========  =========================================  ====================  ============  ============
 
 2 Outline, pins and layers
 ==========================
 
-The final revision is laid out on the floorplan of the base of run R15, and
-the frozen check of run R15F found no change to the outline, the pins,
+The final revision is laid out on the floorplan of the base of run R16, and
+the frozen check of run R16F found no change to the outline, the pins,
 their order or the macro placement, which are those of release 1.2. Coordinates in these notes are in um
 from the lower-left corner of the outline. The outline is listed below.
 
@@ -123,20 +124,20 @@ the insertion delay and the SRAM clock lead from the project's clock check
 run ran on both revisions.
 
 ==================================================  =======  ===========  =============
-figure                                              corner   base, R15    final, R15F
+figure                                              corner   base, R16    final, R16F
 ==================================================  =======  ===========  =============
-``pix_clk`` mean arrival at the registers           slow     2.381 ns     2.268 ns
-``pix_clk`` mean arrival at the registers           typical  1.548 ns     1.461 ns
-``pix_clk`` mean arrival at the registers           fast     1.065 ns     1.001 ns
-``rx_clk`` mean arrival at the registers            slow     1.079 ns     1.064 ns
-``rx_clk`` mean arrival at the registers            typical  0.715 ns     0.705 ns
-``rx_clk`` mean arrival at the registers            fast     0.508 ns     0.500 ns
-``pix_clk`` insertion delay (limit 3.0 ns)          slow     2.673 ns     2.534 ns
-``pix_clk`` insertion delay                         fast     1.168 ns     1.100 ns
-SRAM clock lead on the register mean, least         slow     0.917 ns     0.947 ns
-SRAM clock lead on the register mean, most          slow     1.041 ns     1.043 ns
-port register skew, ``pix_clk`` (limit 0.5 ns)      slow     0.051 ns     0.120 ns
-port register skew, ``rx_clk`` (limit 0.5 ns)       slow     0.013 ns     0.012 ns
+``pix_clk`` mean arrival at the registers           slow     2.284 ns     2.294 ns
+``pix_clk`` mean arrival at the registers           typical  1.470 ns     1.469 ns
+``pix_clk`` mean arrival at the registers           fast     1.007 ns     0.998 ns
+``rx_clk`` mean arrival at the registers            slow     1.088 ns     1.156 ns
+``rx_clk`` mean arrival at the registers            typical  0.724 ns     0.765 ns
+``rx_clk`` mean arrival at the registers            fast     0.517 ns     0.542 ns
+``pix_clk`` insertion delay (limit 3.0 ns)          slow     2.556 ns     2.557 ns
+``pix_clk`` insertion delay                         fast     1.134 ns     1.167 ns
+SRAM clock lead on the register mean, least         slow     0.932 ns     0.923 ns
+SRAM clock lead on the register mean, most          slow     1.050 ns     1.042 ns
+port register skew, ``pix_clk`` (limit 0.5 ns)      slow     0.118 ns     0.060 ns
+port register skew, ``rx_clk`` (limit 0.5 ns)       slow     0.014 ns     0.009 ns
 ==================================================  =======  ===========  =============
 
 The insertion delay is the latest arrival at a register or SRAM clock pin.
@@ -224,7 +225,7 @@ boundary is listed below and given in full in section 5 of
 Either reset empties the crossing FIFO, and no beat is accepted while
 either domain is in reset. From the first ``pix_clk`` edge after the
 release no output is unknown. The four-state reset check showed this on the
-RTL and on the synthesized and routed netlists of both runs, R15 and R15F.
+RTL and on the synthesized and routed netlists of both runs, R16 and R16F.
 Each ``scan_out`` follows the last flip-flop of its chain, which has a reset.
 
 The reset sequence at power-up is as follows.
@@ -265,17 +266,17 @@ inside the block, so the chip gets no test access to the memories.
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain
 inverts or mixes clocks. The chain lengths in flip-flops are listed below.
 They are those of the scan shift simulation on the routed netlists of runs
-R15 and R15F, which passed on both. The 120 spare flip-flops of section 9
+R16 and R16F, which passed on both. The 120 spare flip-flops of section 9
 are on no chain.
 
 =========  ===========  ==========  ===========
-chains     clock        base, R15   final, R15F
+chains     clock        base, R16   final, R16F
 =========  ===========  ==========  ===========
 0          ``rx_clk``   881         881
-1 to 7     ``pix_clk``  698         734
-8 to 11    ``pix_clk``  698         733
-12 to 15   ``pix_clk``  697         733
-all 16     both         11,347      11,883
+1 to 8     ``pix_clk``  699         735
+9 to 12    ``pix_clk``  699         734
+13 to 15   ``pix_clk``  698         734
+all 16     both         11,363      11,899
 =========  ===========  ==========  ===========
 
 6 Power and IR drop
@@ -310,15 +311,15 @@ must be compared with the 0.2% here. The figures of both revisions are
 listed below.
 
 =====================================  ==========  ===========
-figure                                 base, R15   final, R15F
+figure                                 base, R16   final, R16F
 =====================================  ==========  ===========
 feed points on VDD                     600         600
 feed points on VSS                     549         549
-static drop on VDD                     0.108%      0.098%
-static drop on VDD, voltage            1.29 mV     1.18 mV
-static drop on VSS                     0.150%      0.171%
-static drop on VSS, voltage            1.80 mV     2.06 mV
-power of the workload run, typical     97.5 mW     101.6 mW
+static drop on VDD                     0.119%      0.120%
+static drop on VDD, voltage            1.43 mV     1.44 mV
+static drop on VSS                     0.176%      0.196%
+static drop on VSS, voltage            2.11 mV     2.35 mV
+power of the workload run, typical     97.2 mW     102.3 mW
 =====================================  ==========  ===========
 
 Both sign-off runs read the feed points above, from
@@ -342,11 +343,11 @@ running and no valid pixels its standard-cell power must stay at or below
 1.2's. The figures are listed below, and they are estimates (section 11).
 
 ==============================================  ==========  =============
-figure                                          base, R15   final, R15F
+figure                                          base, R16   final, R16F
 ==============================================  ==========  =============
-standard-cell power, idle run                   8.612 mW    8.912 mW
-standard-cell power, workload run               74.152 mW   78.156 mW
-idle over workload                              11.6%       11.4%
+standard-cell power, idle run                   8.000 mW    8.762 mW
+standard-cell power, workload run               73.727 mW   78.813 mW
+idle over workload                              10.9%       11.1%
 idle run of release 1.2, which is the bound     9.616 mW    10.022 mW
 ==============================================  ==========  =============
 
@@ -361,15 +362,16 @@ design's own clock gates are closed, and they and their tree branches add
 Each revision has a set of views, written from its routed layout into a
 separate folder, as listed below. The file ``MANIFEST`` in each folder
 lists each view with its size, checksum and source, and the commit that
-wrote it. The three sets were written by ``make views`` at commit 46be288,
-outside the release run, from layouts whose DEF files equal those of runs
-R15, R15F and R15M byte for byte.
+wrote it. The three sets were written by ``make views`` at commit cd44e1a,
+whose inputs are those of commit 5abf808, outside the release run, from
+layouts whose DEF files equal those of runs R16, R16F and R16M byte for
+byte.
 
 ========  =======================  ======================  ====================================================  ======
 revision  views                    target                  layout                                                run
 ========  =======================  ======================  ====================================================  ======
-base      ``build/views``          ``make base-views``     ``build/flow/results/ihp-sg13g2/ouse_hrc/eco``        R15
-final     ``build/final/views``    ``make final-views``    ``build/final/flow/results/ihp-sg13g2/ouse_hrc/eco``  R15F
+base      ``build/views``          ``make base-views``     ``build/flow/results/ihp-sg13g2/ouse_hrc/eco``        R16
+final     ``build/final/views``    ``make final-views``    ``build/final/flow/results/ihp-sg13g2/ouse_hrc/eco``  R16F
 ========  =======================  ======================  ====================================================  ======
 
 The files of each revision are listed below.
@@ -417,8 +419,8 @@ The files of each revision are listed below.
 +-----------------------------------+----------+---------------------------------------+---------------------------------------------+
 
 The sign-off runs read the same layouts as ``ouse_hrc_final.def`` and
-``ouse_hrc_final.gds`` in ``build/flow`` (R15) and ``build/final/flow``
-(R15F). The typical parasitics are a nominal extraction of the final DEF
+``ouse_hrc_final.gds`` in ``build/flow`` (R16) and ``build/final/flow``
+(R16F). The typical parasitics are a nominal extraction of the final DEF
 with the cut resistances of the technology LEF, as sign-off extracts. The
 flow's final SPEF is not handed off, because the platform's wire
 settings give each cut a tenth of that resistance.
@@ -445,18 +447,18 @@ The figures of the timing models are listed below. They were read with
 propagated clocks, zero input slew and no load outside the block.
 
 =======================================  =========  =========  =========  =========  =========  =========
-figure                                   R15 slow   R15 typ.   R15 fast   R15F slow  R15F typ.  R15F fast
+figure                                   R16 slow   R16 typ.   R16 fast   R16F slow  R16F typ.  R16F fast
 =======================================  =========  =========  =========  =========  =========  =========
-clock-to-output, ``out_tvalid``, late    2.827 ns   1.840 ns   1.271 ns   2.577 ns   1.666 ns   1.145 ns
-clock-to-output, ``out_tdata[0]``, late  2.743 ns   1.794 ns   1.244 ns   2.514 ns   1.637 ns   1.143 ns
-clock-to-output, ``scan_out[0]``, late   2.659 ns   1.638 ns   1.060 ns   2.752 ns   1.687 ns   1.086 ns
-setup, ``in_tvalid`` to ``rx_clk``       -0.002 ns  -0.049 ns  -0.077 ns  0.222 ns   0.069 ns   -0.015 ns
-hold, ``in_tvalid`` to ``rx_clk``        0.433 ns   0.315 ns   0.247 ns   0.507 ns   0.363 ns   0.289 ns
-minimum period, ``pix_clk``              7.101 ns   4.306 ns   2.876 ns   7.205 ns   4.306 ns   2.829 ns
-minimum period, ``rx_clk``               2.988 ns   1.911 ns   1.313 ns   2.869 ns   1.857 ns   1.274 ns
+clock-to-output, ``out_tvalid``, late    2.806 ns   1.769 ns   1.182 ns   2.715 ns   1.723 ns   1.163 ns
+clock-to-output, ``out_tdata[0]``, late  2.565 ns   1.637 ns   1.112 ns   2.810 ns   1.773 ns   1.183 ns
+clock-to-output, ``scan_out[0]``, late   2.766 ns   1.698 ns   1.092 ns   2.550 ns   1.598 ns   1.057 ns
+setup, ``in_tvalid`` to ``rx_clk``       0.209 ns   0.049 ns   -0.033 ns  0.216 ns   0.053 ns   -0.034 ns
+hold, ``in_tvalid`` to ``rx_clk``        0.483 ns   0.348 ns   0.271 ns   0.542 ns   0.384 ns   0.294 ns
+minimum period, ``pix_clk``              7.123 ns   4.309 ns   2.847 ns   7.105 ns   4.331 ns   2.900 ns
+minimum period, ``rx_clk``               2.334 ns   1.565 ns   1.127 ns   2.573 ns   1.715 ns   1.229 ns
 =======================================  =========  =========  =========  =========  =========  =========
 
-The metal change's models equal the final revision's within 0.001 ns.
+The metal change's models equal the final revision's within 0.002 ns.
 
 9 Spare cells
 =============
@@ -499,13 +501,14 @@ and flag. The field defaults to 0, ``pix_rst_n`` clears it and ``rx_rst_n``
 keeps it. The base revision ignores bit 12.
 
 The change starts from the final revision's routed and filled layout and
-reconnects spare cells of section 9, by ``make metal-layout``. Release 1.3
-is a new spin of all layers, so the change was derived again on its final
-revision by the same stage (``flow/metal_change.tcl``). The stage takes
-spares by query and finds the load enables of the copies of ``desat`` in
-the netlist it changes, so its table (``flow/metal_connections.tcl``) names
-registers and roles only. Where a net that the change must load runs on
-Metal5, the stage forms the signal again on spares instead (see below). Its layout is
+reconnects spare cells of section 9, by ``make metal-layout``. Releases
+1.3 and 1.4 are new spins of all layers, so the change was derived again on
+each final revision by the same stage (``flow/metal_change.tcl``). The
+stage takes spares by query and finds the load enables of the copies of
+``desat`` in the netlist it changes, so its table
+(``flow/metal_connections.tcl``) names registers and roles only. Where a net
+that the change must load or cut runs on Metal5, the stage forms the
+signal again on spares instead (see below). Its layout is
 ``build/final/flow/ouse_hrc_metal.def`` and ``.gds``. Outline, pins, cells
 and their places, fill, clock tree, scan chains and supplies are those of
 the final revision, so sections 2 to 9 hold for it too, with the figures of
@@ -513,7 +516,7 @@ the final revision unless this section gives its own.
 
 The layers of the change are listed below, as ``scripts/metal_masks.py``
 counts them from the final revision's and the change's routed DEFs of run
-R15M. The sign-off command's frozen check compares each unchanged layer,
+R16M. The sign-off command's frozen check compares each unchanged layer,
 and the placement and masters of every cell, with the final revision's
 routed DEF of the same build.
 
@@ -523,9 +526,9 @@ routed DEF of the same build.
 | base layers, every cell with fill and     | unchanged | the same cells in the same places (frozen     |
 | tie cells                                 |           | check ``base_layers``)                        |
 +-------------------------------------------+-----------+-----------------------------------------------+
-| Metal1, Via1, Metal2, Via2, Metal3        | 5 changed | wires of 79 to 81 of the 82 nets routed again |
+| Metal1, Via1, Metal2, Via2, Metal3        | 5 changed | wires of 82 to 85 of the 85 nets routed again |
 +-------------------------------------------+-----------+-----------------------------------------------+
-| Via3, Metal4                              | 2 changed | wires of 34 nets, 9 of which had Metal4       |
+| Via3, Metal4                              | 2 changed | wires of 35 nets, 9 of which had Metal4       |
 |                                           |           | wires before                                  |
 +-------------------------------------------+-----------+-----------------------------------------------+
 | Via4, Metal5, TopVia1, TopMetal1,         | unchanged | frozen check ``layers``                       |
@@ -538,47 +541,43 @@ Metal3 carry the routes between the clusters. Metal4 and Via3 cannot stay
 frozen, because 9 of the nets that the change joins already have wires on
 Metal4 and a net is routed again whole, and the 2.6 mm wire to the
 reconstruction stage crosses the macro rows. The change refuses any net
-with wires on Metal5 or above, so Metal5 and Via4 keep their masks. Three
-signals of the change run on Metal5 in release 1.3, and each is formed
-again on spares rather than loaded:
+with wires on Metal5 or above, so Metal5 and Via4 keep their masks. In
+release 1.4 the value of pixel 2's fully clipped flag runs on Metal5, and
+two of its loads that the gated select must take over are formed again on
+spares, each driving its old gate's output net while the old gate stays on
+its inputs with its output open:
 
-- the emission copy's enable, whose only copy in the netlist runs on
-  Metal5, is formed again on a ``nor2_2`` and an ``inv_2`` beside its own
-  gate, from that gate's inputs ahead of the inverter that drives one of
-  them;
-- the complement of pixel 2's fully clipped flag runs on Metal5, so its
-  gated select reads the flag's value through an ``inv_2``;
-- the one load of that complement that the select must take over is a
-  ``nor2`` whose function is formed again on a spare ``nor2_2``, which
-  drives the gate's output net; the old gate stays on its inputs with its
-  output open.
+- an ``o21ai`` on a spare ``o21ai_1``, with an input whose net is full taken
+  from further up its buffer chain,
+- a ``nand3``, which no spare matches, as a ``nand2_2`` of the gated
+  select and of the other two inputs' AND, formed by a ``nand2_2`` and an
+  ``inv_2``.
 
-The reconstruction copy's enable is taken from the complement outputs of
-two registers, whose value nets run on Metal5.
+The reconstruction copy's enable takes one register's complement through
+an ``inv_2`` on its value, because the complement cannot take the load.
+Synthesis built the input start of frame twice, as two gates on the same
+inputs, and the stage takes them as one enable.
 
-The change takes 27 spare cells in 13 clusters (8 in the band, 5 in the
-east region) and cuts 29 tie nets. The file ``spares_used.txt`` beside the
+The change takes 28 spare cells in 12 clusters (8 in the band, 4 in the
+east region) and cuts 28 tie nets. The file ``spares_used.txt`` beside the
 layout lists them, and every other spare stays on its ties. The cells by
 function are listed below.
 
 ==================  =====  ===============  ===========================================
 function            cells  cell             clusters
 ==================  =====  ===============  ===========================================
-field registers     5      ``dfrbp_1``      band 2, 14, 15 and 16, east 11
-load enables        6      ``mux2_2``       band 1, 2, 14, 15 and 16, east 11
-emission copy's     2      ``nor2_2``,      band 15
+field registers     5      ``dfrbp_1``      band 1, 2, 3 and 15, east 7
+load enables        6      ``mux2_2``       band 1, 2, 3, 14 and 15, east 7
+reconstruction      2      ``nor2_2``,      east 7
 enable                     ``inv_2``
-reconstruction      1      ``nor2_2``       east 11
-enable
-``test_mode`` gate  1      ``nor2_2``       east 11
-gated selects       4      ``nor2_2``       east 7, 9, 10 and 13
-pixel 2's flag      1      ``inv_2``        east 10
-from its value
-complements of      2      ``inv_2``        east 10 and 13
-pixels 2 and 3
-pixel 2's load      1      ``nor2_2``       east 13
-formed again
-wire to the         4      ``buf_8``        band 2, 18, 21 and 24
+``test_mode`` gate  1      ``nor2_2``       east 7
+gated selects       4      ``nor2_2``       east 3 and 9
+complements of      2      ``inv_2``        east 3
+pixels 0 and 1
+pixel 2's loads     4      ``o21ai_1``,     east 5 and 9
+formed again               ``nand2_2`` (2),
+                           ``inv_2``
+wire to the         4      ``buf_8``        band 15, 18, 21 and 24
 reconstruction
 ==================  =====  ===============  ===========================================
 
@@ -590,36 +589,36 @@ placed on.
 ==================================  ========================  ============================
 register (net)                      spare cell                load enable
 ==================================  ========================  ============================
-``u_config.shadow_full_off``        ``spare_band_14_dff_1``   packet accepted
-``u_control.frame_full_off``        ``spare_band_15_dff_1``   input start of frame
-``u_control.emit_full_off``         ``spare_band_16_dff_1``   emission starts
-``u_control.out_full_off``          ``spare_band_02_dff_1``   every cycle
-``u_reconstruct.recon_full_off``    ``spare_east_11_dff_1``   output row 0 enters stage 2
+``u_config.shadow_full_off``        ``spare_band_01_dff_1``   packet accepted
+``u_control.frame_full_off``        ``spare_band_02_dff_1``   input start of frame
+``u_control.emit_full_off``         ``spare_band_03_dff_1``   emission starts
+``u_control.out_full_off``          ``spare_band_15_dff_1``   every cycle
+``u_reconstruct.recon_full_off``    ``spare_east_07_dff_1``   output row 0 enters stage 2
 ==================================  ========================  ============================
 
 The five registers are plain flip-flops on no scan chain, so scan can
 neither load nor read them, and the chains keep the lengths of section 5.
 While ``test_mode`` is high the field reads 0 through the gate in cluster
-east 11, so capture cycles see the final revision's function and no unknown
+east 7, so capture cycles see the final revision's function and no unknown
 value from these registers. A test program must treat them as
 non-scan registers, and faults in the field's own logic (the five
 registers, their load enables and the field's side of the ``test_mode``
 gate) are not covered by scan.
 
 The worst slack of the paths through the change's cells, from ``make
-metal-paths`` on the parasitics of the metal change's own checks in the
-release run, is listed below. Every path of the block is judged by the
+metal-paths`` on the parasitics of the metal change's own checks, on a
+layout equal to run R16M's, is listed below. Every path of the block is judged by the
 sign-off command's slack check.
 
 =============================================  ==========  ==========
 path                                           slow        fast
 =============================================  ==========  ==========
-setup, ``func``, worst of the change (output   +2.444 ns   +5.653 ns
-copy)
-hold, ``func``, worst of the change            +0.479 ns   +0.170 ns
+setup, ``func``, worst of the change (pixel    +1.448 ns   +5.261 ns
+2's load formed again)
+hold, ``func``, worst of the change            +0.472 ns   +0.167 ns
 (reconstruction copy)
-recovery and removal of the field registers    +2.444 ns   +1.250 ns
-setup and hold, ``shift``                      +34.601 ns  +0.170 ns
+recovery and removal of the field registers    +2.385 ns   +0.906 ns
+setup and hold, ``shift``                      +33.606 ns  +0.167 ns
 =============================================  ==========  ==========
 
 The views of the changed layout are written by ``make metal-views`` into
@@ -637,20 +636,20 @@ The figures that rest on an assumption are listed below with it.
 | SRAM timing models     | The kit's Liberty views of the SRAM. The kit  | hold and setup at the fast corner    |
 |                        | has no SRAM view at -40 C, so the fast corner | and the fast timing model, the SRAM  |
 |                        | pairs the cells at -40 C with the SRAMs at    | clock lead and SRAM input hold of    |
-|                        | -55 C. The stated ``A_DOUT`` load limit of    | the clock check (R15 and R15F)       |
+|                        | -55 C. The stated ``A_DOUT`` load limit of    | the clock check (R16 and R16F)       |
 |                        | 6.4e-14 is read as 64 fF, where the load      |                                      |
 |                        | tables end.                                   |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
 | idle-power activity    | Activity from a zero-delay simulation, so     | the idle ratio of section 7 and the  |
-|                        | glitch power is left out, on the nominal      | workload power of section 6 (R15 and |
-|                        | extraction. The idle check counts the SRAMs   | R15F)                                |
+|                        | glitch power is left out, on the nominal      | workload power of section 6 (R16 and |
+|                        | extraction. The idle check counts the SRAMs   | R16F)                                |
 |                        | apart by their typical view.                  |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
-| feed points            | Chip TopMetal2 straps at 200 um per net,      | the static drops of section 6 (R15   |
-|                        | ideal supplies at the crossings (section 6).  | and R15F)                            |
+| feed points            | Chip TopMetal2 straps at 200 um per net,      | the static drops of section 6 (R16   |
+|                        | ideal supplies at the crossings (section 6).  | and R16F)                            |
 +------------------------+-----------------------------------------------+--------------------------------------+
 | extraction corners     | The kit has nominal extraction rules only.    | the slow and fast timing figures     |
-|                        | The slow and fast parasitics are the nominal  | (R15 and R15F), the slow and fast    |
+|                        | The slow and fast parasitics are the nominal  | (R16 and R16F), the slow and fast    |
 |                        | extraction with its capacitance scaled by     | parasitics and models of section 8   |
 |                        | 1.12 and 0.88.                                |                                      |
 +------------------------+-----------------------------------------------+--------------------------------------+
