@@ -563,23 +563,23 @@ east region) and cuts 28 tie nets. The file ``spares_used.txt`` beside the
 layout lists them, and every other spare stays on its ties. The cells by
 function are listed below.
 
-==================  =====  ===============  ===========================================
-function            cells  cell             clusters
-==================  =====  ===============  ===========================================
-field registers     5      ``dfrbp_1``      band 1, 2, 3 and 15, east 7
-load enables        6      ``mux2_2``       band 1, 2, 3, 14 and 15, east 7
-reconstruction      2      ``nor2_2``,      east 7
+==================  =====  ===================  ===========================================
+function            cells  cell                 clusters
+==================  =====  ===================  ===========================================
+field registers     5      ``dfrbp_1``          band 1, 2, 3 and 15, east 7
+load enables        6      ``mux2_2``           band 1, 2, 3, 14 and 15, east 7
+reconstruction      2      ``nor2_2``,          east 7
 enable                     ``inv_2``
-``test_mode`` gate  1      ``nor2_2``       east 7
-gated selects       4      ``nor2_2``       east 3 and 9
-complements of      2      ``inv_2``        east 3
+``test_mode`` gate  1      ``nor2_2``           east 7
+gated selects       4      ``nor2_2``           east 3 and 9
+complements of      2      ``inv_2``            east 3
 pixels 0 and 1
-pixel 2's loads     4      ``o21ai_1``,     east 5 and 9
+pixel 2's loads     4      ``o21ai_1``,         east 5 and 9
 formed again               ``nand2_2`` (2),
                            ``inv_2``
-wire to the         4      ``buf_8``        band 15, 18, 21 and 24
+wire to the         4      ``buf_8``            band 15, 18, 21 and 24
 reconstruction
-==================  =====  ===============  ===========================================
+==================  =====  ===================  ===========================================
 
 The five field registers, their cells and the nets that carry their names
 are listed below. Their resets come from the synchronized ``pix_clk``
@@ -661,12 +661,11 @@ run the density rules over it.
 ====================================  ===========================  ===========================  ===========================
 check                                 base                         final                        metal change
 ====================================  ===========================  ===========================  ===========================
-the kit's extra DRC rules             pass, 862 rules, outside     pass, 862 rules, outside     pass, 862 rules, outside
-                                      the release run              the release run              the release run
+the kit's extra DRC rules             not run in release 1.4       not run in release 1.4       not run in release 1.4
 density rules                         not run                      not run                      not run
 DRC inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
 LVS inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
-RTL equivalence in sign-off           in part (92 of 39,208        in part (126 of 40,816       in part (124 of 40,831
+RTL equivalence in sign-off           in part (91 of 39,256        in part (124 of 40,864       in part (125 of 40,879
                                       points)                      points)                      points)
 equivalence check, ``scan_en`` at 0   pass, both netlists          pass, both netlists          pass, both netlists
 equivalence with ``scan_en`` at 1     not run                      not run                      not run
@@ -680,16 +679,17 @@ floorplan check with spare cells      pass                         pass         
                                                                                                 the change
 hand-off views                        written, outside the         written, outside the         written, outside the
                                       release run                  release run                  release run
-sign-off from a clean checkout        pass, commit 46be288 (R15)   pass, commit 46be288 (R15F)  pass, commit 46be288 (R15M)
+sign-off from a clean checkout        pass, commit 5abf808 (R16)   pass, commit 5abf808 (R16F)  pass, commit 5abf808 (R16M)
 ====================================  ===========================  ===========================  ===========================
 
 The sign-off command leaves the kit's extra DRC rules out of a release of
 over 10,000 cells. ``make drc-extra``, ``make final-drc-extra`` and ``make
-metal-drc-extra`` ran them on the three layouts of release 1.3 outside the
-release run (862 rules, no marker on any of them). The sign-off command's RTL equivalence is not a
-full proof. In run R15, 92 of its 39,208 compare points rest on 64 random
-runs of 20,000 cycles rather than on a proof, in run R15F 126 of its 40,816
-compare points, and in run R15M 124 of 40,831 points. The project's equivalence check (``make equivalence``) proved the
+metal-drc-extra`` run them. They found no marker among 862 rules on the
+three layouts of release 1.3 and were not run on those of release 1.4. The
+sign-off command's RTL equivalence is not a full proof. In run R16, 91 of
+its 39,256 compare points rest on 64 random runs of 20,000 cycles rather
+than on a proof, in run R16F 124 of its 40,864 compare points, and in run
+R16M 125 of 40,879 points. The project's equivalence check (``make equivalence``) proved the
 routed and synthesized netlists of each revision, spares included, equal to
 their RTL, the metal change's to the RTL with both patches. Both compare only
 with ``scan_en`` held at 0, so the shift path rests on the scan shift

@@ -66,15 +66,21 @@ R15F    final revision, release  SIGNOFF PASS    +0.610      0          +0.074  
         1.3, gates on test_mode
 R15M    metal change full_off,   SIGNOFF PASS    +0.610      0          +0.075     10 (1)       0      1.485       r15_release
         release 1.3
+R16     base, release 1.4,       SIGNOFF PASS    +0.762      0          +0.053     5            0      1.405       r16_release
+        emission mended
+R16F    final revision, release  SIGNOFF PASS    +0.707      0          +0.060     19           0      1.487       r16_release
+        1.4, emission mended
+R16M    metal change full_off,   SIGNOFF PASS    +0.707      0          +0.060     19 (1)       0      1.487       r16_release
+        release 1.4
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
 
 Runs R02, R08 and R09 kept only the overflow of the first routes (14,759,
 60,520 and 59,417 tracks), not the figure at the end, and their logs were
 not kept; run R03's end figure is in its record.
 
-(1) Runs R13M, R14M and R15M route 72, 72 and 80 nets again in the
-router's incremental mode on the final revision's routed layout, whose
-global routing figure they keep (72, 74 and 82 nets with the router's
+(1) Runs R13M, R14M, R15M and R16M route 72, 72, 80 and 82 nets again in
+the router's incremental mode on the final revision's routed layout, whose
+global routing figure they keep (72, 74, 82 and 85 nets with the router's
 own).
 
 (2) Run R07 synthesized only the final revision's added logic, timed with

@@ -13,10 +13,10 @@ field, `full_off`, that passes them as the base does. It is one flat block,
 
 <img src="runs/layout.png" alt="Routed layout, cells colored by unit" width="480">
 
-The picture shows the routed base of run R15 with the standard cells colored
+The picture shows the routed base of run R16 with the standard cells colored
 by unit, the spare cells in black and the 18 SRAMs outlined;
 `runs/layout_units.png` is the large one, and `runs/layout_metal.png` marks
-the 27 spares that the metal change of run R15M takes.
+the 28 spares that the metal change of run R16M takes.
 
 ## Releases
 
@@ -28,97 +28,91 @@ The repository carries no tags, so the releases are listed here by commit.
 | 1.1 | d5f53f1 | R12, R12F | 64 spare-cell clusters in both revisions for metal-only changes, the kit's extra DRC rules run on both layouts, the outline bound of the locked limits set to the frozen outline |
 | 1.2 | 8781f06 | R13, R13F, R13M | the metal change of the final revision: the field `full_off` on 22 spare cells, in seven metal and via masks, with the base layers of release 1.1 |
 | 1.3 | 46be288 | R15, R15F, R15M | a new spin of all layers that takes a sixth off the power at full load: clock gates on the search, weighting and candidate grid of unclipped quads and on the line buffers' queue, open while `test_mode` is high, named clock tree cells for the final revision, and the metal change laid again by its stage |
+| 1.4 | 5abf808 | R16, R16F, R16M | a new spin of all layers that mends the emission control: emitted rows keep their own frame's pace while a next frame arrives, and a row's last beat no longer waits for the next read once the next row has begun; the metal change laid again by its stage |
 
 Commit dbfe953 (runs R14, R14F and R14M) was a first build of release 1.3
 whose 61 new clock gates opened on `scan_en` instead of `test_mode`; it is
 replaced by commit 46be288 and kept in `runs/r14_release.rst`.
 
-Release 1.3 is a new spin of all layers of the base and the final revision
-that takes a sixth off the power of the workload (the sign-off command's
-`power_mw`, on the workload run of release 1.2) with the function, outline,
-pins, pin order, macro placement, latency and every other target unchanged.
-The plan is section 14 of the specification, from the measured shares of
-run R13P: the search units, the weighting and the window's candidate grid
-load only for quads with a clip flag (65.6% of the workload's quads have
-none), the line buffers' write queue and input row load on their own
-enables, and the final revision names its clock tree's cells. 61 clock
-gates of the `hrc_clock_gate` wrapper were added. They open while
-`test_mode` is high, so the registers behind them shift and capture as
-before the measures, while the block's section gates keep `scan_en`. No
-stage was added and the outputs are bit for bit those of release 1.2, as
-the locked testbench and case files check. The metal change's stage laid
-`full_off` again on the new final revision, finding its enables in the new
-netlist and forming again on spares the three signals whose nets run on
-Metal5, so that Metal5 and Via4 stay frozen.
+Release 1.4 mends two defects of the emission control that every earlier
+release carries in all three revisions. The emission took the pace of its
+later rows from line-interval registers that a next frame keeps measuring,
+so a next frame with other line intervals made the last emitted rows leave
+early or, beyond the upper latency bound, late. A row's last output beat
+waited for the next read whenever the first of its two tail events was a
+read of the next row, so a stop of the input after the next row's first
+beat held it. The pace is now held from the start of the emission, and the
+second tail event may be a flush that keeps the next row's first column in
+place (sections 4.1 and 4.2 of the specification). The tails case of the
+testbench (`tests/tails_cases.py`) fails on the earlier RTL in every
+revision and passes on the mended one. Outline, pins, pin order, macro
+placement, throughput and the latency figures are unchanged. The
+specification and interface now also state the latency bounds with their
+conditions, the end-of-frame and catch-up cases and the parser's resets
+as the design behaves.
 
-| revision | release 1.2 | release 1.3 | bound |
-|---|---|---|---|
-| base, `ouse_hrc` | 117.8 mW (R13) | 97.53 mW (R15) | 106.0 mW |
-| final revision, `ouse_hrc_final` | 125.0 mW (R13F) | 101.63 mW (R15F) | 112.5 mW |
-| metal change, `ouse_hrc_metal` | 125.0 mW (R13M) | 101.64 mW (R15M) | 112.5 mW |
-
-A clean clone of commit 46be288, beside the locked limits, ran `make
+A clean clone of commit 5abf808, beside the locked limits, ran `make
 signoff SIGNOFF_ARGS=--release`, which builds the three revisions and runs
 the sign-off command with `--release` and the project's own checks on each:
 
 | revision | run | sign-off command | own checks |
 |---|---|---|---|
-| base | R15 | SIGNOFF PASS, 30 checks, lock check passed (limits, testbench and case sums), record passed, mutants 30 of 30 and 20 of 20 | 11 of 11 steps pass |
-| final revision (patch in `eco/`) | R15F | SIGNOFF PASS, 31 checks, lock check passed, frozen check 0 changes, record passed, mutants 30 of 30 and 20 of 20 | 9 of 9 steps pass, and its floorplan check |
-| metal change (second patch in `eco/`, `flow/metal_change.tcl`) | R15M | SIGNOFF PASS, 31 checks, lock and record passed, frozen check 0 cells changed, base layers and Via4 to TopMetal2 unchanged, 82 nets rerouted (goal 82), mutants 30 of 30 and 20 of 20 | 9 of 9 steps pass, and the reset, floorplan, scan and enable-finder bad cases |
+| base | R16 | SIGNOFF PASS, 30 checks, lock check passed (limits, testbench and case sums), record passed, mutants 30 of 30 and 20 of 20 | 11 of 11 steps pass |
+| final revision (patch in `eco/`) | R16F | SIGNOFF PASS, 31 checks, lock check passed, frozen check 0 changes, record passed, mutants 30 of 30 and 20 of 20 | 9 of 9 steps pass, and its floorplan check |
+| metal change (second patch in `eco/`, `flow/metal_change.tcl`) | R16M | SIGNOFF PASS, 31 checks, lock and record passed, frozen check 0 cells changed, base layers and Via4 to TopMetal2 unchanged, 85 nets rerouted (goal 85), mutants 30 of 30 and 20 of 20 | 9 of 9 steps pass, and the reset, floorplan, scan and enable-finder bad cases |
 
-All twelve steps of the make target passed, in 110 minutes. The record of the run is `runs/r15_release.rst`, and the figures
-that a release run compares against are in `runs/signoff.csv`. The kit's
-extra DRC rules ran on layouts equal to the release run's, outside it: 862
-rules and no marker on any of the three. The commits after 46be288 hold
-the run's records, these documents and the layout pictures; none changes an
-input of a layout or of a bench. A fresh clone of commit efec4f9 ran `.ci/run` with an empty HOME, which calls `make ci`: 23 steps passed, 0 failed, in 23.3 minutes.
-
+Every step of the make target passed, in 3 hours 24 minutes. The record of the run is `runs/r16_release.rst`, and the
+figures that a release run compares against are in `runs/signoff.csv`.
+The kit's extra DRC rules were not run on the layouts of release 1.4: the metal change's run, outside the release run, had not ended when this was written, and the base's was stopped to leave the machine's memory to the release run. The commits after 5abf808 hold the run's records, these
+documents, the views' table and the layout pictures; none changes an input
+of a layout or of a bench. A fresh clone of commit cd44e1a ran `.ci/run` with an empty HOME, which calls `make ci`: 23 steps passed, 0 failed, in 44 minutes beside the release run's lanes.
 
 ## Status
 
-Closed in this round, each with its run in `runs/r15_release.rst`:
+Closed in this round, each with its run in `runs/r16_release.rst`:
 
-- The 61 clock gates of the power measures take `test_mode` as their test
-  enable, as the release asks. The earlier failure of the sign-off
-  command's equivalence check with `test_mode` came from the layout flow,
-  whose scan swap moved every gate's test enable to `scan_en` (finding
-  R28); the step now keeps it.
-- Power of the workload at full load, against a tenth off release 1.2:
-  97.53 mW on the base (bound 106.0), 101.63 mW on the final revision and
-  101.64 mW on its metal change (bound 112.5), as sign-off goals in each
-  level's configuration. Idle standard-cell power stays below release
-  1.2's in mW and under 15% of full load on every revision.
-- The survivors of the mutant draws are caught: the extrapolation's
-  start-of-frame select of the G level, by a clip-level case that the idle
-  run with `test_mode` high reads (`tests/levels_cases.py`), and a measure
-  gate's test enable stuck at 0, by a model of the clock gate cell that
-  checks the test enables on every clock edge of every run. Base and final
-  revision: 30 of 30 and 20 of 20.
-- The metal change laid again on the new final revision by its stage: 27
-  spares, 80 nets of the stage and 82 rerouted (goal 82), the same seven
-  masks, each stated with its reason in the integration notes.
-- The power measured by group, share and unit (run R13P), planned in
-  section 14 of the specification, reviewed before the RTL (R19 to R27),
-  and the memory access schedule checked on every cycle of every run, as
-  in the first build (`runs/r14_release.rst`).
+- The emission's pace: the pace of the emitted rows is held from the start
+  of the emission, so a next frame's rows no longer move the last emitted
+  rows (a frame with rows 2,000 cycles apart sent its row 5 899 cycles
+  early beside a next frame with rows 1,100 apart, and 221.8 cycles beyond
+  `4T + 32` beside one with rows 2,400 apart).
+- The row tail: a row's last output beat leaves on a flush once the next
+  row's first beat or an emission read of the next emitted row was its
+  first tail event, in received rows, in the emission and in catch-up (it
+  had waited up to the next read, 397 cycles in the emission case).
+- The specification's lower latency bound is stated for the emitted rows
+  that no next frame catches up, and the upper bound with its conditions
+  (`4T + 32` for one beat per `rx_clk` cycle at 100 MHz or faster, in
+  general `4T + 25 + P + 2S`).
+- The metal change laid again on the new final revision by its stage: 28
+  spares, 82 nets of the stage and 85 routed again (goal 85), the same
+  seven masks. The stage now takes a duplicated enable as one signal and
+  forms again load gates that no spare matches (a NAND3 and an O21AI on
+  pixel 2's flag, whose net runs on Metal5).
 
 Open items, each in `signoff/pending` or the run record with its figure:
 
-- Global routing ends 6 tracks over its adjusted capacity on the base and
-  10 on the final revision (11 and 11 in the first build, 23 and 61 in
-  release 1.2), on edges that all have free tracks; detailed routing ends
-  with no violation.
-- The sign-off command's RTL equivalence rests 92 of 39,208 compare points
-  of the base (126 of 40,816 on the final revision, 124 of 40,831 on the metal
+- Global routing ends 5 tracks over its adjusted capacity on the base and
+  19 on the final revision (6 and 10 in release 1.3), on edges that all
+  have free tracks; detailed routing ends with no violation.
+- The sign-off command's RTL equivalence rests 91 of 39,256 compare points
+  of the base (124 of 40,864 on the final revision, 125 of 40,879 on the metal
   change) on 20,000 random cycles rather than a full proof, by its own
   note. The project's own equivalence check proves the synthesized and
   routed netlists equal to the RTL.
 - The five field registers of the metal change are on no scan chain, so
   faults of the field's own logic are not covered by scan test.
-- The emission appears to take the pace of its later rows from line
-  intervals that the next frame overwrites, against section 4.2 of the
-  specification; it is not yet reduced to a committed case.
+- The testbench is locked, and two of its checks do not reach cases that
+  the specification now states. The rule that emitted rows leave no more
+  than 8 cycles early is checked only on frames that no next frame follows
+  during their emission, so the tails case checks its early-row scenario
+  for data only. The lower bound is asserted on every row of a frame, so
+  no committed case lets a next frame catch up an emitted row below it
+  (`runs/latency_bound.rst`), and the upper bound is taken without the
+  spacing of the beats, so no committed case stops the input for long
+  inside a row.
+- The enable finder's stop on two different enables (FLW-0176) has no bad
+  case of its own.
 - The schedule checks infer a pix reset from the macro pins, so accesses
   while the reset is held are not checked. The clock gate model's check
   against `scan_en` never fires in the bench, which holds `scan_en` at 0.
@@ -131,49 +125,48 @@ Open items, each in `signoff/pending` or the run record with its figure:
 The own checks of the release run are listed below; each check but the
 latency margin also refuses its bad case.
 
-| own check | base, R15 | final revision, R15F | metal change, R15M |
+| own check | base, R16 | final revision, R16F | metal change, R16M |
 |---|---|---|---|
-| scan shift through the 16 chains of the routed netlist | pass, 881 and 697 to 698 flip-flops, 120 spare flip-flops on no chain | pass, 881 and 733 to 734 flip-flops | pass, the same chains, 5 used spare flip-flops on no chain |
+| scan shift through the 16 chains of the routed netlist | pass, 881 and 698 to 699 flip-flops, 120 spare flip-flops on no chain | pass, 881 and 734 to 735 flip-flops | pass, the same chains, 5 used spare flip-flops on no chain |
 | four-state reset check on RTL, synthesized and routed netlists | pass, no gate enable unknown after reset | pass | pass, a used flip-flop without reset refused |
-| clock check: insertion delay, SRAM lead, skew, SRAM input hold | pass, hold +0.245 ns slow, +0.093 ns fast | pass, hold +0.362 ns slow, +0.148 ns fast | pass, hold +0.363 ns slow, +0.148 ns fast |
-| idle standard-cell power against full load and against release 1.2 | pass, 8.612 mW, 11.6% (estimate) | pass, 8.912 mW, 11.4% | pass, 8.920 mW, 11.4% |
+| clock check: insertion delay, SRAM lead, skew, SRAM input hold | pass, hold +0.365 ns slow, +0.161 ns fast | pass, hold +0.339 ns slow, +0.128 ns fast | pass, hold +0.339 ns slow, +0.129 ns fast |
+| idle standard-cell power against full load and against release 1.2 | pass, 8.000 mW, 10.9% (estimate) | pass, 8.762 mW, 11.1% | pass, 8.770 mW, 11.1% |
 | equivalence of the routed and synthesized netlists with the RTL | pass | pass, against the patched RTL | pass, against the RTL with both patches |
-| floorplan, pins, scan, spare cells and utilization | pass, 56.8% placed, 58.7% routed (the layout's own check) | pass, 59.9% placed, 62.0% routed | pass, 27 used spares held to the change, 921 on their ties |
+| floorplan, pins, scan, spare cells and utilization | pass, 58.6% routed | pass, 60.1% placed, 62.0% routed | pass, 28 used spares held to the change, 920 on their ties |
 | enable finder's bad cases | | | pass, three cases refused |
 | latency margin of three cycles | pass, 0.78, 1.27 and 0.17 cycles | adds 0 cycles | adds 0 cycles |
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-the three revisions in the release run of commit 46be288: run R15 for
-the base, R15F for the final revision (the first patch in `eco/` laid out
-on the base's frozen floorplan) and R15M for its metal change. The first
-build's figures are in `runs/r14_release.rst` and release 1.2's in
-`runs/r13_release.rst`.
+the three revisions in the release run of commit 5abf808: run R16 for
+the base, R16F for the final revision (the first patch in `eco/` laid out
+on the base's frozen floorplan) and R16M for its metal change. Release
+1.3's figures are in `runs/r15_release.rst`.
 
-| target | limit | base, R15 | final revision, R15F | metal change, R15M |
+| target | limit | base, R16 | final revision, R16F | metal change, R16M |
 |---|---|---|---|---|
-| power of the workload, typical corner | 106.0 mW base, 112.5 mW final (release 1.3) | 97.53 mW (117.79 in release 1.2) | 101.63 mW (125.00) | 101.64 mW (125.01) |
-| `pix_clk`, slow corner, 5% OCV, 235 ps uncertainty | 127.5 MHz | setup +0.647 ns (`func`), +5.185 ns (`shift`); TNS 0 in both modes at every corner | setup +0.610 ns (`func`), +5.266 ns (`shift`); TNS 0 in both modes at every corner | setup +0.610 ns (`func`), +5.237 ns (`shift`); TNS 0 in both modes at every corner |
+| power of the workload, typical corner | 106.0 mW base, 112.5 mW final (release 1.3) | 97.15 mW (97.53 in release 1.3) | 102.28 mW (101.63) | 102.30 mW (101.64) |
+| `pix_clk`, slow corner, 5% OCV, 235 ps uncertainty | 127.5 MHz | setup +0.762 ns (`func`), +5.571 ns (`shift`); TNS 0 in both modes at every corner | setup +0.707 ns (`func`), +5.475 ns (`shift`); TNS 0 in both modes at every corner | setup +0.707 ns (`func`), +5.452 ns (`shift`); TNS 0 in both modes at every corner |
 | `rx_clk`, asynchronous | 100 MHz | met in the same run | met in the same run | met in the same run |
-| hold, slow, typical and fast corners | 0 ns | +0.048 ns (fast), +0.114 ns (typical), +0.194 ns (slow) | +0.074 ns (fast), +0.131 ns (typical), +0.211 ns (slow) | +0.075 ns (fast), +0.131 ns (typical), +0.211 ns (slow) |
+| hold, slow, typical and fast corners | 0 ns | +0.053 ns (fast), +0.120 ns (typical), +0.198 ns (slow) | +0.060 ns (fast), +0.123 ns (typical), +0.235 ns (slow) | +0.060 ns (fast), +0.123 ns (typical), +0.235 ns (slow) |
 | throughput | 4 pixels per cycle | 4.0 (`FIGURE pixels_per_cycle`) | 4.0 | 4.0 |
 | latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines, asserted on every pixel of every run | worst 28.83 cycles | worst 28.83 cycles, the change adds none |
 | latency left to the final revision | 3 cycles | 3.17 (`make latency-margin`: 0.78, 1.27 and 0.17 cycles to spare with three added) | the final revision adds 0 cycles (section 13.7 of the specification) | adds 0 cycles |
 | outline | 1.6:1, at most 5.993 mm2 (frozen) | 3,096.58 x 1,935.36 um, 1.600, 5.993 mm2 | the same (sign-off's frozen check, 0 changes) | the same (frozen check, 0 changes) |
-| base layers | frozen for the metal change | | | 0 cells added, removed, resized or moved, fill included; 82 nets rerouted (goal 82); 7 masks changed (Metal1 to Metal4, Via1 to Via3) |
-| utilization, with spare cells | 65% final | 58.7% routed, 56.8% placed | 62.0% routed, 59.9% placed | 62.0% routed, the same cells |
-| spare cells | about 1% of the instances, every region within reach | 948 spare and 312 tie cells in 64 clusters, every place within 248.0 um (limit 250) | the same cells in the same places | 27 cells of 13 clusters used, 921 left on their ties |
-| synthesized cells | about 100,000 planned | 63,543 | 67,956 | 67,866 |
+| base layers | frozen for the metal change | | | 0 cells added, removed, resized or moved, fill included; 85 nets rerouted (goal 85); 7 masks changed (Metal1 to Metal4, Via1 to Via3) |
+| utilization, with spare cells | 65% final | 58.6% routed | 62.0% routed, 60.1% placed | 62.0% routed, the same cells |
+| spare cells | about 1% of the instances, every region within reach | 948 spare and 312 tie cells in 64 clusters, every place within 248.0 um (limit 250) | the same cells in the same places | 28 cells of 12 clusters used, 920 left on their ties |
+| synthesized cells | about 100,000 planned | 63,782 | 67,979 | 67,972 |
 | signal layers, grid layers | Metal1-5, Metal5 and TopMetal1 | Metal2-5 signals, TopMetal1 supply pins | the same | the same, new wires on Metal1-4 |
-| static IR drop | 2.5% per rail | 0.108% VDD, 0.150% VSS at 600 and 549 assumed feed points | 0.098% VDD, 0.171% VSS at the same feed points | 0.098% VDD, 0.171% VSS at the same feed points |
-| `pix_clk` insertion delay | 3.0 ns | 2.673 ns (`make clock-check`) | 2.534 ns (`make final-checks`) | 2.534 ns (`make metal-checks`) |
-| SRAM clock lead on the register mean, slow corner | 0.9 to 1.1 ns | 0.917 to 1.041 ns | 0.947 to 1.043 ns | 0.948 to 1.043 ns |
-| skew at port registers, `func`, slow corner | 0.5 ns | 0.051 ns `pix_clk`, 0.013 ns `rx_clk` | 0.120 ns `pix_clk`, 0.012 ns `rx_clk` | 0.121 ns `pix_clk`, 0.012 ns `rx_clk` |
-| idle standard-cell power | 15% of full load, and no more than release 1.2's | 8.612 mW, 11.6% (estimate; 9.616 mW in release 1.2) | 8.912 mW, 11.4% (10.022 mW) | 8.920 mW, 11.4% (10.031 mW) |
+| static IR drop | 2.5% per rail | 0.119% VDD, 0.176% VSS at 600 and 549 assumed feed points | 0.120% VDD, 0.196% VSS at the same feed points | 0.120% VDD, 0.196% VSS at the same feed points |
+| `pix_clk` insertion delay | 3.0 ns | 2.556 ns (`make clock-check`) | 2.557 ns (`make final-checks`) | 2.557 ns (`make metal-checks`) |
+| SRAM clock lead on the register mean, slow corner | 0.9 to 1.1 ns | 0.932 to 1.050 ns | 0.923 to 1.042 ns | 0.923 to 1.042 ns |
+| skew at port registers, `func`, slow corner | 0.5 ns | 0.118 ns `pix_clk`, 0.014 ns `rx_clk` | 0.060 ns `pix_clk`, 0.009 ns `rx_clk` | 0.059 ns `pix_clk`, 0.009 ns `rx_clk` |
+| idle standard-cell power | 15% of full load, and no more than release 1.2's | 8.000 mW, 10.9% (estimate; 9.616 mW in release 1.2) | 8.762 mW, 11.1% (10.022 mW) | 8.770 mW, 11.1% (10.031 mW) |
 | DRC, LVS, router violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| DRC with the kit's extra rules | 0 | 0 of 862 rules (`make drc-extra`, 62 minutes) | 0 of 862 rules (`make final-drc-extra`, 63 minutes) | 0 of 862 rules (`make metal-drc-extra`, 47 minutes) |
-| global routing overflow before detailed routing | none | 6 tracks, all edges with free tracks (open) | 10 tracks (open) | the final revision's 10 (open) |
+| DRC with the kit's extra rules | 0 | not run in release 1.4 (0 of 862 rules in release 1.3) | not run in release 1.4 (0 of 862 rules in release 1.3) | not run in release 1.4 (0 of 862 rules in release 1.3) |
+| global routing overflow before detailed routing | none | 5 tracks, all edges with free tracks (open) | 19 tracks (open) | the final revision's 19 (open) |
 
 ## Building and checking
 
