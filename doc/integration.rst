@@ -108,11 +108,18 @@ phase of it, is brought to the pin and defined there in the chip's
 constraints. The stream keeps up with a receiver at any ``rx_clk`` rate up
 to that of ``pix_clk``, but ``rx_clk`` was timed at 100 MHz only. The
 latency bound of ``4T + 32`` cycles holds for rows sent at one beat per
-``rx_clk`` cycle with ``rx_clk`` at 100 MHz or faster. A slower receiver, or
-beats spaced within a row, raises it to ``4T + 25 + P + 2S`` cycles, where
-``P`` is the ``rx_clk`` period and ``S`` the longest interval between
-consecutive beats of the rows concerned, both in ``pix_clk`` cycles (section
-7 of the specification).
+``rx_clk`` cycle with ``rx_clk`` at 100 MHz or faster. At 100 MHz the block
+takes at most 29.825 cycles beyond the four lines after ``rx_rst_n``, 29.275
+on the emitted rows after a start of frame at beat 0 and 28.825 on rows that
+arrive as input. A slower receiver, or beats spaced within a row,
+raises it to ``4T + 26 + P + 2S`` cycles, where ``P`` is the ``rx_clk``
+period and ``S`` the longest interval between consecutive beats of the rows
+concerned, both in ``pix_clk`` cycles. The last of the 26 cycles is taken
+only by the emitted rows after a start of frame at beat 0 and by the output
+beats of beats that ``rx_rst_n`` cleared from the crossing FIFO, since the
+block learns that such a frame has ended only when the start of frame or
+the reset has crossed; every other pixel leaves within ``4T + 25 + P + 2S``
+(section 7 of the specification).
 
 Each port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin. The chip meets the budgets when its

@@ -177,11 +177,11 @@ beat. While ``out_tvalid`` is low, ``out_tdata``, ``out_tuser`` and
 
 An output row leaves while the input row four rows later arrives. When a frame
 ends, its last four output rows are emitted on their own. The emission reads
-one column per cycle, starts one line interval ``T`` after the first beat of
-the last row, or when the frame ends, if that is later, and starts each
-further row ``T`` cycles after the previous one. A measured line interval is
-the number of ``pix_clk`` cycles between the first beats of two consecutive
-rows, saturated at 65,535. ``T`` is the shorter of the last two measured
+one column per cycle, starts one pace ``Tp`` after the first beat of the last
+row, or when the frame ends, if that is later, and starts each further row
+``Tp`` cycles after the previous one. A measured line interval is the number
+of ``pix_clk`` cycles between the first beats of two consecutive rows,
+saturated at 65,535. The pace ``Tp`` is the shorter of the last two measured
 intervals of the frame when they differ, and one less than them when they are
 equal. Both measured intervals are 1,024 after ``pix_rst_n`` until two rows of
 one frame have arrived (see section 4.2 of the specification).
@@ -204,18 +204,18 @@ received.
 | event                          | outcome                                              | spec. |
 +================================+======================================================+=======+
 | last row (row ``height-1``)    | the frame ends and output rows ``H-4`` to ``H-1``    | 4.2   |
-| ends                           | are emitted, paced by ``T``                          |       |
+| ends                           | are emitted, paced by ``Tp``                         |       |
 +--------------------------------+------------------------------------------------------+-------+
 | start of frame at beat 0       | the frame ends after its complete rows, and the beat | 4.3   |
 | before row ``height-1`` has    | starts the new frame. Output rows ``H-4`` to ``H-1`` |       |
-| ended                          | are emitted, paced by ``T``                          |       |
+| ended                          | are emitted, paced by ``Tp``                         |       |
 +--------------------------------+------------------------------------------------------+-------+
 | start of frame in the middle   | the partial row is discarded, the frame ends, and    | 4.3   |
 | of a row                       | the beat starts the new frame. The rest of row       |       |
 |                                | ``H-4`` leaves at once, continuing from the last     |       |
 |                                | column already output, and rows ``H-3`` to ``H-1``   |       |
-|                                | follow ``T`` apart, the first ``T`` after the first  |       |
-|                                | beat of the cut row                                  |       |
+|                                | follow ``Tp`` apart, the first ``Tp`` after the      |       |
+|                                | first beat of the cut row                            |       |
 +--------------------------------+------------------------------------------------------+-------+
 | ``in_tlast`` before beat 1,023 | the row is discarded and the frame ends. The         | 4.3   |
 | (short row)                    | remaining rows leave at once, one after another,     |       |
@@ -258,21 +258,30 @@ lower  at least ``4T - (T - 1024) - 32 = 3T + 992``, in a frame that ends
        except in emitted rows that the next frame catches up
 =====  ==================================================================
 
-In general a pixel leaves at most ``4T + 25 + P + 2S`` cycles after its
+In general a pixel leaves at most ``4T + 26 + P + 2S`` cycles after its
 ingress beat, where ``P`` is the ``rx_clk`` period and ``S`` the longest
 interval between consecutive beats of the rows concerned, both in ``pix_clk``
-cycles. The lower bound keeps the emitted rows at the end of a frame at the
-offset of all other rows, within one line's blanking. An emitted row that the
-next frame catches up (section 3.2) leaves early, but no later than the row of
-the next frame that overwrites its lines arrives, and is held to the upper
-bound only. So are the rows that leave at once after a short row or
-``rx_rst_n`` (section 3.3). A frame that ends later than ``T`` after the first
-beat of its last row (at a start of frame that follows blanking, or after a
-last row that arrives slower than the others) has its emitted rows held to
-neither bound, because the block cannot know earlier that the frame has
-ended. The stages of the block take at most 28.825 cycles beyond the
-four-line offset (section 7 of the specification), and the final revision may
-add at most three.
+cycles. The last of the 26 cycles is taken only after a start of frame at
+beat 0, by emitted rows ``H-3`` to ``H-1``, which the emission paces from a
+release one cycle after the start of frame, and after ``rx_rst_n``, by the
+output beats of beats that the reset cleared from the crossing FIFO, which
+the emission forms once the reset has reached ``pix_clk``. The block cannot
+learn of either end earlier. Every other pixel leaves within
+``4T + 25 + P + 2S``.
+
+The lower bound keeps the emitted rows at the end of a frame at the offset of
+all other rows, within one line's blanking. An emitted row that the next
+frame catches up (section 3.2) leaves early, but no later than the row of the
+next frame that overwrites its lines arrives, and is held to the upper bound
+only. So are the rows that leave at once after a short row or ``rx_rst_n``
+(section 3.3). A frame that ends later than ``T`` after the first beat of its
+last row (at a start of frame that follows blanking, or after a last row that
+arrives slower than the others) has its emitted rows held to neither bound,
+because the block cannot know earlier that the frame has ended. With ``rx_clk`` at 100 MHz and one beat per cycle, the block takes at
+most 28.825 cycles beyond the four-line offset on received rows, 29.275 on the
+emitted rows after a start of frame at beat 0 and 29.825 after ``rx_rst_n``
+(section 7 of the specification). The final revision adds no cycle, so 2.175
+cycles of the bound are left.
 
 5 Resets
 ========
@@ -292,8 +301,8 @@ at the ports is listed below.
 +---------------+------------------------------------------------------------------------------+
 | ``pix_rst_n`` | ``out_tvalid`` falls at once and stays low, and the other outputs are 0. No  |
 |               | frame or emission remains, the configuration returns to its defaults         |
-|               | (``full_off`` to 0) and ``T`` to 1,024. Pixel beats are dropped until the    |
-|               | next start of frame.                                                         |
+|               | (``full_off`` to 0) and both measured line intervals to 1,024. Pixel beats   |
+|               | are dropped until the next start of frame.                                   |
 +---------------+------------------------------------------------------------------------------+
 | either        | The crossing FIFO is emptied, so no beat written before the reset leaves the |
 |               | block after it. No beat is accepted while either domain is in reset.         |

@@ -198,17 +198,17 @@ sent.
 
 A frame ends when its last row (row ``height-1``) ends. Output rows ``H-4`` to
 ``H-1`` then remain, and the block emits them on its own (the emission). The
-emission reads one column per cycle. It starts one pacing interval ``T``
-after the first beat of the last row, or when the frame ends, if that is
-later, and each further row starts ``T`` cycles after the previous one, so
-that these rows leave at the same offset as all others unless the next frame
-catches them up (below). Each emitted row reads its nine rows from the eight
+emission reads one column per cycle. It starts one pace ``Tp`` after the
+first beat of the last row, or when the frame ends, if that is later, and
+each further row starts ``Tp`` cycles after the previous one, so that these
+rows leave at the same offset as all others unless the next frame catches
+them up (below). Each emitted row reads its nine rows from the eight
 line buffers, rows past ``H-1`` through the mirror of section 2.4. A measured line interval
 is the number of ``pix_clk`` cycles between the first beats of two
 consecutive rows, saturated at 65,535. Because the two clocks are
 asynchronous, a measured interval is the true line time rounded up or down,
 and pacing four rows on one rounded up would add up to four cycles. The pace
-``T`` is therefore the shorter of the last two measured intervals of the
+``Tp`` is therefore the shorter of the last two measured intervals of the
 frame when they differ, and one cycle less than them when they are equal,
 since two equal intervals may both be rounded up. The pace never exceeds the
 line time, so no emitted row leaves later than the rows before it would place
@@ -241,7 +241,7 @@ complete rows received. The remaining output rows leave as follows:
 * after a start of frame at beat 0, as in section 4.2,
 * after a start of frame in mid-row, the rest of row ``H-4`` leaves at once,
   continuing from the last column already output, and rows ``H-3`` to ``H-1``
-  follow ``T`` apart, the first ``T`` after the first beat of the cut row,
+  follow ``Tp`` apart, the first ``Tp`` after the first beat of the cut row,
 * after a short row or ``rx_rst_n``, every remaining row leaves at once, one
   after another, continuing from the last column already output.
 
@@ -307,8 +307,9 @@ reset          effect
                configuration values, ``full_off`` included, are kept.
 ``pix_rst_n``  all ``pix_clk`` logic returns to its reset state: no frame, no
                emission, ``out_tvalid`` low, configuration at its defaults
-               (``full_off`` at 0) and ``T`` at 1,024. The FIFO is emptied. Pixel
-               beats are dropped until the next start of frame.
+               (``full_off`` at 0) and both measured line intervals at 1,024. The
+               FIFO is emptied. Pixel beats are dropped until the next start of
+               frame.
 =============  ===================================================================
 
 When both resets are asserted together, the result is that of ``pix_rst_n``
@@ -546,11 +547,16 @@ cycles after its ingress beat, where the line interval ``T`` is the time
 between the first beats of consecutive input rows, taken as constant within a
 frame. This bound holds for rows whose beats arrive one per ``rx_clk`` cycle,
 with ``rx_clk`` at 100 MHz or faster. In general a pixel leaves at most
-``4T + 25 + P + 2S`` cycles after its ingress beat, where ``P`` is the
+``4T + 26 + P + 2S`` cycles after its ingress beat, where ``P`` is the
 ``rx_clk`` period and ``S`` the longest interval between consecutive beats of
-the rows concerned, both in ``pix_clk`` cycles, because the capture register
-costs one ``rx_clk`` period and output beat ``c-2`` is formed by input beat
-``c``, two beat intervals later.
+the rows concerned, both in ``pix_clk`` cycles. The capture register costs
+one ``rx_clk`` period, and output beat ``c-2`` is formed by input beat ``c``,
+two beat intervals later. The last of the 26 cycles is taken only by the
+emission after a start of frame at beat 0 and after ``rx_rst_n``, which may
+form an output beat one cycle later than its input would have, because the
+block learns that the frame has ended only when the start of frame or the
+reset has reached ``pix_clk`` (below). Every other pixel leaves within
+``4T + 25 + P + 2S``.
 
 In a frame that ends at its height or at a start of frame, at beat 0 or in
 mid-row, each egress pixel also leaves no earlier than
@@ -577,57 +583,99 @@ that row's arrival, and it then reads one column per cycle.
 
 The table lists the stages from ``in_tvalid`` to ``out_tvalid`` with
 ``rx_clk`` at 100 MHz (10.0 / 7.843 = 1.275 cycles), with the crossing phase
-and the pacing error at their worst. Received rows are the output rows whose
-row ``r+4`` arrives as input. For the emitted rows ``H-4`` to ``H-1`` the
-capture and crossing terms belong to the first beat of row ``H-1``, from which
-the emission is paced.
+and the pacing error at their worst. Its columns hold:
 
-================================================  ===================================  ========  =======
-stage                                             registers                            received  emitted
-================================================  ===================================  ========  =======
-ingress capture, one ``rx_clk`` period            ``capture_valid``, ``capture_data``   1.275     1.275
-FIFO write and crossing phase                     FIFO word, ``write_gray``             1.000     1.000
-Gray pointer synchronizer                         ``first_stage``, ``second_stage``     2         2
-pointer compare                                   ``write_gray_at_read``                1         1
-FIFO output register                              ``read_valid``, ``read_data``         1         1
-window request and clip store                     ``request_valid``, ``store_word``     1         1
-SRAM read                                         macro address and enable              1         1
-SRAM capture                                      ``read_data`` at the macro            1         1
-row select                                        ``event_rows``                        1         1
-window entry and logarithm                        ``taps``, ``quad_pixels``             1         1
-quad records                                      ``quad_grid``, ``quad_center``        1         1
-directional search (``SEARCH_LATENCY``)           ``valid_choice``, ``vote``            2         2
-weighting and normalization (``WEIGHT_LATENCY``)  ``valid_stage[1]`` to ``[6]``         6         6
-propagation (``PROPAGATE_LATENCY``)               ``valid_candidate``, ``valid_loop``   2         2
-reconstruction and desaturation                   ``valid_stage[1]`` to ``[3]``         3         3
-egress register                                   ``out_tvalid``, ``out_tdata``         1         1
-look-ahead of two beats                                                                 2.550     2.000
-emission pacing error, at most                                                          0         0
-total, against 32                                                                      28.825    28.275
-================================================  ===================================  ========  =======
+* ``received``: the output rows whose row ``r+4`` arrives as input,
+* ``emitted``: the emitted rows ``H-4`` to ``H-1``, whose capture and
+  crossing terms belong to the first beat of row ``H-1``, from which the
+  emission is paced,
+* ``sof``: the emitted rows ``H-3`` to ``H-1`` after a start of frame at beat
+  0, whose capture and crossing terms belong to the start of frame,
+* ``reset``: the output beats that the emission forms after ``rx_rst_n`` for
+  beats that the reset cleared from the crossing FIFO, whose terms belong to
+  the first such beat.
 
-The fixed stages sum to 24 cycles, and three kinds of term vary. The crossing
+================================================  ===================================  ========  =======  ======  ======
+stage                                             registers                            received  emitted  sof     reset
+================================================  ===================================  ========  =======  ======  ======
+ingress capture, one ``rx_clk`` period            ``capture_valid``, ``capture_data``   1.275     1.275   1.275   1.275
+FIFO write and crossing phase                     FIFO word, ``write_gray``             1.000     1.000   1.000   1.000
+Gray pointer synchronizer                         ``first_stage``, ``second_stage``     2         2       2       2
+pointer compare                                   ``write_gray_at_read``                1         1       1       1
+FIFO output register                              ``read_valid``, ``read_data``         1         1       1       1
+window request and clip store                     ``request_valid``, ``store_word``     1         1       1       1
+SRAM read                                         macro address and enable              1         1       1       1
+SRAM capture                                      ``read_data`` at the macro            1         1       1       1
+row select                                        ``event_rows``                        1         1       1       1
+window entry and logarithm                        ``taps``, ``quad_pixels``             1         1       1       1
+quad records                                      ``quad_grid``, ``quad_center``        1         1       1       1
+directional search (``SEARCH_LATENCY``)           ``valid_choice``, ``vote``            2         2       2       2
+weighting and normalization (``WEIGHT_LATENCY``)  ``valid_stage[1]`` to ``[6]``         6         6       6       6
+propagation (``PROPAGATE_LATENCY``)               ``valid_candidate``, ``valid_loop``   2         2       2       2
+reconstruction and desaturation                   ``valid_stage[1]`` to ``[3]``         3         3       3       3
+egress register                                   ``out_tvalid``, ``out_tdata``         1         1       1       1
+look-ahead of two beats                                                                 2.550     2.000   2.000   2.550
+emission pacing error, at most                                                          0         0       1       0
+emission after ``rx_rst_n``, at most                                                    0         0       0       1
+total, against 32                                                                      28.825    28.275   29.275  29.825
+================================================  ===================================  ========  =======  ======  ======
+
+The fixed stages sum to 24 cycles, and four kinds of term vary. The crossing
 phase is the time from the change of ``write_gray`` to the first ``pix_clk``
 edge that samples it, more than 0 and at most 1 cycle, since a change that
 meets an edge is taken one period later. The capture register and the
 look-ahead of received rows scale with the ``rx_clk`` period: 1.275 and 2.550
 cycles at 100 MHz, 1 and 2 cycles with ``rx_clk`` at the ``pix_clk`` period.
 The look-ahead of an emitted row is two columns at one per cycle, whatever the
-receiver rate. The pacing error of emitted row ``H-4+j`` is ``(j+1)(P - T)``
-for the pace ``P`` of section 4.2. Two unequal measured intervals are the line
-time rounded down and up, and the shorter is taken. Two equal ones may both be
-rounded up, and one less is taken. ``P`` therefore never exceeds ``T``, and
-the error is at most 0 and above ``-4(1 + f)``, where ``f`` is the fraction of
-``T``, so no emitted row leaves more than 8 cycles early. The later beats of an
-emitted row leave 0.275 cycle earlier per beat than its first, because the
-emission reads faster than the receiver sends.
+receiver rate. The pacing error of emitted row ``H-4+j`` is ``(j+1)(Tp - T)``
+for the pace ``Tp`` of section 4.2. Two unequal measured intervals are the
+line time rounded down and up, and the shorter is taken. Two equal ones may
+both be rounded up, and one less is taken. ``Tp`` therefore never exceeds
+``T``, and the error is at most 0 and above ``-4(1 + f)``, where ``f`` is the
+fraction of ``T``, so no emitted row leaves more than 8 cycles early. The
+later beats of an emitted row leave 0.275 cycle earlier per beat than its
+first, because the emission reads faster than the receiver sends.
 
-The worst case is therefore 28.825 cycles, on received rows, and the final
-revision may add at most three, which leaves 0.175 cycle. The testbench takes
-``T`` for a pixel of row ``r`` as the longest interval between the first
-beats of rows ``r`` to ``r+4`` and of the last rows of the frame, and prints
-the largest excess of latency over ``4T`` on every run. The figures below
-come from the RTL of the nine-row window.
+A start of frame at beat 0 is itself the window event of column 0 for output
+row ``H-4``. The emission is released in the next cycle, goes on from column
+1, and paces rows ``H-3`` to ``H-1`` from that release. When the start of
+frame reaches ``pix_clk`` before the pace has run out, the release waits for
+the pace, as at the end of a frame at its height. A start of frame that comes
+``T`` after the first beat of the last row, where the next row would have
+begun, may reach ``pix_clk`` up to one cycle later than that beat did, since
+each crossing phase lies between 0 and 1 cycle, and so after the pace has run
+out. Rows ``H-3`` to ``H-1`` are then paced from the start of frame, and the
+pacing error of row ``H-4+j`` is ``1 + j(Tp - T)``, at most +1. Row ``H-4``
+itself is not delayed, since the release reads its column 1 no later than
+beat 1 of a next row would have come.
+
+``rx_rst_n`` clears the crossing FIFO, and a beat that it holds, or that its
+output register holds, when the reset reaches ``pix_clk`` is lost. The frame
+ends in the first cycle in which the synchronized ready flag of the write
+side is low, and no beat is taken in that cycle. The emission reads in the
+next cycle, from the first column that was lost, and forms the output beats
+that the lost beats would have formed. The first lost beat would have been
+taken no earlier than the cycle in which the frame ends, so the emission
+forms its output beat at most one cycle later. The later columns follow one
+per cycle, no later than their beats would have come while ``rx_clk`` is no
+faster than ``pix_clk``.
+
+The worst case is therefore 29.825 cycles, on the output beats that the
+emission forms after ``rx_rst_n``. It is 29.275 on emitted rows after a
+start of frame at beat 0 and 28.825 on received rows. The final revision
+adds no cycle (section 13.7), so the bound of 32 cycles holds with 2.175 to
+spare. That is less than the three cycles set aside for the final revision:
+with three added, received rows and the emitted rows of a frame that ends at
+its height would stay within the bound, with 0.175 to spare, but the two
+cases above would miss it by 0.825 and 0.275 cycle. No run of the testbench
+reaches either case at its worst, since the case generator refuses an
+``rx_rst_n`` that clears beats from the crossing FIFO, so the two figures
+above are derived, not measured.
+
+The testbench takes ``T`` for a pixel of row ``r`` as the longest interval
+between the first beats of rows ``r`` to ``r+4`` and of the last rows of the
+frame, and prints the largest excess of latency over ``4T`` on every run.
+The figures below come from the RTL of the nine-row window.
 
 ==========  ====================  ========  ========================  ======
 run         ``rx_clk``            ``T``     worst pixel               excess
@@ -649,13 +697,12 @@ frame to the next. Its worst pixel, the first beat of the first emitted row of
 frame 7, has a crossing phase of 0.992 and a pacing error of -0.048:
 1.275 + 0.992 + 24 + 2 - 0.048 = 28.219.
 
-Before the pace took one cycle less from two equal intervals, a fraction of
-``T`` just above one half let both intervals read rounded up, and emitted rows
-left up to 2 cycles late: 30.16 cycles with 36 ``rx_clk`` cycles of row
-blanking (``T`` = 1,351.52), where the same run now gives 27.73.
-``make latency-margin`` runs the phase-swept latency runs at both fractions
-of ``T`` and the workload on the RTL, with three cycles added to every
-pixel, and fails if any pixel then misses the bound.
+``make latency-margin`` runs the phase-swept latency run at two fractions of
+``T``, one of them just above one half, where two equal measured intervals
+may both be rounded up (36 ``rx_clk`` cycles of row blanking, ``T`` =
+1,351.52), and the workload, on the RTL with three cycles added to every
+pixel, and fails if any pixel then misses the bound. Its runs hold neither
+of the two cases above.
 
 8 Clocks, resets and modes
 ==========================

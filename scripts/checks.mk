@@ -299,9 +299,10 @@ checks:
 # Latency margin of the final revision
 # ------------------------------------------------------------------------------
 
-# The phase-swept latency run of the testbench, on the RTL, with the cycles
-# that the final revision may add: three, the allowance of section 7 of the
-# specification.
+# The phase-swept latency run of the testbench, on the RTL, with the three
+# cycles set aside for the final revision. Section 7 of the specification
+# derives two cases, after rx_rst_n and after a start of frame at beat 0,
+# that leave fewer and that none of these runs holds.
 FINAL_CYCLES ?= 3
 LATENCY      = $(CHECKS)/latency
 SRAM_MODELS  = $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -309,7 +310,7 @@ SRAM_MODELS  = $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/R
 # The latency run as the bench has it (a fraction of 0.05 in T), the same
 # with 36 cycles of row blanking (a fraction of 0.52, where both intervals
 # can be measured rounded up) and the workload, whose received rows are the
-# worst case of section 7.
+# worst case of section 7 among the rows that the testbench runs.
 LATENCY_HALF = $(subst +row_blank=27,+row_blank=36,$(call run_plusargs,latency))
 
 latency-margin:

@@ -34,22 +34,15 @@ Commit dbfe953 (runs R14, R14F and R14M) was a first build of release 1.3
 whose 61 new clock gates opened on `scan_en` instead of `test_mode`; it is
 replaced by commit 46be288 and kept in `runs/r14_release.rst`.
 
-Release 1.4 mends two defects of the emission control that every earlier
-release carries in all three revisions. The emission took the pace of its
-later rows from line-interval registers that a next frame keeps measuring,
-so a next frame with other line intervals made the last emitted rows leave
-early or, beyond the upper latency bound, late. A row's last output beat
-waited for the next read whenever the first of its two tail events was a
-read of the next row, so a stop of the input after the next row's first
-beat held it. The pace is now held from the start of the emission, and the
-second tail event may be a flush that keeps the next row's first column in
-place (sections 4.1 and 4.2 of the specification). The tails case of the
-testbench (`tests/tails_cases.py`) fails on the earlier RTL in every
-revision and passes on the mended one. Outline, pins, pin order, macro
-placement, throughput and the latency figures are unchanged. The
-specification and interface now also state the latency bounds with their
-conditions, the end-of-frame and catch-up cases and the parser's resets
-as the design behaves.
+In release 1.4 the emitted rows keep the pace that their own frame set
+when the emission started, while a next frame arrives, and a row's last
+output beat leaves on a flush once its first tail event has been a read of
+the next row, which keeps its first column in place (sections 4.1 and 4.2
+of the specification). The tails case of the testbench
+(`tests/tails_cases.py`) checks both in every revision. Outline, pins, pin
+order, macro placement and throughput are those of release 1.3. The run
+record `runs/r16_release.rst` holds the cases that the release mends and
+their figures.
 
 A clean clone of commit 5abf808, beside the locked limits, ran `make
 signoff SIGNOFF_ARGS=--release`, which builds the three revisions and runs
@@ -69,29 +62,36 @@ of a layout or of a bench. A fresh clone of commit cd44e1a ran `.ci/run` with an
 
 ## Status
 
-Closed in this round, each with its run in `runs/r16_release.rst`:
+Closed since release 1.3:
 
-- The emission's pace: the pace of the emitted rows is held from the start
-  of the emission, so a next frame's rows no longer move the last emitted
-  rows (a frame with rows 2,000 cycles apart sent its row 5 899 cycles
-  early beside a next frame with rows 1,100 apart, and 221.8 cycles beyond
-  `4T + 32` beside one with rows 2,400 apart).
-- The row tail: a row's last output beat leaves on a flush once the next
-  row's first beat or an emission read of the next emitted row was its
-  first tail event, in received rows, in the emission and in catch-up (it
-  had waited up to the next read, 397 cycles in the emission case).
-- The specification's lower latency bound is stated for the emitted rows
-  that no next frame catches up, and the upper bound with its conditions
-  (`4T + 32` for one beat per `rx_clk` cycle at 100 MHz or faster, in
-  general `4T + 25 + P + 2S`).
-- The metal change laid again on the new final revision by its stage: 28
-  spares, 82 nets of the stage and 85 routed again (goal 85), the same
-  seven masks. The stage now takes a duplicated enable as one signal and
-  forms again load gates that no spare matches (a NAND3 and an O21AI on
-  pixel 2's flag, whose net runs on Metal5).
+- Release 1.4 (runs in `runs/r16_release.rst`): the emitted rows keep their
+  own frame's pace, and a row's last output beat leaves on a flush once
+  the next row has begun, in received rows, in the emission and in
+  catch-up. The metal change is laid again on the new final revision by
+  its stage: 28 spares, 82 nets of the stage and 85 routed again (goal
+  85), the same seven masks; the stage takes a duplicated enable as one
+  signal and forms again load gates that no spare matches.
+- After release 1.4, documents only: the general latency figure of section
+  7 of the specification holds for every pixel that the bounds cover. The
+  upper bound is `4T + 32` for one beat per `rx_clk` cycle at 100 MHz or
+  faster, and in general `4T + 26 + P + 2S`, whose last cycle is taken only
+  by the emitted rows after a start of frame at beat 0 and by the output
+  beats of beats that `rx_rst_n` cleared from the crossing FIFO. The pace
+  of the emission has a symbol of its own, `Tp`.
 
-Open items, each in `signoff/pending` or the run record with its figure:
+Open items, each in `signoff/pending`, the run record or the specification
+with its figure:
 
+- The three cycles of latency set aside for the final revision are not all
+  left in two cases that section 7 of the specification derives: the base
+  takes up to 29.825 cycles beyond four lines on the output beats that the
+  emission forms after `rx_rst_n` (2.175 left), and 29.275 on the emitted
+  rows after a start of frame at beat 0 (2.725 left). The final revision
+  adds no cycle, so the bound of four lines plus 32 cycles holds in both.
+- No testbench run reaches these two cases at their worst, so their figures
+  are derived, not measured: the case generator refuses an `rx_rst_n` that
+  clears beats from the crossing FIFO, and the runs of
+  `make latency-margin` hold neither case.
 - Global routing ends 5 tracks over its adjusted capacity on the base and
   19 on the final revision (6 and 10 in release 1.3), on edges that all
   have free tracks; detailed routing ends with no violation.
@@ -151,8 +151,8 @@ on the base's frozen floorplan) and R16M for its metal change. Release
 | `rx_clk`, asynchronous | 100 MHz | met in the same run | met in the same run | met in the same run |
 | hold, slow, typical and fast corners | 0 ns | +0.053 ns (fast), +0.120 ns (typical), +0.198 ns (slow) | +0.060 ns (fast), +0.123 ns (typical), +0.235 ns (slow) | +0.060 ns (fast), +0.123 ns (typical), +0.235 ns (slow) |
 | throughput | 4 pixels per cycle | 4.0 (`FIGURE pixels_per_cycle`) | 4.0 | 4.0 |
-| latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines, asserted on every pixel of every run | worst 28.83 cycles | worst 28.83 cycles, the change adds none |
-| latency left to the final revision | 3 cycles | 3.17 (`make latency-margin`: 0.78, 1.27 and 0.17 cycles to spare with three added) | the final revision adds 0 cycles (section 13.7 of the specification) | adds 0 cycles |
+| latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines in the bench's runs, asserted on every pixel of every run; 29.825 derived after `rx_rst_n` and 29.275 after a start of frame at beat 0 (section 7 of the specification), which no run reaches | worst 28.83 cycles; the same derived worst | worst 28.83 cycles, the change adds none |
+| latency left to the final revision | 3 cycles | not met: 2.175 cycles derived after `rx_rst_n` and 2.725 after a start of frame at beat 0; 3.17 on the bench's runs (`make latency-margin`: 0.78, 1.27 and 0.17 cycles to spare with three added) | the final revision adds 0 cycles (section 13.7 of the specification), so the bound holds | adds 0 cycles |
 | outline | 1.6:1, at most 5.993 mm2 (frozen) | 3,096.58 x 1,935.36 um, 1.600, 5.993 mm2 | the same (sign-off's frozen check, 0 changes) | the same (frozen check, 0 changes) |
 | base layers | frozen for the metal change | | | 0 cells added, removed, resized or moved, fill included; 85 nets rerouted (goal 85); 7 masks changed (Metal1 to Metal4, Via1 to Via3) |
 | utilization, with spare cells | 65% final | 58.6% routed | 62.0% routed, 60.1% placed | 62.0% routed, the same cells |
