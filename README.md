@@ -78,6 +78,11 @@ Closed since release 1.3:
   by the emitted rows after a start of frame at beat 0 and by the output
   beats of beats that `rx_rst_n` cleared from the crossing FIFO. The pace
   of the emission has a symbol of its own, `Tp`.
+- After release 1.4: the enable finder's stop on two different enables of
+  one value (FLW-0176) has a bad case, a gate netlist
+  (`scripts/two_enables.v`) in which an AND2 and a NOR2 of the complements
+  each select the value, read by `make metal-enables-bad` beside a register
+  of the same netlist with one enable, which the finder takes.
 
 Open items, each in `signoff/pending`, the run record or the specification
 with its figure:
@@ -111,8 +116,6 @@ with its figure:
   (`runs/latency_bound.rst`), and the upper bound is taken without the
   spacing of the beats, so no committed case stops the input for long
   inside a row.
-- The enable finder's stop on two different enables (FLW-0176) has no bad
-  case of its own.
 - The schedule checks infer a pix reset from the macro pins, so accesses
   while the reset is held are not checked. The clock gate model's check
   against `scan_en` never fires in the bench, which holds `scan_en` at 0.
@@ -197,7 +200,7 @@ disk. The test command is `make ci`.
 | `make drc-extra`, `make final-drc-extra`, `make metal-drc-extra` | the DRC check alone with the kit's extra rules on each revision, which the whole run leaves out at this size |
 | `make signoff` | every revision: the three layouts, then in three lanes side by side the base's and the metal change's whole sign-off, the final revision's floorplan check and whole sign-off, and the own checks of all three with the metal change's floorplan, scan and enable-finder bad cases; every step runs, and `SIGNOFF_ARGS` goes to every sign-off run (`--release` for a release) |
 | `make latency-bound` | the locked testbench on the base and the final revision with cases of long row blanking ahead of a frame without, and the table of the lower latency bound |
-| `make metal-enables-bad` | the metal change's enable finder refusing three cases that have no enable or too many inputs |
+| `make metal-enables-bad` | the metal change's enable finder refusing four cases, three on the final revision's layout that have no enable, another value or too many inputs, and one on a gate netlist (`scripts/two_enables.v`) with two different enables of one value, beside that netlist's register of one enable, which it must take |
 | `python3 scripts/power_table.py OUT [OUT]` | the power of one or two sign-off runs by group, share and unit, and their change |
 | `python3 scripts/metal_masks.py BEFORE.def AFTER.def` | the layers whose wires a metal change alters |
 
