@@ -213,8 +213,11 @@ frame when they differ, and one cycle less than them when they are equal,
 since two equal intervals may both be rounded up. The pace never exceeds the
 line time, so no emitted row leaves later than the rows before it would place
 it, and none leaves more than 8 cycles earlier unless the next frame catches
-it up (section 7). After ``pix_rst_n``, and until two rows of one frame have
-arrived, both measured intervals are 1,024.
+it up (section 7). A start of frame at beat 0 that reaches ``pix_clk`` after
+the pace has run out releases the emission in the next cycle, and the later
+emitted rows are paced from that release, up to one cycle later than the
+start of frame places them (section 7). After ``pix_rst_n``, and until two
+rows of one frame have arrived, both measured intervals are 1,024.
 
 The next frame may start at any time, with no blanking. Its row ``j`` is
 written into the line that emitted row ``H-4+j`` reads for the last time: the
