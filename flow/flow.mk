@@ -22,6 +22,31 @@ design_field = $(shell python3 -c 'import json, os, sys; root = os.path.dirname(
 export RTL_FILES        := $(call design_field,files)
 export RTL_INCLUDE_DIRS := $(call design_field,inc)
 
+# ------------------------------------------------------------------------------
+# Sources by content
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of a source that it reads changes, not
+# its date, so that a new checkout beside a kept build folder redoes nothing.
+# $(call by_content,FILES) stands for each file of the project by a stamp
+# that holds its checksum and is written again only when the checksum
+# changes. Files outside the project, and those under build/, keep their
+# dates, since the kit does not change and the build writes its own files
+# only when their content changes.
+CONTENT_DIR = $(PROJECT_DIR)/build/content
+content_name = $(patsubst $(PROJECT_DIR)/%,%,$(1))
+by_content = $(foreach file,$(1),$(if $(filter /% build/%,$(call content_name,$(file))),$(file),\
+    $(CONTENT_DIR)/$(call content_name,$(file)).sha256))
+
+$(CONTENT_DIR)/%.sha256: content-check
+	@mkdir -p $(@D)
+	@sha256sum $(PROJECT_DIR)/$* | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Not phony, so that a stamp left unchanged keeps its date for what depends
+# on it
+content-check:
+
 # The stock flow runs each stage unconditionally here, and this file decides
 # what is stale. Synthesis outputs are marked old, so that no stage of the
 # stock flow ever starts its own synthesis.
@@ -64,7 +89,8 @@ export SYNTH_NETLIST     = $(SYNTH_DIR)/ouse_hrc.v
 export SYNTH_STAGES_DIR  = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS_DIR = $(SYNTH_DIR)/reports
 
-$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(PROJECT_DIR)/constraints/ouse_hrc.sdc $(SRAM_LIBS)
+$(SYNTH_NETLIST): $(call by_content,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(PROJECT_DIR)/constraints/ouse_hrc.sdc) \
+                  $(SRAM_LIBS)
 	@test -n "$(RTL_FILES)" || { echo "No RTL files in $(DESIGN_JSON)"; exit 1; }
 	rm -rf $(SYNTH_STAGES_DIR) && mkdir -p $(SYNTH_STAGES_DIR) $(SYNTH_REPORTS_DIR)
 	$(ORFS) print-DESIGN_NAME print-SDC_FILE print-SLOW_LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
@@ -85,7 +111,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/, \
     config.mk floorplan.tcl scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl spares.tcl pdn.tcl)
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call by_content,$(FLOORPLAN_HOOKS))
 	$(ORFS) do-floorplan
 
 # ------------------------------------------------------------------------------
@@ -94,7 +120,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
 
 PLACE_HOOKS = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/place_repair.tcl $(POST_DETAIL_PLACE_TCL)
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call by_content,$(PLACE_HOOKS))
 	$(ORFS) do-place
 
 $(FLOW_DIR)/ouse_hrc_placed.def: $(RESULTS)/3_place.odb
@@ -102,7 +128,7 @@ $(FLOW_DIR)/ouse_hrc_placed.def: $(RESULTS)/3_place.odb
 	    > $(FLOW_DIR)/logs/write_placed_def.log 2>&1
 
 # The floorplan as the final revision's layout starts from it
-$(FLOW_DIR)/ouse_hrc_floorplan.def: $(RESULTS)/2_floorplan.odb $(PROJECT_DIR)/flow/floorplan_def.tcl
+$(FLOW_DIR)/ouse_hrc_floorplan.def: $(RESULTS)/2_floorplan.odb $(call by_content,$(PROJECT_DIR)/flow/floorplan_def.tcl)
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit $(PROJECT_DIR)/flow/floorplan_def.tcl \
 	    > $(FLOW_DIR)/logs/write_floorplan_def.log 2>&1
 
@@ -163,7 +189,7 @@ directions:
 
 CTS_HOOKS = $(addprefix $(PROJECT_DIR)/flow/, pre_cts.tcl sram_clock.tcl cts.tcl)
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call by_content,$(CTS_HOOKS))
 	$(ORFS) do-cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
@@ -183,7 +209,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # the stages before it are never redone for it.
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/ouse_hrc/eco
 
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(PROJECT_DIR)/flow/eco.tcl
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call by_content,$(PROJECT_DIR)/flow/eco.tcl)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run

@@ -64,17 +64,17 @@ $(VIEWS)/ouse_hrc.gds: $(VIEWS_LAYOUT)/6_final.gds
 	cp $< $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS)/constraints/%.sdc: $(PROJECT_DIR)/constraints/%.sdc
+$(VIEWS)/constraints/%.sdc: $(call by_content,$(PROJECT_DIR)/constraints/%.sdc)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(PROJECT_DIR)/constraints/$*.sdc $@
 
 # The timing models are written from the functional constraints without the
 # driving cells, because a model writer can count the clock port's driving
 # cell into every arc.
-$(VIEWS)/ouse_hrc_model.sdc: $(PROJECT_DIR)/constraints/func.sdc
+$(VIEWS)/ouse_hrc_model.sdc: $(call by_content,$(PROJECT_DIR)/constraints/func.sdc)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@.tmp
-	grep -q '^set_driving_cell' $< && ! grep -q 'set_driving_cell' $@.tmp
+	grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/func.sdc > $@.tmp
+	grep -q '^set_driving_cell' $(PROJECT_DIR)/constraints/func.sdc && ! grep -q 'set_driving_cell' $@.tmp
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------
@@ -85,7 +85,7 @@ $(VIEWS)/ouse_hrc_model.sdc: $(PROJECT_DIR)/constraints/func.sdc
 # give each cut a tenth of the technology LEF's resistance. The typical view
 # is therefore extracted again from the final DEF with the LEF's values, as
 # sign-off extracts, and the other corners scale it.
-$(VIEWS)/ouse_hrc_typ.spef: $(VIEWS_ODB) $(PROJECT_DIR)/scripts/extract.tcl
+$(VIEWS)/ouse_hrc_typ.spef: $(VIEWS_ODB) $(call by_content,$(PROJECT_DIR)/scripts/extract.tcl)
 	mkdir -p $(@D)/logs
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DEF_FILE=$(VIEWS_LAYOUT)/6_final.def SPEF_FILE=$@.tmp \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/extract.tcl > $(@D)/logs/extract.log 2>&1 \
@@ -102,19 +102,21 @@ $(VIEWS)/ouse_hrc_slow.spef $(VIEWS)/ouse_hrc_fast.spef: $(VIEWS)/ouse_hrc_%.spe
 
 VIEWS_FUNC_FILES = $(addprefix $(VIEWS)/,ouse_hrc.v ouse_hrc.power.v ouse_hrc.lef ouse_hrc_func.sdc check/ouse_hrc_model_top.v)
 
-$(VIEWS_FUNC_FILES) &: $(VIEWS_ODB) $(VIEWS)/ouse_hrc_slow.spef $(PROJECT_DIR)/constraints/func.sdc $(VIEWS_SCRIPT) $(SRAM_LIBS)
+$(VIEWS_FUNC_FILES) &: $(VIEWS_ODB) $(VIEWS)/ouse_hrc_slow.spef $(call by_content,$(PROJECT_DIR)/constraints/func.sdc $(VIEWS_SCRIPT)) \
+                        $(SRAM_LIBS)
 	$(call views_session,func,slow,SDC_FILE=$(PROJECT_DIR)/constraints/func.sdc SDC_OUT=$(VIEWS)/ouse_hrc_func.sdc \
 	    NETLIST_FILE=$(VIEWS)/ouse_hrc.v POWER_NETLIST_FILE=$(VIEWS)/ouse_hrc.power.v LEF_FILE=$(VIEWS)/ouse_hrc.lef \
 	    WRAPPER_FILE=$(VIEWS)/check/ouse_hrc_model_top.v,$(VIEWS_FUNC_FILES))
 
-$(VIEWS)/ouse_hrc_shift.sdc: $(VIEWS_ODB) $(VIEWS)/ouse_hrc_slow.spef $(PROJECT_DIR)/constraints/shift.sdc $(VIEWS_SCRIPT) $(SRAM_LIBS)
+$(VIEWS)/ouse_hrc_shift.sdc: $(VIEWS_ODB) $(VIEWS)/ouse_hrc_slow.spef $(call by_content,$(PROJECT_DIR)/constraints/shift.sdc $(VIEWS_SCRIPT)) \
+                             $(SRAM_LIBS)
 	$(call views_session,shift,slow,SDC_FILE=$(PROJECT_DIR)/constraints/shift.sdc SDC_OUT=$@,$@)
 
 # ------------------------------------------------------------------------------
 # Timing models, one corner a session
 # ------------------------------------------------------------------------------
 
-$(VIEWS)/ouse_hrc_%.lib: $(VIEWS_ODB) $(VIEWS)/ouse_hrc_%.spef $(VIEWS)/ouse_hrc_model.sdc $(VIEWS_SCRIPT) $(SRAM_LIBS)
+$(VIEWS)/ouse_hrc_%.lib: $(VIEWS_ODB) $(VIEWS)/ouse_hrc_%.spef $(VIEWS)/ouse_hrc_model.sdc $(call by_content,$(VIEWS_SCRIPT)) $(SRAM_LIBS)
 	$(call views_session,model_$*,$*,SDC_FILE=$(VIEWS)/ouse_hrc_model.sdc MODEL_FILE=$@,$@)
 
 # ------------------------------------------------------------------------------

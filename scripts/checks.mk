@@ -75,14 +75,14 @@ SPEF_fast = $(CHECKS)/layout/ouse_hrc_fast.spef
 SPEF_SCALE_slow = 1.12
 SPEF_SCALE_fast = 0.88
 
-$(SPEF): $(SNAPSHOT)/6_final.v $(SCRIPTS)/extract.tcl
+$(SPEF): $(SNAPSHOT)/6_final.v $(call by_content,$(SCRIPTS)/extract.tcl)
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(SNAPSHOT)/6_final.def SPEF_FILE=$@.tmp \
 	    $(LAYOUT_RUN) $(SCRIPTS)/extract.tcl > $(@D)/extract.log 2>&1 \
 	    || { tail -20 $(@D)/extract.log; exit 1; }
 	mv $@.tmp $@
 
-$(CHECKS)/layout/ouse_hrc_%.spef: $(SPEF) $(SCRIPTS)/scale_spef.py
+$(CHECKS)/layout/ouse_hrc_%.spef: $(SPEF) $(call by_content,$(SCRIPTS)/scale_spef.py)
 	python3 $(SCRIPTS)/scale_spef.py $< $@.tmp --factor $(SPEF_SCALE_$*)
 	mv $@.tmp $@
 
@@ -184,7 +184,7 @@ run_plusargs = $(shell python3 $(PROJECT_DIR)/tests/gen_cases.py --plusargs | gr
     | sed 's|$$| +cases=$(BENCH_CASES)|')
 
 # The bench drives the routed netlist, two-state and with no delays
-$(POWER_BENCH): $(SNAPSHOT)/6_final.v $(MODELS) $(SCRIPTS)/power_window.cpp $(BENCH_FILES)
+$(POWER_BENCH): $(SNAPSHOT)/6_final.v $(MODELS) $(call by_content,$(SCRIPTS)/power_window.cpp $(BENCH_FILES))
 	mkdir -p $(POWER)
 	$(VERILATE_RUN) --cc --exe --build -j 4 --timing --trace-saif --trace-underscore --prefix Vbench \
 	    --top-module ouse_hrc_tb --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
@@ -217,13 +217,13 @@ power_run = PLATFORM_DIR=$(PLATFORM) DEF_FILE=$(SNAPSHOT)/6_final.def SPEF_FILE=
     SAIF_SCOPE=bench/ouse_hrc_tb/dut SAIF_FILE=$(2) WINDOW_NAME=$(1) $(3) \
     $(LAYOUT_RUN) $(SCRIPTS)/power.tcl > $@ 2>&1 || { tail -20 $@; mv $@ $@.failed; exit 1; }
 
-$(POWER)/workload_power.log: $(POWER)/workload.saif $(SPEF) $(SCRIPTS)/power.tcl $(SCRIPTS)/read_parasitics.tcl
+$(POWER)/workload_power.log: $(POWER)/workload.saif $(SPEF) $(call by_content,$(SCRIPTS)/power.tcl $(SCRIPTS)/read_parasitics.tcl)
 	$(call power_run,workload,$<)
 
-$(POWER)/idle_power.log: $(POWER)/idle.saif $(SPEF) $(SCRIPTS)/power.tcl $(SCRIPTS)/read_parasitics.tcl
+$(POWER)/idle_power.log: $(POWER)/idle.saif $(SPEF) $(call by_content,$(SCRIPTS)/power.tcl $(SCRIPTS)/read_parasitics.tcl)
 	$(call power_run,idle,$<)
 
-$(POWER)/idle_open_power.log: $(POWER)/idle.saif $(SPEF) $(SCRIPTS)/power.tcl $(SCRIPTS)/read_parasitics.tcl
+$(POWER)/idle_open_power.log: $(POWER)/idle.saif $(SPEF) $(call by_content,$(SCRIPTS)/power.tcl $(SCRIPTS)/read_parasitics.tcl)
 	$(call power_run,idle,$<,OPEN_GATES=1)
 
 power_ratio = python3 $(SCRIPTS)/power_ratio.py --idle $(1) --workload $(POWER)/workload_power.log \

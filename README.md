@@ -178,7 +178,11 @@ simulation and equivalence tools listed with their versions and steps in
 [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in `$FLOW_HOME`,
 KLayout for the layout pictures, and the IHP SG13G2 kit in
 `$PDK_ROOT`. `build/` is the work folder and may be a link to a larger
-disk. The test command is `make ci`.
+disk. A layout stage, a view or a check is redone when the content of a
+project file that it reads changes, not its date: `build/content` holds a
+checksum stamp of each such file (`flow/flow.mk`), so a new checkout beside
+a kept build folder redoes nothing, and a fresh one builds everything. The
+test command is `make ci`.
 
 | command | what it does |
 |---|---|
