@@ -668,7 +668,8 @@ run the density rules over it.
 ====================================  ===========================  ===========================  ===========================
 check                                 base                         final                        metal change
 ====================================  ===========================  ===========================  ===========================
-the kit's extra DRC rules             not run in release 1.4       not run in release 1.4       not run in release 1.4
+the kit's extra DRC rules             pass, outside the release    pass, outside the release    pass, outside the release
+                                      run                          run                          run
 density rules                         not run                      not run                      not run
 DRC inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
 LVS inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
@@ -692,7 +693,8 @@ sign-off from a clean checkout        pass, commit 5abf808 (R16)   pass, commit 
 The sign-off command leaves the kit's extra DRC rules out of a release of
 over 10,000 cells. ``make drc-extra``, ``make final-drc-extra`` and ``make
 metal-drc-extra`` run them. They found no marker among 862 rules on the
-three layouts of release 1.3 and were not run on those of release 1.4. The
+three layouts of release 1.4, run after the release run on layouts whose
+DEF files equal the release run's. The
 sign-off command's RTL equivalence is not a full proof. In run R16, 91 of
 its 39,256 compare points rest on 64 random runs of 20,000 cycles rather
 than on a proof, in run R16F 124 of its 40,864 compare points, and in run

@@ -268,3 +268,66 @@ release run's lanes.
   gate model's check against ``scan_en`` never fires in the bench.
 - Not run: density rules, DRC and LVS inside the SRAMs. Idle power and the
   IR-drop feed points are estimates, and glitches are not counted.
+
+8 After the record
+==================
+
+The commits after cd44e1a change documents, the enable finder's bad cases
+and the make rules' prerequisites; none changes an input of a layout or of a
+bench.
+
+Extra-rule DRC. ``make drc-extra`` and ``make metal-drc-extra`` ran side by
+side at commit 6d64d54, and ``make final-drc-extra`` after the first, at
+commit 15b2644; the layout inputs of both commits are those of commit
+5abf808. The checkout's build folder
+was built again from its sources first; its three DEF files equal those of
+the release run's clone byte for byte, and its GDS files differ from them
+only in the dates of their library and structure headers (records BGNLIB
+and BGNSTR, compared record by record). Each run ran the kit's 862 extra
+rules with no marker (excerpt ``runs/excerpts/r16_drc_extra_rules.txt``):
+
+==============  ==========  =======  ==========================
+revision        rules       markers  time
+==============  ==========  =======  ==========================
+base            862         0        6,326 s, beside the metal change's
+final revision  862         0        5,708 s, after the base's
+metal change    862         0        6,488 s, beside the base's
+==============  ==========  =======  ==========================
+
+Density rules and the SRAMs' insides were not checked, as the runs note.
+
+Enable finder. ``make metal-enables-bad`` now also reads a gate netlist,
+``scripts/two_enables.v``, in which register ``q`` loads register ``v``
+through two multiplexers selected by an AND2 and by a NOR2 of the
+complements of the same two registers. The finder takes register ``r``'s
+single enable (``both_and``) and stops on ``q`` with FLW-0176 (both nets
+qualify); the refusal called on ``r`` fails, as a check of the check. The
+open item on FLW-0176 is closed.
+
+Stages by content. The layout stages, the own checks' parasitics and power
+runs and the views now take each project file that they read through a
+checksum stamp under ``build/content``, which is written again only when
+the file's content changes. On a clone with a kept build folder, touching
+every tracked file redid no stage of ``make eco`` or ``make metal-layout``,
+a change of ``flow/eco.tcl`` redid the ECO, finish and GDS steps only, and
+the metal change's DEF rebuilt through the new rules equalled release
+1.4's.
+
+Latency figure, documents only. Section 7 of the specification now gives
+the general figure as ``4T + 26 + P + 2S``. Two cases of the unchanged RTL
+take up to one cycle more than ``4T + 25 + P + 2S``: the emitted rows
+``H-3`` to ``H-1`` after a start of frame at beat 0 that reaches
+``pix_clk`` after the pace has run out, which the emission paces from a
+release one cycle after the start of frame (29.275 cycles beyond ``4T`` at
+100 MHz), and the output beats of beats that ``rx_rst_n`` cleared from the
+crossing FIFO, which the emission forms at most one cycle after the first of
+them would have been taken (29.825). Both figures are derived; no bench run
+reaches either case at its worst, and the case generator refuses an
+``rx_rst_n`` that clears beats from the FIFO. The final revision adds no
+cycle, so the bound of ``4T + 32`` holds with 2.175 cycles to spare, fewer
+than the three cycles set aside for it.
+
+CI. Fresh clones ran ``.ci/run`` with an empty HOME, which calls ``make
+ci``: commit 15b2644, 23 steps passed, 0 failed, in about 49 minutes beside
+the extra-rule DRC runs; commit 0a114d8, 23 passed, 0 failed, in 40 minutes
+beside the final revision's extra-rule DRC.

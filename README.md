@@ -56,9 +56,14 @@ the sign-off command with `--release` and the project's own checks on each:
 
 Every step of the make target passed, in 3 hours 24 minutes. The record of the run is `runs/r16_release.rst`, and the
 figures that a release run compares against are in `runs/signoff.csv`.
-The kit's extra DRC rules were not run on the layouts of release 1.4: the metal change's run, outside the release run, had not ended when this was written, and the base's was stopped to leave the machine's memory to the release run. The commits after 5abf808 hold the run's records, these
-documents, the views' table and the layout pictures; none changes an input
-of a layout or of a bench. A fresh clone of commit cd44e1a ran `.ci/run` with an empty HOME, which calls `make ci`: 23 steps passed, 0 failed, in 44 minutes beside the release run's lanes.
+After the release run, the kit's 862 extra DRC rules found no marker on
+any of the three layouts, rebuilt with DEF files equal to the release
+run's byte for byte (`runs/excerpts/r16_drc_extra_rules.txt`). The commits
+after 5abf808 hold the run's records, documents, the views' table, the
+layout pictures, a bad case of the enable finder and make rules that redo
+a stage on a change of content; none changes an input of a layout or of a
+bench. A fresh clone of commit 0a114d8 ran `.ci/run` with an empty HOME,
+which calls `make ci`: 23 steps passed, 0 failed, in 40 minutes.
 
 ## Status
 
@@ -78,6 +83,12 @@ Closed since release 1.3:
   by the emitted rows after a start of frame at beat 0 and by the output
   beats of beats that `rx_rst_n` cleared from the crossing FIFO. The pace
   of the emission has a symbol of its own, `Tp`.
+- After release 1.4: the kit's extra DRC rules on the three layouts of the
+  release, 862 rules with no marker on each (`runs/r16_release.rst`,
+  section 8).
+- After release 1.4: a stage is redone when the content of a project file
+  that it reads changes, not its date, so a new checkout beside a kept
+  build folder redoes nothing.
 - After release 1.4: the enable finder's stop on two different enables of
   one value (FLW-0176) has a bad case, a gate netlist
   (`scripts/two_enables.v`) in which an AND2 and a NOR2 of the complements
@@ -168,7 +179,7 @@ on the base's frozen floorplan) and R16M for its metal change. Release
 | skew at port registers, `func`, slow corner | 0.5 ns | 0.118 ns `pix_clk`, 0.014 ns `rx_clk` | 0.060 ns `pix_clk`, 0.009 ns `rx_clk` | 0.059 ns `pix_clk`, 0.009 ns `rx_clk` |
 | idle standard-cell power | 15% of full load, and no more than release 1.2's | 8.000 mW, 10.9% (estimate; 9.616 mW in release 1.2) | 8.762 mW, 11.1% (10.022 mW) | 8.770 mW, 11.1% (10.031 mW) |
 | DRC, LVS, router violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| DRC with the kit's extra rules | 0 | not run in release 1.4 (0 of 862 rules in release 1.3) | not run in release 1.4 (0 of 862 rules in release 1.3) | not run in release 1.4 (0 of 862 rules in release 1.3) |
+| DRC with the kit's extra rules | 0 | 0 of 862 rules, after the release run on the same layouts | 0 of 862 rules, after the release run | 0 of 862 rules, after the release run |
 | global routing overflow before detailed routing | none | 5 tracks, all edges with free tracks (open) | 19 tracks (open) | the final revision's 19 (open) |
 
 ## Building and checking
