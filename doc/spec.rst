@@ -671,9 +671,11 @@ spare. That is less than the three cycles set aside for the final revision:
 with three added, received rows and the emitted rows of a frame that ends at
 its height would stay within the bound, with 0.175 to spare, but the two
 cases above would miss it by 0.825 and 0.275 cycle. No run of the testbench
-reaches either case at its worst, since the case generator refuses an
-``rx_rst_n`` that clears beats from the crossing FIFO, so the two figures
-above are derived, not measured.
+reaches either case at its worst: the case generator refuses an
+``rx_rst_n`` that clears beats from the crossing FIFO, and no run prints an
+excess above 28.83 cycles, so none holds a start of frame at beat 0 at the
+phase and line time of the worst case. The two figures above are derived,
+not measured.
 
 The testbench takes ``T`` for a pixel of row ``r`` as the longest interval
 between the first beats of rows ``r`` to ``r+4`` and of the last rows of the
