@@ -115,11 +115,11 @@ arrive as input. A slower receiver, or beats spaced within a row,
 raises it to ``4T + 26 + P + 2S`` cycles, where ``P`` is the ``rx_clk``
 period and ``S`` the longest interval between consecutive beats of the rows
 concerned, both in ``pix_clk`` cycles. The last of the 26 cycles is taken
-only by the emitted rows after a start of frame at beat 0 and by the output
-beats of beats that ``rx_rst_n`` cleared from the crossing FIFO, since the
-block learns that such a frame has ended only when the start of frame or
-the reset has crossed; every other pixel leaves within ``4T + 25 + P + 2S``
-(section 7 of the specification).
+only by the emitted rows after a start of frame at beat 0 and, after
+``rx_rst_n``, by every output beat that the emission forms once the reset
+has reached ``pix_clk``, since the block learns that such a frame has
+ended only when the start of frame or the reset has crossed; every other
+pixel leaves within ``4T + 25 + P + 2S`` (section 7 of the specification).
 
 Each port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin. The chip meets the budgets when its

@@ -263,11 +263,11 @@ ingress beat, where ``P`` is the ``rx_clk`` period and ``S`` the longest
 interval between consecutive beats of the rows concerned, both in ``pix_clk``
 cycles. The last of the 26 cycles is taken only after a start of frame at
 beat 0, by emitted rows ``H-3`` to ``H-1``, which the emission paces from a
-release one cycle after the start of frame, and after ``rx_rst_n``, by the
-output beats of beats that the reset cleared from the crossing FIFO, which
-the emission forms once the reset has reached ``pix_clk``. The block cannot
-learn of either end earlier. Every other pixel leaves within
-``4T + 25 + P + 2S``.
+release one cycle after the start of frame, and after ``rx_rst_n``, by
+every output beat that the emission forms once the reset has reached
+``pix_clk``, whether the reset cleared its input beat from the crossing FIFO
+or the beat was never sent. The block cannot learn of either end earlier.
+Every other pixel leaves within ``4T + 25 + P + 2S``.
 
 The lower bound keeps the emitted rows at the end of a frame at the offset of
 all other rows, within one line's blanking. An emitted row that the next

@@ -660,8 +660,8 @@ next cycle, from the first column that was lost, and forms the output beats
 that the lost beats would have formed. The first lost beat would have been
 taken no earlier than the cycle in which the frame ends, so the emission
 forms its output beat at most one cycle later. The later columns follow one
-per cycle, no later than their beats would have come while ``rx_clk`` is no
-faster than ``pix_clk``.
+per cycle, and each leaves at most one cycle later than its beat would have
+been taken.
 
 The worst case is therefore 29.825 cycles, on the output beats that the
 emission forms after ``rx_rst_n``. It is 29.275 on emitted rows after a

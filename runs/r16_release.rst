@@ -327,6 +327,19 @@ reaches either case at its worst, and the case generator refuses an
 cycle, so the bound of ``4T + 32`` holds with 2.175 cycles to spare, fewer
 than the three cycles set aside for it.
 
+Latency after ``rx_rst_n``, documents only. The interface, the integration
+notes and the README had narrowed the last of the 26 cycles after
+``rx_rst_n`` to the output beats of beats that the reset cleared from the
+crossing FIFO, and section 7 of the specification had the later columns
+come no later than their beats. Both were wrong: the emission's first read
+after the reset may come up to one cycle after the first missing beat,
+cleared or never sent, would have been taken, and each later column keeps
+that delay less 0.275 cycle per column at 100 MHz, and all of it at the
+rate of ``pix_clk`` with no row blanking. The documents now say that every
+output beat that the emission forms once the reset has reached ``pix_clk``
+may take that cycle, and that each later column leaves at most one cycle
+later than its beat would have been taken. The figures are unchanged.
+
 CI. Fresh clones ran ``.ci/run`` with an empty HOME, which calls ``make
 ci``: commit 15b2644, 23 steps passed, 0 failed, in about 49 minutes beside
 the extra-rule DRC runs; commit 0a114d8, 23 passed, 0 failed, in 40 minutes

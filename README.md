@@ -80,9 +80,10 @@ Closed since release 1.3:
   7 of the specification holds for every pixel that the bounds cover. The
   upper bound is `4T + 32` for one beat per `rx_clk` cycle at 100 MHz or
   faster, and in general `4T + 26 + P + 2S`, whose last cycle is taken only
-  by the emitted rows after a start of frame at beat 0 and by the output
-  beats of beats that `rx_rst_n` cleared from the crossing FIFO. The pace
-  of the emission has a symbol of its own, `Tp`.
+  by the emitted rows after a start of frame at beat 0 and, after
+  `rx_rst_n`, by every output beat that the emission forms once the reset
+  has reached `pix_clk`. The pace of the emission has a symbol of its own,
+  `Tp`.
 - After release 1.4: the kit's extra DRC rules on the three layouts of the
   release, 862 rules with no marker on each (`runs/r16_release.rst`,
   section 8).
