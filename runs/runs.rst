@@ -72,6 +72,8 @@ R16F    final revision, release  SIGNOFF PASS    +0.707      0          +0.060  
         1.4, emission mended
 R16M    metal change full_off,   SIGNOFF PASS    +0.707      0          +0.060     19 (1)       0      1.487       r16_release
         release 1.4
+R17T    base, trials against     global route    not timed   --         --         2 to 10 (3)  not    not kept    r17t_overflow_trials
+        the overflow                                                                            run
 ======  =======================  ==============  ==========  =========  =========  ===========  =====  ==========  ============
 
 Runs R02, R08 and R09 kept only the overflow of the first routes (14,759,
@@ -82,6 +84,9 @@ not kept; run R03's end figure is in its record.
 the router's incremental mode on the final revision's routed layout, whose
 global routing figure they keep (72, 74, 82 and 85 nets with the router's
 own).
+
+(3) Run R17T's figures end its first global routes, before the repairs
+of the step; the release runs' figures end the step.
 
 (2) Run R07 synthesized only the final revision's added logic, timed with
 ideal clocks and no wires; its area is the synthesized cell area.

@@ -111,7 +111,10 @@ with its figure:
   `make latency-margin` hold neither case.
 - Global routing ends 5 tracks over its adjusted capacity on the base and
   19 on the final revision (6 and 10 in release 1.3), on edges that all
-  have free tracks; detailed routing ends with no violation.
+  have free tracks, and detailed routing ends with no violation. The overflow
+  lies at the band's corners beside the macro columns, and trials of the
+  router's capacity and effort, of the power via stacks and of cell-free
+  corners left 2 to 10 tracks on the base (`runs/r17t_overflow_trials.rst`).
 - The sign-off command's RTL equivalence rests 91 of 39,256 compare points
   of the base (124 of 40,864 on the final revision, 125 of 40,879 on the metal
   change) on 20,000 random cycles rather than a full proof, by its own
