@@ -13,6 +13,7 @@ include eco/final.mk
 include eco/metal.mk
 include eco/metal_checks.mk
 include scripts/latency_bound.mk
+include scripts/latency_worst.mk
 
 .PHONY: all cases cases-check model-test bench bench-ci mutants coverage early feeds feeds-check layout-check picture ci drc-extra signoff clean
 
@@ -94,7 +95,7 @@ picture: $(FLOW_DIR)/ouse_hrc_final.def
 CI_STEPS = model-test cases-check bench-ci place placed-timing check-floorplan check-floorplan-bad early layout-check feeds-check \
            equivalence equivalence-bad final-bench final-check-floorplan final-early final-equivalence \
            metal-bench metal-check-floorplan metal-check-floorplan-bad metal-scan-bad metal-early metal-equivalence \
-           metal-enables-bad
+           metal-enables-bad latency-worst latency-worst-bad
 
 ci:
 	@passed=0; failed=0; \

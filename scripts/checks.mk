@@ -302,7 +302,8 @@ checks:
 # The phase-swept latency run of the testbench, on the RTL, with the three
 # cycles set aside for the final revision. Section 7 of the specification
 # derives two cases, after rx_rst_n and after a start of frame at beat 0,
-# that leave fewer and that none of these runs holds.
+# that leave fewer and that none of these runs holds, and that the directed
+# latency test reaches.
 FINAL_CYCLES ?= 3
 LATENCY      = $(CHECKS)/latency
 SRAM_MODELS  = $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v

@@ -1,0 +1,87 @@
+# ==============================================================================
+# latency_worst.mk    Directed latency test of the two derived worst cases
+# ==============================================================================
+
+.PHONY: latency-worst latency-worst-bad
+
+LATENCY_WORST        = $(PROJECT_DIR)/build/latency_worst
+LATENCY_WORST_SCRIPT = python3 $(PROJECT_DIR)/scripts/latency_worst.py
+LATENCY_WORST_FILES  = $(SCRIPTS)/clock_gate_model.v $(SRAM_MODELS) $(RTL_FILES) $(SCRIPTS)/latency_worst_tb.sv
+
+# A run of 400 scenarios takes about a minute, so one still going after ten
+# has hung
+LATENCY_WORST_SECONDS = 600
+
+# Every run listed in folder $(1)/scenarios, each log and exit status into
+# $(1)/$(2), with plusargs $(3). The bench reads the RTL from the project's
+# root.
+latency_worst_runs = mkdir -p $(1)/$(2) && cd $(PROJECT_DIR) && while read -r run count; do \
+        echo "run $$run ($$count scenarios)"; \
+        timeout $(LATENCY_WORST_SECONDS) $(call SIM_TOP,latency_worst_tb) $(LATENCY_WORST_FILES) \
+            +scenarios=$(1)/scenarios/$$run.txt +expect_scenarios=$$count $(3) \
+            > $(1)/$(2)/$$run.log 2>&1; \
+        echo $$? > $(1)/$(2)/$$run.status; \
+        grep -h "^LATWORST \(pixels\|VERDICT\)" $(1)/$(2)/$$run.log || tail -5 $(1)/$(2)/$$run.log; \
+    done < $(1)/scenarios/runs.txt
+
+# ------------------------------------------------------------------------------
+# The sweeps
+# ------------------------------------------------------------------------------
+
+latency-worst:
+	rm -rf $(LATENCY_WORST)/scenarios $(LATENCY_WORST)/logs
+	$(LATENCY_WORST_SCRIPT) scenarios $(LATENCY_WORST)/scenarios
+	@start=$$(date +%s); \
+	$(call latency_worst_runs,$(LATENCY_WORST),logs,); \
+	echo "runs took $$(( $$(date +%s) - start )) s"
+	$(LATENCY_WORST_SCRIPT) summary $(LATENCY_WORST)/logs --scenarios $(LATENCY_WORST)/scenarios \
+	    --out $(LATENCY_WORST)/summary.txt
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+
+# The worst point of each case runs as it is, which must pass and be read,
+# then with both bounds lowered by one cycle, with 4T + 32 alone lowered by
+# three (the cycles set aside for the final revision, which cases a and c
+# must then miss), and with one output row more expected than the frame has.
+# Each of these must fail, and the summary must refuse its log, as it must
+# refuse the good log cut in half and the good log without its verdict.
+LATENCY_WORST_BAD = $(LATENCY_WORST)/bad
+
+latency-worst-bad:
+	rm -rf $(LATENCY_WORST_BAD)
+	$(LATENCY_WORST_SCRIPT) scenarios $(LATENCY_WORST_BAD)/scenarios --bad
+	$(call latency_worst_runs,$(LATENCY_WORST_BAD),good,)
+	$(call latency_worst_runs,$(LATENCY_WORST_BAD),lowered_1,+bound_adjust=1)
+	$(call latency_worst_runs,$(LATENCY_WORST_BAD),lowered_3,+adjust_32=3)
+	$(call latency_worst_runs,$(LATENCY_WORST_BAD),missing,+extra_rows=1)
+	mkdir -p $(LATENCY_WORST_BAD)/cut $(LATENCY_WORST_BAD)/no_verdict
+	head -n $$(( $$(wc -l < $(LATENCY_WORST_BAD)/good/bad.log) / 2 )) $(LATENCY_WORST_BAD)/good/bad.log \
+	    > $(LATENCY_WORST_BAD)/cut/bad.log
+	grep -v "^LATWORST VERDICT" $(LATENCY_WORST_BAD)/good/bad.log > $(LATENCY_WORST_BAD)/no_verdict/bad.log
+	echo 0 > $(LATENCY_WORST_BAD)/cut/bad.status
+	echo 0 > $(LATENCY_WORST_BAD)/no_verdict/bad.status
+	@status=0; \
+	if $(LATENCY_WORST_SCRIPT) summary $(LATENCY_WORST_BAD)/good --scenarios $(LATENCY_WORST_BAD)/scenarios \
+	        --out $(LATENCY_WORST_BAD)/good.txt > /dev/null; then echo "PASS the good log was read"; \
+	else cat $(LATENCY_WORST_BAD)/good.txt; echo "FAIL the good log was refused"; status=1; fi; \
+	check() { kind=$$1; shift; \
+	    if [ "$$(cat $(LATENCY_WORST_BAD)/$$kind/bad.status)" = 0 ] && [ $$kind != cut ] && [ $$kind != no_verdict ]; then \
+	        echo "FAIL the $$kind run ended with status 0"; status=1; fi; \
+	    for pattern in "$$@"; do \
+	        grep -q -- "$$pattern" $(LATENCY_WORST_BAD)/$$kind/bad.log || { echo "FAIL the $$kind log lacks: $$pattern"; status=1; }; \
+	    done; \
+	    if $(LATENCY_WORST_SCRIPT) summary $(LATENCY_WORST_BAD)/$$kind --scenarios $(LATENCY_WORST_BAD)/scenarios \
+	            --out $(LATENCY_WORST_BAD)/$$kind.txt > /dev/null; then \
+	        echo "FAIL the summary read the $$kind log"; status=1; \
+	    else echo "PASS the $$kind log was refused: $$(grep -m1 -h 'NOT READ\|exit status\|FINDING' $(LATENCY_WORST_BAD)/$$kind.txt | sed 's/^ *//')"; fi; \
+	}; \
+	check lowered_1 "LATWORST VERDICT FAIL" "a_worst: row 1 col .* above 4T + 26 + P + 2S" \
+	    "b_worst: row 1 col .* above 4T + 26 + P + 2S" "c_worst: row 1 col 0: latency .* above 4T + 26 + P + 2S"; \
+	check lowered_3 "LATWORST VERDICT FAIL" "a_worst: row 1 col .* above 4T + 32" "c_worst: row 1 col 0: latency .* above 4T + 32"; \
+	check missing "LATWORST VERDICT FAIL" "output beats never left"; \
+	check cut; \
+	check no_verdict; \
+	grep -h "above 4T + 32" $(LATENCY_WORST_BAD)/lowered_3/bad.log | head -4; \
+	test $$status -eq 0
