@@ -114,7 +114,8 @@ on the emitted rows after a start of frame at beat 0 and 28.825 on rows that
 arrive as input. A slower receiver, or beats spaced within a row,
 raises it to ``4T + 26 + P + 2S`` cycles, where ``P`` is the ``rx_clk``
 period and ``S`` the longest interval between consecutive beats of the rows
-concerned, both in ``pix_clk`` cycles. The last of the 26 cycles is taken
+concerned, both in ``pix_clk`` cycles, counting the time from the last beat
+to ``rx_rst_n`` in a row that the reset cuts. The last of the 26 cycles is taken
 only by the emitted rows after a start of frame at beat 0 and, after
 ``rx_rst_n``, by every output beat that the emission forms once the reset
 has reached ``pix_clk``, since the block learns that such a frame has

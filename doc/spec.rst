@@ -316,8 +316,9 @@ reset          effect
 =============  ===================================================================
 
 When both resets are asserted together, the result is that of ``pix_rst_n``
-alone. A beat still in the FIFO when a reset is asserted is lost, so a
-configuration packet that it belonged to is incomplete. No word written before
+alone. A beat still in the FIFO, or in its output register, when a reset
+takes effect at ``pix_clk`` is lost (section 7), so a configuration packet
+that it belonged to is incomplete. No word written before
 a reset is read after that reset ends. No beat is accepted at ``in_tvalid``
 while either domain is in reset. The
 ingress takes beats only once both resets have been released and synchronized
@@ -552,7 +553,9 @@ frame. This bound holds for rows whose beats arrive one per ``rx_clk`` cycle,
 with ``rx_clk`` at 100 MHz or faster. In general a pixel leaves at most
 ``4T + 26 + P + 2S`` cycles after its ingress beat, where ``P`` is the
 ``rx_clk`` period and ``S`` the longest interval between consecutive beats of
-the rows concerned, both in ``pix_clk`` cycles. The capture register costs
+the rows concerned, both in ``pix_clk`` cycles. In a row that ``rx_rst_n``
+cuts, the time from the last beat taken to the assertion of the reset counts
+as such an interval. The capture register costs
 one ``rx_clk`` period, and output beat ``c-2`` is formed by input beat ``c``,
 two beat intervals later. The last of the 26 cycles is taken only by the
 emission after a start of frame at beat 0 and after ``rx_rst_n``, which may
@@ -661,7 +664,11 @@ that the lost beats would have formed. The first lost beat would have been
 taken no earlier than the cycle in which the frame ends, so the emission
 forms its output beat at most one cycle later. The later columns follow one
 per cycle, and each leaves at most one cycle later than its beat would have
-been taken.
+been taken. A beat that was never sent counts as taken one interval ``S``
+after the last beat taken, which is the assertion of the reset when the
+input stopped before it. The block cannot end the frame before the reset
+arrives, so the output beats of such a row leave later the longer the input
+stops ahead of the reset, and ``S`` grows with them.
 
 The worst case is therefore 29.825 cycles, on the output beats that the
 emission forms after ``rx_rst_n``. It is 29.275 on emitted rows after a
@@ -671,11 +678,9 @@ spare. That is less than the three cycles set aside for the final revision:
 with three added, received rows and the emitted rows of a frame that ends at
 its height would stay within the bound, with 0.175 to spare, but the two
 cases above would miss it by 0.825 and 0.275 cycle. No run of the testbench
-reaches either case at its worst: the case generator refuses an
+reaches either case at its worst, since the case generator refuses an
 ``rx_rst_n`` that clears beats from the crossing FIFO, and no run prints an
-excess above 28.83 cycles, so none holds a start of frame at beat 0 at the
-phase and line time of the worst case. The two figures above are derived,
-not measured.
+excess above 28.83 cycles. The directed latency test below reaches both.
 
 The testbench takes ``T`` for a pixel of row ``r`` as the longest interval
 between the first beats of rows ``r`` to ``r+4`` and of the last rows of the
@@ -708,6 +713,38 @@ may both be rounded up (36 ``rx_clk`` cycles of row blanking, ``T`` =
 1,351.52), and the workload, on the RTL with three cycles added to every
 pixel, and fails if any pixel then misses the bound. Its runs hold neither
 of the two cases above.
+
+``make latency-worst`` is a directed test of the RTL, apart from the
+testbench, that ends frames in the cases above with the phases swept, takes
+``T`` as the testbench does, and holds every egress pixel to
+``4T + 26 + P + 2S`` and, where its rows arrive one beat per ``rx_clk``
+cycle at 100 MHz or faster, to ``4T + 32``. Every pixel must also leave
+exactly once with its input value, which the test keeps below the clip
+level. Its cases and the largest excess over ``4T`` that each reached on the
+RTL of release 1.4 are listed below.
+
+======================================================  =========  ========  =========
+case                                                    scenarios  derived   measured
+======================================================  =========  ========  =========
+``rx_rst_n`` clears beats from the FIFO, 100 MHz        3,200      29.825    29.825
+``rx_rst_n`` after the input stops, ``pix_clk`` rate    1,536      29.000    29.000
+start of frame at beat 0 after the pace, 100 MHz        796        29.275    29.274
+======================================================  =========  ========  =========
+
+The first two figures need the FIFO write of the first lost beat to meet a
+``pix_clk`` edge exactly, and 1 ps away from it they are 29.8249 and
+28.9999. The third derivation takes both the crossing phase of the
+start of frame and ``Tp = T`` at their limits, which beat times in whole
+``rx_clk`` cycles reach only as the fraction ``f`` of ``T`` vanishes. The
+most is then ``29.275 - 2f``, and the test reaches it at ``f`` = 0.00064
+with 125 cycles of row blanking. In the second case, the pixels whose input
+stopped more than one beat interval ahead of the reset leave up to 33.50
+cycles beyond ``4T`` when the reset comes 8.5 cycles after the last beat,
+and they keep at least 1.0 cycle from ``4T + 26 + P + 2S`` with ``S``
+counted to the reset. ``make latency-worst-bad`` shows the test refusing
+both bounds lowered by one cycle, ``4T + 32`` lowered by the three cycles of
+the final revision (cases 1 and 3 then miss it), an output row that never
+leaves, and a log cut short or without its verdict.
 
 8 Clocks, resets and modes
 ==========================

@@ -90,6 +90,15 @@ Closed since release 1.3:
 - After release 1.4: a stage is redone when the content of a project file
   that it reads changes, not its date, so a new checkout beside a kept
   build folder redoes nothing.
+- After release 1.4: a directed latency test of the RTL, apart from the
+  locked testbench (`make latency-worst`, with its bad cases in
+  `make latency-worst-bad`), reaches the two worst cases that section 7 of
+  the specification derives, 29.825 cycles beyond four lines after
+  `rx_rst_n` and 29.274 after a start of frame at beat 0, and holds every
+  pixel to `4T + 26 + P + 2S` and to `4T + 32`. In a row that `rx_rst_n`
+  cuts after its input has stopped, the output beats leave later by the
+  time from the last beat to the reset, which section 7 now counts as a
+  beat interval in `S`.
 - After release 1.4: the enable finder's stop on two different enables of
   one value (FLW-0176) has a bad case, a gate netlist
   (`scripts/two_enables.v`) in which an AND2 and a NOR2 of the complements
@@ -103,12 +112,9 @@ with its figure:
   left in two cases that section 7 of the specification derives: the base
   takes up to 29.825 cycles beyond four lines on the output beats that the
   emission forms after `rx_rst_n` (2.175 left), and 29.275 on the emitted
-  rows after a start of frame at beat 0 (2.725 left). The final revision
+  rows after a start of frame at beat 0 (2.725 left), and the directed
+  latency test reaches 29.825 and 29.274. The final revision
   adds no cycle, so the bound of four lines plus 32 cycles holds in both.
-- No testbench run reaches these two cases at their worst, so their figures
-  are derived, not measured: the case generator refuses an `rx_rst_n` that
-  clears beats from the crossing FIFO, and the runs of
-  `make latency-margin` hold neither case.
 - Global routing ends 5 tracks over its adjusted capacity on the base and
   19 on the final revision (6 and 10 in release 1.3), on edges that all
   have free tracks, and detailed routing ends with no violation. The overflow
@@ -169,8 +175,8 @@ on the base's frozen floorplan) and R16M for its metal change. Release
 | `rx_clk`, asynchronous | 100 MHz | met in the same run | met in the same run | met in the same run |
 | hold, slow, typical and fast corners | 0 ns | +0.053 ns (fast), +0.120 ns (typical), +0.198 ns (slow) | +0.060 ns (fast), +0.123 ns (typical), +0.235 ns (slow) | +0.060 ns (fast), +0.123 ns (typical), +0.235 ns (slow) |
 | throughput | 4 pixels per cycle | 4.0 (`FIGURE pixels_per_cycle`) | 4.0 | 4.0 |
-| latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines in the bench's runs, asserted on every pixel of every run; 29.825 derived after `rx_rst_n` and 29.275 after a start of frame at beat 0 (section 7 of the specification), which no run reaches | worst 28.83 cycles; the same derived worst | worst 28.83 cycles, the change adds none |
-| latency left to the final revision | 3 cycles | not met: 2.175 cycles derived after `rx_rst_n` and 2.725 after a start of frame at beat 0; 3.17 on the bench's runs (`make latency-margin`: 0.78, 1.27 and 0.17 cycles to spare with three added) | the final revision adds 0 cycles (section 13.7 of the specification), so the bound holds | adds 0 cycles |
+| latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines in the bench's runs, asserted on every pixel of every run; 29.825 after `rx_rst_n` and 29.274 after a start of frame at beat 0 in the directed latency test on the same RTL (`make latency-worst`, section 7 of the specification) | worst 28.83 cycles; the same derived worst | worst 28.83 cycles, the change adds none |
+| latency left to the final revision | 3 cycles | not met: 2.175 cycles after `rx_rst_n` and 2.726 after a start of frame at beat 0 in the directed latency test; 3.17 on the bench's runs (`make latency-margin`: 0.78, 1.27 and 0.17 cycles to spare with three added) | the final revision adds 0 cycles (section 13.7 of the specification), so the bound holds | adds 0 cycles |
 | outline | 1.6:1, at most 5.993 mm2 (frozen) | 3,096.58 x 1,935.36 um, 1.600, 5.993 mm2 | the same (sign-off's frozen check, 0 changes) | the same (frozen check, 0 changes) |
 | base layers | frozen for the metal change | | | 0 cells added, removed, resized or moved, fill included; 85 nets rerouted (goal 85); 7 masks changed (Metal1 to Metal4, Via1 to Via3) |
 | utilization, with spare cells | 65% final | 58.6% routed | 62.0% routed, 60.1% placed | 62.0% routed, the same cells |
@@ -201,7 +207,7 @@ test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, generated cases, testbench with the lock check of the testbench and cases, mutants and coverage, the flow through routing and the ECO, placed timing, floorplan check and its bad cases, early sign-off, sign-off's layout checks, the IR-drop feed points against the layout, equivalence with its bad case, the final revision's bench, layout, floorplan check, early sign-off and equivalence, and the metal change's bench, layout, floorplan and scan checks with their bad cases, early sign-off, equivalence and the enable finder's bad cases |
+| `make ci` | model tests, generated cases, testbench with the lock check of the testbench and cases, mutants and coverage, the flow through routing and the ECO, placed timing, floorplan check and its bad cases, early sign-off, sign-off's layout checks, the IR-drop feed points against the layout, equivalence with its bad case, the final revision's bench, layout, floorplan check, early sign-off and equivalence, and the metal change's bench, layout, floorplan and scan checks with their bad cases, early sign-off, equivalence and the enable finder's bad cases, and the directed latency test with its bad cases |
 | `make cases` | regenerates the testbench cases of the three revisions from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make place`, `make final`, `make eco` | the flow to placement, to the routed and finished layout, and the ECO on it |
@@ -218,6 +224,7 @@ test command is `make ci`.
 | `make picture` | the layout pictures, cells colored by unit, into `runs/` |
 | `make drc-extra`, `make final-drc-extra`, `make metal-drc-extra` | the DRC check alone with the kit's extra rules on each revision, which the whole run leaves out at this size |
 | `make signoff` | every revision: the three layouts, then in three lanes side by side the base's and the metal change's whole sign-off, the final revision's floorplan check and whole sign-off, and the own checks of all three with the metal change's floorplan, scan and enable-finder bad cases; every step runs, and `SIGNOFF_ARGS` goes to every sign-off run (`--release` for a release) |
+| `make latency-worst`, `make latency-worst-bad` | the directed latency test of the two worst cases of section 7 of the specification on the RTL, with the phases swept, and its bad cases |
 | `make latency-bound` | the locked testbench on the base and the final revision with cases of long row blanking ahead of a frame without, and the table of the lower latency bound |
 | `make metal-enables-bad` | the metal change's enable finder refusing four cases, three on the final revision's layout that have no enable, another value or too many inputs, and one on a gate netlist (`scripts/two_enables.v`) with two different enables of one value, beside that netlist's register of one enable, which it must take |
 | `python3 scripts/power_table.py OUT [OUT]` | the power of one or two sign-off runs by group, share and unit, and their change |
