@@ -98,7 +98,8 @@ Closed since release 1.3:
   pixel to `4T + 26 + P + 2S` and to `4T + 32`. In a row that `rx_rst_n`
   cuts after its input has stopped, the output beats leave later by the
   time from the last beat to the reset, which section 7 now counts as a
-  beat interval in `S`.
+  beat interval in `S`. The figures come from a run at commit eabc6d6,
+  whose RTL is release 1.4's (`runs/excerpts/latency_worst.txt`).
 - After release 1.4: the enable finder's stop on two different enables of
   one value (FLW-0176) has a bad case, a gate netlist
   (`scripts/two_enables.v`) in which an AND2 and a NOR2 of the complements
