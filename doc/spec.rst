@@ -741,7 +741,9 @@ with 125 cycles of row blanking. In the second case, the pixels whose input
 stopped more than one beat interval ahead of the reset leave up to 33.50
 cycles beyond ``4T`` when the reset comes 8.5 cycles after the last beat,
 and they keep at least 1.0 cycle from ``4T + 26 + P + 2S`` with ``S``
-counted to the reset. ``make latency-worst-bad`` shows the test refusing
+counted to the reset. The final revision's and the metal change's RTL give
+the same figures (``make final-latency-worst`` and ``make
+metal-latency-worst``). ``make latency-worst-bad`` shows the test refusing
 both bounds lowered by one cycle, ``4T + 32`` lowered by the three cycles of
 the final revision (cases 1 and 3 then miss it), an output row that never
 leaves, and a log cut short or without its verdict.

@@ -85,3 +85,20 @@ latency-worst-bad:
 	check no_verdict; \
 	grep -h "above 4T + 32" $(LATENCY_WORST_BAD)/lowered_3/bad.log | head -4; \
 	test $$status -eq 0
+
+# ------------------------------------------------------------------------------
+# Final revision and metal change
+# ------------------------------------------------------------------------------
+
+# The same sweeps on each revision's RTL, which section 13.7 of the
+# specification takes to add no cycle. No pixel of the test is clipped, so
+# every revision must pass every pixel unchanged.
+.PHONY: final-latency-worst metal-latency-worst
+
+final-latency-worst: final-rtl
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FINAL_FLOW_ARGS) \
+	    LATENCY_WORST=$(FINAL_DIR)/latency_worst latency-worst
+
+metal-latency-worst: metal-rtl
+	cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(METAL_FLOW_ARGS) \
+	    LATENCY_WORST=$(METAL_DIR)/latency_worst latency-worst

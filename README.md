@@ -176,7 +176,7 @@ on the base's frozen floorplan) and R16M for its metal change. Release
 | `rx_clk`, asynchronous | 100 MHz | met in the same run | met in the same run | met in the same run |
 | hold, slow, typical and fast corners | 0 ns | +0.053 ns (fast), +0.120 ns (typical), +0.198 ns (slow) | +0.060 ns (fast), +0.123 ns (typical), +0.235 ns (slow) | +0.060 ns (fast), +0.123 ns (typical), +0.235 ns (slow) |
 | throughput | 4 pixels per cycle | 4.0 (`FIGURE pixels_per_cycle`) | 4.0 | 4.0 |
-| latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines in the bench's runs, asserted on every pixel of every run; 29.825 after `rx_rst_n` and 29.274 after a start of frame at beat 0 in the directed latency test on the same RTL (`make latency-worst`, section 7 of the specification) | worst 28.83 cycles; the same derived worst | worst 28.83 cycles, the change adds none |
+| latency | 4 lines + 32 cycles | worst 28.83 cycles beyond 4 lines in the bench's runs, asserted on every pixel of every run; 29.825 after `rx_rst_n` and 29.274 after a start of frame at beat 0 in the directed latency test on the same RTL (`make latency-worst`, section 7 of the specification) | worst 28.83 cycles; the directed latency test gives the base's figures (`make final-latency-worst`) | worst 28.83 cycles; the directed test gives the base's figures (`make metal-latency-worst`) |
 | latency left to the final revision | 3 cycles | not met: 2.175 cycles after `rx_rst_n` and 2.726 after a start of frame at beat 0 in the directed latency test; 3.17 on the bench's runs (`make latency-margin`: 0.78, 1.27 and 0.17 cycles to spare with three added) | the final revision adds 0 cycles (section 13.7 of the specification), so the bound holds | adds 0 cycles |
 | outline | 1.6:1, at most 5.993 mm2 (frozen) | 3,096.58 x 1,935.36 um, 1.600, 5.993 mm2 | the same (sign-off's frozen check, 0 changes) | the same (frozen check, 0 changes) |
 | base layers | frozen for the metal change | | | 0 cells added, removed, resized or moved, fill included; 85 nets rerouted (goal 85); 7 masks changed (Metal1 to Metal4, Via1 to Via3) |
@@ -225,7 +225,7 @@ test command is `make ci`.
 | `make picture` | the layout pictures, cells colored by unit, into `runs/` |
 | `make drc-extra`, `make final-drc-extra`, `make metal-drc-extra` | the DRC check alone with the kit's extra rules on each revision, which the whole run leaves out at this size |
 | `make signoff` | every revision: the three layouts, then in three lanes side by side the base's and the metal change's whole sign-off, the final revision's floorplan check and whole sign-off, and the own checks of all three with the metal change's floorplan, scan and enable-finder bad cases; every step runs, and `SIGNOFF_ARGS` goes to every sign-off run (`--release` for a release) |
-| `make latency-worst`, `make latency-worst-bad` | the directed latency test of the two worst cases of section 7 of the specification on the RTL, with the phases swept, and its bad cases |
+| `make latency-worst`, `make latency-worst-bad`, `make final-latency-worst`, `make metal-latency-worst` | the directed latency test of the worst cases of section 7 of the specification on the RTL, with the phases swept, its bad cases, and the same test on the final revision's and the metal change's RTL |
 | `make latency-bound` | the locked testbench on the base and the final revision with cases of long row blanking ahead of a frame without, and the table of the lower latency bound |
 | `make metal-enables-bad` | the metal change's enable finder refusing four cases, three on the final revision's layout that have no enable, another value or too many inputs, and one on a gate netlist (`scripts/two_enables.v`) with two different enables of one value, beside that netlist's register of one enable, which it must take |
 | `python3 scripts/power_table.py OUT [OUT]` | the power of one or two sign-off runs by group, share and unit, and their change |
