@@ -656,9 +656,11 @@ itself is not delayed, since the release reads its column 1 no later than
 beat 1 of a next row would have come.
 
 ``rx_rst_n`` clears the crossing FIFO, and a beat that it holds, or that its
-output register holds, when the reset reaches ``pix_clk`` is lost. The frame
-ends in the first cycle in which the synchronized ready flag of the write
-side is low, and no beat is taken in that cycle. The emission reads in the
+output register holds, when the reset reaches ``pix_clk`` is lost. The reset
+clears the ready flag of the write side at once, and a two-stage
+``hrc_sync`` carries it to ``pix_clk``, one stage ahead of the write pointer.
+The frame ends in the first cycle in which the synchronized flag is low, and
+no beat is taken in that cycle. The emission reads in the
 next cycle, from the first column that was lost, and forms the output beats
 that the lost beats would have formed. The first lost beat would have been
 taken no earlier than the cycle in which the frame ends, so the emission
