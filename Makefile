@@ -124,6 +124,53 @@ drc-extra: eco
 	signoff run $(DRC_EXTRA_CFG) --only drc -j 4 --out $(OUT)/drc_extra
 
 # ------------------------------------------------------------------------------
+# The kit's density rules
+# ------------------------------------------------------------------------------
+
+# The block has no metal fill, so the minimum densities are left to the
+# chip's fill. A run fails only where a layer exceeds its maximum, which
+# fill cannot mend, or where its report cannot be read.
+DENSITY_DECK   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_PYTHON = $(or $(PYTHON_EXE),python3)
+DENSITY        = build/density
+
+# Density run of GDS $(1) into folder $(2). The deck exits 1 on any marker,
+# so its status is left to the report, which needs every layer's line.
+density_run = rm -rf $(2) && mkdir -p $(2) \
+    && { $(DENSITY_PYTHON) $(DENSITY_DECK) --path=$(1) --topcell=ouse_hrc --run_dir=$(2)/run \
+         --density_only --density_thr=2 > $(2)/run.log 2>&1 || true; } \
+    && python3 scripts/density_report.py $(2)/run/*_density.log $(2)/run/*_density.lyrdb --out $(2)/report.txt
+
+.PHONY: density final-density metal-density density-bad
+
+density: eco
+	$(call density_run,$(FLOW_DIR)/ouse_hrc_final.gds,$(DENSITY)/base)
+
+final-density: final-layout
+	$(call density_run,$(FINAL_DIR)/flow/ouse_hrc_final.gds,$(DENSITY)/final)
+
+metal-density: metal-layout
+	$(call density_run,$(FINAL_DIR)/flow/ouse_hrc_metal.gds,$(DENSITY)/metal)
+
+# A layer over its maximum, a report cut short and a garbled line must each
+# be refused
+density-bad:
+	test -f $(DENSITY)/base/report.txt || { echo "FAIL no report of make density to spoil"; exit 1; }
+	rm -rf $(DENSITY)/bad && mkdir -p $(DENSITY)/bad
+	log=$$(ls $(DENSITY)/base/run/*_density.log); markers=$$(ls $(DENSITY)/base/run/*_density.lyrdb); \
+	sed 's/\(Metal2 *Density % = *\)[0-9.]*%/\161.00%/' $$log > $(DENSITY)/bad/over.log; \
+	grep -v 'TopMetal2  *Density' $$log > $(DENSITY)/bad/cut.log; \
+	sed 's/\(Metal3 *Density % = *\)[0-9.]*%/\1x%/' $$log > $(DENSITY)/bad/garbled.log; \
+	! cmp -s $$log $(DENSITY)/bad/over.log && ! cmp -s $$log $(DENSITY)/bad/garbled.log; \
+	status=0; \
+	for case in over cut garbled; do \
+	    if python3 scripts/density_report.py $(DENSITY)/bad/$$case.log $$markers --out $(DENSITY)/bad/$$case.txt \
+	            > $(DENSITY)/bad/$$case.out; then echo "FAIL the $$case log was read"; status=1; \
+	    else echo "PASS the $$case log was refused: $$(tail -1 $(DENSITY)/bad/$$case.out)"; fi; \
+	done; \
+	test $$status -eq 0
+
+# ------------------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
