@@ -671,7 +671,8 @@ check                                 base                         final        
 ====================================  ===========================  ===========================  ===========================
 the kit's extra DRC rules             pass, outside the release    pass, outside the release    pass, outside the release
                                       run                          run                          run
-density rules                         not run                      not run                      not run
+density rules, alone                  maximums met, minimums not   maximums met, minimums not   maximums met, minimums not
+                                      (no fill)                    (no fill)                    (no fill)
 DRC inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
 LVS inside the SRAMs                  not run, black boxes         not run, black boxes         not run, black boxes
 RTL equivalence in sign-off           in part (91 of 39,256        in part (124 of 40,864       in part (125 of 40,879
@@ -704,3 +705,22 @@ routed and synthesized netlists of each revision, spares included, equal to
 their RTL, the metal change's to the RTL with both patches. Both compare only
 with ``scan_en`` held at 0, so the shift path rests on the scan shift
 simulation.
+
+The kit's density rules, run alone on each layout of release 1.4 (``make
+density``, ``make final-density`` and ``make metal-density``), find no layer
+above its maximum density. The global densities that the chip's fill must
+raise to the rules' minimums are listed below in percent. Metal2 to Metal5
+also miss the minimum of 25% in 11 to 27 of the 800 um windows.
+
+==========  =======  ==========  =====  ==============  ============
+layer       minimum  maximum     base   final revision  metal change
+==========  =======  ==========  =====  ==============  ============
+Activ       35       55          31.96  32.16           32.16
+Metal1      35       60          30.34  30.75           30.75
+Metal2      35       60          21.13  21.40           21.40
+Metal3      35       60          24.87  25.38           25.40
+Metal4      35       60          26.53  27.11           27.13
+Metal5      35       60          19.17  19.56           19.56
+TopMetal1   25       70          7.66   7.66            7.66
+TopMetal2   25       70          0.00   0.00            0.00
+==========  =======  ==========  =====  ==============  ============

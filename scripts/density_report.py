@@ -10,11 +10,11 @@ import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
-LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "LBE"]
 
 DENSITY_LINE = re.compile(
     r"\b(?P<layer>[A-Za-z0-9]+)\s+Density % =\s*(?P<value>[0-9.]+)%\s+"
-    r"\[Min = (?P<min>[0-9.]+)%(?:,\s+Max = (?P<max>[0-9.]+)%)?\]")
+    r"\[(?:Min = (?P<min>[0-9.]+)%)?(?:,\s+)?(?:Max = (?P<max>[0-9.]+)%)?\]")
 
 
 def read_log(path):
@@ -29,7 +29,10 @@ def read_log(path):
             layer = match.group("layer")
             if layer in densities:
                 raise ValueError(f"{layer} reported twice")
-            densities[layer] = (float(match.group("value")), float(match.group("min")),
+            if match.group("min") is None and match.group("max") is None:
+                raise ValueError(f"no limit on the density line: {line.strip()}")
+            densities[layer] = (float(match.group("value")),
+                                None if match.group("min") is None else float(match.group("min")),
                                 None if match.group("max") is None else float(match.group("max")))
     missing = [layer for layer in LAYERS if layer not in densities]
     if missing:
@@ -75,11 +78,12 @@ def main():
         if high is not None and value > high:
             verdict = "above its maximum"
             over.append(layer)
-        elif value < low:
+        elif low is not None and value < low:
             verdict = "below its minimum, to be filled"
         else:
             verdict = "within"
-        lines.append(f"{layer:<10}  {value:6.2f}%  {low:6.2f}%  "
+        lines.append(f"{layer:<10}  {value:6.2f}%  "
+                     + (f"{low:6.2f}%  " if low is not None else "      --  ")
                      + (f"{high:6.2f}%" if high is not None else "      --")
                      + f"  {verdict}")
     lines.append("")

@@ -60,9 +60,11 @@ After the release run, the kit's 862 extra DRC rules found no marker on
 any of the three layouts, rebuilt with DEF files equal to the release
 run's byte for byte (`runs/excerpts/r16_drc_extra_rules.txt`). The commits
 after 5abf808 hold the run's records, documents, the views' table, the
-layout pictures, a bad case of the enable finder and make rules that redo
-a stage on a change of content; none changes an input of a layout or of a
-bench. A fresh clone of commit 0a114d8 ran `.ci/run` with an empty HOME,
+layout pictures, a bad case of the enable finder, make rules that redo a
+stage on a change of content, a directed latency test, the density rules
+and trials against the routing overflow. None changes an input of a layout
+or of the testbench, and the three layouts rebuilt at commit a477cd1 have
+DEF files equal to the release run's byte for byte. A fresh clone of commit 0a114d8 ran `.ci/run` with an empty HOME,
 which calls `make ci`: 23 steps passed, 0 failed, in 40 minutes.
 
 ## Status
@@ -141,8 +143,11 @@ with its figure:
 - The schedule checks infer a pix reset from the macro pins, so accesses
   while the reset is held are not checked. The clock gate model's check
   against `scan_en` never fires in the bench, which holds `scan_en` at 0.
-- Not run: the kit's density rules (the block has no metal fill), and the
-  SRAMs are black boxes in DRC and LVS. The IR-drop feed points assume the
+- The block has no metal fill, so Activ, Metal1 to Metal5, TopMetal1 and
+  TopMetal2 are below the minimum densities of the kit's rules in all three
+  layouts, and the chip's fill must raise them; no layer is above its
+  maximum (`make density`, `runs/excerpts/density.txt`). The SRAMs are
+  black boxes in DRC and LVS. The IR-drop feed points assume the
   chip's TopMetal2 straps of section 6 of the integration notes, and idle
   power is an estimate from zero-delay activity; the workload power counts
   no glitches.
