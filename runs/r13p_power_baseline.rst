@@ -41,6 +41,7 @@ clock          17.78   21.18   +3.41   +19.2%
 sequential     57.28   59.30   +2.02   +3.5%
 combinational  17.13   18.86   +1.73   +10.1%
 macro          25.60   25.66   +0.06   +0.2%
+=============  ======  ======  ======  ======
 
 The metal change's groups equal the final revision's within 0.01 mW.
 Sequential power, almost all of it in the 11,839 scan flip-flops of the
@@ -96,7 +97,7 @@ not attributed (flat logic, tree and buffers)  35.55  40.68  +5.13   +14.4%  190
 u_linebuf                                      30.12  29.96  -0.16   -0.5%   5374       5351        24.0%
 u_window                                       17.61  17.73  +0.12   +0.7%   3885       3907        14.2%
 u_weight                                       9.53   9.72   +0.19   +2.0%   1862       1863        7.8%
-search units                                   8.97   8.63   -0.34   -3.8%   1774  1777        6.9%
+search units                                   8.97   8.63   -0.34   -3.8%   1774       1777        6.9%
 u_reconstruct                                  5.77   6.51   +0.74   +12.9%  1290       1461        5.2%
 u_propagate                                    5.39   6.23   +0.84   +15.6%  837        1028        5.0%
 u_control                                      1.66   1.97   +0.32   +19.2%  342        414         1.6%
