@@ -64,8 +64,9 @@ layout pictures, a bad case of the enable finder, make rules that redo a
 stage on a change of content, a directed latency test, the density rules
 and trials against the routing overflow. None changes an input of a layout
 or of the testbench, and the three layouts rebuilt at commit a477cd1 have
-DEF files equal to the release run's byte for byte. A fresh clone of commit 0a114d8 ran `.ci/run` with an empty HOME,
-which calls `make ci`: 23 steps passed, 0 failed, in 40 minutes.
+DEF files equal to the release run's byte for byte. A fresh clone of
+commit d303d84 ran `.ci/run` with an empty HOME, which calls `make ci`: 25
+steps passed, 0 failed, in 43 minutes.
 
 ## Status
 
