@@ -95,7 +95,7 @@ picture: $(FLOW_DIR)/ouse_hrc_final.def
 CI_STEPS = model-test cases-check bench-ci place placed-timing check-floorplan check-floorplan-bad early layout-check feeds-check \
            equivalence equivalence-bad final-bench final-check-floorplan final-early final-equivalence \
            metal-bench metal-check-floorplan metal-check-floorplan-bad metal-scan-bad metal-early metal-equivalence \
-           metal-enables-bad latency-worst latency-worst-bad
+           metal-enables-bad latency-worst latency-worst-bad gate-shift gate-shift-bad final-gate-shift metal-gate-shift
 
 ci:
 	@passed=0; failed=0; \

@@ -684,6 +684,8 @@ scan shift simulation                 pass                         pass         
 four-state reset check                pass, RTL and both netlists  pass, RTL and both netlists  pass, with the field's
                                                                                                 registers
 clock check                           pass                         pass                         pass
+clock gate test enables in shift      pass, RTL and netlist,       pass, RTL and netlist,       pass, RTL and netlist,
+                                      outside the release run      outside the release run      outside the release run
 idle power check                      pass                         pass                         pass
 floorplan check with spare cells      pass                         pass                         pass, used spares held to
                                                                                                 the change

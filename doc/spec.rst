@@ -1551,7 +1551,11 @@ its test enable high while ``test_mode`` is high, and every gate but the
 spares while ``scan_en`` is high (section 8.3). It finds the measures'
 gates by instance path and fails a run that finds other than 61 of them.
 The idle run with ``test_mode`` high is the one that exercises it, since
-the testbench holds ``scan_en`` at 0.
+the testbench holds ``scan_en`` at 0. ``make gate-shift`` runs the same
+model with ``scan_en`` and ``test_mode`` high on the RTL and on the routed
+netlist, outside the testbench, and ``make gate-shift-bad`` shows it
+reporting all 61 measure gates with ``test_mode`` left low and missing a
+measure gate that the netlist renames.
 
 12.3 Throughput figure
 ----------------------

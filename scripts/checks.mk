@@ -111,6 +111,58 @@ scan-sim-bad: $(SNAPSHOT)/6_final.v $(MODELS)
 	@echo "PASS the broken chain was refused"
 
 # ------------------------------------------------------------------------------
+# Clock gate test enables in shift
+# ------------------------------------------------------------------------------
+
+# The testbench's clock gate model checks each gate's test enable against
+# scan_en, which the testbench holds at 0. These runs hold scan_en and
+# test_mode high with that model, on the RTL and on the routed netlist. The
+# bad case leaves test_mode low, and the model must then report every gate
+# of the power measures.
+GATE_SHIFT       = $(CHECKS)/gate_shift
+GATE_SHIFT_FILES = $(PROJECT_DIR)/tb/hrc_tb_clock_gate_model.sv \
+                   $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Design files $(1) in folder $(2) with plusargs $(3): the run must end on
+# its own line, and its status is written beside its log
+gate_shift_run = mkdir -p $(2) && cd $(2) \
+    && { $(call SIM_TOP,gate_shift_tb) $(GATE_SHIFT_FILES) $(1) $(SCRIPTS)/gate_shift_tb.sv $(3) > run.log 2>&1; \
+         echo $$? > run.status; }
+
+.PHONY: gate-shift gate-shift-bad
+
+gate-shift: $(SNAPSHOT)/6_final.v $(MODELS)
+	@status=0; \
+	for kind in rtl layout; do \
+	    if [ $$kind = rtl ]; then files="$(RTL_FILES)"; else files="$(MODELS) $(SNAPSHOT)/6_final.v"; fi; \
+	    $(call gate_shift_run,$$files,$(GATE_SHIFT)/$$kind,); \
+	    log=$(GATE_SHIFT)/$$kind/run.log; \
+	    if [ "$$(cat $(GATE_SHIFT)/$$kind/run.status)" != 0 ] || ! grep -q "^GATE SHIFT done" $$log \
+	            || grep -q "clock gates:" $$log; then \
+	        grep -m5 "clock gates:\|rror" $$log; echo "FAIL $$kind: clock gate test enables in shift"; status=1; \
+	    else echo "PASS $$kind: every gate's test enable high in shift"; fi; \
+	done; \
+	test $$status -eq 0
+
+# A second bad case renames one measure gate of the routed netlist, which
+# the model must then miss from its count of 61.
+gate-shift-bad: $(SNAPSHOT)/6_final.v $(MODELS)
+	$(call gate_shift_run,$(RTL_FILES),$(GATE_SHIFT)/bad,+test_mode=0)
+	@log=$(GATE_SHIFT)/bad/run.log; count=$$(grep -o "clock gates: gate [^ ]* has its test enable at 0 with scan_en high" $$log | sort -u | wc -l); \
+	if [ "$$(cat $(GATE_SHIFT)/bad/run.status)" = 0 ]; then echo "FAIL the run with test_mode low passed"; exit 1; fi; \
+	if [ "$$count" -ne 61 ]; then grep -m5 "clock gates:" $$log; echo "FAIL $$count of the 61 measure gates reported"; exit 1; fi; \
+	echo "PASS the run with test_mode low was refused, with all 61 measure gates reported"
+	mkdir -p $(GATE_SHIFT)/renamed
+	awk '!done && /sg13g2_slgcp_1 .*u_choice_gate/ { sub(/u_choice_gate/, "u_choice_gatx"); done = 1 } { print }' \
+	    $(SNAPSHOT)/6_final.v > $(GATE_SHIFT)/renamed/renamed.v
+	test $$(grep -c "u_choice_gatx" $(GATE_SHIFT)/renamed/renamed.v) -eq 1
+	$(call gate_shift_run,$(MODELS) $(GATE_SHIFT)/renamed/renamed.v,$(GATE_SHIFT)/renamed,)
+	@if [ "$$(cat $(GATE_SHIFT)/renamed/run.status)" = 0 ] \
+	        || ! grep -q "clock gates: 60 measure gates found by instance path, 61 expected" $(GATE_SHIFT)/renamed/run.log; then \
+	    tail -5 $(GATE_SHIFT)/renamed/run.log; echo "FAIL the netlist with a renamed measure gate passed"; exit 1; fi
+	@echo "PASS the netlist with a renamed measure gate was refused: 60 of 61 found"
+
+# ------------------------------------------------------------------------------
 # Reset
 # ------------------------------------------------------------------------------
 

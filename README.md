@@ -103,6 +103,13 @@ Closed since release 1.3:
   time from the last beat to the reset, which section 7 now counts as a
   beat interval in `S`. The figures come from a run at commit eabc6d6,
   whose RTL is release 1.4's (`runs/excerpts/latency_worst.txt`).
+- After release 1.4: the testbench's clock gate model, whose check of the
+  test enables against `scan_en` the testbench never reaches, runs with
+  `scan_en` and `test_mode` high on each revision's RTL and routed netlist
+  (`make gate-shift`, `make final-gate-shift`, `make metal-gate-shift`, all
+  in `make ci`). Every gate's test enable is high. Its bad cases, `test_mode`
+  left low and a measure gate renamed in the netlist, are refused with all
+  61 measure gates reported and with 60 of 61 found (`make gate-shift-bad`).
 - After release 1.4: the enable finder's stop on two different enables of
   one value (FLW-0176) has a bad case, a gate netlist
   (`scripts/two_enables.v`) in which an AND2 and a NOR2 of the complements
@@ -142,8 +149,7 @@ with its figure:
   spacing of the beats, so no committed case stops the input for long
   inside a row.
 - The schedule checks infer a pix reset from the macro pins, so accesses
-  while the reset is held are not checked. The clock gate model's check
-  against `scan_en` never fires in the bench, which holds `scan_en` at 0.
+  while the reset is held are not checked.
 - The block has no metal fill, so Activ, Metal1 to Metal5, TopMetal1 and
   TopMetal2 are below the minimum densities of the kit's rules in all three
   layouts, and the chip's fill must raise them; no layer is above its
@@ -214,7 +220,7 @@ test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, generated cases, testbench with the lock check of the testbench and cases, mutants and coverage, the flow through routing and the ECO, placed timing, floorplan check and its bad cases, early sign-off, sign-off's layout checks, the IR-drop feed points against the layout, equivalence with its bad case, the final revision's bench, layout, floorplan check, early sign-off and equivalence, and the metal change's bench, layout, floorplan and scan checks with their bad cases, early sign-off, equivalence and the enable finder's bad cases, and the directed latency test with its bad cases |
+| `make ci` | model tests, generated cases, testbench with the lock check of the testbench and cases, mutants and coverage, the flow through routing and the ECO, placed timing, floorplan check and its bad cases, early sign-off, sign-off's layout checks, the IR-drop feed points against the layout, equivalence with its bad case, the final revision's bench, layout, floorplan check, early sign-off and equivalence, and the metal change's bench, layout, floorplan and scan checks with their bad cases, early sign-off, equivalence and the enable finder's bad cases, the directed latency test with its bad cases, and the clock gate test enables in shift on every revision with their bad cases |
 | `make cases` | regenerates the testbench cases of the three revisions from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make place`, `make final`, `make eco` | the flow to placement, to the routed and finished layout, and the ECO on it |
@@ -232,6 +238,7 @@ test command is `make ci`.
 | `make drc-extra`, `make final-drc-extra`, `make metal-drc-extra` | the DRC check alone with the kit's extra rules on each revision, which the whole run leaves out at this size |
 | `make signoff` | every revision: the three layouts, then in three lanes side by side the base's and the metal change's whole sign-off, the final revision's floorplan check and whole sign-off, and the own checks of all three with the metal change's floorplan, scan and enable-finder bad cases; every step runs, and `SIGNOFF_ARGS` goes to every sign-off run (`--release` for a release) |
 | `make latency-worst`, `make latency-worst-bad`, `make final-latency-worst`, `make metal-latency-worst` | the directed latency test of the worst cases of section 7 of the specification on the RTL, with the phases swept, its bad cases, and the same test on the final revision's and the metal change's RTL |
+| `make gate-shift`, `make gate-shift-bad`, `make final-gate-shift`, `make metal-gate-shift` | the testbench's clock gate model in shift mode on the RTL and the routed netlist of each revision, and its bad cases |
 | `make latency-bound` | the locked testbench on the base and the final revision with cases of long row blanking ahead of a frame without, and the table of the lower latency bound |
 | `make metal-enables-bad` | the metal change's enable finder refusing four cases, three on the final revision's layout that have no enable, another value or too many inputs, and one on a gate netlist (`scripts/two_enables.v`) with two different enables of one value, beside that netlist's register of one enable, which it must take |
 | `python3 scripts/power_table.py OUT [OUT]` | the power of one or two sign-off runs by group, share and unit, and their change |
