@@ -1,5 +1,5 @@
 # ==============================================================================
-# latency_worst.mk    Directed latency test of the two derived worst cases
+# latency_worst.mk    Directed latency test of the worst cases and frame ends
 # ==============================================================================
 
 .PHONY: latency-worst latency-worst-bad
@@ -45,6 +45,9 @@ latency-worst:
 # then with both bounds lowered by one cycle, with 4T + 32 alone lowered by
 # three (the cycles set aside for the final revision, which cases a and c
 # must then miss), and with one output row more expected than the frame has.
+# The frame-end cases then run with S taken without the stops, with the
+# caught-up rows held one cycle ahead of the next frame's rows and to the
+# lower bound, and with the early limit lowered from 8 to 5 cycles.
 # Each of these must fail, and the summary must refuse its log, as it must
 # refuse the good log cut in half and the good log without its verdict.
 LATENCY_WORST_BAD = $(LATENCY_WORST)/bad
@@ -56,6 +59,10 @@ latency-worst-bad:
 	$(call latency_worst_runs,$(LATENCY_WORST_BAD),lowered_1,+bound_adjust=1)
 	$(call latency_worst_runs,$(LATENCY_WORST_BAD),lowered_3,+adjust_32=3)
 	$(call latency_worst_runs,$(LATENCY_WORST_BAD),missing,+extra_rows=1)
+	$(call latency_worst_runs,$(LATENCY_WORST_BAD),hidden_stops,+hide_stops)
+	$(call latency_worst_runs,$(LATENCY_WORST_BAD),catchup_1,+catchup_adjust=1)
+	$(call latency_worst_runs,$(LATENCY_WORST_BAD),caught_lower,+catchup_lower)
+	$(call latency_worst_runs,$(LATENCY_WORST_BAD),early_5,+early_limit=5)
 	mkdir -p $(LATENCY_WORST_BAD)/cut $(LATENCY_WORST_BAD)/no_verdict
 	head -n $$(( $$(wc -l < $(LATENCY_WORST_BAD)/good/bad.log) / 2 )) $(LATENCY_WORST_BAD)/good/bad.log \
 	    > $(LATENCY_WORST_BAD)/cut/bad.log
@@ -80,7 +87,11 @@ latency-worst-bad:
 	check lowered_1 "LATWORST VERDICT FAIL" "a_worst: row 1 col .* above 4T + 26 + P + 2S" \
 	    "b_worst: row 1 col .* above 4T + 26 + P + 2S" "c_worst: row 1 col 0: latency .* above 4T + 26 + P + 2S"; \
 	check lowered_3 "LATWORST VERDICT FAIL" "a_worst: row 1 col .* above 4T + 32" "c_worst: row 1 col 0: latency .* above 4T + 32"; \
-	check missing "LATWORST VERDICT FAIL" "output beats never left"; \
+	check missing "LATWORST VERDICT FAIL" "output beats never left" "f_worst: 1024 of 11264 output beats never left"; \
+	check hidden_stops "LATWORST VERDICT FAIL" "d_worst: row 0 col 0: latency .* above 4T + 26 + P + 2S"; \
+	check catchup_1 "LATWORST VERDICT FAIL" "f_worst: emitted row 1 col 0 leaves .* after row 0 of the next frame allows"; \
+	check caught_lower "LATWORST VERDICT FAIL" "f_lower: row [1-4] col .* below 4T - (T - 1024) - 32"; \
+	check early_5 "LATWORST VERDICT FAIL" "g_worst: emitted row 4 col 0 leaves 5.99.* before its place, more than 5.000"; \
 	check cut; \
 	check no_verdict; \
 	grep -h "above 4T + 32" $(LATENCY_WORST_BAD)/lowered_3/bad.log | head -4; \

@@ -3,9 +3,13 @@
 // =============================================================================
 
 // One scenario a line of +scenarios=FILE:
-//   name mode rx_ps offset_ps blank rows cut reset_ps gap height
+//   name mode rx_ps offset_ps blank rows cut reset_ps gap height [stops]
 // with mode reset (rx_rst_n while row H keeps coming), stop (the input stops
-// after beat cut-1, then rx_rst_n) or sof (start of frame at beat 0).
+// after beat cut-1, then rx_rst_n), sof (start of frame at beat 0), height
+// (the frame ends at its height), stall (as height, with the stops
+// row:beat:cycles,... inside its rows) or catchup (as height, and a next
+// frame of the same height with cut cycles of row blanking starts gap rx_clk
+// cycles after the last beat).
 
 `timescale 1ns/1ps
 
@@ -14,6 +18,12 @@ module latency_worst_tb;
   localparam int MAX_ROWS      = 16;
   localparam int COLS          = 1024;
   localparam real TOLERANCE    = 1.0e-6;
+
+  // Cycles from the crossing of a beat to its egress through the fixed
+  // stages, and the look-ahead of an emitted row
+  localparam real FIXED_STAGES = 24.0;
+  localparam real EMIT_AHEAD   = 2.0;
+  localparam real LOWER_OFFSET = 1024.0 - 32.0;
 
   // ---------------------------------------------------------------------------
   // Settings
@@ -29,6 +39,10 @@ module latency_worst_tb;
   int     trace_from;
   int     trace_to;
   int     quiet_cycles;
+  real    early_limit;
+  real    catchup_adjust;
+  int     catchup_lower;
+  int     hide_stops;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -164,9 +178,18 @@ module latency_worst_tb;
   int     sc_height;
   int     sc_index;
   int     sc_frame;
+  string  sc_stops;
+  logic   sc_at_height;
+
+  // Stops before a beat, in rx_clk cycles, and their sum per row
+  int     stop_before [MAX_ROWS][COLS];
+  int     stop_cycles [MAX_ROWS];
 
   longint ingress_ps [MAX_ROWS][COLS];
   logic   sent       [MAX_ROWS][COLS];
+  real    row_spacing [MAX_ROWS];
+  longint egress_at  [MAX_ROWS][COLS];
+  logic   row_caught [4];
   longint first_ps   [MAX_ROWS + 1];
   logic   first_sent [MAX_ROWS + 1];
   longint reset_fall_ps;
@@ -197,6 +220,9 @@ module latency_worst_tb;
   int     sc_worst_sp_row;
   int     sc_worst_sp_col;
   real    sc_min_margin_general;
+  real    sc_min_margin_first_beats;
+  int     sc_first_beats_row;
+  int     sc_first_beats_col;
   real    sc_min_margin_32;
   int     sc_checked_32;
   int     sc_fail_bound;
@@ -205,6 +231,35 @@ module latency_worst_tb;
   int     sc_fail_extra;
   int     sc_fail_idle;
   real    sc_last_egress_latency;
+  int     sc_gt_row;
+  int     sc_gt_col;
+  int     sc_general_row;
+  int     sc_general_col;
+
+  // Lower bound, place of the emitted rows and catch-up
+  real    sc_min_margin_lower;
+  int     sc_lower_row;
+  int     sc_lower_col;
+  int     sc_checked_lower;
+  real    sc_early_min;
+  real    sc_early_max;
+  int     sc_early_row;
+  int     sc_early_col;
+  real    sc_early_t;
+  int     sc_checked_early;
+  real    sc_first_early_min;
+  int     sc_first_early_row;
+  int     sc_first_early_col;
+  real    sc_first_early_t;
+  int     sc_checked_first_early;
+  real    sc_min_margin_catchup;
+  int     sc_catchup_row;
+  int     sc_catchup_col;
+  int     sc_checked_catchup;
+  int     sc_caught_rows;
+  int     sc_fail_lower;
+  int     sc_fail_early;
+  int     sc_fail_catchup;
 
   // Whole run
   int     errors;
@@ -284,20 +339,61 @@ module latency_worst_tb;
     send(second, 2'b10, 1'b1, t);
   endtask
 
-  task automatic send_row(input int f, input int r, input int beats, input logic start);
+  // Row r of frame f goes into the bench's row index, which counts on over
+  // the rows of a next frame
+  task automatic send_row(input int f, input int r, input int index, input int beats, input logic start);
     longint t;
+    longint previous;
+    real    spacing;
     for (int c = 0; c < beats; c++) begin
+      if (index < MAX_ROWS && stop_before[index][c] > 0) idle(stop_before[index][c], t);
       send(beat_data(f, r, c), {1'b0, start && c == 0}, c == COLS - 1, t);
-      if (r < MAX_ROWS) begin
-        ingress_ps[r][c] = t;
-        sent[r][c] = 1'b1;
+      if (index < MAX_ROWS) begin
+        ingress_ps[index][c] = t;
+        sent[index][c] = 1'b1;
+        if (c > 0 && !hide_stops) begin
+          spacing = real'(t - previous) / real'(pix_ps);
+          if (spacing > row_spacing[index]) row_spacing[index] = spacing;
+        end
       end
-      if (c == 0 && r <= MAX_ROWS) begin
-        first_ps[r] = t;
-        first_sent[r] = 1'b1;
+      if (c == 0 && index <= MAX_ROWS) begin
+        first_ps[index] = t;
+        first_sent[index] = 1'b1;
       end
+      previous = t;
       last_beat_ps = t;
     end
+  endtask
+
+  // Stops of the scenario, row:beat:cycles separated by commas
+  task automatic read_stops(input string text, output logic ok);
+    string part;
+    int    start;
+    int    row;
+    int    beat;
+    int    cycles;
+    ok = 1'b1;
+    for (int r = 0; r < MAX_ROWS; r++) begin
+      stop_cycles[r] = 0;
+      for (int c = 0; c < COLS; c++) stop_before[r][c] = 0;
+    end
+    if (text == "" || text == "-") return;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        part = text.substr(start, i - 1);
+        start = i + 1;
+        if ($sscanf(part, "%d:%d:%d", row, beat, cycles) != 3 || row < 0 || row >= sc_rows || beat < 1
+            || beat >= COLS || cycles < 1) begin
+          ok = 1'b0;
+          return;
+        end
+        stop_before[row][beat] += cycles;
+        stop_cycles[row] += cycles;
+      end
+    end
+    for (int r = 0; r < MAX_ROWS; r++)
+      if (stop_cycles[r] > sc_blank) ok = 1'b0;
   endtask
 
   // Beats that rx_rst_n loses, after section 7 of the specification: a beat
@@ -347,6 +443,7 @@ module latency_worst_tb;
       end
       row_worst[r] = -1.0e9;
       row_worst_col[r] = -1;
+      row_spacing[r] = 0.0;
     end
     for (int r = 0; r <= MAX_ROWS; r++) begin
       first_sent[r] = 1'b0;
@@ -373,6 +470,9 @@ module latency_worst_tb;
     sc_worst_sp_row = -1;
     sc_worst_sp_col = -1;
     sc_min_margin_general = 1.0e9;
+    sc_min_margin_first_beats = 1.0e9;
+    sc_first_beats_row = -1;
+    sc_first_beats_col = -1;
     sc_min_margin_32 = 1.0e9;
     sc_checked_32 = 0;
     sc_fail_bound = 0;
@@ -380,6 +480,38 @@ module latency_worst_tb;
     sc_fail_order = 0;
     sc_fail_extra = 0;
     sc_fail_idle = 0;
+    sc_gt_row = -1;
+    sc_gt_col = -1;
+    sc_general_row = -1;
+    sc_general_col = -1;
+    sc_min_margin_lower = 1.0e9;
+    sc_lower_row = -1;
+    sc_lower_col = -1;
+    sc_checked_lower = 0;
+    sc_early_min = 1.0e9;
+    sc_early_max = -1.0e9;
+    sc_early_row = -1;
+    sc_early_col = -1;
+    sc_early_t = 0.0;
+    sc_checked_early = 0;
+    sc_first_early_min = 1.0e9;
+    sc_first_early_row = -1;
+    sc_first_early_col = -1;
+    sc_first_early_t = 0.0;
+    sc_checked_first_early = 0;
+    sc_min_margin_catchup = 1.0e9;
+    sc_catchup_row = -1;
+    sc_catchup_col = -1;
+    sc_checked_catchup = 0;
+    sc_caught_rows = 0;
+    sc_fail_lower = 0;
+    sc_fail_early = 0;
+    sc_fail_catchup = 0;
+    sc_at_height = (sc_mode == "height" || sc_mode == "stall" || sc_mode == "catchup");
+    if (sc_mode == "catchup") begin
+      complete_rows = 2 * sc_rows;
+      expected_beats = (complete_rows + extra_rows) * COLS;
+    end
 
     // rx_clk period and phase of this scenario, then its configuration
     align_rx(sc_offset_ps, sc_rx_ps);
@@ -388,17 +520,30 @@ module latency_worst_tb;
     idle(4, t);
     monitoring = 1'b1;
 
-    // Complete rows
+    // Complete rows. A stop takes its cycles from the row blanking that
+    // follows, so the rows keep one line interval.
     for (int r = 0; r < sc_rows; r++) begin
-      if (r > 0) idle(sc_blank, t);
-      send_row(sc_frame, r, COLS, r == 0);
+      if (r > 0) idle(sc_blank - stop_cycles[r - 1], t);
+      send_row(sc_frame, r, r, COLS, r == 0);
     end
 
-    if (sc_mode == "reset" || sc_mode == "stop") begin
+    if (sc_mode == "height" || sc_mode == "stall") begin
+      idle(1, t);
+    end
+    else if (sc_mode == "catchup") begin
+      // Next frame, counted on from row index H
+      idle(sc_gap, t);
+      for (int r = 0; r < sc_rows; r++) begin
+        if (r > 0) idle(sc_cut, t);
+        send_row(sc_frame + 1, r, sc_rows + r, COLS, r == 0);
+      end
+      idle(1, t);
+    end
+    else if (sc_mode == "reset" || sc_mode == "stop") begin
       idle(sc_blank, t);
       reference = t;
       if (sc_cut > 0) begin
-        send_row(sc_frame, sc_rows, sc_cut, 1'b0);
+        send_row(sc_frame, sc_rows, sc_rows, sc_cut, 1'b0);
         reference = last_beat_ps;
       end
       else begin
@@ -479,35 +624,73 @@ module latency_worst_tb;
     sample_valid = 1'bx;
   end
 
+  // First row index of the frame that holds row index r
+  function automatic int frame_base(input int r);
+    return (sc_mode == "catchup" && r >= sc_rows) ? sc_rows : 0;
+  endfunction
+
   // T for a pixel of row r: the longest interval between the first beats of
-  // rows r to r+4, and of the last rows of the frame
-  function automatic real line_interval(input int r);
+  // rows r to r+4, and of the last rows of the frame, or the shortest for
+  // the lower bound. A frame that ends at its height has no first beat after
+  // its last row, and the next frame's row 0 must not count as one.
+  function automatic real line_interval_of(input int r, input logic shortest);
     real best;
     real value;
+    int  base;
+    int  top;
     best = -1.0;
-    for (int k = 0; k <= sc_rows; k++) begin
-      if (k + 1 <= sc_rows && first_sent[k] && first_sent[k + 1]
-          && ((k >= r && k + 1 <= r + 4) || k >= sc_rows - 2)) begin
+    base = frame_base(r);
+    top = sc_at_height ? base + sc_rows - 1 : sc_rows;
+    for (int k = base; k < top; k++) begin
+      if (first_sent[k] && first_sent[k + 1] && ((k >= r && k + 1 <= r + 4) || k >= sc_rows - 2 + base)) begin
         value = real'(first_ps[k + 1] - first_ps[k]) / real'(pix_ps);
-        if (value > best) best = value;
+        if (best < 0.0 || (shortest ? value < best : value > best)) best = value;
       end
     end
     return best;
   endfunction
 
-  // S for a pixel of row r and column c. The beats of the rows are sent one
-  // per rx_clk cycle. When the input stopped more than one rx_clk period
+  function automatic real line_interval(input int r);
+    return line_interval_of(r, 1'b0);
+  endfunction
+
+  // S for a pixel of row r and column c, over the rows concerned: its own
+  // row and the row r+4 that forms it, or for an emitted row every later
+  // row of its frame. When the input stopped more than one rx_clk period
   // before rx_rst_n fell, the pixels formed by beats that were never sent
   // (and the rows emitted at once after the cut) take that gap as S.
   function automatic real beat_spacing(input int r, input int c);
     real spacing;
     real gap;
+    int  last;
     spacing = real'(sc_rx_ps) / real'(pix_ps);
+    last = frame_base(r) + sc_rows - 1;
+    if (r + 4 <= last) begin
+      if (row_spacing[r] > spacing) spacing = row_spacing[r];
+      if (row_spacing[r + 4] > spacing) spacing = row_spacing[r + 4];
+    end
+    else begin
+      for (int k = r; k <= last; k++)
+        if (row_spacing[k] > spacing) spacing = row_spacing[k];
+    end
     if (sc_mode != "sof" && reset_fall_ps >= 0 && (r + 4 > sc_rows || (r + 4 == sc_rows && c + 2 >= sc_cut))) begin
       gap = real'(reset_fall_ps - last_beat_ps) / real'(pix_ps);
       if (gap > spacing) spacing = gap;
     end
     return spacing;
+  endfunction
+
+  // Pace of the frame that starts at row index base, from its last two
+  // measured line intervals as section 4.2 of the specification takes it
+  function automatic longint frame_pace(input int base);
+    longint measured_1;
+    longint measured_2;
+    int     last;
+    last = base + sc_rows - 1;
+    measured_1 = sampling_edge(first_ps[last - 1] + sc_rx_ps) - sampling_edge(first_ps[last - 2] + sc_rx_ps);
+    measured_2 = sampling_edge(first_ps[last] + sc_rx_ps) - sampling_edge(first_ps[last - 1] + sc_rx_ps);
+    if (measured_1 != measured_2) return (measured_1 < measured_2) ? measured_1 : measured_2;
+    return measured_1 - 1;
   endfunction
 
   task automatic take_beat(input longint egress_ps);
@@ -517,6 +700,9 @@ module latency_worst_tb;
     int  r;
     int  c;
     int  f;
+    int  data_row;
+    logic next;
+    logic own;
     logic [47:0] expected;
     real latency;
     real t_line;
@@ -525,6 +711,7 @@ module latency_worst_tb;
     real excess;
     real bound;
     real margin;
+    real t_column;
 
     if (!monitoring) begin
       sc_fail_extra++;
@@ -541,14 +728,19 @@ module latency_worst_tb;
       fail($sformatf("scenario %0d: extra egress beat %0d, frame %0d row %0d col %0d", sc_index, k, f, r, c));
       return;
     end
+    // Rows of a next frame count on from row index H
+    data_row = r;
+    next = (sc_mode == "catchup" && f == ((sc_frame + 1) & 2047));
+    own = (f == (sc_frame & 2047)) || next;
+    if (next) r = r + sc_rows;
     exp_row = k / COLS;
     exp_col = k % COLS;
-    if (f != (sc_frame & 2047) || r != exp_row || c != exp_col) begin
+    if (!own || r != exp_row || c != exp_col) begin
       sc_fail_order++;
       fail($sformatf("scenario %0d: egress beat %0d is frame %0d row %0d col %0d, expected row %0d col %0d",
-                     sc_index, k, f, r, c, exp_row, exp_col));
+                     sc_index, k, f, data_row, c, exp_row, exp_col));
     end
-    if (r >= complete_rows || c >= COLS || f != (sc_frame & 2047)) begin
+    if (r >= complete_rows || c >= COLS || !own) begin
       sc_fail_order++;
       fail($sformatf("scenario %0d: egress beat of frame %0d row %0d col %0d is no output of the frame",
                      sc_index, f, r, c));
@@ -560,12 +752,12 @@ module latency_worst_tb;
       fail($sformatf("scenario %0d: row %0d col %0d leaves %0d times", sc_index, r, c, seen[r][c]));
       return;
     end
-    expected = beat_data(sc_frame, r, c);
-    if (sample_data !== expected || sample_user !== {4'd0, r == 0 && c == 0}
+    expected = beat_data(next ? sc_frame + 1 : sc_frame, data_row, c);
+    if (sample_data !== expected || sample_user !== {4'd0, data_row == 0 && c == 0}
         || sample_last !== (c == COLS - 1)) begin
       sc_fail_data++;
       fail($sformatf("scenario %0d: row %0d col %0d: got %h %b %b, expected %h %b %b", sc_index, r, c,
-                     sample_data, sample_user, sample_last, expected, {4'd0, r == 0 && c == 0},
+                     sample_data, sample_user, sample_last, expected, {4'd0, data_row == 0 && c == 0},
                      c == COLS - 1));
     end
     if (!sent[r][c]) begin
@@ -574,6 +766,7 @@ module latency_worst_tb;
       return;
     end
 
+    egress_at[r][c] = egress_ps;
     latency = real'(egress_ps - ingress_ps[r][c]) / real'(pix_ps);
     t_line = line_interval(r);
     if (t_line < 0.0) begin
@@ -586,11 +779,32 @@ module latency_worst_tb;
     excess = latency - 4.0 * t_line;
     pixels_measured++;
 
-    bound = 4.0 * t_line + 26.0 + p + 2.0 * s - bound_adjust;
+    // Where row r+4 of the pixel's frame sent the pixel's column, its four
+    // line intervals run to that beat, so that every stop ahead of it counts
+    t_column = t_line;
+    if (r + 4 <= frame_base(r) + sc_rows - 1 && sent[r + 4][c])
+      t_column = real'(ingress_ps[r + 4][c] - ingress_ps[r][c]) / (4.0 * real'(pix_ps));
+    // The same bound with T from the rows' first beats, reported only
+    margin = 4.0 * t_line + 26.0 + p + 2.0 * s - latency;
+    if (margin < sc_min_margin_first_beats) begin
+      sc_min_margin_first_beats = margin;
+      sc_first_beats_row = r;
+      sc_first_beats_col = c;
+    end
+
+    bound = 4.0 * t_column + 26.0 + p + 2.0 * s - bound_adjust;
     margin = bound - latency;
-    if (margin < sc_min_margin_general) sc_min_margin_general = margin;
+    if (margin < sc_min_margin_general) begin
+      sc_min_margin_general = margin;
+      sc_general_row = r;
+      sc_general_col = c;
+    end
     if (s > p + TOLERANCE) begin
-      if (margin < sc_min_margin_gt) sc_min_margin_gt = margin;
+      if (margin < sc_min_margin_gt) begin
+        sc_min_margin_gt = margin;
+        sc_gt_row = r;
+        sc_gt_col = c;
+      end
       if (excess > sc_worst_gt) begin
         sc_worst_gt = excess;
         sc_worst_gt_s = s;
@@ -599,7 +813,7 @@ module latency_worst_tb;
     if (margin < -TOLERANCE) begin
       sc_fail_bound++;
       fail($sformatf("scenario %0d %s: row %0d col %0d: latency %0.4f above 4T + 26 + P + 2S = %0.4f (T %0.4f, P %0.4f, S %0.4f, adjust %0.3f)",
-                     sc_index, sc_name, r, c, latency, bound, t_line, p, s, bound_adjust));
+                     sc_index, sc_name, r, c, latency, bound, t_column, p, s, bound_adjust));
     end
     if (sc_rx_ps <= 10000 && s <= p + TOLERANCE) begin
       sc_checked_32++;
@@ -638,6 +852,134 @@ module latency_worst_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Frames that end at their height
+  // ---------------------------------------------------------------------------
+  // An emitted row H-4+j counts as caught up when row j of the next frame
+  // reaches pix_clk less than two cycles after the pace would read its
+  // column 0, because the pace itself may be a cycle late.
+  task automatic find_caught_rows();
+    longint last_edge;
+    longint pace;
+    sc_caught_rows = 0;
+    for (int j = 0; j < 4; j++) row_caught[j] = 1'b0;
+    if (sc_mode != "catchup") return;
+    last_edge = sampling_edge(first_ps[sc_rows - 1] + sc_rx_ps);
+    pace = frame_pace(0);
+    for (int j = 0; j < 4; j++) begin
+      if (first_sent[sc_rows + j]
+          && sampling_edge(first_ps[sc_rows + j] + sc_rx_ps) < last_edge + (j + 1) * pace + 2) begin
+        row_caught[j] = 1'b1;
+        sc_caught_rows += 1 << j;
+      end
+    end
+  endtask
+
+  // Lower bound 3T + 992 with the shortest interval that the latency spans,
+  // the emitted rows against the place that the line interval gives them
+  // (no more than 8 cycles early), and the rows that a next frame catches
+  // up against the arrival of its row j: beat c of row H-4+j leaves within
+  // the capture, a crossing and the fixed stages of beat c+2 of row j, as
+  // if row j were its row r+4.
+  task automatic check_frame_rules();
+    int     base;
+    int     local_row;
+    int     j;
+    int     ahead;
+    logic   caught;
+    longint last_first;
+    real    crossing;
+    real    p;
+    real    latency;
+    real    t_max;
+    real    t_min;
+    real    bound;
+    real    margin;
+    real    place;
+    real    error;
+    real    limit;
+
+    find_caught_rows();
+    if (!sc_at_height) return;
+    p = real'(sc_rx_ps) / real'(pix_ps);
+    for (int r = 0; r < complete_rows; r++) begin
+      base = frame_base(r);
+      local_row = r - base;
+      j = local_row - (sc_rows - 4);
+      caught = base == 0 && j >= 0 && row_caught[j];
+      last_first = first_ps[base + sc_rows - 1];
+      crossing = crossing_phase(last_first + sc_rx_ps);
+      t_max = line_interval_of(r, 1'b0);
+      t_min = line_interval_of(r, 1'b1);
+      for (int c = 0; c < COLS; c++) begin
+        if (seen[r][c] != 1 || !sent[r][c]) continue;
+        latency = real'(egress_at[r][c] - ingress_ps[r][c]) / real'(pix_ps);
+
+        if (!caught || catchup_lower) begin
+          sc_checked_lower++;
+          bound = 3.0 * t_min + LOWER_OFFSET;
+          margin = latency - bound;
+          if (margin < sc_min_margin_lower) begin
+            sc_min_margin_lower = margin;
+            sc_lower_row = r;
+            sc_lower_col = c;
+          end
+          if (margin < -TOLERANCE) begin
+            sc_fail_lower++;
+            fail($sformatf("scenario %0d %s: row %0d col %0d: latency %0.4f below 4T - (T - 1024) - 32 = %0.4f (T %0.4f)",
+                           sc_index, sc_name, r, c, latency, bound, t_min));
+          end
+        end
+
+        if (j >= 0 && !caught) begin
+          sc_checked_early++;
+          place = p + crossing + FIXED_STAGES + EMIT_AHEAD + real'(c) + real'(j + 1) * t_max;
+          error = real'(egress_at[r][c] - last_first) / real'(pix_ps) - place;
+          if (error < sc_early_min) begin
+            sc_early_min = error;
+            sc_early_row = r;
+            sc_early_col = c;
+            sc_early_t = t_max;
+          end
+          if (error > sc_early_max) sc_early_max = error;
+
+          // Rows of a first frame that the next frame follows during the emission
+          if (sc_mode == "catchup" && base == 0) begin
+            sc_checked_first_early++;
+            if (error < sc_first_early_min) begin
+              sc_first_early_min = error;
+              sc_first_early_row = r;
+              sc_first_early_col = c;
+              sc_first_early_t = t_max;
+            end
+          end
+          if (error < -early_limit - TOLERANCE) begin
+            sc_fail_early++;
+            fail($sformatf("scenario %0d %s: emitted row %0d col %0d leaves %0.4f cycles before its place, more than %0.3f",
+                           sc_index, sc_name, r, c, -error, early_limit));
+          end
+        end
+
+        if (sc_mode == "catchup" && base == 0 && j >= 0 && first_sent[sc_rows + j]) begin
+          sc_checked_catchup++;
+          ahead = (c + 2 < COLS) ? c + 2 : COLS - 1;
+          limit = p + 1.0 + FIXED_STAGES + real'((c + 2 < COLS) ? 0 : c - (COLS - 3)) - catchup_adjust;
+          margin = limit - real'(egress_at[r][c] - ingress_ps[sc_rows + j][ahead]) / real'(pix_ps);
+          if (margin < sc_min_margin_catchup) begin
+            sc_min_margin_catchup = margin;
+            sc_catchup_row = r;
+            sc_catchup_col = c;
+          end
+          if (margin < -TOLERANCE) begin
+            sc_fail_catchup++;
+            fail($sformatf("scenario %0d %s: emitted row %0d col %0d leaves %0.4f cycles after row %0d of the next frame allows (adjust %0.3f)",
+                           sc_index, sc_name, r, c, -margin, j, catchup_adjust));
+          end
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Scenario report
   // ---------------------------------------------------------------------------
   task automatic report_scenario();
@@ -664,6 +1006,7 @@ module latency_worst_tb;
     if (missing > 0)
       fail($sformatf("scenario %0d %s: %0d of %0d output beats never left", sc_index, sc_name, missing,
                      expected_beats));
+    check_frame_rules();
 
     // Crossing phase of the beat that forms the worst pixel, where it was
     // sent, and of the beat that ended the frame
@@ -711,7 +1054,7 @@ module latency_worst_tb;
     for (int r = 0; r < complete_rows; r++)
       $display("ROW %0d %s row %0d worst_excess %0.5f col %0d", sc_index, sc_name, r, row_worst[r],
                row_worst_col[r]);
-    $display("SCENARIO %0d %s mode %s rx_ps %0d offset_ps %0d blank %0d rows %0d cut %0d reset_ps %0d gap %0d height %0d complete %0d first_lost %0d,%0d phase_lost %0.5f lost_pixel %0d,%0d lost_pixel_excess %0.5f beats %0d expected %0d missing %0d worst_excess %0.5f row %0d col %0d latency %0.5f T %0.5f S %0.5f worst_excess_sp %0.5f sp_row %0d sp_col %0d worst_excess_stopped %0.5f stopped_s %0.5f margin_stopped %0.5f phase_forming %0.5f phase_end %0.5f phase_last_row %0.5f intervals %0d,%0d,%0d pace %0d first_row_phase_ps %0d reset_after_pix_edge_ps %0d margin_general %0.5f margin_32 %0.5f checked_32 %0d fail_bound %0d fail_data %0d fail_order %0d fail_extra %0d fail_idle %0d",
+    $display("SCENARIO %0d %s mode %s rx_ps %0d offset_ps %0d blank %0d rows %0d cut %0d reset_ps %0d gap %0d height %0d complete %0d first_lost %0d,%0d phase_lost %0.5f lost_pixel %0d,%0d lost_pixel_excess %0.5f beats %0d expected %0d missing %0d worst_excess %0.5f row %0d col %0d latency %0.5f T %0.5f S %0.5f worst_excess_sp %0.5f sp_row %0d sp_col %0d worst_excess_stopped %0.5f stopped_s %0.5f margin_stopped %0.5f phase_forming %0.5f phase_end %0.5f phase_last_row %0.5f intervals %0d,%0d,%0d pace %0d first_row_phase_ps %0d reset_after_pix_edge_ps %0d margin_general %0.5f margin_32 %0.5f checked_32 %0d fail_bound %0d fail_data %0d fail_order %0d fail_extra %0d fail_idle %0d gt_row %0d gt_col %0d general_row %0d general_col %0d margin_lower %0.5f lower_row %0d lower_col %0d checked_lower %0d early_min %0.5f early_max %0.5f early_row %0d early_col %0d checked_early %0d margin_catchup %0.5f catchup_row %0d catchup_col %0d checked_catchup %0d caught_rows %0d early_t %0.5f first_early_min %0.5f first_early_row %0d first_early_col %0d first_early_t %0.5f checked_first_early %0d fail_lower %0d fail_early %0d fail_catchup %0d margin_first_beats %0.5f first_beats_row %0d first_beats_col %0d",
              sc_index, sc_name, sc_mode, sc_rx_ps, sc_offset_ps, sc_blank, sc_rows, sc_cut, sc_reset_ps, sc_gap,
              sc_height, complete_rows, lost_row, lost_col, phase_lost, lost_pixel_row, lost_pixel_col,
              lost_pixel_excess, got_beats, expected_beats, missing, sc_worst, sc_worst_row, sc_worst_col,
@@ -721,7 +1064,15 @@ module latency_worst_tb;
              first_sent[0] ? after_pix_edge(first_ps[0]) : -1,
              reset_fall_ps >= 0 ? after_pix_edge(reset_fall_ps) : -1,
              sc_min_margin_general, sc_checked_32 > 0 ? sc_min_margin_32 : 0.0, sc_checked_32,
-             sc_fail_bound, sc_fail_data, sc_fail_order, sc_fail_extra, sc_fail_idle);
+             sc_fail_bound, sc_fail_data, sc_fail_order, sc_fail_extra, sc_fail_idle, sc_gt_row, sc_gt_col,
+             sc_general_row, sc_general_col,
+             sc_checked_lower > 0 ? sc_min_margin_lower : 0.0, sc_lower_row, sc_lower_col, sc_checked_lower,
+             sc_checked_early > 0 ? sc_early_min : 0.0, sc_checked_early > 0 ? sc_early_max : 0.0, sc_early_row,
+             sc_early_col, sc_checked_early, sc_checked_catchup > 0 ? sc_min_margin_catchup : 0.0, sc_catchup_row,
+             sc_catchup_col, sc_checked_catchup, sc_caught_rows, sc_early_t,
+             sc_checked_first_early > 0 ? sc_first_early_min : 0.0, sc_first_early_row, sc_first_early_col,
+             sc_first_early_t, sc_checked_first_early, sc_fail_lower, sc_fail_early, sc_fail_catchup,
+             sc_min_margin_first_beats, sc_first_beats_row, sc_first_beats_col);
     if (scenarios_run == 0 || sc_worst > run_worst) begin
       run_worst = sc_worst;
       run_worst_where = $sformatf("scenario %0d %s row %0d col %0d", sc_index, sc_name, sc_worst_row, sc_worst_col);
@@ -740,6 +1091,8 @@ module latency_worst_tb;
     int     fields;
     int     expected_scenarios;
     longint t;
+    logic   at_height;
+    logic   stops_ok;
 
     errors = 0;
     scenarios_run = 0;
@@ -765,6 +1118,10 @@ module latency_worst_tb;
     if (!$value$plusargs("adjust_32=%f", adjust_32)) adjust_32 = 0.0;
     if (!$value$plusargs("quiet_cycles=%d", quiet_cycles)) quiet_cycles = 3000;
     if (!$value$plusargs("extra_rows=%d", extra_rows)) extra_rows = 0;
+    if (!$value$plusargs("early_limit=%f", early_limit)) early_limit = 8.0;
+    if (!$value$plusargs("catchup_adjust=%f", catchup_adjust)) catchup_adjust = 0.0;
+    catchup_lower = $test$plusargs("catchup_lower");
+    hide_stops = $test$plusargs("hide_stops");
     // +trace=SCENARIO,ROW,FROM,TO prints the latency of every pixel of a row's columns
     trace_scenario = -1;
     if ($value$plusargs("trace=%s", trace_text))
@@ -782,6 +1139,9 @@ module latency_worst_tb;
     end
     $display("INFO pix_clk %0d ps, scenarios from %s, bounds lowered by %0.3f cycles, 4T + 32 by %0.3f more",
              pix_ps, file_name, bound_adjust, adjust_32);
+    $display("INFO early limit %0.3f cycles, catch-up limit lowered by %0.3f cycles%s%s",
+             early_limit, catchup_adjust, catchup_lower ? ", caught-up rows held to the lower bound" : "",
+             hide_stops ? ", S taken without the stops" : "");
     clocks_ready = 1'b1;
 
     // Both resets, released away from the clock edges
@@ -796,18 +1156,28 @@ module latency_worst_tb;
       line = "";
       if ($fgets(line, fd) == 0) break;
       if (line.len() == 0 || line.substr(0, 0) == "#" || line == "\n") continue;
-      fields = $sscanf(line, "%s %s %d %d %d %d %d %d %d %d", sc_name, sc_mode, sc_rx_ps, sc_offset_ps,
-                       sc_blank, sc_rows, sc_cut, sc_reset_ps, sc_gap, sc_height);
-      if (fields != 10) begin
+      sc_stops = "-";
+      fields = $sscanf(line, "%s %s %d %d %d %d %d %d %d %d %s", sc_name, sc_mode, sc_rx_ps, sc_offset_ps,
+                       sc_blank, sc_rows, sc_cut, sc_reset_ps, sc_gap, sc_height, sc_stops);
+      if (fields != 10 && !(fields == 11 && sc_mode == "stall")) begin
         fail($sformatf("scenario line with %0d fields: %s", fields, line));
         break;
       end
-      if (sc_rows < 4 || sc_rows + 1 >= MAX_ROWS || (sc_mode != "reset" && sc_mode != "stop" && sc_mode != "sof")
+      at_height = (sc_mode == "height" || sc_mode == "stall" || sc_mode == "catchup");
+      if (sc_rows < 4 || sc_rows + 1 >= MAX_ROWS
+          || (sc_mode != "reset" && sc_mode != "stop" && sc_mode != "sof" && !at_height)
           || (sc_mode == "reset" && (sc_reset_ps <= 0 || sc_reset_ps >= sc_rx_ps))
           || (sc_mode == "stop" && sc_reset_ps <= 0)
+          || (sc_mode == "catchup" && (2 * sc_rows + 1 >= MAX_ROWS || sc_gap < 0))
           || sc_cut < 0 || sc_cut > COLS - 1 || sc_offset_ps < 0 || sc_offset_ps >= pix_ps
-          || sc_rx_ps < pix_ps || sc_height <= sc_rows || sc_height > 4095) begin
+          || sc_rx_ps < pix_ps || (!at_height && sc_height <= sc_rows) || (at_height && sc_height != sc_rows)
+          || sc_height > 4095) begin
         fail($sformatf("bad scenario: %s", line));
+        break;
+      end
+      read_stops(sc_stops, stops_ok);
+      if (!stops_ok) begin
+        fail($sformatf("bad stops: %s", line));
         break;
       end
       sc_frame = 16 + 2 * sc_index;
