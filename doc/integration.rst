@@ -115,7 +115,9 @@ arrive as input. A slower receiver, or beats spaced within a row,
 raises it to ``4T + 26 + P + 2S`` cycles, where ``P`` is the ``rx_clk``
 period and ``S`` the longest interval between consecutive beats of the rows
 concerned, both in ``pix_clk`` cycles, counting the time from the last beat
-to ``rx_rst_n`` in a row that the reset cuts. The last of the 26 cycles is taken
+to ``rx_rst_n`` in a row that the reset cuts. Where the input stops inside
+rows, ``4T`` runs to the beat of the pixel's column four rows below, so
+every stop of that row ahead of it counts in full. The last of the 26 cycles is taken
 only by the emitted rows after a start of frame at beat 0 and, after
 ``rx_rst_n``, by every output beat that the emission forms once the reset
 has reached ``pix_clk``, since the block learns that such a frame has

@@ -262,8 +262,11 @@ In general a pixel leaves at most ``4T + 26 + P + 2S`` cycles after its
 ingress beat, where ``P`` is the ``rx_clk`` period and ``S`` the longest
 interval between consecutive beats of the rows concerned, both in ``pix_clk``
 cycles. In a row that ``rx_rst_n`` cuts, the time from the last beat taken to
-the assertion of the reset counts as such an interval. The last of the 26
-cycles is taken only after a start of frame at
+the assertion of the reset counts as such an interval. Where the input stops
+inside rows, ``4T`` runs from the pixel's ingress beat to the beat of the
+same column four rows below, so that every stop of that row ahead of the
+beat counts in full. The last of the 26 cycles is taken only after a start
+of frame at
 beat 0, by emitted rows ``H-3`` to ``H-1``, which the emission paces from a
 release one cycle after the start of frame, and after ``rx_rst_n``, by
 every output beat that the emission forms once the reset has reached

@@ -553,9 +553,15 @@ frame. This bound holds for rows whose beats arrive one per ``rx_clk`` cycle,
 with ``rx_clk`` at 100 MHz or faster. In general a pixel leaves at most
 ``4T + 26 + P + 2S`` cycles after its ingress beat, where ``P`` is the
 ``rx_clk`` period and ``S`` the longest interval between consecutive beats of
-the rows concerned, both in ``pix_clk`` cycles. In a row that ``rx_rst_n``
-cuts, the time from the last beat taken to the assertion of the reset counts
-as such an interval. The capture register costs
+the rows concerned, both in ``pix_clk`` cycles. The rows concerned are the
+pixel's own row and row ``r+4``, which forms it, or for an emitted row
+every later row of its frame. In a row that ``rx_rst_n`` cuts, the time from
+the last beat taken to the assertion of the reset counts as such an
+interval. Where the input stops inside rows, ``4T`` is taken at the pixel's
+column, as the time from its ingress beat to the beat of the same column in
+row ``r+4``, because every stop of that row ahead of the beat delays the
+pixel by its length. With ``4T`` taken from the rows' first beats, the
+figure would be exceeded by every stop after the second. The capture register costs
 one ``rx_clk`` period, and output beat ``c-2`` is formed by input beat ``c``,
 two beat intervals later. The last of the 26 cycles is taken only by the
 emission after a start of frame at beat 0 and after ``rx_rst_n``, which may
@@ -722,8 +728,8 @@ testbench, that ends frames in the cases above with the phases swept, takes
 ``4T + 26 + P + 2S`` and, where its rows arrive one beat per ``rx_clk``
 cycle at 100 MHz or faster, to ``4T + 32``. Every pixel must also leave
 exactly once with its input value, which the test keeps below the clip
-level. Its cases and the largest excess over ``4T`` that each reached on the
-RTL of release 1.4 are listed below.
+level. Its cases of the end of a frame and the largest excess over ``4T``
+that each reached on the RTL of release 1.4 are listed below.
 
 ======================================================  =========  ========  =========
 case                                                    scenarios  derived   measured
@@ -745,10 +751,38 @@ cycles beyond ``4T`` when the reset comes 8.5 cycles after the last beat,
 and they keep at least 1.0 cycle from ``4T + 26 + P + 2S`` with ``S``
 counted to the reset. The final revision's and the metal change's RTL give
 the same figures (``make final-latency-worst`` and ``make
-metal-latency-worst``). ``make latency-worst-bad`` shows the test refusing
-both bounds lowered by one cycle, ``4T + 32`` lowered by the three cycles of
-the final revision (cases 1 and 3 then miss it), an output row that never
-leaves, and a log cut short or without its verdict.
+metal-latency-worst``).
+
+The test also runs the cases that the testbench's checks do not reach, and
+holds them to the rules of sections 4.2 and 7, as listed below. A row of
+the next frame arrives, for the emitted row that it catches up, when the
+beat that would form each pixel is taken, and the pixel must leave within
+``P + 25`` cycles of it (one and two more for columns 1,022 and 1,023).
+
+=====================================================  =========  ================================================
+case                                                   scenarios  smallest margin
+=====================================================  =========  ================================================
+one stop of 1 to 48 cycles a row, in any row           624        ``4T + 26 + P + 2S``: 1.000
+two to eight stops in the row that forms the pixels    42         ``4T + 26 + P + 2S``: 1.000
+next frame catches up the emitted rows                 601        arrival of the next frame's row: 0.000
+frames that end at their height, nothing after         516        ``4T + 26 + P + 2S``: 1.000
+=====================================================  =========  ================================================
+
+In the stop cases the largest excess over ``4T`` from the rows' first beats
+is 90.03 cycles, and with ``4T`` taken that way three stops of 8 cycles
+ahead of a pixel's column miss the figure by 9.20 cycles, so ``4T`` is
+taken at the pixel's column as stated above. The catch-up case catches up
+2,057 of 2,404 emitted rows. Every pixel of the last four cases keeps at
+least 56.36 cycles above the lower bound where it applies, and 3.175 below
+``4T + 32`` where it applies. Emitted rows that no next frame catches up
+leave at most 5.997 cycles early, as ``-4(1 + f)`` gives at their line time.
+
+``make latency-worst-bad`` shows the test refusing both bounds lowered by
+one cycle, ``4T + 32`` lowered by the three cycles of the final revision
+(cases 1 and 3 then miss it), an output row that never leaves, ``S`` taken
+without the stops, a caught-up row held one cycle ahead of the next frame's
+row or to the lower bound, the early limit lowered to 5 cycles, and a log
+cut short or without its verdict.
 
 8 Clocks, resets and modes
 ==========================

@@ -101,7 +101,7 @@ Closed since release 1.3:
   pixel to `4T + 26 + P + 2S` and to `4T + 32`. In a row that `rx_rst_n`
   cuts after its input has stopped, the output beats leave later by the
   time from the last beat to the reset, which section 7 now counts as a
-  beat interval in `S`. The figures come from a run at commit eabc6d6,
+  beat interval in `S`. The figures come from a run at commit 5f25ce0,
   whose RTL is release 1.4's (`runs/excerpts/latency_worst.txt`).
 - After release 1.4: the testbench's clock gate model, whose check of the
   test enables against `scan_en` the testbench never reaches, runs with
@@ -110,6 +110,20 @@ Closed since release 1.3:
   in `make ci`). Every gate's test enable is high. Its bad cases, `test_mode`
   left low and a measure gate renamed in the netlist, are refused with all
   61 measure gates reported and with 60 of 61 found (`make gate-shift-bad`).
+- After release 1.4: the testbench is locked, and two of its checks do not
+  reach cases that the specification states. The early-row rule is checked
+  only on frames that no next frame follows during their emission, the
+  lower bound is asserted on every row of a frame, so no committed case
+  lets a next frame catch up an emitted row below it
+  (`runs/latency_bound.rst`), and the upper bound is taken without the
+  spacing of the beats. The directed latency test runs these cases: 2,057
+  emitted rows caught up by a next frame, each pixel leaving within the
+  arrival of the row that catches it up (0.000 cycle to spare), emitted rows
+  that no next frame catches up at most 5.997 cycles early, and stops of up
+  to 48 cycles inside rows within `4T + 26 + P + 2S` (1.000 to spare). With
+  `4T` taken from the rows' first beats, three stops ahead of a pixel's
+  column exceeded that figure by up to 9.20 cycles, so section 7 of the
+  specification now takes `4T` at the pixel's column.
 - After release 1.4: the enable finder's stop on two different enables of
   one value (FLW-0176) has a bad case, a gate netlist
   (`scripts/two_enables.v`) in which an AND2 and a NOR2 of the complements
@@ -139,15 +153,6 @@ with its figure:
   routed netlists equal to the RTL.
 - The five field registers of the metal change are on no scan chain, so
   faults of the field's own logic are not covered by scan test.
-- The testbench is locked, and two of its checks do not reach cases that
-  the specification now states. The rule that emitted rows leave no more
-  than 8 cycles early is checked only on frames that no next frame follows
-  during their emission, so the tails case checks its early-row scenario
-  for data only. The lower bound is asserted on every row of a frame, so
-  no committed case lets a next frame catch up an emitted row below it
-  (`runs/latency_bound.rst`), and the upper bound is taken without the
-  spacing of the beats, so no committed case stops the input for long
-  inside a row.
 - The schedule checks infer a pix reset from the macro pins, so accesses
   while the reset is held are not checked.
 - The block has no metal fill, so Activ, Metal1 to Metal5, TopMetal1 and
