@@ -65,8 +65,8 @@ stage on a change of content, a directed latency test, the density rules
 and trials against the routing overflow. None changes an input of a layout
 or of the testbench, and the three layouts rebuilt at commit a477cd1 have
 DEF files equal to the release run's byte for byte. A fresh clone of
-commit d303d84 ran `.ci/run` with an empty HOME, which calls `make ci`: 25
-steps passed, 0 failed, in 43 minutes.
+commit 5c329af ran `.ci/run` with an empty HOME, which calls `make ci`: 29
+steps passed, 0 failed, in 46 minutes.
 
 ## Status
 
